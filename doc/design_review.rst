@@ -1,0 +1,205 @@
+..
+   ============================================================================
+   design_review.rst : findings of the plan review and their cover
+   ============================================================================
+
+==========================
+BULLHEAD-RTU Design Review
+==========================
+
+1. Scope
+========
+
+The plan of the block was reviewed before any design work. The reviewers had
+no part in the plan and were given only the requirements and the plan. Each
+looked for one kind of fault (ordinary operation, limits with errors and mode
+changes, and budgets), worked concrete cases through the plan step by step,
+recomputed its budgets and reported only faults that a failing case shows.
+The plan was then fixed, and the fixes are part of :doc:`specification`.
+Later work that changes the architecture gets the same review.
+
+Bench runs are named by their plusarg (``+test=...``). The model's property
+test is ``model/test_model.py``, and the runs of the flow are recorded in
+``runs/``.
+
+2. Findings
+===========
+
+The ten findings are listed below with their failing case, severity, fix and
+cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At peak rate, the macros capture request P's address at the last edge
+       before the holds. At the first held edge they clock again and read the
+       next address, so after the release P is tested against the wrong node
+       and ray.
+     - high
+     - The macros are a held stage behind the hold clock gate, and all three
+       input readies fall with the holds, so no write reaches a held macro.
+     - ``test=backpressure`` at peak rate with ``result_ready`` low for 1 to
+       6 cycles at every phase and writes across each stall, on RTL and the
+       netlist
+   * - R2
+     - Ray origin (5, 5, 10), direction (0, 0, -1), node origin 0, exponents
+       0, child 0 with x and y offsets 2 to 8 and z offsets 0 to 1. The exact
+       result is a hit at entry 9, but a scale of +inf with an offset of -inf
+       gives NaN planes and a miss.
+     - high
+     - An infinite reciprocal direction sets the axis flag. The transform then
+       sends plane positions relative to the ray origin, and the tile maps
+       each plane distance to the infinity of its sign (NaN for a plane
+       through the origin).
+     - ``model/test_model.py`` (this case, zero and -0 directions in about
+       10% of draws), ``test=fp_edges`` (one hit, child 0, entry 9.0)
+   * - R3
+     - Node x origin -1024, exponent 3, child lower offset 125 (box edge at
+       -24), ray x origin -24 - 2^-6 + 2^-16, reciprocal direction 1, tmax
+       0.01561. The exact entry is 2^-6 - 2^-16 and the box is hit, but a
+       round-to-nearest difference moves the entry to 2^-6 and the box is
+       missed. On random data about one test in 500 had a bound on the wrong
+       side.
+     - high
+     - The FP32 difference is formed rounded down and rounded up, and each
+       offset is rounded outward from a product that bounds the exact one.
+     - ``model/test_model.py`` (this case and two more as fixed cases, draws
+       biased toward large origin differences), ``test=fp_edges``
+   * - R4
+     - A 256x256 at 6 mW draws 2.15 W/mm2 and the bank 0 row about 2.2 W/mm2.
+       Scaled from 2.7% at 1.6 W/mm2 with one feed point per bump, the memory
+       column reads about 3.7%, over the top's share and the 3% total.
+     - high
+     - The limit is split 0.75% tile and 2.25% top. Each bump is modelled as
+       a 16 um pad with feed points on the M9 straps under it, and M8 and M9
+       are denser over the memory column.
+     - the top's first static IR run in ``runs/`` (``ir_drop_pct`` and the
+       worst location)
+   * - R5
+     - A stage has about 740 ps of logic at SS after clock to output, setup,
+       uncertainty and derate. An FP32 difference with rounding is 28 to 36
+       gate levels, 1.0 to 1.3 ns in RVT, so it cannot fit one stage.
+     - medium
+     - Four transform stages (the difference over two, the product trees,
+       the final add with outward rounding). Latency becomes 22 cycles
+       against 29.
+     - the first top synthesis in ``runs/`` (slack of each transform stage
+       at SS with the SLVT cap) and ``signoff run --early`` on that netlist
+   * - R6
+     - The flops that the plan names come to about 9,000 and the logic to
+       28,000 to 38,000 cells before repair, against the top's estimate of
+       20,000.
+     - medium
+     - Only the 512 used node bits are registered, the SRAMs are clocked
+       about 50 ps early instead of padding about 1,600 macro inputs for
+       hold, and the top is carried at about 30,000 cells until the first
+       synthesis counts it.
+     - the first top synthesis and placement in ``runs/`` (cells and flops
+       by module, hold buffers at macro inputs after repair)
+   * - R7
+     - An idle block with ``result_ready`` low and a receiver that raises
+       ready only after valid. The hold rises, the first request freezes at
+       stage 1, ``result_valid`` never rises and nothing moves.
+     - medium
+     - The first-level hold register takes ``result_valid`` AND NOT
+       ``result_ready``.
+     - ``test=backpressure`` with a receiver that raises ready one cycle
+       after valid, which must not reach the watchdog
+   * - R8
+     - Request A and ray load L are accepted at edge 0 and a fill F's beat 1
+       at edge 1. With writes first, L and F reach the macros before A reads,
+       and A sees F's node although it was accepted before F. A burst of 256
+       ray loads stops requests for 256 cycles, and a request that must wait
+       has no register to wait in while ``request_ready`` stays high.
+     - medium
+     - Reads and writes reach each macro in acceptance order, writes first
+       at the same edge. A displaced write waits in its port register with
+       its ready low, and the request queue has two entries.
+     - ``test=collisions`` (this sequence, a 256-ray load during peak
+       requests measuring ``tests_per_kcycle``, no request lost on a
+       collision)
+   * - R9
+     - ``core_rst_n`` falls just before edge n with ``request_valid`` high.
+       Transfers are handshaken at n, n + 1 and n + 2, the last while the
+       synchronized reset is already asserted, and all three are cleared
+       without a result.
+     - medium
+     - Each ready is its register ANDed with NOT the synchronized reset. The
+       specification states which transfers before the reset are discarded.
+     - ``test=core_reset`` (each port with valid held high, no transfer in
+       reset, every request answered or discarded as stated, an access in
+       the first cycle after)
+   * - R10
+     - ``ring_rst_n`` of one block is asserted alone while the upstream SM
+       forwards a packet every ring_clk edge. With no ready, every packet
+       arriving in reset is dropped, those for other SMs included.
+     - medium
+     - ``ring_in_ready`` (west) and ``ring_out_ready`` (east) are matched
+       twins, so a ring reset holds the upstream SM.
+     - ``test=ring_reset`` (reset pulses during ring writes and reads),
+       ``test=ring_access`` (an access in the first cycle after)
+
+3. Smaller Points
+=================
+
+The review also raised the smaller points below, which were folded into the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Point and fix
+     - Covered by
+   * - The tile's tree is planned at 280 ps with 50 ps of skew, so insertion
+       and skew across the hierarchy keep margin under 595 ps and 100 ps.
+     - the clock tree runs of both levels in ``runs/`` and the project's flat
+       skew figure
+   * - Clock gate enables include the synchronous reset, so a held register
+       still resets.
+     - ``test=core_reset`` with the reset asserted during a hold
+   * - Directed rounding often gives zero entries. The design produces only
+       +0 for a zero, so the sort never has to order -0 against +0.
+     - ``model/test_model.py``, ``test=fp_edges``
+   * - A fill's two beats are consecutive transfers of the fill port.
+     - ``test=collisions``
+   * - The kit's SRAM simulation model ORs a write into the old word, so the
+       project's simulations use corrected models.
+     - ``test=collisions`` (two fills of one node, a ray loaded twice)
+   * - The channel between the tile rows is a logic channel, and the plain
+       channels between tiles in a row stay at most 10 um.
+     - the floorplan check in CI and the first top placement in ``runs/``
+   * - The result pins sit nearest the sorter's last stage.
+     - the generated pin order and the first top placement in ``runs/``
+
+Two details were settled in the specification after the review. A scale that
+overflows with a finite direction is not flagged. It rounds outward to the
+largest value or to infinity, and a child offset of 0 gives a product of
+exactly 0, so 0 x inf never makes a NaN. Zeros are produced as +0 only.
+
+4. Open Items
+=============
+
+Two faults were suspected and not shown. They are read at the first
+placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Suspected fault
+     - Read at
+   * - The hold tree must reach the tiles and every region of the top across
+       about 575 um in one cycle.
+     - the first top placement, the path from the first-level hold register
+       to the farthest second-level register
+   * - Each 256x256 macro has 523 signal pins to escape through a pin
+       channel of about 10 um.
+     - the first congestion map of the top

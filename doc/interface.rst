@@ -1,0 +1,483 @@
+..
+   ============================================================================
+   interface.rst : ports, words and ordering seen from outside
+   ============================================================================
+
+======================
+BULLHEAD-RTU Interface
+======================
+
+1. Block Ports
+==============
+
+The block takes requests, node fills and ray loads on core_clk and returns
+one sorted result word for every accepted request. The register ring runs on
+ring_clk and passes from SM to SM. The ports are listed below in the order in
+which ``rtl/bullhead_rtu.sv`` declares them, and the south pins follow that
+order from west to east. Widths are for ``NODE_ENTRIES`` = 512.
+``node_fill_slot`` and ``request_node`` are log2(``NODE_ENTRIES``) bits wide,
+rounded up (8, 9 or 10).
+
+===================  ====  =====  =====  ==========  ===========================
+Port                 Dir   Width  Edge   Clock       Budget
+===================  ====  =====  =====  ==========  ===========================
+``node_fill_valid``  in    1      south  core_clk    515 ps
+``node_fill_ready``  out   1      south  core_clk    515 ps
+``node_fill_slot``   in    9      south  core_clk    515 ps
+``node_fill_last``   in    1      south  core_clk    515 ps
+``node_fill_data``   in    320    south  core_clk    515 ps
+``ray_load_valid``   in    1      south  core_clk    425 ps
+``ray_load_ready``   out   1      south  core_clk    425 ps
+``ray_load_slot``    in    8      south  core_clk    425 ps
+``ray_load_data``    in    256    south  core_clk    425 ps
+``result_valid``     out   1      south  core_clk    380 ps
+``result_ready``     in    1      south  core_clk    380 ps
+``result_data``      out   232    south  core_clk    380 ps
+``request_valid``    in    1      south  core_clk    380 ps
+``request_ready``    out   1      south  core_clk    380 ps
+``request_ray``      in    8      south  core_clk    380 ps
+``request_node``     in    9      south  core_clk    380 ps
+``core_clk``         in    1      south              943 ps period
+``core_rst_n``       in    1      south              asynchronous, active low
+``ring_clk``         in    1      west               4 ns period
+``ring_rst_n``       in    1      west               asynchronous, active low
+``ring_in_valid``    in    1      west   ring_clk    2.0 ns
+``ring_in_ready``    out   1      west   ring_clk    2.0 ns
+``ring_in_data``     in    48     west   ring_clk    2.0 ns
+``ring_out_valid``   out   1      east   ring_clk    2.0 ns
+``ring_out_ready``   in    1      east   ring_clk    2.0 ns
+``ring_out_data``    out   48     east   ring_clk    2.0 ns
+``scan_en``          in    1      west               0 in ``func``, 1 in ``shift``
+``scan_in``          in    9      west   see 1.1     2.0 ns in ``shift``
+``scan_out``         out   9      east   see 1.1     2.0 ns in ``shift``
+===================  ====  =====  =====  ==========  ===========================
+
+A budget is the time that the outside world takes, counted from the mean
+clock arrival at the port registers. It applies to inputs and outputs alike.
+In ``shift`` mode both clocks run at 5 ns and every port has 2.0 ns. Every
+port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF in the
+constraints. Every data input and output is registered at the boundary.
+Each east pin of the ring and scan ports sits at the offset and layer of its
+west twin (``ring_out_valid`` of ``ring_in_valid``, ``ring_out_ready`` of
+``ring_in_ready``, ``ring_out_data`` of ``ring_in_data`` and ``scan_out`` of
+``scan_in``).
+
+1.1 Scan Chains
+---------------
+
+The block has nine scan chains, one for each bit of ``scan_in`` and
+``scan_out``. Chains 0 to 3 run through the eight tiles, chains 4 to 7 hold
+the top's own core flops and chain 8 holds the ring flops. Chains 0 to 7 are
+clocked by core_clk and chain 8 by ring_clk. In ``func`` mode ``scan_in`` is
+ignored and ``scan_out`` is not specified.
+
+2. Transfers
+============
+
+2.1 Handshake
+-------------
+
+A transfer takes place at a rising edge of the port's clock at which valid
+and ready are both high. Every output is driven by a register, or by a
+register ANDed with NOT the synchronized reset of its domain, so no output
+depends on an input within the same cycle. A ready never waits for valid, and
+``result_valid`` never waits for ``result_ready``. A receiver that raises
+``result_ready`` only after it sees ``result_valid`` therefore works.
+
+The block looks at its inputs only at edges with a transfer. A sender may
+raise or drop valid, and change its data, in any cycle without a transfer.
+
+Once ``result_valid`` is high, it stays high and ``result_data`` stays
+unchanged until the result is taken. ``ring_out_valid`` and ``ring_out_data``
+follow the same rule. A reset of the domain is the only exception, and it
+withdraws the offer (section 8). ``result_data`` and ``ring_out_data`` are
+not specified while their valid is low.
+
+2.2 Readies
+-----------
+
+Each ready output is low only while one of the conditions below holds, and
+high in every other cycle.
+
+=====================  ========================================================================
+Ready                  Low while
+=====================  ========================================================================
+``request_ready``      the core domain is in reset, the pipeline is held, ``request_enable``
+                       (``CONTROL`` bit 0) is 0, or the two-entry request queue will be full
+                       at the next edge
+``node_fill_ready``    the core domain is in reset, the pipeline is held, or an accepted node
+                       write must still wait at the next edge for an older request
+``ray_load_ready``     the core domain is in reset, the pipeline is held, or an accepted ray
+                       write must still wait at the next edge for an older request
+``ring_in_ready``      the ring domain is in reset, or the ring stage is full (it stays full
+                       while a ``SNAPSHOT`` write waits for its copy)
+=====================  ========================================================================
+
+The pipeline is held when a result has been refused. The first-level hold
+register rises at the edge at which ``result_valid`` is high and
+``result_ready`` is low, and the three core readies are low from the next
+edge until one edge after the result is taken. The sequence is given in
+:doc:`specification`, section 3.
+
+2.3 Node Fills
+--------------
+
+A node is filled by two consecutive transfers of the fill port. Beat 0 has
+``node_fill_last`` = 0 and carries node word bits 319 to 0. Beat 1 has
+``node_fill_last`` = 1, carries bits 639 to 320 and writes the whole node at
+its own ``node_fill_slot``. The slot of beat 0 is ignored. Any number of idle
+cycles may separate the two beats, and requests and ray loads may be accepted
+between them. Beat 0 is kept in a staging register until the next beat 0
+replaces it. The staging register is cleared by the core reset.
+
+3. Data Words
+=============
+
+3.1 Ray Word
+------------
+
+A ray is loaded as one 256-bit word on ``ray_load_data`` and kept at
+``ray_load_slot``. Its fields are IEEE binary32 values, listed below.
+
+=========  ==================================
+Bits       Field
+=========  ==================================
+31:0       origin x
+63:32      origin y
+95:64      origin z
+127:96     reciprocal direction x
+159:128    reciprocal direction y
+191:160    reciprocal direction z
+223:192    tmin
+255:224    tmax
+=========  ==================================
+
+3.2 Node Word
+-------------
+
+A node is a 640-bit word, filled in two beats (section 2.3). Its fields are
+listed below, with i = 0 to 7 for the children.
+
+=============================  ==============================================
+Bits                           Field
+=============================  ==============================================
+31:0                           origin x (binary32)
+63:32                          origin y (binary32)
+95:64                          origin z (binary32)
+103:96                         exponent x (signed 8-bit, scale 2^e)
+111:104                        exponent y
+119:112                        exponent z
+127:120                        child valid, bit 120 + i for child i
+128 + 48i + 47 : 128 + 48i     box of child i, laid out as below
+639:512                        stored, never read by any function
+=============================  ==============================================
+
+A child box holds six unsigned 8-bit offsets, as listed below. The box of a
+child spans n + L x 2^e to n + U x 2^e on each axis, where n is the node
+origin, e the node exponent, L the lower offset and U the upper offset of
+that axis.
+
+=========  ==================================
+Bits       Field
+=========  ==================================
+7:0        lower x
+15:8       lower y
+23:16      lower z
+31:24      upper x
+39:32      upper y
+47:40      upper z
+=========  ==================================
+
+3.3 Result Word
+---------------
+
+Each accepted request produces one 232-bit word on ``result_data``. Its
+fields are listed below, with j = 0 to 7 for the lanes.
+
+=============================  ==============================================
+Bits                           Field
+=============================  ==============================================
+7:0                            ray slot of the request (``request_ray``)
+8 + 28j + 27                   lane j, hit
+8 + 28j + 26 : 8 + 28j + 24    lane j, child index
+8 + 28j + 23 : 8 + 28j         lane j, entry distance (FP24)
+=============================  ==============================================
+
+The lanes hold the hits first, in ascending order of distance, and equal
+distances in ascending child index. The misses follow in ascending child
+index, with hit 0 and distance 0. Lane 0 therefore holds the nearest hit.
+Distances are ordered by an unsigned key, which is the FP24 bits inverted
+for a negative distance and the bits with bit 23 set otherwise. The design
+produces only +0 for a zero distance, so no -0 is ever ordered.
+
+The hit and its entry distance are those of the model for the ray and the
+node that the request sees (section 7). The arithmetic, FP24 and the
+handling of infinities and NaN are specified in :doc:`arithmetic`.
+
+4. Latency and Throughput
+=========================
+
+Latency is counted from the edge at which a request is accepted to the edge
+at which its result is taken, with ``result_ready`` held high, no fill or ray
+load in flight and every enable on. It is 22 cycles, against the
+specification's bound of 29. The testbench reports the worst latency of its
+uncontended phase as ``FIGURE latency_cycles``.
+
+The peak rate is one request per cycle, and it is sustained. In the
+uncontended phase ``request_ready`` stays high in every cycle, so
+``FIGURE tests_per_kcycle`` (accepted requests per 1000 cycles of offered
+``request_valid``) is 1000.
+
+Results leave in acceptance order, exactly one for each accepted request.
+Any pattern of ``result_ready`` is allowed. Nothing is then lost, duplicated
+or reordered, and the request rate follows the rate at which results are
+taken. Ray loads and fills share the macros with requests. A burst of ray
+loads during peak requests halves the request rate and never stops it. A
+burst of fills costs at most one request cycle in two, and only while the
+waiting request reads the bank being filled.
+
+5. Tile
+=======
+
+5.1 Tile Ports
+--------------
+
+Every ``box_tile`` tests one child per cycle. Its ports are listed below, for
+tile k with E = 8 + k. The budgets count from the mean clock arrival, in
+``func`` mode, with the same driver and load as the block's ports.
+
+===========================================  ====  ==========  =====  =============================  ========
+Port                                         Dir   Width       Edge   Registered                     Budget
+===========================================  ====  ==========  =====  =============================  ========
+``ray_in_valid``, ``ray_in_data``            in    1, 342      west   hop register, edge E           550 ps
+``ray_out_valid``, ``ray_out_data``          out   1, 342      east   hop register outputs           500 ps
+``child_valid``, ``child_box``               in    1, 48       north  child register, edge E         450 ps
+``hit_valid``, ``hit``, ``hit_distance``     out   1, 1, 24    north  edge E + 4                     650 ps
+``core_clk``                                 in    1           north
+``core_rst_n``                               in    1           north  synchronous, active low        300 ps
+``hold``                                     in    1           north  hold register at the pin       800 ps
+``scan_en``                                  in    1           north  constant in each mode
+``scan_in``                                  in    4           west                                  2.0 ns
+``scan_out``                                 out   4           east                                  2.0 ns
+===========================================  ====  ==========  =====  =============================  ========
+
+The hop register captures ``ray_in`` and drives ``ray_out`` directly. The
+child register captures ``child_valid`` and ``child_box`` at the same edge.
+Three multiply-add stages and the interval test follow, and ``hit_valid``,
+``hit`` and ``hit_distance`` are registered at edge E + 4. ``hit_valid`` is
+``ray_in_valid`` four edges later, not counting held edges. ``hit`` is 1 only for a valid child whose
+box is hit, and ``hit_distance`` is then the entry distance and otherwise 0.
+``hit`` and ``hit_distance`` are not specified while ``hit_valid`` is low.
+
+The tile registers ``hold`` once. The registered hold stops every tile
+register through its clock gate enable, and a held register still takes the
+synchronous reset. ``scan_out`` is tied low in the RTL, because the chains are
+stitched after synthesis. The ray bus and scan pins on the west and east
+edges line up at identical offsets and layers.
+
+Between two tiles the budgets leave 135 ps for the wire from one tile's east
+pins to the next tile's west pins. That is the 943 ps period less 28 ps of
+uncertainty, 415 ps inside the sending tile (943 - 500 - 28) and 365 ps
+inside the receiving one (943 - 550 - 28). The ``hold`` budget leaves most of the cycle to the top, which
+carries the hold across the block.
+
+5.2 Ray Bus
+-----------
+
+The ray bus carries the transform's output from the top through the eight
+tiles. Its 342 bits are listed below, with a = 0 (x), 1 (y) or 2 (z). The
+values are FP24, and their meaning is specified in :doc:`arithmetic`.
+
+=========================  ==============================================================
+Bits                       Field
+=========================  ==============================================================
+98a + 23 : 98a             S_lo, entry scale rounded down
+98a + 47 : 98a + 24        O_lo, entry offset rounded down
+98a + 71 : 98a + 48        S_hi, exit scale rounded up
+98a + 95 : 98a + 72        O_hi, exit offset rounded up
+98a + 96                   flag, the reciprocal direction is infinite
+98a + 97                   sigma, sign of the reciprocal direction
+317:294                    tmin rounded down
+341:318                    tmax rounded up
+=========================  ==============================================================
+
+6. Register Ring
+================
+
+The ring carries 48-bit packets on ring_clk with valid and ready. Each packet
+holds 32 data bits, a 7-bit register address, a write bit, a done bit and a
+7-bit hop count. A block takes a packet whose done bit is 0 and whose hop
+count is 0. It makes the access, sets the done bit and, for a read, replaces
+the data with the register's value. It forwards every other packet, and
+decrements the hop count of those whose done bit is 0. Packets keep their
+order, and each block adds at least one ring_clk cycle.
+
+The registers hold the request and count enables, the tile enables, a
+snapshot command and six 32-bit event counters. The packet layout and the
+register map are given in :doc:`registers`.
+
+7. Requests That Meet
+=====================
+
+7.1 Order Rule
+--------------
+
+Every macro carries out its reads and writes in the order in which they were
+accepted at the ports, and a write and a read accepted at the same edge are
+carried out write first. Requests are read one per cycle in acceptance
+order. A ray-load write meets every request, because every request reads
+the ray store. A fill write meets only requests for a node in the same bank
+(node slot / 256). A write waits only for requests accepted before it, of
+which there are at most two. While it waits in its port register, its ready
+is low. A request waits at most one cycle for writes.
+
+As a result, a request sees every fill and ray load accepted before it or at
+the same edge, and none accepted after it.
+
+7.2 Cases
+---------
+
+The cases in which transfers meet on one address or one resource are listed
+below with their outcome.
+
+==========================================  ================================================================
+Case                                        Outcome
+==========================================  ================================================================
+Request and beat 1 of a fill of its node    The request sees the new node.
+at the same edge
+Request accepted before beat 1 of a fill    The request sees the old node, even when beat 0 came before it.
+of its node
+Request accepted after beat 1 of a fill     The request sees the new node.
+of its node
+Request and ray load of its ray at the      The request sees the new ray.
+same edge
+Request accepted before or after a ray      Before, the old ray. After, the new ray.
+load of its ray
+Fill and ray load at the same edge          They write different macros, and no order between them is
+                                            visible.
+Ray loads at full rate during peak          The ray store alternates between a write and a read. The
+requests                                    request rate halves and never stops.
+Fills at full rate during peak requests     At most one request cycle in two is lost, and only while the
+                                            waiting request reads the bank being filled.
+Two fills of one node back to back          The second wins. A request accepted at or after the first
+                                            fill's beat 1 and before the second fill's beat 1 sees the
+                                            first node.
+Two ray loads of one slot back to back      The second wins. A request accepted at or after the first and
+                                            before the second sees the first ray.
+Beat 1 without a beat 0 before it           The node is written at beat 1's slot with the staging register
+                                            as its lower half, which is the last beat 0 accepted since the
+                                            core reset, or zero if there was none.
+Two beats 0 in a row                        The second replaces the first in the staging register.
+Beats 0 and 1 with different slots          The node is written at beat 1's slot.
+Hold during a fill                          The readies fall with the holds. A beat 0 already accepted
+                                            stays staged, and beat 1 waits at the port until
+                                            ``node_fill_ready`` rises. A write already in its port
+                                            register is carried out after the release in its turn.
+Hold while a request or a write waits       Both keep their place, and the order rule holds across the
+                                            hold.
+``TILE_ENABLE`` written while requests are  A request accepted 4 or more core cycles after the ring_clk
+in flight                                   edge that writes the register sees the new value in every
+                                            tile. A request in flight at the change may see the old or the
+                                            new value in each tile. A disabled tile reports a miss.
+``request_enable`` cleared                  ``request_ready`` falls within 4 core cycles. Requests accepted
+                                            before it falls are answered.
+``count_enable`` changed                    The counters start or stop within 4 core cycles. An event in
+                                            those cycles may or may not be counted.
+``SNAPSHOT`` written while events occur     Every snapshot register takes its counter at the same core
+                                            edge, between the arrival and the departure of the packet.
+                                            Which edge is free.
+Request for a slot not written since the    A result is returned in order, computed from unspecified
+core reset                                  contents.
+Node slot of 768 or more with               A fill is discarded, and a request is answered with an
+``NODE_ENTRIES`` = 768                      unspecified result.
+==========================================  ================================================================
+
+8. Resets
+=========
+
+8.1 Reset Timing
+----------------
+
+Each reset pin is sampled by a two-flop synchronizer at every edge of its
+domain's clock, and the clock must run during reset. The pin may change at
+any time relative to the clock. The synchronized reset asserts at the second
+or third edge after the pin falls (edge A) and deasserts at the second or
+third edge after it rises (edge D). A pulse of at least two cycles of the
+domain's clock is always captured. A shorter pulse may be missed, and the
+domain then resets fully or not at all.
+
+From just after edge A, every ready and valid output of the domain is low.
+Each ready rises again just after edge D or edge D + 1, and the domain
+counts as in reset for section 2.2 until then. No transfer therefore takes
+place at edges A + 1 to D. The first cycle after a reset ends is the first
+cycle after D in which the port's ready is high again.
+
+8.2 Core Reset Alone
+--------------------
+
+A reset of the core domain clears the pipeline, the request queue, the port
+registers, the fill staging register, the result buffer, the hold registers
+and the event counters. Every request whose result has not been taken by
+edge A is discarded without a result. These include the requests accepted at
+the edges after the fall of ``core_rst_n`` up to and including edge A. A
+result offered and not taken at edge A is withdrawn.
+
+A fill or ray load accepted before edge A may or may not reach its macro.
+The macros are not cleared, but their contents after a core reset are not
+specified, so every node and ray is written again before a request uses it.
+
+The ring keeps working during a core reset. The ring registers keep their
+values and the core keeps the synchronized enables. A ``SNAPSHOT`` write
+completes while the core domain is in reset, and every snapshot register
+then reads zero.
+
+8.3 Ring Reset Alone
+--------------------
+
+A reset of the ring domain clears the ring stage, returns ``CONTROL`` to 0x3
+and ``TILE_ENABLE`` to 0xFF, and clears the snapshot registers. A packet that
+was accepted at ``ring_in`` by edge A and has not left at ``ring_out`` is
+discarded. The ring stage holds at most two. From edge A the upstream block
+is held by ``ring_in_ready``, so no later packet is lost. A snapshot handshake
+in progress returns to idle on both sides.
+
+Core traffic continues during a ring reset. The restored enables reach the
+core domain within 4 core cycles, with the outcome for requests in flight
+given in section 7.2. A ``request_ready`` held low by ``request_enable`` = 0
+therefore rises again.
+
+8.4 At Every Port
+-----------------
+
+The effect of a reset of one domain alone is listed below for every port.
+
+==========================================  ===================================  ===================================
+Ports                                       Core reset alone                     Ring reset alone
+==========================================  ===================================  ===================================
+``node_fill_ready``, ``ray_load_ready``     low from A until after D             no effect
+``request_ready``                           low from A until after D             rises if only ``request_enable``
+                                                                                 held it low
+``node_fill_*``, ``ray_load_*``,            ignored from A + 1 to D              no effect
+``request_*`` inputs
+``result_valid``                            low from A until a request accepted  no effect
+                                            after D is answered, an offer not
+                                            taken is withdrawn
+``result_data``                             not specified while valid is low     no effect
+``result_ready``                            ignored from A + 1 to D              no effect
+``ring_in_ready``                           no effect                            low from A until after D
+``ring_in_valid``, ``ring_in_data``         no effect                            ignored from A + 1 to D
+``ring_out_valid``                          no effect                            low from A until after D
+``ring_out_data``                           no effect                            not specified while valid is low
+``ring_out_ready``                          no effect                            ignored from A + 1 to D
+``scan_en``, ``scan_in``, ``scan_out``      no effect                            no effect
+==========================================  ===================================  ===================================
+
+8.5 First Access After a Reset
+------------------------------
+
+A transfer in the first cycle after a reset ends is handled as in normal
+operation. After a core reset, a fill beat, a ray load or a request accepted
+in that cycle takes effect, and the order rule of section 7.1 applies from
+that cycle on. A request accepted at the same edge as a ray load of its ray
+sees the new ray. After a ring reset, a packet accepted in that cycle is
+handled normally, and a read of ``CONTROL`` returns 0x3.

@@ -1,0 +1,545 @@
+..
+   ============================================================================
+   specification.rst : block plan, floorplan and clocking
+   ============================================================================
+
+==========================
+BULLHEAD-RTU Specification
+==========================
+
+1. Design
+=========
+
+BULLHEAD-RTU tests one ray against the eight child boxes of one BVH node in
+every cycle of core_clk (943 ps, 1.06 GHz). It is the ray-box test array of
+the ray-tracing unit in each SM, and the die carries 96 copies. The block is
+an ASAP7 hard macro built on two levels. The top level, ``bullhead_rtu``,
+holds the node buffer, the ray store, the transform, the sorter, the register
+ring and the distribution of clock, reset and hold. It places eight copies of
+one hardened partition, ``box_tile``, and each copy tests one child per cycle.
+
+A request names a ray slot and a node slot. The top reads the ray and the
+node, and computes per axis the FP24 scales and offsets that turn the node's
+8-bit child offsets into plane distances. These values travel on the ray bus,
+which runs through the eight tiles in a chain and is registered once in every
+tile, so tile k tests child k one cycle after tile k-1 tested child k-1. The
+chain follows the neighbour-to-neighbour operand forwarding of the HeartStream
+cluster (HeartStream: A 64-Core RISC-V Shared-Memory Cluster for
+Energy-Efficient B5G/6G AI-Enhanced O-RAN, section Systolic Execution and Data
+Movement), where the cores at the edge of the array fetch the operands and
+pass them from core to core instead of each core reading memory. The sorter
+follows the same chain. Each tile's hit is inserted into the running sorted
+list as it appears, and the list is complete one cycle after tile 7.
+
+The arithmetic, with the directed rounding that keeps every FP24 interval
+around the exact one, is specified in :doc:`arithmetic`. The ports, the data
+words and the outcome wherever requests meet are specified in
+:doc:`interface`, and the ring's registers in :doc:`registers`. The Python
+model in ``model/`` is the bit-exact reference for every result.
+
+The size parameter is ``NODE_ENTRIES`` (256, 512 or 768, planned 512). Every
+256 entries form one bank of three macros. The peak rate does not depend on
+it (section 8.3).
+
+2. Pipeline
+===========
+
+2.1 Stages
+----------
+
+The pipeline is counted in core_clk edges from the edge at which a request is
+accepted (edge 0), with k = 0 to 7 for the tiles. Its registers are listed in
+the following table.
+
+========  ====================================================  =====  ===============
+Edge      Register                                              Level  Place
+========  ====================================================  =====  ===============
+0         request input register (head of the request queue)    top    south band
+1         SRAM address and write data, captured by the macros   top    memory column
+2         node (512 used bits) and ray (256 bits) read data     top    memory column
+3         node and ray data beside the transform                top    south band
+4         FP32 differences, first half                          top    south band
+5         FP32 differences rounded down and up                  top    south band
+6         product trees                                         top    south band
+7         final adds and outward rounding to FP24               top    south band
+8 + k     hop register and child register of tile k             tile   tile k
+9 + k     multiply-add, first stage                             tile   tile k
+10 + k    multiply-add, second stage                            tile   tile k
+11 + k    multiply-add, third stage                             tile   tile k
+12 + k    interval test, hit register                           tile   tile k
+13 + k    sorter stage k inserts the hit of tile k              top    logic channel
+21        result register                                       top    south band
+========  ====================================================  =====  ===============
+
+Arbitration between reads and writes is done between edges 0 and 1. The
+result register drives ``result_valid`` after edge 21, and with
+``result_ready`` high the result is taken at edge 22. The latency is therefore
+22 cycles against the specification's bound of 29.
+
+The seven spare cycles are kept for stages that the first placement shows
+cannot close, such as the wires out of the memory column or the sorter's
+select. A stage added inside the tile costs one cycle, because it moves every
+tile's hit by the same amount. A second register in each hop would cost eight
+cycles and is not available.
+
+Child k must reach the north edge of tile k in time for edge 8 + k. Its 49
+bits (the 48-bit box and the child-valid bit) leave the edge 3 register and
+pass through 4 + k registers (edges 4 to 7 + k). The first four follow the
+transform in the south band and the rest stand in the logic channel beside
+tile k. A tile disabled in ``TILE_ENABLE`` receives its child-valid bit as 0,
+so it reports a miss and its multiply-add registers are not clocked.
+
+2.2 Stage Budget
+----------------
+
+Every stage must close at the slow corner (SS, 0.63 V, 100 C). The logic
+budget of one stage is derived below for a path between two scan flops
+(SDFHx1, RVT) with 20 ps of clock slew and about 3 fF of load.
+
+=========================================  =======
+Item                                        ps
+=========================================  =======
+Period                                          943
+Clock to output                                 -95
+Setup                                           -35
+Setup uncertainty                               -28
+Derate, 5% of the period                        -47
+Left for logic and wire                         738
+=========================================  =======
+
+At about 36 ps per gate level in RVT at SS, 738 ps holds about 20 levels. An
+FP32 difference with its directed rounding takes 28 to 36 levels, so it is
+split over edges 4 and 5. The product trees fill edge 6 and the final add with
+outward rounding fills edge 7. The tile's multiply-add (an 8 x 16-bit product
+added to an FP24 offset and rounded in one direction) takes three stages, and
+the interval test one. SLVT cells are kept for the stages that need them
+(section 8.4).
+
+3. Hold and Back-Pressure
+=========================
+
+A result that waits at the port stops the whole pipeline of both levels in
+the same cycle. The first-level hold register, in the south band beside the
+result pins, takes ``result_valid`` AND NOT ``result_ready``. It therefore
+never rises while no result is offered, and ``result_valid`` never waits on
+``result_ready``. It drives one second-level register in each region of the
+top and the ``hold`` port of every tile, where the tile registers it once.
+All second-level registers switch at the same edge, and each of them stops
+its region through the enables of the clock gates.
+
+The SRAM macros are a held stage as well. Their clock pins sit behind the
+hold clock gate, so a read in flight keeps its output until the release. The
+three input readies fall at the edge at which the holds rise, so no transfer
+is accepted into a held pipeline and no write reaches a held macro. Every
+clock gate enable includes the synchronous reset, so a held register still
+takes its reset.
+
+The sequence is shown below for a result first refused at edge n and taken
+at edge m.
+
+======  ============================================================================
+Edge    Event
+======  ============================================================================
+n       ``result_valid`` high and ``result_ready`` low, first-level hold rises
+n + 1   second-level holds rise and the three readies fall, last edge that advances
+n + 2   first held edge for every pipeline register and every macro
+m       the result is taken, first-level hold falls
+m + 1   second-level holds fall and the readies rise
+m + 2   the pipeline advances again
+======  ============================================================================
+
+Results still arrive at edges n and n + 1 while the head result waits, so the
+output holds the head and two more. The result buffer is therefore three
+results deep, the result register included.
+
+The hold tree reaches the eight tiles and the regions of the top across
+about 575 um in one cycle. It is the first path to read at placement.
+
+4. Memories
+===========
+
+The node buffer and the ray store use the seven macros listed below. The
+word layouts are given in :doc:`interface`, section 3.
+
+======================  ===========================================  =============================
+Memory                  Macros                                       Contents
+======================  ===========================================  =============================
+Node bank 0             A0, B0 ``fakeram7_256x256``, C0                nodes 0 to 255, 640 bits each
+                        ``fakeram_256x128``
+Node bank 1             A1, B1 ``fakeram7_256x256``, C1                nodes 256 to 511
+                        ``fakeram_256x128``
+Ray store               R ``fakeram7_256x256``                       256 rays, 256 bits each
+======================  ===========================================  =============================
+
+Node slot s is held in bank s / 256 at address s mod 256. Word bits 255 to 0
+are stored in macro A, bits 511 to 256 in macro B and bits 639 to 512 in
+macro C. Bits 639 to 512 are stored and never read by any function, so only
+the 512 used bits are registered after the read.
+
+A fill arrives as two 320-bit beats. Beat 0 is held in a 320-bit staging
+register, and the whole node is written in one cycle when beat 1 is accepted,
+because the macros have no write mask. The staging register is cleared by
+the core reset. The kit's simulation model of the macros ORs a write into the
+old word, so the project's own simulations use corrected models behind the
+same wrapper.
+
+Each macro has one port. The fill and ray-load ports each have one port
+register, in which a write waits for its turn with that port's ready low.
+The request queue has two entries, so a request that waits does not block the
+one behind it. Reads and writes reach each macro in the order in which they
+were accepted, and a write goes first when both were accepted at the same
+edge. A ray-load write meets every request, because every request reads the
+ray store. A fill write meets only requests for the same bank. What a
+requester sees in each case is specified in :doc:`interface`, section 7.
+
+The macro timing comes from typical-only Liberty views (218 ps read access,
+50 ps setup and hold). Sign-off derates such a view by 10%, and the macros
+are clocked 50 ps ahead of the registers that drive them (section 6). The
+two stages around the macros then come out as follows. Both figures are
+estimates.
+
+==========================================  ===========  ===========
+Item (ps)                                   Edge 0 to 1  Edge 1 to 2
+==========================================  ===========  ===========
+Period                                              943          943
+Macro clock 50 ps early                             -50          +50
+Clock to output (flop, or macro + 10%)              -95         -240
+Setup (macro + 10%, or flop)                        -55          -35
+Setup uncertainty                                   -28          -28
+Derate, 5% of the period                            -47          -47
+Left for logic and wire                             668          643
+==========================================  ===========  ===========
+
+The early clock also gives the macro inputs their hold without buffers. At
+the fast corner a driving flop's clock to output is about 40 ps, so the
+margin is 50 + 40 - 55 (hold + 10%) - 8 (hold uncertainty), about 27 ps before
+any wire. This is also an estimate.
+
+5. Clocks, Resets and Modes
+===========================
+
+5.1 Clocks
+----------
+
+The block has two clocks, listed below. Timing is signed off in every mode at
+the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C).
+
+============  ==========  ==========  ===================  ========================
+Clock         ``func``    ``shift``   Uncertainty          Drives
+============  ==========  ==========  ===================  ========================
+``core_clk``  943 ps      5 ns        28 ps setup, 8 hold  datapath, all core ports
+``ring_clk``  4 ns        5 ns        28 ps setup, 8 hold  register ring only
+============  ==========  ==========  ===================  ========================
+
+The two clocks are asynchronous to each other, and only the enables and the
+counter snapshot cross between them. The enables of ``CONTROL`` and ``TILE_ENABLE`` cross to core_clk
+through two-flop synchronizers and arrive within 4 core cycles. Counter values
+cross to ring_clk as a snapshot that is held stable under a request and
+acknowledge handshake. The handshake returns to idle on both sides whichever
+domain is reset, and a snapshot taken while the core domain is in reset reads
+zero.
+
+5.2 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. A
+two-flop synchronizer brings each into its domain, and inside the domain the
+reset acts synchronously, because ASAP7 scan flops have no asynchronous
+reset. The clocks must therefore run during reset. The top passes the
+synchronized core reset to the tiles through one more register beside them,
+so the tiles enter and leave reset one cycle after the top. The first request
+after a reset reaches tile 0 at edge 8 after its acceptance, so this delay is
+never seen at a port.
+
+Every ready output is its register ANDed with NOT its domain's synchronized
+reset, and so are ``result_valid`` and ``ring_out_valid``. No port transfers
+while the logic behind it is in reset. What a reset of one domain alone does
+at every port is specified in :doc:`interface`, section 8.
+
+5.3 Modes and Scan
+------------------
+
+The block has two modes. In ``func`` the clocks run at their periods above
+and ``scan_en`` is 0. In ``shift`` both clocks run at 5 ns (200 MHz),
+``scan_en`` is 1 and every clock gate is open, because each gate's test
+enable is ``scan_en``. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the
+``clock_gate`` wrapper, one for each enable of a register group. Synchronizers
+and SRAMs are behind wrappers as well.
+
+Scan is full, with nine chains in the block. Each chain holds flops of one
+clock only. The chains and their estimated lengths are listed below.
+
+=======  =============  ==============================================  ===============
+Chain    Clock          Contents                                        Flops (about)
+=======  =============  ==============================================  ===============
+0 to 3   ``core_clk``   tile flops, through tiles 0 to 7 in bus order   2,800 each
+4 to 7   ``core_clk``   the top's own core flops                        2,300 each
+8        ``ring_clk``   ring flops                                      300
+=======  =============  ==============================================  ===============
+
+A tile's four chains enter on its west edge and leave on its east edge at
+the same offsets as its ray bus. The longest chain shifts in about 14 us at
+5 ns.
+
+6. Clock Tree Budget
+====================
+
+The tree is planned on two levels. The top's tree reaches the eight tile
+clock pins at about 220 ps, within 40 ps of each other (200 to 240 ps). Each
+tile's own tree is planned at 280 ps with 50 ps of skew (255 to 305 ps), so
+tile flops see 455 to 545 ps. The top delays its own flops and hold
+registers to the same mean of 500 ps, and the port registers are kept close
+to that mean, because port budgets count from the mean clock arrival. The
+SRAM clock pins are clocked about 50 ps ahead of the registers that drive
+them, at about 450 ps, which gives the macro inputs their hold without buffer
+chains (section 4). The budget against the specification's limits is shown
+below.
+
+==================================================  ==========  =======  ========
+Item                                                Planned     Limit    Margin
+==================================================  ==========  =======  ========
+Tile insertion                                      280 ps      350 ps   70 ps
+Tile skew                                           50 ps       80 ps    30 ps
+Block insertion, mean                               500 ps      595 ps   95 ps
+Block insertion, latest register                    545 ps      595 ps   50 ps
+Block skew across the hierarchy (40 + 50)           90 ps       100 ps   10 ps
+Block spread including the SRAM clock pins          95 ps       100 ps   5 ps
+==================================================  ==========  =======  ========
+
+Skew across the hierarchy is measured by the project's own script on flat
+timing, because the sign-off of the top counts only the top's own registers.
+
+7. Port Timing Budgets
+======================
+
+Each budget below is the time that the outside world takes, counted from the
+mean clock arrival at the port registers. It applies to the inputs and the
+outputs of its interface alike. Every port is driven by ``BUFx4_ASAP7_75t_R``
+and loaded with 5 fF in the constraints. The table also gives the time left
+inside the block before the 5% derate. An input loses the setup (35 ps) and
+the setup uncertainty (28 ps), and an output loses the clock to output
+(95 ps) and the uncertainty.
+
+=============================  =======  ===========  =============  ================
+Ports                          Clock    Budget       Left, input    Left, output
+=============================  =======  ===========  =============  ================
+``request_*``                  core     380 ps       500 ps         440 ps
+``ray_load_*``                 core     425 ps       455 ps         395 ps
+``node_fill_*``                core     515 ps       365 ps         305 ps
+``result_*``                   core     380 ps       500 ps         440 ps
+``ring_in_*``, ``ring_out_*``  ring     2.0 ns       1,937 ps       1,877 ps
+every port in ``shift``        both     2.0 ns       2,937 ps       2,877 ps
+=============================  =======  ===========  =============  ================
+
+The node fill has the least time inside because the cache sits across the SM.
+Its port registers therefore stand directly over the fill pins, under the
+memory column. The tile's own budgets are given with its ports in
+:doc:`interface`, section 5.
+
+8. Sizes
+========
+
+8.1 Cell Counts
+---------------
+
+The estimates below are checked at the first synthesis of each level. The
+locked sign-off ceiling of each level is twice the specification's estimate.
+
+=============================  =========================  ===============  =========
+Level                          Cells                      Flops            Ceiling
+=============================  =========================  ===============  =========
+``box_tile``                   24,000                     about 1,400      48,000
+``bullhead_rtu``, own logic    20,000 specified,          about 9,600      40,000
+                               about 30,000 planned
+Whole block                    212,000 specified,
+                               222,000 planned
+=============================  =========================  ===============  =========
+
+The top's own logic grew in review. Outward rounding from a directed
+difference doubles the transform's products, and the registers that the plan
+names come to about 9,600 flops, as counted below.
+
+=====================================================  ===========
+Top register group                                     Flops
+=====================================================  ===========
+Child delay line, 49 bits in 4 + k registers            2,940
+Read registers at edges 2 and 3, 768 bits each          1,536
+Transform stages, edges 4 to 7                          about 1,800
+Sorter lists and the ray slot beside them               about 1,200
+Result buffer, 3 x 233 bits                             699
+Port registers and fill staging                         about 950
+Ring stage, ring registers, counters, synchronizers     about 500
+Total                                                   about 9,600
+=====================================================  ===========
+
+The review counted 2,548 flops for the child delay line. Counting a register
+at every edge from 4 to 7 + k gives 2,940. The planned 30,000 cells leave
+10,000 below the top's ceiling, and the count at the first synthesis decides
+whether the plan is corrected.
+
+8.2 Tile Area
+-------------
+
+The tile area follows from its cell estimate at 60% utilization. A scan flop
+(SDFHx1) takes 1.35 x 0.27 um, or 0.365 um2. The remaining cells average
+about 0.089 um2, the size of a two-input cell of about 0.33 um width.
+
+==============================================  ==========
+Item                                            um2
+==============================================  ==========
+1,400 flops x 0.365                             510
+22,600 other cells x 0.089                      2,011
+Cell area                                       2,521
+Core at 60% utilization                         4,202
+Planned core, 65 x 65 um                        4,225
+==============================================  ==========
+
+The west and east edges each carry 347 pins (the 343 ray bus pins and 4 scan
+pins). Over 65 um that is one pin every 187 nm, close to every fourth M4
+track. The north edge carries 79 pins.
+
+8.3 Node Entries
+----------------
+
+``NODE_ENTRIES`` moves the macro count, the memory column and the width of
+the node slot ports, as listed below. SRAM power is taken at 6 mW for each
+256x256 and 3.5 mW for each 256x128, the ray store included.
+
+=============  =====  ==============  ==========  ===========  ==========  ===============
+Entries        Banks  Macros          Slot bits   SRAM power   Macro area  Column height
+=============  =====  ==============  ==========  ===========  ==========  ===============
+256            1      3 + 1 ray       8           21.5 mW      9,783 um2   84 um
+512 (planned)  2      6 + 1 ray       9           37.0 mW      16,774 um2  168 um
+768            3      9 + 1 ray       10          52.5 mW      23,764 um2  252 um
+=============  =====  ==============  ==========  ===========  ==========  ===============
+
+The peak rate is one request per cycle at every size. The sustained rate on
+the reference workload follows node residency. With fewer entries more of a
+traversal's nodes must be refilled, and each refill takes two fill beats and
+delays requests to its bank. At 256 entries the outline keeps its size,
+because the tile rows set the width. At 768 the column needs about 312 um of
+height with its strips, so the outline grows to about 470 x 315 um and the
+floorplan is redone.
+
+8.4 SLVT
+--------
+
+SLVT cells are at most 25% of each level, counted by the project's own
+script on the synthesized and the placed netlist. The cap holds leakage down
+across 96 copies. SLVT is spent first on the hop register's fan-out to the
+east pins and the six multiply-adds, on the sorter's select and on the
+transform's adders.
+
+9. Floorplan
+============
+
+The positions, pin offsets and power grid are derived in :doc:`floorplan`.
+This section gives the outline and the reasons for it.
+
+The tile is 65 x 65 um. The hop register sits near the west edge and feeds
+both the east edge and the six multiply-adds. The multiply-adds fill the
+middle, and the interval test and hit register sit under the north edge.
+Signals and supplies stay on M1 to M5, and the supply pins are M5 straps
+across the tile.
+
+The block is a rectangle of about 470 x 230 um. Its layout is sketched
+below.
+
+::
+
+   +--------------------------------------------------------------------+
+   | ring and top logic        | T7 <- T6 <- T5 <- T4   (R180)          |
+   |---------------------------| sorter stages 7..4, child skew      ---|<- bus turns
+   | A1 B1 C1   (bank 1)       | sorter stages 0..3, child skew      ---|   at east end
+   |                           | T0 -> T1 -> T2 -> T3   (R0)            |
+   | A0 B0 C0 R (bank 0, ray)  |----------------------------------------|
+   |                           | transform, request, hold root, skid    |
+   +--------------------------------------------------------------------+
+     node fill   ray load   result   request                (south pins)
+
+The memory column stands at the west, two macros high, with its pins facing
+east to the transform and a pin channel of about 10 um on each macro's pin
+edge. The tiles form two rows of four with plain channels of at most 10 um.
+The south row is placed R0 and carries the bus from west to east. The north
+row is placed R180, so the bus turns north at the east end and returns west.
+Both rows face their north edges into a logic channel of about 25 um, which
+holds the sorter stages, the child skew registers and the clock spine to the
+eight tile clock pins. The band under the tiles holds the transform, the
+request logic, the hold root and the result buffer beside the south pins.
+The ring enters at the west edge and leaves at the east edge at the same
+offset.
+
+The bus turn at the east end is the longest hop. Because the north row is
+rotated, it runs 25 to 155 um north from tile 3's east pins to tile 4's
+input pins, plus the turn itself, about 175 um at most. The tile budgets
+leave 135 ps between two hop registers (:doc:`interface`, section 5.1), and
+the turn is the hop to read first at placement.
+
+The outline is derived as follows.
+
+=========================================================  ===========
+Item                                                       um
+=========================================================  ===========
+Bank 0 row, 3 x 33.25 + 16.72                              116.5
+Four pin channels of 10 um                                 40
+Tile rows, 4 x 65 + 3 x 10                                 290
+Bus turn and margin at the east end                        about 20
+Width                                                      about 470
+Two macro rows, 2 x 84                                     168
+Ring and top logic strip above the column                  about 40
+South pin band and port registers                          about 20
+Height, west side                                          about 228
+Tile rows and logic channel, 2 x 65 + 25                   155
+Band under the tiles                                       about 75
+Height                                                     230
+=========================================================  ===========
+
+The width is set by the column and the tile rows, and the 2:1 shape then
+asks for about 235 um of height, which the west side needs anyway. The
+outline is 108,100 um2. The macros take 16,774 um2 and the tiles 33,800 um2.
+The top's own cells come to about 5,300 um2 (9,600 flops and 20,400 other
+cells at the sizes of section 8.2), about a tenth of the area left to the
+top. That room carries the wide buses (about 850 south pins, the 768 read
+bits from the column to the transform and the 342-bit ray bus) and the
+repeaters of the hold tree.
+
+Signals route up to M7. M8 and M9 carry only the supplies. The top joins the
+tiles' M5 supply pins through M6 straps and the macros' M4 pins through M5
+straps.
+
+10. Power and IR Drop
+=====================
+
+The static IR-drop limit of 3% on each rail is shared between the levels,
+because their drops add. The tile takes 0.75% and the top 2.25%. The tile is
+small and is fed over all of its M5 straps, while the top carries the current
+of the whole block from the bumps and feeds the memory column.
+
+The SRAMs set the highest current density. The specification's power figures
+and the macro sizes give the densities below.
+
+============================================  ================  =========  ========  =========
+Area                                          Size (um)         um2        mW        W/mm2
+============================================  ================  =========  ========  =========
+``fakeram7_256x256``                          33.25 x 84        2,793.0    6.0       2.15
+``fakeram_256x128``                           16.72 x 84        1,404.5    3.5       2.49
+Bank 0 row with the ray store, macros only    116.47 x 84       9,783.5    21.5      2.20
+Bank 1 row, macros only                       83.22 x 84        6,990.5    15.5      2.22
+Bank 0 row with its pin channels              156.47 x 84       13,143.5   21.5      1.64
+Bank 1 row with its pin channels              113.22 x 84       9,510.5    15.5      1.63
+============================================  ================  =========  ========  =========
+
+The top's rails are fed at the bumps over the block, taken as 16 um pads at
+a 50 um pitch for each rail. Each pad is modelled by the feed points on the
+M9 straps under it rather than by one point. The outline holds about 36 pad
+sites of each rail, about ten of them over the memory column.
+
+The review's reference point is a drop of 2.7% at 1.6 W/mm2 with one feed
+point per bump at this pitch. Scaled to the column, that is about 2.8% over
+the rows with their channels and 3.7% over the macro bodies, against the
+top's 2.25%. The column must therefore come in at about 60% of the scaled
+figure over the macro bodies.
+The pad model and a denser M8 and M9 over the column are planned for this,
+and the result is read at the top's first static IR run. The power figures
+rest on the specification's assumption for the SRAMs, so every figure in
+this section is an estimate.
