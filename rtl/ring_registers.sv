@@ -1,0 +1,126 @@
+// ============================================================================
+// ring_registers.sv : ring control and snapshot registers
+// ============================================================================
+
+module ring_registers (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic         access_write,
+  input  logic [6:0]   access_address,
+  input  logic [31:0]  access_data,
+  output logic [31:0]  read_data,
+  output logic         snapshot_write,
+
+  input  logic         capture_counters,
+  input  logic         capture_zero,
+  input  logic [191:0] held_counters,
+
+  output logic [1:0]   control,
+  output logic [7:0]   tile_enable
+);
+
+  // Register map
+  localparam logic [6:0] CONTROL_ADDRESS     = 7'h00;
+  localparam logic [6:0] TILE_ENABLE_ADDRESS = 7'h01;
+  localparam logic [6:0] SNAPSHOT_ADDRESS    = 7'h02;
+  localparam logic [6:0] REQUESTS_ADDRESS    = 7'h10;
+  localparam logic [6:0] RESULTS_ADDRESS     = 7'h11;
+  localparam logic [6:0] HITS_ADDRESS        = 7'h12;
+  localparam logic [6:0] HOLD_CYCLES_ADDRESS = 7'h13;
+  localparam logic [6:0] NODE_FILLS_ADDRESS  = 7'h14;
+  localparam logic [6:0] RAY_LOADS_ADDRESS   = 7'h15;
+
+  logic control_write;
+  logic tile_enable_write;
+
+  assign control_write     = access_write && (access_address == CONTROL_ADDRESS);
+  assign tile_enable_write = access_write && (access_address == TILE_ENABLE_ADDRESS);
+  assign snapshot_write    = access_write && (access_address == SNAPSHOT_ADDRESS);
+
+  // CONTROL
+  logic control_enable;
+  logic control_clock;
+
+  assign control_enable = reset || control_write;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
+    if (reset) begin
+      control <= 2'b11;
+    end else begin
+      control <= access_data[1:0];
+    end
+  end
+
+  // TILE_ENABLE
+  logic tile_enable_enable;
+  logic tile_enable_clock;
+
+  assign tile_enable_enable = reset || tile_enable_write;
+
+  clock_gate u_tile_enable_gate (
+    .clk         (clk),
+    .enable      (tile_enable_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tile_enable_clock)
+  );
+
+  always_ff @(posedge tile_enable_clock) begin
+    if (reset) begin
+      tile_enable <= 8'hFF;
+    end else begin
+      tile_enable <= access_data[7:0];
+    end
+  end
+
+  // Snapshot registers
+  logic [31:0] snapshot [6];
+  logic        snapshot_enable;
+  logic        snapshot_clock;
+
+  assign snapshot_enable = reset || capture_counters || capture_zero;
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_enable),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clock)
+  );
+
+  // held_counters comes from the core domain. It is sampled only with
+  // capture_counters, which follows the synchronized acknowledge, so it is
+  // stable here.
+  always_ff @(posedge snapshot_clock) begin
+    for (int i = 0; i < 6; i++) begin
+      if (reset || capture_zero) begin
+        snapshot[i] <= 32'd0;
+      end else begin
+        snapshot[i] <= held_counters[32*i +: 32];
+      end
+    end
+  end
+
+  // Read multiplexer
+  always_comb begin
+    case (access_address)
+      CONTROL_ADDRESS:     read_data = {30'd0, control};
+      TILE_ENABLE_ADDRESS: read_data = {24'd0, tile_enable};
+      REQUESTS_ADDRESS:    read_data = snapshot[0];
+      RESULTS_ADDRESS:     read_data = snapshot[1];
+      HITS_ADDRESS:        read_data = snapshot[2];
+      HOLD_CYCLES_ADDRESS: read_data = snapshot[3];
+      NODE_FILLS_ADDRESS:  read_data = snapshot[4];
+      RAY_LOADS_ADDRESS:   read_data = snapshot[5];
+      default:             read_data = 32'd0;
+    endcase
+  end
+
+endmodule
