@@ -74,7 +74,8 @@
       "+test=random +seed=2",
       "+test=random +seed=3"
     ],
-    "instance": "dut.g_tile[0].u_tile"
+    "instance": "dut.g_tile[0].u_tile",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/bullhead_model.py",
