@@ -21,6 +21,7 @@ module result_buffer (
   // pipeline can still deliver after result_valid meets a low result_ready:
   // one at that edge and one at the next, before the second-level holds stop
   // the sorter.
+  logic         head_valid;
   logic         first_valid;
   logic         second_valid;
   logic [231:0] first_data;
@@ -35,28 +36,32 @@ module result_buffer (
   logic         first_clk;
   logic         second_clk;
 
+  // The offer is withdrawn while the domain is in reset, so no result is
+  // taken from logic that is being cleared.
+  assign result_valid = head_valid & ~core_reset;
+
   assign push      = in_valid & ~hold;
   assign pop       = result_valid & result_ready;
   assign delivered = pop;
 
   // Entry moves
-  assign head_load   = pop | ~result_valid;
-  assign first_load  = pop ? first_valid : (~first_valid & result_valid & push);
+  assign head_load   = pop | ~head_valid;
+  assign first_load  = pop ? first_valid : (~first_valid & head_valid & push);
   assign second_load = push & (pop ? second_valid : first_valid);
 
   // Valid bits
   always_ff @(posedge valid_clk) begin
     if (core_reset) begin
-      result_valid <= 1'b0;
+      head_valid   <= 1'b0;
       first_valid  <= 1'b0;
       second_valid <= 1'b0;
     end else if (pop) begin
-      result_valid <= first_valid | push;
+      head_valid   <= first_valid | push;
       first_valid  <= second_valid | (first_valid & push);
       second_valid <= second_valid & push;
     end else begin
-      result_valid <= result_valid | push;
-      first_valid  <= first_valid | (result_valid & push);
+      head_valid   <= head_valid | push;
+      first_valid  <= first_valid | (head_valid & push);
       second_valid <= second_valid | (first_valid & push);
     end
   end
