@@ -284,14 +284,17 @@ File                         Lines  Digits  Content
 ===========================  =====  ======  ============================================
 
 In ``pairs_RN.hex``, R is the ray set and N the node set (aa, ab, ba, bb), and
-every tile is enabled. The first 560 lines of ``pairs_aa.hex`` test every edge
+every tile is enabled. The first 620 lines of ``pairs_aa.hex`` test every edge
 ray against every edge node, ray-major. The other lines are random pairs over
 all slots. A tile vector places ``ray_bus`` at [415:74], ``child_valid`` at
 [73], ``child_box`` at [72:25], ``hit`` at [24] and ``hit_distance`` at
 [23:0]. Its first 1167 lines are built around the multiply-add rules, the
 flagged-axis map and the limits, and the rest come from ray-node pairs.
 Random rays of set a aim at a central region that the random nodes of set a
-cover, so about 44% of their lanes hit.
+cover, so about 45% of their lanes hit. A quarter of the random rays in each
+set start near that centre, inside most boxes, with tmin at -inf or below
+zero. Their entry distances are negative on every axis, so the rounding of
+negative entries is exercised in every tile.
 
 The edge rays occupy the first slots of ray set a as listed below.
 
@@ -326,6 +329,9 @@ Slot  Content
 25    origin on the entry plane of node 17 child 0, entry 0
 26    rdir near the exponent ends (2^-126, 2^127, -1.5 x 2^-126)
 27    rdir -3 x 2^126 on every axis with tmin -inf, entries -inf
+28    origin inside every box of nodes 10 and 16, tmin -inf, z entry nearest
+29    origin inside every box of node 10, tmin -60, x entry nearest
+30    x origin -(2 - 2^-23), rdir x 2 - 2^-23, upper x offset 4.0 on node 0
 ====  ===========================================================================
 
 The edge nodes occupy the first slots of node set a as listed below.

@@ -59,7 +59,7 @@ cover.
        each plane distance to the infinity of its sign (NaN for a plane
        through the origin).
      - ``model/test_model.py`` (this case, zero and -0 directions in about
-       10% of draws), ``test=fp_edges`` (one hit, child 0, entry 9.0)
+       10% of draws), ``test=floating_point`` (one hit, child 0, entry 9.0)
    * - R3
      - Node x origin -1024, exponent 3, child lower offset 125 (box edge at
        -24), ray x origin -24 - 2^-6 + 2^-16, reciprocal direction 1, tmax
@@ -71,7 +71,7 @@ cover.
      - The FP32 difference is formed rounded down and rounded up, and each
        offset is rounded outward from a product that bounds the exact one.
      - ``model/test_model.py`` (this case and two more as fixed cases, draws
-       biased toward large origin differences), ``test=fp_edges``
+       biased toward large origin differences), ``test=floating_point``
    * - R4
      - A 256x256 at 6 mW draws 2.15 W/mm2 and the bank 0 row about 2.2 W/mm2.
        Scaled from 2.7% at 1.6 W/mm2 with one feed point per bump, the memory
@@ -144,7 +144,7 @@ cover.
      - ``ring_in_ready`` (west) and ``ring_out_ready`` (east) are matched
        twins, so a ring reset holds the upstream SM.
      - ``test=ring_reset`` (reset pulses during ring writes and reads),
-       ``test=ring_access`` (an access in the first cycle after)
+       ``test=registers`` (an access in the first cycle after)
 
 3. Smaller Points
 =================
@@ -167,7 +167,7 @@ plan.
      - ``test=core_reset`` with the reset asserted during a hold
    * - Directed rounding often gives zero entries. The design produces only
        +0 for a zero, so the sort never has to order -0 against +0.
-     - ``model/test_model.py``, ``test=fp_edges``
+     - ``model/test_model.py``, ``test=floating_point``
    * - A fill's two beats are consecutive transfers of the fill port.
      - ``test=collisions``
    * - The kit's SRAM simulation model ORs a write into the old word, so the

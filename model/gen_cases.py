@@ -66,7 +66,7 @@ def box(lower, upper):
 
 
 # ============================================================================
-# Edge-case rays, set a slots 0 to 27
+# Edge-case rays, set a slots 0 to 30
 # ============================================================================
 #
 #  slot  content
@@ -98,11 +98,20 @@ def box(lower, upper):
 #  25    origin on the entry plane of node 17 child 0 (entry 0)
 #  26    rdir near the exponent ends (2^-126, 2^127, -1.5 x 2^-126)
 #  27    rdir -3 x 2^126 on every axis, tmin -inf (entries -inf)
+#  28    origin inside every box of nodes 10 and 16, tmin -inf, z entry nearest
+#  29    origin inside every box of node 10, tmin -60, x entry nearest
+#  30    x origin -(2 - 2^-23), rdir x 2 - 2^-23 (offset rounds up to the next binade)
+
+def unit_reciprocals(direction):
+    length = math.sqrt(sum(component * component for component in direction))
+    return [f32_nearest(length / component) for component in direction]
+
 
 def edge_rays():
     inf, minf = POSITIVE_INF, NEGATIVE_INF
     one, minus_one = f32(1), f32(-1)
     inside = f32(100)
+    below_two = f32(Fraction(2) - Fraction(1, 2 ** 23))
     return [
         ray([f32(5), f32(5), f32(10)], [inf, inf, minus_one], f32(0), f32(1000)),
         ray([f32(Fraction(-24) - Fraction(1, 64) + Fraction(1, 65536)), inside, inside],
@@ -142,6 +151,11 @@ def edge_rays():
         ray([f32(-40), f32(40), f32(-2)], [f32(2 ** -126), f32(2 ** 127), f32(-1.5 * 2 ** -126)],
             f32(0), POSITIVE_INF),
         ray([f32(10), f32(10), f32(10)], [HUGE | 0x80000000] * 3, NEGATIVE_INF, f32(1000)),
+        ray([f32_nearest(0.6), f32_nearest(0.3), f32_nearest(0.9)],
+            unit_reciprocals([0.25, -0.35, 0.9]), NEGATIVE_INF, POSITIVE_INF),
+        ray([f32_nearest(-0.3), f32_nearest(0.65), f32_nearest(-0.25)],
+            unit_reciprocals([-0.8, 0.45, -0.3]), f32(-60), f32(1000)),
+        ray([below_two | 0x80000000, f32(5), f32(0.5)], [below_two, inf, inf], f32(0), f32(1000)),
     ]
 
 
@@ -289,6 +303,29 @@ def aimed_ray(generator, focus):
     return model.ray_word(origin_bits, reciprocal_bits, tmin, tmax)
 
 
+# Origins near the scene centre lie inside most boxes, so their entry
+# distances are negative and show only under a negative or -inf tmin.
+def inside_ray(generator):
+    origin_bits = [f32_nearest(generator.gauss(0, 1.5)) for _ in range(3)]
+    while True:
+        direction = [generator.gauss(0, 1) for _ in range(3)]
+        if min(abs(component) for component in direction) > 1e-3:
+            break
+    reciprocal_bits = unit_reciprocals(direction)
+    if generator.random() < 0.08:
+        reciprocal_bits[generator.randrange(3)] = generator.choice([POSITIVE_INF, NEGATIVE_INF])
+
+    limit_draw = generator.random()
+    if limit_draw < 0.45:
+        tmin = NEGATIVE_INF
+    elif limit_draw < 0.90:
+        tmin = f32_nearest(-generator.uniform(0.25, 80))
+    else:
+        tmin = f32_nearest(-generator.uniform(0, 0.05))
+    tmax = generator.choice([POSITIVE_INF, f32(1e4), f32_nearest(generator.uniform(0.5, 40))])
+    return model.ray_word(origin_bits, reciprocal_bits, tmin, tmax)
+
+
 def wild_ray(generator):
     word = aimed_ray(generator, 40)
     fields = model.ray_fields(word)
@@ -359,15 +396,21 @@ def wild_node(generator):
 def ray_set_a(generator):
     rays = edge_rays()
     while len(rays) < RAY_SLOTS:
-        rays.append(aimed_ray(generator, 10))
+        if generator.random() < 0.25:
+            rays.append(inside_ray(generator))
+        else:
+            rays.append(aimed_ray(generator, 10))
     return rays
 
 
 def ray_set_b(generator):
     rays = []
     while len(rays) < RAY_SLOTS:
-        if generator.random() < 0.25:
+        draw = generator.random()
+        if draw < 0.20:
             rays.append(wild_ray(generator))
+        elif draw < 0.45:
+            rays.append(inside_ray(generator))
         else:
             rays.append(aimed_ray(generator, 20))
     return rays

@@ -51,3 +51,11 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 # ------------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "snapshot_requester"
+text   = ["default: begin"]
+reason = "reset loads FLUSH_START and every arm moves to one of the five state codes, so the default arm is never reached"

@@ -15,6 +15,8 @@ module bullhead_rtu_tb;
   localparam int NODE_SLOTS  = 512;
   localparam int PAIR_LINES  = 4096;
   localparam int PAIR_FILES  = 4;
+  localparam int EDGE_RAYS   = 31;
+  localparam int EDGE_NODES  = 20;
 
   localparam int SET_A       = 0;
   localparam int SET_B       = 1;
@@ -2389,20 +2391,20 @@ module bullhead_rtu_tb;
     check_vector_lane(3, 3, {1'b1, 3'd0, 24'h0}, 1'b1, "R3 case 3");
     check_vector_lane(4, 4, {1'b1, 3'd0, 24'h0}, 1'b1, "R3 case 1 mirrored");
 
-    queue_rays(0, 28, SET_A);
-    queue_nodes(0, 20, SET_A);
+    queue_rays(0, EDGE_RAYS, SET_A);
+    queue_nodes(0, EDGE_NODES, SET_A);
     load_and_wait(400);
 
     // every pair of the edge rays and edge nodes, twice, the second time under back-pressure
     request_mode = SOURCE_LIST;
     for (int pass = 0; pass < 2; pass++)
-      for (int ray = 0; ray < 28; ray++)
-        for (int node = 0; node < 20; node++) begin
+      for (int ray = 0; ray < EDGE_RAYS; ray++)
+        for (int node = 0; node < EDGE_NODES; node++) begin
           request_list_ray.push_back(ray);
           request_list_node.push_back(node);
         end
     receiver_mode = RECEIVER_READY;
-    core_cycles(28 * 20 + 10);
+    core_cycles(EDGE_RAYS * EDGE_NODES + 10);
     receiver_mode = RECEIVER_RANDOM;
     receiver_stall_percent = 10;
     while (request_list_ray.size() > 0)
