@@ -22,6 +22,53 @@ name = "shift"
 sdc  = ["constraints/box_tile_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# The tile's budgets are derived from the block's in the constraints document,
+# section on the tile; they are the tile's own and are not locked.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.30]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["ray_in_*", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+
+[[timing.port]]
+name      = ["child_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["hit*"]
+modes     = ["func"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = ["hold"]
+modes     = ["func"]
+input_ns  = [0.0, 0.80]
+
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["func"]
+input_ns  = [0.0, 1.30]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]
