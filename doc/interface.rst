@@ -79,7 +79,7 @@ ignored and ``scan_out`` is not specified.
 
 A transfer takes place at a rising edge of the port's clock at which valid
 and ready are both high. Every output is driven by a register, or by a
-register ANDed with NOT the synchronized reset of its domain, so no output
+register ANDed with NOT the reset of its domain, so no output
 depends on an input within the same cycle. A ready never waits for valid, and
 ``result_valid`` never waits for ``result_ready``. A receiver that raises
 ``result_ready`` only after it sees ``result_valid`` therefore works.
@@ -407,9 +407,15 @@ domain's clock is always captured. A shorter pulse may be missed, and the
 domain then resets fully or not at all.
 
 From just after edge A, every ready and valid output of the domain is low.
-Each ready rises again just after edge D or edge D + 1, and the domain
-counts as in reset for section 2.2 until then. No transfer therefore takes
-place at edges A + 1 to D. The first cycle after a reset ends is the first
+In the ring domain, each ready rises again just after edge D or edge D + 1.
+In the core domain, the logic behind the ports takes its reset from a
+registered copy of the synchronized reset, so it is reset at edges A + 2 to
+D + 1, one edge later than the synchronized reset at both ends. The core
+readies are formed from registers of that logic and rise again just after
+edge D + 2 at the earliest, once the logic has left reset. The domain counts
+as in reset for section 2.2 until its readies rise. No transfer therefore
+takes place at edges A + 1 to D in the ring domain, or at edges A + 1 to
+D + 2 in the core domain. The first cycle after a reset ends is the first
 cycle after D in which the port's ready is high again.
 
 8.2 Core Reset Alone
@@ -422,7 +428,8 @@ edge A is discarded without a result. These include the requests accepted at
 the edges after the fall of ``core_rst_n`` up to and including edge A. A
 result offered and not taken at edge A is withdrawn.
 
-A fill or ray load accepted before edge A may or may not reach its macro.
+A fill or ray load accepted up to and including edge A may or may not reach
+its macro.
 The macros are not cleared, but their contents after a core reset are not
 specified, so every node and ray is written again before a request uses it.
 
@@ -454,16 +461,16 @@ The effect of a reset of one domain alone is listed below for every port.
 ==========================================  ===================================  ===================================
 Ports                                       Core reset alone                     Ring reset alone
 ==========================================  ===================================  ===================================
-``node_fill_ready``, ``ray_load_ready``     low from A until after D             no effect
-``request_ready``                           low from A until after D             rises if only ``request_enable``
+``node_fill_ready``, ``ray_load_ready``     low from A until after D + 2         no effect
+``request_ready``                           low from A until after D + 2         rises if only ``request_enable``
                                                                                  held it low
-``node_fill_*``, ``ray_load_*``,            ignored from A + 1 to D              no effect
+``node_fill_*``, ``ray_load_*``,            ignored from A + 1 to D + 2          no effect
 ``request_*`` inputs
 ``result_valid``                            low from A until a request accepted  no effect
                                             after D is answered, an offer not
                                             taken is withdrawn
 ``result_data``                             not specified while valid is low     no effect
-``result_ready``                            ignored from A + 1 to D              no effect
+``result_ready``                            ignored from A + 1 to D + 2          no effect
 ``ring_in_ready``                           no effect                            low from A until after D
 ``ring_in_valid``, ``ring_in_data``         no effect                            ignored from A + 1 to D
 ``ring_out_valid``                          no effect                            low from A until after D

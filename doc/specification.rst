@@ -245,16 +245,38 @@ zero.
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. A
 two-flop synchronizer brings each into its domain, and inside the domain the
 reset acts synchronously, because ASAP7 scan flops have no asynchronous
-reset. The clocks must therefore run during reset. The top passes the
-synchronized core reset to the tiles through one more register beside them,
-so the tiles enter and leave reset one cycle after the top. The first request
-after a reset reaches tile 0 at edge 8 after its acceptance, so this delay is
-never seen at a port.
+reset. The clocks must therefore run during reset.
 
-Every ready output is its register ANDed with NOT its domain's synchronized
-reset, and so are ``result_valid`` and ``ring_out_valid``. No port transfers
-while the logic behind it is in reset. What a reset of one domain alone does
-at every port is specified in :doc:`interface`, section 8.
+The synchronized core reset drives only the port gating below and the
+register ring. It is registered once more for each region of the top, and
+each copy resets its own region's registers and clock gate enables. The
+regions are listed below.
+
+==========================  ===================  ==========================================================
+Region                      Reset copy           Modules
+==========================  ===================  ==========================================================
+memory column and ports     ``memory_reset``     arbiter, request queue, fill port, read register
+transform band              ``transform_reset``  transform input register, ray transform
+logic channel               ``channel_reset``    child and slot delay lines, sorter stages
+result and events           ``result_reset``     result buffer, event register, hold registers
+tiles                       ``tile_reset_n``     box tiles (active low, registered beside them)
+==========================  ===================  ==========================================================
+
+The logic therefore enters reset one edge after the synchronized reset
+asserts and leaves it one edge after it deasserts. The tile reset is loaded
+from the synchronized reset at the same edge as the copies, so the tiles
+enter and leave reset together with the top.
+
+Every core ready output is its register ANDed with NOT the synchronized
+reset and NOT its region's copy, and so is ``result_valid``. The readies and
+``result_valid`` therefore fall at the same edge as the synchronized reset
+asserts, one edge before the logic behind them is reset. Their registers are
+cleared by the copy, so they rise only after the logic has left reset. The
+copy term covers a synchronized reset of a single cycle, which ends before
+those registers are cleared. ``ring_out_valid`` and ``ring_in_ready`` are
+gated by the synchronized ring reset alone. No port transfers while the logic
+behind it is in reset. What a reset of one domain alone does at every port is
+specified in :doc:`interface`, section 8.
 
 5.3 Modes and Scan
 ------------------

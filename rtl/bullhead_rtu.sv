@@ -50,6 +50,10 @@ module bullhead_rtu #(
   // ==========================================================================
 
   logic core_reset;
+  logic memory_reset;
+  logic transform_reset;
+  logic channel_reset;
+  logic result_reset;
   logic tile_reset_n;
   logic hold_root;
   logic hold_memory;
@@ -59,15 +63,19 @@ module bullhead_rtu #(
   logic hold_result;
 
   core_reset_sync u_core_reset (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .core_reset   (core_reset),
-    .tile_reset_n (tile_reset_n)
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .core_reset      (core_reset),
+    .memory_reset    (memory_reset),
+    .transform_reset (transform_reset),
+    .channel_reset   (channel_reset),
+    .result_reset    (result_reset),
+    .tile_reset_n    (tile_reset_n)
   );
 
   hold_distribution u_hold (
     .core_clk       (core_clk),
-    .core_reset     (core_reset),
+    .core_reset     (result_reset),
     .result_valid   (result_valid),
     .result_ready   (result_ready),
     .hold_root      (hold_root),
@@ -108,6 +116,7 @@ module bullhead_rtu #(
   ) u_arbiter (
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .region_reset    (memory_reset),
     .scan_en         (scan_en),
     .hold_root       (hold_root),
     .hold            (hold_memory),
@@ -137,7 +146,7 @@ module bullhead_rtu #(
     .NODE_SLOT_WIDTH (NODE_SLOT_WIDTH)
   ) u_request_queue (
     .core_clk     (core_clk),
-    .core_reset   (core_reset),
+    .core_reset   (memory_reset),
     .scan_en      (scan_en),
     .hold         (hold_memory),
     .push         (request_accept),
@@ -155,7 +164,7 @@ module bullhead_rtu #(
     .NODE_SLOT_WIDTH (NODE_SLOT_WIDTH)
   ) u_node_fill_port (
     .core_clk   (core_clk),
-    .core_reset (core_reset),
+    .core_reset (memory_reset),
     .scan_en    (scan_en),
     .hold       (hold_memory),
     .accept     (fill_accept),
@@ -217,7 +226,7 @@ module bullhead_rtu #(
 
   read_register u_read_register (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (memory_reset),
     .scan_en       (scan_en),
     .hold          (hold_memory),
     .read_issue    (read_issue),
@@ -242,7 +251,7 @@ module bullhead_rtu #(
 
   transform_input_register u_transform_input (
     .core_clk   (core_clk),
-    .core_reset (core_reset),
+    .core_reset (transform_reset),
     .scan_en    (scan_en),
     .hold       (hold_transform),
     .in_valid   (read_valid),
@@ -255,7 +264,7 @@ module bullhead_rtu #(
 
   ray_transform u_transform (
     .clk       (core_clk),
-    .rst_n     (~core_reset),
+    .rst_n     (~transform_reset),
     .hold      (hold_transform),
     .scan_en   (scan_en),
     .in_valid  (transform_valid),
@@ -281,7 +290,7 @@ module bullhead_rtu #(
 
   child_delay_line u_child_line (
     .core_clk       (core_clk),
-    .core_reset     (core_reset),
+    .core_reset     (channel_reset),
     .scan_en        (scan_en),
     .hold_shared    (hold_transform),
     .hold_tile      (hold_tile_row),
@@ -297,7 +306,7 @@ module bullhead_rtu #(
     .STAGES (10)
   ) u_slot_line (
     .core_clk   (core_clk),
-    .core_reset (core_reset),
+    .core_reset (channel_reset),
     .scan_en    (scan_en),
     .hold       (hold_slot_stage),
     .in_valid   (read_valid),
@@ -351,7 +360,7 @@ module bullhead_rtu #(
       .INDEX (tile)
     ) u_sorter_stage (
       .core_clk     (core_clk),
-      .core_reset   (core_reset),
+      .core_reset   (channel_reset),
       .scan_en      (scan_en),
       .hold         (hold_tile_row[tile]),
       .in_valid     (list_valid[tile]),
@@ -374,6 +383,7 @@ module bullhead_rtu #(
   result_buffer u_result_buffer (
     .core_clk     (core_clk),
     .core_reset   (core_reset),
+    .region_reset (result_reset),
     .scan_en      (scan_en),
     .hold         (hold_result),
     .in_valid     (list_valid[8]),
@@ -397,7 +407,7 @@ module bullhead_rtu #(
 
   event_register u_events (
     .core_clk         (core_clk),
-    .core_reset       (core_reset),
+    .core_reset       (result_reset),
     .request_accept   (request_accept),
     .result_delivered (result_delivered),
     .result_data      (result_data),

@@ -218,24 +218,30 @@ module fp32_sub_directed (
   logic              far_inexact;
   logic signed [9:0] far_exponent;
   logic              far_overflow;
+  logic              far_round_overflow;
 
   assign far_frame = {1'b0, stage1_large, 3'd0};
   assign far_sum   = stage1_subtract ? (far_frame - {1'b0, stage1_aligned})
                                      : (far_frame + {1'b0, stage1_aligned});
 
+  // The round-up overflow test looks at each lead position on the sum itself
+  // rather than after the select, to keep it off the end of the stage.
   always_comb begin
     if (far_sum[27]) begin
-      far_significand = far_sum[27:4];
-      far_inexact     = |far_sum[3:0];
-      far_exponent    = $signed({2'b00, stage1_exponent}) + 10'sd1;
+      far_significand    = far_sum[27:4];
+      far_inexact        = |far_sum[3:0];
+      far_exponent       = $signed({2'b00, stage1_exponent}) + 10'sd1;
+      far_round_overflow = (stage1_exponent == 8'd253) & (&far_sum[27:4]) & (|far_sum[3:0]);
     end else if (far_sum[26]) begin
-      far_significand = far_sum[26:3];
-      far_inexact     = |far_sum[2:0];
-      far_exponent    = $signed({2'b00, stage1_exponent});
+      far_significand    = far_sum[26:3];
+      far_inexact        = |far_sum[2:0];
+      far_exponent       = $signed({2'b00, stage1_exponent});
+      far_round_overflow = (stage1_exponent == 8'd254) & (&far_sum[26:3]) & (|far_sum[2:0]);
     end else begin
-      far_significand = far_sum[25:2];
-      far_inexact     = |far_sum[1:0];
-      far_exponent    = $signed({2'b00, stage1_exponent}) - 10'sd1;
+      far_significand    = far_sum[25:2];
+      far_inexact        = |far_sum[1:0];
+      far_exponent       = $signed({2'b00, stage1_exponent}) - 10'sd1;
+      far_round_overflow = (stage1_exponent == 8'd255) & (&far_sum[25:2]) & (|far_sum[1:0]);
     end
   end
 
@@ -243,14 +249,17 @@ module fp32_sub_directed (
 
   // near: exact, bit 25 stands for the larger exponent plus one
   logic [25:0]       near_magnitude;
+  logic              near_zero;
   logic [4:0]        near_leading_total;
   logic [4:0]        near_leading_plus_one;
   logic [4:0]        near_leading;
-  logic [25:0]       near_normalized;
   logic signed [9:0] near_exponent;
   logic              near_overflow;
+  logic              near_round_overflow;
 
   assign near_magnitude = stage1_near_use_plus_one ? stage1_near_plus_one : stage1_near_total;
+  assign near_zero      = stage1_near_use_plus_one ? (stage1_near_plus_one == 26'd0)
+                                                   : (stage1_near_total == 26'd0);
 
   leading_zero_count #(
     .WIDTH (26)
@@ -266,10 +275,42 @@ module fp32_sub_directed (
     .count (near_leading_plus_one)
   );
 
-  assign near_leading    = stage1_near_use_plus_one ? near_leading_plus_one : near_leading_total;
-  assign near_normalized = near_magnitude << near_leading;
-  assign near_exponent   = $signed({2'b00, stage1_exponent}) + 10'sd1 - $signed({5'd0, near_leading});
-  assign near_overflow   = near_magnitude[25] & (stage1_exponent == 8'd254);
+  assign near_leading = stage1_near_use_plus_one ? near_leading_plus_one : near_leading_total;
+
+  // The exponent is the larger one plus one less the count, taken as a base
+  // 30 below it plus the inverted count, so the late count meets a five-bit
+  // add and the upper bits are selected by its carry.
+  logic [9:0] near_exponent_base;
+  logic [4:0] near_exponent_upper;
+  logic [5:0] near_exponent_lower;
+
+  assign near_exponent_base  = {2'b00, stage1_exponent} - 10'd30;
+  assign near_exponent_upper = near_exponent_base[9:5] + 5'd1;
+  assign near_exponent_lower = {1'b0, near_exponent_base[4:0]} + {1'b0, ~near_leading};
+  assign near_exponent       = near_exponent_lower[5] ? {near_exponent_upper, near_exponent_lower[4:0]}
+                                                      : {near_exponent_base[9:5], near_exponent_lower[4:0]};
+
+  assign near_overflow = near_magnitude[25] & (stage1_exponent == 8'd254);
+
+  // Only a lead at bit 25 or 24 leaves bits below the result, so the near
+  // round-up overflow needs no count.
+  assign near_round_overflow = ((stage1_exponent == 8'd253) & (&near_magnitude[25:2])
+                                & (|near_magnitude[1:0]))
+                             | ((stage1_exponent == 8'd254) & ~near_magnitude[25]
+                                & (&near_magnitude[24:0]));
+
+  // Shift by the high count bits first because the counter settles them first.
+  logic [25:0] near_shift16;
+  logic [25:0] near_shift8;
+  logic [25:0] near_shift4;
+  logic [25:0] near_shift2;
+  logic [25:0] near_normalized;
+
+  assign near_shift16    = near_leading[4] ? {near_magnitude[9:0], 16'd0} : near_magnitude;
+  assign near_shift8     = near_leading[3] ? {near_shift16[17:0], 8'd0} : near_shift16;
+  assign near_shift4     = near_leading[2] ? {near_shift8[21:0], 4'd0} : near_shift8;
+  assign near_shift2     = near_leading[1] ? {near_shift4[23:0], 2'd0} : near_shift4;
+  assign near_normalized = near_leading[0] ? {near_shift2[24:0], 1'b0} : near_shift2;
 
   // Beyond the format the truncated bound is the largest finite value and the
   // bound rounded away from zero is infinite.
@@ -277,13 +318,13 @@ module fp32_sub_directed (
   logic              chosen_inexact;
   logic signed [9:0] chosen_exponent;
   logic              overflow;
-  logic              at_largest;
+  logic              round_overflow;
 
   assign chosen_significand = stage1_use_near ? near_normalized[25:2] : far_significand;
   assign chosen_inexact     = stage1_use_near ? (|near_normalized[1:0]) : far_inexact;
   assign chosen_exponent    = stage1_use_near ? near_exponent : far_exponent;
   assign overflow           = stage1_use_near ? near_overflow : far_overflow;
-  assign at_largest         = (chosen_exponent == 10'sd254) & (&chosen_significand);
+  assign round_overflow     = stage1_use_near ? near_round_overflow : far_round_overflow;
 
   // stage 2 register
   logic stage2_clock;
@@ -301,10 +342,10 @@ module fp32_sub_directed (
     exponent          <= overflow ? 10'sd254 : chosen_exponent;
     significand       <= chosen_significand | {24{overflow}};
     inexact           <= chosen_inexact | overflow;
-    zero              <= stage1_use_near & (near_leading == 5'd26);
+    zero              <= stage1_use_near & near_zero;
     infinite          <= stage1_infinite;
     nan               <= stage1_nan;
-    round_up_overflow <= overflow | (at_largest & chosen_inexact);
+    round_up_overflow <= overflow | round_overflow;
   end
 
 endmodule

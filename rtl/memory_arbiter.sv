@@ -7,6 +7,7 @@ module memory_arbiter #(
 ) (
   input  logic                       core_clk,
   input  logic                       core_reset,
+  input  logic                       region_reset,
   input  logic                       scan_en,
   input  logic                       hold_root,
   input  logic                       hold,
@@ -67,11 +68,18 @@ module memory_arbiter #(
   logic                       kept_ray_free;
   logic                       second_valid_next;
   logic                       order_clk;
+  logic                       port_reset;
 
   // Port handshakes
-  assign request_ready     = request_ready_q & ~core_reset;
-  assign node_fill_ready   = node_fill_ready_q & ~core_reset;
-  assign ray_load_ready    = ray_load_ready_q & ~core_reset;
+  // The readies fall with core_reset and stay low until the ready registers,
+  // which take the region reset a cycle later, load again. The region reset
+  // term covers a core_reset pulse of one cycle, after which the ready
+  // registers would otherwise still hold their old value.
+  assign port_reset        = core_reset | region_reset;
+
+  assign request_ready     = request_ready_q & ~port_reset;
+  assign node_fill_ready   = node_fill_ready_q & ~port_reset;
+  assign ray_load_ready    = ray_load_ready_q & ~port_reset;
 
   assign request_accept    = request_valid & request_ready;
   assign fill_accept       = node_fill_valid & node_fill_ready;
@@ -82,7 +90,7 @@ module memory_arbiter #(
   // A pending write counts the queued requests accepted before it (its
   // ahead count). Requests accepted in the same cycle as a write are not
   // counted, so the write reaches the macros first.
-  assign advance   = ~hold & ~core_reset;
+  assign advance   = ~hold & ~region_reset;
 
   assign ray_turn  = ray_pending & (ray_ahead == 2'd0);
 
@@ -108,7 +116,7 @@ module memory_arbiter #(
   assign ray_ahead_kept  = ray_ahead - {1'b0, read_issue & (ray_ahead != 2'd0)};
 
   always_ff @(posedge order_clk) begin
-    if (core_reset) begin
+    if (region_reset) begin
       fill_pending <= 1'b0;
       ray_pending  <= 1'b0;
       fill_ahead   <= 2'd0;
@@ -123,7 +131,7 @@ module memory_arbiter #(
 
   clock_gate u_order_gate (
     .clk         (core_clk),
-    .enable      (~hold | core_reset),
+    .enable      (~hold | region_reset),
     .test_enable (scan_en),
     .gated_clk   (order_clk)
   );
@@ -149,7 +157,7 @@ module memory_arbiter #(
   // These are not held, so that each ready falls at the same edge as the
   // second-level holds and rises again when they release.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (region_reset) begin
       request_ready_q   <= 1'b0;
       node_fill_ready_q <= 1'b0;
       ray_load_ready_q  <= 1'b0;

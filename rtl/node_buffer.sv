@@ -22,13 +22,18 @@ module node_buffer #(
   localparam int BANKS     = NODE_ENTRIES / 256;
   localparam int BANK_BITS = (BANKS > 1) ? $clog2(BANKS) : 1;
 
-  logic [BANK_BITS-1:0]     read_bank;
+  logic [BANK_BITS-1:0]     read_bank_a;
+  logic [BANK_BITS-1:0]     read_bank_b;
   logic [BANKS-1:0][511:0]  bank_word;
   logic                     bank_clk;
 
   // Bank of the read in flight
+  // One copy beside each read macro column, each selecting only its own
+  // column's bits, because the banks stand too far apart for one register to
+  // drive the whole select. Synthesis must keep the copies apart.
   always_ff @(posedge bank_clk) begin
-    read_bank <= BANK_BITS'(read_slot >> 8);
+    read_bank_a <= BANK_BITS'(read_slot >> 8);
+    read_bank_b <= BANK_BITS'(read_slot >> 8);
   end
 
   clock_gate u_bank_gate (
@@ -38,7 +43,8 @@ module node_buffer #(
     .gated_clk   (bank_clk)
   );
 
-  assign read_word = bank_word[read_bank];
+  assign read_word[255:0]   = bank_word[read_bank_a][255:0];
+  assign read_word[511:256] = bank_word[read_bank_b][511:256];
 
   // Macro banks
   // Word bits 639:512 are stored for the fill port only and never read, so

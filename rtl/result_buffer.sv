@@ -5,6 +5,7 @@
 module result_buffer (
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         region_reset,
   input  logic         scan_en,
   input  logic         hold,
 
@@ -36,9 +37,10 @@ module result_buffer (
   logic         first_clk;
   logic         second_clk;
 
-  // The offer is withdrawn while the domain is in reset, so no result is
-  // taken from logic that is being cleared.
-  assign result_valid = head_valid & ~core_reset;
+  // The offer is withdrawn with core_reset and stays off until the valid
+  // bits, cleared by the region reset a cycle later, are loaded again. The
+  // region reset term covers a core_reset pulse of one cycle.
+  assign result_valid = head_valid & ~(core_reset | region_reset);
 
   assign push      = in_valid & ~hold;
   assign pop       = result_valid & result_ready;
@@ -51,7 +53,7 @@ module result_buffer (
 
   // Valid bits
   always_ff @(posedge valid_clk) begin
-    if (core_reset) begin
+    if (region_reset) begin
       head_valid   <= 1'b0;
       first_valid  <= 1'b0;
       second_valid <= 1'b0;
@@ -68,7 +70,7 @@ module result_buffer (
 
   clock_gate u_valid_gate (
     .clk         (core_clk),
-    .enable      (push | pop | core_reset),
+    .enable      (push | pop | region_reset),
     .test_enable (scan_en),
     .gated_clk   (valid_clk)
   );

@@ -38,6 +38,17 @@ name = "shift"
 sdc  = ["constraints/bullhead_rtu_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ------------------------------------------------------------------------------
+# The scan ports carry no functional data, but the functional SDC still gives
+# them the request interface's budget so that no port is left unconstrained.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]

@@ -2442,8 +2442,8 @@ module bullhead_rtu_tb;
         report_error($sformatf("%s: %s ready did not rise after reset", what, names[port]));
       else if (core_first_access[port] < 0)
         report_error($sformatf("%s: %s had no transfer offered when ready rose", what, names[port]));
-      else if (core_first_access[port] > core_reset_release_edge + 3)
-        report_error($sformatf("%s: %s ready rose at edge %0d, later than two edges after the synchronized reset ended",
+      else if (core_first_access[port] > core_reset_release_edge + 4)
+        report_error($sformatf("%s: %s ready rose at edge %0d, later than three edges after the synchronized reset ended",
                                what, names[port], core_first_access[port]));
       else
         $display("NOTE  %s  %s: %s ready rose and took a transfer at edge %0d (reset released for edge %0d)",
