@@ -1,0 +1,268 @@
+..
+   ============================================================================
+   floorplan.rst : derivation of the tile and block floorplans
+   ============================================================================
+
+======================
+BULLHEAD-RTU Floorplan
+======================
+
+The floorplans of ``box_tile`` and ``bullhead_rtu`` are computed by the flow
+from the synthesized netlists, so every size below follows from the rules
+given here. The figures quoted are those of the netlists in run tile-06 and
+run top-03 (``runs/``). The scripts are ``flow/box_tile/floorplan.tcl`` and
+``flow/bullhead_rtu/floorplan.tcl``, with their settings in each level's
+``settings.tcl``.
+
+1. Grids
+========
+
+Every position is placed on the grids of the ASAP7 platform listed below.
+
+=================  ==========  ========================================
+Grid               Pitch       Use
+=================  ==========  ========================================
+Placement site     0.054 um    core width
+Row                0.270 um    core height, margins
+M4 tracks          0.048 um    west and east pins, offset 0.012 um
+M5 tracks          0.048 um    north and south pins, offset 0.012 um
+Row and M4 common  2.160 um    block margin, macro rows, strap pitch
+=================  ==========  ========================================
+
+2. Tile
+=======
+
+2.1 Core Size
+-------------
+
+The tile core holds the swapped and tapped netlist at 60% utilization and is
+as near square as the site and row grids allow. The scan swap replaces every
+DFFHQNxN by SDFHxN, and its growth is counted before the core is sized. Taps
+stand every 25 um in alternate rows, so a row holds one tap for every 50 um
+and an endcap at each end.
+
+The size follows from the figures below.
+
+===========================================  ===============
+Item                                         Value
+===========================================  ===============
+Synthesized cell area                        3,557.0 um2
+Scan growth, 1,658 flops                     120.9 um2
+Taps and endcaps, 1,043 of 0.029 um2         30.5 um2
+Core area at 60%                             6,180 um2
+Core, rounded up to sites and rows           78.624 x 78.840 um
+Margin on every side (4 rows)                1.080 um
+Die                                          80.784 x 81.000 um
+===========================================  ===============
+
+The margin keeps the endcaps and the first cells clear of the 0.24 um pin
+shapes and of each pin's first via. Before global placement the buffers that
+ABC inserted are removed, and port and repair buffers take their place, so
+the placed utilization stays near the target (59.5% in run tile-06).
+
+2.2 Pins
+--------
+
+The ray bus and the scan chain use the west and east edges on M4. The west
+edge carries ``ray_in_valid``, ``ray_in_data[0]`` to ``[341]`` and
+``scan_in[0]`` to ``[3]`` from south to north, 347 pins spread evenly over
+the M4 tracks of the core's height (1,642 tracks, one pin every 4.7 tracks).
+Each east pin (``ray_out_*``, ``scan_out*``) is placed at the offset and on
+the layer of its west twin, so tiles chain across a plain channel with
+straight wires.
+
+The north edge carries 79 pins on M5 in three groups, listed below.
+
+=================================  =============================  =====
+Group                              Span of the north edge          Pins
+=================================  =============================  =====
+``child_valid``, ``child_box``     core west end to 45% of width   49
+``core_rst_n``, ``hold``,          middle 10% of the width         4
+``core_clk``, ``scan_en``
+``hit_valid``, ``hit``,            55% of width to core east end   26
+``hit_distance``
+=================================  =============================  =====
+
+The clock pin sits in the middle of the edge, where the tile's tree starts.
+North pins keep one track clear of each M5 supply strap.
+
+2.3 Power Grid
+--------------
+
+The rails are M1 and M2 followpins of 0.018 um. M5 straps of 0.12 um, a
+VDD and VSS pair 0.072 um apart, run across the whole tile at a pitch of
+10.8 um, the first strap centred 5.4 um from the west edge. They reach the die
+edge and are the tile's supply pins, so the top can join them anywhere along
+their length.
+
+The pitch follows from the tile's share of static IR drop, 0.75% of 0.70 V
+or 5.25 mV. A placed tile draws about 25 mW at the typical corner with 20%
+input activity (``report_power`` on run tile-03, before the clock tree), and
+30 mW is taken here. Over 6,200 um2 that is 6.9 uA/um2 at 0.70 V. Each VDD
+rail feeds 0.54 um of row height, so it carries 3.7 uA per um of length. With
+M1 and M2 in parallel (70.4 and 46.2 ohm/um, together 27.9 ohm/um) and a
+strap at each end of a 10.8 um span, the drop in the middle of the rail is
+
+   3.7 uA/um x 27.9 ohm/um x (10.8 um)^2 / 8 = 1.5 mV
+
+which is 29% of the budget and leaves the rest for the via stacks from M2 to
+M5 and for a workload whose activity exceeds the 20% taken here. The static
+IR drop itself is measured by the sign-off command.
+
+3. Block
+========
+
+3.1 Arrangement
+---------------
+
+The block follows the arrangement of the specification, section 9. The
+memory column stands at the west edge on a strip that holds the node fill
+and ray load port registers over their pins. The two rows of tiles stand east
+of it with the logic channel between them, the band of top logic lies under
+the south row, and a bus strip runs on each side of the tile rows. The macros and tiles are found
+by query: the SRAMs by their fakeram masters and their hierarchy
+(``g_bank[b].u_macro_a``, ``_b``, ``_c`` and ``u_ray_store``), the tiles by
+the ``box_tile`` master, and the tiles' chain order by following the ray bus
+from the tile whose ``ray_in_valid`` is driven by top logic.
+
+3.2 Sizes
+---------
+
+The sizes of the block's regions follow from the rules below.
+
+=============================  =========  ============================================================
+Region                         Size       Rule
+=============================  =========  ============================================================
+Macro halo                     2.16 um    the row and M4 common grid, above the platform's 2 um
+Plain channel between tiles    4.32 um    two macro halos: it carries only straight ray bus wires
+SRAM pin channel               10.0 um    the specification's channel on each macro's pin edge
+Memory column width            156.47 um  widest macro row, A0 B0 C0 R: 3 x 33.25 + 16.72 + 4 x 10
+Port strip under the column    6.48 um    the port modules' 413 um2 at 60% over the column's
+                                          width, rounded up to the halo grid
+Memory column height           180.96 um  port strip, halo, two macro rows of 84 um and two halos
+                                          between them
+Bus strip, west and east       21.60 um   347 bus wires at half of the M5 and M7 tracks, rounded up
+                                          to the plain channel: 347 / (0.5 x (1/0.048 + 1/0.064))
+Logic channel                  25.0 um    the specification's channel between the tile rows
+Band under the south row       19.44 um   the band modules' 4,121 um2 at 60% over the 362 um east of
+                                          the column, rounded up to the halo grid
+Margin on every side           2.16 um    the row and M4 common grid
+=============================  =========  ============================================================
+
+The band modules are ``u_transform``, ``u_transform_input``,
+``u_request_queue``, ``u_hold``, ``u_result_buffer``, ``u_arbiter`` and
+``u_core_reset``. The port strip modules are ``u_node_fill_port`` and
+``u_ray_load_port``, whose budgets leave the least time inside the block. The
+read registers (``u_read_register``) and the bank selects before them are
+left to the placer. In run top-03 it put 1,208 of their 1,628 cells within
+the column's width, in the SRAM pin channels, where the plan registers the
+read data. The channel modules, ``u_child_line``, ``u_slot_line``
+and the eight sorter stages, fill the logic channel to 35% at the
+synthesized size, which leaves room for the clock spine and for the hold
+buffers of the tree.
+
+The outline then follows as below.
+
+=========================  ===============================================================
+Dimension                  Value
+=========================  ===============================================================
+Core width                 column + 2 bus strips + 4 tiles + 3 plain channels = 535.79 um
+Core height                band + 2 tiles + logic channel = 206.55 um (the column needs
+                           180.96 um)
+Die                        540.11 x 210.87 um, aspect ratio 2.6
+=========================  ===============================================================
+
+The tiles are 80.8 um on a side instead of the 65 um of the plan, because
+the tile netlist has 30,700 cells instead of 24,000, so the block is about
+70 um wider than the plan's 470 um and its aspect ratio is 2.6 against the
+specification's "about 2:1". The strip above the memory column, 23 um high
+and 156 um wide, holds the register ring and the west and east pins.
+
+3.3 Macro Placement
+-------------------
+
+Every SRAM is placed MY, which mirrors its pins from the west to the east
+edge, facing the transform. The bottom row holds A0, B0, C0 and the ray
+store R from west to east, flush with the core's west edge and 8.64 um above
+its south edge (the port strip and a halo), and the top row holds A1, B1 and
+C1 one macro height and two halos above it, at 99.12 um. Rows start on a
+multiple of 2.16 um, which puts every SRAM pin on an M4 track.
+
+The tiles are placed as listed below. Each position is moved up to the next
+point at which the tile's own M4 and M5 tracks fall on the block's tracks,
+which shifts a tile by less than 0.048 um.
+
+======  ===========  ============  =============  ===========================
+Tiles   Orientation  x, west edge  y, south edge  Chain direction
+======  ===========  ============  =============  ===========================
+0 to 3  R0           180.24 um     21.60 um       west to east
+7 to 4  R180         180.26 um     127.63 um      east to west
+======  ===========  ============  =============  ===========================
+
+Tiles in a row stand 85.10 um apart. Both rows face their north edges into
+the logic channel. The bus leaves tile 3 on the east edge, turns north in the
+east bus strip and enters tile 4, whose west edge faces east.
+
+3.4 Keep-outs
+-------------
+
+The keep-outs are listed below.
+
+==========================  ================================================================
+Keep-out                    Form
+==========================  ================================================================
+Macro halo, 2.16 um         rows cut around every macro and tile by the tap cell step
+Plain channels              hard placement blockage over each channel
+==========================  ================================================================
+
+The SRAM pin channels carry no blockage. The read data of every macro must
+be registered at the column, and a channel that keeps logic out sends 256
+weak macro outputs across the neighbouring macros to registers east of the
+column (run top-02: 80 fF on ``rd_out`` and 234 ps of negative slack).
+
+3.5 Pins
+--------
+
+The south edge carries the request, ray load, node fill and result buses and
+``core_clk`` and ``core_rst_n``, 853 pins on M5. They stand in the order of
+the port declarations of ``rtl/bullhead_rtu.sv`` from west to east, bit 0
+first within a bus. ``scripts/write_pin_order.py`` writes that order from the
+RTL into the pin-order file, and the floorplan reads it. The 598 node fill and
+ray load pins are spread evenly under the memory column, one every 5.4 M5
+tracks, over their port registers in the strip. The 255 result, request,
+clock and reset pins are spread evenly over the width east of the column.
+
+The west edge carries ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
+``scan_en`` and ``scan_in`` in declaration order, 62 pins on M4 between
+185.28 um and the core's top, above the memory column, whose SRAMs block M4
+lower down. Each ``ring_out_*`` and
+``scan_out`` pin on the east edge stands at the offset and on the layer of its
+west twin.
+
+3.6 Power Grid
+--------------
+
+The block's grid runs from the rails to M9, as listed below.
+
+=====  ==================  ===========  ==========  ====================================================
+Layer  Direction           Width        Pitch       Role
+=====  ==================  ===========  ==========  ====================================================
+M1 M2  horizontal          0.018 um     rows        followpin rails
+M5     vertical            0.12 um      10.8 um     joins the rails, as in the tile
+M6     horizontal          0.288 um     10.8 um     crosses every tile and joins its M5 supply pins
+M7     vertical            0.544 um     21.6 um     joins M6 to M8
+M8     horizontal          1.6 um       10.8 um     upper mesh
+M9     vertical            1.6 um       10.8 um     upper mesh and the block's supply pins
+=====  ==================  ===========  ==========  ====================================================
+
+Over every SRAM a macro grid adds M5 straps at 5.4 um that cross the
+macro's M4 supply stripes, and M8 and M9 straps that halve the upper pitch,
+because each macro draws about 2.2 W/mm2 through its M4 stripes alone. Note
+that the tiles draw more per area by the estimate of section 2.3, about
+4.6 W/mm2 at 20% input activity, which their M5 straps carry into the
+block's M6 at every crossing. The M9 pitch is below the 16 um width of a bump pad, so every pad
+lands on at least one strap of its own rail. Vias from M6 to M8 use a cut
+pitch of 0.08 um and vias from M8 to M9 one of 0.114 um, so the arrays keep
+the spacing of the kit's rule deck. The block's share of static IR drop is
+2.25% of the supply, and it is measured by the sign-off command with the
+bumps as sources.
