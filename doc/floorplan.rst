@@ -10,7 +10,7 @@ BULLHEAD-RTU Floorplan
 The floorplans of ``box_tile`` and ``bullhead_rtu`` are computed by the flow
 from the synthesized netlists, so every size below follows from the rules
 given here. The figures quoted are those of the netlists in run tile-06 and
-run top-03 (``runs/``). The scripts are ``flow/box_tile/floorplan.tcl`` and
+run top-05 (``runs/``). The scripts are ``flow/box_tile/floorplan.tcl`` and
 ``flow/bullhead_rtu/floorplan.tcl``, with their settings in each level's
 ``settings.tcl``.
 
@@ -144,7 +144,7 @@ Memory column height           180.96 um  port strip, halo, two macro rows of 84
 Bus strip, west and east       21.60 um   347 bus wires at half of the M5 and M7 tracks, rounded up
                                           to the plain channel: 347 / (0.5 x (1/0.048 + 1/0.064))
 Logic channel                  25.0 um    the specification's channel between the tile rows
-Band under the south row       19.44 um   the band modules' 4,121 um2 at 60% over the 362 um east of
+Band under the south row       19.44 um   the band modules' 3,995 um2 at 60% over the 362 um east of
                                           the column, rounded up to the halo grid
 Margin on every side           2.16 um    the row and M4 common grid
 =============================  =========  ============================================================
@@ -157,7 +157,7 @@ read registers (``u_read_register``) and the bank selects before them are
 left to the placer. In run top-03 it put 1,208 of their 1,628 cells within
 the column's width, in the SRAM pin channels, where the plan registers the
 read data. The channel modules, ``u_child_line``, ``u_slot_line``
-and the eight sorter stages, fill the logic channel to 35% at the
+and the eight sorter stages, fill the logic channel to 36% at the
 synthesized size, which leaves room for the clock spine and for the hold
 buffers of the tree.
 

@@ -443,7 +443,42 @@ because the tile rows set the width. At 768 the column needs about 312 um of
 height with its strips, so the outline grows to about 470 x 315 um and the
 floorplan is redone.
 
-8.4 SLVT
+8.4 Counts at the First Synthesis
+---------------------------------
+
+The first syntheses and placements of both levels counted the cells below.
+The figures are placed logic cells without fill, taps or decaps, from runs
+tile-06 and top-04 in ``runs/``.
+
+==============================  ===========  ===========  =================
+Level                           Estimate     Placed       Ceiling at synth
+==============================  ===========  ===========  =================
+``box_tile``                    24,000       29,820       72,000
+``bullhead_rtu``, own logic     20,000       57,986       60,000
+Whole block (8 tiles + top)     212,000      296,546
+==============================  ===========  ===========  =================
+
+The block is 40% over its estimate, and ``NODE_ENTRIES`` cannot correct
+that, because it moves macros and a few hundred cells of bank select and
+write steering only. It stays at the planned 512. Neither level was padded
+or cut. The causes are listed below.
+
+* The tile's six multiply-adds use a compound adder and a carry-save tree
+  in every stage to meet 943 ps at SS with SLVT under the cap. The first
+  ripple-style netlist had 23,687 cells and failed by 52 ps (run tile-01).
+* ASAP7's only flip-flop with a Q output has no scan twin, so every flop is
+  a QN flop and synthesis adds an inverter wherever Q is used: about 9,400
+  inverters in the top, most of them in the delay lines.
+* The top's transform forms both directed differences and both outward
+  products for every axis, which the 20,000 cells of the requirements did
+  not count, and the sorter's compare-exchange of eight 28-bit lanes takes
+  about 6,600 cells.
+
+The top's synthesized netlist is close to the ceiling of 1.5 times its
+locked size (60,000 logic cells). Alternating the stored polarity from
+stage to stage in the delay lines would remove most of their inverters.
+
+8.5 SLVT
 --------
 
 SLVT cells are at most 25% of each level, counted by the project's own

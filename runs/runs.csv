@@ -4,10 +4,12 @@ tile-02,box_tile,placed,26.2,0.0,9.5,0,not run,3635.1,2026-12-19,RTL with compou
 tile-03,box_tile,placed,23.8,0.0,9.4,0,not run,3616.9,2026-12-19,Vt recovery with bare odb swaps: timer out of step; batch taken back; SLVT 28.8%
 tile-04,box_tile,placed,8.8,0.0,9.5,0,not run,3580.7,2026-12-19,Vt recovery with replace_cell; 28644 cells; SLVT 11.3%
 tile-05,box_tile,placed,1.4,0.0,9.4,0,not run,3694.3,2026-12-19,newer RTL; 29847 cells; SLVT 14.2%; internal WNS 108.0; worst path scan_en at 600 ps
-tile-06,box_tile,placed,34.8,0.0,9.5,0,not run,3689.4,2026-12-19,scan_en two cycles; 29820 cells; SLVT 14.9%; internal WNS 99.5; worst path hold port
-top-01,bullhead_rtu,global place,-385,-1236103,10.2,not run,not run,,2026-12-19,scan_en one cycle; detailed placement stalled on partial blockages
-top-02,bullhead_rtu,placed,-299.3,,,not run,not run,,2026-12-19,scan_en to ring flops under the crossing bound; report stopped in global routing
-top-03,bullhead_rtu,placed,-212.7,-17203.4,10.3,6810,not run,8893.4,2026-12-19,port strip under the column; 58810 cells; SLVT 19.8%; core reset fan-out; read bank select; transform difference stage
+tile-06,box_tile,placed,34.8,0.0,9.5,0,not run,3689.4,2026-12-20,scan_en two cycles; 29820 cells; SLVT 14.9%; internal WNS 99.5; worst path hold port
+top-01,bullhead_rtu,global place,-385,-1236103,10.2,not run,not run,,2026-12-20,scan_en one cycle; detailed placement stalled on partial blockages
+top-02,bullhead_rtu,placed,-299.3,,,not run,not run,,2026-12-20,scan_en to ring flops under the crossing bound; report stopped in global routing
+top-03,bullhead_rtu,placed,-212.7,-17203.4,10.3,6810,not run,8893.4,2026-12-20,port strip under the column; 58810 cells; SLVT 19.8%; core reset fan-out; read bank select; transform difference stage
 tile-route-01,box_tile,scan stitched,not run,not run,not run,not run,not run,3689.4,2026-12-20,four chains of 414 and 415 flops by band; scan_shift_check PASS; FAIL shown on a copy with one link cut
 tile-route-02,box_tile,clock tree,11.5,0.0,0.6,not run,not run,3813.0,2026-12-20,insertion 224 to 248 ps; spread 24 ps; 196 clock buffers; 741 hold buffers; slow corner only
 tile-route-03,box_tile,global route,11.0,0.0,1.9,0,not run,3814.0,2026-12-20,M2-M5; overflow 0; M2 59% used; 14 more hold buffers
+top-04,bullhead_rtu,placed,-156.2,-2837.5,11.4,0,not run,8766.2,2026-12-20,tile views without clock driver; 57986 cells; SLVT 17.3%; transform difference -156.2; readies from core reset
+top-05,bullhead_rtu,placed,-146.6,-294.0,10.5,9135,not run,8702.0,2026-12-20,RTL with region reset and bank select copies; 57567 cells; SLVT 16.7%; internal WNS -6.3; readies -146.6 and -141.0
