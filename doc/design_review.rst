@@ -131,8 +131,11 @@ cover.
        synchronized reset is already asserted, and all three are cleared
        without a result.
      - medium
-     - Each ready is its register ANDed with NOT the synchronized reset. The
-       specification states which transfers before the reset are discarded.
+     - Each ready register takes NOT the synchronized reset into its next
+       state and is cleared by its region's reset copy, so the readies fall
+       one edge after the synchronized reset, at the edge at which the logic
+       enters reset. The specification states which transfers before the
+       reset are discarded (up to and including that edge).
      - ``test=core_reset`` (each port with valid held high, no transfer in
        reset, every request answered or discarded as stated, an access in
        the first cycle after)

@@ -406,17 +406,23 @@ third edge after it rises (edge D). A pulse of at least two cycles of the
 domain's clock is always captured. A shorter pulse may be missed, and the
 domain then resets fully or not at all.
 
-From just after edge A, every ready and valid output of the domain is low.
-In the ring domain, each ready rises again just after edge D or edge D + 1.
+In the ring domain, ``ring_in_ready`` and ``ring_out_valid`` are low from
+just after edge A, and the ready rises again just after edge D or edge D + 1.
+
 In the core domain, the logic behind the ports takes its reset from a
 registered copy of the synchronized reset, so it is reset at edges A + 2 to
-D + 1, one edge later than the synchronized reset at both ends. The core
-readies are formed from registers of that logic and rise again just after
-edge D + 2 at the earliest, once the logic has left reset. The domain counts
-as in reset for section 2.2 until its readies rise. No transfer therefore
-takes place at edges A + 1 to D in the ring domain, or at edges A + 1 to
-D + 2 in the core domain. The first cycle after a reset ends is the first
-cycle after D in which the port's ready is high again.
+D + 1, one edge later than the synchronized reset at both ends.
+``result_valid`` is low from just after edge A. The three core readies are
+registers that load the synchronized reset, so they fall just after edge
+A + 1 and rise again just after edge D + 2 at the earliest, once the logic
+has left reset. A fill beat, ray load or request can therefore still be
+accepted at edge A + 1, and it may be discarded (section 8.2).
+
+For section 2.2, a domain counts as in reset from the edge at which its
+readies fall until they rise. No transfer takes place at edges A + 1 to D in
+the ring domain, at edges A + 1 to D + 2 at the result port, or at edges
+A + 2 to D + 2 at the core input ports. The first cycle after a reset ends is
+the first cycle after D in which the port's ready is high again.
 
 8.2 Core Reset Alone
 --------------------
@@ -425,11 +431,12 @@ A reset of the core domain clears the pipeline, the request queue, the port
 registers, the fill staging register, the result buffer, the hold registers
 and the event counters. Every request whose result has not been taken by
 edge A is discarded without a result. These include the requests accepted at
-the edges after the fall of ``core_rst_n`` up to and including edge A. A
-result offered and not taken at edge A is withdrawn.
+the edges after the fall of ``core_rst_n`` up to and including edge A + 1,
+and such a request is not counted in ``REQUESTS``. A result offered and not
+taken at edge A is withdrawn.
 
-A fill or ray load accepted up to and including edge A may or may not reach
-its macro.
+A fill or ray load accepted up to and including edge A + 1 may or may not
+reach its macro.
 The macros are not cleared, but their contents after a core reset are not
 specified, so every node and ray is written again before a request uses it.
 
@@ -461,11 +468,11 @@ The effect of a reset of one domain alone is listed below for every port.
 ==========================================  ===================================  ===================================
 Ports                                       Core reset alone                     Ring reset alone
 ==========================================  ===================================  ===================================
-``node_fill_ready``, ``ray_load_ready``     low from A until after D + 2         no effect
-``request_ready``                           low from A until after D + 2         rises if only ``request_enable``
+``node_fill_ready``, ``ray_load_ready``     low from A + 1 until after D + 2     no effect
+``request_ready``                           low from A + 1 until after D + 2     rises if only ``request_enable``
                                                                                  held it low
-``node_fill_*``, ``ray_load_*``,            ignored from A + 1 to D + 2          no effect
-``request_*`` inputs
+``node_fill_*``, ``ray_load_*``,            may be discarded at A + 1,           no effect
+``request_*`` inputs                        ignored from A + 2 to D + 2
 ``result_valid``                            low from A until a request accepted  no effect
                                             after D is answered, an offer not
                                             taken is withdrawn

@@ -247,10 +247,10 @@ two-flop synchronizer brings each into its domain, and inside the domain the
 reset acts synchronously, because ASAP7 scan flops have no asynchronous
 reset. The clocks must therefore run during reset.
 
-The synchronized core reset drives only the port gating below and the
-register ring. It is registered once more for each region of the top, and
-each copy resets its own region's registers and clock gate enables. The
-regions are listed below.
+The synchronized core reset drives only the port logic below, the event
+register and the register ring. It is registered once more for each region
+of the top, and each copy resets its own region's registers and clock gate
+enables. The regions are listed below.
 
 ==========================  ===================  ==========================================================
 Region                      Reset copy           Modules
@@ -267,16 +267,22 @@ asserts and leaves it one edge after it deasserts. The tile reset is loaded
 from the synchronized reset at the same edge as the copies, so the tiles
 enter and leave reset together with the top.
 
-Every core ready output is its register ANDed with NOT the synchronized
-reset and NOT its region's copy, and so is ``result_valid``. The readies and
-``result_valid`` therefore fall at the same edge as the synchronized reset
-asserts, one edge before the logic behind them is reset. Their registers are
-cleared by the copy, so they rise only after the logic has left reset. The
-copy term covers a synchronized reset of a single cycle, which ends before
-those registers are cleared. ``ring_out_valid`` and ``ring_in_ready`` are
-gated by the synchronized ring reset alone. No port transfers while the logic
-behind it is in reset. What a reset of one domain alone does at every port is
-specified in :doc:`interface`, section 8.
+The three core readies are driven directly by their registers, because
+their output budgets leave no room for a gate. Each ready register loads NOT
+the synchronized reset as part of its next state and is cleared by its
+region's copy. A ready therefore falls just after edge A + 1, the edge at
+which the copies assert, and rises only after the logic behind it has left
+reset. A transfer handshaken at edge A + 1 or earlier may be discarded. The
+event register is cleared by the synchronized reset as well as by its copy,
+so such a transfer is never counted.
+
+``result_valid`` is its register ANDed with NOT the synchronized reset and
+NOT the region's copy, so it falls just after edge A. The copy term covers a
+synchronized reset of a single cycle, which ends before the register is
+cleared. ``ring_out_valid`` and ``ring_in_ready`` are gated by the
+synchronized ring reset alone. No port transfers at an edge at which the
+logic behind it is in reset. What a reset of one domain alone does at every
+port is specified in :doc:`interface`, section 8.
 
 5.3 Modes and Scan
 ------------------

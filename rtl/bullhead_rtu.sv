@@ -405,9 +405,12 @@ module bullhead_rtu #(
   logic       event_node_fill;
   logic       event_ray_load;
 
+  // A transfer accepted at the edge where core_reset is first seen must not
+  // be counted, because the region reset then discards it. The events are
+  // therefore cleared from core_reset as well as from their region copy.
   event_register u_events (
     .core_clk         (core_clk),
-    .core_reset       (result_reset),
+    .core_reset       (core_reset | result_reset),
     .request_accept   (request_accept),
     .result_delivered (result_delivered),
     .result_data      (result_data),

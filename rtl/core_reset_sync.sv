@@ -24,7 +24,7 @@ module core_reset_sync (
 
   // Region resets
   // One register per region of the top, so the synchronizer drives only the
-  // port readies, the ring and these copies. The regions enter and leave
+  // ready registers, the ring and these copies. The regions enter and leave
   // reset one cycle after core_reset, and every ready stays low until its
   // region has left reset. Synthesis must keep the copies apart.
   always_ff @(posedge core_clk) begin

@@ -68,18 +68,16 @@ module memory_arbiter #(
   logic                       kept_ray_free;
   logic                       second_valid_next;
   logic                       order_clk;
-  logic                       port_reset;
 
   // Port handshakes
-  // The readies fall with core_reset and stay low until the ready registers,
-  // which take the region reset a cycle later, load again. The region reset
-  // term covers a core_reset pulse of one cycle, after which the ready
-  // registers would otherwise still hold their old value.
-  assign port_reset        = core_reset | region_reset;
-
-  assign request_ready     = request_ready_q & ~port_reset;
-  assign node_fill_ready   = node_fill_ready_q & ~port_reset;
-  assign ray_load_ready    = ray_load_ready_q & ~port_reset;
+  // The readies leave their registers directly because their output budgets
+  // leave no room for a gate. The registers take core_reset in their next
+  // state, so each ready falls at the edge after it asserts, the edge at
+  // which the region reset copies assert. A transfer taken at that edge is
+  // lost in the region reset that follows.
+  assign request_ready     = request_ready_q;
+  assign node_fill_ready   = node_fill_ready_q;
+  assign ray_load_ready    = ray_load_ready_q;
 
   assign request_accept    = request_valid & request_ready;
   assign fill_accept       = node_fill_valid & node_fill_ready;
@@ -155,16 +153,18 @@ module memory_arbiter #(
 
   // Ready registers
   // These are not held, so that each ready falls at the same edge as the
-  // second-level holds and rises again when they release.
+  // second-level holds and rises again when they release. The region reset
+  // keeps them low until the edge after the region has left reset.
   always_ff @(posedge core_clk) begin
     if (region_reset) begin
       request_ready_q   <= 1'b0;
       node_fill_ready_q <= 1'b0;
       ray_load_ready_q  <= 1'b0;
     end else begin
-      request_ready_q   <= ~hold_root & request_enable & ~second_valid_next;
-      node_fill_ready_q <= ~hold_root & (fill_write_accept ? new_fill_free : kept_fill_free);
-      ray_load_ready_q  <= ~hold_root & (ray_accept ? new_ray_free : kept_ray_free);
+      request_ready_q   <= ~core_reset & ~hold_root & request_enable & ~second_valid_next;
+      node_fill_ready_q <= ~core_reset & ~hold_root
+                         & (fill_write_accept ? new_fill_free : kept_fill_free);
+      ray_load_ready_q  <= ~core_reset & ~hold_root & (ray_accept ? new_ray_free : kept_ray_free);
     end
   end
 

@@ -668,8 +668,14 @@ module bullhead_rtu_tb;
     return edge_index >= core_reset_assert_edge + 2 && edge_index <= core_reset_release_edge + 1;
   endfunction
 
+  // The readies fall one edge after the synchronized reset (A + 1), so a
+  // transfer may still be taken at A + 1 and is then discarded.
+  function automatic bit core_ports_closed(input longint edge_index);
+    return edge_index >= core_reset_assert_edge + 4 && edge_index <= core_reset_release_edge + 1;
+  endfunction
+
   function automatic bit core_in_window(input longint edge_index);
-    return edge_index == core_reset_assert_edge || edge_index == core_reset_assert_edge + 1;
+    return edge_index >= core_reset_assert_edge && edge_index <= core_reset_assert_edge + 3;
   endfunction
 
   // ==========================================================================
@@ -1073,7 +1079,7 @@ module bullhead_rtu_tb;
     in_reset = core_in_reset(core_edge);
 
     // readies and result while in reset
-    if (judging && in_reset && (sample_request_ready || sample_fill_ready || sample_load_ready))
+    if (judging && core_ports_closed(core_edge) && (sample_request_ready || sample_fill_ready || sample_load_ready))
       report_error($sformatf("ready high in reset: request %b fill %b load %b",
                              sample_request_ready, sample_fill_ready, sample_load_ready));
     if (judging && expect_ready_high && !(sample_request_ready && sample_fill_ready && sample_load_ready))
@@ -1153,7 +1159,7 @@ module bullhead_rtu_tb;
     receiver_previous_valid = judging && sample_result_valid;
     receiver_previous_handshake = result_handshake;
 
-    if (core_edge == core_reset_assert_edge + 2 && core_reset_assert_edge > 1)
+    if (core_edge == core_reset_assert_edge + 4 && core_reset_assert_edge > 1)
       core_reset_flush();
 
     // transfers offered at the last edge and not taken may be withdrawn
