@@ -164,3 +164,5 @@ ci:
 
 cases:
 	python3 model/gen_cases.py
+
+include flow/backend.mk
