@@ -454,14 +454,14 @@ floorplan is redone.
 
 The first syntheses and placements of both levels counted the cells below.
 The figures are placed logic cells without fill, taps or decaps, from runs
-tile-06 and top-04 in ``runs/``.
+tile-06 and top-06 in ``runs/``.
 
 ==============================  ===========  ===========  =================
 Level                           Estimate     Placed       Ceiling at synth
 ==============================  ===========  ===========  =================
 ``box_tile``                    24,000       29,820       72,000
-``bullhead_rtu``, own logic     20,000       57,986       60,000
-Whole block (8 tiles + top)     212,000      296,546
+``bullhead_rtu``, own logic     20,000       57,940       60,000
+Whole block (8 tiles + top)     212,000      296,500
 ==============================  ===========  ===========  =================
 
 The block is 40% over its estimate, and ``NODE_ENTRIES`` cannot correct

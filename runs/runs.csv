@@ -16,3 +16,4 @@ top-05,bullhead_rtu,placed,-146.6,-294.0,10.5,9135,not run,8702.0,2026-12-20,RTL
 tile-route-03,box_tile,detailed route,57.9,0.0,-35.0,0,0,3814.0,2026-12-20,router 0 violations after 5 iterations; extracted SS; hold fails into hold_q (late ungated branch) and ports; FF hold -33.9 ps TNS -299.3 ps
 tile-route-04,box_tile,hold repair on routes,not run,not run,-7.1,not run,not run,not run,2026-12-20,stopped: hold of -7.1 ps estimated by the repair before rerouting; router 323834 violations at 30% of iteration 0 after 329 nets lost wires; not kept
 tile-route-05,box_tile,partial sign-off,21.7,0.0,-16.8,0,0,3784.4,2026-12-20,signoff --only timing placement routing antenna: hold SS -6.6 FF -16.8 ps into hold_q; 42 to 45 slew misses; other fails are stale pending rows
+top-06,bullhead_rtu,placed,19.7,0.0,11.3,0,not run,8740.4,2026-12-20,registered readies; 57940 cells; SLVT 17.3%; internal WNS 19.7
