@@ -24,5 +24,6 @@ one, so no box is missed.
    arithmetic
    registers
    floorplan
+   constraints
    integration
    design_review

@@ -12,7 +12,7 @@ the sorter and a register ring.
 
 ## Status
 
-The figures below come from commit FIGURES_COMMIT and the runs named in
+The figures below come from commit a2aa8d7 and the runs named in
 `runs/runs.csv`. Nothing is signed off yet: no level has had a whole
 `signoff run`, and every open item stands in `signoff/pending`.
 
@@ -43,7 +43,11 @@ Open:
   flop on the ungated clock root is clocked late once extracted) and has 45
   slew misses; the top still reads the tile's views written from its
   placed database.
-- Cell counts are 40% over the estimate (section 8.4 of the specification).
+- Cell counts are 40% over the estimate (section 8.4 of the specification),
+  and the block is 2.6:1 against about 2:1.
+- One mutant survives: `u_transform_input.out_valid` stuck at 1 only clocks
+  the transform in idle cycles, which no output shows (`runs/verification.rst`).
+- The scan chains of the top level are not stitched yet (the tile's are).
 - No clock tree at the top, no IR, power, DRC, LVS, hand-off views or
   flat timing yet.
 
