@@ -84,7 +84,8 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=traversal"
     ],
     "timescale": "1ns/1ps"
   },

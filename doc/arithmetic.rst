@@ -260,7 +260,8 @@ NaN reciprocal or a NaN limit have no exact result and carry no requirement.
 Every exact hit must be a model hit with a model entry at or below the exact
 entry. Random draws are biased toward node origins far from short distances,
 zero and -0 direction components, subnormals, exponents near the ends, scale
-overflow and tmin above tmax, and the limits are often placed on an exact
+overflow of a finite reciprocal with small or zero offsets and tiny origins,
+and tmin above tmax, and the limits are often placed on an exact
 entry. The test also checks the rounding and multiply-add rules, the sort
 order and the design review cases.
 
@@ -284,7 +285,7 @@ File                         Lines  Digits  Content
 ===========================  =====  ======  ============================================
 
 In ``pairs_RN.hex``, R is the ray set and N the node set (aa, ab, ba, bb), and
-every tile is enabled. The first 620 lines of ``pairs_aa.hex`` test every edge
+every tile is enabled. The first 864 lines of ``pairs_aa.hex`` test every edge
 ray against every edge node, ray-major. The other lines are random pairs over
 all slots. A tile vector places ``ray_bus`` at [415:74], ``child_valid`` at
 [73], ``child_box`` at [72:25], ``hit`` at [24] and ``hit_distance`` at
@@ -332,6 +333,11 @@ Slot  Content
 28    origin inside every box of nodes 10 and 16, tmin -inf, z entry nearest
 29    origin inside every box of node 10, tmin -60, x entry nearest
 30    x origin -(2 - 2^-23), rdir x 2 - 2^-23, upper x offset 4.0 on node 0
+31    finite scale overflow, origin 0, rdir (2^120, 1, 1), tmin 0, tmax 1000
+32    slot 31 with rdir x -2^120
+33    slot 31 with tmax +inf
+34    origin (0, 1.5, 1.5), rdir (2^120, inf, inf), tmax +inf, x alone bounds
+35    slot 31 with tmax 2, the entry of node 22 child 0
 ====  ===========================================================================
 
 The edge nodes occupy the first slots of node set a as listed below.
@@ -359,6 +365,11 @@ Slot  Content
 17    boxes sharing planes, equal entries from different boxes
 18    scene node with alternate children valid
 19    scene node with exponent -2, every child valid
+20    origin 0, exponents (10, 0, 0), x offsets 0 to 1 and 1 to 2, scale 2^130
+      with ray 31
+21    node 20 at x origin -1024
+22    node 20 at x origin 2^-119, entry 2 for ray 31
+23    node 20 at x origin 2^-130 (subnormal), entry 2^-10
 ====  ===========================================================================
 
 Nodes 1 to 4 keep y and z at origin 0 with exponent 3 and full offsets, and

@@ -149,6 +149,66 @@ cover.
      - ``test=ring_reset`` (reset pulses during ring writes and reads),
        ``test=registers`` (an access in the first cycle after)
 
+A second review of the plan raised the cases below, numbered as that review
+numbered them. Each is answered in :doc:`specification` and :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The x reciprocal direction is 2^120, finite, and the node exponent
+       10, so the scale 2^130 overflows FP24. If that flagged the axis, a
+       child whose lower plane passes through the ray origin would give NaN
+       and be missed, although its exact x distances are 0 and 2^130.
+     - high
+     - Only an infinite reciprocal flags an axis. A finite scale that
+       overflows rounds down to the largest finite value and up to
+       infinity, and a plane whose offset count is 0 takes the origin
+       term exactly, so the entry is 0 and the exit infinite. The design
+       was already built so and is unchanged.
+     - directed cases in the model's property test and the bench's
+       ``floating_point`` cases
+   * - S2
+     - Results A and B are in flight. The traversal unit takes A, misses on
+       the next node and keeps ``result_ready`` low until the fill arrives.
+       B reaches the port, the hold rises and ``node_fill_ready`` falls, so
+       the fill and B wait for each other forever.
+     - high
+     - A port rule: ``result_ready`` never waits for progress on the fill,
+       ray-load or request ports, and the traversal unit reserves result
+       space before it issues each request. The RTL is unchanged.
+     - ``test=traversal`` (a receiver that reserves space and waits for
+       fills)
+   * - S3
+     - Ray loads W0, W1 and requests R0, R1 of one ray slot are accepted in
+       pairs at edges 0 and 1. The plan's bound of one cycle for writes
+       hides that R1 waits two, one behind R0 and one behind W1.
+     - low
+     - The order was already acceptance order with the write first at a
+       tie, with no priority for a request that has waited, so R0 sees W0
+       and R1 sees W1. The wait bound is now stated as two cycles with this
+       case.
+     - ``test=collisions`` (this sequence, the ray each request sees and
+       its wait)
+   * - S4
+     - Beat 0 of node 5 is accepted and the core alone is reset. The cache
+       keeps beat 1 valid and it is accepted after the reset, so node 5 is
+       written with one correct half and one stale half and later requests
+       return wrong hits.
+     - high
+     - A first-beat-present bit, set by beat 0 and cleared by beat 1 and by
+       the core reset. A beat 1 that finds it clear is accepted and writes
+       nothing, and the interface asks for the fill to be sent again from
+       beat 0.
+     - ``test=core_reset`` (reset between the beats of node 5, then the
+       fill sent again)
+
 3. Smaller Points
 =================
 

@@ -41,11 +41,14 @@ its supplies. The SM can route no signal over the block.
 The south pins face the traversal unit, which must use the same order on
 its own edge. The order is written by script from the port declarations of
 ``rtl/bullhead_rtu.sv`` into ``views/bullhead_rtu.pinorder``. The file is
-generated and is not edited by hand. It lists the south pins from west to
-east, one bit per line, in declaration order and with each bus from its
-lowest bit. The groups run node fill, ray load, result and request, followed
-by ``core_clk`` and ``core_rst_n``. The fill and ray-load pins therefore sit
-under the memory column and the result pins nearest the sorter's last stage.
+generated and is not edited by hand. It lists the ports of each edge, one
+port per line, in declaration order, and every bus runs from its lowest bit
+(west to east on the south edge, south to north on the others). The south
+groups run node fill, ray load, ``core_clk`` and ``core_rst_n``, result and
+request. The fill and ray-load pins therefore sit under the memory column,
+the clock enters at the west end of the tile rows, close to the SRAM clock
+gates and the middle of the register tree, and the result pins sit nearest
+the sorter's last stage.
 The widths of ``node_fill_slot`` and ``request_node`` follow
 ``NODE_ENTRIES``, so the file must come from the same build as the LEF.
 

@@ -119,6 +119,12 @@ register rises at the edge at which ``result_valid`` is high and
 edge until one edge after the result is taken. The sequence is given in
 :doc:`specification`, section 3.
 
+A receiver must never make ``result_ready`` wait for progress on the node
+fill, ray load or request ports. While a result waits, the readies of those
+ports are low, so a receiver that holds back a result until a fill or a
+request is accepted deadlocks with the block. A traversal unit meets this
+rule by reserving space for a result before it issues each request.
+
 2.3 Node Fills
 --------------
 
@@ -128,7 +134,11 @@ A node is filled by two consecutive transfers of the fill port. Beat 0 has
 its own ``node_fill_slot``. The slot of beat 0 is ignored. Any number of idle
 cycles may separate the two beats, and requests and ray loads may be accepted
 between them. Beat 0 is kept in a staging register until the next beat 0
-replaces it. The staging register is cleared by the core reset.
+replaces it, and a first-beat-present bit records that it is there. The bit
+is set by beat 0 and cleared by beat 1. A beat 1 accepted while the bit is
+clear is taken with the usual ready and writes nothing. The core reset clears
+the staging register and the bit, so a fill interrupted by a core reset must
+be sent again from its beat 0.
 
 3. Data Words
 =============
@@ -329,7 +339,17 @@ order. A ray-load write meets every request, because every request reads
 the ray store. A fill write meets only requests for a node in the same bank
 (node slot / 256). A write waits only for requests accepted before it, of
 which there are at most two. While it waits in its port register, its ready
-is low. A request waits at most one cycle for writes.
+is low. No access is ever given priority for having waited.
+
+A request is read at the edge after its acceptance unless it waits. It
+waits at most two cycles, not counting held cycles, one behind an earlier
+request and one behind a write. The bound is reached when ray loads W0 and
+W1 and requests R0 and R1 are accepted in pairs at edges 0 and 1. W0 is
+written at edge 1, R0 is read at edge 2, W1 is written at edge 3 and R1 is
+read at edge 4, so R0 sees W0 and R1 sees W1 whatever their slots. R0 waits
+one cycle and R1 two, and the latency of R1 becomes 24 cycles. Fills alone
+delay a request by at most one cycle, because the two beats of a fill keep
+its writes apart.
 
 As a result, a request sees every fill and ray load accepted before it or at
 the same edge, and none accepted after it.
@@ -356,17 +376,20 @@ load of its ray
 Fill and ray load at the same edge          They write different macros, and no order between them is
                                             visible.
 Ray loads at full rate during peak          The ray store alternates between a write and a read. The
-requests                                    request rate halves and never stops.
+requests                                    request rate halves and never stops. A request waits up to
+                                            two cycles (section 7.1).
 Fills at full rate during peak requests     At most one request cycle in two is lost, and only while the
-                                            waiting request reads the bank being filled.
+                                            waiting request reads the bank being filled. A request waits
+                                            at most one cycle.
 Two fills of one node back to back          The second wins. A request accepted at or after the first
                                             fill's beat 1 and before the second fill's beat 1 sees the
                                             first node.
 Two ray loads of one slot back to back      The second wins. A request accepted at or after the first and
                                             before the second sees the first ray.
-Beat 1 without a beat 0 before it           The node is written at beat 1's slot with the staging register
-                                            as its lower half, which is the last beat 0 accepted since the
-                                            core reset, or zero if there was none.
+Beat 1 without a beat 0 before it           Beat 1 is accepted and nothing is written. It takes no turn at
+                                            the macros, so no request waits for it. This includes a beat 1
+                                            after a core reset that followed its beat 0, and a second
+                                            beat 1 after a complete fill.
 Two beats 0 in a row                        The second replaces the first in the staging register.
 Beats 0 and 1 with different slots          The node is written at beat 1's slot.
 Hold during a fill                          The readies fall with the holds. A beat 0 already accepted

@@ -144,7 +144,9 @@ NODE_FILLS     ``event_node_fill``
 RAY_LOADS      ``event_ray_load``
 =============  =====================
 
-The counters are read only through the snapshot registers.
+NODE_FILLS counts every last beat accepted at the node fill port, including
+a last beat that writes nothing because no beat 0 was staged after a core
+reset. The counters are read only through the snapshot registers.
 
 8. Snapshot Procedure
 =====================

@@ -152,6 +152,12 @@ Results still arrive at edges n and n + 1 while the head result waits, so the
 output holds the head and two more. The result buffer is therefore three
 results deep, the result register included.
 
+Because the input readies fall with the holds, a receiver that makes
+``result_ready`` wait for a node fill, a ray load or a request would wait
+forever. The traversal unit must therefore never do so, and it meets the
+rule by reserving space for a result before it issues each request. The
+rule is stated with the ports in :doc:`interface`, section 2.2.
+
 The hold tree reaches the eight tiles and the regions of the top across
 about 575 um in one cycle. It is the first path to read at placement.
 
@@ -178,8 +184,11 @@ the 512 used bits are registered after the read.
 
 A fill arrives as two 320-bit beats. Beat 0 is held in a 320-bit staging
 register, and the whole node is written in one cycle when beat 1 is accepted,
-because the macros have no write mask. The staging register is cleared by
-the core reset. The kit's simulation model of the macros ORs a write into the
+because the macros have no write mask. A first-beat-present bit beside the
+staging register is set by beat 0 and cleared by beat 1. A beat 1 that finds
+it clear writes nothing and takes no turn at the macros, so a fill cut by a
+core reset between its beats never writes half a node. The staging register
+and the bit are cleared by the core reset. The kit's simulation model of the macros ORs a write into the
 old word, so the project's own simulations use corrected models behind the
 same wrapper.
 
@@ -188,8 +197,10 @@ register, in which a write waits for its turn with that port's ready low.
 The request queue has two entries, so a request that waits does not block the
 one behind it. Reads and writes reach each macro in the order in which they
 were accepted, and a write goes first when both were accepted at the same
-edge. A ray-load write meets every request, because every request reads the
-ray store. A fill write meets only requests for the same bank. What a
+edge. No access is given priority for having waited. A ray-load write
+meets every request, because every request reads the ray store. A fill write
+meets only requests for the same bank. A request therefore waits at most two
+cycles, one behind an earlier request and one behind a write. What a
 requester sees in each case is specified in :doc:`interface`, section 7.
 
 The macro timing comes from typical-only Liberty views (218 ps read access,

@@ -101,6 +101,11 @@ def box(lower, upper):
 #  28    origin inside every box of nodes 10 and 16, tmin -inf, z entry nearest
 #  29    origin inside every box of node 10, tmin -60, x entry nearest
 #  30    x origin -(2 - 2^-23), rdir x 2 - 2^-23 (offset rounds up to the next binade)
+#  31    finite scale overflow: origin 0, rdir (2^120, 1, 1), tmin 0, tmax 1000
+#  32    slot 31 with rdir x -2^120
+#  33    slot 31 with tmax +inf
+#  34    origin (0, 1.5, 1.5), rdir (2^120, inf, inf), tmax +inf, x alone bounds
+#  35    slot 31 with tmax 2, the entry of node 22 child 0
 
 def unit_reciprocals(direction):
     length = math.sqrt(sum(component * component for component in direction))
@@ -112,6 +117,7 @@ def edge_rays():
     one, minus_one = f32(1), f32(-1)
     inside = f32(100)
     below_two = f32(Fraction(2) - Fraction(1, 2 ** 23))
+    big = f32(2 ** 120)
     return [
         ray([f32(5), f32(5), f32(10)], [inf, inf, minus_one], f32(0), f32(1000)),
         ray([f32(Fraction(-24) - Fraction(1, 64) + Fraction(1, 65536)), inside, inside],
@@ -156,6 +162,11 @@ def edge_rays():
         ray([f32_nearest(-0.3), f32_nearest(0.65), f32_nearest(-0.25)],
             unit_reciprocals([-0.8, 0.45, -0.3]), f32(-60), f32(1000)),
         ray([below_two | 0x80000000, f32(5), f32(0.5)], [below_two, inf, inf], f32(0), f32(1000)),
+        ray([0, 0, 0], [big, one, one], f32(0), f32(1000)),
+        ray([0, 0, 0], [big | 0x80000000, one, one], f32(0), f32(1000)),
+        ray([0, 0, 0], [big, one, one], f32(0), POSITIVE_INF),
+        ray([0, f32(1.5), f32(1.5)], [big, inf, inf], f32(0), POSITIVE_INF),
+        ray([0, 0, 0], [big, one, one], f32(0), f32(2)),
     ]
 
 
@@ -184,12 +195,18 @@ def edge_rays():
 #  17    boxes that share planes (equal entries from different boxes)
 #  18    scene node with alternating valid children
 #  19    scene node, exponent -2, every child valid
+#  20    finite scale overflow: origin 0, exponents (10, 0, 0), x offsets 0 to 1 and 1 to 2
+#  21    node 20 moved to x origin -1024
+#  22    node 20 moved to x origin 2^-119, entry 2 for ray 31
+#  23    node 20 moved to x origin 2^-130 (subnormal), entry 2^-10
 
 def edge_nodes():
     zero3 = [0, 0, 0]
     full = box(*FULL_RANGE)
     yz_full_x = lambda low, high: box((low, 0, 0), (high, 255, 255))
     scene_origin = [f32(-64)] * 3
+    overflow_boxes = [box((0, 1, 1), (1, 2, 2)), box((1, 1, 1), (2, 2, 2)),
+                      box((0, 0, 0), (1, 255, 255)), box((0, 1, 1), (1, 3, 3))]
     return [
         node(zero3, [0, 0, 0], 0x01, [box((2, 2, 0), (8, 8, 1))]),
         node([f32(-1024), 0, 0], [3, 3, 3], 0x01, [yz_full_x(125, 130)]),
@@ -234,6 +251,10 @@ def edge_nodes():
               box((100, 110, 120), (140, 150, 160)), box((120, 0, 120), (136, 255, 136)),
               box((60, 60, 60), (200, 200, 200)), box((10, 10, 10), (20, 20, 20)),
               box((128, 128, 0), (255, 255, 255)), box((0, 0, 0), (255, 255, 255))]),
+        node([0, 0, 0], [10, 0, 0], 0x0F, overflow_boxes),
+        node([f32(-1024), 0, 0], [10, 0, 0], 0x0F, overflow_boxes),
+        node([f32(Fraction(1, 2 ** 119)), 0, 0], [10, 0, 0], 0x0F, overflow_boxes),
+        node([f32(Fraction(1, 2 ** 130)), 0, 0], [10, 0, 0], 0x0F, overflow_boxes),
     ]
 
 

@@ -183,9 +183,39 @@ def draw_exponent(generator, reach):
     return max(-128, min(127, model.floor_log2(abs(reach)) - generator.randrange(0, 9)))
 
 
+def draw_tiny(generator):
+    kind = generator.random()
+    sign = generator.choice([-1, 1])
+    if kind < 0.3:
+        return Fraction(0)
+    if kind < 0.65:
+        return sign * Fraction(generator.randrange(1, 1 << 23), 1 << 149)
+    return sign * Fraction(2) ** generator.randrange(-126, -60) \
+        * Fraction(generator.randrange(1 << 22, 1 << 23), 1 << 22)
+
+
+# A finite r with r x 2^e beyond the FP24 range, the node origin on or a tiny
+# step from the ray origin and offsets from 0 to 3, so a plane lies at or next
+# to the ray origin while the other plane's distance overflows.
+def overflow_axis(generator):
+    magnitude = generator.randrange(100, 128)
+    reciprocal = generator.choice([-1, 1]) * Fraction(2) ** magnitude \
+        * Fraction(generator.randrange(1 << 22, 1 << 23), 1 << 22)
+    exponent = min(127, 129 - magnitude + generator.randrange(0, 12))
+    ray_origin = draw_tiny(generator) if generator.random() < 0.6 else draw_fp32_magnitude(generator)
+    ray_origin_bits = fp32_bits(ray_origin, generator)
+    node_origin = model.fp32_decode(ray_origin_bits) + draw_tiny(generator)
+    return ray_origin_bits, model.fp32_encode(reciprocal), exponent, fp32_bits(node_origin, generator)
+
+
 def constructed_pair(generator):
     ray_origin_bits = [fp32_bits(draw_fp32_magnitude(generator), generator) for _ in range(3)]
     reciprocal_bits = [draw_reciprocal(generator) for _ in range(3)]
+    overflow = {}
+    for axis in range(3):
+        if generator.random() < 0.12:
+            overflow[axis] = overflow_axis(generator)
+            ray_origin_bits[axis], reciprocal_bits[axis] = overflow[axis][:2]
     ray_origin = [model.fp32_decode(bits) for bits in ray_origin_bits]
     reciprocal = [model.fp32_decode(bits) for bits in reciprocal_bits]
 
@@ -210,7 +240,12 @@ def constructed_pair(generator):
         origin = point[axis] - axis_centre * model.power_of_two(axis_exponent) - jitter
         if generator.random() < 0.1 and is_inf(reciprocal[axis]):
             origin = ray_origin[axis] - axis_centre * model.power_of_two(axis_exponent)
-        node_origin_bits.append(fp32_bits(origin, generator))
+        if axis in overflow:
+            axis_exponent = overflow[axis][2]
+            axis_centre = generator.randrange(2)
+            node_origin_bits.append(overflow[axis][3])
+        else:
+            node_origin_bits.append(fp32_bits(origin, generator))
         exponent.append(axis_exponent)
         centre.append(axis_centre)
 
@@ -392,6 +427,46 @@ def check_design_review(tally):
 
 
 # ============================================================================
+# Finite scale overflow
+# ============================================================================
+
+# Rays 31 to 35 and nodes 20 to 23 of the edge sets put the x planes at
+# n + q x 2^10 with r = ±2^120, so the scale 2^130 overflows FP24 while r is
+# finite.  Each entry below is (ray, node, child, distance) of an expected hit.
+SCALE_OVERFLOW_HITS = [
+    (31, 20, 0, Fraction(1)),
+    (31, 20, 2, Fraction(0)),
+    (32, 21, 0, Fraction(1)),
+    (33, 20, 0, Fraction(1)),
+    (34, 20, 0, Fraction(0)),
+    (31, 22, 0, Fraction(2)),
+    (35, 22, 0, Fraction(2)),
+    (31, 23, 2, Fraction(1, 1 << 10)),
+]
+
+
+def check_scale_overflow(tally):
+    rays = cases.edge_rays()
+    nodes = cases.edge_nodes()
+    for ray_slot, node_slot, child, distance in SCALE_OVERFLOW_HITS:
+        ray_word, node_word = rays[ray_slot], nodes[node_slot]
+        label = f"scale overflow ray {ray_slot} node {node_slot} child {child}"
+        reciprocal = model.fp32_decode(model.ray_fields(ray_word)["reciprocal"][0])
+        scale = reciprocal * model.power_of_two(model.node_fields(node_word)["exponent"][0])
+        bus = model.transform(ray_word, node_word)
+        tally.check(not is_inf(reciprocal) and abs(scale) > model.fp24_decode(model.FP24_MAX)
+                    and model.bus_axis_fields(bus, 0)["flag"] == 0,
+                    f"{label}: finite r {reciprocal} with scale {scale} must overflow unflagged")
+        tally.check(exact_box(ray_word, node_word, child) == (True, distance),
+                    f"{label}: exact {exact_box(ray_word, node_word, child)}, not a hit at {distance}")
+        lanes = {lane_child: (hit, bits) for hit, lane_child, bits
+                 in model.result_lanes(model.request(ray_word, node_word, ray_slot))}
+        tally.check(lanes[child] == (1, model.fp24_encode(distance)),
+                    f"{label}: model lane {lanes[child]}")
+        check_pair(tally, ray_word, node_word, label, ray_slot)
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -405,6 +480,7 @@ def main():
     check_rounding(tally)
     check_multiply_add(tally)
     check_design_review(tally)
+    check_scale_overflow(tally)
 
     rays = cases.edge_rays()
     nodes = cases.edge_nodes()

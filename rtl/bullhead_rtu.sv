@@ -17,6 +17,9 @@ module bullhead_rtu #(
   input  logic [7:0]                 ray_load_slot,
   input  logic [255:0]               ray_load_data,
 
+  input  logic                       core_clk,
+  input  logic                       core_rst_n,
+
   output logic                       result_valid,
   input  logic                       result_ready,
   output logic [231:0]               result_data,
@@ -25,9 +28,6 @@ module bullhead_rtu #(
   output logic                       request_ready,
   input  logic [7:0]                 request_ray,
   input  logic [NODE_SLOT_WIDTH-1:0] request_node,
-
-  input  logic                       core_clk,
-  input  logic                       core_rst_n,
 
   input  logic                       ring_clk,
   input  logic                       ring_rst_n,
@@ -106,6 +106,8 @@ module bullhead_rtu #(
   logic                       second_valid;
   logic [NODE_SLOT_WIDTH-1:0] second_node;
 
+  logic                       fill_staged;
+  logic                       fill_complete;
   logic [NODE_SLOT_WIDTH-1:0] fill_write_slot;
   logic [639:0]               fill_write_word;
   logic [7:0]                 ray_write_slot;
@@ -134,6 +136,8 @@ module bullhead_rtu #(
     .second_valid    (second_valid),
     .second_node     (second_node),
     .fill_slot       (fill_write_slot),
+    .fill_staged     (fill_staged),
+    .fill_complete   (fill_complete),
     .request_accept  (request_accept),
     .fill_accept     (fill_accept),
     .ray_accept      (ray_accept),
@@ -163,16 +167,18 @@ module bullhead_rtu #(
   node_fill_port #(
     .NODE_SLOT_WIDTH (NODE_SLOT_WIDTH)
   ) u_node_fill_port (
-    .core_clk   (core_clk),
-    .core_reset (memory_reset),
-    .scan_en    (scan_en),
-    .hold       (hold_memory),
-    .accept     (fill_accept),
-    .fill_last  (node_fill_last),
-    .fill_slot  (node_fill_slot),
-    .fill_data  (node_fill_data),
-    .write_slot (fill_write_slot),
-    .write_word (fill_write_word)
+    .core_clk           (core_clk),
+    .core_reset         (memory_reset),
+    .scan_en            (scan_en),
+    .hold               (hold_memory),
+    .accept             (fill_accept),
+    .fill_last          (node_fill_last),
+    .fill_slot          (node_fill_slot),
+    .fill_data          (node_fill_data),
+    .first_beat_present (fill_staged),
+    .write_complete     (fill_complete),
+    .write_slot         (fill_write_slot),
+    .write_word         (fill_write_word)
   );
 
   ray_load_port u_ray_load_port (

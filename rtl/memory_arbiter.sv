@@ -27,6 +27,8 @@ module memory_arbiter #(
   input  logic                       second_valid,
   input  logic [NODE_SLOT_WIDTH-1:0] second_node,
   input  logic [NODE_SLOT_WIDTH-1:0] fill_slot,
+  input  logic                       fill_staged,
+  input  logic                       fill_complete,
 
   output logic                       request_accept,
   output logic                       fill_accept,
@@ -47,6 +49,7 @@ module memory_arbiter #(
   logic                       node_fill_ready_q;
   logic                       ray_load_ready_q;
   logic                       fill_pending;
+  logic                       fill_waiting;
   logic                       ray_pending;
   logic [1:0]                 fill_ahead;
   logic [1:0]                 ray_ahead;
@@ -90,15 +93,20 @@ module memory_arbiter #(
   // counted, so the write reaches the macros first.
   assign advance   = ~hold & ~region_reset;
 
+  // A last beat accepted with no beat 0 staged sets fill_pending like any
+  // other and is cancelled here by the registered fill_complete. The gate
+  // sits on the register side to keep it off the fill pins' paths.
+  assign fill_waiting = fill_pending & fill_complete;
+
   assign ray_turn  = ray_pending & (ray_ahead == 2'd0);
 
-  assign fill_turn = fill_pending
+  assign fill_turn = fill_waiting
                    & ~((fill_ahead != 2'd0) & head_valid & same_bank(head_node, fill_slot))
                    & ~((fill_ahead == 2'd2) & second_valid & same_bank(second_node, fill_slot));
 
   assign read_turn = head_valid
                    & ~ray_turn
-                   & ~(fill_pending & (fill_ahead == 2'd0) & same_bank(head_node, fill_slot));
+                   & ~(fill_waiting & (fill_ahead == 2'd0) & same_bank(head_node, fill_slot));
 
   assign ray_issue  = ray_turn & advance;
   assign fill_issue = fill_turn & advance;
@@ -108,7 +116,7 @@ module memory_arbiter #(
   assign remaining            = {1'b0, head_valid} + {1'b0, second_valid} - {1'b0, read_issue};
   assign first_remaining_node = read_issue ? second_node : head_node;
 
-  assign fill_kept       = fill_pending & ~fill_issue;
+  assign fill_kept       = fill_waiting & ~fill_issue;
   assign ray_kept        = ray_pending & ~ray_issue;
   assign fill_ahead_kept = fill_ahead - {1'b0, read_issue & (fill_ahead != 2'd0)};
   assign ray_ahead_kept  = ray_ahead - {1'b0, read_issue & (ray_ahead != 2'd0)};
@@ -138,9 +146,10 @@ module memory_arbiter #(
   // A ready is registered, so it is raised only when the port register will
   // be free at the next edge: empty, or holding a write whose turn comes at
   // that edge. Both outcomes are formed from registers and the port's own
-  // accept picks one last, to keep the input pins' paths short.
-  assign new_fill_free  = ~((remaining != 2'd0) & same_bank(first_remaining_node, node_fill_slot))
-                        & ~((remaining == 2'd2) & same_bank(second_node, node_fill_slot));
+  // accept picks one last, to keep the input pins' paths short. A last beat
+  // with no beat 0 staged writes nothing, so it never lowers the ready.
+  assign new_fill_free  = ~(fill_staged & (remaining != 2'd0) & same_bank(first_remaining_node, node_fill_slot))
+                        & ~(fill_staged & (remaining == 2'd2) & same_bank(second_node, node_fill_slot));
   assign kept_fill_free = ~fill_kept
                         | (~((fill_ahead_kept != 2'd0) & same_bank(first_remaining_node, fill_slot))
                          & ~((fill_ahead_kept == 2'd2) & same_bank(second_node, fill_slot)));

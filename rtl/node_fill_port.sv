@@ -15,6 +15,8 @@ module node_fill_port #(
   input  logic [NODE_SLOT_WIDTH-1:0] fill_slot,
   input  logic [319:0]               fill_data,
 
+  output logic                       first_beat_present,
+  output logic                       write_complete,
   output logic [NODE_SLOT_WIDTH-1:0] write_slot,
   output logic [639:0]               write_word
 );
@@ -40,10 +42,22 @@ module node_fill_port #(
     .gated_clk   (staging_clk)
   );
 
+  // First beat present
+  // Set by beat 0 and cleared by every last beat and by the reset, so a
+  // last beat that arrives after a reset between the beats writes nothing.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      first_beat_present <= 1'b0;
+    end else if (accept & ~hold) begin
+      first_beat_present <= ~fill_last;
+    end
+  end
+
   // Beat 1 and slot
   always_ff @(posedge upper_clk) begin
-    upper_beat <= fill_data;
-    write_slot <= fill_slot;
+    upper_beat     <= fill_data;
+    write_slot     <= fill_slot;
+    write_complete <= first_beat_present;
   end
 
   clock_gate u_upper_gate (

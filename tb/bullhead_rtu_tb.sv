@@ -15,8 +15,8 @@ module bullhead_rtu_tb;
   localparam int NODE_SLOTS  = 512;
   localparam int PAIR_LINES  = 4096;
   localparam int PAIR_FILES  = 4;
-  localparam int EDGE_RAYS   = 31;
-  localparam int EDGE_NODES  = 20;
+  localparam int EDGE_RAYS   = 36;
+  localparam int EDGE_NODES  = 24;
 
   localparam int SET_A       = 0;
   localparam int SET_B       = 1;
@@ -30,6 +30,7 @@ module bullhead_rtu_tb;
   localparam int RECEIVER_RANDOM      = 1;
   localparam int RECEIVER_SCRIPT      = 2;
   localparam int RECEIVER_AFTER_VALID = 3;
+  localparam int RECEIVER_TRAVERSAL   = 4;
 
   localparam logic [6:0] ADDRESS_CONTROL     = 7'h00;
   localparam logic [6:0] ADDRESS_TILE_ENABLE = 7'h01;
@@ -52,6 +53,7 @@ module bullhead_rtu_tb;
   localparam int     ENABLE_CYCLES  = 4;
   localparam longint NEVER          = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam int     RECENT         = 8;
+  localparam int     READ_WAIT_MAX  = 2;
 
   // ==========================================================================
   // Design under test
@@ -575,6 +577,7 @@ module bullhead_rtu_tb;
     int         request_node;
     bit         load;
     int         load_slot;
+    int         load_data_slot;
     int         load_content;
     bit         request_unchecked;
     bit         fill;
@@ -616,6 +619,7 @@ module bullhead_rtu_tb;
   beat_t       load_list[$];
   bit          load_busy = 1'b0;
   int          load_slot_held = 0;
+  int          load_data_held = 0;
   int          load_content_held = 0;
 
   // node-fill source
@@ -656,6 +660,21 @@ module bullhead_rtu_tb;
   bit          result_waiting = 1'b0;
   logic [231:0] result_waiting_data = '0;
 
+  // results kept for directed checks, with their latency in edges
+  bit          capture_results = 1'b0;
+  logic [231:0] captured_results[$];
+  longint      captured_latency[$];
+
+  // traversal unit: result space is reserved before each request
+  int          traversal_slots = 3;
+  int          traversal_held = 0;
+  longint      traversal_taken = 0;
+  int          traversal_throttle = 0;
+  longint      last_transfer_edge = 0;
+
+  // a write offer that a core reset does not withdraw
+  bit          keep_fill_offer = 1'b0;
+
   // core reset control
   bit          core_reset_drive = 1'b0;
   longint      core_reset_assert_edge = 1;
@@ -692,7 +711,7 @@ module bullhead_rtu_tb;
     ray_options[0] = ray_set[ray];
     ray_count = 1;
     if (load_busy && load_slot_held == ray) begin
-      ray_options[1] = load_content_held;
+      ray_options[1] = loaded_content();
       ray_count = 2;
     end
     node_options[0] = node_set[node];
@@ -706,6 +725,11 @@ module bullhead_rtu_tb;
         if (pair_lookup(ray_options[i], node_options[j], ray, node) < 0)
           return 1'b0;
     return 1'b1;
+  endfunction
+
+  // a ray load carrying another slot's ray leaves contents no pair file holds
+  function automatic int loaded_content();
+    return load_data_held == load_slot_held ? load_content_held : SET_UNKNOWN;
   endfunction
 
   function automatic bit recently_presented(input int ray, input int node);
@@ -779,10 +803,14 @@ module bullhead_rtu_tb;
   // Write choice
   // ==========================================================================
 
-  // content a last beat leaves in its slot: known only when the staged first
-  // half and the beat's own half both belong to that slot's node of one set
+  // Content a last beat leaves in its slot. A last beat with no beat 0
+  // staged since the previous last beat or the core reset writes nothing.
+  // Otherwise the content is known only when the staged first half and the
+  // beat's own half both belong to that slot's node of one set.
   function automatic int written_content(input beat_t beat);
-    if (staged_valid && staged_data_slot == beat.slot && beat.data_slot == beat.slot
+    if (!staged_valid)
+      return node_set[beat.slot];
+    if (staged_data_slot == beat.slot && beat.data_slot == beat.slot
         && staged_content == beat.content)
       return beat.content;
     return SET_UNKNOWN;
@@ -814,6 +842,7 @@ module bullhead_rtu_tb;
       if (request_busy && !request_unchecked && request_ray_held == candidate) begin
         load_busy = 1'b1;
         load_slot_held = candidate;
+        load_data_held = candidate;
         load_content_held = candidate_content;
         keeps = request_checkable(request_ray_held, request_node_held);
         load_busy = 1'b0;
@@ -951,6 +980,10 @@ module bullhead_rtu_tb;
       return;
     end
     entry = expected_queue.pop_front();
+    if (capture_results) begin
+      captured_results.push_back(seen);
+      captured_latency.push_back(core_edge - entry.accept_edge);
+    end
     if (entry.line < 0) begin
       if (!result_well_formed(seen, entry.ray))
         report_error($sformatf("malformed result for request ray %0d node %0d of unwritten slots: %s",
@@ -1023,7 +1056,7 @@ module bullhead_rtu_tb;
       count_history[index] = '0;
     request_busy = 1'b0;
     load_busy = 1'b0;
-    fill_busy = 1'b0;
+    fill_busy = fill_busy && keep_fill_offer;
     fill_node_open = 1'b0;
     staged_valid = 1'b0;
     result_waiting = 1'b0;
@@ -1120,6 +1153,8 @@ module bullhead_rtu_tb;
           ready_next = receiver_script.size() > 0 ? receiver_script.pop_front() : 1'b1;
         RECEIVER_AFTER_VALID:
           ready_next = receiver_previous_valid && !receiver_previous_handshake;
+        RECEIVER_TRAVERSAL:
+          ready_next = traversal_held < traversal_slots && !chance(traversal_throttle);
         default:
           ready_next = 1'b1;
       endcase
@@ -1145,6 +1180,8 @@ module bullhead_rtu_tb;
     end
     if (result_handshake) begin
       check_result(sample_result_data, edge_ps);
+      traversal_taken++;
+      last_transfer_edge = core_edge;
       total_results++;
       total_hits += hit_lanes(sample_result_data);
       count_event(COUNT_RESULTS, 1, edge_ps);
@@ -1187,6 +1224,7 @@ module bullhead_rtu_tb;
         if (bundle.load) begin
           load_busy = 1'b1;
           load_slot_held = bundle.load_slot;
+          load_data_held = bundle.load_data_slot;
           load_content_held = bundle.load_content;
         end
         if (bundle.fill) begin
@@ -1221,6 +1259,7 @@ module bullhead_rtu_tb;
           item = load_list.pop_front();
           load_busy = 1'b1;
           load_slot_held = item.slot;
+          load_data_held = item.data_slot;
           load_content_held = item.content;
         end
       end else if (load_mode == SOURCE_RANDOM) begin
@@ -1230,6 +1269,7 @@ module bullhead_rtu_tb;
           if (pick_load(slot, content)) begin
             load_busy = 1'b1;
             load_slot_held = slot;
+            load_data_held = slot;
             load_content_held = content;
           end
         end
@@ -1278,7 +1318,7 @@ module bullhead_rtu_tb;
     // pins of the write ports, fixed before the handshakes are booked
     ray_load_valid  = load_busy;
     ray_load_slot   = 8'(load_slot_held);
-    ray_load_data   = ray_word(load_slot_held, load_content_held);
+    ray_load_data   = ray_word(load_data_held, load_content_held);
     node_fill_valid = fill_busy;
     node_fill_slot  = 9'(fill_held.slot);
     node_fill_last  = fill_held.last;
@@ -1297,8 +1337,10 @@ module bullhead_rtu_tb;
     // writes accepted at the coming edge act before its requests
     load_handshake = load_busy && sample_load_ready;
     fill_handshake = fill_busy && sample_fill_ready;
+    if (load_handshake || fill_handshake)
+      last_transfer_edge = core_edge;
     if (load_handshake) begin
-      ray_set[load_slot_held] = load_content_held;
+      ray_set[load_slot_held] = loaded_content();
       written_ray = load_slot_held;
       load_busy = 1'b0;
       total_loads++;
@@ -1312,6 +1354,7 @@ module bullhead_rtu_tb;
         node_set[fill_held.slot] = written_content(fill_held);
         written_node = fill_held.slot;
         fill_node_open = 1'b0;
+        staged_valid = 1'b0;
         total_fills++;
         count_event(COUNT_FILLS, 1, edge_ps);
         if (measure_rate)
@@ -1386,6 +1429,7 @@ module bullhead_rtu_tb;
       expected_t  entry;
       logic [7:0] base;
       logic [7:0] free;
+      last_transfer_edge = core_edge;
       entry.ray         = request_ray_held;
       entry.node        = request_node_held;
       entry.file        = ray_set[entry.ray] * 2 + node_set[entry.node];
@@ -1927,6 +1971,7 @@ module bullhead_rtu_tb;
     bundle.request_node = 0;
     bundle.load = 1'b0;
     bundle.load_slot = 0;
+    bundle.load_data_slot = 0;
     bundle.load_content = 0;
     bundle.request_unchecked = 1'b0;
     bundle.fill = 1'b0;
@@ -1947,6 +1992,7 @@ module bullhead_rtu_tb;
     bundle.request_node = node;
     bundle.load = load;
     bundle.load_slot = ray;
+    bundle.load_data_slot = ray;
     bundle.load_content = load_content;
     bundle.fill = fill;
     bundle.fill_slot = node;
@@ -2205,6 +2251,107 @@ module bullhead_rtu_tb;
   // Run: read and write collisions
   // ==========================================================================
 
+  function automatic logic [231:0] with_ray_slot(input logic [231:0] result, input int ray);
+    logic [231:0] moved;
+    moved = result;
+    moved[7:0] = 8'(ray);
+    return moved;
+  endfunction
+
+  function automatic string ray_data_name(input logic [231:0] seen, input logic [231:0] original,
+                                          input logic [231:0] first_load, input logic [231:0] second_load);
+    if (seen == original)
+      return "the ray original both loads";
+    if (seen == first_load)
+      return "W0's ray";
+    if (seen == second_load)
+      return "W1's ray";
+    return "no known ray";
+  endfunction
+
+  // Ray loads W0 and W1 of one slot, each accepted with a request to that
+  // slot (R0 at edge e, R1 at edge e + 1). The slot held a third ray original.
+  task automatic check_load_request_pairs();
+    int           ray;
+    int           node;
+    int           donor;
+    int           donor_line;
+    logic [231:0] original;
+    logic [231:0] first_load;
+    logic [231:0] second_load;
+    longint       alone;
+    longint       waits [2];
+    bit           found;
+
+    found = 1'b0;
+    for (int skip = 0; skip < 40 && !found; skip++) begin
+      if (!find_shared_pair(0, 2, skip, 0, NODE_SLOTS - 1, ray, node))
+        break;
+      original = pair_result[0][pair_line[0][ray][node]];
+      first_load = pair_result[2][pair_line[2][ray][node]];
+      for (int line = int'(node_line_first[0][node]);
+           line < int'(node_line_first[0][node]) + int'(node_line_count[0][node]) && !found; line++) begin
+        donor_line = int'(node_line_order[0][line]);
+        donor = int'(pair_ray[0][donor_line]);
+        second_load = with_ray_slot(pair_result[0][donor_line], ray);
+        found = donor != ray && second_load != original && second_load != first_load;
+      end
+    end
+    if (!found)
+      stop_with_error("arbitration case: no slot with three rays giving three results");
+
+    queue_rays(ray, 1, SET_A);
+    queue_rays(donor, 1, SET_A);
+    queue_nodes(node, 1, SET_A);
+    load_and_wait(100);
+    wait_core_idle(200, "arbitration case setup");
+
+    // uncontended latency of the same request
+    captured_results.delete();
+    captured_latency.delete();
+    capture_results = 1'b1;
+    push_bundle(1'b1, ray, node, 1'b0, 0, 1'b0, 1'b0, 0);
+    wait_bundles_done(100);
+    wait_core_idle(200, "arbitration case, lone request");
+    alone = captured_latency[0];
+
+    // W0 with R0, then W1 carrying the donor's ray with R1
+    captured_results.delete();
+    captured_latency.delete();
+    bundle_edges.delete();
+    push_bundle(1'b1, ray, node, 1'b1, SET_B, 1'b0, 1'b0, 0);
+    push_bundle(1'b1, ray, node, 1'b1, SET_A, 1'b0, 1'b0, 0);
+    bundle_queue[1].load_data_slot = donor;
+    bundle_queue[1].request_unchecked = 1'b1;
+    wait_bundles_done(100);
+    wait_core_idle(200, "arbitration case");
+    capture_results = 1'b0;
+    if (bundle_edges[1] != bundle_edges[0] + 1)
+      report_error($sformatf("arbitration case: W1 and R1 accepted at edge %0d, not the edge after W0 and R0 (%0d)",
+                             bundle_edges[1], bundle_edges[0]));
+    if (captured_results[0] != first_load)
+      report_error($sformatf("arbitration case: R0 saw %s, not W0's ray\n      seen %s",
+                             ray_data_name(captured_results[0], original, first_load, second_load),
+                             lanes_text(captured_results[0])));
+    if (captured_results[1] != second_load)
+      report_error($sformatf("arbitration case: R1 saw %s, not W1's ray\n      seen %s",
+                             ray_data_name(captured_results[1], original, first_load, second_load),
+                             lanes_text(captured_results[1])));
+    for (int index = 0; index < 2; index++)
+      waits[index] = captured_latency[index] - alone;
+    $display("NOTE  %s  arbitration case: ray %0d node %0d, W1 from ray %0d, R0 and R1 at edges %0d and %0d, latency %0d and %0d against %0d alone",
+             test_name, ray, node, donor, bundle_edges[0], bundle_edges[1],
+             captured_latency[0], captured_latency[1], alone);
+    $display("FIGURE arbitration_wait_first_cycles %0d", waits[0]);
+    $display("FIGURE arbitration_wait_second_cycles %0d", waits[1]);
+    for (int index = 0; index < 2; index++)
+      if (waits[index] > READ_WAIT_MAX)
+        report_error($sformatf("arbitration case: R%0d waited %0d cycles, more than %0d",
+                               index, waits[index], READ_WAIT_MAX));
+    queue_rays(ray, 1, SET_A);
+    load_and_wait(100);
+  endtask
+
   task automatic run_collisions();
     int ray;
     int node;
@@ -2284,8 +2431,8 @@ module bullhead_rtu_tb;
     wait_core_idle(200, "collision offsets");
 
     // fill port corner cases: the slot of beat 0 is ignored, a second beat 0
-    // replaces the first, a lone beat 1 reuses the staged half, and the
-    // halves of two nodes give a node of unspecified contents
+    // replaces the first, and a beat 1 with no beat 0 since the last beat 1
+    // writes nothing
     if (!find_shared_pair(0, 1, 4, 0, NODE_SLOTS - 1, ray, node))
       stop_with_error("no pair of files aa and ab with different results");
     queue_rays(ray, 1, SET_A);
@@ -2302,13 +2449,15 @@ module bullhead_rtu_tb;
     push_fill_beat(node, node, SET_A, 1'b1);
     push_bundle(1'b1, ray, node, 1'b0, 0, 1'b0, 1'b0, 0);
     push_fill_beat(node, node, SET_B, 1'b1);
-    push_unchecked_request(ray, node);
+    push_bundle(1'b1, ray, node, 1'b0, 0, 1'b0, 1'b0, 0);
     wait_bundles_done(200);
     queue_nodes(node, 1, SET_A);
     load_and_wait(100);
     push_bundle(1'b1, ray, node, 1'b0, 0, 1'b0, 1'b0, 0);
     wait_bundles_done(100);
     wait_core_idle(200, "fill port corner cases");
+
+    check_load_request_pairs();
 
     // 256-ray load burst against peak requests
     request_mode = SOURCE_RANDOM;
@@ -2386,6 +2535,20 @@ module bullhead_rtu_tb;
       report_error($sformatf("%s: model vector gives %s", what, lanes_text(pair_result[0][line])));
   endtask
 
+  task automatic check_vector_child(input int ray, input int node, input int child,
+                                    input logic [23:0] distance, input string what);
+    int line;
+    line = int'(pair_line[0][ray][node]);
+    if (line < 0)
+      stop_with_error($sformatf("%s: ray %0d node %0d missing from pairs_aa", what, ray, node));
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [27:0] value;
+      value = lane_of(pair_result[0][line], lane);
+      if (int'(value[26:24]) == child && value != {1'b1, 3'(child), distance})
+        report_error($sformatf("%s: model vector gives %s", what, lanes_text(pair_result[0][line])));
+    end
+  endtask
+
   task automatic run_floating_point();
     // zero-direction and rounding cases in set a: the first is one hit, child 0, entry 9.0
     check_vector_lane(0, 0, {1'b1, 3'd0, 24'h411000}, 1'b0, "R2 zero direction");
@@ -2396,6 +2559,15 @@ module bullhead_rtu_tb;
     check_vector_lane(2, 2, {1'b1, 3'd0, 24'h0}, 1'b1, "R3 case 2");
     check_vector_lane(3, 3, {1'b1, 3'd0, 24'h0}, 1'b1, "R3 case 3");
     check_vector_lane(4, 4, {1'b1, 3'd0, 24'h0}, 1'b1, "R3 case 1 mirrored");
+
+    // finite reciprocal 2^120 with node exponent 10, scale beyond FP24
+    check_vector_child(31, 20, 0, 24'h3F8000, "scale overflow");
+    check_vector_child(32, 21, 0, 24'h3F8000, "scale overflow, negative direction");
+    check_vector_child(33, 20, 0, 24'h3F8000, "scale overflow, tmax +inf");
+    check_vector_child(34, 20, 0, 24'h000000, "scale overflow, x alone bounds");
+    check_vector_child(31, 22, 0, 24'h400000, "scale overflow, positive entry position");
+    check_vector_child(35, 22, 0, 24'h400000, "scale overflow, entry at tmax");
+    check_vector_child(31, 23, 2, 24'h3A8000, "scale overflow, tiny entry");
 
     queue_rays(0, EDGE_RAYS, SET_A);
     queue_nodes(0, EDGE_NODES, SET_A);
@@ -2457,6 +2629,92 @@ module bullhead_rtu_tb;
     end
   endtask
 
+  // A reset between the beats of a fill of node 5 leaves beat 1 waiting at
+  // the port. Beat 1 is accepted after the reset and must write nothing.
+  task automatic check_reset_between_beats();
+    localparam int SLOT = 5;
+    int           ray;
+    int           line;
+    longint       taken_edge;
+    logic [231:0] all_miss;
+
+    // a ray with a hit on node 5 of set b; node 5 of set a has no valid child
+    ray = -1;
+    for (int index = 0; index < int'(node_line_count[1][SLOT]) && ray < 0; index++) begin
+      line = int'(node_line_order[1][int'(node_line_first[1][SLOT]) + index]);
+      if (hit_lanes(pair_result[1][line]) > 0)
+        ray = int'(pair_ray[1][line]);
+    end
+    if (ray < 0)
+      stop_with_error("reset between beats: no ray of set a with a hit on node 5 of set b");
+    all_miss = masked_result(pair_result[1][line], 8'h00);
+
+    sources_off();
+    receiver_mode = RECEIVER_READY;
+    wait_core_idle(400, "reset between beats");
+    queue_rays(ray, 1, SET_A);
+    queue_nodes(SLOT, 1, SET_B);
+    load_and_wait(100);
+    push_bundle(1'b1, ray, SLOT, 1'b0, 0, 1'b0, 1'b0, 0);
+    wait_bundles_done(100);
+    wait_core_idle(200, "reset between beats, node A");
+
+    // beat 0 of node B, then the core reset with beat 1 offered throughout
+    push_fill_beat(SLOT, SLOT, SET_A, 1'b0);
+    wait_bundles_done(100);
+    core_cycles(2);
+    core_reset_drive = 1'b0;
+    while (node_fill_ready)
+      core_cycles(1);
+    keep_fill_offer = 1'b1;
+    fill_busy = 1'b1;
+    fill_open_random = 1'b0;
+    fill_held.slot = SLOT;
+    fill_held.data_slot = SLOT;
+    fill_held.content = SET_A;
+    fill_held.last = 1'b1;
+    core_cycles(8);
+    if (!fill_busy)
+      report_error("testbench: beat 1 was taken while the core was in reset");
+
+    // This bench's memory models keep their words through a core reset, so
+    // node 5 still holds node A unless beat 1 writes it.
+    node_set[SLOT] = SET_B;
+    core_reset_drive = 1'b1;
+    while (fill_busy && core_edge < core_reset_release_edge + 20)
+      core_cycles(1);
+    keep_fill_offer = 1'b0;
+    taken_edge = last_transfer_edge;
+    if (fill_busy)
+      report_error("reset between beats: beat 1 was not accepted after the reset");
+    else
+      $display("NOTE  %s  reset between beats: beat 1 accepted at edge %0d, reset released for edge %0d",
+               test_name, taken_edge, core_reset_release_edge);
+
+    queue_rays(ray, 1, SET_A);
+    load_and_wait(100);
+    captured_results.delete();
+    captured_latency.delete();
+    capture_results = 1'b1;
+    push_bundle(1'b1, ray, SLOT, 1'b0, 0, 1'b0, 1'b0, 0);
+    wait_bundles_done(100);
+    wait_core_idle(200, "reset between beats, after the lone beat 1");
+    if (captured_results[0] != pair_result[1][line])
+      report_error($sformatf("reset between beats: node 5 was written by a beat 1 without its beat 0\n      expected %s\n      seen     %s",
+                             lanes_text(pair_result[1][line]), lanes_text(captured_results[0])));
+
+    // node B sent again from its first beat
+    queue_nodes(SLOT, 1, SET_A);
+    load_and_wait(100);
+    push_unchecked_request(ray, SLOT);
+    wait_bundles_done(100);
+    wait_core_idle(200, "reset between beats, node B");
+    capture_results = 1'b0;
+    if (captured_results[1] != all_miss)
+      report_error($sformatf("reset between beats: node B not seen after its full fill\n      expected %s\n      seen     %s",
+                             lanes_text(all_miss), lanes_text(captured_results[1])));
+  endtask
+
   task automatic run_core_reset();
     queue_rays(0, 128, SET_A);
     queue_nodes(0, 64, SET_A);
@@ -2510,6 +2768,10 @@ module bullhead_rtu_tb;
     core_cycles(150);
     $display("NOTE  %s  %0d in-flight requests cleared, %0d window requests unanswered",
              test_name, flight_discards, window_discards);
+
+    allow_unchecked = 1'b0;
+    ring_random_source = 1'b0;
+    check_reset_between_beats();
   endtask
 
   // ==========================================================================
@@ -2714,6 +2976,175 @@ module bullhead_rtu_tb;
     core_cycles(40);
   endtask
 
+
+  // ==========================================================================
+  // Run: traversal unit with reserved result space
+  // ==========================================================================
+
+  typedef struct {
+    int     ready_edge;
+    int     fill_ticket;
+    int     fill_slot;
+    int     fill_content;
+  } traversal_entry_t;
+
+  // request to a node of bank 0, which this run never fills
+  task automatic traversal_request_resident();
+    int node;
+    int count;
+    int line;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      node = random_below(256);
+      count = int'(node_line_count[0][node]);
+      if (count == 0)
+        continue;
+      line = int'(node_line_order[0][int'(node_line_first[0][node]) + random_below(count)]);
+      request_list_ray.push_back(int'(pair_ray[0][line]));
+      request_list_node.push_back(node);
+      return;
+    end
+    stop_with_error("traversal: no resident node with a pair line");
+  endtask
+
+  task automatic run_traversal();
+    traversal_entry_t buffer[$];
+    int      outstanding;
+    longint  taken_seen;
+    int      fills_sent;
+    int      next_fill_slot;
+    longint  follow_fill;
+    longint  follow_resident;
+    longint  finished;
+    longint  started_cycles;
+    longint  started_requests;
+    longint  fills_before;
+
+    queue_rays(0, 256, SET_A);
+    queue_nodes(0, 256, SET_A);
+    load_and_wait(2000);
+    fills_before = total_fills;
+
+    request_mode = SOURCE_LIST;
+    fill_mode = SOURCE_LIST;
+    receiver_mode = RECEIVER_TRAVERSAL;
+    outstanding = 0;
+    taken_seen = traversal_taken;
+    fills_sent = 0;
+    next_fill_slot = 256;
+    follow_fill = 0;
+    follow_resident = 0;
+    finished = 0;
+    last_transfer_edge = core_edge;
+    started_cycles = core_edge;
+    started_requests = total_requests;
+
+    for (int cycle = 0; cycle < 6000; cycle++) begin
+      @(core_stepped);
+      // the space may shrink only down to what is already reserved
+      if (cycle % 1000 == 0) begin
+        traversal_slots = random_below(3) == 0 ? 24 : 2 + random_below(6);
+        if (traversal_slots < traversal_held + outstanding)
+          traversal_slots = traversal_held + outstanding;
+        traversal_throttle = random_below(60);
+      end
+
+      // results taken at this edge enter the buffer
+      while (taken_seen < traversal_taken) begin
+        traversal_entry_t entry;
+        entry.ready_edge = int'(core_edge) + 1 + random_below(8);
+        entry.fill_ticket = -1;
+        entry.fill_slot = 0;
+        entry.fill_content = 0;
+        buffer.push_back(entry);
+        taken_seen++;
+        outstanding--;
+        traversal_held++;
+      end
+
+      // A result whose next node is absent stays in the buffer until the
+      // node is filled, and its follow-up request then takes over its space.
+      for (int index = 0; index < buffer.size(); index++) begin
+        if (buffer[index].fill_ticket >= 0) begin
+          if (total_fills - fills_before >= buffer[index].fill_ticket) begin
+            int count;
+            int line;
+            int file;
+            file = buffer[index].fill_content;
+            count = int'(node_line_count[file][buffer[index].fill_slot]);
+            line = int'(node_line_order[file][int'(node_line_first[file][buffer[index].fill_slot])
+                                              + random_below(count)]);
+            request_list_ray.push_back(int'(pair_ray[file][line]));
+            request_list_node.push_back(buffer[index].fill_slot);
+            follow_fill++;
+            outstanding++;
+            traversal_held--;
+            buffer.delete(index);
+            index--;
+          end
+        end else if (buffer[index].ready_edge <= int'(core_edge)) begin
+          int choice;
+          choice = random_below(100);
+          if (choice < 45) begin
+            int content;
+            content = random_below(2);
+            while (node_line_count[content][next_fill_slot] == 0)
+              next_fill_slot = next_fill_slot == NODE_SLOTS - 1 ? 256 : next_fill_slot + 1;
+            fill_list.push_back('{slot: next_fill_slot, data_slot: next_fill_slot, content: content, last: 1'b0});
+            fill_list.push_back('{slot: next_fill_slot, data_slot: next_fill_slot, content: content, last: 1'b1});
+            fills_sent++;
+            buffer[index].fill_ticket = fills_sent;
+            buffer[index].fill_slot = next_fill_slot;
+            buffer[index].fill_content = content;
+            next_fill_slot = next_fill_slot == NODE_SLOTS - 1 ? 256 : next_fill_slot + 1;
+          end else if (choice < 75) begin
+            traversal_request_resident();
+            follow_resident++;
+            outstanding++;
+            traversal_held--;
+            buffer.delete(index);
+            index--;
+          end else begin
+            finished++;
+            traversal_held--;
+            buffer.delete(index);
+            index--;
+          end
+        end
+      end
+
+      // new traversals only into unreserved space
+      while (traversal_held + outstanding < traversal_slots && chance(50)) begin
+        traversal_request_resident();
+        outstanding++;
+      end
+
+      if (core_edge - last_transfer_edge > 200)
+        stop_with_error($sformatf("traversal: no transfer on any core port for 200 cycles, %0d results held, %0d requests outstanding, %0d fill beats queued",
+                                  traversal_held, outstanding, fill_list.size() + int'(fill_busy)));
+    end
+
+    $display("NOTE  %s  %0d follow-ups after a fill, %0d to resident nodes, %0d traversals ended, %0d fills",
+             test_name, follow_fill, follow_resident, finished, fills_sent);
+    $display("FIGURE traversal_tests_per_kcycle %0d",
+             ((total_requests - started_requests) * 1000) / (core_edge - started_cycles));
+    if (follow_fill < 100)
+      report_error($sformatf("traversal: only %0d follow-up requests waited for a fill", follow_fill));
+
+    // drain with the reservation rule still in force
+    traversal_throttle = 0;
+    while (outstanding > 0 || traversal_held > 0 || fill_list.size() > 0 || fill_busy || fill_node_open) begin
+      @(core_stepped);
+      while (taken_seen < traversal_taken) begin
+        taken_seen++;
+        outstanding--;
+      end
+      traversal_held = 0;
+      if (core_edge - last_transfer_edge > 200)
+        stop_with_error("traversal: results not delivered while draining");
+    end
+    receiver_mode = RECEIVER_READY;
+  endtask
+
   // ==========================================================================
   // Run: random mixed traffic
   // ==========================================================================
@@ -2776,7 +3207,7 @@ module bullhead_rtu_tb;
     load_vectors();
     case (test_name)
       "workload", "backpressure", "collisions", "floating_point", "core_reset", "ring_reset",
-      "registers", "random":
+      "registers", "random", "traversal":
         ;
       default:
         stop_with_error($sformatf("unknown test '%s'", test_name));
@@ -2790,6 +3221,7 @@ module bullhead_rtu_tb;
       "core_reset":     run_core_reset();
       "ring_reset":     run_ring_reset();
       "registers":      run_registers();
+      "traversal":      run_traversal();
       default:          run_random();
     endcase
     finish_run();

@@ -24,6 +24,7 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
+  "+test=traversal"
 )
 
 # sources
