@@ -61,7 +61,7 @@ $(BUILD)/$(1)/1_synth.odb: $(BUILD)/$(1)/1_synth.stamp
 endef
 
 $(eval $(call synthesis,box_tile,))
-$(eval $(call synthesis,bullhead_rtu,$(TILE)/box_tile.lef $(TILE)/box_tile.lib \
+$(eval $(call synthesis,bullhead_rtu,$(TILE)/abstract/box_tile.lef $(TILE)/abstract/box_tile.lib \
   flow/bullhead_rtu/synth_keep.tcl))
 
 # ------------------------------------------------------------------------------
@@ -72,7 +72,8 @@ define openroad
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "openroad $(2) -> $(4)"
 	@LEVEL=$(1) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	LIB_FILES='$(call orfs_var,$(1),LIB_FILES)' SDC_FILE=constraints/$(1)_func.sdc \
+	LIB_FILES='$(or $(STAGE_LIB_FILES),$(call orfs_var,$(1),LIB_FILES))' SDC_FILE=constraints/$(1)_func.sdc \
+	FAST_LIB_FILES='$(FAST_LIB_FILES)' INPUT_SPEF='$(INPUT_SPEF)' \
 	INPUT_DB=$(3) OUTPUT_DB=$(4) REPORT_DIR=$(BUILD)/$(1)/reports \
 	OUTPUT_LEF=$(BUILD)/$(1)/$(1).lef OUTPUT_LIB=$(BUILD)/$(1)/$(1).lib \
 	PIN_ORDER=$(BUILD)/$(1)/pin_order.txt \
@@ -85,7 +86,7 @@ COMMON_TCL = flow/common/open.tcl flow/common/procs.tcl
 
 # Views that a level's stages time against besides the kit's
 VIEWS_box_tile     =
-VIEWS_bullhead_rtu = $(TILE)/box_tile.lef $(TILE)/box_tile.lib
+VIEWS_bullhead_rtu = $(TILE)/abstract/box_tile.lef $(TILE)/abstract/box_tile.lib
 
 # $(1) level, $(2) stage, $(3) previous stage, $(4) script, $(5) further inputs
 define stage
@@ -121,13 +122,16 @@ $(eval $(call stages,bullhead_rtu,$(TOP)/pin_order.txt))
 # ------------------------------------------------------------------------------
 # Tile abstract
 # ------------------------------------------------------------------------------
-# Until the tile is routed, the top reads views written from its placement.
+# The top is synthesized and placed against views written from the tile's
+# placement, so that it need not wait for the tile's routing. From the clock
+# tree on, it reads the routed tile's views (flow/backend.mk).
 $(TILE)/abstract.stamp: $(TILE)/9_detail_place.odb FORCE
 	$(call stamp,$< flow/box_tile/abstract.tcl $(COMMON_TCL) flow/box_tile/settings.tcl \
 	  constraints/box_tile_func.sdc)
 
-$(TILE)/box_tile.lef $(TILE)/box_tile.lib &: $(TILE)/abstract.stamp
-	$(call openroad,box_tile,flow/box_tile/abstract.tcl,$(TILE)/9_detail_place.odb,$(TILE)/abstract)
+$(TILE)/abstract/box_tile.lef $(TILE)/abstract/box_tile.lib &: $(TILE)/abstract.stamp
+	@mkdir -p $(TILE)/abstract
+	$(call openroad,box_tile,flow/box_tile/abstract.tcl,$(TILE)/9_detail_place.odb,$(TILE)/abstract/box_tile)
 
 # ------------------------------------------------------------------------------
 # Pin order
@@ -166,3 +170,5 @@ cases:
 	python3 model/gen_cases.py
 
 include flow/backend.mk
+include flow/checks.mk
+include flow/views_check.mk

@@ -1,95 +1,254 @@
 # ==============================================================================
-# backend.mk : box_tile scan, clock tree, routing and views
+# backend.mk : scan, clock tree, routing, ECO, GDS and views of both levels
 # ==============================================================================
 
-.PHONY: stitch-tile cts-tile route-tile final-tile views-tile scan-check-tile image-routed-tile
+.PHONY: stitch-tile cts-tile route-tile eco-tile final-tile views-tile scan-check-tile image-routed-tile
+.PHONY: stitch-top cts-top route-top eco-top final-top views-top scan-check-top image-routed-top
 
 stitch-tile:     $(TILE)/10_scan_stitch.odb
 cts-tile:        $(TILE)/11_cts.odb
 route-tile:      $(TILE)/13_detail_route.odb
+eco-tile:        $(TILE)/14_eco.odb
 final-tile:      $(TILE)/final.odb $(TILE)/final.gds
 views-tile:      $(TILE)/box_tile_ss.lib $(TILE)/box_tile_tt.lib $(TILE)/box_tile_ff.lib
 
-BACKEND_INPUTS = $(COMMON_TCL) flow/backend/report.tcl flow/box_tile/settings.tcl \
-                 flow/box_tile/backend_settings.tcl constraints/box_tile_func.sdc
+stitch-top:      $(TOP)/11_scan_stitch.odb
+cts-top:         $(TOP)/12_cts.odb
+route-top:       $(TOP)/14_detail_route.odb
+eco-top:         $(TOP)/15_eco.odb
+final-top:       $(TOP)/final.odb $(TOP)/final.gds
+views-top:       $(TOP)/bullhead_rtu_ss.lib $(TOP)/bullhead_rtu_tt.lib $(TOP)/bullhead_rtu_ff.lib
+
+BACKEND_INPUTS_box_tile     = $(COMMON_TCL) flow/backend/report.tcl flow/box_tile/settings.tcl \
+                              flow/box_tile/backend_settings.tcl constraints/box_tile_func.sdc
+BACKEND_INPUTS_bullhead_rtu = $(COMMON_TCL) flow/backend/report.tcl flow/bullhead_rtu/settings.tcl \
+                              flow/bullhead_rtu/backend_settings.tcl constraints/bullhead_rtu_func.sdc \
+                              $(TILE_ROUTED_VIEWS)
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+# Timing repair at the clock tree, global routing and the routed ECO loads
+# the slow and fast corners together, so that hold is repaired at both. The
+# SRAM views are typical only and serve both corners under their own derate.
+SRAM_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+SRAM_LEFS         = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+TILE_ROUTED_VIEWS = $(TILE)/box_tile.lef $(TILE)/box_tile_ss.lib $(TILE)/box_tile_ff.lib
+
+slow_libs_box_tile     = $(call orfs_var,box_tile,LIB_FILES)
+fast_libs_box_tile     = $(call orfs_var,box_tile,BC_NLDM_LIB_FILES)
+slow_libs_bullhead_rtu = $(call orfs_var,box_tile,LIB_FILES) $(SRAM_LIBS) $(TILE)/box_tile_ss.lib
+fast_libs_bullhead_rtu = $(call orfs_var,box_tile,BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE)/box_tile_ff.lib
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-# $(1) stage, $(2) previous stage, $(3) script
+# $(1) level, $(2) stage, $(3) previous stage, $(4) script, $(5) corners
 define backend_stage
-$(TILE)/$(1).stamp: $(TILE)/$(2).odb FORCE
-	$$(call stamp,$(TILE)/$(2).odb $(3) $(BACKEND_INPUTS))
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(3).odb $(4) $$(BACKEND_INPUTS_$(1)))
 
-$(TILE)/$(1).odb: $(TILE)/$(1).stamp
-	$$(call openroad,box_tile,$(3),$(TILE)/$(2).odb,$$@)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	$$(call openroad,$(1),$(4),$(BUILD)/$(1)/$(3).odb,$$@)
+
+$(BUILD)/$(1)/$(2).odb: private STAGE_LIB_FILES = $$(slow_libs_$(1))
+ifeq ($(5),both)
+$(BUILD)/$(1)/$(2).odb: private FAST_LIB_FILES = $$(fast_libs_$(1))
+endif
 endef
 
-$(eval $(call backend_stage,10_scan_stitch,9_detail_place,flow/backend/scan_stitch.tcl))
-$(eval $(call backend_stage,11_cts,10_scan_stitch,flow/backend/cts.tcl))
-$(eval $(call backend_stage,12_global_route,11_cts,flow/backend/global_route.tcl))
-$(eval $(call backend_stage,13_detail_route,12_global_route,flow/backend/detail_route.tcl))
-$(eval $(call backend_stage,final,13_detail_route,flow/backend/final.tcl))
+$(eval $(call backend_stage,box_tile,10_scan_stitch,9_detail_place,flow/backend/scan_stitch.tcl,slow))
+$(eval $(call backend_stage,box_tile,11_cts,10_scan_stitch,flow/backend/cts.tcl,both))
+$(eval $(call backend_stage,box_tile,12_global_route,11_cts,flow/backend/global_route.tcl,both))
+$(eval $(call backend_stage,box_tile,13_detail_route,12_global_route,flow/backend/detail_route.tcl,slow))
+$(eval $(call backend_stage,box_tile,14_eco,13_detail_route,flow/backend/eco.tcl,both))
+$(eval $(call backend_stage,box_tile,final,14_eco,flow/backend/final.tcl,slow))
+$(TILE)/14_eco.odb: private INPUT_SPEF = $(TILE)/13_detail_route.spef
+
+# The top's placed database is read again with the routed tile's views.
+$(TOP)/9_detail_place.def: $(TOP)/9_detail_place.odb flow/common/write_def.tcl
+	INPUT_DB=$< OUTPUT_DEF=$@.part openroad -no_init -no_splash -exit flow/common/write_def.tcl \
+	  > $(TOP)/logs/9_detail_place_def.log
+	mv $@.part $@
+
+$(TOP)/10_tile_views.stamp: $(TOP)/9_detail_place.def FORCE
+	$(call stamp,$(TOP)/9_detail_place.def flow/bullhead_rtu/tile_views.tcl $(BACKEND_INPUTS_bullhead_rtu))
+
+$(TOP)/10_tile_views.odb: $(TOP)/10_tile_views.stamp
+	@echo "openroad flow/bullhead_rtu/tile_views.tcl -> $@"
+	FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	LEF_FILES='$(LEFS_bullhead_rtu)' \
+	LIB_FILES='$(slow_libs_bullhead_rtu)' SDC_FILE=constraints/bullhead_rtu_func.sdc \
+	INPUT_DEF=$(TOP)/9_detail_place.def OUTPUT_DB=$@ \
+	/usr/bin/time -f '10_tile_views: %e s, %M kB' \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/bullhead_rtu/tile_views.tcl 2>&1 \
+	  | tee $(TOP)/logs/10_tile_views.log
+
+$(eval $(call backend_stage,bullhead_rtu,11_scan_stitch,10_tile_views,flow/bullhead_rtu/scan_stitch.tcl,slow))
+$(eval $(call backend_stage,bullhead_rtu,12_cts,11_scan_stitch,flow/backend/cts.tcl,both))
+$(eval $(call backend_stage,bullhead_rtu,13_global_route,12_cts,flow/backend/global_route.tcl,both))
+$(eval $(call backend_stage,bullhead_rtu,14_detail_route,13_global_route,flow/backend/detail_route.tcl,slow))
+$(eval $(call backend_stage,bullhead_rtu,15_eco,14_detail_route,flow/backend/eco.tcl,both))
+$(eval $(call backend_stage,bullhead_rtu,final,15_eco,flow/backend/final.tcl,slow))
+$(TOP)/15_eco.odb: private INPUT_SPEF = $(TOP)/14_detail_route.spef
+
+# Files that the routed and final stages write beside their databases
+$(TILE)/13_detail_route.spef: $(TILE)/13_detail_route.odb
+$(TOP)/14_detail_route.spef: $(TOP)/14_detail_route.odb
+$(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 # ------------------------------------------------------------------------------
 # Stream
 # ------------------------------------------------------------------------------
 # The layer map is the one in the platform's technology file. Its LEF paths
-# are written relative to the DEF's folder, or the vias are lost.
-TILE_LEFS = $(call orfs_var,box_tile,TECH_LEF) $(call orfs_var,box_tile,SC_LEF) \
-            $(call orfs_var,box_tile,ADDITIONAL_LEFS)
+# are written relative to the DEF's folder, or the vias are lost. The top
+# merges the tile's own GDS.
+LEFS_box_tile     = $(call orfs_var,box_tile,TECH_LEF) $(call orfs_var,box_tile,SC_LEF) \
+                    $(call orfs_var,box_tile,ADDITIONAL_LEFS)
+LEFS_bullhead_rtu = $(LEFS_box_tile) $(SRAM_LEFS) $(TILE)/box_tile.lef
+GDS_box_tile      = $(call orfs_var,box_tile,GDS_FILES)
+GDS_bullhead_rtu  = $(call orfs_var,bullhead_rtu,GDS_FILES) $(TILE)/final.gds
 
-$(TILE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The kit's SRAMs have an abstract only, and stay empty cells in the stream.
+GDS_EMPTY_bullhead_rtu = fakeram.*
+
+# $(1) level
+define stream
+$(BUILD)/$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $< --output $@ --lef-files $(TILE_LEFS) --reference-dir $(TILE)
+	  --template $$< --output $$@ --lef-files $(LEFS_$(1)) --reference-dir $(BUILD)/$(1)
 
-$(TILE)/final.gds: $(TILE)/final.odb $(TILE)/klayout.lyt
-	klayout -zz -rd design_name=box_tile -rd in_def=$(TILE)/final.def \
-	  -rd in_files="$(call orfs_var,box_tile,GDS_FILES)" -rd seal_file="" \
-	  -rd out_file=$(TILE)/final.part.gds -rd tech_file=$(TILE)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/logs/final_gds.log
-	mv $(TILE)/final.part.gds $@
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY_$(1))' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	  -rd in_files="$(GDS_$(1))" -rd seal_file="" \
+	  -rd out_file=$(BUILD)/$(1)/final.part.gds -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(1)/logs/final_gds.log
+	mv $(BUILD)/$(1)/final.part.gds $$@
+endef
+
+$(eval $(call stream,box_tile))
+$(eval $(call stream,bullhead_rtu))
+$(TOP)/final.gds: $(TILE)/final.gds
 
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 # The views are timed without the clock port's driving cell, which
-# write_timing_model would otherwise add to every arc.
-$(TILE)/box_tile_views.sdc: constraints/box_tile_func.sdc
-	{ echo '# Generated by flow/backend.mk from $<: no driving cell on the clock.'; \
-	  sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $<; } > $@
+# write_timing_model would otherwise add to every arc. One corner a session:
+# with several loaded, every view gets the slow clock-to-output.
+view_libs_box_tile_ss     = $(call orfs_var,box_tile,WC_NLDM_LIB_FILES)
+view_libs_box_tile_tt     = $(call orfs_var,box_tile,TC_NLDM_LIB_FILES)
+view_libs_box_tile_ff     = $(call orfs_var,box_tile,BC_NLDM_LIB_FILES)
+view_libs_bullhead_rtu_ss = $(view_libs_box_tile_ss) $(SRAM_LIBS) $(TILE)/box_tile_ss.lib
+view_libs_bullhead_rtu_tt = $(view_libs_box_tile_tt) $(SRAM_LIBS) $(TILE)/box_tile_tt.lib
+view_libs_bullhead_rtu_ff = $(view_libs_box_tile_ff) $(SRAM_LIBS) $(TILE)/box_tile_ff.lib
 
-view_libs_ss = $(call orfs_var,box_tile,WC_NLDM_LIB_FILES)
-view_libs_tt = $(call orfs_var,box_tile,TC_NLDM_LIB_FILES)
-view_libs_ff = $(call orfs_var,box_tile,BC_NLDM_LIB_FILES)
+# $(1) level
+define views
+$(BUILD)/$(1)/$(1)_views.sdc: constraints/$(1)_func.sdc
+	{ echo '# Generated by flow/backend.mk from $$<: no driving cell on the clock.'; \
+	  sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $$<; } > $$@
 
-# One corner a session: with several loaded, every view gets the slow
-# clock-to-output.
-.PRECIOUS: $(TILE)/box_tile_%.stamp
+.PRECIOUS: $(BUILD)/$(1)/$(1)_%.stamp
 
-$(TILE)/box_tile_%.stamp: $(TILE)/final.odb $(TILE)/box_tile_views.sdc FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/backend/views.tcl $(BACKEND_INPUTS),$*)
+$(BUILD)/$(1)/$(1)_%.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/$(1)_views.sdc FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/backend/views.tcl $$(BACKEND_INPUTS_$(1)),$$*)
 
-$(TILE)/box_tile_%.lib: $(TILE)/box_tile_%.stamp
-	@echo "openroad flow/backend/views.tcl -> $@"
-	LEVEL=box_tile FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	LIB_FILES='$(view_libs_$*)' SDC_FILE=$(TILE)/box_tile_views.sdc CORNER_NAME=$* \
-	INPUT_DB=$(TILE)/final.odb OUTPUT_LIB=$@ OUTPUT_LEF=$(TILE)/box_tile.lef \
-	REPORT_DIR=$(TILE)/reports \
-	/usr/bin/time -f 'views_$*: %e s, %M kB' \
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.stamp
+	@echo "openroad flow/backend/views.tcl -> $$@"
+	LEVEL=$(1) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIB_FILES='$$(view_libs_$(1)_$$*)' SDC_FILE=$(BUILD)/$(1)/$(1)_views.sdc CORNER_NAME=$$* \
+	INPUT_DB=$(BUILD)/$(1)/final.odb INPUT_SPEF=$(BUILD)/$(1)/final.spef \
+	OUTPUT_LIB=$$@ OUTPUT_LEF=$(BUILD)/$(1)/$(1).lef REPORT_DIR=$(BUILD)/$(1)/reports \
+	/usr/bin/time -f 'views_$$*: %e s, %M kB' \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/backend/views.tcl 2>&1 \
-	  | tee $(TILE)/logs/views_$*.log
+	  | tee $(BUILD)/$(1)/logs/views_$$*.log
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_ss.lib
+endef
+
+$(eval $(call views,box_tile))
+$(eval $(call views,bullhead_rtu))
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
 # ------------------------------------------------------------------------------
 scan-check-tile: $(TILE)/final.odb
-	scripts/scan_shift_check $< build/backend/scan
+	scripts/scan_shift_check $< $(BUILD)/checks/scan/box_tile
+
+scan-check-top: $(TOP)/final.odb $(TILE)/final.odb
+	scripts/scan_shift_check $< $(BUILD)/checks/scan/bullhead_rtu
 
 # ------------------------------------------------------------------------------
-# Picture
+# Sign-off of both levels
 # ------------------------------------------------------------------------------
-image-routed-tile: $(TILE)/final.odb
+# Every level is built to GDS and views, then the sign-off command runs on
+# each and the own checks follow. Each step runs even after a failure, its
+# exit status is printed, and the time at the end.
+SIGNOFF_STEPS = \
+  "signoff run signoff/box_tile.toml -j $(THREADS) --out $(BUILD)/signoff/box_tile" \
+  "signoff run signoff/bullhead_rtu.toml -j $(THREADS) --out $(BUILD)/signoff/bullhead_rtu" \
+  "$(MAKE) checks-tile checks-top" \
+  "$(MAKE) compare-views-tile compare-views-top" \
+  "$(MAKE) scan-check-tile scan-check-top"
+
+.PHONY: signoff
+signoff: final-tile views-tile final-top views-top views
+	@set +e; start=$$SECONDS; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "==== $$step"; \
+	  eval "$$step"; status=$$?; echo "exit $$status: $$step"; [ $$status -eq 0 ] || failed=1; \
+	done; \
+	echo "make signoff: $$((SECONDS - start)) s after the build"; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# $(1) level, $(2) short name
+define routed_image
+image-routed-$(2): $(BUILD)/$(1)/final.odb
 	@mkdir -p runs/images
-	INPUT_DB=$< IMAGE_FILE=runs/images/box_tile_routed.png QT_QPA_PLATFORM=offscreen \
+	INPUT_DB=$$< IMAGE_FILE=runs/images/$(1)_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash flow/backend/route_image.tcl
+endef
+
+$(eval $(call routed_image,box_tile,tile))
+$(eval $(call routed_image,bullhead_rtu,top))
+
+# ------------------------------------------------------------------------------
+# Hand-off set
+# ------------------------------------------------------------------------------
+# $(1) level
+define handoff
+$(1)_HANDOFF = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
+               $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib \
+               $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef \
+               constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+endef
+
+$(eval $(call handoff,box_tile))
+$(eval $(call handoff,bullhead_rtu))
+
+.PHONY: views
+views: $(box_tile_HANDOFF) $(bullhead_rtu_HANDOFF) $(TOP)/pin_order.txt
+	@mkdir -p views
+	for level in box_tile bullhead_rtu; do \
+	  cp $(BUILD)/$$level/final.gds views/$$level.gds; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$$level\_{ss,tt,ff}.lib views/; \
+	  cp $(BUILD)/$$level/final.v views/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef views/$$level.spef; \
+	  cp constraints/$$level\_func.sdc constraints/$$level\_shift.sdc views/; \
+	done
+	cp $(TOP)/pin_order.txt views/bullhead_rtu.pinorder
+
+# ------------------------------------------------------------------------------
+# Bump model
+# ------------------------------------------------------------------------------
+# The IR feed points of the block's bumps, read from its M9 straps. The file
+# is committed, because the sign-off configuration includes it.
+.PHONY: bumps
+bumps: $(TOP)/final.odb scripts/bump_sources.tcl
+	INPUT_DB=$< OUTPUT_FILE=signoff/bullhead_rtu.bumps.toml \
+	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl

@@ -2,7 +2,7 @@
 # bullhead_rtu.toml : sign-off configuration of the block
 # ==============================================================================
 
-include  = "signoff/bullhead_rtu.limits.toml"
+include  = ["signoff/bullhead_rtu.limits.toml", "signoff/bullhead_rtu.bumps.toml"]
 design   = "design.json"
 patience = 4
 

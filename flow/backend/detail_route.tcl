@@ -30,3 +30,9 @@ detailed_route \
 check_antennas
 
 save_stage
+
+# The SPEF is written after the database, because extraction drops the
+# router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $view_rc_rules
+write_spef [file rootname $::env(OUTPUT_DB)].spef

@@ -20,6 +20,7 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $view_rc_rules
 write_spef $final.spef
+read_spef $final.spef
 
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

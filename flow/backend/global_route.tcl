@@ -30,7 +30,7 @@ report_stage 12_global_route_unrepaired
 # Repair
 # ------------------------------------------------------------------------------
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

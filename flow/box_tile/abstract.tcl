@@ -7,5 +7,5 @@ set tile_views 1
 source $::env(FLOW_DIR)/common/open.tcl
 
 estimate_parasitics -placement
-write_timing_model -library_name box_tile_slow $::env(OUTPUT_LIB)
-write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
+write_timing_model -library_name box_tile_slow $::env(OUTPUT_DB).lib
+write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_DB).lef

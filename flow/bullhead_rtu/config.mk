@@ -14,7 +14,7 @@ export PLATFORM        = asap7
 export VERILOG_FILES   = $(filter-out %/box_tile.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/bullhead_rtu_func.sdc
 
-export TILE_VIEWS      = $(PROJECT_ROOT)/build/box_tile
+export TILE_VIEWS      = $(PROJECT_ROOT)/build/box_tile/abstract
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(TILE_VIEWS)/box_tile.lef

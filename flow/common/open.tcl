@@ -3,8 +3,20 @@
 # ==============================================================================
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach library $::env(LIB_FILES) {
-  read_liberty $library
+if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+  set corner_names {slow fast}
+  define_corners {*}$corner_names
+  foreach library $::env(LIB_FILES) {
+    read_liberty -corner slow $library
+  }
+  foreach library $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $library
+  }
+} else {
+  set corner_names {}
+  foreach library $::env(LIB_FILES) {
+    read_liberty $library
+  }
 }
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)

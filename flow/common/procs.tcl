@@ -7,6 +7,15 @@ proc save_stage {} {
   file rename -force $::env(OUTPUT_DB).part $::env(OUTPUT_DB)
 }
 
+proc read_spef_corners {spef} {
+  if {![llength $::corner_names]} {
+    read_spef $spef
+  }
+  foreach corner $::corner_names {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc master_area {master} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}

@@ -1,0 +1,51 @@
+# ==============================================================================
+# backend_settings.tcl : bullhead_rtu settings from scan stitching to views
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Scan stitching
+# ------------------------------------------------------------------------------
+set scan_groups         {core_clk {4 5 6 7} ring_clk {8}}
+set scan_column_width   10.8
+set scan_port_buffer    BUFx4_ASAP7_75t_R
+set synchronizer_first_stage {synchronizer.*stage1|u_core_reset.*stage1}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx12_ASAP7_75t_SL
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_sink_cluster  30
+set clock_sink_radius   40
+set clock_early_masters {fakeram7_256x256 fakeram_256x128}
+set clock_early_pin     clk
+set clock_early_lead    50
+set clock_early_reach   250
+set clock_early_wire    0.15
+set setup_margin        5
+set hold_margin         15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set route_signal_layers M2-M7
+set route_clock_layers  M4-M7
+set route_adjustments   {M2 0.40 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_end_iteration 64
+set route_slew_margin   15
+set route_cap_margin    10
+set fill_cells          {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+set fill_flavours       {L R SL}
+
+# ------------------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------------------
+set eco_slew_margin     10
+set eco_cap_margin      10
+set eco_hold_margin     5
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+set view_rc_rules       $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -1,0 +1,166 @@
+# ==============================================================================
+# scan_stitch.tcl : top scan chains stitched by clock and placement
+# ==============================================================================
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/backend_settings.tcl
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_buffer {bterm name master} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set pin   [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops by clock
+# ------------------------------------------------------------------------------
+# The tile chains pass through the tiles in the RTL. The top's own flops go
+# on chains of their own clock, so that no chain crosses between core_clk and
+# ring_clk.
+set clock_flops [dict create]
+set assigned [dict create]
+foreach {clock chains} $scan_groups {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[dict exists $assigned [$inst getName]]} {
+      utl::error FLW 43 "[$inst getName] is clocked by two clocks"
+    }
+    dict set assigned [$inst getName] $clock
+    lappend flops [list $inst {*}[center $inst]]
+  }
+  if {![llength $flops]} {
+    utl::error FLW 40 "no scan flops on $clock"
+  }
+  dict set clock_flops $clock $flops
+}
+
+set unassigned 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $assigned [$inst getName]]} {
+    utl::warn FLW 44 "[$inst getName] has no clock and stays off the chains"
+    incr unassigned
+  }
+}
+if {$unassigned} {
+  utl::error FLW 45 "$unassigned scan flops have no clock"
+}
+
+# ------------------------------------------------------------------------------
+# Bands and order
+# ------------------------------------------------------------------------------
+# Each chain takes one horizontal band of equal flop count, south to north,
+# and runs through it column by column, north and south in turn.
+set core [$block getCoreArea]
+set column_width [expr {round($scan_column_width * $dbu)}]
+set chains [dict create]
+foreach {clock numbers} $scan_groups {
+  set flops [lsort -integer -index 2 [dict get $clock_flops $clock]]
+  set count [llength $flops]
+  set bands [llength $numbers]
+  foreach chain $numbers band [lsearch -all $numbers *] {
+    set first [expr {$band * $count / $bands}]
+    set last  [expr {($band + 1) * $count / $bands - 1}]
+    set keyed {}
+    foreach flop [lrange $flops $first $last] {
+      lassign $flop inst x y
+      set column [expr {($x - [$core xMin]) / $column_width}]
+      set height [expr {$column % 2 ? -$y : $y}]
+      lappend keyed [list $inst $column $height]
+    }
+    set ordered [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
+
+    # A chain must not end on a synchronizer's first stage, whose input is
+    # asynchronous to the chain's clock in functional mode.
+    set end [expr {[llength $ordered] - 1}]
+    while {$end > 0 && [regexp $synchronizer_first_stage [[lindex $ordered end] getName]]} {
+      set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
+    }
+    dict set chains $chain $ordered
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+set buffer_master [[ord::get_db] findMaster $scan_port_buffer]
+set links 0
+set length 0
+dict for {chain flops} $chains {
+  set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+
+  set buffer [port_buffer $scan_in scan_in_buffer_$chain $buffer_master]
+  set in_net [$scan_in getNet]
+  foreach iterm [$in_net getITerms] {
+    utl::error FLW 46 "scan_in\[$chain\] already drives [[$iterm getInst] getName]"
+  }
+  [$buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block scan_chain_${chain}_in]
+  [$buffer findITerm Y] connect $previous
+  set previous_inst $buffer
+
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set length [expr {$length + abs([lindex [center $inst] 0] - [lindex [center $previous_inst] 0])
+                              + abs([lindex [center $inst] 1] - [lindex [center $previous_inst] 1])}]
+    incr links
+
+    set qn [$inst findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      $qn connect [odb::dbNet_create $block scan_chain_${chain}_$links]
+    }
+    set previous [$qn getNet]
+    set previous_inst $inst
+  }
+
+  # Output buffer in place of the RTL's tie cell
+  set out_net [$scan_out getNet]
+  foreach iterm [$out_net getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    if {![string match TIE* [[$driver getMaster] getName]]} {
+      utl::error FLW 47 "scan_out\[$chain\] is driven by [$driver getName], not a tie cell"
+    }
+    odb::dbInst_destroy $driver
+  }
+  set buffer [port_buffer $scan_out scan_out_buffer_$chain $buffer_master]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+
+  utl::info FLW 41 [format "chain %d: %d flops, scan_in\[%d\] to scan_out\[%d\], last %s" \
+    $chain [llength $flops] $chain $chain [[lindex $flops end] getName]]
+}
+utl::info FLW 42 [format "%d links, %.1f um between flop centres" $links [expr {double($length) / $dbu}]]
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Chain list
+# ------------------------------------------------------------------------------
+file mkdir $::env(REPORT_DIR)
+set listing [open $::env(REPORT_DIR)/scan_chains.txt w]
+dict for {chain flops} $chains {
+  foreach inst $flops {
+    puts $listing "$chain [$inst getName]"
+  }
+}
+close $listing
+
+save_stage
