@@ -27,6 +27,8 @@
   "bench": {
     "top": "bullhead_rtu_tb",
     "files": [
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram7_256x256.v",
       "rtl/sync_2ff.sv",
       "rtl/sram_256x256.sv",
       "rtl/sram_256x128.sv",

@@ -158,6 +158,12 @@ moves ``scan_en`` only between the last shift edge and the launch edge, with
 the clock at the 5 ns shift period. Without it the block's tree to about
 11,600 scan enables across the outline misses a single cycle by 385 ps after
 placement (run top-01), and no path of the functional data is relaxed.
+The scan shift simulation of both levels (``scripts/scan_shift_check``)
+asserts this protocol on its own stimulus: every rise and fall of
+``scan_en``, around a capture pulse as well as at the ends of shift, comes
+at least two core periods (1.886 ns) before the next rising edge of
+``core_clk`` and ``ring_clk``. The assertion checks the protocol that the
+multicycle relies on, not a tester that applies it.
 
 The crossing bound of one core period holds the snapshot data settled before
 the handshake that qualifies it arrives, at least two destination cycles

@@ -208,6 +208,19 @@ numbered them. Each is answered in :doc:`specification` and :doc:`interface`.
        beat 0.
      - ``test=core_reset`` (reset between the beats of node 5, then the
        fill sent again)
+   * - S5
+     - The port budgets name no clock reference. Counted from the
+       ``core_clk`` pin, with the block's registers about 500 ps behind
+       it, an output such as ``node_fill_ready`` cannot close, and inputs
+       with a minimum delay of 0 would need hold padding on every pin.
+     - medium
+     - Already counted from the mean arrival at the port registers in the
+       constraints (``at_mean_arrival``) and the sign-off's port checks.
+       The interface now states that the SM must clock its facing
+       registers at that latency, which the Liberty views carry as the
+       clock tree path of ``core_clk``.
+     - sign-off port budgets, and the comparison of the views with the
+       routed timing
 
 3. Smaller Points
 =================

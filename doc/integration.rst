@@ -84,9 +84,10 @@ level.
 
 The block has nine chains, with ``scan_in`` on the west edge and
 ``scan_out`` on the east edge at matched offsets. Chains 0 to 7 are clocked
-by core_clk and chain 8 by ring_clk, and the longest holds about 2,800
-flops. Chain i of one SM may continue into chain i of the next, which keeps
-one clock in each chain, or every chain may go to the SM's own test
+by core_clk and chain 8 by ring_clk. Chains 0 to 3 pass through the eight
+tiles and hold 3,312 to 3,320 flops, chains 4 to 7 about 2,405 and chain 8
+holds 314. Chain i of one SM may continue into chain i of the next, which
+keeps one clock in each chain, or every chain may go to the SM's own test
 controller. Where a chain crosses from one SM to the next, a lock-up latch
 at the crossing keeps the shift safe for hold, because the two macros' clock
 trees are not balanced to each other. ``scan_en`` is 1 during shift, with

@@ -54,6 +54,13 @@ Port                 Dir   Width  Edge   Clock       Budget
 
 A budget is the time that the outside world takes, counted from the mean
 clock arrival at the port registers. It applies to inputs and outputs alike.
+The budgets therefore hold only if the SM clocks its own registers that face
+the block at that same mean arrival, measured from the ``core_clk`` pin. The
+block's Liberty views give that latency in each corner as the clock tree
+path of ``core_clk``, and the SM closes its side with propagated clocks
+against those views. Every picosecond by which the SM's registers are
+clocked earlier or later moves every budget by the same amount, toward
+setup on one side and toward hold on the other.
 In ``shift`` mode both clocks run at 5 ns and every port has 2.0 ns. Every
 port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF in the
 constraints. Every data input and output is registered at the boundary.

@@ -617,3 +617,13 @@ The pad model and a denser M8 and M9 over the column are planned for this,
 and the result is read at the top's first static IR run. The power figures
 rest on the specification's assumption for the SRAMs, so every figure in
 this section is an estimate.
+
+
+11. RTL Freeze
+==============
+
+The RTL is frozen at commit 5e79ba1. From there on, an RTL change needs a
+reason from a report, a review or a failing test, and its commit names that
+reason. The last changes before the freeze were the fill port's
+first-beat-present bit and the order of the clock and reset ports, which
+moves the ``core_clk`` pin to the west end of the tile rows.

@@ -17,3 +17,9 @@ tile-route-03,box_tile,detailed route,57.9,0.0,-35.0,0,0,3814.0,2026-12-20,route
 tile-route-04,box_tile,hold repair on routes,not run,not run,-7.1,not run,not run,not run,2026-12-20,stopped: hold of -7.1 ps estimated by the repair before rerouting; router 323834 violations at 30% of iteration 0 after 329 nets lost wires; not kept
 tile-route-05,box_tile,partial sign-off,21.7,0.0,-16.8,0,0,3784.4,2026-12-20,signoff --only timing placement routing antenna: hold SS -6.6 FF -16.8 ps into hold_q; 42 to 45 slew misses; other fails are stale pending rows
 top-06,bullhead_rtu,placed,19.7,0.0,11.3,0,not run,8740.4,2026-12-20,registered readies; 57940 cells; SLVT 17.3%; internal WNS 19.7
+tile-route-06,box_tile,clock tree,6.1,0.0,5.0,not run,not run,not run,2026-12-20,slow and fast corners loaded for repair; hold_q delay chain rebuilt from BUFx2 RVT (5 stages); 1969 hold buffers; insertion 221.7/234.9/245.9 ps spread 24.2
+tile-route-06,box_tile,global route,9.1,0.0,2.0,0,not run,not run,2026-12-20,M2-M5; overflow 0; 17 hold buffers
+tile-route-06,box_tile,detailed route,18.5,0.0,-2.9,0,0,not run,2026-12-20,0 violations after 7 iterations in 40 min (8 threads); extracted SS; hold -2.9 ps at hold_q from the hold port
+tile-route-07,box_tile,routed ECO and final,1.4,0.0,12.7,0,168,3871.9,2026-12-20,hold buffer at hold_q; router stopped twice on DRT-1231 then rerouted every signal net; 168 clock NDR spacing markers left; sign-off routing passes
+top-07,bullhead_rtu,placed,-77.0,-915.2,11.2,0,not run,8760.1,2026-12-20,first-beat bit RTL; core_clk pin at the west end of the tile rows; 57998 cells; SLVT 18.0%; transform product-tree selects
+top-route-01,bullhead_rtu,clock tree,-136.8,-399.8,12.3,not run,not run,not run,2026-12-20,SLVT tree; SRAM gates hung 50 ps ahead; insertion mean 602 ps at the top flops; tile pins 320-369 ps; 13572 hold buffers; fill port gate enables -136.8 ps

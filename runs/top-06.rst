@@ -3,9 +3,9 @@
    top-06.rst : block placement with registered readies
    ============================================================================
 
-================================================
+===================================================
 Run top-06: Block Placement with Registered Readies
-================================================
+===================================================
 
 Run top-05 left two failing endpoints, the fill and request readies, on the
 path from the one synchronizer flop through the arbiter's gates to their

@@ -58,6 +58,39 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
 
 # ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.u_sync.stage1"]
+reason = "asynchronous core reset pin, released through the core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_register_ring.u_ring_reset_synchronizer.stage1"]
+reason = "asynchronous ring reset pin, released through the ring_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.u_sync.q"]
+reason = "the synchronized core reset clears the ring side's core-facing state through a ring_clk synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_ring.u_registers.control", "u_register_ring.u_registers.tile_enable",
+          "u_register_ring.u_requester.state", "u_register_ring.u_responder.acknowledge",
+          "u_register_ring.u_responder.blocked"]
+reason = "static enables and the snapshot handshake cross between ring_clk and core_clk through two-flop synchronizers (Registers, sections 6 and 8)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_ring.u_responder.held_counters"]
+to     = ["u_register_ring.u_registers.snapshot"]
+reason = "the counter copy is held in core_clk while the snapshot registers take it, after the acknowledge has crossed (Registers, section 8)"
+
+# ------------------------------------------------------------------------------
 # Bench power
 # ------------------------------------------------------------------------------
 [power]

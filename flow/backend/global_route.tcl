@@ -33,7 +33,13 @@ global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+
+# Buffers on long wires over the tiles stand far from the nearest row.
+if {[info exists route_max_displacement]} {
+  detailed_placement -max_displacement $route_max_displacement
+} else {
+  detailed_placement
+}
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/12_congestion_repair.rpt
 check_placement -verbose
 

@@ -35,6 +35,7 @@ set route_adjustments   {M2 0.40 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_end_iteration 64
 set route_slew_margin   15
 set route_cap_margin    10
+set route_max_displacement {1000 400}
 set fill_cells          {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 set fill_flavours       {L R SL}
 

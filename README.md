@@ -12,44 +12,52 @@ the sorter and a register ring.
 
 ## Status
 
-The figures below come from commit a2aa8d7 and the runs named in
-`runs/runs.csv`. Nothing is signed off yet: no level has had a whole
-`signoff run`, and every open item stands in `signoff/pending`.
+The figures below come from commit COMMIT and the runs named in
+`runs/runs.csv`. Nothing is signed off yet. The RTL is frozen at commit
+5e79ba1 (`doc/specification.rst`, section 11): from there on an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 Closed:
-- Specification, interface, arithmetic, registers, floorplan and constraints
-  documents in `doc/`, and the design review table (`doc/design_review.rst`).
+- Specification, interface, arithmetic, registers, floorplan, constraints
+  and integration documents in `doc/`, with the design review tables
+  (`doc/design_review.rst`), including the five cases of the second review.
 - The bit-exact model and its property test against exact rational
-  arithmetic (`model/test_model.py`: 9302 passed, 0 failed).
+  arithmetic (`model/test_model.py`: 9830 passed, 0 failed).
 - The whole RTL at full size: eight tiles, seven SRAM macros, every unit of
-  the plan, with `NODE_ENTRIES` = 512.
-- The block testbench: ten runs pass on the RTL in `signoff run --only bench`
-  (14 of 14 items), mutants pass (29 of 30 and 20 of 20 caught), coverage
-  99.7% of lines and 99.6% of branches.
-- `box_tile` placed on its floorplan at +34.8 ps (run tile-06), then scan
-  stitched into four chains (the shift simulation passes), clock tree,
-  routed on M2 to M5 with no router violations, streamed to GDS, with LEF
-  and Liberty at SS, TT and FF (runs tile-route-01 to -05). Sign-off timing
-  of the routed tile gives +21.7 ps of setup.
-- `bullhead_rtu` placed on its floorplan at +19.7 ps setup and +11.3 ps hold
-  (run top-06, ideal clocks, tiles through their placed views).
-- `signoff run --early` passes on the placed tile and on the block's
-  synthesized netlist, and CI (`make ci`) passes from a clean clone.
+  the plan, with `NODE_ENTRIES` = 512. A fill beat 1 without its beat 0
+  now writes nothing.
+- The block testbench: eleven runs pass in `signoff run --only bench`
+  (15 of 15 items), mutants pass (29 of 30 and 20 of 20 caught), coverage
+  passes; all of it runs in CI.
+- `box_tile` through scan (four chains of 414 and 415 flops), clock tree,
+  routing on M2 to M5, routed ECO, GDS and views at SS, TT and FF (runs
+  tile-route-06 and -07). Its whole `signoff run` passes every check but
+  two: setup misses by 2.8 ps at SS on one path, and static IR drop is
+  0.93% and 1.02% against 0.75%.
+- Own checks from make, each seen to fail once on a bad input
+  (`runs/verification.rst`): flat timing, clock tree, four-state
+  simulation, pins, SLVT share, utilization, the comparison of every
+  Liberty port arc with the routed timing (within 10 ps at SS, TT and FF on
+  the tile), and the scan shift simulation of both levels, which also
+  asserts the scan-enable protocol behind the two-cycle constraint.
 
-Open:
-- The block is placed on its floorplan at +19.7 ps with no global-routing
-  overflow (run top-06), but it has no clock tree and is not routed.
-- The routed tile misses hold by 6.6 ps at SS and 16.8 ps at FF (the one
-  flop on the ungated clock root is clocked late once extracted) and has 45
-  slew misses; the top still reads the tile's views written from its
-  placed database.
+Open (each in `signoff/pending` with its figure):
+- `bullhead_rtu` is stitched, has its clock tree and is routing (runs
+  top-07 and top-route-01), but has no routed database, GDS or
+  `signoff run` yet. After the tree its setup misses by 136.8 ps at the
+  fill port's clock gates, whose enables come from `node_fill_valid`
+  while the gates are clocked 207 ps ahead of their flops; that needs an
+  RTL change. The top flops arrive at 602 ps on average against 595, and
+  repair added 13,572 hold buffers.
+- The tile's setup miss of 2.8 ps (from the `hold` port to `hold_q`, after
+  the ECO's hold buffer) and its IR drop at the east edge.
 - Cell counts are 40% over the estimate (section 8.4 of the specification),
   and the block is 2.6:1 against about 2:1.
 - One mutant survives: `u_transform_input.out_valid` stuck at 1 only clocks
   the transform in idle cycles, which no output shows (`runs/verification.rst`).
-- The scan chains of the top level are not stitched yet (the tile's are).
-- No clock tree at the top, no IR, power, DRC, LVS, hand-off views or
-  flat timing yet.
+- `make signoff`, which rebuilds both levels from a clean checkout and runs
+  the sign-off command and the checks, is written but has not been run.
 
 ## Targets and results
 
@@ -58,22 +66,22 @@ measured so far, with the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile placed +34.8 ps, routed +21.7 ps at sign-off; block placed +19.7 ps | tile-06, tile-route-05, top-06 |
-| Hold | >= 0 | tile routed -6.6 ps at SS, -16.8 ps at FF; block placed +11.3 ps | tile-route-05, top-06 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile routed -2.8 ps at sign-off; block after the clock tree -136.8 ps | tile-route-07, top-route-01 |
+| Hold | >= 0 | tile routed passes at SS and FF; block after the clock tree +12.3 ps | tile-route-07, top-route-01 |
 | Latency, uncontended | <= 29 cycles | 22 | bench `test=workload` |
 | Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | bench `test=workload` |
 | Rate during a 256-ray load burst | halved, never stopped | 501 per 1000 cycles | bench `test=collisions` |
 | Tile cells | about 24,000 (ceiling 48,000) | 29,820 placed | tile-06 |
-| Top cells, own logic | about 20,000 (ceiling 40,000) | 57,940 placed | top-06 |
-| Whole block | about 212,000 | 296,500 | tile-06, top-06 |
-| SLVT share | <= 25% | tile 14.9%, top 17.3% | tile-06, top-06 |
-| Tile utilization and shape | 60%, near-square | 59.5%, core 78.6 x 78.8 um | tile-06 |
-| Block shape | about 2:1 | 540.1 x 210.9 um (2.6:1) | top-06 |
-| Plain channels between tiles | <= 10 um | 4.32 um | top-06 |
-| Tile clock insertion and skew | <= 350 ps, <= 80 ps | 203 ps mean, 24 ps skew at sign-off | tile-route-05 |
-| Block clock insertion and skew | <= 595 ps, <= 100 ps | not built | |
-| Static IR drop | 0.75% tile, 2.25% top | not run | |
-| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5 | tile-route-03 |
+| Top cells, own logic | about 20,000 (ceiling 40,000) | 57,998 placed | top-07 |
+| Whole block | about 212,000 | 296,558 placed | tile-06, top-07 |
+| SLVT share | <= 25% | tile 14.0% routed, top 18.0% placed | tile-route-07, top-07 |
+| Tile utilization and shape | 60%, near-square | 62.5% routed, core 78.6 x 78.8 um | tile-route-07 |
+| Block shape | about 2:1 | 540.1 x 210.9 um (2.6:1) | top-07 |
+| Plain channels between tiles | <= 10 um | 4.32 um | top-07 |
+| Tile clock insertion and skew | <= 350 ps, <= 80 ps | 229.5 ps, 24.3 ps at SS | tile-route-07 |
+| Block clock insertion and skew | <= 595 ps, <= 100 ps | 602 ps mean at the top flops, estimated after the tree | top-route-01 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.93% VDD, 1.02% VSS | tile-route-07 |
+| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5 | tile-route-07 |
 
 ## Layout of the repository
 
@@ -85,7 +93,7 @@ measured so far, with the run that measured it.
 | `tests/`        | generated test vectors (`tests/cases/`) and unit checks         |
 | `constraints/`  | SDC for each level and mode                                     |
 | `flow/`         | ORFS synthesis settings and the project's own Tcl stages         |
-| `scripts/`      | own checks (floorplan and scan targets, pin order)              |
+| `scripts/`      | own checks, pin order and bump model writers                    |
 | `signoff/`      | sign-off configurations, locked limits and open items           |
 | `doc/`          | specification, interface, arithmetic, registers, floorplan      |
 | `runs/`         | table of runs, run records, layout pictures                     |
@@ -104,6 +112,13 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make ci`           | the test command: model property test, unit checks, sign-off of lock, design, bench and mutants, tile flow through placement, early sign-off of both levels, floorplan check |
 | `make place-tile`   | synthesize and place `box_tile`                                  |
 | `make place-top`    | synthesize and place `bullhead_rtu` on the tile's placed views   |
+| `make final-tile`, `make final-top` | scan, clock tree, routing, routed ECO, final database and GDS of a level |
+| `make views-tile`, `make views-top` | Liberty at SS, TT and FF (one corner a session) and the abstract LEF |
+| `make views`        | the hand-off set of both levels in `views/`                      |
+| `make checks-tile`, `make checks-top` | own checks: flat timing, clock tree, four-state, pins, SLVT, utilization |
+| `make compare-views-tile`, `make compare-views-top` | every Liberty port arc against the routed timing |
+| `make scan-check-tile`, `make scan-check-top` | scan shift simulation through every chain |
+| `make signoff`      | all of the above and `signoff run` on both levels                |
 | `make cases`        | rewrite `tests/cases/` from the model                            |
 
 `make ci` took 19 minutes from a clean clone of commit a2aa8d7 on this
