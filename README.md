@@ -8,11 +8,11 @@ built as an ASAP7 hard macro on two levels: eight copies of one hardened tile
 which holds the node buffer and ray store in seven SRAM macros, the transform,
 the sorter and a register ring.
 
-![Placed block, run top-06](runs/top-06_placed.png)
+![Routed box_tile, run tile-route-07](runs/images/box_tile_routed.png)
 
 ## Status
 
-The figures below come from commit COMMIT and the runs named in
+The figures below come from commit 7ad8b22 and the runs named in
 `runs/runs.csv`. Nothing is signed off yet. The RTL is frozen at commit
 5e79ba1 (`doc/specification.rst`, section 11): from there on an RTL change
 needs a reason from a report, a review or a failing test, named in its
