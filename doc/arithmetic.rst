@@ -285,14 +285,14 @@ File                         Lines  Digits  Content
 ===========================  =====  ======  ============================================
 
 In ``pairs_RN.hex``, R is the ray set and N the node set (aa, ab, ba, bb), and
-every tile is enabled. The first 864 lines of ``pairs_aa.hex`` test every edge
+every tile is enabled. The first 1144 lines of ``pairs_aa.hex`` test every edge
 ray against every edge node, ray-major. The other lines are random pairs over
 all slots. A tile vector places ``ray_bus`` at [415:74], ``child_valid`` at
 [73], ``child_box`` at [72:25], ``hit`` at [24] and ``hit_distance`` at
 [23:0]. Its first 1167 lines are built around the multiply-add rules, the
 flagged-axis map and the limits, and the rest come from ray-node pairs.
 Random rays of set a aim at a central region that the random nodes of set a
-cover, so about 45% of their lanes hit. A quarter of the random rays in each
+cover, so about half of their lanes hit. A quarter of the random rays in each
 set start near that centre, inside most boxes, with tmin at -inf or below
 zero. Their entry distances are negative on every axis, so the rounding of
 negative entries is exercised in every tile.
@@ -338,6 +338,14 @@ Slot  Content
 33    slot 31 with tmax +inf
 34    origin (0, 1.5, 1.5), rdir (2^120, inf, inf), tmax +inf, x alone bounds
 35    slot 31 with tmax 2, the entry of node 22 child 0
+36    x origin -2^-125, rdir x 1, x exit 1.5 x 2^-125 on node 24
+37    slot 36 with x origin (1 + 2^-15) x 2^-126, tmin 2^-126, x exit -2^-141
+38    x origin (1 - 2^-16) x 2^-126, rdir x 2, tmin 2^-126, x exit +2^-141
+39    slot 36 with x origin 1 + 2^-6, tmin -inf, inexact negative x entry
+40    z origin +inf, rdir z -3 x 2^126, z entry -inf + inf (NaN) on node 1
+41    zero direction inside node 0 child 0, tmin 1.5 x 2^126, tmax +inf
+42    rdir y 32799 x 2^-15, tmin at the y exit of node 25 (count 31)
+43    z origin -(1 + 4089 x 2^-15), rdir z 1, tmin at the z exit of node 25
 ====  ===========================================================================
 
 The edge nodes occupy the first slots of node set a as listed below.
@@ -370,8 +378,17 @@ Slot  Content
 21    node 20 at x origin -1024
 22    node 20 at x origin 2^-119, entry 2 for ray 31
 23    node 20 at x origin 2^-130 (subnormal), entry 2^-10
+24    origin 0, exponents (-126, 3, 3), child 0 only, x offsets 1 to 1
+25    origin 0, exponents (3, 0, -20), child 0 only, x 0 to 255, y 0 to 31,
+      z 1 to 255
 ====  ===========================================================================
 
 Nodes 1 to 4 keep y and z at origin 0 with exponent 3 and full offsets, and
 rays 1 to 4 place y and z at 100 with zero direction, so only the x axis
 decides these cases.
+
+Rays 36 to 43 give every axis that the table does not name a zero direction
+with the origin inside the box, so the named axis alone decides the result.
+Their results depend on the rounding of tiny results, the sticky bits below
+the rounding position, a NaN on one plane and the NaN test of a tmin in the
+2^126 binade.

@@ -62,8 +62,10 @@ $(eval $(call backend_stage,box_tile,11_cts,10_scan_stitch,flow/backend/cts.tcl,
 $(eval $(call backend_stage,box_tile,12_global_route,11_cts,flow/backend/global_route.tcl,both))
 $(eval $(call backend_stage,box_tile,13_detail_route,12_global_route,flow/backend/detail_route.tcl,slow))
 $(eval $(call backend_stage,box_tile,14_eco,13_detail_route,flow/backend/eco.tcl,both))
-$(eval $(call backend_stage,box_tile,final,14_eco,flow/backend/final.tcl,slow))
+$(eval $(call backend_stage,box_tile,15_vt_eco,14_eco,flow/backend/vt_eco.tcl,both))
+$(eval $(call backend_stage,box_tile,final,15_vt_eco,flow/backend/final.tcl,slow))
 $(TILE)/14_eco.odb: private INPUT_SPEF = $(TILE)/13_detail_route.spef
+$(TILE)/15_vt_eco.odb: private INPUT_SPEF = $(TILE)/14_eco.spef
 
 # The top's placed database is read again with the routed tile's views.
 $(TOP)/9_detail_place.def: $(TOP)/9_detail_place.odb flow/common/write_def.tcl
@@ -89,12 +91,16 @@ $(eval $(call backend_stage,bullhead_rtu,12_cts,11_scan_stitch,flow/backend/cts.
 $(eval $(call backend_stage,bullhead_rtu,13_global_route,12_cts,flow/backend/global_route.tcl,both))
 $(eval $(call backend_stage,bullhead_rtu,14_detail_route,13_global_route,flow/backend/detail_route.tcl,slow))
 $(eval $(call backend_stage,bullhead_rtu,15_eco,14_detail_route,flow/backend/eco.tcl,both))
-$(eval $(call backend_stage,bullhead_rtu,final,15_eco,flow/backend/final.tcl,slow))
+$(eval $(call backend_stage,bullhead_rtu,16_vt_eco,15_eco,flow/backend/vt_eco.tcl,both))
+$(eval $(call backend_stage,bullhead_rtu,final,16_vt_eco,flow/backend/final.tcl,slow))
 $(TOP)/15_eco.odb: private INPUT_SPEF = $(TOP)/14_detail_route.spef
+$(TOP)/16_vt_eco.odb: private INPUT_SPEF = $(TOP)/15_eco.spef
 
 # Files that the routed and final stages write beside their databases
 $(TILE)/13_detail_route.spef: $(TILE)/13_detail_route.odb
+$(TILE)/14_eco.spef: $(TILE)/14_eco.odb
 $(TOP)/14_detail_route.spef: $(TOP)/14_detail_route.odb
+$(TOP)/15_eco.spef: $(TOP)/15_eco.odb
 $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 

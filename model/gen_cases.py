@@ -66,7 +66,7 @@ def box(lower, upper):
 
 
 # ============================================================================
-# Edge-case rays, set a slots 0 to 30
+# Edge-case rays, set a slots 0 to 43
 # ============================================================================
 #
 #  slot  content
@@ -106,6 +106,14 @@ def box(lower, upper):
 #  33    slot 31 with tmax +inf
 #  34    origin (0, 1.5, 1.5), rdir (2^120, inf, inf), tmax +inf, x alone bounds
 #  35    slot 31 with tmax 2, the entry of node 22 child 0
+#  36    x origin -2^-125, rdir x 1, on node 24 an exit in the lowest binade above 2^-126
+#  37    x origin (1 + 2^-15) x 2^-126, rdir x 1, tmin 2^-126, on node 24 an exit of -2^-141
+#  38    x origin (1 - 2^-16) x 2^-126, rdir x 2, tmin 2^-126, on node 24 an exit of +2^-141
+#  39    x origin 1 + 2^-6, rdir x 1, tmin -inf, on node 24 a negative entry, fraction 0x1FF plus sticky
+#  40    z origin +inf, rdir z -3 x 2^126, on node 1 a z entry of -inf + inf (NaN)
+#  41    zero direction inside node 0 child 0, tmin 1.5 x 2^126, tmax +inf
+#  42    rdir y 32799 x 2^-15, on node 25 a y exit of 31 x 32799 x 2^-15 rounded up, tmin there
+#  43    z origin -(1 + 4089 x 2^-15), rdir z 1, on node 25 a z exit with fraction 0x1000 plus sticky
 
 def unit_reciprocals(direction):
     length = math.sqrt(sum(component * component for component in direction))
@@ -167,11 +175,23 @@ def edge_rays():
         ray([0, 0, 0], [big, one, one], f32(0), POSITIVE_INF),
         ray([0, f32(1.5), f32(1.5)], [big, inf, inf], f32(0), POSITIVE_INF),
         ray([0, 0, 0], [big, one, one], f32(0), f32(2)),
+        ray([f32(-Fraction(1, 2 ** 125)), inside, inside], [one, inf, inf], f32(0), f32(1000)),
+        ray([f32(Fraction(2 ** 15 + 1, 2 ** 141)), inside, inside], [one, inf, inf],
+            f32(Fraction(1, 2 ** 126)), f32(1000)),
+        ray([f32((1 - Fraction(1, 2 ** 16)) / 2 ** 126), inside, inside], [f32(2), inf, inf],
+            f32(Fraction(1, 2 ** 126)), f32(1000)),
+        ray([f32(1 + Fraction(1, 2 ** 6)), inside, inside], [one, inf, inf], NEGATIVE_INF, f32(1000)),
+        ray([0, inside, POSITIVE_INF], [inf, inf, HUGE | 0x80000000], f32(0), f32(1000)),
+        ray([f32(5), f32(5), f32(0.5)], [inf, inf, inf], f32(3 * 2 ** 125), POSITIVE_INF),
+        ray([inside, 0, f32(Fraction(1, 2 ** 13))], [inf, f32(Fraction(32799, 2 ** 15)), inf],
+            f32(model.ru24(Fraction(31 * 32799, 2 ** 15))), f32(1000)),
+        ray([inside, f32(16), f32(-(1 + Fraction(4089, 2 ** 15)))], [inf, inf, one],
+            f32(1 + Fraction(0x1001, 2 ** 15)), f32(1000)),
     ]
 
 
 # ============================================================================
-# Edge-case nodes, set a slots 0 to 19
+# Edge-case nodes, set a slots 0 to 25
 # ============================================================================
 #
 #  slot  content
@@ -199,6 +219,8 @@ def edge_rays():
 #  21    node 20 moved to x origin -1024
 #  22    node 20 moved to x origin 2^-119, entry 2 for ray 31
 #  23    node 20 moved to x origin 2^-130 (subnormal), entry 2^-10
+#  24    origin 0, exponents (-126, 3, 3), child 0 only, x offsets 1 to 1, y and z full
+#  25    origin 0, exponents (3, 0, -20), child 0 only, x 0 to 255, y 0 to 31, z 1 to 255
 
 def edge_nodes():
     zero3 = [0, 0, 0]
@@ -255,6 +277,8 @@ def edge_nodes():
         node([f32(-1024), 0, 0], [10, 0, 0], 0x0F, overflow_boxes),
         node([f32(Fraction(1, 2 ** 119)), 0, 0], [10, 0, 0], 0x0F, overflow_boxes),
         node([f32(Fraction(1, 2 ** 130)), 0, 0], [10, 0, 0], 0x0F, overflow_boxes),
+        node(zero3, [-126, 3, 3], 0x01, [yz_full_x(1, 1)]),
+        node(zero3, [3, 0, -20], 0x01, [box((0, 0, 1), (255, 31, 255))]),
     ]
 
 

@@ -467,6 +467,38 @@ def check_scale_overflow(tally):
 
 
 # ============================================================================
+# Rounding edge cases
+# ============================================================================
+
+# Rays 36 to 43 each hold one result of child 0 at a rounding boundary: the
+# binade just above 2^-126, tiny exits of either sign, sticky bits under an
+# inexact entry or exit, a NaN entry plane and a tmin in the 2^126 binade.
+# Each entry is (ray, node, hit, distance).
+ROUNDING_EDGE_RESULTS = [
+    (36, 24, 1, Fraction(3, 1 << 126)),
+    (37, 24, 0, Fraction(0)),
+    (38, 24, 1, Fraction(1, 1 << 126)),
+    (39, 24, 1, -(1 + Fraction(1, 1 << 6))),
+    (40, 1, 0, Fraction(0)),
+    (41, 0, 1, Fraction(3 << 125)),
+    (42, 25, 1, model.ru24(Fraction(31 * 32799, 1 << 15))),
+    (43, 25, 1, 1 + Fraction(0x1001, 1 << 15)),
+]
+
+
+def check_rounding_edges(tally):
+    rays = cases.edge_rays()
+    nodes = cases.edge_nodes()
+    for ray_slot, node_slot, hit, distance in ROUNDING_EDGE_RESULTS:
+        label = f"rounding edge ray {ray_slot} node {node_slot}"
+        lanes = {child: (lane_hit, bits) for lane_hit, child, bits
+                 in model.result_lanes(model.request(rays[ray_slot], nodes[node_slot], ray_slot))}
+        tally.check(lanes[0] == (hit, model.fp24_encode(distance) if hit else 0),
+                    f"{label}: model lane {lanes[0]}")
+        check_pair(tally, rays[ray_slot], nodes[node_slot], label, ray_slot)
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -481,6 +513,7 @@ def main():
     check_multiply_add(tally)
     check_design_review(tally)
     check_scale_overflow(tally)
+    check_rounding_edges(tally)
 
     rays = cases.edge_rays()
     nodes = cases.edge_nodes()

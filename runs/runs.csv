@@ -23,3 +23,5 @@ tile-route-06,box_tile,detailed route,18.5,0.0,-2.9,0,0,not run,2026-12-20,0 vio
 tile-route-07,box_tile,routed ECO and final,1.4,0.0,12.7,0,168,3871.9,2026-12-20,hold buffer at hold_q; router stopped twice on DRT-1231 then rerouted every signal net; 168 clock NDR spacing markers left; sign-off routing passes
 top-07,bullhead_rtu,placed,-77.0,-915.2,11.2,0,not run,8760.1,2026-12-20,first-beat bit RTL; core_clk pin at the west end of the tile rows; 57998 cells; SLVT 18.0%; transform product-tree selects
 top-route-01,bullhead_rtu,clock tree,-136.8,-399.8,12.3,not run,not run,not run,2026-12-20,SLVT tree; SRAM gates hung 50 ps ahead; insertion mean 602 ps at the top flops; tile pins 320-369 ps; 13572 hold buffers; fill port gate enables -136.8 ps
+top-route-01,bullhead_rtu,global route,-85.0,-425.4,10.6,0,not run,not run,2026-12-20,M2-M7; overflow 0 before and after repair; 435 slew buffers; 1203 hold buffers; fill port gate enables -85.0 ps; 35 min
+tile-route-08,box_tile,threshold ECO and final,8.4,0.0,6.2,0,168,3871.9,2026-12-20,vt_eco.tcl: _1405_ AND2x2 RVT to LVT on the hold port path; setup 1.8 to 8.7 ps at hold_q; no routing change

@@ -334,3 +334,42 @@ The four-state check now leaves the scan outputs out: with ``scan_en`` low
 each shows the last flop of its chain, a data register without reset, and
 it is read only in shift mode. The views were written after the three
 faults of the earlier views run were removed from ``flow/backend/views.tcl``.
+
+Tile mutants
+============
+
+The tile's first whole sign-off run (run tile-signoff-01) caught 23 of 30
+drawn mutants against 26. The seven survivors were traced to the inputs
+that show them, and each got an edge case in ``model/gen_cases.py``, held
+to its intended result by ``model/test_model.py`` against the exact
+reference. The block bench requests every edge ray against every edge node
+in its ``floating_point`` run, so the bench's edge counts were raised to
+44 rays and 26 nodes. The cases are listed below.
+
+=====================================================  =============================================
+Survivor                                               Case that shows it
+=====================================================  =============================================
+x exit ``exponent[1]`` stuck at 0 (tiny test)          ray 36, node 24: exit 1.5 x 2^-125, a hit
+constant of the round-up arm of a tiny exit            ray 38, node 24: exit +2^-141 rounds up to 2^-126
+x entry ``ones_below[55]``                             ray 39, node 24: negative entry, fraction 0x1FF
+z entry NaN of a -inf scale and a +inf offset          ray 40, node 1: the entry is NaN and must miss
+tmin key ``value[16]`` stuck at 1 (NaN test)           ray 41, node 0: tmin 1.5 x 2^126 is not NaN
+y exit carry-save bit                                  ray 42, node 25: count 31, scale 32799 x 2^-15
+z exit ``ones_below[71]``                              ray 43, node 25 (ray 0 on node 25 already shows it)
+=====================================================  =============================================
+
+With the new cases ``signoff run signoff/box_tile.toml --only mutants``
+caught 30 of 30 in the main draw and 17 of 20 in the control draw (85%
+against 70%). The three control survivors are reset and valid conditions in
+``box_tile.sv``. Every random vector moved, since the edge sets grew; the
+model test passes 10,414 cases and ``tests/tile/run.sh`` its 2,048 tile and
+1,024 transform vectors.
+
+The block's mutant check was run again on the new vectors
+(``signoff run signoff/bullhead_rtu.toml --only design,bench,mutants,coverage``)
+and passes, with 27 of 30 caught where the earlier vectors caught 29. Besides
+the known ``u_transform_input.out_valid`` survivor, two others survive that
+the earlier random draws happened to reach: a carry-save bit in tile 4's
+plane 1 exit (``carry_save_tree.sv:47``) and bit 19 of the transform's
+overflow value (``transform_axis.sv:288``). Both are listed here as open
+weaknesses of the bench and want directed cases of their own.
