@@ -229,8 +229,13 @@ the port declarations of ``rtl/bullhead_rtu.sv`` from west to east, bit 0
 first within a bus. ``scripts/write_pin_order.py`` writes that order from the
 RTL into the pin-order file, and the floorplan reads it. The 598 node fill and
 ray load pins are spread evenly under the memory column, one every 5.4 M5
-tracks, over their port registers in the strip. The 255 result, request,
-clock and reset pins are spread evenly over the width east of the column.
+tracks, over their port registers in the strip. The 255 clock, reset,
+result and request pins are spread evenly over the width east of the
+column. ``core_clk`` comes first among them, at x = 183 um, so that the
+clock enters at the west end of the tile rows, beside the SRAM clock gates
+and about 180 um from the tree's root. At the east corner, where it stood
+until run top-07, the port's net needed three repeaters and about 190 ps at
+SS to reach the root.
 
 The west edge carries ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
 ``scan_en`` and ``scan_in`` in declaration order, 62 pins on M4 between

@@ -67,3 +67,22 @@ the input budget leaves no room for that lead. Such a gate needs its enable
 from a register, or the fill registers need a data enable in place of the
 gate. That is an RTL change, left for the next round with this report as
 its reason.
+
+Global Routing
+==============
+
+Global routing on M2 to M7 ended without overflow, before and after
+repair::
+
+   M2   34.34%   M3   26.72%   M4   29.19%   M5   16.48%   M6   11.63%   M7    4.71%
+   Total wirelength: 1040791 um, 79066 nets
+
+Timing on the global routes started at -100.6 ps of setup and -36.7 ps of
+hold. Repair inserted 435 buffers on 249 nets with slew misses, resized 112
+cells and inserted 1,203 hold buffers, and ended at -85.0 ps of setup (TNS
+-425.4 ps, the fill port's clock gates again) and +10.6 ps of hold. The
+first attempt of this stage stopped in legalization, because 49 buffers
+that repair had put on long wires over the tiles stood further from a row
+than the legalizer's default reach. The block now lets them move up to
+1,000 sites and 400 rows (``route_max_displacement``). The stage took
+35 min, most of it in single-threaded hold repair at both corners.

@@ -373,3 +373,8 @@ the earlier random draws happened to reach: a carry-save bit in tile 4's
 plane 1 exit (``carry_save_tree.sv:47``) and bit 19 of the transform's
 overflow value (``transform_axis.sv:288``). Both are listed here as open
 weaknesses of the bench and want directed cases of their own.
+
+After the threshold ECO of run tile-route-08, ``make checks-tile`` was run
+again. Flat timing passes at every corner: setup +4.2, +30.1 and +45.4 ps
+and hold +9.2, +11.2 and +8.6 ps at SS, TT and FF. The clock tree,
+four-state, pin and SLVT checks give the figures above.

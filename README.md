@@ -31,10 +31,11 @@ Closed:
   (15 of 15 items), mutants pass (29 of 30 and 20 of 20 caught), coverage
   passes; all of it runs in CI.
 - `box_tile` through scan (four chains of 414 and 415 flops), clock tree,
-  routing on M2 to M5, routed ECO, GDS and views at SS, TT and FF (runs
-  tile-route-06 and -07). Its whole `signoff run` passes every check but
-  two: setup misses by 2.8 ps at SS on one path, and static IR drop is
-  0.93% and 1.02% against 0.75%.
+  routing on M2 to M5, routed hold ECO, threshold ECO, GDS and views at SS,
+  TT and FF (runs tile-route-06 to -08). Its whole `signoff run` (run
+  tile-signoff-02) passes every check but static IR drop, 0.90% and 0.99%
+  against 0.75%. The tile's mutant draw catches 30 of 30 after seven new
+  edge cases.
 - Own checks from make, each seen to fail once on a bad input
   (`runs/verification.rst`): flat timing, clock tree, four-state
   simulation, pins, SLVT share, utilization, the comparison of every
@@ -43,19 +44,19 @@ Closed:
   asserts the scan-enable protocol behind the two-cycle constraint.
 
 Open (each in `signoff/pending` with its figure):
-- `bullhead_rtu` is stitched, has its clock tree and is routing (runs
-  top-07 and top-route-01), but has no routed database, GDS or
-  `signoff run` yet. After the tree its setup misses by 136.8 ps at the
-  fill port's clock gates, whose enables come from `node_fill_valid`
-  while the gates are clocked 207 ps ahead of their flops; that needs an
-  RTL change. The top flops arrive at 602 ps on average against 595, and
-  repair added 13,572 hold buffers.
-- The tile's setup miss of 2.8 ps (from the `hold` port to `hold_q`, after
-  the ECO's hold buffer) and its IR drop at the east edge.
+- `bullhead_rtu` is stitched, has its clock tree and is routed globally
+  on M2 to M7 without overflow (runs top-07 and top-route-01), but has no
+  detailed routes, GDS or `signoff run` yet. After global routing its
+  setup misses by 85.0 ps at the fill port's clock gates, whose enables
+  come from `node_fill_valid` while the gates are clocked 207 ps ahead of
+  their flops; that needs an RTL change. The top flops arrive at 602 ps on
+  average against 595, and repair added about 14,800 hold buffers.
+- The tile's IR drop, worst at its east edge beyond the last M5 strap.
 - Cell counts are 40% over the estimate (section 8.4 of the specification),
   and the block is 2.6:1 against about 2:1.
-- One mutant survives: `u_transform_input.out_valid` stuck at 1 only clocks
-  the transform in idle cycles, which no output shows (`runs/verification.rst`).
+- Three of the block's 30 drawn mutants survive, above the bar of 26: the
+  known `u_transform_input.out_valid` enable, which no output shows, and two
+  that the new random vectors no longer reach (`runs/verification.rst`).
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
   the sign-off command and the checks, is written but has not been run.
 
@@ -66,8 +67,8 @@ measured so far, with the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile routed -2.8 ps at sign-off; block after the clock tree -136.8 ps | tile-route-07, top-route-01 |
-| Hold | >= 0 | tile routed passes at SS and FF; block after the clock tree +12.3 ps | tile-route-07, top-route-01 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile routed: sign-off passes (+8.4 ps in the flow); block at global routing -85.0 ps | tile-signoff-02, top-route-01 |
+| Hold | >= 0 | tile routed: sign-off passes at SS and FF; block at global routing +10.6 ps | tile-signoff-02, top-route-01 |
 | Latency, uncontended | <= 29 cycles | 22 | bench `test=workload` |
 | Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | bench `test=workload` |
 | Rate during a 256-ray load burst | halved, never stopped | 501 per 1000 cycles | bench `test=collisions` |
@@ -80,8 +81,8 @@ measured so far, with the run that measured it.
 | Plain channels between tiles | <= 10 um | 4.32 um | top-07 |
 | Tile clock insertion and skew | <= 350 ps, <= 80 ps | 229.5 ps, 24.3 ps at SS | tile-route-07 |
 | Block clock insertion and skew | <= 595 ps, <= 100 ps | 602 ps mean at the top flops, estimated after the tree | top-route-01 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.93% VDD, 1.02% VSS | tile-route-07 |
-| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5 | tile-route-07 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.90% VDD, 0.99% VSS | tile-signoff-02 |
+| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block routed globally on M2-M7 | tile-route-07, top-route-01 |
 
 ## Layout of the repository
 
