@@ -12,7 +12,7 @@ the sorter and a register ring.
 
 ## Status
 
-The figures below come from commit 7ad8b22 and the runs named in
+The figures below come from commit b7d41b9 and the runs named in
 `runs/runs.csv`. Nothing is signed off yet. The RTL is frozen at commit
 5e79ba1 (`doc/specification.rst`, section 11): from there on an RTL change
 needs a reason from a report, a review or a failing test, named in its
@@ -122,7 +122,7 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make signoff`      | all of the above and `signoff run` on both levels                |
 | `make cases`        | rewrite `tests/cases/` from the model                            |
 
-`make ci` took 19 minutes from a clean clone of commit a2aa8d7 on this
+`make ci` took 20 minutes from a clean clone of commit ca77a9b on this
 machine (15 cores), with 9 passed and 0 failed.
 
 `build/` holds every result and can be deleted; `make` rebuilds it from the
