@@ -78,9 +78,10 @@ place_twin_pins $east_pins east $ray_layer $offsets $pin_length
 # ------------------------------------------------------------------------------
 # Child operands take the west part of the edge, hits the east part, and the
 # clock and control pins sit in the middle, where the clock tree starts.
-set strap_offset [expr {$strap_pitch / 2}]
-set blocked [strap_spans $strap_layer $strap_offset $strap_pitch $strap_width $strap_spacing \
-  0 $die_width]
+set strap_pitch [edge_to_edge_strap_pitch $core_width [expr {2 * $strap_width + $strap_spacing}] \
+  $strap_pitch $strap_grid]
+set blocked [strap_spans $strap_layer [expr {$strap_width / 2}] $strap_pitch $strap_width \
+  $strap_spacing $core_margin [expr {$core_margin + $core_width}]]
 
 set control_pins [ordered_ports {core_rst_n hold core_clk scan_en}]
 set child_pins   [ordered_ports {child_valid child_box[*]}]

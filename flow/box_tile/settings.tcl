@@ -25,7 +25,8 @@ set rail_width         0.018
 set strap_layer        M5
 set strap_width        0.12
 set strap_spacing      0.072
-set strap_pitch        10.8
+set strap_pitch        8.64   ;# largest; pdn.tcl runs the straps from edge to edge
+set strap_grid         0.048
 
 # ------------------------------------------------------------------------------
 # Placement

@@ -125,6 +125,15 @@ proc place_twin_pins {pins edge layer offsets length} {
 # Spans (um) that the supply straps of a layer cover along a die edge, widened
 # by one track pitch on each side to keep pins off them. pdngen centres the
 # first strap of each pair on the offset.
+# Pitch of a strap set that runs from one end of a span to the other: the
+# first pair starts at the low end, the last ends at the high end or just
+# short of it, and no pitch is wider than max_pitch. Every cell then lies
+# between two straps, the cells at the edges too.
+proc edge_to_edge_strap_pitch {span pair_width max_pitch grid} {
+  set count [expr {int(ceil(($span - $pair_width) / $max_pitch))}]
+  return [expr {floor(($span - $pair_width) / $count / $grid) * $grid}]
+}
+
 proc strap_spans {layer_name offset pitch width spacing low high} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set layer [[ord::get_db_tech] findLayer $layer_name]
