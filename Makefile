@@ -18,7 +18,7 @@ TOP           = $(BUILD)/bullhead_rtu
 
 synth-tile:    $(TILE)/1_synth.odb
 place-tile:    $(TILE)/9_detail_place.odb $(TILE)/reports/summary.txt
-abstract-tile: $(TILE)/box_tile.lef $(TILE)/box_tile.lib
+abstract-tile: $(TILE)/abstract/box_tile.lef $(TILE)/abstract/box_tile.lib
 synth-top:     $(TOP)/1_synth.odb
 place-top:     $(TOP)/9_detail_place.odb $(TOP)/reports/summary.txt
 pin-order:     $(TOP)/pin_order.txt

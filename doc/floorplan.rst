@@ -90,10 +90,14 @@ North pins keep one track clear of each M5 supply strap.
 --------------
 
 The rails are M1 and M2 followpins of 0.018 um. M5 straps of 0.12 um, a
-VDD and VSS pair 0.072 um apart, run across the whole tile at a pitch of
-10.8 um, the first strap centred 5.4 um from the west edge. They reach the die
-edge and are the tile's supply pins, so the top can join them anywhere along
-their length.
+VDD and VSS pair 0.072 um apart, run across the whole tile from the core's
+west edge to its east edge: the first pair starts on the west edge of the
+core, the last ends on or just short of its east edge, and the pitch is the
+widest multiple of the 0.048 um M5 track pitch that splits the core width
+into equal steps of at most 8.64 um (``edge_to_edge_strap_pitch`` in
+``flow/common/procs.tcl``). On the present core of 78.624 um that is eleven
+pairs at 7.824 um. The straps reach the die edge and are the tile's supply
+pins, so the top can join them anywhere along their length.
 
 The pitch follows from the tile's share of static IR drop, 0.75% of 0.70 V
 or 5.25 mV. A placed tile draws about 25 mW at the typical corner with 20%
@@ -101,13 +105,19 @@ input activity (``report_power`` on run tile-03, before the clock tree), and
 30 mW is taken here. Over 6,200 um2 that is 6.9 uA/um2 at 0.70 V. Each VDD
 rail feeds 0.54 um of row height, so it carries 3.7 uA per um of length. With
 M1 and M2 in parallel (70.4 and 46.2 ohm/um, together 27.9 ohm/um) and a
-strap at each end of a 10.8 um span, the drop in the middle of the rail is
+strap at each end of a 7.824 um span, the drop in the middle of the rail is
 
-   3.7 uA/um x 27.9 ohm/um x (10.8 um)^2 / 8 = 1.5 mV
+   3.7 uA/um x 27.9 ohm/um x (7.824 um)^2 / 8 = 0.79 mV
 
-which is 29% of the budget and leaves the rest for the via stacks from M2 to
-M5 and for a workload whose activity exceeds the 20% taken here. The static
-IR drop itself is measured by the sign-off command.
+which is 15% of the budget and leaves the rest for the via stacks from M2 to
+M5 and for a workload whose activity exceeds the 20% taken here.
+
+The grid before this one had straps every 10.8 um from 5.4 um, so the rails
+ran 4.1 um past the last pair to the east edge of the core with no strap
+beyond. Such an open end drops I R L^2 / 2 rather than I R L^2 / 8. Sign-off run
+tile-signoff-02 measured 0.90% on VDD and 0.99% on VSS there, 3.4 um east of
+the last strap, against the 0.75% share. The static IR drop itself is
+measured by the sign-off command.
 
 3. Block
 ========

@@ -22,8 +22,7 @@ views-top:       $(TOP)/bullhead_rtu_ss.lib $(TOP)/bullhead_rtu_tt.lib $(TOP)/bu
 BACKEND_INPUTS_box_tile     = $(COMMON_TCL) flow/backend/report.tcl flow/box_tile/settings.tcl \
                               flow/box_tile/backend_settings.tcl constraints/box_tile_func.sdc
 BACKEND_INPUTS_bullhead_rtu = $(COMMON_TCL) flow/backend/report.tcl flow/bullhead_rtu/settings.tcl \
-                              flow/bullhead_rtu/backend_settings.tcl constraints/bullhead_rtu_func.sdc \
-                              $(TILE_ROUTED_VIEWS)
+                              flow/bullhead_rtu/backend_settings.tcl constraints/bullhead_rtu_func.sdc
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -35,25 +34,42 @@ SRAM_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR
 SRAM_LEFS         = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 TILE_ROUTED_VIEWS = $(TILE)/box_tile.lef $(TILE)/box_tile_ss.lib $(TILE)/box_tile_ff.lib
 
-slow_libs_box_tile     = $(call orfs_var,box_tile,LIB_FILES)
-fast_libs_box_tile     = $(call orfs_var,box_tile,BC_NLDM_LIB_FILES)
-slow_libs_bullhead_rtu = $(call orfs_var,box_tile,LIB_FILES) $(SRAM_LIBS) $(TILE)/box_tile_ss.lib
-fast_libs_bullhead_rtu = $(call orfs_var,box_tile,BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE)/box_tile_ff.lib
+# The top's scan, clock tree, global and detailed routing need the tile's
+# pins, blockages and clock latency, not its wires. They read early views,
+# written from the tile's global-routed database with estimated wires, so
+# that the top need not wait for the tile's detailed routing and ECOs. The
+# top's routed ECO and every later stage read the routed tile's views, and
+# scripts/compare_lef_abstract.py first checks that both abstracts agree.
+TILE_EARLY        = $(TILE)/early
+TILE_EARLY_VIEWS  = $(TILE_EARLY)/box_tile.lef $(TILE_EARLY)/box_tile_ss.lib $(TILE_EARLY)/box_tile_ff.lib
+
+# Tile views that each level's back-end stages read, by view set
+TILE_VIEWS_box_tile           =
+TILE_VIEWS_bullhead_rtu       = $(TILE_ROUTED_VIEWS)
+TILE_VIEWS_bullhead_rtu_early = $(TILE_EARLY_VIEWS)
+
+slow_libs_box_tile           = $(call orfs_var,box_tile,LIB_FILES)
+fast_libs_box_tile           = $(call orfs_var,box_tile,BC_NLDM_LIB_FILES)
+slow_libs_bullhead_rtu       = $(call orfs_var,box_tile,LIB_FILES) $(SRAM_LIBS) $(TILE)/box_tile_ss.lib
+fast_libs_bullhead_rtu       = $(call orfs_var,box_tile,BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE)/box_tile_ff.lib
+slow_libs_bullhead_rtu_early = $(call orfs_var,box_tile,LIB_FILES) $(SRAM_LIBS) $(TILE_EARLY)/box_tile_ss.lib
+fast_libs_bullhead_rtu_early = $(call orfs_var,box_tile,BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_EARLY)/box_tile_ff.lib
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-# $(1) level, $(2) stage, $(3) previous stage, $(4) script, $(5) corners
+# $(1) level, $(2) stage, $(3) previous stage, $(4) script, $(5) corners,
+# $(6) tile view set: empty for the routed views, _early for the early ones
 define backend_stage
-$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/$(3).odb $(4) $$(BACKEND_INPUTS_$(1)))
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb $$(TILE_VIEWS_$(1)$(6)) FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(3).odb $(4) $$(BACKEND_INPUTS_$(1)) $$(TILE_VIEWS_$(1)$(6)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	$$(call openroad,$(1),$(4),$(BUILD)/$(1)/$(3).odb,$$@)
 
-$(BUILD)/$(1)/$(2).odb: private STAGE_LIB_FILES = $$(slow_libs_$(1))
+$(BUILD)/$(1)/$(2).odb: private STAGE_LIB_FILES = $$(slow_libs_$(1)$(6))
 ifeq ($(5),both)
-$(BUILD)/$(1)/$(2).odb: private FAST_LIB_FILES = $$(fast_libs_$(1))
+$(BUILD)/$(1)/$(2).odb: private FAST_LIB_FILES = $$(fast_libs_$(1)$(6))
 endif
 endef
 
@@ -67,33 +83,66 @@ $(eval $(call backend_stage,box_tile,final,15_vt_eco,flow/backend/final.tcl,slow
 $(TILE)/14_eco.odb: private INPUT_SPEF = $(TILE)/13_detail_route.spef
 $(TILE)/15_vt_eco.odb: private INPUT_SPEF = $(TILE)/14_eco.spef
 
+# Early views of the tile for the top, one corner a session, from the
+# global-routed database with the placement estimate of its wires
+.PRECIOUS: $(TILE_EARLY)/box_tile_%.stamp
+
+$(TILE_EARLY)/box_tile_%.stamp: $(TILE)/12_global_route.odb $(TILE)/box_tile_views.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/backend/views.tcl $(BACKEND_INPUTS_box_tile),$*)
+
+$(TILE_EARLY)/box_tile_%.lib: $(TILE_EARLY)/box_tile_%.stamp
+	@mkdir -p $(TILE_EARLY)/reports
+	@echo "openroad flow/backend/views.tcl -> $@"
+	LEVEL=box_tile FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIB_FILES='$(view_libs_box_tile_$*)' SDC_FILE=$(TILE)/box_tile_views.sdc CORNER_NAME=$* \
+	INPUT_DB=$(TILE)/12_global_route.odb INPUT_SPEF= \
+	OUTPUT_LIB=$@ OUTPUT_LEF=$(TILE_EARLY)/box_tile.lef REPORT_DIR=$(TILE_EARLY)/reports \
+	/usr/bin/time -f 'early_views_$*: %e s, %M kB' \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/backend/views.tcl 2>&1 \
+	  | tee $(TILE)/logs/early_views_$*.log
+
+$(TILE_EARLY)/box_tile.lef: $(TILE_EARLY)/box_tile_ss.lib
+
+.PHONY: early-views-tile
+early-views-tile: $(TILE_EARLY_VIEWS)
+
+# The abstract that the top was routed with against the routed tile's
+$(TOP)/tile_abstract_check.txt: $(TILE_EARLY)/box_tile.lef $(TILE)/box_tile.lef scripts/compare_lef_abstract.py
+	@mkdir -p $(@D)
+	python3 scripts/compare_lef_abstract.py $(TILE_EARLY)/box_tile.lef $(TILE)/box_tile.lef box_tile \
+	  > $@.part || { cat $@.part; exit 1; }
+	cat $@.part
+	mv $@.part $@
+
 # The top's placed database is read again with the routed tile's views.
 $(TOP)/9_detail_place.def: $(TOP)/9_detail_place.odb flow/common/write_def.tcl
 	INPUT_DB=$< OUTPUT_DEF=$@.part openroad -no_init -no_splash -exit flow/common/write_def.tcl \
 	  > $(TOP)/logs/9_detail_place_def.log
 	mv $@.part $@
 
-$(TOP)/10_tile_views.stamp: $(TOP)/9_detail_place.def FORCE
-	$(call stamp,$(TOP)/9_detail_place.def flow/bullhead_rtu/tile_views.tcl $(BACKEND_INPUTS_bullhead_rtu))
+$(TOP)/10_tile_views.stamp: $(TOP)/9_detail_place.def $(TILE_EARLY_VIEWS) FORCE
+	$(call stamp,$(TOP)/9_detail_place.def flow/bullhead_rtu/tile_views.tcl $(BACKEND_INPUTS_bullhead_rtu) \
+	  $(TILE_EARLY_VIEWS))
 
 $(TOP)/10_tile_views.odb: $(TOP)/10_tile_views.stamp
 	@echo "openroad flow/bullhead_rtu/tile_views.tcl -> $@"
 	FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	LEF_FILES='$(LEFS_bullhead_rtu)' \
-	LIB_FILES='$(slow_libs_bullhead_rtu)' SDC_FILE=constraints/bullhead_rtu_func.sdc \
+	LEF_FILES='$(LEFS_box_tile) $(SRAM_LEFS) $(TILE_EARLY)/box_tile.lef' \
+	LIB_FILES='$(slow_libs_bullhead_rtu_early)' SDC_FILE=constraints/bullhead_rtu_func.sdc \
 	INPUT_DEF=$(TOP)/9_detail_place.def OUTPUT_DB=$@ \
 	/usr/bin/time -f '10_tile_views: %e s, %M kB' \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/bullhead_rtu/tile_views.tcl 2>&1 \
 	  | tee $(TOP)/logs/10_tile_views.log
 
-$(eval $(call backend_stage,bullhead_rtu,11_scan_stitch,10_tile_views,flow/bullhead_rtu/scan_stitch.tcl,slow))
-$(eval $(call backend_stage,bullhead_rtu,12_cts,11_scan_stitch,flow/backend/cts.tcl,both))
-$(eval $(call backend_stage,bullhead_rtu,13_global_route,12_cts,flow/backend/global_route.tcl,both))
-$(eval $(call backend_stage,bullhead_rtu,14_detail_route,13_global_route,flow/backend/detail_route.tcl,slow))
+$(eval $(call backend_stage,bullhead_rtu,11_scan_stitch,10_tile_views,flow/bullhead_rtu/scan_stitch.tcl,slow,_early))
+$(eval $(call backend_stage,bullhead_rtu,12_cts,11_scan_stitch,flow/backend/cts.tcl,both,_early))
+$(eval $(call backend_stage,bullhead_rtu,13_global_route,12_cts,flow/backend/global_route.tcl,both,_early))
+$(eval $(call backend_stage,bullhead_rtu,14_detail_route,13_global_route,flow/backend/detail_route.tcl,slow,_early))
 $(eval $(call backend_stage,bullhead_rtu,15_eco,14_detail_route,flow/backend/eco.tcl,both))
 $(eval $(call backend_stage,bullhead_rtu,16_vt_eco,15_eco,flow/backend/vt_eco.tcl,both))
 $(eval $(call backend_stage,bullhead_rtu,final,16_vt_eco,flow/backend/final.tcl,slow))
 $(TOP)/15_eco.odb: private INPUT_SPEF = $(TOP)/14_detail_route.spef
+$(TOP)/15_eco.stamp: $(TOP)/tile_abstract_check.txt
 $(TOP)/16_vt_eco.odb: private INPUT_SPEF = $(TOP)/15_eco.spef
 
 # Files that the routed and final stages write beside their databases
@@ -159,7 +208,8 @@ $(BUILD)/$(1)/$(1)_views.sdc: constraints/$(1)_func.sdc
 .PRECIOUS: $(BUILD)/$(1)/$(1)_%.stamp
 
 $(BUILD)/$(1)/$(1)_%.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/$(1)_views.sdc FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) flow/backend/views.tcl $$(BACKEND_INPUTS_$(1)),$$*)
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/backend/views.tcl $$(BACKEND_INPUTS_$(1)) \
+	  $$(TILE_VIEWS_$(1)),$$*)
 
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.stamp
 	@echo "openroad flow/backend/views.tcl -> $$@"

@@ -12,7 +12,13 @@ set_load 0 [all_outputs]
 source $::env(FLOW_DIR)/$::env(LEVEL)/backend_settings.tcl
 source $::env(FLOW_DIR)/backend/report.tcl
 
-read_spef $::env(INPUT_SPEF)
+# The early views of a global-routed database have no extraction yet, and
+# time its wires by the placement estimate instead.
+if {$::env(INPUT_SPEF) ne ""} {
+  read_spef $::env(INPUT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 report_clock_arrivals views_$::env(CORNER_NAME)
 report_stage views_$::env(CORNER_NAME)

@@ -1,11 +1,12 @@
 # ==============================================================================
-# tile_views.tcl : placed top read again with the routed tile's views
+# tile_views.tcl : placed top read again with the tile's early views
 # ==============================================================================
 
 # The placed database holds the abstract written from the tile's placement,
 # whose obstructions leave M3 and M4 open. The design is read back from its
-# DEF against the routed tile's LEF, which covers every layer that the tile
-# uses.
+# DEF against the abstract of the tile's global-routed database (the early
+# views of flow/backend.mk), which covers every layer that the tile uses and
+# must agree with the routed tile's abstract.
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }

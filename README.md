@@ -113,7 +113,8 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make ci`           | the test command: model property test, unit checks, sign-off of lock, design, bench and mutants, tile flow through placement, early sign-off of both levels, floorplan check |
 | `make place-tile`   | synthesize and place `box_tile`                                  |
 | `make place-top`    | synthesize and place `bullhead_rtu` on the tile's placed views   |
-| `make final-tile`, `make final-top` | scan, clock tree, routing, routed ECO, final database and GDS of a level |
+| `make early-views-tile` | the tile's abstract and SS/FF Liberty from its global-routed database, which the top's scan, clock tree and routing read |
+| `make final-tile`, `make final-top` | scan, clock tree, routing, routed ECO, final database and GDS of a level; the top's routed ECO and later stages read the routed tile's views after `scripts/compare_lef_abstract.py` finds both abstracts equal |
 | `make views-tile`, `make views-top` | Liberty at SS, TT and FF (one corner a session) and the abstract LEF |
 | `make views`        | the hand-off set of both levels in `views/`                      |
 | `make checks-tile`, `make checks-top` | own checks: flat timing, clock tree, four-state, pins, SLVT, utilization |
