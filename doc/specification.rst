@@ -205,7 +205,7 @@ requester sees in each case is specified in :doc:`interface`, section 7.
 
 The macro timing comes from typical-only Liberty views (218 ps read access,
 50 ps setup and hold). Sign-off derates such a view by 10%, and the macros
-are clocked 50 ps ahead of the registers that drive them (section 6). The
+are clocked 40 ps ahead of the registers that drive them (section 6). The
 two stages around the macros then come out as follows. Both figures are
 estimates.
 
@@ -213,12 +213,12 @@ estimates.
 Item (ps)                                   Edge 0 to 1  Edge 1 to 2
 ==========================================  ===========  ===========
 Period                                              943          943
-Macro clock 50 ps early                             -50          +50
+Macro clock 40 ps early                             -40          +40
 Clock to output (flop, or macro + 10%)              -95         -240
 Setup (macro + 10%, or flop)                        -55          -35
 Setup uncertainty                                   -28          -28
 Derate, 5% of the period                            -47          -47
-Left for logic and wire                             668          643
+Left for logic and wire                             678          633
 ==========================================  ===========  ===========
 
 The early clock also gives the macro inputs their hold without buffers. At
@@ -329,10 +329,28 @@ tile's own tree is planned at 280 ps with 50 ps of skew (255 to 305 ps), so
 tile flops see 455 to 545 ps. The top delays its own flops and hold
 registers to the same mean of 500 ps, and the port registers are kept close
 to that mean, because port budgets count from the mean clock arrival. The
-SRAM clock pins are clocked about 50 ps ahead of the registers that drive
-them, at about 450 ps, which gives the macro inputs their hold without buffer
+SRAM clock pins are clocked about 40 ps ahead of the registers that drive
+them, at about 460 ps, which gives the macro inputs their hold without buffer
 chains (section 4). The budget against the specification's limits is shown
 below.
+
+The top's tree is built in three parts by ``flow/bullhead_rtu/clock_hooks.tcl``
+around the tree builder:
+
+- Clock gates whose registers spread over more than 60 um (width plus
+  height) or number more than 64 are copied, each copy serving one share of
+  the registers by location, and their enables are buffered again. A gate
+  over a wide spread otherwise gets a deep subtree, and the tree builder
+  delays every other branch to match it.
+- The tree builder then builds the register tree alone: the tile clock pins
+  and the SRAM clock gates are taken off the clock first.
+- Each tile clock pin is fed from a tap, a buffer beside a register-tree
+  buffer within 300 um, with repeaters every 75 um and delay stages that
+  bring it to the registers' mean arrival less the tile's own insertion (the
+  mean of the minimum and maximum clock tree paths of the tile's view). The
+  SRAM gates, ``ICGx4_ASAP7_75t_SL`` at each macro's clock pin because the pin
+  loads its gate with 25 fF, get a small tree of their own from a buffer at
+  the clock port, with delay stages to 40 ps ahead of the registers' mean.
 
 ==================================================  ==========  =======  ========
 Item                                                Planned     Limit    Margin

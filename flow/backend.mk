@@ -62,7 +62,7 @@ fast_libs_bullhead_rtu_early = $(call orfs_var,box_tile,BC_NLDM_LIB_FILES) $(SRA
 # $(6) tile view set: empty for the routed views, _early for the early ones
 define backend_stage
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb $$(TILE_VIEWS_$(1)$(6)) FORCE
-	$$(call stamp,$(BUILD)/$(1)/$(3).odb $(4) $$(BACKEND_INPUTS_$(1)) $$(TILE_VIEWS_$(1)$(6)))
+	$$(call stamp,$(BUILD)/$(1)/$(3).odb $(4) $$(BACKEND_INPUTS_$(1)) $$(TILE_VIEWS_$(1)$(6)) $$(STAMP_EXTRA))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	$$(call openroad,$(1),$(4),$(BUILD)/$(1)/$(3).odb,$$@)
@@ -142,6 +142,10 @@ $(eval $(call backend_stage,bullhead_rtu,15_eco,14_detail_route,flow/backend/eco
 $(eval $(call backend_stage,bullhead_rtu,16_vt_eco,15_eco,flow/backend/vt_eco.tcl,both))
 $(eval $(call backend_stage,bullhead_rtu,final,16_vt_eco,flow/backend/final.tcl,slow))
 $(TOP)/15_eco.odb: private INPUT_SPEF = $(TOP)/14_detail_route.spef
+
+# The top's clock tree stage sources its hooks.
+$(TOP)/12_cts.stamp: flow/bullhead_rtu/clock_hooks.tcl
+$(TOP)/12_cts.stamp: private STAMP_EXTRA = flow/bullhead_rtu/clock_hooks.tcl
 $(TOP)/15_eco.stamp: $(TOP)/tile_abstract_check.txt
 $(TOP)/16_vt_eco.odb: private INPUT_SPEF = $(TOP)/15_eco.spef
 

@@ -20,9 +20,17 @@ set clock_sink_cluster  30
 set clock_sink_radius   40
 set clock_early_masters {fakeram7_256x256 fakeram_256x128}
 set clock_early_pin     clk
-set clock_early_lead    50
-set clock_early_reach   250
-set clock_early_wire    0.15
+set clock_early_lead    40
+set clock_gate_registers 64
+set clock_gate_span     60
+set clock_block_masters {box_tile}
+set clock_block_pin     core_clk
+set clock_branch_buffer BUFx12_ASAP7_75t_SL
+set clock_delay_master  BUFx4_ASAP7_75t_SL
+set clock_branch_step   75
+set clock_tap_reach     300
+set clock_stage_delay   33
+set clock_early_gate_master ICGx4_ASAP7_75t_SL
 set setup_margin        5
 set hold_margin         15
 

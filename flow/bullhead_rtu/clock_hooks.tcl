@@ -1,12 +1,59 @@
 # ==============================================================================
-# clock_hooks.tcl : SRAM clock gates hung ahead of the register tree
+# clock_hooks.tcl : clock gate split, tile taps and the SRAM branch
 # ==============================================================================
 
-# Each SRAM has a clock gate of its own. Left to the tree builder, the gates
-# would be balanced like any register. They are taken off the clock before
-# the tree is built and then hung on the register tree where the SRAM's clock
-# pin comes about one buffer ahead of the flops' mean arrival, which gives the
-# SRAM inputs their hold without delay chains.
+# Sourced by flow/backend/cts.tcl around the tree builder.
+#
+# Before the tree: clock gates over a wide spread of registers are copied
+# (section "Clock gate split"), and the tile clock pins and SRAM clock gates
+# are taken off the clock, so that the tree builder builds the register tree
+# alone. Left on, the tree builder put the tiles on a tree of its own and
+# balanced it by delaying the registers: in run top-route-01 the tile pins
+# arrived at 320 to 369 ps and the top's flops at 602 ps on average, against
+# the plan's 220 ps and 500 ps (specification, section 6). The SRAM gates
+# would be balanced like any register, while the plan clocks the macros
+# ahead of the registers that drive them, for their inputs' hold.
+#
+# After the tree: each tile pin is fed from a tap on the register tree and
+# brought to the registers' mean arrival less the tile's own insertion, and
+# the SRAM gates get a small branch of their own from the clock port, brought
+# to clock_early_lead ps ahead of that mean.
+
+# Mean of the minimum and maximum clock tree path of a block's clock pin, as
+# its Liberty view in LIB_FILES gives them for a rising clock
+proc block_insertion {master pin} {
+  foreach library $::env(LIB_FILES) {
+    if {[file rootname [file tail $library]] ne "${master}_ss"} continue
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} break
+    set paths {}
+    foreach kind {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+      if {![regexp -start $start $pattern $text -> value]} break
+      lappend paths $value
+    }
+    if {[llength $paths] == 2} {
+      return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+    }
+  }
+  utl::error FLW 80 "no clock tree paths for $master/$pin in the slow Liberty views"
+}
+
+proc block_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::clock_block_masters} continue
+    set iterm [$inst findITerm $::clock_block_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 81 "[$inst getName] has no clock on $::clock_block_pin"
+    }
+    lappend pins [$inst getName]
+  }
+  return $pins
+}
 
 proc sram_gates {} {
   set gates {}
@@ -21,12 +68,284 @@ proc sram_gates {} {
   return $gates
 }
 
+# ------------------------------------------------------------------------------
+# Clock gate split
+# ------------------------------------------------------------------------------
+# A clock gate whose registers spread over the block gets a deep subtree of
+# its own, and the tree builder then delays every other branch to match it:
+# in a first tree on this placement the read register's gate fed 778 flops
+# over 299 um, 107 to 174 ps below the gate, and chains of up to eleven
+# delay buffers brought the flops' mean arrival to 539 ps against the plan's
+# 500 ps. Such a gate is copied, each copy with the same clock, enable and
+# test enable, and its registers are shared among the copies by halving the
+# longer side of their spread until each share holds at most
+# clock_gate_registers registers within clock_gate_span um (width plus
+# height). Each copy stands at the centre of its share, and the enables are
+# buffered again for their new fan-out.
+
+proc register_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]
+}
+
+proc split_registers {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [register_span $iterms] width height
+  if {[llength $iterms] <= $::clock_gate_registers && $width + $height <= $::clock_gate_span * $dbu} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_registers [lrange $sorted 0 [expr {$half - 1}]]] \
+         [split_registers [lrange $sorted $half end]]
+}
+
+proc split_clock_gates {} {
+  set block [ord::get_db_block]
+  set sram_gate_names {}
+  foreach gate $::early_gates {
+    lappend sram_gate_names [lindex $gate 0]
+  }
+  set gates 0
+  set copies 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    if {[$inst getName] in $sram_gate_names} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set registers {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend registers $iterm
+      }
+    }
+    set shares [split_registers $registers]
+    if {[llength $shares] < 2} continue
+    incr gates
+    set index 0
+    foreach share [lrange $shares 1 end] {
+      incr index
+      set name "[$inst getName]_split$index"
+      set copy [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "${name}_gclk"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $share {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set sx 0
+      set sy 0
+      foreach iterm $share {
+        lassign [$iterm getAvgXY] found x y
+        incr sx $x
+        incr sy $y
+      }
+      $copy setLocation [expr {$sx / [llength $share]}] [expr {$sy / [llength $share]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    # The original gate moves to the centre of the share that it keeps.
+    set sx 0
+    set sy 0
+    foreach iterm [lindex $shares 0] {
+      lassign [$iterm getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+    }
+    $inst setLocation [expr {$sx / [llength [lindex $shares 0]]}] [expr {$sy / [llength [lindex $shares 0]]}]
+  }
+  global_connect
+  detailed_placement
+  utl::info FLW 82 "$gates clock gates split into $copies further copies"
+
+  # Each enable now drives several gates: in a trial a NOR2x1 drove 32 of
+  # them at 1.8 ns of slew. The enables are buffered before the tree.
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+}
+
 proc before_clock_tree {} {
   set ::early_gates [sram_gates]
+  split_clock_gates
   foreach gate $::early_gates {
     set clock_pin [[[ord::get_db_block] findInst [lindex $gate 0]] findITerm CLK]
     $clock_pin disconnect
   }
+  set ::block_insts [block_clock_pins]
+  foreach name $::block_insts {
+    [[[ord::get_db_block] findInst $name] findITerm $::clock_block_pin] disconnect
+  }
+}
+
+# ------------------------------------------------------------------------------
+# SRAM branch
+# ------------------------------------------------------------------------------
+# Hung directly on the register tree, the SRAM gates loaded its upper buffers
+# with long wires and made every register later (465 to 506 ps in a trial),
+# and a second run of the tree builder on their own net stopped with
+# CTS-0065. They get a small tree of their own: a buffer at the centre of
+# each pair of sinks, and so on up by halving, fed from a buffer beside the
+# clock port, with repeaters on every wire longer than clock_branch_step. A
+# chain of delay buffers behind that port buffer then brings the group's
+# mean arrival to its target.
+
+proc centre_of {points} {
+  set sx 0
+  set sy 0
+  foreach point $points {
+    incr sx [lindex $point 0]
+    incr sy [lindex $point 1]
+  }
+  list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]
+}
+
+proc new_clock_buffer {master name point} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [lindex $point 0] [lindex $point 1]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# Connects a load to a driver's output, with a repeater every
+# clock_branch_step um along an L-shaped path, horizontal first.
+proc connect_repeated {label driver from load to} {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {int(ceil(double($length) / ($::clock_branch_step * $dbu))) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    if {$along <= abs($dx)} {
+      set point [list [expr {$x0 + ($dx < 0 ? -$along : $along)}] $y0]
+    } else {
+      set rest [expr {$along - abs($dx)}]
+      set point [list $x1 [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]]
+    }
+    set repeater [new_clock_buffer $::clock_branch_buffer "${label}_rep$index" $point]
+    [$repeater findITerm A] connect [[$driver findITerm Y] getNet]
+    set driver $repeater
+  }
+  $load connect [[$driver findITerm Y] getNet]
+}
+
+# Builds a tree over sinks, each {iterm x y}, and returns its top buffer and
+# that buffer's position.
+proc branch_tree {label sinks} {
+  if {[llength $sinks] <= 2} {
+    set point [centre_of [lmap sink $sinks {lrange $sink 1 2}]]
+    set buffer [new_clock_buffer $::clock_branch_buffer "${label}" $point]
+    set index 0
+    foreach sink $sinks {
+      connect_repeated "${label}_[incr index]" $buffer $point [lindex $sink 0] [lrange $sink 1 2]
+    }
+    return [list $buffer $point]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set low  [branch_tree "${label}_0" [lrange $sorted 0 [expr {$half - 1}]]]
+  set high [branch_tree "${label}_1" [lrange $sorted $half end]]
+  set point [centre_of [list [lindex $low 1] [lindex $high 1]]]
+  set buffer [new_clock_buffer $::clock_branch_buffer $label $point]
+  foreach child [list $low $high] side {0 1} {
+    connect_repeated "${label}_${side}r" $buffer $point [[lindex $child 0] findITerm A] [lindex $child 1]
+  }
+  return [list $buffer $point]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Puts a buffer of the delay master between the port buffer and its load.
+proc add_delay_stage {label index port_buffer} {
+  set block [ord::get_db_block]
+  set box [$port_buffer getBBox]
+  set stage [new_clock_buffer $::clock_delay_master "clkbranch_${label}_delay$index" \
+    [list [$box xMin] [$box yMin]]]
+  set load [[$port_buffer findITerm Y] getNet]
+  foreach iterm [$load getITerms] {
+    if {[$iterm getInst] eq $port_buffer} continue
+    $iterm disconnect
+    $iterm connect [[$stage findITerm Y] getNet]
+  }
+  [$stage findITerm A] connect $load
+}
+
+# sinks: {iterm x y} for each sink; measured: the pins whose mean arrival
+# must meet the target
+proc build_branch {label sinks measured target} {
+  set block [ord::get_db_block]
+  set top [branch_tree "clkbranch_${label}" $sinks]
+
+  set bterm [$block findBTerm core_clk]
+  set port_box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_point [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$port_box yMax]]
+  set port_buffer [new_clock_buffer $::clock_branch_buffer "clkbranch_${label}_port" $port_point]
+  [$port_buffer findITerm A] connect [$bterm getNet]
+  connect_repeated "clkbranch_${label}_trunk" $port_buffer $port_point [[lindex $top 0] findITerm A] \
+    [lindex $top 1]
+  detailed_placement
+  estimate_parasitics -placement
+
+  set built [mean_arrival $measured]
+  set stages 0
+  if {$built < $target} {
+    add_delay_stage $label 1 $port_buffer
+    estimate_parasitics -placement
+    set step [expr {max(1.0, [mean_arrival $measured] - $built)}]
+    set stages [expr {max(1, int(round(($target - $built) / $step)))}]
+    for {set index 2} {$index <= $stages} {incr index} {
+      add_delay_stage $label $index $port_buffer
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    # The first stage's step is only an estimate of the later ones.
+    while {[mean_arrival $measured] < $target - $step / 2 && $stages < 40} {
+      add_delay_stage $label [incr stages] $port_buffer
+      estimate_parasitics -placement
+    }
+  }
+  set arrivals [lmap pin $measured {get_property [get_pins $pin] arrival_max_rise}]
+  utl::info FLW 56 [format "%s branch: %d sinks, %.1f ps as built, %d delay stages, %.1f to %.1f ps (mean %.1f), target %.1f ps" \
+    $label [llength $sinks] $built $stages [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [mean_arrival $measured] $target]
 }
 
 # Buffers of a clock tree, breadth first
@@ -51,9 +370,104 @@ proc tree_buffers {root} {
   return $buffers
 }
 
+# ------------------------------------------------------------------------------
+# Tile taps
+# ------------------------------------------------------------------------------
+# The tiles lie in one row across the block, so a branch of their own from
+# the clock port reaches the far tiles late (360 ps in a trial, against a
+# target near 255 ps). Each tile pin is fed instead from a tap: a buffer set
+# beside the register tree buffer within clock_tap_reach um whose arrival
+# leaves the most room below the target, which loads that buffer with one
+# input only. Repeaters carry the tap to the pin, and delay stages behind
+# the tap bring each tile to its target.
+proc tap_tiles {names target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffers [tree_buffers [[$block findBTerm core_clk] getNet]]
+  set taps {}
+  foreach name $names {
+    set sink [[$block findInst $name] findITerm $::clock_block_pin]
+    lassign [sink_entry $sink] sink x y
+    set best ""
+    foreach buffer $buffers {
+      if {[string match clkbranch* [$buffer getName]]} continue
+      set box [$buffer getBBox]
+      set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set by [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance > $::clock_tap_reach * $dbu} continue
+      set stages [expr {int(ceil(double($distance) / ($::clock_branch_step * $dbu)))}]
+      set estimate [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
+                          + (1 + $stages) * $::clock_stage_delay}]
+      # Prefer the latest estimate that is still on time, else the earliest.
+      set late [expr {$estimate > $target}]
+      set key [expr {$late ? -$estimate : $estimate}]
+      if {$best eq "" || $late < $best_late || ($late == $best_late && $key > $best_key)} {
+        set best $buffer
+        set best_late $late
+        set best_key $key
+        set best_point [list $bx $by]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 55 "no clock buffer within $::clock_tap_reach um of $name"
+    }
+    set tap [new_clock_buffer $::clock_branch_buffer "clkbranch_${name}_tap" $best_point]
+    [$tap findITerm A] connect [[$best findITerm Y] getNet]
+    connect_repeated "clkbranch_${name}" $tap $best_point $sink [list $x $y]
+    lappend taps [list $name $tap [$best getName]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # One delay stage on every early tap gives each its step.
+  set built {}
+  foreach entry $taps {
+    lassign $entry name tap
+    set arrival [get_property [get_pins $name/$::clock_block_pin] arrival_max_rise]
+    dict set built $name $arrival
+    if {$arrival < $target - $::clock_stage_delay / 2} {
+      add_delay_stage $name 1 $tap
+    }
+  }
+  estimate_parasitics -placement
+  foreach entry $taps {
+    lassign $entry name tap source
+    set first [dict get $built $name]
+    set stages 0
+    if {$first < $target - $::clock_stage_delay / 2} {
+      set now [get_property [get_pins $name/$::clock_block_pin] arrival_max_rise]
+      set step [expr {max(1.0, $now - $first)}]
+      set stages [expr {max(1, int(round(($target - $first) / $step)))}]
+      for {set index 2} {$index <= $stages} {incr index} {
+        add_delay_stage $name $index $tap
+      }
+    }
+    dict set built $name [list $first $stages $source]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach entry $taps {
+    lassign $entry name
+    lassign [dict get $built $name] first stages source
+    utl::info FLW 83 [format "%s/%s tapped from %s: %.1f ps as built, %d delay stages, %.1f ps, target %.1f ps" \
+      $name $::clock_block_pin $source $first $stages \
+      [get_property [get_pins $name/$::clock_block_pin] arrival_max_rise] $target]
+  }
+}
+
+proc sink_entry {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list $iterm $x $y
+}
+
 proc after_clock_tree {} {
   set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
 
   set arrivals {}
@@ -61,55 +475,31 @@ proc after_clock_tree {} {
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
     lappend arrivals [get_property $pin arrival_max_rise]
   }
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::clock_early_lead}]
-  set buffers [tree_buffers [[$block findBTerm core_clk] getNet]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  utl::info FLW 84 [format "flops' mean arrival %.1f ps" $mean]
 
+  if {[llength $::block_insts]} {
+    set tile_insertion [block_insertion [lindex $::clock_block_masters 0] $::clock_block_pin]
+    tap_tiles $::block_insts [expr {$mean - $tile_insertion}]
+  }
+
+  # Each SRAM clock pin loads its gate with 25 fF, which took an ICGx1 about
+  # 200 ps in a trial. The gate is made stronger and stands at the macro's
+  # clock pin.
   foreach gate $::early_gates {
     lassign $gate gate_name sram_name
-    set clock_pin [[$block findInst $gate_name] findITerm CLK]
-    set sram_pin  [get_pins $sram_name/$::clock_early_pin]
-    set gate_box [[$block findInst $gate_name] getBBox]
-    set x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
-    set y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
-
-    set near {}
-    foreach buffer $buffers {
-      set box [$buffer getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-      if {$distance <= $::clock_early_reach * $dbu} {
-        lappend near [list $buffer $distance]
-      }
-    }
-    set near [lsort -integer -index 1 $near]
-    if {![llength $near]} {
-      utl::error FLW 55 "no clock buffer within $::clock_early_reach um of $gate_name"
-    }
-
-    # The gate's own delay is measured once on the nearest buffer. Each
-    # buffer in reach is then judged by its output arrival, that delay and
-    # the wire to the gate.
-    set nearest [lindex $near 0 0]
-    $clock_pin connect [[$nearest findITerm Y] getNet]
-    estimate_parasitics -placement
-    set gate_delay [expr {[get_property $sram_pin arrival_max_rise] \
-                        - [get_property [get_pins [$nearest getName]/Y] arrival_max_rise]}]
-    $clock_pin disconnect
-
-    set best ""
-    foreach candidate $near {
-      lassign $candidate buffer distance
-      set arrival [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] + $gate_delay \
-                         + $::clock_early_wire * $distance / $dbu}]
-      if {$best eq "" || abs($arrival - $target) < $best_error} {
-        set best $buffer
-        set best_error [expr {abs($arrival - $target)}]
-        set best_arrival $arrival
-        set best_distance [expr {double($distance) / $dbu}]
-      }
-    }
-    $clock_pin connect [[$best findITerm Y] getNet]
-    utl::info FLW 56 [format "%s clocked from %s: %.1f ps at the SRAM, target %.1f ps, %.0f um away" \
-      $gate_name [$best getName] $best_arrival $target $best_distance]
+    replace_cell [get_cells $gate_name] $::clock_early_gate_master
+    lassign [[[$block findInst $sram_name] findITerm $::clock_early_pin] getAvgXY] found x y
+    [$block findInst $gate_name] setLocation $x $y
   }
-  estimate_parasitics -placement
+  detailed_placement
+
+  set sinks {}
+  set measured {}
+  foreach gate $::early_gates {
+    lassign $gate gate_name sram_name
+    lappend sinks [sink_entry [[$block findInst $gate_name] findITerm CLK]]
+    lappend measured $sram_name/$::clock_early_pin
+  }
+  build_branch sram $sinks $measured [expr {$mean - $::clock_early_lead}]
 }
