@@ -21,39 +21,34 @@ module node_fill_port #(
   output logic [639:0]               write_word
 );
 
-  localparam int GROUP_WIDTH = 32;
-  localparam int GROUPS      = 320 / GROUP_WIDTH;
+  logic [319:0] staging;
+  logic [319:0] upper_beat;
+  logic         port_enable;
+  logic         port_clk;
 
-  logic [319:0]      staging;
-  logic [319:0]      upper_beat;
-  logic              staging_enable;
-  logic              upper_enable;
-  logic [GROUPS-1:0] staging_clk;
-  logic [GROUPS:0]   upper_clk;
+  // The beat registers take a beat through a data enable from accept, and
+  // their clock gate opens on every cycle without hold, as every held stage
+  // does. An enable from node_fill_valid reaches no clock gate in time at
+  // the port's input budget: the tree clocks a gate ahead of its registers
+  // by the gate's own delay and subtree, 166 ps for a gate of 32 registers
+  // in run top-route-02 (setup -209.5 ps), and 207 ps for one of 320 in run
+  // top-route-01. The gate's enable here comes from the hold register.
+  assign port_enable = ~hold | core_reset;
 
-  // Each clock gate serves one group of 32 bits. A gate that feeds all 320
-  // bits sits high in the clock tree and sees its clock about 200 ps ahead
-  // of the registers, which the enable from node_fill_valid cannot meet at
-  // the input budget; a gate for 32 bits sits next to its registers.
-  assign staging_enable = (accept & ~fill_last & ~hold) | core_reset;
-  assign upper_enable   = accept & fill_last & ~hold;
+  clock_gate u_port_gate (
+    .clk         (core_clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
 
   // Beat 0 staging
-  for (genvar group = 0; group < GROUPS; group++) begin : g_staging
-    always_ff @(posedge staging_clk[group]) begin
-      if (core_reset) begin
-        staging[group*GROUP_WIDTH +: GROUP_WIDTH] <= '0;
-      end else begin
-        staging[group*GROUP_WIDTH +: GROUP_WIDTH] <= fill_data[group*GROUP_WIDTH +: GROUP_WIDTH];
-      end
+  always_ff @(posedge port_clk) begin
+    if (core_reset) begin
+      staging <= '0;
+    end else if (accept & ~fill_last) begin
+      staging <= fill_data;
     end
-
-    clock_gate u_staging_gate (
-      .clk         (core_clk),
-      .enable      (staging_enable),
-      .test_enable (scan_en),
-      .gated_clk   (staging_clk[group])
-    );
   end
 
   // First beat present
@@ -67,31 +62,15 @@ module node_fill_port #(
     end
   end
 
-  // Beat 1, with the slot and the completion flag on a gate of their own
-  for (genvar group = 0; group < GROUPS; group++) begin : g_upper
-    always_ff @(posedge upper_clk[group]) begin
-      upper_beat[group*GROUP_WIDTH +: GROUP_WIDTH] <= fill_data[group*GROUP_WIDTH +: GROUP_WIDTH];
+  // Beat 1, slot and completion flag
+  // No fill is accepted during a reset, since the ready is low then.
+  always_ff @(posedge port_clk) begin
+    if (accept & fill_last) begin
+      upper_beat     <= fill_data;
+      write_slot     <= fill_slot;
+      write_complete <= first_beat_present;
     end
-
-    clock_gate u_upper_gate (
-      .clk         (core_clk),
-      .enable      (upper_enable),
-      .test_enable (scan_en),
-      .gated_clk   (upper_clk[group])
-    );
   end
-
-  always_ff @(posedge upper_clk[GROUPS]) begin
-    write_slot     <= fill_slot;
-    write_complete <= first_beat_present;
-  end
-
-  clock_gate u_slot_gate (
-    .clk         (core_clk),
-    .enable      (upper_enable),
-    .test_enable (scan_en),
-    .gated_clk   (upper_clk[GROUPS])
-  );
 
   assign write_word = {upper_beat, staging};
 
