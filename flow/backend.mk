@@ -143,9 +143,11 @@ $(eval $(call backend_stage,bullhead_rtu,16_vt_eco,15_eco,flow/backend/vt_eco.tc
 $(eval $(call backend_stage,bullhead_rtu,final,16_vt_eco,flow/backend/final.tcl,slow))
 $(TOP)/15_eco.odb: private INPUT_SPEF = $(TOP)/14_detail_route.spef
 
-# The top's clock tree stage sources its hooks.
+# The top's clock tree stage sources its hooks, and its routed ECO its router.
 $(TOP)/12_cts.stamp: flow/bullhead_rtu/clock_hooks.tcl
 $(TOP)/12_cts.stamp: private STAMP_EXTRA = flow/bullhead_rtu/clock_hooks.tcl
+$(TOP)/15_eco.stamp: flow/bullhead_rtu/eco_route.tcl
+$(TOP)/15_eco.stamp: private STAMP_EXTRA = flow/bullhead_rtu/eco_route.tcl
 $(TOP)/15_eco.stamp: $(TOP)/tile_abstract_check.txt
 $(TOP)/16_vt_eco.odb: private INPUT_SPEF = $(TOP)/15_eco.spef
 

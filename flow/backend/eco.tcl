@@ -115,9 +115,15 @@ global_connect
 check_placement -verbose
 
 # A pin left without an access point (DRT-1231) stops the router, on a net
-# that need not be one of the changed ones. Every signal net then loses its
-# wires, and the router runs again on the kept guides.
-if {[catch {
+# that need not be one of the changed ones. A level may route its ECO by a
+# procedure of its own (route_eco in its eco_route.tcl). Otherwise every
+# signal net then loses its wires, and the router runs again on the kept
+# guides.
+set eco_route $::env(FLOW_DIR)/$::env(LEVEL)/eco_route.tcl
+if {[file exists $eco_route]} {
+  source $eco_route
+  route_eco
+} elseif {[catch {
   detailed_route \
     -droute_end_iter $route_end_iteration \
     -output_drc $::env(REPORT_DIR)/14_eco_drc.rpt \
