@@ -25,3 +25,12 @@ top-07,bullhead_rtu,placed,-77.0,-915.2,11.2,0,not run,8760.1,2026-12-20,first-b
 top-route-01,bullhead_rtu,clock tree,-136.8,-399.8,12.3,not run,not run,not run,2026-12-20,SLVT tree; SRAM gates hung 50 ps ahead; insertion mean 602 ps at the top flops; tile pins 320-369 ps; 13572 hold buffers; fill port gate enables -136.8 ps
 top-route-01,bullhead_rtu,global route,-85.0,-425.4,10.6,0,not run,not run,2026-12-20,M2-M7; overflow 0 before and after repair; 435 slew buffers; 1203 hold buffers; fill port gate enables -85.0 ps; 35 min
 tile-route-08,box_tile,threshold ECO and final,8.4,0.0,6.2,0,168,3871.9,2026-12-20,vt_eco.tcl: _1405_ AND2x2 RVT to LVT on the hold port path; setup 1.8 to 8.7 ps at hold_q; no routing change
+tile-07,box_tile,placed,34.0,0.0,9.5,0,not run,3691.1,2026-12-20,M5 straps from the west to the east core edge every 7.824 um (11 pairs); 29851 cells; SLVT 14.9%; internal WNS 96.6
+tile-route-09,box_tile,clock tree,6.7,0.0,4.9,not run,not run,not run,2026-12-20,insertion 223.8/237.7/281.6 ps spread 57.8; 1912 hold buffers
+tile-route-09,box_tile,global route,8.1,0.0,-3.5,0,not run,not run,2026-12-20,M2-M5; overflow 0; 9 hold buffers; early views for the top written here
+tile-route-09,box_tile,detailed route,-11.0,-33.0,-10.4,0,0,not run,2026-12-20,0 violations; 43 min (8 threads); extracted SS before the ECO
+tile-route-09,box_tile,routed ECO and final,8.4,0.0,5.0,0,198,not run,2026-12-20,hold buffer at hold_q; DRT-1231 then every signal net routed again (73 min); 198 clock NDR spacing markers; no threshold swap; insertion 208.5/221.0/260.0 ps
+top-08,bullhead_rtu,placed,5.4,0.0,11.3,0,not run,8720.7,2026-12-20,fill port gate for each 32-bit group (f88dabf); 57881 cells; SLVT 17.1%; six trial trees on its scan database (runs/top-route-02.rst)
+top-09,bullhead_rtu,placed,-95.3,-50086.2,10.2,0,not run,8866.0,2026-12-20,fill beats through a data enable (b4d4ff3); 59167 cells; SLVT 17.5%; internal WNS 27.1; port paths from node_fill_valid fail before the tree
+top-route-02,bullhead_rtu,clock tree,-6.1,-98.1,13.4,not run,not run,not run,2026-12-20,gates split (42 into 212 more); tiles tapped at 236-293 ps; SRAM branch 396-424 ps; flops mean 469 ps; 9015 hold buffers; early tile views
+top-route-02,bullhead_rtu,global route,-10.8,-170.0,11.6,0,not run,not run,2026-12-20,M2-M7; overflow 0; 942859 um; 99 slew buffers; 568 hold buffers
