@@ -302,8 +302,11 @@ The block has two modes. In ``func`` the clocks run at their periods above
 and ``scan_en`` is 0. In ``shift`` both clocks run at 5 ns (200 MHz),
 ``scan_en`` is 1 and every clock gate is open, because each gate's test
 enable is ``scan_en``. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the
-``clock_gate`` wrapper, one for each enable of a register group. Synchronizers
-and SRAMs are behind wrappers as well.
+``clock_gate`` wrapper, one for each enable of a register group. In the
+top's layout a gate over a wide spread of registers stands as several
+copies with the same enables, and each SRAM's gate is an
+``ICGx4_ASAP7_75t_SL`` (section 6). Synchronizers and SRAMs are behind
+wrappers as well.
 
 Scan is full, with nine chains in the block. Each chain holds flops of one
 clock only. The chains and their estimated lengths are listed below.

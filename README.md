@@ -8,15 +8,18 @@ built as an ASAP7 hard macro on two levels: eight copies of one hardened tile
 which holds the node buffer and ray store in seven SRAM macros, the transform,
 the sorter and a register ring.
 
-![Routed box_tile, run tile-route-07](runs/images/box_tile_routed.png)
+![Routed box_tile, run tile-route-09](runs/images/box_tile_routed.png)
 
 ## Status
 
-The figures below come from commit b7d41b9 and the runs named in
-`runs/runs.csv`. Nothing is signed off yet. The RTL is frozen at commit
-5e79ba1 (`doc/specification.rst`, section 11): from there on an RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit.
+The figures below come from commit 4dce706 and the runs named in
+`runs/runs.csv`. `box_tile` is signed off (SIGNOFF PASS, run
+tile-signoff-03); the block is not. The RTL is frozen at commit 5e79ba1
+(`doc/specification.rst`, section 11): from there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. Two
+such changes followed, both to the fill port's beat registers, with runs
+top-route-01 and top-route-02 as their reasons (commits f88dabf and
+b4d4ff3).
 
 Closed:
 - Specification, interface, arithmetic, registers, floorplan, constraints
@@ -25,33 +28,37 @@ Closed:
 - The bit-exact model and its property test against exact rational
   arithmetic (`model/test_model.py`: 9830 passed, 0 failed).
 - The whole RTL at full size: eight tiles, seven SRAM macros, every unit of
-  the plan, with `NODE_ENTRIES` = 512. A fill beat 1 without its beat 0
-  now writes nothing.
-- The block testbench: eleven runs pass in `signoff run --only bench`
-  (15 of 15 items), mutants pass (29 of 30 and 20 of 20 caught), coverage
-  passes; all of it runs in CI.
-- `box_tile` through scan (four chains of 414 and 415 flops), clock tree,
-  routing on M2 to M5, routed hold ECO, threshold ECO, GDS and views at SS,
-  TT and FF (runs tile-route-06 to -08). Its whole `signoff run` (run
-  tile-signoff-02) passes every check but static IR drop, 0.90% and 0.99%
-  against 0.75%. The tile's mutant draw catches 30 of 30 after seven new
-  edge cases.
-- Own checks from make, each seen to fail once on a bad input
-  (`runs/verification.rst`): flat timing, clock tree, four-state
-  simulation, pins, SLVT share, utilization, the comparison of every
-  Liberty port arc with the routed timing (within 10 ps at SS, TT and FF on
-  the tile), and the scan shift simulation of both levels, which also
-  asserts the scan-enable protocol behind the two-cycle constraint.
+  the plan, with `NODE_ENTRIES` = 512.
+- The block testbench: eleven runs pass in `signoff run --only bench`,
+  coverage passes; all of it runs in CI.
+- `box_tile`: scan (four chains of 414 and 415 flops), clock tree, routing
+  on M2 to M5, routed hold ECO, GDS and views at SS, TT and FF (runs
+  tile-07, tile-route-09), with M5 straps from the west to the east edge of
+  the core. Its whole `signoff run` (run tile-signoff-03) passes all 26
+  checks: setup +6.6 ps, hold +6.5 ps, static IR drop 0.32% and 0.28%
+  against 0.75%, 13.8 mW; mutants 30 of 30 and 17 of 20 caught.
+- Own checks of the tile from make, each seen to fail once on a bad input
+  (`runs/verification.rst`), all passing on run tile-route-09: flat timing
+  at SS, TT and FF, clock tree (insertion 260.0 ps, skew 51.5 ps at SS),
+  four-state simulation, pins, SLVT share (14.1%), utilization (62.4%),
+  every Liberty port arc within 10 ps of the routed timing at all three
+  corners, and the scan shift simulation.
+- The block's clock tree in three parts (`flow/bullhead_rtu/clock_hooks.tcl`,
+  specification section 6): split clock gates, tile pins tapped from the
+  register tree, an SRAM branch of its own. The top's flops arrive at
+  469 ps on average against 602 ps in run top-route-01, with 9,015 hold
+  buffers against 13,572 (run top-route-02, placement estimate).
 
 Open (each in `signoff/pending` with its figure):
-- `bullhead_rtu` is stitched, has its clock tree and is routed globally
-  on M2 to M7 without overflow (runs top-07 and top-route-01), but has no
-  detailed routes, GDS or `signoff run` yet. After global routing its
-  setup misses by 85.0 ps at the fill port's clock gates, whose enables
-  come from `node_fill_valid` while the gates are clocked 207 ps ahead of
-  their flops; that needs an RTL change. The top flops arrive at 602 ps on
-  average against 595, and repair added about 14,800 hold buffers.
-- The tile's IR drop, worst at its east edge beyond the last M5 strap.
+- `bullhead_rtu` is placed (run top-09), stitched, has its clock tree and is
+  routed globally on M2 to M7 without overflow (run top-route-02: setup
+  -10.8 ps, hold +11.6 ps). Its detailed routing was running when these
+  figures were taken, so it has no routed database, GDS or `signoff run`
+  yet. Its scan, clock tree and routing stages read early views of the
+  tile (`make early-views-tile`); the routed ECO reads the routed ones.
+- The block's clock skew across the hierarchy: tile pins 236 to 293 ps and
+  SRAM pins 396 to 424 ps put the spread of the sinks above 100 ps in the
+  placement estimate; not measured on a routed block yet.
 - Cell counts are 40% over the estimate (section 8.4 of the specification),
   and the block is 2.6:1 against about 2:1.
 - Three of the block's 30 drawn mutants survive, above the bar of 26: the
@@ -67,22 +74,22 @@ measured so far, with the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile routed: sign-off passes (+8.4 ps in the flow); block at global routing -85.0 ps | tile-signoff-02, top-route-01 |
-| Hold | >= 0 | tile routed: sign-off passes at SS and FF; block at global routing +10.6 ps | tile-signoff-02, top-route-01 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block at global routing -10.8 ps | tile-signoff-03, top-route-02 |
+| Hold | >= 0 | tile: sign-off passes, +6.5 ps; block at global routing +11.6 ps | tile-signoff-03, top-route-02 |
 | Latency, uncontended | <= 29 cycles | 22 | bench `test=workload` |
 | Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | bench `test=workload` |
 | Rate during a 256-ray load burst | halved, never stopped | 501 per 1000 cycles | bench `test=collisions` |
-| Tile cells | about 24,000 (ceiling 48,000) | 29,820 placed | tile-06 |
-| Top cells, own logic | about 20,000 (ceiling 40,000) | 57,998 placed | top-07 |
-| Whole block | about 212,000 | 296,558 placed | tile-06, top-07 |
-| SLVT share | <= 25% | tile 14.0% routed, top 18.0% placed | tile-route-07, top-07 |
-| Tile utilization and shape | 60%, near-square | 62.5% routed, core 78.6 x 78.8 um | tile-route-07 |
+| Tile cells | about 24,000 (ceiling 48,000) | 29,851 placed | tile-07 |
+| Top cells, own logic | about 20,000 (ceiling 40,000) | 59,167 placed | top-09 |
+| Whole block | about 212,000 | 297,975 placed | tile-07, top-09 |
+| SLVT share | <= 25% | tile 14.1% routed, top 17.5% placed | tile-route-09, top-09 |
+| Tile utilization and shape | 60%, near-square | 62.4% routed, core 78.6 x 78.8 um | tile-route-09 |
 | Block shape | about 2:1 | 540.1 x 210.9 um (2.6:1) | top-07 |
 | Plain channels between tiles | <= 10 um | 4.32 um | top-07 |
-| Tile clock insertion and skew | <= 350 ps, <= 80 ps | 229.5 ps, 24.3 ps at SS | tile-route-07 |
-| Block clock insertion and skew | <= 595 ps, <= 100 ps | 602 ps mean at the top flops, estimated after the tree | top-route-01 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.90% VDD, 0.99% VSS | tile-signoff-02 |
-| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block routed globally on M2-M7 | tile-route-07, top-route-01 |
+| Tile clock insertion and skew | <= 350 ps, <= 80 ps | 260.0 ps, 51.5 ps at SS | tile-route-09 |
+| Block clock insertion and skew | <= 595 ps, <= 100 ps | top flops 469 ps mean, 519 ps latest; tile pins 236-293 ps; SRAM pins 396-424 ps; placement estimate after the tree | top-route-02 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.32% VDD, 0.28% VSS | tile-signoff-03 |
+| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block routed globally on M2-M7 | tile-route-09, top-route-02 |
 
 ## Layout of the repository
 
@@ -123,8 +130,8 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make signoff`      | all of the above and `signoff run` on both levels                |
 | `make cases`        | rewrite `tests/cases/` from the model                            |
 
-`make ci` took 20 minutes from a clean clone of commit ca77a9b on this
-machine (15 cores), with 9 passed and 0 failed.
+`make ci` took 21 minutes from a clean clone of commit 4dce706 on this
+machine (15 cores, beside a routing run), with 9 passed and 0 failed.
 
 `build/` holds every result and can be deleted; `make` rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
