@@ -74,3 +74,54 @@ beat registers' data inputs, through a fan-out of 650; it started at
 Against run top-route-01 the stage ends at -6.1 ps instead of -136.8 ps of
 setup, with 9,015 hold buffers instead of 13,572, and the top flops' mean
 arrival is 469 ps instead of 602 ps.
+
+Global Routing
+==============
+
+``make route-top THREADS=7`` for global routing (802 s), on M2 to M7 without
+overflow::
+
+   M2   30.61%   M3   22.40%   M4   25.65%   M5   15.01%   M6   11.20%   M7    5.37%
+   Total wirelength: 942859 um
+   [INFO FLW-0050] 12_global_route_unrepaired setup_wns_ps -46.7 setup_tns_ps -2997.0 hold_wns_ps -9.5 hold_tns_ps -60.0
+   [INFO RSZ-0038] Inserted 99 buffers in 79 nets.
+   [INFO RSZ-0032] Inserted 568 hold buffers.
+   [INFO FLW-0050] 12_global_route setup_wns_ps -10.8 setup_tns_ps -170.0 hold_wns_ps 11.6 hold_tns_ps 0.0
+
+The worst setup path runs from tile 7's ``hit_distance[3]`` (the tile view's
+clock to output, 321.6 ps) into ``g_tile[7].u_sorter_stage/out_lanes[172]``,
+whose clock arrives at 411.8 ps, 58 ps before the flops' mean.
+
+Detailed Routing
+================
+
+Detailed routing was restarted with ``make route-top THREADS=11`` once the
+tile's routing had ended. It took 2 h 42 min and 28.8 GB, and left one
+marker after 60 iterations::
+
+   iteration 0: 18,225 markers (41 min; most on M2: 5,700 end-of-line keep-out, 3,452 recheck, 1,385 shorts)
+   iteration 1: 2,002     iteration 2: 1,084     iterations 17 to 24: 2     iterations 25 to 60: 1
+   violation type: Metal Spacing, net:VSS net:delaynet_122_core_clk, (189.219, 104.769) on M2
+
+``runs/images/bullhead_rtu_routed.png`` is the routed block, drawn by
+``flow/backend/route_image.tcl`` from ``14_detail_route.odb``.
+
+Routed ECO, Started
+===================
+
+``make final-top THREADS=11`` started the routed ECO on the routed tile's
+views, after ``scripts/compare_lef_abstract.py`` found the early and routed
+abstracts equal. Its first report, on the extracted parasitics at both
+corners, reads::
+
+   [INFO FLW-0050] 14_eco_before setup_wns_ps 30.2 setup_tns_ps 0.0 hold_wns_ps -32.0 hold_tns_ps -13198.4
+   [INFO RSZ-0046] Found 1984 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2533 hold buffers.
+   [INFO FLW-0060] ECO: 2543 new or resized cells, 4938 nets to route again
+
+The worst hold paths end at SRAM data inputs at FF: the fill port's
+``upper_beat[77]`` is clocked at 232.1 ps and the macro ``g_bank[1].u_macro_b``
+at 254.7 ps, so at the fast corner the SRAM branch, which leads the
+registers by 40 ps at SS, comes after them. The branch's delay stages and
+its ICGx4 scale less from SS to FF than the register tree. The ECO's
+detailed routing was still running when this record was written.

@@ -12,7 +12,7 @@ the sorter and a register ring.
 
 ## Status
 
-The figures below come from commit 4dce706 and the runs named in
+The figures below come from commit 57f2d58 and the runs named in
 `runs/runs.csv`. `box_tile` is signed off (SIGNOFF PASS, run
 tile-signoff-03); the block is not. The RTL is frozen at commit 5e79ba1
 (`doc/specification.rst`, section 11): from there on an RTL change needs a
@@ -50,12 +50,15 @@ Closed:
   buffers against 13,572 (run top-route-02, placement estimate).
 
 Open (each in `signoff/pending` with its figure):
-- `bullhead_rtu` is placed (run top-09), stitched, has its clock tree and is
-  routed globally on M2 to M7 without overflow (run top-route-02: setup
-  -10.8 ps, hold +11.6 ps). Its detailed routing was running when these
-  figures were taken, so it has no routed database, GDS or `signoff run`
-  yet. Its scan, clock tree and routing stages read early views of the
-  tile (`make early-views-tile`); the routed ECO reads the routed ones.
+- `bullhead_rtu` is placed (run top-09), stitched, has its clock tree, and
+  is routed on M2 to M7 (run top-route-02): global routing without
+  overflow, detailed routing with one M2 spacing marker left after 60
+  iterations. Extracted with the routed tile views, setup is +30.2 ps and
+  hold -32.0 ps at 1,984 endpoints, mostly SRAM inputs at FF. The routed
+  ECO (2,533 hold buffers, 4,938 nets routed again) was running when these
+  figures were taken, so the block has no final database, GDS or `signoff
+  run` yet. Its scan, clock tree and routing stages read early views of
+  the tile (`make early-views-tile`); the routed ECO reads the routed ones.
 - The block's clock skew across the hierarchy: tile pins 236 to 293 ps and
   SRAM pins 396 to 424 ps put the spread of the sinks above 100 ps in the
   placement estimate; not measured on a routed block yet.
@@ -74,8 +77,8 @@ measured so far, with the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block at global routing -10.8 ps | tile-signoff-03, top-route-02 |
-| Hold | >= 0 | tile: sign-off passes, +6.5 ps; block at global routing +11.6 ps | tile-signoff-03, top-route-02 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block routed, before its ECO: +30.2 ps | tile-signoff-03, top-route-02 |
+| Hold | >= 0 | tile: sign-off passes, +6.5 ps; block routed, before its ECO: -32.0 ps at FF | tile-signoff-03, top-route-02 |
 | Latency, uncontended | <= 29 cycles | 22 | bench `test=workload` |
 | Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | bench `test=workload` |
 | Rate during a 256-ray load burst | halved, never stopped | 501 per 1000 cycles | bench `test=collisions` |
@@ -89,7 +92,7 @@ measured so far, with the run that measured it.
 | Tile clock insertion and skew | <= 350 ps, <= 80 ps | 260.0 ps, 51.5 ps at SS | tile-route-09 |
 | Block clock insertion and skew | <= 595 ps, <= 100 ps | top flops 469 ps mean, 519 ps latest; tile pins 236-293 ps; SRAM pins 396-424 ps; placement estimate after the tree | top-route-02 |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.32% VDD, 0.28% VSS | tile-signoff-03 |
-| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block routed globally on M2-M7 | tile-route-09, top-route-02 |
+| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block routed on M2-M7 | tile-route-09, top-route-02 |
 
 ## Layout of the repository
 
