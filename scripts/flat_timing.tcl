@@ -63,7 +63,37 @@ if {$level ne "box_tile"} {
     }
   }
 }
-report_parasitic_annotation
+# Every driver of a net with loads must have parasitics: a driver only partly
+# annotated, or not at all on a net with loads, means SPEF names that the
+# netlist does not hold. Unconnected outputs and fill cells have no net.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "parasitic annotation report not understood"
+}
+set loaded 0
+foreach line [split $annotation \n] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    fail "unannotated driver $name not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr loaded
+  }
+}
+puts "parasitics: $unannotated drivers unannotated, $partial partly, $loaded of them with loads"
+if {$partial > 0 || $loaded > 0} {
+  fail "$loaded drivers with loads lack parasitics ($partial partly annotated)"
+}
 
 # ------------------------------------------------------------------------------
 # Constraints

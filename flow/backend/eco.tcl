@@ -17,8 +17,19 @@ foreach {layer adjustment} $route_adjustments {
 # ------------------------------------------------------------------------------
 # The routed stage wrote its SPEF in a session of its own, because extraction
 # drops the router's patches from the database. The kit has one set of
-# extraction rules, so every corner reads the same file.
-read_spef_corners $::env(INPUT_SPEF)
+# extraction rules, so every corner reads the same file. A block without
+# module hierarchy first gets escaped dividers in its names, and reads the
+# SPEF of its routed stage with the same escapes (flat_names.tcl); the SPEF
+# written below then carries the escaped names.
+source $::env(FLOW_DIR)/backend/flat_names.tcl
+if {[escape_flat_names $block]} {
+  set input_spef [escaped_spef $::env(INPUT_SPEF) [file rootname $::env(OUTPUT_DB)]_input.spef]
+  read_spef_corners $input_spef
+  file delete $input_spef
+} else {
+  read_spef_corners $::env(INPUT_SPEF)
+}
+check_annotation
 report_stage 14_eco_before
 
 # ------------------------------------------------------------------------------
@@ -149,6 +160,7 @@ extract_parasitics -ext_model_file $view_rc_rules
 set spef [file rootname $::env(OUTPUT_DB)].spef
 write_spef $spef
 read_spef_corners $spef
+check_annotation
 report_clock_arrivals 14_eco
 report_design_area
 report_stage 14_eco
