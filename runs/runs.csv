@@ -34,4 +34,4 @@ top-08,bullhead_rtu,placed,5.4,0.0,11.3,0,not run,8720.7,2026-12-20,fill port ga
 top-09,bullhead_rtu,placed,-95.3,-50086.2,10.2,0,not run,8866.0,2026-12-20,fill beats through a data enable (b4d4ff3); 59167 cells; SLVT 17.5%; internal WNS 27.1; port paths from node_fill_valid fail before the tree
 top-route-02,bullhead_rtu,clock tree,-6.1,-98.1,13.4,not run,not run,not run,2026-12-20,gates split (42 into 212 more); tiles tapped at 236-293 ps; SRAM branch 396-424 ps; flops mean 469 ps; 9015 hold buffers; early tile views
 top-route-02,bullhead_rtu,global route,-10.8,-170.0,11.6,0,not run,not run,2026-12-20,M2-M7; overflow 0; 942859 um; 99 slew buffers; 568 hold buffers
-top-route-02,bullhead_rtu,detailed route,30.2,0.0,-32.0,0,1,not run,2026-12-20,M2-M7; 60 iterations in 2 h 42 min (11 threads); 1 M2 spacing marker; extracted SS/FF with the routed tile views; hold misses at SRAM inputs at FF (1984 endpoints)
+top-route-02,bullhead_rtu,detailed route,-7.8,-30.2,-8.6,0,1,not run,2026-12-20,M2-M7; 60 iterations in 2 h 42 min (11 threads); 1 M2 spacing marker; extracted SS/FF with the routed tile views and escaped flat names (4c14a87); 121 hold endpoints at SRAM inputs at FF; first read without the escapes (+30.2/-32.0) withdrawn

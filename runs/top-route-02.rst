@@ -111,17 +111,45 @@ Routed ECO, Started
 
 ``make final-top THREADS=11`` started the routed ECO on the routed tile's
 views, after ``scripts/compare_lef_abstract.py`` found the early and routed
-abstracts equal. Its first report, on the extracted parasitics at both
-corners, reads::
+abstracts equal. Its first report read::
 
    [INFO FLW-0050] 14_eco_before setup_wns_ps 30.2 setup_tns_ps 0.0 hold_wns_ps -32.0 hold_tns_ps -13198.4
    [INFO RSZ-0046] Found 1984 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 2533 hold buffers.
    [INFO FLW-0060] ECO: 2543 new or resized cells, 4938 nets to route again
 
-The worst hold paths end at SRAM data inputs at FF: the fill port's
-``upper_beat[77]`` is clocked at 232.1 ps and the macro ``g_bank[1].u_macro_b``
-at 254.7 ps, so at the fast corner the SRAM branch, which leads the
-registers by 40 ps at SS, comes after them. The branch's delay stages and
-its ICGx4 scale less from SS to FF than the register tree. The ECO's
-detailed routing was still running when this record was written.
+These figures are wrong and were withdrawn: the SPEF read had left most of
+the top's nets without parasitics (next section). The ECO's detailed
+routing was still running at the end of the session and was not kept.
+
+Parasitics of the Flat Top
+==========================
+
+The top is read back from DEF at ``10_tile_views``, so its database has no
+module hierarchy, and a name such as ``u_transform/_439_`` is one instance
+of the top module. The SPEF reader of OpenROAD's timer took each divider as
+a level of hierarchy and found none of these objects::
+
+   [WARNING STA-1648] build/bullhead_rtu/14_detail_route.spef line 334962, instance u_transform/_439_:A not found.
+   Found 55791 unannotated drivers.
+   Found 15901 partially unannotated drivers.
+
+(``report_parasitic_annotation`` after ``read_spef``, on
+``14_detail_route.odb``.) The database and the SPEF held the same 301,904
+names; the lookup, not the extraction, failed. Standalone ``sta`` reading a
+Verilog netlist of the same block annotated every net, and the tile, which
+keeps its module hierarchy, was not affected.
+
+From commit 4c14a87 the ECO escapes the dividers in the flat top's names
+and in the name map of the routed SPEF (``flow/backend/flat_names.tcl``)
+and stops when a driver with loads lacks parasitics. Read that way, the
+routed block has 2,095 unannotated drivers, every one an unconnected
+output (clock-tree dummy loads, unused SRAM read bits, the last tile's ray
+port), and times at::
+
+   [INFO FLW-0050] 14_eco_before setup_wns_ps -7.8 setup_tns_ps -30.2 hold_wns_ps -8.6 hold_tns_ps -83.7
+   [INFO RSZ-0046] Found 121 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 137 hold buffers.
+   [INFO FLW-0060] ECO: 171 new or resized cells, 336 nets to route again
+
+The hold misses at the SRAM inputs are 8.6 ps at worst, not 32 ps.

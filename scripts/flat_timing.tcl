@@ -86,7 +86,7 @@ foreach line [split $annotation \n] {
     fail "unannotated driver $name not found"
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+  if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     incr loaded
   }
 }
