@@ -149,6 +149,13 @@ Pin report                       every east pin against its west twin's offset a
 Sign-off records                 the sign-off report of each level
 ===============================  ==========================================================
 
+The tile's netlist keeps its module hierarchy. The block's netlist is flat
+below its tiles and SRAMs: an instance of the top's own logic keeps its
+hierarchical path as one escaped identifier, such as ``\u_transform/_439_``,
+and its SPEF names it with the divider escaped (``u_transform\/_439_``).
+A timer that reads the netlist and the SPEF together matches them; one that
+takes the divider as a level of hierarchy does not.
+
 Every port arc of a Liberty model falls within 10 ps of the routed view's
 extracted timing. Every port is registered, so no port arc passes through a
 macro. The SRAM views are typical-only, however, so the timing around the

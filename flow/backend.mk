@@ -81,8 +81,8 @@ $(eval $(call backend_stage,box_tile,14_eco,13_detail_route,flow/backend/eco.tcl
 $(eval $(call backend_stage,box_tile,15_vt_eco,14_eco,flow/backend/vt_eco.tcl,both))
 $(eval $(call backend_stage,box_tile,final,15_vt_eco,flow/backend/final.tcl,slow))
 $(TILE)/14_eco.odb: private INPUT_SPEF = $(TILE)/13_detail_route.spef
-$(TILE)/14_eco.stamp: flow/backend/flat_names.tcl
-$(TILE)/14_eco.stamp: private STAMP_EXTRA = flow/backend/flat_names.tcl
+$(TILE)/14_eco.stamp: flow/backend/flat_names.tcl flow/backend/eco_buffers.tcl
+$(TILE)/14_eco.stamp: private STAMP_EXTRA = flow/backend/flat_names.tcl flow/backend/eco_buffers.tcl
 $(TILE)/15_vt_eco.odb: private INPUT_SPEF = $(TILE)/14_eco.spef
 
 # Early views of the tile for the top, one corner a session, from the
@@ -145,11 +145,14 @@ $(eval $(call backend_stage,bullhead_rtu,16_vt_eco,15_eco,flow/backend/vt_eco.tc
 $(eval $(call backend_stage,bullhead_rtu,final,16_vt_eco,flow/backend/final.tcl,slow))
 $(TOP)/15_eco.odb: private INPUT_SPEF = $(TOP)/14_detail_route.spef
 
-# The top's clock tree stage sources its hooks, and its routed ECO its router.
+# The top's clock tree stage sources its hooks, and its routed ECO its swaps
+# (the buffer repair and its router stay for a run without them).
+TOP_ECO_FILES = flow/bullhead_rtu/eco_repair.tcl flow/bullhead_rtu/eco_route.tcl \
+                flow/backend/eco_buffers.tcl flow/backend/flat_names.tcl
 $(TOP)/12_cts.stamp: flow/bullhead_rtu/clock_hooks.tcl
 $(TOP)/12_cts.stamp: private STAMP_EXTRA = flow/bullhead_rtu/clock_hooks.tcl
-$(TOP)/15_eco.stamp: flow/bullhead_rtu/eco_route.tcl flow/backend/flat_names.tcl
-$(TOP)/15_eco.stamp: private STAMP_EXTRA = flow/bullhead_rtu/eco_route.tcl flow/backend/flat_names.tcl
+$(TOP)/15_eco.stamp: $(TOP_ECO_FILES)
+$(TOP)/15_eco.stamp: private STAMP_EXTRA = $(TOP_ECO_FILES)
 $(TOP)/15_eco.stamp: $(TOP)/tile_abstract_check.txt
 $(TOP)/16_vt_eco.odb: private INPUT_SPEF = $(TOP)/15_eco.spef
 
