@@ -17,7 +17,7 @@ TILE_DB ?= $(TILE)/final.odb
 TOP_DB  ?= $(TOP)/final.odb
 
 checks-tile: flat-timing-tile clock-tree-tile four-state-tile pin-report-tile slvt-tile utilization-tile
-checks-top:  flat-timing-top clock-tree-top four-state-top pin-report-top slvt-top
+checks-top:  flat-timing-top clock-tree-top four-state-top pin-report-top slvt-top macro-instances-top
 
 # ------------------------------------------------------------------------------
 # Inputs of the flat sessions
@@ -71,6 +71,16 @@ four-state-tile: $(TILE)/final.odb
 four-state-top: $(TOP)/final.odb $(TILE)/final.odb
 	$(call verdict,bullhead_rtu_four_state,scripts/four_state_check bullhead_rtu \
 	  --netlist $(TOP)/final.v --tile-netlist $(TILE)/final.v --work $(CHECKS)/four_state_bullhead_rtu)
+
+# ------------------------------------------------------------------------------
+# SRAM macros of the final netlist against the synthesized one
+# ------------------------------------------------------------------------------
+# Stands in for the sign-off command's comparison of macros with the RTL,
+# which leaves out the write-only macros (signoff/pending, bullhead_rtu:rtl).
+.PHONY: macro-instances-top
+macro-instances-top: $(TOP)/final.odb
+	$(call verdict,bullhead_rtu_macro_instances,python3 scripts/macro_instances.py \
+	  $(TOP)/orfs/results/asap7/bullhead_rtu/base/1_2_yosys.v $(TOP)/final.v bullhead_rtu)
 
 # ------------------------------------------------------------------------------
 # Database reports

@@ -119,6 +119,12 @@ Pins, block             ``result_valid`` and ``result_ready``       FAIL: 2 mism
                         swapped in a copy of ``pin_order.txt``
 SLVT share              every RVT cell swapped to its SLVT twin     FAIL: 69.7% of cells, 60.0% of cell area (limit 25%)
 Core utilization        ``MAX_UTILIZATION_PCT=55``                  FAIL: 61.1% against 55%
+Annotation, flat        tile ``final.spef``, first net renamed      FAIL: 1 driver with loads lacks parasitics
+timing
+Annotation, ECO         block ``14_detail_route.spef`` read         FAIL (FLW-0082): 69,597 drivers with loads lack parasitics
+                        without ``flat_names.tcl``
+Macro instances         block ``final.v`` without the two           FAIL: 7 macros synthesized, 5 in the final netlist
+                        ``u_macro_c`` instances
 ======================  ==========================================  ==============================================================
 
 The specification sizes the tile core at 60% utilization and states no
