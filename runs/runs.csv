@@ -35,3 +35,5 @@ top-09,bullhead_rtu,placed,-95.3,-50086.2,10.2,0,not run,8866.0,2026-12-20,fill 
 top-route-02,bullhead_rtu,clock tree,-6.1,-98.1,13.4,not run,not run,not run,2026-12-20,gates split (42 into 212 more); tiles tapped at 236-293 ps; SRAM branch 396-424 ps; flops mean 469 ps; 9015 hold buffers; early tile views
 top-route-02,bullhead_rtu,global route,-10.8,-170.0,11.6,0,not run,not run,2026-12-20,M2-M7; overflow 0; 942859 um; 99 slew buffers; 568 hold buffers
 top-route-02,bullhead_rtu,detailed route,-7.8,-30.2,-8.6,0,1,not run,2026-12-20,M2-M7; 60 iterations in 2 h 42 min (11 threads); 1 M2 spacing marker; extracted SS/FF with the routed tile views and escaped flat names (4c14a87); 121 hold endpoints at SRAM inputs at FF; first read without the escapes (+30.2/-32.0) withdrawn
+top-signoff-01,bullhead_rtu,routed ECO,-8.9,-59.4,-5.1,0,1,not run,2026-12-20,escaped flat names (4c14a87); 136 threshold swaps for hold (129 LVT to RVT; afe0cdc); no buffer and no routing; 121 hold endpoints to 1; extracted SS/FF
+top-signoff-01,bullhead_rtu,final and sign-off,-14.8,-119.6,-1.7,0,0,79316.0,2026-12-20,7 setup swaps; signoff run whole (-j 11): setup at 15 endpoints (node_fill_valid ports); hold scan_in[5] at FF; IR 4.20% VDD / 69.56% VSS; slew 8-18 pins; skew across hierarchy 140.0 ps SS

@@ -12,9 +12,11 @@ the sorter and a register ring.
 
 ## Status
 
-The figures below come from commit 57f2d58 and the runs named in
+The figures below come from commit 5e987f4 and the runs named in
 `runs/runs.csv`. `box_tile` is signed off (SIGNOFF PASS, run
-tile-signoff-03); the block is not. The RTL is frozen at commit 5e79ba1
+tile-signoff-03); the block is not: it reached a final database, a GDS and
+a whole `signoff run` (run top-signoff-01), which fails on the items listed
+under Open. The RTL is frozen at commit 5e79ba1
 (`doc/specification.rst`, section 11): from there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Two
 such changes followed, both to the fill port's beat registers, with runs
@@ -43,30 +45,47 @@ Closed:
   four-state simulation, pins, SLVT share (14.1%), utilization (62.4%),
   every Liberty port arc within 10 ps of the routed timing at all three
   corners, and the scan shift simulation.
-- The block's clock tree in three parts (`flow/bullhead_rtu/clock_hooks.tcl`,
-  specification section 6): split clock gates, tile pins tapped from the
-  register tree, an SRAM branch of its own. The top's flops arrive at
-  469 ps on average against 602 ps in run top-route-01, with 9,015 hold
-  buffers against 13,572 (run top-route-02, placement estimate).
+- `bullhead_rtu` placed (run top-09), stitched, with its clock tree in
+  three parts (`flow/bullhead_rtu/clock_hooks.tcl`), routed on M2 to M7
+  (run top-route-02), repaired and streamed to GDS with the routed tile
+  placed as its hardened view (run top-signoff-01). In its whole `signoff
+  run`, 24 checks pass, among them equiv, gatesim (the back-pressure run
+  included), bench, coverage, mutants (27 of 30), lvs, routing, grid,
+  crossings and power.
+- Own checks of the block that pass (run top-signoff-01): flat timing at
+  TT, clock tree at FF, four-state, pins, SLVT share (18.0%), and the SRAM
+  macros against the synthesized netlist.
+- The routed top's parasitics: its database is read back from DEF and has
+  no module hierarchy, so OpenROAD's SPEF reader found none of its
+  hierarchical names and left 55,791 drivers without wires. The ECO now
+  escapes the dividers in those names and stops on a driver with loads but
+  no parasitics (`flow/backend/flat_names.tcl`); the first routed figures
+  of top-route-02 (+30.2 / -32.0 ps) were withdrawn.
 
 Open (each in `signoff/pending` with its figure):
-- `bullhead_rtu` is placed (run top-09), stitched, has its clock tree, and
-  is routed on M2 to M7 (run top-route-02): global routing without
-  overflow, detailed routing with one M2 spacing marker left after 60
-  iterations. Extracted with the routed tile views, setup is +30.2 ps and
-  hold -32.0 ps at 1,984 endpoints, mostly SRAM inputs at FF. The routed
-  ECO (2,533 hold buffers, 4,938 nets routed again) was running when these
-  figures were taken, so the block has no final database, GDS or `signoff
-  run` yet. Its scan, clock tree and routing stages read early views of
-  the tile (`make early-views-tile`); the routed ECO reads the routed ones.
-- The block's clock skew across the hierarchy: tile pins 236 to 293 ps and
-  SRAM pins 396 to 424 ps put the spread of the sinks above 100 ps in the
-  placement estimate; not measured on a routed block yet.
+- Block timing (top-signoff-01): setup -14.8 ps at SS at 15 endpoints
+  (the port `node_fill_valid` to the fill port), hold -1.7 ps at FF at one
+  (`scan_in[5]` to a scan input). The routed ECO repairs hold by threshold
+  swaps only (`flow/bullhead_rtu/eco_repair.tcl`), since the buffer ECO's
+  routing ran an hour a pass and stopped on DRT-1231 after 1 h 45 min; so
+  8 to 18 pins stay over the 320 ps slew limit (electrical).
+- Static IR drop of the block: 4.20% on VDD and 69.56% on VSS against
+  2.25%. The rails in the channel between the two rows of tiles and in the
+  row below the south tiles reach the grid only beyond the tiles' ends; the
+  grid needs straps or vias there, which reruns the block from its grid.
+- Block clock skew across the hierarchy: 140.0 ps at SS and 106.0 ps at TT
+  against 100 ps (86.0 ps at FF), insertion 527.3 ps at most against
+  595 ps: tiles 2 to 5 arrive 50 to 70 ps after tiles 0 and 1. The command
+  also finds port-register skew 51.0 ps against 47.15 ps and a clock slew
+  of 97.6 ps at 22 ring-clock pins at TT.
+- `rtl` (a `tool:` row): the command's reading of the RTL leaves out the
+  two write-only SRAMs `u_macro_c`, whose read data the design never uses,
+  and then finds them only in the final netlist. `make
+  macro-instances-top` stands in and passes (7 of 7 macros).
+- The block's view arcs: 3 of 3,306 at SS outside 10 ps, all of them the
+  clock-tree latency of core_clk.
 - Cell counts are 40% over the estimate (section 8.4 of the specification),
   and the block is 2.6:1 against about 2:1.
-- Three of the block's 30 drawn mutants survive, above the bar of 26: the
-  known `u_transform_input.out_valid` enable, which no output shows, and two
-  that the new random vectors no longer reach (`runs/verification.rst`).
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
   the sign-off command and the checks, is written but has not been run.
 
@@ -77,21 +96,21 @@ measured so far, with the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block routed, before its ECO: +30.2 ps | tile-signoff-03, top-route-02 |
-| Hold | >= 0 | tile: sign-off passes, +6.5 ps; block routed, before its ECO: -32.0 ps at FF | tile-signoff-03, top-route-02 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: -14.8 ps at 15 endpoints (sign-off), -21.6 ps flat | tile-signoff-03, top-signoff-01 |
+| Hold | >= 0 | tile: sign-off passes, +6.5 ps; block: -1.7 ps at FF at one endpoint (sign-off), -2.1 ps flat | tile-signoff-03, top-signoff-01 |
 | Latency, uncontended | <= 29 cycles | 22 | bench `test=workload` |
 | Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | bench `test=workload` |
 | Rate during a 256-ray load burst | halved, never stopped | 501 per 1000 cycles | bench `test=collisions` |
 | Tile cells | about 24,000 (ceiling 48,000) | 29,851 placed | tile-07 |
 | Top cells, own logic | about 20,000 (ceiling 40,000) | 59,167 placed | top-09 |
 | Whole block | about 212,000 | 297,975 placed | tile-07, top-09 |
-| SLVT share | <= 25% | tile 14.1% routed, top 17.5% placed | tile-route-09, top-09 |
+| SLVT share | <= 25% | tile 14.1%, block 18.0% routed | tile-route-09, top-signoff-01 |
 | Tile utilization and shape | 60%, near-square | 62.4% routed, core 78.6 x 78.8 um | tile-route-09 |
 | Block shape | about 2:1 | 540.1 x 210.9 um (2.6:1) | top-07 |
 | Plain channels between tiles | <= 10 um | 4.32 um | top-07 |
 | Tile clock insertion and skew | <= 350 ps, <= 80 ps | 260.0 ps, 51.5 ps at SS | tile-route-09 |
-| Block clock insertion and skew | <= 595 ps, <= 100 ps | top flops 469 ps mean, 519 ps latest; tile pins 236-293 ps; SRAM pins 396-424 ps; placement estimate after the tree | top-route-02 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.32% VDD, 0.28% VSS | tile-signoff-03 |
+| Block clock insertion and skew | <= 595 ps, <= 100 ps | 527.3 ps, skew 140.0 ps at SS across the hierarchy (106.0 TT, 86.0 FF) | top-signoff-01 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.32% VDD, 0.28% VSS; block 4.20% VDD, 69.56% VSS | tile-signoff-03, top-signoff-01 |
 | Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block routed on M2-M7 | tile-route-09, top-route-02 |
 
 ## Layout of the repository
@@ -127,7 +146,7 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make final-tile`, `make final-top` | scan, clock tree, routing, routed ECO, final database and GDS of a level; the top's routed ECO and later stages read the routed tile's views after `scripts/compare_lef_abstract.py` finds both abstracts equal |
 | `make views-tile`, `make views-top` | Liberty at SS, TT and FF (one corner a session) and the abstract LEF |
 | `make views`        | the hand-off set of both levels in `views/`                      |
-| `make checks-tile`, `make checks-top` | own checks: flat timing, clock tree, four-state, pins, SLVT, utilization |
+| `make checks-tile`, `make checks-top` | own checks: flat timing, clock tree, four-state, pins, SLVT, utilization (tile), SRAM macros (block) |
 | `make compare-views-tile`, `make compare-views-top` | every Liberty port arc against the routed timing |
 | `make scan-check-tile`, `make scan-check-top` | scan shift simulation through every chain |
 | `make signoff`      | all of the above and `signoff run` on both levels                |
