@@ -86,12 +86,17 @@ pin. The worst rows are two long rows under the tiles' span::
    y = 104.76 um: 36 mV at x < 80 um, 185 at 160, 446 at 240, 487 at 280, 375 at 400, 168 at 480, 26 at 520
    y =  19.44 um: 41 mV at x < 80 um, 142 at 160, 306 at 240, 320 at 280, 226 at 400,  86 at 480, 17 at 520
 
-The drop rises from both ends to mid-span, so these rails (the channel
-between the two rows of tiles, and the row below the south tiles) reach the
-grid only beyond the tiles' ends. Every other row stays under 56 mV. The
-grid of ``flow/bullhead_rtu/pdn.tcl`` needs straps or vias in those
-channels; the fix reruns the block from its grid stage and was not made in
-this run.
+The drop rises from both ends to mid-span, so these rails are fed only
+near their ends. The grid database ``5_pdn.odb`` shows why: each is a
+430 um M1/M2 rail along an edge of the tile rows, and carries only 10
+(y = 104.76 um) and 7 (y = 19.44 um) via stacks up to M5, against 42 on the
+rail at y = 114.48 um one row away. The core grid's M5 straps stop at the
+tile grid's halo (2.16 um, ``flow/bullhead_rtu/pdn.tcl``), and these rails
+lie inside it. Every other row stays under 56 mV. The halo was then kept
+off the tiles' north and south edges in ``pdn.tcl``, which gives the two
+rails 42 and 39 via stacks at the grid stage; the block was not routed or
+run again with it. The VDD figure (29.4 mV at
+``clkload548``, x = 219.3 um, y = 122.85 um) was not examined.
 
 Slew
 ----

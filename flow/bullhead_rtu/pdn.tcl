@@ -68,9 +68,14 @@ add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ------------------------------------------------------------------------------
 # Tiles
 # ------------------------------------------------------------------------------
-# The core's M6 straps cross every tile and join its M5 supply pins.
+# The core's M6 straps cross every tile and join its M5 supply pins. The
+# core's M5 straps stop at the halo, so the halo is kept off the tiles'
+# north and south edges: the rails that run along those edges for 430 um
+# had 10 and 7 via stacks up to M5 inside a 2.16 um halo, against 42 on the
+# next rail, and their drop reached 487 mV (run top-signoff-01). With no
+# halo there they have 42 and 39.
 define_pdn_grid -name tile -macro -cells box_tile \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo 0 $macro_halo 0]
 add_pdn_connect -grid tile -layers {M5 M6}
 
 pdngen

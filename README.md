@@ -12,8 +12,9 @@ the sorter and a register ring.
 
 ## Status
 
-The figures below come from commit 5e987f4 and the runs named in
-`runs/runs.csv`. `box_tile` is signed off (SIGNOFF PASS, run
+The figures below come from the flow of commit afe0cdc, checked with the
+scripts of commit 5e987f4, and the runs named in `runs/runs.csv`; the grid
+change of the last commit has not been run through the block yet. `box_tile` is signed off (SIGNOFF PASS, run
 tile-signoff-03); the block is not: it reached a final database, a GDS and
 a whole `signoff run` (run top-signoff-01), which fails on the items listed
 under Open. The RTL is frozen at commit 5e79ba1
@@ -70,9 +71,11 @@ Open (each in `signoff/pending` with its figure):
   routing ran an hour a pass and stopped on DRT-1231 after 1 h 45 min; so
   8 to 18 pins stay over the 320 ps slew limit (electrical).
 - Static IR drop of the block: 4.20% on VDD and 69.56% on VSS against
-  2.25%. The rails in the channel between the two rows of tiles and in the
-  row below the south tiles reach the grid only beyond the tiles' ends; the
-  grid needs straps or vias there, which reruns the block from its grid.
+  2.25%. Two VSS rails along the edges of the tile rows lie inside the tile
+  grid's halo, where the core grid's M5 straps stop, and have 10 and 7 via
+  stacks over 430 um. The grid now keeps that halo off the tiles' north and
+  south edges (42 and 39 stacks at the grid stage), but the block has not
+  been routed and run again with it.
 - Block clock skew across the hierarchy: 140.0 ps at SS and 106.0 ps at TT
   against 100 ps (86.0 ps at FF), insertion 527.3 ps at most against
   595 ps: tiles 2 to 5 arrive 50 to 70 ps after tiles 0 and 1. The command
