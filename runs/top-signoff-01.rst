@@ -135,7 +135,7 @@ SLVT share                 ``make slvt-top``             PASS: 18.0% of cells, 1
 SRAM macros                ``make macro-instances-top``  PASS: 7 synthesized, 7 in the final netlist
 View arcs, SS              ``make compare-views-top``    FAIL: 3 of 3,306 arcs outside 10 ps
 View arcs, TT              ``make compare-views-top``    FAIL: 6 of 3,306 arcs outside 10 ps
-View arcs, FF              ``make compare-views-top``    running when this record was written
+View arcs, FF              ``make compare-views-top``    FAIL: 6 of 3,306 arcs outside 10 ps
 Scan shift                 ``make scan-check-top``       running when this record was written
 =========================  ============================  ======================================================
 
@@ -148,6 +148,6 @@ the top's registers arrive at 387.2 to 475.1 ps, the SRAMs at 388.0 to
 registers. The three arcs of the SS view outside 10 ps are the clock-tree
 latency of core_clk (``clock_tree_max`` fall: view 254.6 ps, routed
 498.0 ps; rise 235.2 and 464.5 ps; ``clock_tree_min`` rise 163.9 and
-334.4 ps); every data arc is within 10 ps. At TT the same four clock-tree
+334.4 ps); every data arc is within 10 ps. At TT and FF all four clock-tree
 latencies are outside, and the clock-to-output of ``result_data[2]`` by
-11.0 ps (fall) and 10.3 ps (rise).
+11.0 and 10.3 ps (TT) and 11.9 and 11.6 ps (FF).

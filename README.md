@@ -14,15 +14,15 @@ the sorter and a register ring.
 
 The figures below come from the flow of commit afe0cdc, checked with the
 scripts of commit 5e987f4, and the runs named in `runs/runs.csv`; the grid
-change of the last commit has not been run through the block yet. `box_tile` is signed off (SIGNOFF PASS, run
-tile-signoff-03); the block is not: it reached a final database, a GDS and
-a whole `signoff run` (run top-signoff-01), which fails on the items listed
-under Open. The RTL is frozen at commit 5e79ba1
-(`doc/specification.rst`, section 11): from there on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. Two
-such changes followed, both to the fill port's beat registers, with runs
-top-route-01 and top-route-02 as their reasons (commits f88dabf and
-b4d4ff3).
+change of commit 94be178 has not been run through the block yet. `box_tile`
+is signed off (SIGNOFF PASS, run tile-signoff-03); the block is not: it
+reached a final database, a GDS and a whole `signoff run` (run top-
+signoff-01), which fails on the items listed under Open. The RTL is frozen
+at commit 5e79ba1 (`doc/specification.rst`, section 11): from there on an
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit. Two such changes followed, both to the fill port's beat
+registers, with runs top-route-01 and top-route-02 as their reasons (commits
+f88dabf and b4d4ff3).
 
 Closed:
 - Specification, interface, arithmetic, registers, floorplan, constraints
@@ -85,8 +85,9 @@ Open (each in `signoff/pending` with its figure):
   two write-only SRAMs `u_macro_c`, whose read data the design never uses,
   and then finds them only in the final netlist. `make
   macro-instances-top` stands in and passes (7 of 7 macros).
-- The block's view arcs: 3 of 3,306 at SS outside 10 ps, all of them the
-  clock-tree latency of core_clk.
+- The block's view arcs: 3 of 3,306 at SS and 6 at TT and FF outside
+  10 ps: the clock-tree latency of core_clk, and at TT and FF the
+  clock-to-output of `result_data[2]` by 11 to 12 ps.
 - Cell counts are 40% over the estimate (section 8.4 of the specification),
   and the block is 2.6:1 against about 2:1.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
@@ -155,8 +156,8 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make signoff`      | all of the above and `signoff run` on both levels                |
 | `make cases`        | rewrite `tests/cases/` from the model                            |
 
-`make ci` took 21 minutes from a clean clone of commit 4dce706 on this
-machine (15 cores, beside a routing run), with 9 passed and 0 failed.
+`make ci` took 15.5 minutes from a clean clone of commit dc1f8cf on this
+machine (15 cores, beside a sign-off check), with 9 passed and 0 failed.
 
 `build/` holds every result and can be deleted; `make` rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
