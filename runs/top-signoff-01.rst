@@ -136,7 +136,7 @@ SRAM macros                ``make macro-instances-top``  PASS: 7 synthesized, 7 
 View arcs, SS              ``make compare-views-top``    FAIL: 3 of 3,306 arcs outside 10 ps
 View arcs, TT              ``make compare-views-top``    FAIL: 6 of 3,306 arcs outside 10 ps
 View arcs, FF              ``make compare-views-top``    FAIL: 6 of 3,306 arcs outside 10 ps
-Scan shift                 ``make scan-check-top``       running when this record was written
+Scan shift                 ``scripts/scan_shift_check``  PASS: 9 chains, 0 errors, scan_en protocol ok
 =========================  ============================  ======================================================
 
 The clock figures are the minimum, mean and maximum rising-edge arrival of
@@ -151,3 +151,18 @@ latency of core_clk (``clock_tree_max`` fall: view 254.6 ps, routed
 334.4 ps); every data arc is within 10 ps. At TT and FF all four clock-tree
 latencies are outside, and the clock-to-output of ``result_data[2]`` by
 11.0 and 10.3 ps (TT) and 11.9 and 11.6 ps (FF).
+
+The scan shift simulation was run as ``scripts/scan_shift_check
+build/bullhead_rtu/final.odb build/checks/scan/bullhead_rtu``, the command
+of ``make scan-check-top``, because make would first have rebuilt the block
+from the grid change of commit 94be178. It took 45 min and pushed a pattern
+through the four tile chains (3,312 to 3,320 flops each, through all eight
+tiles), the four chains of the top's own core flops (2,404 and 2,405) and
+the ring-clock chain (314), with a capture at cycle 200::
+
+   chain clock      listed traced buffers inverted  checked  errors  captured  verdict
+   0     core_clk     3312   3312       4       no      209       0       201  ok
+   4     core_clk     2404   2404    1285       no     1117       0       141  ok
+   8     ring_clk      314    314     117       no     3207       0       180  ok
+   scan_en protocol: 1 falls, 1 rises, 0 violations, least lead 2.500 ns to core_clk, 3.000 ns to ring_clk (at least 1.886 ns), ok
+   PASS

@@ -16,11 +16,11 @@ The figures below come from the flow of commit afe0cdc, checked with the
 scripts of commit 5e987f4, and the runs named in `runs/runs.csv`; the grid
 change of commit 94be178 has not been run through the block yet. `box_tile`
 is signed off (SIGNOFF PASS, run tile-signoff-03); the block is not: it
-reached a final database, a GDS and a whole `signoff run` (run top-
-signoff-01), which fails on the items listed under Open. The RTL is frozen
-at commit 5e79ba1 (`doc/specification.rst`, section 11): from there on an
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit. Two such changes followed, both to the fill port's beat
+reached a final database, a GDS and a whole `signoff run` (run
+top-signoff-01), which fails on the items listed under Open. The RTL is
+frozen at commit 5e79ba1 (`doc/specification.rst`, section 11): from there
+on an RTL change needs a reason from a report, a review or a failing test,
+named in its commit. Two such changes followed, both to the fill port's beat
 registers, with runs top-route-01 and top-route-02 as their reasons (commits
 f88dabf and b4d4ff3).
 
@@ -54,8 +54,9 @@ Closed:
   included), bench, coverage, mutants (27 of 30), lvs, routing, grid,
   crossings and power.
 - Own checks of the block that pass (run top-signoff-01): flat timing at
-  TT, clock tree at FF, four-state, pins, SLVT share (18.0%), and the SRAM
-  macros against the synthesized netlist.
+  TT, clock tree at FF, four-state, pins, SLVT share (18.0%), the SRAM
+  macros against the synthesized netlist, and the scan shift simulation
+  through all nine chains of the final netlists.
 - The routed top's parasitics: its database is read back from DEF and has
   no module hierarchy, so OpenROAD's SPEF reader found none of its
   hierarchical names and left 55,791 drivers without wires. The ECO now
