@@ -28,8 +28,9 @@ set clock_block_pin     core_clk
 set clock_branch_buffer BUFx12_ASAP7_75t_SL
 set clock_delay_master  BUFx4_ASAP7_75t_SL
 set clock_branch_step   75
-set clock_tap_reach     300
+set clock_tap_reach     400
 set clock_stage_delay   33
+set clock_register_floor 20
 set clock_early_gate_master ICGx4_ASAP7_75t_SL
 set setup_margin        5
 set hold_margin         15

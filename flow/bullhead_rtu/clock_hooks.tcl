@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_hooks.tcl : clock gate split, tile taps and the SRAM branch
+# clock_hooks.tcl : clock gate split, tile taps, register trim, SRAM branch
 # ==============================================================================
 
 # Sourced by flow/backend/cts.tcl around the tree builder.
@@ -15,12 +15,15 @@
 # ahead of the registers that drive them, for their inputs' hold.
 #
 # After the tree: each tile pin is fed from a tap on the register tree and
-# brought to the registers' mean arrival less the tile's own insertion, and
-# the SRAM gates get a small branch of their own from the clock port, brought
-# to clock_early_lead ps ahead of that mean.
+# brought to the registers' mean arrival less the tile's own insertion, or to
+# the latest tile if the far tiles cannot be brought so early. The tiles'
+# registers then set the mean of the plan's split: register groups of the
+# top that arrive more than clock_register_floor ps ahead of it get delay
+# stages, and the SRAM gates get a small branch of their own from the clock
+# port, brought to clock_early_lead ps ahead of it.
 
-# Mean of the minimum and maximum clock tree path of a block's clock pin, as
-# its Liberty view in LIB_FILES gives them for a rising clock
+# Minimum and maximum clock tree path of a block's clock pin, as its Liberty
+# view in LIB_FILES gives them for a rising clock
 proc block_insertion {master pin} {
   foreach library $::env(LIB_FILES) {
     if {[file rootname [file tail $library]] ne "${master}_ss"} continue
@@ -36,7 +39,7 @@ proc block_insertion {master pin} {
       lappend paths $value
     }
     if {[llength $paths] == 2} {
-      return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+      return $paths
     }
   }
   utl::error FLW 80 "no clock tree paths for $master/$pin in the slow Liberty views"
@@ -257,6 +260,33 @@ proc connect_repeated {label driver from load to} {
   $load connect [[$driver findITerm Y] getNet]
 }
 
+# Connects a load to a driver's output along a path of points, from the
+# driver's point to the load's, with a repeater every clock_branch_step um.
+proc connect_path {label driver points load} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set length [path_length $points]
+  set count [expr {int(ceil(double($length) / ($::clock_branch_step * $dbu))) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set rest [expr {$length * $index / ($count + 1)}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      lassign $from x0 y0
+      lassign $to x1 y1
+      set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$rest <= $piece} break
+      set rest [expr {$rest - $piece}]
+    }
+    if {$x1 != $x0} {
+      set point [list [expr {$x0 + ($x1 < $x0 ? -$rest : $rest)}] $y0]
+    } else {
+      set point [list $x0 [expr {$y0 + ($y1 < $y0 ? -$rest : $rest)}]]
+    }
+    set repeater [new_clock_buffer $::clock_branch_buffer "${label}_rep$index" $point]
+    [$repeater findITerm A] connect [[$driver findITerm Y] getNet]
+    set driver $repeater
+  }
+  $load connect [[$driver findITerm Y] getNet]
+}
+
 # Builds a tree over sinks, each {iterm x y}, and returns its top buffer and
 # that buffer's position.
 proc branch_tree {label sinks} {
@@ -373,17 +403,67 @@ proc tree_buffers {root} {
 # ------------------------------------------------------------------------------
 # Tile taps
 # ------------------------------------------------------------------------------
-# The tiles lie in one row across the block, so a branch of their own from
-# the clock port reaches the far tiles late (360 ps in a trial, against a
-# target near 255 ps). Each tile pin is fed instead from a tap: a buffer set
-# beside the register tree buffer within clock_tap_reach um whose arrival
-# leaves the most room below the target, which loads that buffer with one
-# input only. Repeaters carry the tap to the pin, and delay stages behind
-# the tap bring each tile to its target.
+# The tiles lie in two rows whose clock pins face each other across the
+# channel between them, so a branch of their own from the clock port reaches
+# the far tiles late (360 ps in a trial, against a target near 255 ps). Each
+# tile pin is fed instead from a tap: a buffer set beside a register tree
+# buffer within clock_tap_reach um, which loads that buffer with one input
+# only. Repeaters carry the tap up or down the buffer's column to the
+# channel's centre line, along it, and to the pin; a buffer whose path would
+# cross a tile is passed over, since repeaters cannot stand there (in run
+# top-signoff-01 a tap west of tile 0 ran over tiles 0 and 1, and tiles 2 and
+# 5 arrived 68 and 53 ps after tile 0 once routed). Of the rest, the tap
+# whose estimate leaves the most room below the target is taken, else the
+# earliest. Delay stages behind the early taps then bring every tile to the
+# target, or to the latest tile if that is later.
+
+proc tile_boxes {names} {
+  set boxes {}
+  foreach name $names {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# Whether a path of axis-parallel pieces runs more than 1 um inside a box
+proc path_crosses {points boxes} {
+  set edge [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set x0 [expr {min([lindex $from 0], [lindex $to 0])}]
+    set x1 [expr {max([lindex $from 0], [lindex $to 0])}]
+    set y0 [expr {min([lindex $from 1], [lindex $to 1])}]
+    set y1 [expr {max([lindex $from 1], [lindex $to 1])}]
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x1 > $bx0 + $edge && $x0 < $bx1 - $edge && $y1 > $by0 + $edge && $y0 < $by1 - $edge} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc path_length {points} {
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+# Returns the arrival to which the tiles' pins were brought.
 proc tap_tiles {names target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffers [tree_buffers [[$block findBTerm core_clk] getNet]]
+  set boxes [tile_boxes $names]
+  set ys {}
+  foreach name $names {
+    lappend ys [lindex [sink_entry [[$block findInst $name] findITerm $::clock_block_pin]] 2]
+  }
+  set channel_y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+
   set taps {}
   foreach name $names {
     set sink [[$block findInst $name] findITerm $::clock_block_pin]
@@ -394,8 +474,10 @@ proc tap_tiles {names target} {
       set box [$buffer getBBox]
       set bx [expr {([$box xMin] + [$box xMax]) / 2}]
       set by [expr {([$box yMin] + [$box yMax]) / 2}]
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      set points [list [list $bx $by] [list $bx $channel_y] [list $x $channel_y] [list $x $y]]
+      set distance [path_length $points]
       if {$distance > $::clock_tap_reach * $dbu} continue
+      if {[path_crosses $points $boxes]} continue
       set stages [expr {int(ceil(double($distance) / ($::clock_branch_step * $dbu)))}]
       set estimate [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
                           + (1 + $stages) * $::clock_stage_delay}]
@@ -406,27 +488,32 @@ proc tap_tiles {names target} {
         set best $buffer
         set best_late $late
         set best_key $key
-        set best_point [list $bx $by]
+        set best_points $points
       }
     }
     if {$best eq ""} {
-      utl::error FLW 55 "no clock buffer within $::clock_tap_reach um of $name"
+      utl::error FLW 55 "no clock buffer within $::clock_tap_reach um of $name on a path clear of the tiles"
     }
-    set tap [new_clock_buffer $::clock_branch_buffer "clkbranch_${name}_tap" $best_point]
+    set tap [new_clock_buffer $::clock_branch_buffer "clkbranch_${name}_tap" [lindex $best_points 0]]
     [$tap findITerm A] connect [[$best findITerm Y] getNet]
-    connect_repeated "clkbranch_${name}" $tap $best_point $sink [list $x $y]
+    connect_path "clkbranch_${name}" $tap $best_points $sink
     lappend taps [list $name $tap [$best getName]]
   }
   detailed_placement
   estimate_parasitics -placement
 
-  # One delay stage on every early tap gives each its step.
   set built {}
   foreach entry $taps {
-    lassign $entry name tap
+    lassign $entry name
     set arrival [get_property [get_pins $name/$::clock_block_pin] arrival_max_rise]
     dict set built $name $arrival
-    if {$arrival < $target - $::clock_stage_delay / 2} {
+    set target [expr {max($target, $arrival)}]
+  }
+
+  # One delay stage on every early tap gives each its step.
+  foreach entry $taps {
+    lassign $entry name tap
+    if {[dict get $built $name] < $target - $::clock_stage_delay / 2} {
       add_delay_stage $name 1 $tap
     }
   }
@@ -447,13 +534,146 @@ proc tap_tiles {names target} {
   }
   detailed_placement
   estimate_parasitics -placement
+  # The first stage's step is only an estimate of the later ones.
+  foreach entry $taps {
+    lassign $entry name tap
+    lassign [dict get $built $name] first stages source
+    if {!$stages} continue
+    while {[get_property [get_pins $name/$::clock_block_pin] arrival_max_rise] < $target - $::clock_stage_delay / 2
+           && $stages < 20} {
+      add_delay_stage $name [incr stages] $tap
+      estimate_parasitics -placement
+    }
+    dict set built $name [list $first $stages $source]
+  }
+  set arrivals {}
   foreach entry $taps {
     lassign $entry name
     lassign [dict get $built $name] first stages source
+    set arrival [get_property [get_pins $name/$::clock_block_pin] arrival_max_rise]
+    lappend arrivals $arrival
     utl::info FLW 83 [format "%s/%s tapped from %s: %.1f ps as built, %d delay stages, %.1f ps, target %.1f ps" \
-      $name $::clock_block_pin $source $first $stages \
-      [get_property [get_pins $name/$::clock_block_pin] arrival_max_rise] $target]
+      $name $::clock_block_pin $source $first $stages $arrival $target]
   }
+  return [tcl::mathfunc::max {*}$arrivals]
+}
+
+# ------------------------------------------------------------------------------
+# Register trim
+# ------------------------------------------------------------------------------
+# The far tiles' pins can be brought no earlier than their taps allow, while
+# the register tree leaves some registers well ahead of the rest: in run
+# top-signoff-01 the top's registers spread from 387 to 475 ps at SS and the
+# far tiles' registers reached 527 ps, 140 ps in all against 100 ps. Every
+# group of registers on one leaf driver (a buffer or clock gate that drives
+# registers only) whose earliest register arrives before the floor gets delay
+# stages in front of that driver, as many as the earliest register needs and
+# no more than the latest allows under the ceiling.
+
+proc register_groups {} {
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    if {![on_core_clock $pin]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend groups [[$driver getInst] getName] [list [get_property $pin arrival_max_rise] $iterm]
+  }
+  return $groups
+}
+
+proc add_stage_before {label inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    set iterm [$inst findITerm A]
+  } elseif {[string match ICG* $master]} {
+    set iterm [$inst findITerm CLK]
+  } else {
+    utl::error FLW 87 "[$inst getName] ($master) drives registers' clocks and is neither a buffer nor a clock gate"
+  }
+  set net [$iterm getNet]
+  set box [$inst getBBox]
+  set stage [new_clock_buffer $::clock_delay_master $label [list [$box xMin] [$box yMin]]]
+  $iterm disconnect
+  [$stage findITerm A] connect $net
+  $iterm connect [[$stage findITerm Y] getNet]
+}
+
+# Puts a buffer of the delay master between a driver and some of its loads.
+proc add_stage_after {label inst iterms} {
+  set box [[[lindex $iterms 0] getInst] getBBox]
+  set stage [new_clock_buffer $::clock_delay_master $label [list [$box xMin] [$box yMin]]]
+  set net [[lindex $iterms 0] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect [[$stage findITerm Y] getNet]
+  }
+  [$stage findITerm A] connect $net
+}
+
+# Whether every load of an instance's output is a register's clock pin
+proc drives_registers_only {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set master [[$load getInst] getMaster]
+      if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc trim_registers {floor ceiling} {
+  set block [ord::get_db_block]
+  set trimmed 0
+  set stages 0
+  set skipped 0
+  set index 0
+  dict for {name sinks} [register_groups] {
+    set arrivals [lmap sink $sinks {lindex $sink 0}]
+    set early [tcl::mathfunc::min {*}$arrivals]
+    set late  [tcl::mathfunc::max {*}$arrivals]
+    if {$early >= $floor} continue
+    set count [expr {int(ceil(($floor - $early) / $::clock_stage_delay))}]
+    while {$count > 0 && $late + $count * $::clock_stage_delay > $ceiling} {
+      incr count -1
+    }
+    if {$count == 0} continue
+    incr index
+    set inst [$block findInst $name]
+    if {[drives_registers_only $inst]} {
+      # A leaf driver: the stages go in front of it, which keeps it at its
+      # registers.
+      for {set stage 1} {$stage <= $count} {incr stage} {
+        add_stage_before "clkbranch_trim${index}_$stage" $inst
+      }
+    } else {
+      # A driver of further clock buffers or gates as well: its registers
+      # are moved behind the stages.
+      set iterms [lmap sink $sinks {lindex $sink 1}]
+      for {set stage 1} {$stage <= $count} {incr stage} {
+        add_stage_after "clkbranch_trim${index}_$stage" $inst $iterms
+      }
+      incr skipped
+    }
+    incr trimmed
+    incr stages $count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set left 0
+  foreach arrival [register_arrivals] {
+    if {$arrival < $floor - $::clock_stage_delay / 2} {
+      incr left
+    }
+  }
+  utl::info FLW 88 [format "register trim: %d register groups delayed by %d stages in all, %d of them moved behind the stages from a driver of further clock cells, %d registers still more than half a stage below the floor of %.1f ps, ceiling %.1f ps" \
+    $trimmed $stages $skipped $left $floor $ceiling]
 }
 
 proc sink_entry {iterm} {
@@ -466,22 +686,45 @@ proc sink_entry {iterm} {
   list $iterm $x $y
 }
 
+proc on_core_clock {pin} {
+  expr {"core_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]}
+}
+
+# Arrivals at the top's own registers on core_clk
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    if {![on_core_clock $pin]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
 proc after_clock_tree {} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
 
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
+  set arrivals [register_arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   utl::info FLW 84 [format "flops' mean arrival %.1f ps" $mean]
 
+  # The plan's split (specification, section 6): the tiles' registers, the
+  # top's registers and the SRAMs' lead all count from one mean, that of the
+  # tiles' registers once their pins are tapped.
+  set ceiling [tcl::mathfunc::max {*}$arrivals]
   if {[llength $::block_insts]} {
-    set tile_insertion [block_insertion [lindex $::clock_block_masters 0] $::clock_block_pin]
-    tap_tiles $::block_insts [expr {$mean - $tile_insertion}]
+    lassign [block_insertion [lindex $::clock_block_masters 0] $::clock_block_pin] tile_min tile_max
+    set tile_mean [expr {($tile_min + $tile_max) / 2.0}]
+    set tiles [tap_tiles $::block_insts [expr {$mean - $tile_mean}]]
+    set mean [expr {$tiles + $tile_mean}]
+    set ceiling [expr {max($ceiling, $tiles + $tile_max)}]
   }
+  trim_registers [expr {$mean - $::clock_register_floor}] $ceiling
+  set arrivals [register_arrivals]
+  utl::info FLW 84 [format "flops' mean arrival %.1f ps after the trim, %.1f to %.1f ps, against the tiles' registers' mean of %.1f ps" \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
 
   # Each SRAM clock pin loads its gate with 25 fF, which took an ICGx1 about
   # 200 ps in a trial. The gate is made stronger and stands at the macro's
