@@ -285,7 +285,7 @@ File                         Lines  Digits  Content
 ===========================  =====  ======  ============================================
 
 In ``pairs_RN.hex``, R is the ray set and N the node set (aa, ab, ba, bb), and
-every tile is enabled. The first 1144 lines of ``pairs_aa.hex`` test every edge
+every tile is enabled. The first 1242 lines of ``pairs_aa.hex`` test every edge
 ray against every edge node, ray-major. The other lines are random pairs over
 all slots. A tile vector places ``ray_bus`` at [415:74], ``child_valid`` at
 [73], ``child_box`` at [72:25], ``hit`` at [24] and ``hit_distance`` at
@@ -346,6 +346,10 @@ Slot  Content
 41    zero direction inside node 0 child 0, tmin 1.5 x 2^126, tmax +inf
 42    rdir y 32799 x 2^-15, tmin at the y exit of node 25 (count 31)
 43    z origin -(1 + 4089 x 2^-15), rdir z 1, tmin at the z exit of node 25
+44    origin (100, 0, 100), rdir (inf, 1.5, inf), tmin 4.5 + 2^-13, tmax 1000,
+      y exit 3 x 1.5 on node 26
+45    origin (100, 1, -1.5 x 2^64), rdir (inf, inf, 1.5 x 2^64), tmax +inf, z
+      entry offset 2.25 x 2^128 on node 26
 ====  ===========================================================================
 
 The edge nodes occupy the first slots of node set a as listed below.
@@ -381,13 +385,14 @@ Slot  Content
 24    origin 0, exponents (-126, 3, 3), child 0 only, x offsets 1 to 1
 25    origin 0, exponents (3, 0, -20), child 0 only, x 0 to 255, y 0 to 31,
       z 1 to 255
+26    origin 0, exponents 0, child 4 only, x 0 to 255, y 0 to 3, z 0 to 255
 ====  ===========================================================================
 
 Nodes 1 to 4 keep y and z at origin 0 with exponent 3 and full offsets, and
 rays 1 to 4 place y and z at 100 with zero direction, so only the x axis
 decides these cases.
 
-Rays 36 to 43 give every axis that the table does not name a zero direction
+Rays 36 to 45 give every axis that the table does not name a zero direction
 with the origin inside the box, so the named axis alone decides the result.
 Their results depend on the rounding of tiny results, the sticky bits below
 the rounding position, a NaN on one plane and the NaN test of a tmin in the

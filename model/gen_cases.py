@@ -66,7 +66,7 @@ def box(lower, upper):
 
 
 # ============================================================================
-# Edge-case rays, set a slots 0 to 43
+# Edge-case rays, set a slots 0 to 45
 # ============================================================================
 #
 #  slot  content
@@ -114,6 +114,8 @@ def box(lower, upper):
 #  41    zero direction inside node 0 child 0, tmin 1.5 x 2^126, tmax +inf
 #  42    rdir y 32799 x 2^-15, on node 25 a y exit of 31 x 32799 x 2^-15 rounded up, tmin there
 #  43    z origin -(1 + 4089 x 2^-15), rdir z 1, on node 25 a z exit with fraction 0x1000 plus sticky
+#  44    rdir y 1.5, on node 26 child 4 a y exit of 3 x 1.5, tmin one FP24 step above it (a miss)
+#  45    z origin -1.5 x 2^64, rdir z 1.5 x 2^64, on node 26 child 4 a z entry of 2.25 x 2^128
 
 def unit_reciprocals(direction):
     length = math.sqrt(sum(component * component for component in direction))
@@ -187,11 +189,13 @@ def edge_rays():
             f32(model.ru24(Fraction(31 * 32799, 2 ** 15))), f32(1000)),
         ray([inside, f32(16), f32(-(1 + Fraction(4089, 2 ** 15)))], [inf, inf, one],
             f32(1 + Fraction(0x1001, 2 ** 15)), f32(1000)),
+        ray([inside, 0, inside], [inf, f32(1.5), inf], f32(4.5 + 2 ** -13), f32(1000)),
+        ray([inside, one, f32(-1.5 * 2 ** 64)], [inf, inf, f32(1.5 * 2 ** 64)], f32(0), POSITIVE_INF),
     ]
 
 
 # ============================================================================
-# Edge-case nodes, set a slots 0 to 25
+# Edge-case nodes, set a slots 0 to 26
 # ============================================================================
 #
 #  slot  content
@@ -221,6 +225,7 @@ def edge_rays():
 #  23    node 20 moved to x origin 2^-130 (subnormal), entry 2^-10
 #  24    origin 0, exponents (-126, 3, 3), child 0 only, x offsets 1 to 1, y and z full
 #  25    origin 0, exponents (3, 0, -20), child 0 only, x 0 to 255, y 0 to 31, z 1 to 255
+#  26    origin 0, exponents 0, child 4 only, x 0 to 255, y 0 to 3, z 0 to 255
 
 def edge_nodes():
     zero3 = [0, 0, 0]
@@ -279,6 +284,7 @@ def edge_nodes():
         node([f32(Fraction(1, 2 ** 130)), 0, 0], [10, 0, 0], 0x0F, overflow_boxes),
         node(zero3, [-126, 3, 3], 0x01, [yz_full_x(1, 1)]),
         node(zero3, [3, 0, -20], 0x01, [box((0, 0, 1), (255, 31, 255))]),
+        node(zero3, [0, 0, 0], 0x10, [0, 0, 0, 0, box((0, 0, 0), (255, 3, 255))]),
     ]
 
 
@@ -668,6 +674,19 @@ def pair_lines(generator, rays, nodes, leading_pairs):
     return lines, hit_lanes / (8 * len(pairs))
 
 
+# The core reset run refills node 5 of set b across a reset and needs a ray
+# of set a that hits it, which a random draw does not always give.
+RESET_FILL_NODE = 5
+
+
+def reset_fill_pair(rays, nodes):
+    for ray_slot, ray_word in enumerate(rays):
+        lanes = model.result_lanes(model.request(ray_word, nodes[RESET_FILL_NODE], ray_slot))
+        if any(hit for hit, _, _ in lanes):
+            return ray_slot, RESET_FILL_NODE
+    raise ValueError(f"no ray of set a hits node {RESET_FILL_NODE} of set b")
+
+
 def main():
     generator = random.Random(SEED)
     os.makedirs(CASES_DIRECTORY, exist_ok=True)
@@ -680,9 +699,10 @@ def main():
 
     edge_pairs = [(ray_slot, node_slot) for ray_slot in range(len(edge_rays()))
                   for node_slot in range(len(edge_nodes()))]
+    leading_pairs = {"aa": edge_pairs, "ab": [reset_fill_pair(rays["a"], nodes["b"])]}
     for ray_set in "ab":
         for node_set in "ab":
-            leading = edge_pairs if ray_set + node_set == "aa" else []
+            leading = leading_pairs.get(ray_set + node_set, [])
             lines, hit_fraction = pair_lines(generator, rays[ray_set], nodes[node_set], leading)
             write_hex(f"pairs_{ray_set}{node_set}.hex", 64, lines)
             print(f"pairs_{ray_set}{node_set}.hex  hit lanes {hit_fraction:.1%}")

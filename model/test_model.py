@@ -499,6 +499,42 @@ def check_rounding_edges(tally):
 
 
 # ============================================================================
+# Tile 4 exit and near-bound overflow
+# ============================================================================
+
+# Node 26 holds child 4 alone, so both cases reach tile 4.  Ray 44 puts tmin
+# one FP24 step above the y exit 3 x 1.5, where any exit that comes out high
+# turns the miss into a hit.  Ray 45 gives a z entry offset of 2.25 x 2^128,
+# which the near bound truncates to the FP24 maximum and the far bound takes
+# to +inf.
+def check_tile4_cases(tally):
+    rays = cases.edge_rays()
+    nodes = cases.edge_nodes()
+    child_box = model.node_fields(nodes[26])["child_box"][4]
+
+    bus = model.transform(rays[44], nodes[26])
+    _, exits = model.tile_planes(bus, child_box)
+    tmin_bits = model.field(bus, 294, 24)
+    tally.check(exits[1] == Fraction(9, 2)
+                and tmin_bits == cases.next_up24(model.fp24_encode(exits[1])),
+                f"ray 44 node 26: y exit {exits[1]}, tmin {tmin_bits:06x}")
+    result = model.request(rays[44], nodes[26], 44)
+    tally.check(not any(hit for hit, _, _ in model.result_lanes(result)),
+                f"ray 44 node 26: model lanes {model.result_lanes(result)}")
+    check_pair(tally, rays[44], nodes[26], "ray 44 node 26", 44)
+
+    bus = model.transform(rays[45], nodes[26])
+    z_fields = model.bus_axis_fields(bus, 2)
+    tally.check(z_fields["offset_lo"] == model.FP24_MAX
+                and z_fields["offset_hi"] == model.FP24_POSITIVE_INF,
+                f"ray 45 node 26: z offsets {z_fields['offset_lo']:06x} {z_fields['offset_hi']:06x}")
+    lanes = model.result_lanes(model.request(rays[45], nodes[26], 45))
+    tally.check(lanes[0] == (1, 4, model.FP24_MAX) and not any(hit for hit, _, _ in lanes[1:]),
+                f"ray 45 node 26: model lanes {lanes}")
+    check_pair(tally, rays[45], nodes[26], "ray 45 node 26", 45)
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -514,6 +550,7 @@ def main():
     check_design_review(tally)
     check_scale_overflow(tally)
     check_rounding_edges(tally)
+    check_tile4_cases(tally)
 
     rays = cases.edge_rays()
     nodes = cases.edge_nodes()

@@ -377,8 +377,53 @@ and passes, with 27 of 30 caught where the earlier vectors caught 29. Besides
 the known ``u_transform_input.out_valid`` survivor, two others survive that
 the earlier random draws happened to reach: a carry-save bit in tile 4's
 plane 1 exit (``carry_save_tree.sv:47``) and bit 19 of the transform's
-overflow value (``transform_axis.sv:288``). Both are listed here as open
-weaknesses of the bench and want directed cases of their own.
+overflow value (``transform_axis.sv:288``).
+
+Each of the two then got an edge ray on a new edge node 26, whose only valid
+child is child 4, so both reach tile 4. The model test holds both results.
+The cases are listed below.
+
+=====================================================  =============================================
+Survivor                                               Case that shows it
+=====================================================  =============================================
+tile 4, y exit ``level[449]`` stuck at 1               ray 44, node 26: y exit 3 x 1.5, tmin one FP24
+                                                       step above it (0x409001), a miss
+z ``near_value[19]`` stuck at 0 (overflow branch)      ray 45, node 26: z entry offset 2.25 x 2^128
+                                                       truncates to 0x7F7FFF, the hit distance
+=====================================================  =============================================
+
+The product 3 x 0xC000 of ray 44 gives that carry-save term the inputs
+that show it (bit 17 of the third layer's second row high, of its first and
+third rows low), and the mutant's exit of 12.5 turns the miss into a hit. Ray 45 starts at
+z = -1.5 x 2^64 with a z reciprocal of 1.5 x 2^64, and the significand
+product 2.25 takes the near bound's upper branch past the FP24 range. The
+edge sets grew to 46 rays and 27 nodes, and the bench's edge counts with
+them. Every random vector moved again, and node 5 of set b, which the core
+reset run refills across a reset, was then hit by none of the rays that
+``pairs_ab.hex`` pairs it with, so that run stopped. ``model/gen_cases.py``
+now starts ``pairs_ab.hex`` with a ray of set a that hits it (ray 92).
+
+The block's mutant check was then run on the RTL with the new vectors, with
+three jobs and its output in a folder of its own::
+
+   signoff run signoff/bullhead_rtu.toml --only design,bench,mutants -j 3
+
+   PASS  design       14 of 14 items passed, 34 s
+   PASS  bench        15 of 15 items passed, 197 s
+   PASS  mutants      2 of 2 items passed, 748 s
+         note: survivor 3 (all): rtl/transform_input_register.sv:23:
+               u_transform_input.out_valid stuck at 1
+
+It caught 29 of 30 in the main draw (4 others proved equivalent) and 20 of
+20 in the control draw. The ``floating_point`` run catches the carry-save
+mutant on ray 44 and node 26 (``h4:409001`` seen where every lane should
+miss). The ``core_reset`` run catches the overflow mutant first, on ray 45
+and node 25 (``h0:777fff`` seen for ``h0:7f7fff``), and the
+``floating_point`` run, repeated by hand with that mutant on, fails on 18
+results of ray 45. The model test passes 10,618 cases and
+``tests/tile/run.sh`` its 2,048 tile and 1,024 transform vectors. Coverage
+and the tile's own mutant check (``signoff/box_tile.toml``) were not run
+again on these vectors.
 
 After the threshold ECO of run tile-route-08, ``make checks-tile`` was run
 again. Flat timing passes at every corner: setup +4.2, +30.1 and +45.4 ps

@@ -15,8 +15,8 @@ module bullhead_rtu_tb;
   localparam int NODE_SLOTS  = 512;
   localparam int PAIR_LINES  = 4096;
   localparam int PAIR_FILES  = 4;
-  localparam int EDGE_RAYS   = 44;
-  localparam int EDGE_NODES  = 26;
+  localparam int EDGE_RAYS   = 46;
+  localparam int EDGE_NODES  = 27;
 
   localparam int SET_A       = 0;
   localparam int SET_B       = 1;

@@ -29,7 +29,7 @@ Closed:
   and integration documents in `doc/`, with the design review tables
   (`doc/design_review.rst`), including the five cases of the second review.
 - The bit-exact model and its property test against exact rational
-  arithmetic (`model/test_model.py`: 9830 passed, 0 failed).
+  arithmetic (`model/test_model.py`: 10,618 passed, 0 failed).
 - The whole RTL at full size: eight tiles, seven SRAM macros, every unit of
   the plan, with `NODE_ENTRIES` = 512.
 - The block testbench: eleven runs pass in `signoff run --only bench`,
