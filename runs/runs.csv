@@ -37,3 +37,4 @@ top-route-02,bullhead_rtu,global route,-10.8,-170.0,11.6,0,not run,not run,2026-
 top-route-02,bullhead_rtu,detailed route,-7.8,-30.2,-8.6,0,1,not run,2026-12-20,M2-M7; 60 iterations in 2 h 42 min (11 threads); 1 M2 spacing marker; extracted SS/FF with the routed tile views and escaped flat names (4c14a87); 121 hold endpoints at SRAM inputs at FF; first read without the escapes (+30.2/-32.0) withdrawn
 top-signoff-01,bullhead_rtu,routed ECO,-8.9,-59.4,-5.1,0,1,not run,2026-12-20,escaped flat names (4c14a87); 136 threshold swaps for hold (129 LVT to RVT; afe0cdc); no buffer and no routing; 121 hold endpoints to 1; extracted SS/FF
 top-signoff-01,bullhead_rtu,final and sign-off,-14.8,-119.6,-1.7,0,0,79316.0,2026-12-20,7 setup swaps; signoff run whole (-j 11): setup at 15 endpoints (node_fill_valid ports); hold scan_in[5] at FF; IR 4.20% VDD / 69.56% VSS; slew 8-18 pins; skew across hierarchy 140.0 ps SS
+tile-signoff-04,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-21,tile of tile-route-09 on the bench vectors of bc90930; signoff run whole (-j 3): SIGNOFF PASS 26 passed; 13.654 mW; 3 control survivors as before
