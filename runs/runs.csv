@@ -38,3 +38,5 @@ top-route-02,bullhead_rtu,detailed route,-7.8,-30.2,-8.6,0,1,not run,2026-12-20,
 top-signoff-01,bullhead_rtu,routed ECO,-8.9,-59.4,-5.1,0,1,not run,2026-12-20,escaped flat names (4c14a87); 136 threshold swaps for hold (129 LVT to RVT; afe0cdc); no buffer and no routing; 121 hold endpoints to 1; extracted SS/FF
 top-signoff-01,bullhead_rtu,final and sign-off,-14.8,-119.6,-1.7,0,0,79316.0,2026-12-20,7 setup swaps; signoff run whole (-j 11): setup at 15 endpoints (node_fill_valid ports); hold scan_in[5] at FF; IR 4.20% VDD / 69.56% VSS; slew 8-18 pins; skew across hierarchy 140.0 ps SS
 tile-signoff-04,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-21,tile of tile-route-09 on the bench vectors of bc90930; signoff run whole (-j 3): SIGNOFF PASS 26 passed; 13.654 mW; 3 control survivors as before
+top-route-03,bullhead_rtu,clock tree,3.1,0.0,13.5,not run,not run,not run,2026-12-20,b291d20: tiles tapped through the channel and brought to the latest (274-293 ps); 972 register groups trimmed by 1123 stages to 20 ps below the tiles' mean of 504.3 ps; SRAM 440-467 ps; 10185 hold buffers; early tile views
+top-route-03,bullhead_rtu,global route,-24.0,-840.4,12.3,0,not run,not run,2026-12-20,M2-M7; overflow 0; 947951 um; 695 hold buffers; skew across the hierarchy by the global-routing estimate 105.9 ps (top-route-02: 129.0)

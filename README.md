@@ -13,9 +13,12 @@ the sorter and a register ring.
 ## Status
 
 The figures below come from the flow of commit afe0cdc, checked with the
-scripts of commit 5e987f4, and the runs named in `runs/runs.csv`; the grid
-change of commit 94be178 has not been run through the block yet. `box_tile`
-is signed off (SIGNOFF PASS, run tile-signoff-03); the block is not: it
+scripts of commit 5e987f4, and the runs named in `runs/runs.csv`. The grid
+change of commit 94be178 and the clock tree change of commit b291d20
+(run top-route-03, routing) have not yet been through the block's
+sign-off, nor the views change of commit c924d0b. `box_tile`
+is signed off (SIGNOFF PASS, runs tile-signoff-03 and, on the bench vectors
+of commit bc90930, tile-signoff-04); the block is not: it
 reached a final database, a GDS and a whole `signoff run` (run
 top-signoff-01), which fails on the items listed under Open. The RTL is
 frozen at commit 5e79ba1 (`doc/specification.rst`, section 11): from there
