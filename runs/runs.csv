@@ -40,3 +40,6 @@ top-signoff-01,bullhead_rtu,final and sign-off,-14.8,-119.6,-1.7,0,0,79316.0,202
 tile-signoff-04,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-21,tile of tile-route-09 on the bench vectors of bc90930; signoff run whole (-j 3): SIGNOFF PASS 26 passed; 13.654 mW; 3 control survivors as before
 top-route-03,bullhead_rtu,clock tree,3.1,0.0,13.5,not run,not run,not run,2026-12-20,b291d20: tiles tapped through the channel and brought to the latest (274-293 ps); 972 register groups trimmed by 1123 stages to 20 ps below the tiles' mean of 504.3 ps; SRAM 440-467 ps; 10185 hold buffers; early tile views
 top-route-03,bullhead_rtu,global route,-24.0,-840.4,12.3,0,not run,not run,2026-12-20,M2-M7; overflow 0; 947951 um; 695 hold buffers; skew across the hierarchy by the global-routing estimate 105.9 ps (top-route-02: 129.0)
+top-route-03,bullhead_rtu,detailed route,-22.2,-286.2,-18.8,0,1,not run,2026-12-21,M2-M7; 64 iterations in 2 h 41 min (11 threads); 1 M2 spacing marker (VSS to a clock delay net); extracted SS/FF with the routed tile views; 561 endpoints below the ECO's hold margin; mostly SRAM data inputs
+top-signoff-02,bullhead_rtu,routed ECO,-33.8,-545.5,-9.6,0,1,not run,2026-12-21,730 threshold swaps for hold (LVT to RVT); 33 endpoints still below 0 ps; no buffer and no routing; extracted SS/FF
+top-signoff-02,bullhead_rtu,final and sign-off,-27.0,-695.2,-9.6,0,0,79531.0,2026-12-21,51 setup swaps; signoff run whole (-j 9): SIGNOFF OPEN 24 passed; open rtl ir slack clocks electrical; IR 4.01% VDD / 7.89% VSS; skew across hierarchy 108.6 ps SS (83.0 TT; 67.4 FF); port skew passes; 223.4 mW

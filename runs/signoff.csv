@@ -24,20 +24,20 @@ bullhead_rtu,bench_arbitration_wait_second_cycles,2
 bullhead_rtu,bench_cycles,4441
 bullhead_rtu,bench_latency_cycles,22
 bullhead_rtu,bench_load_burst_tests_per_kcycle,501
-bullhead_rtu,bench_sustained_tests_per_kcycle,905
+bullhead_rtu,bench_sustained_tests_per_kcycle,903
 bullhead_rtu,bench_tests_per_kcycle,1000
-bullhead_rtu,bench_traversal_tests_per_kcycle,634
-bullhead_rtu,cell_area_um2,9960.62
+bullhead_rtu,bench_traversal_tests_per_kcycle,666
+bullhead_rtu,cell_area_um2,10175.4
 bullhead_rtu,core_area_um2,110667
 bullhead_rtu,die_area_um2,113893
 bullhead_rtu,excepted_endpoints,22430
 bullhead_rtu,exceptions,17
-bullhead_rtu,hold_slack_ns,-0.001716
+bullhead_rtu,hold_slack_ns,-0.009618
 bullhead_rtu,max_delays_ns,11.829
 bullhead_rtu,multicycles,3
 bullhead_rtu,period_ns,0.943
-bullhead_rtu,power_mw,221.71
-bullhead_rtu,setup_slack_ns,-0.014762
+bullhead_rtu,power_mw,223.425
+bullhead_rtu,setup_slack_ns,-0.026951
 bullhead_rtu,synth_cells,59921
 bullhead_rtu,timed_endpoints,60903
-bullhead_rtu,wire_length_um,814683
+bullhead_rtu,wire_length_um,817289

@@ -123,3 +123,18 @@ In run top-signoff-01 the routed extraction put the top's registers about
 and the tile pins within 2 ps of it. Read that way, the routed skew would be about
 107 ps, with the SRAM pins earliest and tiles 0 and 7 latest; the routed
 figures below decide.
+
+Detailed Routing
+================
+
+Detailed routing took 2 h 41 min at 11 threads (9,673 s, 29.5 GB) and
+left one M2 spacing marker, between VSS and a clock delay net at
+x = 189.2 um, y = 104.8 um, as run top-route-02 left one of the same kind::
+
+   iteration 0: 18,629 markers (about 45 min)   iteration 1: 1,974   iteration 2: 1,042   from iteration 40 on: 1
+
+Read with the routed SPEF at SS and FF before the ECO, the block gave setup
+-22.2 ps and hold -18.8 ps, with 561 endpoints below the ECO's hold margin
+of 5 ps (run top-route-02: -7.8 ps, -8.6 ps and 121 endpoints). Most of
+them are SRAM data inputs: their registers now arrive later against the
+SRAM clock than in run top-route-02.
