@@ -109,6 +109,13 @@ clock-tree-top                     FAIL    SS: 435.8 to 544.4 ps, skew 108.6 ps;
 flat-timing-top                    FAIL    SS setup -34.9 ps; FF hold -9.6 ps; TT passes
 four-state-top, pin-report-top     PASS    0 of 54 control bits unknown; 0 pin mismatches
 slvt-top, macro-instances-top      PASS    SLVT 18.9% of cells; 7 of 7 SRAM macros
+compare-views-top                  FAIL    SS passes (0 of 3,306 arcs outside 10 ps, the
+                                           clock tree paths included); TT: 4 arcs, the
+                                           clock-to-output of result_data[2] and [24] by
+                                           10.2 to 11.0 ps; FF not finished at the time
+                                           of this record
+scan shift (all nine chains)       PASS    0 errors; 3,721 cycles at 5.0 ns, capture at
+                                           cycle 200
 =================================  ======  ==============================================
 
 Across the hierarchy at SS the sinks arrive as follows, against run

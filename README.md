@@ -60,9 +60,10 @@ Closed:
   mutants, lvs, drc, routing, grid, crossings and power (223.4 mW).
 - Own checks of the block that pass (run top-signoff-02): flat timing at
   TT, clock tree at TT (83.0 ps) and FF (67.4 ps), four-state, pins, SLVT
-  share (18.9%), the SRAM macros against the synthesized netlist, and the
-  view arcs at SS (0 of 3,306 outside 10 ps, now that the views carry the
-  tiles' own clock insertion).
+  share (18.9%), the SRAM macros against the synthesized netlist, the
+  scan shift simulation through all nine chains, and the view arcs at SS
+  (0 of 3,306 outside 10 ps, now that the views carry the tiles' own clock
+  insertion).
 - The routed top's parasitics: its database is read back from DEF and has
   no module hierarchy; the ECO escapes the dividers in its names and stops
   on a driver with loads but no parasitics (`flow/backend/flat_names.tcl`).
@@ -84,6 +85,8 @@ Open (each in `signoff/pending` with its figure):
   reading of the RTL leaves out the two write-only SRAMs `u_macro_c`, whose
   read data the design never uses, and then finds them only in the final
   netlist. `make macro-instances-top` stands in and passes (7 of 7 macros).
+- The block's view arcs at TT: the clock-to-output of `result_data[2]` and
+  `result_data[24]` is 10.2 to 11.0 ps longer routed than in the view.
 - Cell counts are 40% over the estimate (section 8.4 of the specification),
   and the block is 2.6:1 against about 2:1.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
@@ -156,8 +159,9 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make signoff`      | all of the above and `signoff run` on both levels                |
 | `make cases`        | rewrite `tests/cases/` from the model                            |
 
-`make ci` took 15.5 minutes from a clean clone of commit dc1f8cf on this
-machine (15 cores, beside a sign-off check), with 9 passed and 0 failed.
+`make ci` took 15.2 minutes from a clean clone of commit 2b228f4 on this
+machine (15 cores, beside the block's view comparison), with 9 passed and
+0 failed.
 
 `build/` holds every result and can be deleted; `make` rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
