@@ -112,8 +112,8 @@ slvt-top, macro-instances-top      PASS    SLVT 18.9% of cells; 7 of 7 SRAM macr
 compare-views-top                  FAIL    SS passes (0 of 3,306 arcs outside 10 ps, the
                                            clock tree paths included); TT: 4 arcs, the
                                            clock-to-output of result_data[2] and [24] by
-                                           10.2 to 11.0 ps; FF not finished at the time
-                                           of this record
+                                           10.2 to 11.0 ps; FF: the same 4 arcs by 11.5 to
+                                           11.9 ps
 scan shift (all nine chains)       PASS    0 errors; 3,721 cycles at 5.0 ns, capture at
                                            cycle 200
 =================================  ======  ==============================================

@@ -85,8 +85,9 @@ Open (each in `signoff/pending` with its figure):
   reading of the RTL leaves out the two write-only SRAMs `u_macro_c`, whose
   read data the design never uses, and then finds them only in the final
   netlist. `make macro-instances-top` stands in and passes (7 of 7 macros).
-- The block's view arcs at TT: the clock-to-output of `result_data[2]` and
-  `result_data[24]` is 10.2 to 11.0 ps longer routed than in the view.
+- The block's view arcs at TT and FF: the clock-to-output of
+  `result_data[2]` and `result_data[24]` is 10.2 to 11.9 ps longer routed
+  than in the view.
 - Cell counts are 40% over the estimate (section 8.4 of the specification),
   and the block is 2.6:1 against about 2:1.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
