@@ -7,6 +7,11 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS      ?= 8
+# Each level's stages may run at a count of their own, so that the tile's
+# routing and the top's run side by side without oversubscribing the cores
+# (make -j). A stage repeats exactly only at the same count.
+TILE_THREADS ?= $(THREADS)
+TOP_THREADS  ?= $(THREADS)
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 BUILD         = build
@@ -15,6 +20,9 @@ TOP           = $(BUILD)/bullhead_rtu
 
 .PHONY: synth-tile place-tile abstract-tile check-tile image-tile
 .PHONY: synth-top place-top check-top image-top pin-order FORCE
+
+$(TILE)/%: override THREADS := $(TILE_THREADS)
+$(TOP)/%:  override THREADS := $(TOP_THREADS)
 
 synth-tile:    $(TILE)/1_synth.odb
 place-tile:    $(TILE)/9_detail_place.odb $(TILE)/reports/summary.txt

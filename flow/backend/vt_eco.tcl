@@ -122,6 +122,10 @@ foreach endpoint $endpoints {
 }
 utl::info FLW 65 "$swaps threshold swaps"
 
+# A swap and its revert leave the timer's worst slack stale (-1,557 ps
+# against -18.3 ps on the worst path of the block), so the parasitics are
+# read again for the closing figures.
+read_spef_corners $::env(INPUT_SPEF)
 report_design_area
 report_stage 15_vt_eco
 save_stage
