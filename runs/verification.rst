@@ -429,3 +429,89 @@ After the threshold ECO of run tile-route-08, ``make checks-tile`` was run
 again. Flat timing passes at every corner: setup +4.2, +30.1 and +45.4 ps
 and hold +9.2, +11.2 and +8.6 ps at SS, TT and FF. The clock tree,
 four-state, pin and SLVT checks give the figures above.
+
+Control-draw survivors of run tile-signoff-04
+---------------------------------------------
+
+Run tile-signoff-04 left the same three survivors in the tile's control
+draw. Each was traced from the tile through the top, and none of them can
+change a port of the block in functional mode, in which ``scan_en`` is 0
+(Specification, section 5.3). No block test is therefore added for them.
+
+The tiles take ``tile_reset_n``, which is loaded from the synchronized reset
+at the same edge as the region copies. A tile is in reset at edges A + 2 to
+D + 1 (Interface, section 8.1), together with the transform, the child and
+slot delay lines and the sorter stages, and a synchronized reset of a single
+cycle gives a single reset edge. The tile's control clock gate is enabled by
+the reset, so its valid registers take each reset edge, also while the tile
+is held. The ray valid of tile 0 comes from the transform's last valid
+register, which is cleared at edge A + 2, so it can be high at a reset edge
+only at the first.
+
+The top uses ``hit_valid`` only in ``hit_valid & hit`` at the tile's sorter
+stage, which is also the only reader of ``hit_distance``. A sorter stage
+loads its list only at an edge at which its own valid, from the slot delay
+line, is high and its row is not held. That valid and the tile's
+``hit_valid`` are both the read valid delayed by 10 + k registers for tile
+k, held by copies of the first-level hold taken at the same edge and
+cleared at the same edge, so they are equal in each cycle. Whenever the sorter reads a tile, the tile has
+just loaded ``hit`` from a ray slot and ``hit_valid`` is 1.
+
+The three mutants and the reason that each stays inside the block are
+listed below.
+
+======  ==================================  ===========  ==========================================================
+Mutant  Change in ``box_tile.sv``           Block ports  Reason
+======  ==================================  ===========  ==========================================================
+99      ``stage_valid`` not reset           not seen     Valid bits survive a tile reset of 11 edges or fewer,
+        (line 65)                                        since tile 7's ``stage_valid[3]`` is 11 registers from
+                                                         the transform. They clock hop registers and load ``hit``
+                                                         with 0 (``stage_active`` is still reset) in slots in
+                                                         which the sorter's valid is 0. The multiply-adds and the
+                                                         limit delay read a hop register at the first unheld edge
+                                                         after it loads, so a later load reaches no result.
+106     ``hit`` not reset (line 246)        not seen     At the first reset edge ``hit`` takes the last stage's
+                                                         result and at the second it takes 0. After a reset of one
+                                                         edge it can stay 1, but the sorter reads it only after
+                                                         the tile's next ray slot has loaded it again.
+109     ``hit_valid`` loads 1 out of        not seen     The sorter reads ``hit_valid`` only at edges at which the
+        reset (line 65)                                  unmutated ``hit_valid`` is 1 as well.
+======  ==================================  ===========  ==========================================================
+
+The argument was checked in simulation on a copy of the RTL in which each
+mutation can be chosen at run time. The block testbench ran its
+``core_reset``, ``backpressure`` and ``random`` (seed 1) tests and an added
+run of 48 core resets of 1 to 11 pin cycles in mid-traffic, with
+``result_ready`` low in 10 to 39% of cycles around two resets in three. In
+that run the tiles saw 49 resets, the start-up reset included, 13 of them one
+edge long and 16 taken at an edge at which the tiles were held. The block's
+outputs and the tiles' ``ray_out_valid``, ``hit_valid`` and ``hit`` were
+written at each falling edge of core_clk. All runs passed with each mutant,
+and the block's outputs matched those of the unmutated design in all 13,678
+cycles of the four runs. In the unmutated design, each sorter stage's valid
+equalled its tile's ``hit_valid`` in each of those cycles after the start-up
+reset. The added run was not kept in the testbench, since no block test can
+catch these mutants.
+
+The tile's own check, ``tests/tile/run.sh``, already shows all three at the
+tile's ports. Its ``tile_check`` takes one reset of a single edge in
+mid-traffic while the tile is held, and then requires ``ray_out_valid``,
+``hit_valid`` and ``hit`` at 0 and no result without a ray. Built on the
+same copy of the RTL, it passed all 2,048 vectors at seeds 1, 2 and 3
+without a mutation. The cycles in which the mutants changed a tile output in
+the block runs, and the failures of the tile check, are listed below.
+
+======  ===============================  ===================================
+Mutant  Tile outputs changed (cycles),   Tile check failures,
+        ``core_reset`` and reset run     seeds 1, 2 and 3
+======  ===============================  ===================================
+99      40 and 546                       718, 653 and 783
+106     21 and 112                       1, 1 and 0
+109     1,320 and 3,801                  1,506, 1,484 and 1,483
+======  ===============================  ===================================
+
+Mutant 106 shows only when a hit is in the last stage at the reset edge,
+which seed 3 misses. After a reset of two or more edges ``hit`` is 0 again,
+so a tile test must read it after the first reset edge. The tile's sign-off
+judges its mutants on the block testbench alone (``designs/box_tile.json``),
+so the three remain survivors of its control draw.
