@@ -141,4 +141,102 @@ buffer (a trial of that last change at the clock tree stage gave the top's
 registers 464.3 to 515.3 ps, but its repair then ended at -40.9 ps of setup
 on tile 7's sorter stage, so it was not kept).
 
+Causes Read After the Run
+=========================
+
+The run's IR voltage files, the tree stage's log and a timing session on
+the final database (SS, routed SPEF of both levels) were read again after
+the run. Nothing was changed or run again on the strength of them yet.
+
+Static drop at the SRAMs
+------------------------
+
+The IR run reports each macro's supply terminal at the macro's centre. The
+drop there, read from ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, is given below
+against the top's share of 2.25% (15.75 mV):
+
+==================================  ============  ===========  ===========
+Macro                               Centre (um)   VDD (mV)     VSS (mV)
+==================================  ============  ===========  ===========
+``g_bank[0].u_macro_a``             18.8, 52.7    13.4         55.2
+``g_bank[1].u_macro_a``             18.8, 141.0   14.2         46.5
+``g_bank[0].u_macro_b``             62.0, 52.7    15.3         20.2
+``g_bank[1].u_macro_b``             62.0, 141.0   15.4         20.9
+``g_bank[0].u_macro_c``             97.0, 52.7    24.5         12.0
+``g_bank[1].u_macro_c``             97.0, 141.0   22.1         13.4
+``u_ray_store``                     132.0, 52.7   13.3         13.4
+==================================  ============  ===========  ===========
+
+The bump model places VDD's first column of bumps at x = 25 um, over the
+west macros, and VSS's first at x = 50 um. The west macros' VSS current
+(about 13 mA each) therefore crosses 35 um of M8 to the nearest VSS bump,
+and their VSS drop is three to four times their VDD drop. Macros next to a
+bump of the rail still drop 12 to 25 mV, so the macro grid itself (M5
+straps of 0.12 um at a 5.4 um pitch, two M7 straps a rail over each
+macro) is at or over the share before any lateral path. A fix needs a
+stronger macro stack and wider M8 towards the bump columns, not only the
+one corner.
+
+The worst VDD point lies in the rows just east of ``g_bank[1].u_macro_c``
+(x = 107.6 to 111.4 um, y = 108.3 um), among the read register's flops and
+clock buffers, where the rails start at the macro's halo.
+
+Tile clock pins
+---------------
+
+All tiles share one view, so the difference between two tiles' earliest
+register is the difference between their clock pins. Against the
+placement estimate of the tree stage, measured from tile 5:
+
+======  ===================  ==================  =====================
+Tile    Tap                  Estimate (ps)       Routed (ps)
+======  ===================  ==================  =====================
+0       ``delaybuf_114``     +15.5               +21.9
+1       ``delaybuf_113``     -2.7                +0.6
+2       ``wire162``          +1.5                +25.2
+3       ``wire162``          +11.8               +38.8
+4       ``wire162``          +10.3               +9.8
+5       ``wire162``          0.0                 0.0
+6       ``delaybuf_113``     -3.5                +6.2
+7       ``delaybuf_114``     +14.8               +21.3
+======  ===================  ==================  =====================
+
+The estimate errs by 24 to 27 ps on tiles 2 and 3 only, the two south-row
+tiles at the east end; the other six stay within 10 ps. Every tap runs up
+to the channel and east along it through BUFx12 repeaters about 70 um
+apart. Both rows' clock pins sit at the middle of the tile's channel edge,
+so the last hop is 50 to 74 um long in either row, and the chains of tiles
+3 and 4 are built alike from the same point. Timed at SS on the final
+database, each stage of tile 3's chain is 0.7 to 6.8 ps slower than the
+same stage of tile 4's, more so towards the east, and the last hop reaches
+tile 3's pin with a slew of 58.7 ps against 37.5 ps: 255.3 ps at the pin
+against 233.2 ps. The routed wires of the south chains carry more
+resistance than the estimate expects. Their layers were not read. With the tiles'
+pins equal to tile 5's, the sinks would span 435.8 to 506.6 ps (70.8 ps).
+
+Fill port setup
+---------------
+
+The worst setup path of the flat timing at SS runs from ``node_fill_valid``
+to ``u_node_fill_port/upper_beat[75]``. The port's budget of 515 ps is
+referred to the registers' mean clock arrival (474.1 ps on the launch
+side), while the capture register's clock arrives at 388.2 ps with the
+early derate. Of the 306.6 ps inside the block, 96.3 ps is one wire from a
+BUFx12f that drives 84 enable gates::
+
+   84   65.6   47.3   24.2 1143.3 ^ u_node_fill_port/place10954/Y (BUFx12f_ASAP7_75t_SL)
+               288.7   96.3 1239.6 ^ u_node_fill_port/_4872_/B (AND3x1_ASAP7_75t_SL)
+                             -34.9   slack (VIOLATED)
+
+The fill port's 320 ``upper_beat`` registers arrive at 456.2 ps on average
+in the clock tree report, close to all registers' mean of 457.0 ps, so the
+path is short of a buffer tree for its fanout rather than of clock.
+
+SRAM inputs
+-----------
+
+At SS the least setup slack into an SRAM is +69.5 ps (``addr_in[2]`` of
+``g_bank[1].u_macro_a``), and from an SRAM output +310.5 ps, so a larger
+SRAM lead, which the hold misses at FF call for, costs no setup there.
+
 The layout picture of the final database is ``runs/images/bullhead_rtu_routed.png``.
