@@ -43,3 +43,5 @@ top-route-03,bullhead_rtu,global route,-24.0,-840.4,12.3,0,not run,not run,2026-
 top-route-03,bullhead_rtu,detailed route,-22.2,-286.2,-18.8,0,1,not run,2026-12-21,M2-M7; 64 iterations in 2 h 41 min (11 threads); 1 M2 spacing marker (VSS to a clock delay net); extracted SS/FF with the routed tile views; 561 endpoints below the ECO's hold margin; mostly SRAM data inputs
 top-signoff-02,bullhead_rtu,routed ECO,-33.8,-545.5,-9.6,0,1,not run,2026-12-21,730 threshold swaps for hold (LVT to RVT); 33 endpoints still below 0 ps; no buffer and no routing; extracted SS/FF
 top-signoff-02,bullhead_rtu,final and sign-off,-27.0,-695.2,-9.6,0,0,79531.0,2026-12-21,51 setup swaps; signoff run whole (-j 9): SIGNOFF OPEN 24 passed; open rtl ir slack clocks electrical; IR 4.01% VDD / 7.89% VSS; skew across hierarchy 108.6 ps SS (83.0 TT; 67.4 FF); port skew passes; 223.4 mW
+make-signoff-01,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-21,make -k -j4 signoff TILE_THREADS=5 TOP_THREADS=10 from a clean clone of e147da4 (build files of a58b47b); byte for byte the tile of tile-route-09; SIGNOFF PASS 27 passed; own checks and view arcs pass
+make-signoff-01,bullhead_rtu,sign-off,-27.0,-695.2,-9.6,0,0,79531.0,2026-12-21,same clone; byte for byte the block of top-signoff-02; detailed route 10201 s at 10 threads; SIGNOFF OPEN 25 passed; open rtl ir slack clocks electrical; checks-top and compare-views-top fail

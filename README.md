@@ -17,10 +17,12 @@ the sorter and a register ring.
 The block's figures below come from the flow of commit b291d20 (runs
 top-route-03 and top-signoff-02), run on the bench vectors of commit bc90930
 and with the views script of commit c924d0b; the tile's from the runs named
-in `runs/runs.csv`. `box_tile` is signed off (SIGNOFF PASS, run
-tile-signoff-04 on the present bench vectors). The block is not: its whole
-`signoff run` (run top-signoff-02) ends SIGNOFF OPEN with 24 checks passed
-and five open under their rows in `signoff/pending`. The RTL is frozen at
+in `runs/runs.csv`. `make signoff` was then run once from a clean clone of
+the build files of commit a58b47b (run make-signoff-01) and rebuilt both levels byte for byte
+the same, with the same verdicts. `box_tile` is signed off (SIGNOFF PASS,
+runs tile-signoff-04 and make-signoff-01). The block is not: its whole
+`signoff run` ends SIGNOFF OPEN with 25 checks passed and five open under
+their rows in `signoff/pending`. The RTL is frozen at
 commit 5e79ba1 (`doc/specification.rst`, section 11): from there on an RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit. Two such changes followed, both to the fill port's beat
@@ -55,7 +57,8 @@ Closed:
   channel, early register groups delayed to the tiles' mean, an SRAM
   branch), routed on M2 to M7 (run top-route-03), repaired and streamed to
   GDS with the routed tile placed as its hardened view (run
-  top-signoff-02). In its whole `signoff run`, 24 checks pass, among them
+  top-signoff-02). In its whole `signoff run`, 25 checks pass (run
+  make-signoff-01; 24 in run top-signoff-02, before its record), among them
   equiv, gatesim (the back-pressure run included), bench, coverage,
   mutants, lvs, drc, routing, grid, crossings and power (223.4 mW).
 - Own checks of the block that pass (run top-signoff-02): flat timing at
@@ -64,6 +67,14 @@ Closed:
   scan shift simulation through all nine chains, and the view arcs at SS
   (0 of 3,306 outside 10 ps, now that the views carry the tiles' own clock
   insertion).
+- `make signoff` from a clean checkout (run make-signoff-01, the build
+  files of commit a58b47b): both levels rebuilt to GDS and views in 4 h 2 min under
+  `make -j4` with the tile at 5 threads and the top at 10, byte for byte
+  the databases of runs tile-route-09 and top-signoff-02, and every step
+  run, in 5 h 19 min in all.
+- The tile's three surviving mutants of the control draw were traced
+  through the top and shown in simulation to change no port of the block;
+  the tile's own check catches them (`runs/verification.rst`).
 - The routed top's parasitics: its database is read back from DEF and has
   no module hierarchy; the ECO escapes the dividers in its names and stops
   on a driver with loads but no parasitics (`flow/backend/flat_names.tcl`).
@@ -74,28 +85,44 @@ Open (each in `signoff/pending` with its figure):
   data inputs and -0.7 ps at TT at one scan input. The routed ECO repairs
   hold by threshold swaps only (`flow/bullhead_rtu/eco_repair.tcl`), since
   the buffer ECO's routing ran an hour a pass and stopped on DRT-1231; so 8
-  pins at SS stay over the 320 ps slew limit (electrical).
+  pins at SS stay over the 320 ps slew limit (electrical). The fill port's
+  path loses 96 ps on one wire to 84 enable gates, and the SRAM inputs
+  miss hold while their setup has 69.5 ps to spare, so a larger SRAM lead
+  costs nothing there (`runs/top-signoff-02.rst`).
 - Static IR drop of the block: 4.01% on VDD and 7.89% on VSS against
   2.25%, both worst in the SRAM column (69.56% on VSS before the grid
-  change of commit 94be178).
+  change of commit 94be178). The west SRAMs' VSS current crosses 35 um of
+  M8 to the first VSS bump column, and macros beside a bump of their rail
+  still drop 12 to 25 mV, so the macro grid needs strengthening too.
 - Block clock: skew across the hierarchy 108.6 ps at SS against 100 ps
   (140.0 ps before the tree of commit b291d20), the SRAM pins earliest and
-  tile 3 latest; clock slew 92.0 ps against 60 ps at TT at 21 pins.
+  tile 3 latest; clock slew 92.0 ps against 60 ps at TT at 21 pins. The
+  tiles' pins spread 39 ps routed against 19 ps at the tree's estimate,
+  most of it on the tap chains of tiles 2 and 3; with the pins equal, the
+  sinks would span 70.8 ps.
 - `rtl` (a `tool:` row, tried again with signoff 1.6d): the command's
   reading of the RTL leaves out the two write-only SRAMs `u_macro_c`, whose
   read data the design never uses, and then finds them only in the final
   netlist. `make macro-instances-top` stands in and passes (7 of 7 macros).
 - The block's view arcs at TT and FF: the clock-to-output of
   `result_data[2]` and `result_data[24]` is 10.2 to 11.9 ps longer routed
-  than in the view.
+  than in the view. Their BUFx2 output buffers stand 125 to 137 um from
+  the ports.
 - Cell counts are 40% over the estimate (section 8.4 of the specification),
   and the block is 2.6:1 against about 2:1.
-- `make signoff`, which rebuilds both levels from a clean checkout and runs
-  the sign-off command and the checks, is written but has not been run.
-- Weaknesses: the threshold ECO's own closing report reads about -1.55 ns
-  of setup, which no later session repeats; the compare of view arcs
-  checks the clock tree paths against the same command that now writes
-  them.
+- `make signoff` ends with exit status 1, because the block's own checks
+  above fail (run make-signoff-01).
+- The tile's sign-off scores its mutants with the block testbench alone,
+  in which its three control-draw survivors cannot show.
+- Weakness: the compare of view arcs checks the clock tree paths against
+  the same command that now writes them.
+- The threshold ECO's closing report read about -1.55 ns of setup in runs
+  top-signoff-01 and -02. The timer's worst slack was stale after the
+  swaps and their reverts: on the 15_eco database of run top-signoff-02 the
+  same session read -1,556.9 ps from it and -18.3 ps on the worst path, and
+  -18.3 ps once the parasitics were read again. `flow/backend/vt_eco.tcl`
+  now reads them again before its closing figures (commit a58b47b), and
+  run make-signoff-01 closed at -18.3 ps.
 
 ## Targets and results
 
@@ -157,12 +184,12 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make checks-tile`, `make checks-top` | own checks: flat timing, clock tree, four-state, pins, SLVT, utilization (tile), SRAM macros (block) |
 | `make compare-views-tile`, `make compare-views-top` | every Liberty port arc against the routed timing |
 | `make scan-check-tile`, `make scan-check-top` | scan shift simulation through every chain |
-| `make signoff`      | all of the above and `signoff run` on both levels                |
+| `make signoff`      | all of the above and `signoff run` on both levels; each step writes its status to `build/signoff/steps/`, and under `make -j` with `TILE_THREADS` and `TOP_THREADS` the tile's steps run beside the top's routing |
 | `make cases`        | rewrite `tests/cases/` from the model                            |
 
-`make ci` took 15.2 minutes from a clean clone of commit 2b228f4 on this
-machine (15 cores, beside the block's view comparison), with 9 passed and
-0 failed.
+`make ci` took 14.0 minutes from a clean clone with the build files and
+tests of commit a58b47b on a machine of 15 cores (beside the last step of
+run make-signoff-01), with 9 passed and 0 failed.
 
 `build/` holds every result and can be deleted; `make` rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
