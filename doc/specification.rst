@@ -354,6 +354,9 @@ around the tree builder:
   SRAM gates, ``ICGx4_ASAP7_75t_SL`` at each macro's clock pin because the pin
   loads its gate with 25 fF, get a small tree of their own from a buffer at
   the clock port, with delay stages to 40 ps ahead of the registers' mean.
+  Each macro clock pin that then arrives more than half a delay stage before
+  the latest macro gets delay stages of its own in front of its gate, so
+  that the earliest macro does not widen the block's spread.
 
 ==================================================  ==========  =======  ========
 Item                                                Planned     Limit    Margin

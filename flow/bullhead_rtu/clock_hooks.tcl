@@ -745,4 +745,42 @@ proc after_clock_tree {} {
     lappend measured $sram_name/$::clock_early_pin
   }
   build_branch sram $sinks $measured [expr {$mean - $::clock_early_lead}]
+  trim_sram_pins $measured
+}
+
+# ------------------------------------------------------------------------------
+# SRAM pin trim
+# ------------------------------------------------------------------------------
+# The SRAM branch brings the macros' mean arrival to its target, while the
+# macros themselves spread by the lengths of their branches: 439.8 to
+# 467.4 ps at the tree stage of runs top-signoff-02 and top-route-04, where
+# the earliest macro set the block's spread across the hierarchy (108.6 ps
+# against 100 ps once routed, run top-signoff-02). Each macro clock pin that
+# arrives more than half a delay stage before the latest gets delay stages
+# in front of its gate, as many as bring it nearest to the latest. Setup
+# into the macros had 69.5 ps to spare at SS in run top-signoff-02, and
+# their inputs' hold is repaired after the tree.
+proc trim_sram_pins {pins} {
+  set block [ord::get_db_block]
+  set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set stages 0
+  set index 0
+  foreach pin $pins arrival $arrivals {
+    incr index
+    set count [expr {int(round(($latest - $arrival) / $::clock_stage_delay))}]
+    if {$count <= 0} continue
+    set gate [[[$block findInst [file dirname $pin]] findITerm $::clock_early_pin] getNet]
+    set gate [[$gate getFirstOutput] getInst]
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      add_stage_before "clkbranch_sram_trim${index}_$stage" $gate
+    }
+    incr stages $count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set after [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+  utl::info FLW 89 [format "SRAM pin trim: %d delay stages; macro clock pins %.1f to %.1f ps, before %.1f to %.1f ps" \
+    $stages [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
+    [tcl::mathfunc::min {*}$arrivals] $latest]
 }
