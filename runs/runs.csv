@@ -45,3 +45,5 @@ top-signoff-02,bullhead_rtu,routed ECO,-33.8,-545.5,-9.6,0,1,not run,2026-12-21,
 top-signoff-02,bullhead_rtu,final and sign-off,-27.0,-695.2,-9.6,0,0,79531.0,2026-12-21,51 setup swaps; signoff run whole (-j 9): SIGNOFF OPEN 24 passed; open rtl ir slack clocks electrical; IR 4.01% VDD / 7.89% VSS; skew across hierarchy 108.6 ps SS (83.0 TT; 67.4 FF); port skew passes; 223.4 mW
 make-signoff-01,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-21,make -k -j4 signoff TILE_THREADS=5 TOP_THREADS=10 from a clean clone of e147da4 (build files of a58b47b); byte for byte the tile of tile-route-09; SIGNOFF PASS 27 passed; own checks and view arcs pass
 make-signoff-01,bullhead_rtu,sign-off,-27.0,-695.2,-9.6,0,0,79531.0,2026-12-21,same clone; byte for byte the block of top-signoff-02; detailed route 10201 s at 10 threads; SIGNOFF OPEN 25 passed; open rtl ir slack clocks electrical; checks-top and compare-views-top fail
+top-route-04,bullhead_rtu,global route,-24.0,-840.4,12.3,0,not run,79531.0,2026-12-21,baseline rebuilt from 5ea910d on a new machine: tree and global route equal top-route-03; guides give tile pins 272.6-303.9 ps and SRAM pins 453.3-480.1 ps at SS; chain sizing on the guides tried and dropped
+top-route-04,bullhead_rtu,route repair,-3.4,-3.4,15.0,0,not run,79564.0,2026-12-21,3780205: SRAM pin trim (1 stage; SRAM pins 459.4-467.7 ps at the tree and 478.0-483.8 ps on the guides) and a second repair on the legalized global routes (baseline -24.0 to +5.4 ps); tree and global route at 4 threads; global route -3.4 ps before the repair stage
