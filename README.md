@@ -19,7 +19,15 @@ top-route-03 and top-signoff-02), run on the bench vectors of commit bc90930
 and with the views script of commit c924d0b; the tile's from the runs named
 in `runs/runs.csv`. `make signoff` was then run once from a clean clone of
 the build files of commit a58b47b (run make-signoff-01) and rebuilt both levels byte for byte
-the same, with the same verdicts. `box_tile` is signed off (SIGNOFF PASS,
+the same, with the same verdicts. On a new machine both levels were built
+again from commit 5ea910d (run top-route-04): the tile's stages gave the
+same figures, and its whole `signoff run` passed again (27 passed, 1,842 s
+at 5 threads). Commit 3780205 then changed the block's flow (an SRAM clock
+pin trim and a second timing repair on the global routes), judged at global
+route in run top-route-04 (setup -3.4 ps against -24.0 ps; the earliest
+SRAM pin 24.7 ps later on the router's guides); the block's open figures
+below are those of the routed flow of commit b291d20 until the routed run
+of the change is recorded. `box_tile` is signed off (SIGNOFF PASS,
 runs tile-signoff-04 and make-signoff-01). The block is not: its whole
 `signoff run` ends SIGNOFF OPEN with 25 checks passed and five open under
 their rows in `signoff/pending`. The RTL is frozen at
