@@ -48,3 +48,5 @@ make-signoff-01,bullhead_rtu,sign-off,-27.0,-695.2,-9.6,0,0,79531.0,2026-12-21,s
 top-route-04,bullhead_rtu,global route,-24.0,-840.4,12.3,0,not run,79531.0,2026-12-21,baseline rebuilt from 5ea910d on a new machine: tree and global route equal top-route-03; guides give tile pins 272.6-303.9 ps and SRAM pins 453.3-480.1 ps at SS; chain sizing on the guides tried and dropped
 top-route-04,bullhead_rtu,route repair,-3.4,-3.4,15.0,0,not run,79564.0,2026-12-21,3780205: SRAM pin trim (1 stage; SRAM pins 459.4-467.7 ps at the tree and 478.0-483.8 ps on the guides) and a second repair on the legalized global routes (baseline -24.0 to +5.4 ps); tree and global route at 4 threads; global route -3.4 ps before the repair stage
 top-signoff-03,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-21,tile rebuilt from 5ea910d on a new machine (make -k -j4 at 5 threads); stage figures equal tile-route-09; signoff run whole (-j 5; 1842 s): SIGNOFF PASS 27 passed; 13.65 mW; IR 0.32%; checks-tile pass (skew 51.5 ps SS)
+top-signoff-03,bullhead_rtu,routed ECO and final,-17.0,-403.6,-15.4,0,1,79564.0,2026-12-21,3780205 routed from top-route-04 (12907 s at 10 threads; 1 M2 marker); 276 hold swaps (5 endpoints below 0 ps); threshold ECO -0.1 ps with two corners; final stage -25.5 ps with SS alone (port budgets from a later mean)
+top-signoff-03,bullhead_rtu,sign-off (timing and rtl only),-11.1,-21.3,-5.6,0,1,79564.0,2026-12-21,signoff --only timing rtl: slack open (setup 4 endpoints; hold 1 to 5); electrical open (9 pins SS; 395.3 ps); rtl open (tool: row); flat SS setup -18.9 ps hold +2.8 ps

@@ -93,3 +93,9 @@ from their views, is measured on the routed block.
 
 Stage times: tree 1,965 s and global route 1,687 s at 4 threads beside the
 tile's routing (baseline 1,578 s and 1,462 s at 10), route repair 289 s.
+
+The setup figures of this run were read with the slow and fast corners
+loaded, in which the port budgets count from an earlier mean clock arrival
+than in a session with the slow corner alone: run top-signoff-03 found the
+fill port's path about 25 ps worse there, so the gain on that path does not
+hold at sign-off.

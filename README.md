@@ -23,11 +23,14 @@ the same, with the same verdicts. On a new machine both levels were built
 again from commit 5ea910d (run top-route-04): the tile's stages gave the
 same figures, and its whole `signoff run` passed again (27 passed, 1,842 s
 at 5 threads). Commit 3780205 then changed the block's flow (an SRAM clock
-pin trim and a second timing repair on the global routes), judged at global
-route in run top-route-04 (setup -3.4 ps against -24.0 ps; the earliest
-SRAM pin 24.7 ps later on the router's guides); the block's open figures
-below are those of the routed flow of commit b291d20 until the routed run
-of the change is recorded. `box_tile` is signed off (SIGNOFF PASS,
+pin trim and a second timing repair on the global routes, run
+top-route-04), and the block was routed with it (run top-signoff-03). On
+that block only the sign-off command's timing checks and its rtl check were
+run (`--only timing,rtl`), with the own flat timing: setup -11.1 ps at SS at
+4 endpoints against -27.0 ps at 94, hold -5.6 ps at FF at 5 endpoints
+against -9.6 ps at 33, and flat setup -18.9 ps at SS against -34.9 ps. The
+block's other figures below (IR, power, clock tree, view arcs, drc, lvs)
+are those of the flow of commit b291d20. `box_tile` is signed off (SIGNOFF PASS,
 runs tile-signoff-04 and make-signoff-01). The block is not: its whole
 `signoff run` ends SIGNOFF OPEN with 25 checks passed and five open under
 their rows in `signoff/pending`. The RTL is frozen at
@@ -88,12 +91,17 @@ Closed:
   on a driver with loads but no parasitics (`flow/backend/flat_names.tcl`).
 
 Open (each in `signoff/pending` with its figure):
-- Block timing (top-signoff-02): setup -27.0 ps at SS at 94 endpoints (the
-  port `node_fill_valid` to the fill port), hold -9.6 ps at FF at 33 SRAM
-  data inputs and -0.7 ps at TT at one scan input. The routed ECO repairs
+- Block timing (top-signoff-03, timing checks only): setup -11.1 ps at SS
+  at 4 endpoints (the port `node_fill_valid` to the fill port), hold -4.0,
+  -4.9 and -5.6 ps at SS, TT and FF at one scan input and, at FF, four data
+  inputs of one SRAM (top-signoff-02: -27.0 ps at 94 endpoints, -9.6 ps at
+  33). The stages that repair with the slow and fast corners loaded count
+  the port budgets from a mean clock arrival about 25 ps earlier than a
+  one-corner session, and so take the port paths for met. The routed ECO repairs
   hold by threshold swaps only (`flow/bullhead_rtu/eco_repair.tcl`), since
   the buffer ECO's routing ran an hour a pass and stopped on DRT-1231; so 8
-  pins at SS stay over the 320 ps slew limit (electrical). The fill port's
+  pins at SS stay over the 320 ps slew limit (electrical; 9 pins, worst
+  395.3 ps, in run top-signoff-03). The fill port's
   path loses 96 ps on one wire to 84 enable gates, and the SRAM inputs
   miss hold while their setup has 69.5 ps to spare, so a larger SRAM lead
   costs nothing there (`runs/top-signoff-02.rst`).
@@ -139,8 +147,8 @@ measured so far, with the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: -27.0 ps at 94 endpoints (sign-off), -34.9 ps flat | tile-signoff-04, top-signoff-02 |
-| Hold | >= 0 | tile: sign-off passes, +6.5 ps; block: -9.6 ps at FF at 33 endpoints (sign-off and flat) | tile-signoff-04, top-signoff-02 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: -11.1 ps at 4 endpoints (sign-off timing checks), -18.9 ps flat | tile-signoff-04, top-signoff-03 |
+| Hold | >= 0 | tile: sign-off passes, +6.5 ps; block: -5.6 ps at FF at 5 endpoints (sign-off timing checks) | tile-signoff-04, top-signoff-03 |
 | Latency, uncontended | <= 29 cycles | 22 | bench `test=workload` |
 | Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | bench `test=workload` |
 | Rate during a 256-ray load burst | halved, never stopped | 501 per 1000 cycles | bench `test=collisions` |
