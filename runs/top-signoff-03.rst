@@ -87,8 +87,9 @@ rtl                     6 of 7 items pass; the two write-only ``u_macro_c``     
 
 The flat timing of both levels' final netlists and SPEF (``make
 flat-timing-top``) gave setup -18.9 ps (TNS -179.5 ps) and hold +2.8 ps at
-SS, against -34.9 ps (TNS -1,766.4 ps) in run top-signoff-02. The other
-corners, the clock tree check, the scan shift check, the clocks check of
+SS, against -34.9 ps (TNS -1,766.4 ps) in run top-signoff-02, and at TT
+setup +63.7 ps and hold -2.7 ps at one endpoint (TT passed in run
+top-signoff-02). The FF corner, the clock tree check, the scan shift check, the clocks check of
 the command and its remaining timing items had not ended when this record
 was written, and the drop, power, drc, lvs and function checks were not run
 on this block.

@@ -97,7 +97,9 @@ Open (each in `signoff/pending` with its figure):
   inputs of one SRAM (top-signoff-02: -27.0 ps at 94 endpoints, -9.6 ps at
   33). The stages that repair with the slow and fast corners loaded count
   the port budgets from a mean clock arrival about 25 ps earlier than a
-  one-corner session, and so take the port paths for met. The routed ECO repairs
+  one-corner session, and so take the port paths for met. Flat timing
+  of that block fails at SS (setup -18.9 ps) and at TT (hold -2.7 ps at one
+  endpoint). The routed ECO repairs
   hold by threshold swaps only (`flow/bullhead_rtu/eco_repair.tcl`), since
   the buffer ECO's routing ran an hour a pass and stopped on DRT-1231; so 8
   pins at SS stay over the 320 ps slew limit (electrical; 9 pins, worst
