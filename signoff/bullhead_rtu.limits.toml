@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 100000
 
 [[timing.clock]]
 name = "core_clk"
@@ -78,3 +78,7 @@ max = 29
 [[goal]]
 figure = "bench_tests_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 140000
