@@ -63,7 +63,9 @@ clocked earlier or later moves every budget by the same amount, toward
 setup on one side and toward hold on the other.
 In ``shift`` mode both clocks run at 5 ns and every port has 2.0 ns. Every
 port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF in the
-constraints. Every data input and output is registered at the boundary.
+constraints. Every data input and output is registered at the boundary, and
+the inputs of the node fill, ray load and request ports go straight from their
+pins into capture registers (section 2.4).
 Each east pin of the ring and scan ports sits at the offset and layer of its
 west twin (``ring_out_valid`` of ``ring_in_valid``, ``ring_out_ready`` of
 ``ring_in_ready``, ``ring_out_data`` of ``ring_in_data`` and ``scan_out`` of
@@ -103,22 +105,43 @@ not specified while their valid is low.
 2.2 Readies
 -----------
 
-Each ready output is low only while one of the conditions below holds, and
-high in every other cycle.
+Each core ready is a register whose next value is formed from registers only,
+never from the pins of its port. The readies count every transfer from the
+edge at which it is accepted until it has been carried out, including one that
+is kept in its capture register across a hold (section 2.4). A ready cannot
+see a transfer accepted at the very edge that loads it, so at an edge at which
+a ready was high its port counts a transfer there whether or not one took
+place. Such an assumed transfer is used only to form the readies at that edge.
+It takes no turn at the macros and changes no state, and from the next edge
+on only the transfers that took place are counted.
+
+Each ready output is low only while one of the conditions below holds at the
+edge that loads it (the last edge), and high in every other cycle.
 
 =====================  ========================================================================
 Ready                  Low while
 =====================  ========================================================================
 ``request_ready``      the core domain is in reset, the pipeline is held, ``request_enable``
-                       (``CONTROL`` bit 0) is 0, or the two-entry request queue will be full
-                       at the next edge
-``node_fill_ready``    the core domain is in reset, the pipeline is held, or an accepted node
-                       write must still wait at the next edge for an older request
-``ray_load_ready``     the core domain is in reset, the pipeline is held, or an accepted ray
-                       write must still wait at the next edge for an older request
+                       (``CONTROL`` bit 0) is 0, or after the last edge the request queue
+                       holds two requests, or holds one while a request is counted in the
+                       request capture register
+``node_fill_ready``    the core domain is in reset, the pipeline is held, or a node write
+                       counted at or before the last edge will not have been carried out by
+                       the next edge
+``ray_load_ready``     the core domain is in reset, the pipeline is held, or a ray write
+                       counted at or before the last edge will not have been carried out by
+                       the next edge
 ``ring_in_ready``      the ring domain is in reset, or the ring stage is full (it stays full
                        while a ``SNAPSHOT`` write waits for its copy)
 =====================  ========================================================================
+
+The request queue holds the accepted requests that were not read at the edge
+after their acceptance (section 2.4). An assumed fill beat counts as a node
+write only when a beat 0 is staged after the last edge, and it is taken to
+wait, as a write to both banks would, for every access of either node bank
+that is ahead of it. An assumed ray write waits for every access of the ray
+store that is ahead of it. Whether a counted write is carried out by the next
+edge follows from the order rule of section 7.1.
 
 The pipeline is held when a result has been refused. The first-level hold
 register rises at the edge at which ``result_valid`` is high and
@@ -147,6 +170,42 @@ clear is taken with the usual ready and writes nothing. The core reset clears
 the staging register and the bit, so a fill interrupted by a core reset must
 be sent again from its beat 0.
 
+2.4 Capture Registers
+---------------------
+
+Every input of the node fill, ray load and request ports (valid, slot, last,
+data, ray and node) is taken from its pin into a capture register with no
+logic between the pin and the register. At the same edge a flop beside it
+takes the port's ready, so the capture register holds a transfer accepted at
+that edge, marked accepted, and a word marked not accepted otherwise. Every
+enable, bank and write select, staging enable and queue entry is formed from
+the capture register and other registers at the next edge, never from a pin.
+The registers are placed over their pins.
+
+A transfer accepted at edge e is carried out at edge e + 1 at the earliest,
+straight from its capture register, so the capture registers add no cycle. If
+it must wait (section 7.1), it moves at edge e + 1 into its port's
+waiting place, listed below, where it keeps its place in the order.
+
+=============  ==================================================================
+Port           Waiting place
+=============  ==================================================================
+Node fill      A beat 0 moves into the staging register (section 2.3). A beat 1
+               that writes waits in the fill port register, one write.
+Ray load       The ray-load port register, one write.
+Request        The request queue, two requests, read in acceptance order.
+=============  ==================================================================
+
+The capture registers are a held stage. Their clock gate is enabled by the
+inverse of the memory column's second-level hold register, which is itself a
+register, so no pin reaches an enable. A transfer accepted at edge n + 1 of
+the hold sequence in :doc:`specification`, section 3 (the edge at which the
+readies fall) is therefore kept in its capture register through every held
+edge, and at edge m + 2 it is carried out or moves to its waiting place, with
+its place in the order unchanged. The stage behind a capture register never
+has to take a transfer at a held edge. The capture registers have no reset,
+because their accepted mark copies a ready that is low throughout a reset.
+
 3. Data Words
 =============
 
@@ -169,6 +228,9 @@ Bits       Field
 255:224    tmax
 =========  ==================================
 
+For the memory read-back (section 7.3) the ray word is read as two 128-bit
+slices. Slice 0 holds bits 127 to 0 and slice 1 bits 255 to 128.
+
 3.2 Node Word
 -------------
 
@@ -186,7 +248,7 @@ Bits                           Field
 119:112                        exponent z
 127:120                        child valid, bit 120 + i for child i
 128 + 48i + 47 : 128 + 48i     box of child i, laid out as below
-639:512                        stored, never read by any function
+639:512                        stored, read only by the memory read-back
 =============================  ==============================================
 
 A child box holds six unsigned 8-bit offsets, as listed below. The box of a
@@ -204,6 +266,13 @@ Bits       Field
 39:32      upper y
 47:40      upper z
 =========  ==================================
+
+Bits 639 to 512 hold the rest of the node, whose fields the box test does not
+use. They are written by every fill and read only through the register ring
+(section 7.3). For that read the node word is divided into five 128-bit
+slices, slice k holding bits 128k + 127 to 128k. Slices 0 and 1 are stored in
+macro A of the node's bank, slices 2 and 3 in macro B and slice 4 in macro C
+(:doc:`specification`, section 4).
 
 3.3 Result Word
 ---------------
@@ -235,10 +304,30 @@ handling of infinities and NaN are specified in :doc:`arithmetic`.
 =========================
 
 Latency is counted from the edge at which a request is accepted to the edge
-at which its result is taken, with ``result_ready`` held high, no fill or ray
-load in flight and every enable on. It is 22 cycles, against the
-specification's bound of 29. The testbench reports the worst latency of its
-uncontended phase as ``FIGURE latency_cycles``.
+at which its result is taken, with ``result_ready`` held high, no fill, ray
+load or read-back in flight and every enable on. It is 22 cycles, against the
+specification's bound of 29. The capture registers add no cycle, because a
+request is read from its capture register at the edge after its acceptance.
+The testbench reports the worst latency of its uncontended phase as
+``FIGURE latency_cycles``.
+
+Writes take effect as listed below, counted from the edge at which the
+transfer is accepted (edge 0). A request accepted at edge 0 or later sees the
+write, whatever its wait.
+
+===========================  ======================================================
+Transfer                     Macros written
+===========================  ======================================================
+Fill beat 1 with beat 0      edge 1, or later by its wait (section 7.1)
+staged
+Fill beat 0                  none, the beat is staged at edge 1
+Ray load                     edge 1, or later by its wait
+===========================  ======================================================
+
+A request that meets other accesses is read later by its wait. It waits at
+most two cycles while no read-back is in flight and at most three cycles with
+one (section 7.1), so its latency is at most 25 cycles, not counting held
+cycles, and the bound of 29 holds in every case.
 
 The peak rate is one request per cycle, and it is sustained. In the
 uncontended phase ``request_ready`` stays high in every cycle, so
@@ -248,10 +337,11 @@ uncontended phase ``request_ready`` stays high in every cycle, so
 Results leave in acceptance order, exactly one for each accepted request.
 Any pattern of ``result_ready`` is allowed. Nothing is then lost, duplicated
 or reordered, and the request rate follows the rate at which results are
-taken. Ray loads and fills share the macros with requests. A burst of ray
-loads during peak requests halves the request rate and never stops it. A
-burst of fills costs at most one request cycle in two, and only while the
-waiting request reads the bank being filled.
+taken. Ray loads, fills and read-backs share the macros with requests. A
+burst of ray loads during peak requests halves the request rate and never
+stops it. A burst of fills costs at most one request cycle in two, and only
+while the waiting request reads the bank being filled. A read-back takes one
+cycle of its node bank or of the ray store.
 
 5. Tile
 =======
@@ -330,8 +420,9 @@ decrements the hop count of those whose done bit is 0. Packets keep their
 order, and each block adds at least one ring_clk cycle.
 
 The registers hold the request and count enables, the tile enables, a
-snapshot command and six 32-bit event counters. The packet layout and the
-register map are given in :doc:`registers`.
+snapshot command, six 32-bit event counters and the memory read-back
+(section 7.3). The packet layout and the register map are given in
+:doc:`registers`.
 
 7. Requests That Meet
 =====================
@@ -341,25 +432,44 @@ register map are given in :doc:`registers`.
 
 Every macro carries out its reads and writes in the order in which they were
 accepted at the ports, and a write and a read accepted at the same edge are
-carried out write first. Requests are read one per cycle in acceptance
-order. A ray-load write meets every request, because every request reads
-the ray store. A fill write meets only requests for a node in the same bank
-(node slot / 256). A write waits only for requests accepted before it, of
-which there are at most two. While it waits in its port register, its ready
-is low. No access is ever given priority for having waited.
+carried out write first. Acceptance is the edge at which valid and ready are
+both high, not the later edge at which a transfer leaves its capture
+register, so the capture registers change no order. A memory read-back joins
+the order at its join edge (section 7.3), behind every access accepted before
+that edge and every write accepted at it, and ahead of a request accepted at
+it. Requests are read one per cycle in acceptance order.
 
-A request is read at the edge after its acceptance unless it waits. It
-waits at most two cycles, not counting held cycles, one behind an earlier
-request and one behind a write. The bound is reached when ray loads W0 and
-W1 and requests R0 and R1 are accepted in pairs at edges 0 and 1. W0 is
-written at edge 1, R0 is read at edge 2, W1 is written at edge 3 and R1 is
-read at edge 4, so R0 sees W0 and R1 sees W1 whatever their slots. R0 waits
+A ray-load write and a read-back of the ray store meet every request, because
+every request reads the ray store. A fill write and a read-back of a node meet
+only the requests for a node in the same bank (node slot / 256), and each
+other only in that bank. A fill write and a ray-load write never meet. An
+access waits only for the accesses ahead of it that it meets. While a write
+waits in its port register, its ready is low (section 2.2). No access is ever
+given priority for having waited.
+
+An access is carried out at the edge after its acceptance or join unless it
+waits, and a macro carries out one access at each edge. Waits are counted in
+edges that advance the pipeline, so held cycles are not counted.
+
+Without a read-back in flight a request waits at most two cycles, one behind
+an earlier request and one behind a write. The bound is reached when ray
+loads W0 and W1 and requests R0 and R1 are accepted in pairs at edges 0 and 1.
+W0 is written at edge 1, R0 is read at edge 2, W1 is written at edge 3 and R1
+is read at edge 4, so R0 sees W0 and R1 sees W1 whatever their slots. R0 waits
 one cycle and R1 two, and the latency of R1 becomes 24 cycles. Fills alone
 delay a request by at most one cycle, because the two beats of a fill keep
 its writes apart.
 
+A read-back adds at most one cycle to the wait of any access, because it takes
+one turn at its macros and only one read-back is in flight at a time. A
+request therefore waits at most three cycles. The bound is reached when a
+read-back of the ray store joins at edge 1 in the sequence above. It follows
+W1 and is carried out at edge 4, and R1 is read at edge 5 with a latency of
+25 cycles.
+
 As a result, a request sees every fill and ray load accepted before it or at
-the same edge, and none accepted after it.
+the same edge, and none accepted after it. A read-back sees every fill and
+ray load accepted before its join edge or at it, and none accepted after it.
 
 7.2 Cases
 ---------
@@ -401,8 +511,12 @@ Two beats 0 in a row                        The second replaces the first in the
 Beats 0 and 1 with different slots          The node is written at beat 1's slot.
 Hold during a fill                          The readies fall with the holds. A beat 0 already accepted
                                             stays staged, and beat 1 waits at the port until
-                                            ``node_fill_ready`` rises. A write already in its port
-                                            register is carried out after the release in its turn.
+                                            ``node_fill_ready`` rises. A write already in its capture or
+                                            port register is carried out after the release in its turn.
+Fill beat 1, ray load or request accepted   It stays in its capture register through the held edges and
+at the edge at which the readies fall       is carried out or moves to its waiting place at edge m + 2
+(edge n + 1 of the hold)                    (section 2.4). Nothing is lost, and a request accepted after
+                                            the release sees the write.
 Hold while a request or a write waits       Both keep their place, and the order rule holds across the
                                             hold.
 ``TILE_ENABLE`` written while requests are  A request accepted 4 or more core cycles after the ring_clk
@@ -416,11 +530,74 @@ in flight                                   edge that writes the register sees t
 ``SNAPSHOT`` written while events occur     Every snapshot register takes its counter at the same core
                                             edge, between the arrival and the departure of the packet.
                                             Which edge is free.
+Read-back and beat 1 of a fill of its       The read-back returns the new node when beat 1 is accepted
+slot                                        before its join edge or at it, and the old node when beat 1
+                                            is accepted after it. A beat 0 alone changes nothing.
+Read-back and a ray load of its slot        The read-back returns the new ray when the ray load is
+                                            accepted before its join edge or at it, and the old ray
+                                            otherwise.
+Read-back and a request to the same bank,   Both are reads, so neither changes what the other sees. A
+or any request for a read-back of the ray   request accepted before the join edge is read first. One
+store                                       accepted at the join edge or later that meets the read-back
+                                            is read after it, at most one cycle later than without it.
+Read-back under a saturating request        The read-back is carried out after the requests accepted
+stream                                      before its join edge, and never waits for a later one. It
+                                            takes one turn at its macros, so ``request_ready`` may fall
+                                            for one cycle. Every accepted request is answered in order
+                                            with the result that it has without the read-back.
+Read-back during a hold                     The read waits and keeps its place. Its slice is loaded at
+                                            the first edge after the read that advances the pipeline.
+Read-back of a slot not written since the   The slice is unspecified.
+core reset
 Request for a slot not written since the    A result is returned in order, computed from unspecified
 core reset                                  contents.
 Node slot of 768 or more with               A fill is discarded, and a request is answered with an
 ``NODE_ENTRIES`` = 768                      unspecified result.
 ==========================================  ================================================================
+
+7.3 Memory Read-Back
+--------------------
+
+The register ring can read one 128-bit slice of any node or ray word. The
+ring's registers and its side of the handshake are specified in
+:doc:`registers`, section 8.2. This section gives the read in the core
+domain.
+
+The ring's request enters the core domain through a two-flop synchronizer.
+The read joins the access order at the join edge, which is the first core_clk
+edge that advances the pipeline at which the synchronized request is high
+while the core side is idle: not in reset, not blocked after a reset
+(:doc:`registers`, section 8.1), and with no earlier read-back still in
+flight. A held edge is never a join edge, so a read-back obeys the hold from
+its join on, like every other access. The core samples the memory, slot
+and slice from the ring's select copy at the join edge. The ring changes that
+copy only while its request is low, so it is stable then. The slot is taken
+at the width of its memory (9 bits for a node with ``NODE_ENTRIES`` = 512,
+8 bits for a ray), and higher bits are ignored.
+
+A read-back of a node enables only the macro of the slot's bank that holds the
+selected slice (A for slices 0 and 1, B for slices 2 and 3, C for slice 4),
+and it takes the turn of the whole bank. No request to that bank is read and
+no fill of that bank is written at the same edge. A read-back of a ray reads
+macro R and takes the turn of the ray store. A write to other macros can be
+carried out at the same edge as a read-back. A slice number beyond the word
+(5 to 7 for a node, 2 to 7 for a ray) takes no turn at any macro, and zeros
+are loaded as its slice at the first advancing edge after the join edge.
+
+The selected slice is loaded into the 128-bit read-back register at the first
+edge after the read that advances the pipeline, and the acknowledge rises at
+that edge. The read-back register changes at no other edge, and it has no
+reset, so a value that the ring is sampling stays stable through a core reset.
+Without waits or holds, a read-back that joins at edge J is carried out at
+J + 1 and its slice is loaded, with the acknowledge, at J + 2.
+
+The read-back changes no result and the order of no request. It writes
+nothing, and every access that it meets is a read, except that a write
+accepted after its join edge is carried out after it. A request that meets
+it is read at most one cycle later than without it. A read-back in flight is
+carried out like any access after a ring reset, but its slice is not
+delivered (:doc:`registers`, section 9.1). A core reset discards it, and the
+read is repeated after the reset ends (section 8.2).
 
 8. Resets
 =========
@@ -446,7 +623,8 @@ D + 1, one edge later than the synchronized reset at both ends.
 registers that load the synchronized reset, so they fall just after edge
 A + 1 and rise again just after edge D + 2 at the earliest, once the logic
 has left reset. A fill beat, ray load or request can therefore still be
-accepted at edge A + 1, and it may be discarded (section 8.2).
+accepted at edge A + 1. It stands in its capture register after that edge and
+is discarded at edge A + 2, when the logic behind it is in reset.
 
 For section 2.2, a domain counts as in reset from the edge at which its
 readies fall until they rise. No transfer takes place at edges A + 1 to D in
@@ -465,8 +643,8 @@ the edges after the fall of ``core_rst_n`` up to and including edge A + 1,
 and such a request is not counted in ``REQUESTS``. A result offered and not
 taken at edge A is withdrawn.
 
-A fill or ray load accepted up to and including edge A + 1 may or may not
-reach its macro.
+A fill or ray load accepted up to and including edge A may or may not reach
+its macro, and one accepted at edge A + 1 never does.
 The macros are not cleared, but their contents after a core reset are not
 specified, so every node and ray is written again before a request uses it.
 
@@ -474,6 +652,15 @@ The ring keeps working during a core reset. The ring registers keep their
 values and the core keeps the synchronized enables. A ``SNAPSHOT`` write
 completes while the core domain is in reset, and every snapshot register
 then reads zero.
+
+A memory read-back whose acknowledge has not risen by edge A is never
+acknowledged. Its access may or may not be carried out, and a slice that it
+loads is not taken by the ring. The core side then answers no request until
+it has seen the ring's request low, and the ring side lowers its request when it
+sees that, and raises it again once the core side is idle (:doc:`registers`,
+section 9.2). The read is therefore made again after the reset ends, with the
+same select, and ``READBACK_STATUS`` stays busy until it completes. The
+read-back register is not reset.
 
 8.3 Ring Reset Alone
 --------------------
@@ -490,6 +677,14 @@ core domain within 4 core cycles, with the outcome for requests in flight
 given in section 7.2. A ``request_ready`` held low by ``request_enable`` = 0
 therefore rises again.
 
+A memory read-back that has joined the order in the core domain is carried
+out in its turn, and its slice is loaded into the read-back register, but the
+ring does not take that slice. An acknowledge that rises for it falls once the
+core side sees the flush of the ring reset. The
+ring's read-back registers return to their reset values, so ``READBACK_STATUS``
+reads idle, and a new read can start once the handshake is idle again
+(:doc:`registers`, section 9.1).
+
 8.4 At Every Port
 -----------------
 
@@ -501,7 +696,7 @@ Ports                                       Core reset alone                    
 ``node_fill_ready``, ``ray_load_ready``     low from A + 1 until after D + 2     no effect
 ``request_ready``                           low from A + 1 until after D + 2     rises if only ``request_enable``
                                                                                  held it low
-``node_fill_*``, ``ray_load_*``,            may be discarded at A + 1,           no effect
+``node_fill_*``, ``ray_load_*``,            discarded if accepted at A + 1,      no effect
 ``request_*`` inputs                        ignored from A + 2 to D + 2
 ``result_valid``                            low from A until a request accepted  no effect
                                             after D is answered, an offer not
@@ -524,4 +719,43 @@ operation. After a core reset, a fill beat, a ray load or a request accepted
 in that cycle takes effect, and the order rule of section 7.1 applies from
 that cycle on. A request accepted at the same edge as a ray load of its ray
 sees the new ray. After a ring reset, a packet accepted in that cycle is
-handled normally, and a read of ``CONTROL`` returns 0x3.
+handled normally, and a read of ``CONTROL`` returns 0x3. A ``READBACK_START``
+accepted in that cycle is taken, and its request waits until the handshake
+has returned to idle (:doc:`registers`, section 9.3).
+
+9. Verification Cases
+=====================
+
+The block's testbench holds a model of the access order of section 7.1,
+including the assumed transfers of section 2.2, and checks every ready in
+every cycle against it. It checks every result against the model for the node
+and ray that the order gives. The cases below cover the capture registers and
+the order. The cases of the memory read-back are listed in :doc:`registers`,
+section 11.1, and run on the same testbench.
+
+=============================================  ================================================================
+Case                                           Checked
+=============================================  ================================================================
+Fill beat 1 accepted at the edge at which the  ``result_ready`` held low for 1 to 6 cycles so that the readies
+readies fall                                   fall at the edge of the beat. The node is written after the
+                                               release, and requests accepted after the release, to its slot
+                                               and to other slots of the bank, see it.
+Ray load accepted at the edge at which the     As above for a ray, with requests for that ray after the
+readies fall                                   release.
+Request accepted at the edge at which the      The request is answered once, in order, with its correct result.
+readies fall
+All three at that edge together                As the three cases above, with the request reading the slot of
+                                               the fill and the ray of the ray load. The request sees both.
+Each row of section 7.2 for fills, ray loads   The outcome stated in the row, with the transfers placed at
+and requests                                   every offset of -2 to +2 edges from each other.
+Ray loads W0, W1 and requests R0, R1 in pairs  R0 and R1 see W0 and W1, R1 is answered with a latency of 24
+at edges 0 and 1                               cycles, and 25 with a read-back of the ray store joining at
+                                               edge 1.
+Ray-load burst of 256 during peak requests     ``tests_per_kcycle`` of at least 500, no request lost, every
+                                               request sees the rays accepted before it.
+Fill burst during peak requests                At most one request cycle in two lost, only while the waiting
+                                               request reads the bank being filled.
+Core reset alone with every valid held high    No transfer at edges A + 2 to D + 2. A transfer accepted at edge
+                                               A + 1 has no effect. A transfer in the first cycle after the
+                                               reset ends takes effect.
+=============================================  ================================================================

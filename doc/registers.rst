@@ -8,13 +8,15 @@ Register Ring and Event Counters
 The register ring links the BULLHEAD-RTU blocks of a die in a chain. Each block
 holds one ring node (``register_ring``), which forwards 48-bit packets from its
 west port to its east port through one ring_clk register stage and answers the
-packets addressed to it. The node holds the enables of the block and a snapshot
-of six event counters.
+packets addressed to it. The node holds the enables of the block, a snapshot
+of six event counters and the registers of the memory read-back, which reads
+one 128-bit slice of any node or ray word.
 
 ring_clk runs at 250 MHz and is asynchronous to core_clk. The enables cross to
 core_clk through two-flop synchronizers. The counters run in the core domain
 and cross to the ring domain as a held copy, taken under a four-phase
-request and acknowledge handshake.
+request and acknowledge handshake. The memory read-back crosses the same way,
+with a handshake of its own.
 
 2. Ports
 ========
@@ -45,10 +47,25 @@ Port                   Dir    Width  Domain    Function
 ``event_hold``         in     1      core      Pipeline held this cycle
 ``event_node_fill``    in     1      core      One node written this cycle
 ``event_ray_load``     in     1      core      One ray written this cycle
+``readback_join``      out    1      core      The read-back joins the access order at the
+                                               edge that ends this cycle
+``readback_memory``    out    1      ring      Memory of the read, 0 node, 1 ray
+``readback_slot``      out    10     ring      Slot of the read
+``readback_slice``     out    3      ring      Slice of the read
+``readback_load``      in     1      core      The slice is loaded into the read-back
+                                               register at the edge that ends this cycle
+``readback_data``      in     128    core      Read-back register
 =====================  =====  =====  ========  ==============================================
 
 The event inputs come from registers of the caller and are counted at the
 core_clk edge that ends the cycle in which they are high.
+
+``readback_memory``, ``readback_slot`` and ``readback_slice`` come from the
+ring side's select copy, which changes only while the read-back request is
+low, so the core samples them at the join edge without a synchronizer. The
+read-back register is outside the node, beside the memory column, and
+``readback_data`` is sampled in the ring domain only after the synchronized
+acknowledge has risen.
 
 3. Ring Packet
 ==============
@@ -112,6 +129,16 @@ Address  Name             Access  Reset     Function
 0x13     HOLD_CYCLES      RO      0         Snapshot of the hold cycles counter
 0x14     NODE_FILLS       RO      0         Snapshot of the node fills counter
 0x15     RAY_LOADS        RO      0         Snapshot of the ray loads counter
+0x20     READBACK_SELECT  RW      0         Bits 9:0 slot, bits 18:16 slice, bit 24 memory
+                                            (0 node, 1 ray). Other bits read 0.
+0x21     READBACK_START   W       none      A write with bit 0 set starts a read-back while
+                                            busy is 0, and is ignored while busy is 1. Reads
+                                            return 0.
+0x22     READBACK_STATUS  RO      0         Bit 0 busy, bit 1 done. Bits 31:2 read 0.
+0x24     READBACK_DATA0   RO      0         Slice bits 31:0 of the last completed read-back
+0x25     READBACK_DATA1   RO      0         Slice bits 63:32
+0x26     READBACK_DATA2   RO      0         Slice bits 95:64
+0x27     READBACK_DATA3   RO      0         Slice bits 127:96
 =======  ===============  ======  ========  ===================================================
 
 Addresses not listed read 0. Writes to them and to the read-only registers are
@@ -148,8 +175,15 @@ NODE_FILLS counts every last beat accepted at the node fill port, including
 a last beat that writes nothing because no beat 0 was staged after a core
 reset. The counters are read only through the snapshot registers.
 
-8. Snapshot Procedure
-=====================
+8. Clock-Domain Handshakes
+==========================
+
+Two four-phase handshakes cross between the domains, the counter snapshot and
+the memory read-back. Each has its own request, flush, acknowledge and
+blocked signals, and both use ``core_reset`` as seen in the ring domain.
+
+8.1 Counter Snapshot
+--------------------
 
 Software writes SNAPSHOT and then reads the six snapshot registers. The
 SNAPSHOT packet leaves the block only after the copy has been taken, and no
@@ -193,6 +227,53 @@ core_reset      core > ring  The core domain is in reset
 Every one of these signals is a register output in its own domain and enters
 the other domain through a two-flop synchronizer.
 
+8.2 Memory Read-Back
+--------------------
+
+Software writes READBACK_SELECT, writes READBACK_START with bit 0 set, polls
+READBACK_STATUS until done is 1 and then reads READBACK_DATA0 to
+READBACK_DATA3. The START packet is returned at once, unlike a SNAPSHOT
+packet. The slices of the node and ray words are given in :doc:`interface`,
+sections 3.1 and 3.2.
+
+A start is taken at the ring_clk edge that accepts the START packet, if busy
+is 0 before that edge. At that edge READBACK_SELECT is copied into the select
+copy, busy is set and done is cleared. A start while busy is 1 is ignored,
+and so is a write of START with bit 0 clear. A write of READBACK_SELECT while
+busy is 1 changes only the register, and the read in progress keeps its
+copy.
+
+The read then crosses the domains as follows.
+
+1. The ring side raises its request, once the synchronized acknowledge and
+   blocked are low and no flush is in progress.
+2. The core side sees the synchronized request and the read joins the access
+   order at the join edge. It is carried out in its turn, the selected slice
+   is loaded into the read-back register, and the acknowledge rises at that
+   edge. The timing and the order in the core domain are given in
+   :doc:`interface`, section 7.3.
+3. The ring side sees the synchronized acknowledge while its request is high,
+   loads READBACK_DATA0 to READBACK_DATA3 from the read-back register, clears
+   busy, sets done and drops its request, all at one edge.
+4. The core side sees the request low and drops its acknowledge. The ring
+   side starts no new request until it sees the acknowledge low.
+
+The read-back register changes only at step 2, so it is stable whenever the
+ring side samples it. The core side takes one read-back into the order at a
+time, and joins a new one only after the slice of the previous one has been
+loaded.
+
+The flush and blocked signals of the read-back follow the rules of the
+snapshot in section 8.1, with one difference. While the core domain is in
+reset, a read-back does not complete. The ring side withdraws its request
+when it sees blocked and raises it again, with the same select copy, once
+blocked is low, so the read is made after the reset ends and busy stays 1
+until then. The ring side loads the data registers only while busy, with its
+request high and after it has seen the acknowledge low since raising that
+request, and the core side joins a read only for a request that it sees
+after it has been unblocked. Neither side therefore takes an acknowledge
+left from a read before a reset of either domain.
+
 9. Resets
 =========
 
@@ -228,6 +309,13 @@ Snapshot handshake         The ring side asserts flush and drops request. The co
                            acknowledge and reports blocked. The ring side then clears flush,
                            and both sides are idle once the core side has seen request and
                            flush low.
+Read-back registers        READBACK_SELECT, the select copy, READBACK_STATUS and
+                           READBACK_DATA0 to READBACK_DATA3 return to 0.
+Read-back handshake        As the snapshot handshake. A read-back that has joined the access
+                           order is carried out and its slice loaded, but the ring does not
+                           take it, and an acknowledge that rises for it falls when the core
+                           side sees the flush. The core side joins no new read-back until
+                           that slice is loaded.
 =========================  ===================================================================
 
 9.2 Core Reset Alone
@@ -253,6 +341,14 @@ SNAPSHOT while in reset    Completes with zeros in all six snapshot registers, w
                            ring cycles after it is accepted.
 SNAPSHOT across the reset  Reads either the copy taken before the reset, zeros, or a copy
                            taken after the reset ends. The six values always belong together.
+Read-back handshake        The core side drops acknowledge and reports blocked until it sees
+                           request low, and a read that has joined the access order is
+                           discarded. The ring side withdraws its request when it sees
+                           blocked and raises it again once blocked is low, with the same
+                           select copy. Busy stays 1, and the data of a read that completes
+                           is always that of a read joined after the last core reset.
+Read-back register         Unchanged. It is not reset.
+Read-back registers        Unchanged in the ring domain.
 =========================  ===================================================================
 
 9.3 First Access After a Reset
@@ -264,14 +360,18 @@ closing edge. A read returns 0x3 from CONTROL, 0xFF from TILE_ENABLE and 0
 from the snapshot registers. A write to CONTROL or TILE_ENABLE takes effect at
 once. A SNAPSHOT write is accepted, and its copy waits until the flush has
 completed and then runs the normal handshake. It reads the counters, which the
-ring reset did not clear.
+ring reset did not clear. A READBACK_START in that cycle is taken and sets
+busy, and its request is raised once the flush has completed.
 
 The event inputs in the first core cycle after ``core_reset`` falls are
 counted. A SNAPSHOT write accepted within two ring cycles after
 ``core_reset`` falls can still complete with zeros. A later one waits until
 the core side is no longer blocked, which takes at most one core cycle and
 three ring cycles when no request is outstanding, and then reads the
-counters.
+counters. A read-back that was busy across the core reset is raised again
+once blocked is low and joins the access order at the first core edge at
+which the core side sees it, which may be the first core cycle after the
+reset ends.
 
 9.4 Power-Up
 ------------
@@ -279,7 +379,7 @@ counters.
 Both resets are asserted together. ``ring_rst_n`` must be held low for at
 least four ring cycles, and ``core_reset`` must stay high until two core_clk
 edges after that. The enable
-outputs are then 1 and the handshake is idle when ``core_reset`` falls. The
+outputs are then 1 and both handshakes are idle when ``core_reset`` falls. The
 synchronizers have no reset, so the enable outputs are unknown until the ring
 domain has been reset.
 
@@ -305,7 +405,16 @@ Counters (one gate each)  core         6x32   Reset, or count enabled with a non
                                               increment
 Handshake                 core         2      Reset or change
 Held copy                 core         192    Copy
+READBACK_SELECT           ring         14     Reset or write
+Read-back select copy     ring         14     Reset or start
+Read-back status          ring         2      Reset, start or data loaded
+Read-back data            ring         128    Reset or data loaded
+Read-back requester       ring         3      Reset or state change
+Read-back responder       core         3      Reset or change
 ========================  ===========  =====  ===========================================
+
+The 128-bit read-back register stands outside the node, beside the memory
+column, and is gated by ``readback_load``.
 
 11. Testbench
 =============
@@ -350,3 +459,48 @@ the registers within two core_clk edges, and that each copy matches the model
 counters of one core cycle after the SNAPSHOT write, was made after the current
 request rose and was held for a ring cycle before the ring side sampled it.
 Counter wrap-around and scan shift are not exercised.
+
+11.1 Read-Back Cases
+--------------------
+
+The read-back is checked on two benches. The ring bench above models the core
+side at the node's read-back ports, with a join-to-load delay drawn from 1 to
+40 core cycles, and runs the handshake and reset cases. The block's testbench
+(:doc:`interface`, section 9) runs every case with the macros and the access
+order, and checks each slice against its model of the memories and each
+request result against the model. Both benches check that no read-back
+completes with data other than that of the select of its own start, read
+after the last reset of either domain.
+
+========================================  ===================================================
+Case                                      Stimulus and check
+========================================  ===================================================
+Every macro                               Reads of all five slices of nodes in both banks
+                                          and both slices of rays, so that A0, B0, C0, A1,
+                                          B1, C1 and R are each read, after fills and ray
+                                          loads with distinct data
+Read-back meeting a fill                  Beat 1 of a fill of the selected slot at every
+                                          offset of -3 to +3 core edges from the join edge,
+                                          old or new node as in :doc:`interface`,
+                                          section 7.2
+Read-back meeting a ray load              The same with a ray load of the selected slot
+Read-back meeting requests                Requests to the same bank and to the other bank at
+                                          the join edge and around it, each request's result
+                                          and latency against the model
+Saturating request stream                 Read-backs of every memory while ``request_valid``
+                                          is high in every cycle, fills and ray loads mixed
+                                          in, results and order unchanged
+Read-back during a hold                   ``result_ready`` low across the join and the read
+Start while busy                          A second START in every ring cycle of a read-back,
+                                          then a write of READBACK_SELECT while busy. The
+                                          read completes with the first select, and the
+                                          second START has no effect.
+Core reset in mid-read                    24 core resets alone, placed in each of the four
+                                          phases of the handshake (request rising, read
+                                          waiting in the order, acknowledge high, request
+                                          falling), with an access on every core port and a
+                                          START in the first cycle after each reset
+Ring reset in mid-read                    24 ring resets alone, placed in each of the four
+                                          phases, with a ring access and a START in the first
+                                          cycle after each reset
+========================================  ===================================================

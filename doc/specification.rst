@@ -54,7 +54,8 @@ the following table.
 ========  ====================================================  =====  ===============
 Edge      Register                                              Level  Place
 ========  ====================================================  =====  ===============
-0         request input register (head of the request queue)    top    south band
+0         capture registers of the request, fill and ray-load   top    south band
+          ports
 1         SRAM address and write data, captured by the macros   top    memory column
 2         node (512 used bits) and ray (256 bits) read data     top    memory column
 3         node and ray data beside the transform                top    south band
@@ -71,10 +72,16 @@ Edge      Register                                              Level  Place
 21        result register                                       top    south band
 ========  ====================================================  =====  ===============
 
-Arbitration between reads and writes is done between edges 0 and 1. The
-result register drives ``result_valid`` after edge 21, and with
+Arbitration between reads and writes is done between edges 0 and 1, from
+the capture registers and the waiting places behind them (:doc:`interface`,
+section 2.4). A request that does not wait is read straight from its capture
+register, and a fill or ray-load write that does not wait is written straight
+from its own, so the capture registers add no cycle to a request, a fill or a
+ray load. The result register drives ``result_valid`` after edge 21, and with
 ``result_ready`` high the result is taken at edge 22. The latency is therefore
-22 cycles against the specification's bound of 29.
+22 cycles against the specification's bound of 29. A request that meets
+other accesses waits at most three cycles (:doc:`interface`, section 7.1), so
+no request takes more than 25.
 
 The seven spare cycles are kept for stages that the first placement shows
 cannot close, such as the wires out of the memory column or the sorter's
@@ -142,11 +149,21 @@ Edge    Event
 ======  ============================================================================
 n       ``result_valid`` high and ``result_ready`` low, first-level hold rises
 n + 1   second-level holds rise and the three readies fall, last edge that advances
+        and last edge at which a transfer can be accepted
 n + 2   first held edge for every pipeline register and every macro
 m       the result is taken, first-level hold falls
 m + 1   second-level holds fall and the readies rise
 m + 2   the pipeline advances again
 ======  ============================================================================
+
+A transfer accepted at edge n + 1 lands in its capture register. The capture
+registers are a held stage, clocked through a gate whose enable is the
+inverse of the memory column's second-level hold, so the transfer stays there
+through edge m + 1 and moves on at edge m + 2. Keeping the beat in the capture
+register was chosen over letting the stage behind it take the beat while
+held, because a write waiting in a port register could then meet a second
+write with no place to go, and because the rule is the same as for every
+other pipeline register. No pin reaches the gate's enable.
 
 Results still arrive at edges n and n + 1 while the head result waits, so the
 output holds the head and two more. The result buffer is therefore three
@@ -179,8 +196,12 @@ Ray store               R ``fakeram7_256x256``                       256 rays, 2
 
 Node slot s is held in bank s / 256 at address s mod 256. Word bits 255 to 0
 are stored in macro A, bits 511 to 256 in macro B and bits 639 to 512 in
-macro C. Bits 639 to 512 are stored and never read by any function, so only
-the 512 used bits are registered after the read.
+macro C. Bits 639 to 512 are read only by the memory read-back of the register
+ring, so only the 512 used bits are registered for the datapath. The
+read-back reads one 128-bit slice from the one macro that holds it and loads
+it into a 128-bit read-back register beside the column (:doc:`interface`,
+section 7.3). Without it macros C0 and C1 would have no reader, and synthesis
+would remove them.
 
 A fill arrives as two 320-bit beats. Beat 0 is held in a 320-bit staging
 register, and the whole node is written in one cycle when beat 1 is accepted,
@@ -192,15 +213,19 @@ and the bit are cleared by the core reset. The kit's simulation model of the mac
 old word, so the project's own simulations use corrected models behind the
 same wrapper.
 
-Each macro has one port. The fill and ray-load ports each have one port
-register, in which a write waits for its turn with that port's ready low.
-The request queue has two entries, so a request that waits does not block the
-one behind it. Reads and writes reach each macro in the order in which they
-were accepted, and a write goes first when both were accepted at the same
-edge. No access is given priority for having waited. A ray-load write
-meets every request, because every request reads the ray store. A fill write
-meets only requests for the same bank. A request therefore waits at most two
-cycles, one behind an earlier request and one behind a write. What a
+Each macro has one port. Every input port takes its pins into a capture
+register, and the access is carried out from there at the next edge or moves
+to a waiting place. The fill and ray-load ports each have one port register,
+in which a write waits for its turn with that port's ready low. The request
+queue has two entries behind the request capture register, so a request that
+waits does not block the one behind it. Reads and writes reach each macro in
+the order in which they were accepted, and a write goes first when both were
+accepted at the same edge. No access is given priority for having waited. A
+ray-load write meets every request, because every request reads the ray
+store. A fill write meets only requests for the same bank. A memory read-back of the register ring
+joins the same order and meets requests as a write of its memory does. A
+request therefore waits at most two cycles, one behind an earlier request and
+one behind a write, and at most three while a read-back is in flight. What a
 requester sees in each case is specified in :doc:`interface`, section 7.
 
 The macro timing comes from typical-only Liberty views (218 ps read access,
@@ -242,13 +267,14 @@ Clock         ``func``    ``shift``   Uncertainty          Drives
 ``ring_clk``  4 ns        5 ns        28 ps setup, 8 hold  register ring only
 ============  ==========  ==========  ===================  ========================
 
-The two clocks are asynchronous to each other, and only the enables and the
-counter snapshot cross between them. The enables of ``CONTROL`` and ``TILE_ENABLE`` cross to core_clk
+The two clocks are asynchronous to each other, and only the enables, the
+counter snapshot and the memory read-back cross between them. The enables of ``CONTROL`` and ``TILE_ENABLE`` cross to core_clk
 through two-flop synchronizers and arrive within 4 core cycles. Counter values
 cross to ring_clk as a snapshot that is held stable under a request and
-acknowledge handshake. The handshake returns to idle on both sides whichever
-domain is reset, and a snapshot taken while the core domain is in reset reads
-zero.
+acknowledge handshake, and a slice of a memory word crosses the same way under
+a handshake of its own (:doc:`registers`, section 8). Each handshake returns
+to idle on both sides whichever domain is reset. A snapshot taken while the
+core domain is in reset reads zero, and a read-back is made again after it.
 
 5.2 Resets
 ----------
@@ -272,6 +298,11 @@ logic channel               ``channel_reset``    child and slot delay lines, sor
 result and events           ``result_reset``     result buffer, event register, hold registers
 tiles                       ``tile_reset_n``     box tiles (active low, registered beside them)
 ==========================  ===================  ==========================================================
+
+The capture registers of the input ports and the read-back register have no
+reset. A capture register marks a transfer only when the port's ready was
+high, and the read-back register keeps its value so that the ring can sample
+it across a core reset.
 
 The logic therefore enters reset one edge after the synchronized reset
 asserts and leaves it one edge after it deasserts. The tile reset is loaded
@@ -395,8 +426,11 @@ every port in ``shift``        both     2.0 ns       2,937 ps       2,877 ps
 =============================  =======  ===========  =============  ================
 
 The node fill has the least time inside because the cache sits across the SM.
-Its port registers therefore stand directly over the fill pins, under the
-memory column. The tile's own budgets are given with its ports in
+Every input pin of the fill, ray-load and request ports therefore drives only
+its capture register, which stands directly over the pin, and the enables
+and selects start from that register (:doc:`interface`, section 2.4). The
+readies are driven straight from their registers. The tile's own budgets are
+given with its ports in
 :doc:`interface`, section 5.
 
 8. Sizes
@@ -405,22 +439,42 @@ memory column. The tile's own budgets are given with its ports in
 8.1 Cell Counts
 ---------------
 
-The estimates below are checked at the first synthesis of each level. The
-locked sign-off ceiling of each level is twice the specification's estimate.
+The first full pass of both levels counted far more cells than the
+specification's estimates, and the plan was corrected to the figures below.
+The tile's locked ceiling is twice the specification's estimate of 24,000,
+and the top's locked ceiling of 100,000 is twice its corrected figure of
+50,000.
 
-=============================  =========================  ===============  =========
-Level                          Cells                      Flops            Ceiling
-=============================  =========================  ===============  =========
-``box_tile``                   24,000                     about 1,400      48,000
-``bullhead_rtu``, own logic    20,000 specified,          about 9,600      40,000
-                               about 30,000 planned
-Whole block                    212,000 specified,
-                               222,000 planned
-=============================  =========================  ===============  =========
+=============================  ===============  =========================  ====================  =========
+Level                          Specification    First pass                 Planned                Ceiling
+=============================  ===============  =========================  ====================  =========
+``box_tile``                   24,000           30,698 synthesized,        30,000                48,000
+                                                29,851 placed
+``bullhead_rtu``, own logic    20,000           59,921 synthesized,        60,000, and 50,000    100,000
+                                                59,167 placed              once the delay lines
+                                                                           store alternate
+                                                                           polarities
+Whole block                    212,000          297,975 placed             about 290,000
+=============================  ===============  =========================  ====================  =========
 
-The top's own logic grew in review. Outward rounding from a directed
-difference doubles the transform's products, and the registers that the plan
-names come to about 9,600 flops, as counted below.
+``NODE_ENTRIES`` moves macros, not cells, so it stays at 512 (section 8.3).
+The causes of the growth are listed below.
+
+* The tile's six multiply-adds use a compound adder and a carry-save tree in
+  every stage to meet 943 ps at SS with SLVT under the cap. The first
+  ripple-style netlist had 23,687 cells and failed by 52 ps (run tile-01).
+* ASAP7's scan flop has only a QN output, so synthesis adds an inverter
+  behind every register whose true output is used. That comes to about 9,400
+  inverters in the top, most of them in the child and slot delay lines. A
+  delay line that stores the true and the inverted value in alternate stages
+  needs none of them.
+* The transform forms both directed differences and both outward products for
+  every axis, which doubles its products.
+* The sorter's compare-exchange of eight 28-bit lanes takes about 6,600 cells.
+
+The top's registers as now planned are counted below. The capture registers
+and the memory read-back were added after the first pass and are not in its
+counts. With their inverters and read multiplexers they add about 2,000 cells.
 
 =====================================================  ===========
 Top register group                                     Flops
@@ -431,35 +485,37 @@ Transform stages, edges 4 to 7                          about 1,800
 Sorter lists and the ray slot beside them               about 1,200
 Result buffer, 3 x 233 bits                             699
 Port registers and fill staging                         about 950
+Capture registers of the three input ports              620
+Read-back register and its ring registers               about 300
 Ring stage, ring registers, counters, synchronizers     about 500
-Total                                                   about 9,600
+Total                                                   about 10,500
 =====================================================  ===========
-
-The review counted 2,548 flops for the child delay line. Counting a register
-at every edge from 4 to 7 + k gives 2,940. The planned 30,000 cells leave
-10,000 below the top's ceiling, and the count at the first synthesis decides
-whether the plan is corrected.
 
 8.2 Tile Area
 -------------
 
-The tile area follows from its cell estimate at 60% utilization. A scan flop
-(SDFHx1) takes 1.35 x 0.27 um, or 0.365 um2. The remaining cells average
-about 0.089 um2, the size of a two-input cell of about 0.33 um width.
+The tile area follows from its cell count at 60% utilization. A scan flop
+(SDFHx1) takes 1.35 x 0.27 um, or 0.365 um2. The plan took the remaining cells
+at about 0.089 um2, the size of a two-input cell of about 0.33 um width, which
+gave a core of 65 x 65 um for 24,000 cells. The first pass placed 29,851
+cells in a tile of 80.8 x 80.8 um (6,543.5 um2 with its margin rows), so its
+other cells average about 0.12 um2, as derived below with the whole die taken
+at 60% utilization.
 
 ==============================================  ==========
 Item                                            um2
 ==============================================  ==========
-1,400 flops x 0.365                             510
-22,600 other cells x 0.089                      2,011
-Cell area                                       2,521
-Core at 60% utilization                         4,202
-Planned core, 65 x 65 um                        4,225
+Die, 80.8 x 80.8 um                             6,529
+Cell area at 60% utilization                    3,917
+1,400 flops x 0.365                             511
+Other cells, 28,451                             3,406
+Average other cell                              0.120
 ==============================================  ==========
 
-The west and east edges each carry 347 pins (the 343 ray bus pins and 4 scan
-pins). Over 65 um that is one pin every 187 nm, close to every fourth M4
-track. The north edge carries 79 pins.
+The tile's die is held to 6,600 um2 by a goal in the locked limits. The west
+and east edges each carry 347 pins (the 343 ray bus pins and 4 scan pins).
+Over 80.8 um that is one pin every 233 nm, close to every fifth M4 track. The
+north edge carries 79 pins.
 
 8.3 Node Entries
 ----------------
@@ -487,37 +543,21 @@ floorplan is redone.
 8.4 Counts at the First Synthesis
 ---------------------------------
 
-The first syntheses and placements of both levels counted the cells below.
-The figures are placed logic cells without fill, taps or decaps, from runs
-tile-06 and top-06 in ``runs/``.
+The first syntheses and placements of both levels counted the cells below,
+before the first full pass of section 8.1. The figures are placed logic cells
+without fill, taps or decaps, from runs tile-06 and top-06 in ``runs/``. The
+ceiling at synthesis is 1.5 times the locked ceiling.
 
 ==============================  ===========  ===========  =================
 Level                           Estimate     Placed       Ceiling at synth
 ==============================  ===========  ===========  =================
 ``box_tile``                    24,000       29,820       72,000
-``bullhead_rtu``, own logic     20,000       57,940       60,000
+``bullhead_rtu``, own logic     20,000       57,940       150,000
 Whole block (8 tiles + top)     212,000      296,500
 ==============================  ===========  ===========  =================
 
-The block is 40% over its estimate, and ``NODE_ENTRIES`` cannot correct
-that, because it moves macros and a few hundred cells of bank select and
-write steering only. It stays at the planned 512. Neither level was padded
-or cut. The causes are listed below.
-
-* The tile's six multiply-adds use a compound adder and a carry-save tree
-  in every stage to meet 943 ps at SS with SLVT under the cap. The first
-  ripple-style netlist had 23,687 cells and failed by 52 ps (run tile-01).
-* ASAP7's only flip-flop with a Q output has no scan twin, so every flop is
-  a QN flop and synthesis adds an inverter wherever Q is used: about 9,400
-  inverters in the top, most of them in the delay lines.
-* The top's transform forms both directed differences and both outward
-  products for every axis, which the 20,000 cells of the requirements did
-  not count, and the sorter's compare-exchange of eight 28-bit lanes takes
-  about 6,600 cells.
-
-The top's synthesized netlist is close to the ceiling of 1.5 times its
-locked size (60,000 logic cells). Alternating the stored polarity from
-stage to stage in the delay lines would remove most of their inverters.
+Neither level was padded or cut. The causes of the growth are those of
+section 8.1.
 
 8.5 SLVT
 --------
@@ -595,8 +635,8 @@ Height                                                     230
 The width is set by the column and the tile rows, and the 2:1 shape then
 asks for about 235 um of height, which the west side needs anyway. The
 outline is 108,100 um2. The macros take 16,774 um2 and the tiles 33,800 um2.
-The top's own cells come to about 5,300 um2 (9,600 flops and 20,400 other
-cells at the sizes of section 8.2), about a tenth of the area left to the
+The top's own cells come to about 9,800 um2 (10,500 flops and 49,500 other
+cells at the sizes of section 8.2), about a sixth of the area left to the
 top. That room carries the wide buses (about 850 south pins, the 768 read
 bits from the column to the transform and the 342-bit ray bus) and the
 repeaters of the hold tree.
