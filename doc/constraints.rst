@@ -114,10 +114,10 @@ Ports                           Far end                          Budget    Tile 
 
 Between tiles the ray bus leaves W = 550 + 500 - 915 = 135 ps. The longest
 hop is the turn from tile 3 to tile 4 at the east end, up the east side of
-both rows: with tiles 81.0 um high and the 25 um logic channel it is at most
-2 x 81.0 + 25 = 187 um of wire. On M4 (20.3 ohm/um, 0.189 fF/um in the
-platform's extraction) its Elmore delay is 0.5 x 20.3 x 0.189 x 187^2 fs,
-or 67 ps, unbuffered. A hop between neighbours in a row crosses a plain
+both rows: with tiles 81.0 um high and the 40 um logic channel it is at most
+2 x 81.0 + 40 = 202 um of wire. On M4 (20.3 ohm/um, 0.189 fF/um in the
+platform's extraction) its Elmore delay is 0.5 x 20.3 x 0.189 x 202^2 fs,
+or 78 ps, unbuffered. A hop between neighbours in a row crosses a plain
 channel of 4.32 um and is a few ps. The remainder of W covers the skew
 between the two tiles' hop registers.
 
@@ -126,7 +126,7 @@ because the chains run from tile to tile beside the bus. The 2.0 ns listed
 for them in the interface document applies in ``shift`` mode, as for every
 port. ``scan_en`` has two core cycles at both levels (section 5). Its tile
 budget is the block's 380 ps plus 920 ps for the block's tree across the
-540 um outline, and the tile keeps 2 x 943 - 28 - 1,300 = 558 ps for its own
+480 um outline, and the tile keeps 2 x 943 - 28 - 1,300 = 558 ps for its own
 tree to 1,658 scan enables and 10 clock gates.
 
 5. Exceptions
@@ -165,7 +165,26 @@ at least two core periods (1.886 ns) before the next rising edge of
 ``core_clk`` and ``ring_clk``. The assertion checks the protocol that the
 multicycle relies on, not a tester that applies it.
 
-The crossing bound of one core period holds the snapshot data settled before
-the handshake that qualifies it arrives, at least two destination cycles
-later. All the ``set_max_delay`` exceptions use ``-ignore_clock_latency``,
-so they stay bounds on the data path once the clocks are propagated.
+The crossing bound of one core period covers every path between the clocks,
+which are listed below with the time that each has before its value is used.
+
+============================================  ===========  ===================================================
+Crossing                                      Bits         Used
+============================================  ===========  ===================================================
+Enables into their synchronizers              10           through two flops, no data qualified
+Handshake levels into their synchronizers     4 + 4        through two flops, no data qualified
+``core_reset`` into the ring synchronizer     1            through two flops
+Snapshot held copy to the snapshot registers  192          at least two ring cycles after the copy, when the
+                                                           synchronized acknowledge is seen
+Read-back register to the data registers      128          at least two ring cycles after the load, when the
+                                                           synchronized acknowledge is seen
+Read-back select copy to the core side        14           at least one ring cycle and two core cycles after
+                                                           the start, at the join edge
+============================================  ===========  ===================================================
+
+The held copy, the read-back register and the select copy change only while
+the handshake keeps their reader away, so every bit needs only to settle
+within the bound, and no skew between bits is constrained. One core period
+is far below the shortest qualifying delay of each. All the ``set_max_delay``
+exceptions use ``-ignore_clock_latency``, so they stay bounds on the data
+path once the clocks are propagated.

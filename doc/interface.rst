@@ -196,15 +196,25 @@ Ray load       The ray-load port register, one write.
 Request        The request queue, two requests, read in acceptance order.
 =============  ==================================================================
 
-The capture registers are a held stage. Their clock gate is enabled by the
-inverse of the memory column's second-level hold register, which is itself a
-register, so no pin reaches an enable. A transfer accepted at edge n + 1 of
-the hold sequence in :doc:`specification`, section 3 (the edge at which the
-readies fall) is therefore kept in its capture register through every held
-edge, and at edge m + 2 it is carried out or moves to its waiting place, with
-its place in the order unchanged. The stage behind a capture register never
-has to take a transfer at a held edge. The capture registers have no reset,
-because their accepted mark copies a ready that is low throughout a reset.
+The capture registers are a held stage. Their clock gate is enabled by NOT
+the second-level hold register of their region OR the region's reset copy
+(:doc:`specification`, section 5.2), both of them registers, so no pin reaches
+an enable. The fill and ray-load capture registers take the memory column's
+copies, and the request capture register, which stands at the east end of the
+band, takes the transform band's. All copies switch at the same edges. A transfer accepted at edge n + 1 of the hold sequence in
+:doc:`specification`, section 3 (the edge at which the readies fall) is
+therefore kept in its capture register through every held edge, and at edge
+m + 2 it is carried out or moves to its waiting place, with its place in the
+order unchanged. The stage behind a capture register never has to take a
+transfer at a held edge.
+
+The capture registers have no reset of their own. The reset term of the gate
+makes them load at every edge at which the logic behind them is in reset, and
+the accepted mark then copies a ready that is low, so the first edge after the
+reset (D + 2) always finds them marked not accepted. This holds for a
+synchronized reset of a single cycle (D = A + 1) and for a reset that arrives
+during a hold, and a transfer accepted at edge A + 1 or kept from edge n + 1
+is discarded (section 8.2).
 
 3. Data Words
 =============
@@ -552,7 +562,12 @@ core reset
 Request for a slot not written since the    A result is returned in order, computed from unspecified
 core reset                                  contents.
 Node slot of 768 or more with               A fill is discarded, and a request is answered with an
-``NODE_ENTRIES`` = 768                      unspecified result.
+``NODE_ENTRIES`` = 768                      unspecified result. A read-back takes no turn at any macro
+                                            and loads zeros as its slice.
+Ring reset while a read-back waits in the   The read is carried out after the release and its slice is
+order, for example under a hold             loaded without an acknowledge. A read started after the ring
+                                            reset joins only after that, and returns the slice of its own
+                                            select.
 ==========================================  ================================================================
 
 7.3 Memory Read-Back
@@ -565,15 +580,26 @@ domain.
 
 The ring's request enters the core domain through a two-flop synchronizer.
 The read joins the access order at the join edge, which is the first core_clk
-edge that advances the pipeline at which the synchronized request is high
-while the core side is idle: not in reset, not blocked after a reset
-(:doc:`registers`, section 8.1), and with no earlier read-back still in
-flight. A held edge is never a join edge, so a read-back obeys the hold from
-its join on, like every other access. The core samples the memory, slot
-and slice from the ring's select copy at the join edge. The ring changes that
-copy only while its request is low, so it is stable then. The slot is taken
-at the width of its memory (9 bits for a node with ``NODE_ENTRIES`` = 512,
-8 bits for a ray), and higher bits are ignored.
+edge that advances the pipeline and at which the logic behind the ports is
+out of reset, the synchronized request is high and the core side is idle. The
+core side is idle when it is not in reset, not blocked (:doc:`registers`,
+section 8.1), its acknowledge is low and no earlier read-back is in flight.
+Because the acknowledge falls and the core side is unblocked only at an edge
+at which the request is seen low, the core joins only a request that it has
+seen rise since then, and exactly once for each request. A held edge is never
+a join edge, so a read-back obeys the hold from its join on, like every other
+access.
+
+The core samples the memory, slot and slice from the ring's select copy at the
+join edge. The ring changes that copy only at a start. A start is taken only
+while busy is 0, when the request is low, and the request rises for the new
+select at a later ring edge. After a ring reset the first start comes at least
+one ring cycle after the request fell, which at the functional clocks is
+longer than the three core edges in which the core can still see the request
+high. The copy is therefore stable at every core edge at which the
+synchronized request is high, and it has no reset. The slot is taken at the
+width of its memory (9 bits for a node with ``NODE_ENTRIES`` = 512, 8 bits
+for a ray), and higher bits are ignored.
 
 A read-back of a node enables only the macro of the slot's bank that holds the
 selected slice (A for slices 0 and 1, B for slices 2 and 3, C for slice 4),
@@ -581,8 +607,9 @@ and it takes the turn of the whole bank. No request to that bank is read and
 no fill of that bank is written at the same edge. A read-back of a ray reads
 macro R and takes the turn of the ray store. A write to other macros can be
 carried out at the same edge as a read-back. A slice number beyond the word
-(5 to 7 for a node, 2 to 7 for a ray) takes no turn at any macro, and zeros
-are loaded as its slice at the first advancing edge after the join edge.
+(5 to 7 for a node, 2 to 7 for a ray), and a node slot of ``NODE_ENTRIES``
+or more, take no turn at any macro, and zeros are loaded as the slice at the
+first advancing edge after the join edge.
 
 The selected slice is loaded into the 128-bit read-back register at the first
 edge after the read that advances the pipeline, and the acknowledge rises at
@@ -594,10 +621,15 @@ J + 1 and its slice is loaded, with the acknowledge, at J + 2.
 The read-back changes no result and the order of no request. It writes
 nothing, and every access that it meets is a read, except that a write
 accepted after its join edge is carried out after it. A request that meets
-it is read at most one cycle later than without it. A read-back in flight is
-carried out like any access after a ring reset, but its slice is not
-delivered (:doc:`registers`, section 9.1). A core reset discards it, and the
-read is repeated after the reset ends (section 8.2).
+it is read at most one cycle later than without it.
+
+A read-back in flight when the core side sees the flush of a ring reset is
+carried out in its turn and its slice is loaded, but the acknowledge does not
+rise for it. The core side stays blocked until that slice is loaded, so the
+ring cannot raise its next request before then (:doc:`registers`, section
+9.1). A core reset discards a read-back in flight, and the read is repeated
+after the reset ends (section 8.2). A read-back waits for as long as the
+pipeline is held, so it completes only once results are taken.
 
 8. Resets
 =========
@@ -656,11 +688,17 @@ then reads zero.
 A memory read-back whose acknowledge has not risen by edge A is never
 acknowledged. Its access may or may not be carried out, and a slice that it
 loads is not taken by the ring. The core side then answers no request until
-it has seen the ring's request low, and the ring side lowers its request when it
-sees that, and raises it again once the core side is idle (:doc:`registers`,
-section 9.2). The read is therefore made again after the reset ends, with the
-same select, and ``READBACK_STATUS`` stays busy until it completes. The
-read-back register is not reset.
+it has seen the ring's request low, and the ring side lowers its request when
+it sees the core side blocked, and raises it again once the core side is idle
+(:doc:`registers`, section 9.2). The read is therefore made again after the
+reset ends, with the same select, and ``READBACK_STATUS`` stays busy until it
+completes.
+
+A read-back whose acknowledge rose by edge A either completes with the slice
+that it loaded, when the ring sees the acknowledge before it sees the core
+side blocked, or is made again after the reset ends as above. Both outcomes
+are correct. The read-back register is not reset, so a slice that the ring is
+sampling stays stable through the reset.
 
 8.3 Ring Reset Alone
 --------------------
@@ -679,11 +717,14 @@ therefore rises again.
 
 A memory read-back that has joined the order in the core domain is carried
 out in its turn, and its slice is loaded into the read-back register, but the
-ring does not take that slice. An acknowledge that rises for it falls once the
-core side sees the flush of the ring reset. The
-ring's read-back registers return to their reset values, so ``READBACK_STATUS``
-reads idle, and a new read can start once the handshake is idle again
-(:doc:`registers`, section 9.1).
+ring does not take that slice. When the core side sees the flush of the ring
+reset before the slice is loaded, the acknowledge does not rise for it, and
+the core side stays blocked until the slice is loaded. An acknowledge that
+had already risen falls when the core side sees the flush. The ring's
+read-back registers other than the select copy return to 0, so
+``READBACK_STATUS`` reads idle. A read started after the reset raises its
+request only once the core side is unblocked, so it always returns the slice
+of its own select (:doc:`registers`, section 9.1).
 
 8.4 At Every Port
 -----------------
@@ -758,4 +799,10 @@ Fill burst during peak requests                At most one request cycle in two 
 Core reset alone with every valid held high    No transfer at edges A + 2 to D + 2. A transfer accepted at edge
                                                A + 1 has no effect. A transfer in the first cycle after the
                                                reset ends takes effect.
+Core reset of one cycle (D = A + 1) with the   ``result_ready`` low from edge A - 1, the pulse of
+readies falling at edge A + 1                  ``core_rst_n`` swept over the phases of core_clk, and a request,
+                                               a ray load and a fill beat 1 accepted at edge A + 1. The number
+                                               of results after the reset equals the number of requests
+                                               accepted after edge D. The same with the hold already running
+                                               at edge A.
 =============================================  ================================================================

@@ -47,6 +47,9 @@ Port                   Dir    Width  Domain    Function
 ``event_hold``         in     1      core      Pipeline held this cycle
 ``event_node_fill``    in     1      core      One node written this cycle
 ``event_ray_load``     in     1      core      One ray written this cycle
+``readback_advance``   in     1      core      The access order advances at the edge that
+                                               ends this cycle (no hold, memory column out
+                                               of reset)
 ``readback_join``      out    1      core      The read-back joins the access order at the
                                                edge that ends this cycle
 ``readback_memory``    out    1      ring      Memory of the read, 0 node, 1 ray
@@ -60,12 +63,14 @@ Port                   Dir    Width  Domain    Function
 The event inputs come from registers of the caller and are counted at the
 core_clk edge that ends the cycle in which they are high.
 
-``readback_memory``, ``readback_slot`` and ``readback_slice`` come from the
-ring side's select copy, which changes only while the read-back request is
-low, so the core samples them at the join edge without a synchronizer. The
-read-back register is outside the node, beside the memory column, and
-``readback_data`` is sampled in the ring domain only after the synchronized
-acknowledge has risen.
+``readback_join`` is high only in a cycle with ``readback_advance`` high, so
+no held edge and no edge at which the memory column is in reset is a join
+edge. ``readback_memory``, ``readback_slot`` and ``readback_slice`` come from
+the ring side's select copy, which changes only at a start, so the core
+samples them at the join edge without a synchronizer (:doc:`interface`,
+section 7.3). The read-back register is outside the node, beside the memory
+column, and ``readback_data`` is sampled in the ring domain only after the
+synchronized acknowledge has risen.
 
 3. Ring Packet
 ==============
@@ -247,11 +252,11 @@ The read then crosses the domains as follows.
 
 1. The ring side raises its request, once the synchronized acknowledge and
    blocked are low and no flush is in progress.
-2. The core side sees the synchronized request and the read joins the access
-   order at the join edge. It is carried out in its turn, the selected slice
-   is loaded into the read-back register, and the acknowledge rises at that
-   edge. The timing and the order in the core domain are given in
-   :doc:`interface`, section 7.3.
+2. The core side sees the synchronized request while it is idle, and the
+   read joins the access order at the join edge. It is carried out in its
+   turn, the selected slice is loaded into the read-back register, and the
+   acknowledge rises at that edge. The timing and the order in the core
+   domain are given in :doc:`interface`, section 7.3.
 3. The ring side sees the synchronized acknowledge while its request is high,
    loads READBACK_DATA0 to READBACK_DATA3 from the read-back register, clears
    busy, sets done and drops its request, all at one edge.
@@ -259,20 +264,32 @@ The read then crosses the domains as follows.
    side starts no new request until it sees the acknowledge low.
 
 The read-back register changes only at step 2, so it is stable whenever the
-ring side samples it. The core side takes one read-back into the order at a
-time, and joins a new one only after the slice of the previous one has been
-loaded.
+ring side samples it. The core side is idle while it is not in reset, not
+blocked, its acknowledge is low and no read-back is in flight, which is from
+the join edge until the slice is loaded. It therefore takes one read-back into
+the order at a time, and joins each request exactly once, because it leaves
+the acknowledge and blocked states only at an edge at which it sees the
+request low.
 
 The flush and blocked signals of the read-back follow the rules of the
-snapshot in section 8.1, with one difference. While the core domain is in
-reset, a read-back does not complete. The ring side withdraws its request
-when it sees blocked and raises it again, with the same select copy, once
-blocked is low, so the read is made after the reset ends and busy stays 1
-until then. The ring side loads the data registers only while busy, with its
-request high and after it has seen the acknowledge low since raising that
-request, and the core side joins a read only for a request that it sees
-after it has been unblocked. Neither side therefore takes an acknowledge
-left from a read before a reset of either domain.
+snapshot in section 8.1, with two differences. First, while the core domain
+is in reset a read-back does not complete. The ring side withdraws its
+request when it sees blocked and raises it again, with the same select copy,
+once blocked is low, so the read is made after the reset ends and busy stays
+1 until then. Second, a read-back in flight when the core side sees the flush
+is still carried out and its slice is loaded, but the acknowledge does not
+rise for it, and blocked stays high until that slice is loaded. The ring side
+therefore raises no new request while the old read can still load the
+read-back register.
+
+The ring side loads the data registers only while busy, with its request
+high and after it has seen the acknowledge low since raising that request,
+and the core side joins a read only for a request that it sees rise after it
+has been unblocked or has dropped its acknowledge. Neither side therefore
+takes an acknowledge left from a read before a ring reset. A read whose
+acknowledge rose just before a core reset can still be taken by the ring, and
+it then completes with the slice that it loaded (:doc:`interface`, section
+8.2).
 
 9. Resets
 =========
@@ -309,13 +326,16 @@ Snapshot handshake         The ring side asserts flush and drops request. The co
                            acknowledge and reports blocked. The ring side then clears flush,
                            and both sides are idle once the core side has seen request and
                            flush low.
-Read-back registers        READBACK_SELECT, the select copy, READBACK_STATUS and
-                           READBACK_DATA0 to READBACK_DATA3 return to 0.
+Read-back registers        READBACK_SELECT, READBACK_STATUS and READBACK_DATA0 to
+                           READBACK_DATA3 return to 0. The select copy has no reset and
+                           keeps its value, because the core can still join on it in the
+                           core edges before it sees the request low.
 Read-back handshake        As the snapshot handshake. A read-back that has joined the access
                            order is carried out and its slice loaded, but the ring does not
-                           take it, and an acknowledge that rises for it falls when the core
-                           side sees the flush. The core side joins no new read-back until
-                           that slice is loaded.
+                           take it. An acknowledge that had risen for it falls when the core
+                           side sees the flush, and one that had not does not rise. Blocked
+                           stays high until that slice is loaded, so the core side joins no
+                           new read-back before then.
 =========================  ===================================================================
 
 9.2 Core Reset Alone
@@ -345,8 +365,10 @@ Read-back handshake        The core side drops acknowledge and reports blocked u
                            request low, and a read that has joined the access order is
                            discarded. The ring side withdraws its request when it sees
                            blocked and raises it again once blocked is low, with the same
-                           select copy. Busy stays 1, and the data of a read that completes
-                           is always that of a read joined after the last core reset.
+                           select copy. Busy stays 1 until the read completes. A read whose
+                           acknowledge rose by the core edge at which ``core_reset``
+                           asserts either completes with its slice or is made again, and
+                           every other read that completes was joined after the reset.
 Read-back register         Unchanged. It is not reset.
 Read-back registers        Unchanged in the ring domain.
 =========================  ===================================================================
@@ -361,7 +383,8 @@ from the snapshot registers. A write to CONTROL or TILE_ENABLE takes effect at
 once. A SNAPSHOT write is accepted, and its copy waits until the flush has
 completed and then runs the normal handshake. It reads the counters, which the
 ring reset did not clear. A READBACK_START in that cycle is taken and sets
-busy, and its request is raised once the flush has completed.
+busy, and its request is raised once the flush has completed and the core
+side is no longer blocked.
 
 The event inputs in the first core cycle after ``core_reset`` falls are
 counted. A SNAPSHOT write accepted within two ring cycles after
@@ -406,7 +429,7 @@ Counters (one gate each)  core         6x32   Reset, or count enabled with a non
 Handshake                 core         2      Reset or change
 Held copy                 core         192    Copy
 READBACK_SELECT           ring         14     Reset or write
-Read-back select copy     ring         14     Reset or start
+Read-back select copy     ring         14     Start (no reset)
 Read-back status          ring         2      Reset, start or data loaded
 Read-back data            ring         128    Reset or data loaded
 Read-back requester       ring         3      Reset or state change
@@ -468,9 +491,15 @@ side at the node's read-back ports, with a join-to-load delay drawn from 1 to
 40 core cycles, and runs the handshake and reset cases. The block's testbench
 (:doc:`interface`, section 9) runs every case with the macros and the access
 order, and checks each slice against its model of the memories and each
-request result against the model. Both benches check that no read-back
-completes with data other than that of the select of its own start, read
-after the last reset of either domain.
+request result against the model. Both benches check that every read-back
+completes with the slice of the select of its own start, read after the last
+ring reset. It is read after the last core reset as well, unless its
+acknowledge rose by the edge at which that reset asserted, in which case
+either the slice read before the reset or one read after it is accepted. Both
+benches also assert that the select copy never changes at a core edge at
+which the synchronized request is high, and that each start gives exactly one
+join. The ring bench applies that assertion only with a ring_clk period
+longer than three core_clk periods (:doc:`interface`, section 7.3).
 
 ========================================  ===================================================
 Case                                      Stimulus and check
@@ -480,7 +509,7 @@ Every macro                               Reads of all five slices of nodes in b
                                           B1, C1 and R are each read, after fills and ray
                                           loads with distinct data
 Read-back meeting a fill                  Beat 1 of a fill of the selected slot at every
-                                          offset of -3 to +3 core edges from the join edge,
+                                          offset of -3 to +12 core edges from the join edge,
                                           old or new node as in :doc:`interface`,
                                           section 7.2
 Read-back meeting a ray load              The same with a ray load of the selected slot
@@ -491,6 +520,9 @@ Saturating request stream                 Read-backs of every memory while ``req
                                           is high in every cycle, fills and ray loads mixed
                                           in, results and order unchanged
 Read-back during a hold                   ``result_ready`` low across the join and the read
+Slots beyond the memory                   Slices 5 to 7 of a node, 2 to 7 of a ray and, with
+                                          ``NODE_ENTRIES`` = 768, node slots of 768 or more
+                                          complete with zeros
 Start while busy                          A second START in every ring cycle of a read-back,
                                           then a write of READBACK_SELECT while busy. The
                                           read completes with the first select, and the
@@ -498,9 +530,18 @@ Start while busy                          A second START in every ring cycle of 
 Core reset in mid-read                    24 core resets alone, placed in each of the four
                                           phases of the handshake (request rising, read
                                           waiting in the order, acknowledge high, request
-                                          falling), with an access on every core port and a
-                                          START in the first cycle after each reset
+                                          falling) and at 0 to 2 core edges after the
+                                          acknowledge rises and after it falls, with an
+                                          access on every core port and a START in the
+                                          first cycle after each reset
 Ring reset in mid-read                    24 ring resets alone, placed in each of the four
                                           phases, with a ring access and a START in the first
                                           cycle after each reset
+Ring reset under a hold                   A ring reset after the join while ``result_ready``
+                                          is low for 30 to 400 core cycles, the release swept
+                                          over the three core edges after the ring reset,
+                                          then a START with a different select in the first
+                                          ring cycle after the reset. The data is that of the
+                                          second select. The ring bench does the same with a
+                                          join-to-load delay longer than the flush round trip.
 ========================================  ===================================================

@@ -292,8 +292,11 @@ enables. The regions are listed below.
 ==========================  ===================  ==========================================================
 Region                      Reset copy           Modules
 ==========================  ===================  ==========================================================
-memory column and ports     ``memory_reset``     arbiter, request queue, fill port, read register
-transform band              ``transform_reset``  transform input register, ray transform
+memory column and ports     ``memory_reset``     arbiter, request queue, fill and ray-load ports with
+                                                 their capture registers, read register, read-back
+                                                 control
+transform band              ``transform_reset``  request capture register, transform input
+                                                 register, ray transform
 logic channel               ``channel_reset``    child and slot delay lines, sorter stages
 result and events           ``result_reset``     result buffer, event register, hold registers
 tiles                       ``tile_reset_n``     box tiles (active low, registered beside them)
@@ -301,8 +304,11 @@ tiles                       ``tile_reset_n``     box tiles (active low, register
 
 The capture registers of the input ports and the read-back register have no
 reset. A capture register marks a transfer only when the port's ready was
-high, and the read-back register keeps its value so that the ring can sample
-it across a core reset.
+high, and its clock gate is enabled by its region's reset copy as well as by
+NOT the hold, so it reloads with the mark low at every edge at which the logic
+behind it is in reset, even during a hold and after a synchronized reset of a
+single cycle. The read-back register keeps its value so that the ring can
+sample it across a core reset.
 
 The logic therefore enters reset one edge after the synchronized reset
 asserts and leaves it one edge after it deasserts. The tile reset is loaded
@@ -347,7 +353,7 @@ Chain    Clock          Contents                                        Flops (a
 =======  =============  ==============================================  ===============
 0 to 3   ``core_clk``   tile flops, through tiles 0 to 7 in bus order   2,800 each
 4 to 7   ``core_clk``   the top's own core flops                        2,300 each
-8        ``ring_clk``   ring flops                                      300
+8        ``ring_clk``   ring flops, the read-back registers included    480
 =======  =============  ==============================================  ===============
 
 A tile's four chains enter on its west edge and leave on its east edge at
@@ -498,24 +504,25 @@ The tile area follows from its cell count at 60% utilization. A scan flop
 (SDFHx1) takes 1.35 x 0.27 um, or 0.365 um2. The plan took the remaining cells
 at about 0.089 um2, the size of a two-input cell of about 0.33 um width, which
 gave a core of 65 x 65 um for 24,000 cells. The first pass placed 29,851
-cells in a tile of 80.8 x 80.8 um (6,543.5 um2 with its margin rows), so its
-other cells average about 0.12 um2, as derived below with the whole die taken
-at 60% utilization.
+cells with 1,658 flops in a core of 78.624 x 78.840 um. With margins of
+1.08 um on every side the die is 80.784 x 81.000 um, or 6,543.5 um2
+(:doc:`floorplan`, section 2.1). The other cells therefore average about
+0.11 um2, as derived below with the core at 60% utilization.
 
 ==============================================  ==========
 Item                                            um2
 ==============================================  ==========
-Die, 80.8 x 80.8 um                             6,529
-Cell area at 60% utilization                    3,917
-1,400 flops x 0.365                             511
-Other cells, 28,451                             3,406
-Average other cell                              0.120
+Core, 78.624 x 78.840 um                        6,198.7
+Cell area at 60% utilization                    3,719.2
+1,658 flops x 0.365                             605.2
+Other cells, 28,193                             3,114.0
+Average other cell                              0.110
 ==============================================  ==========
 
 The tile's die is held to 6,600 um2 by a goal in the locked limits. The west
 and east edges each carry 347 pins (the 343 ray bus pins and 4 scan pins).
-Over 80.8 um that is one pin every 233 nm, close to every fifth M4 track. The
-north edge carries 79 pins.
+Over the 81.0 um height that is one pin every 233 nm, close to every fifth M4
+track. The north edge carries 79 pins.
 
 8.3 Node Entries
 ----------------
@@ -525,20 +532,20 @@ the node slot ports, as listed below. SRAM power is taken at 6 mW for each
 256x256 and 3.5 mW for each 256x128, the ray store included.
 
 =============  =====  ==============  ==========  ===========  ==========  ===============
-Entries        Banks  Macros          Slot bits   SRAM power   Macro area  Column height
+Entries        Banks  Macros          Slot bits   SRAM power   Macro area  Macro rows
 =============  =====  ==============  ==========  ===========  ==========  ===============
-256            1      3 + 1 ray       8           21.5 mW      9,783 um2   84 um
-512 (planned)  2      6 + 1 ray       9           37.0 mW      16,774 um2  168 um
-768            3      9 + 1 ray       10          52.5 mW      23,764 um2  252 um
+256            1      3 + 1 ray       8           21.5 mW      9,783 um2   2
+512 (planned)  2      6 + 1 ray       9           37.0 mW      16,774 um2  3
+768            3      9 + 1 ray       10          52.5 mW      23,764 um2  4
 =============  =====  ==============  ==========  ===========  ==========  ===============
 
 The peak rate is one request per cycle at every size. The sustained rate on
 the reference workload follows node residency. With fewer entries more of a
 traversal's nodes must be refilled, and each refill takes two fill beats and
-delays requests to its bank. At 256 entries the outline keeps its size,
-because the tile rows set the width. At 768 the column needs about 312 um of
-height with its strips, so the outline grows to about 470 x 315 um and the
-floorplan is redone.
+delays requests to its bank. At 256 entries the column is shorter and the
+outline keeps its size. At 768 the column needs four macro rows, about
+362 um high with its strip and halos, so the outline grows to about
+507 x 366 um and the floorplan is redone.
 
 8.4 Counts at the First Synthesis
 ---------------------------------
@@ -574,72 +581,81 @@ transform's adders.
 The positions, pin offsets and power grid are derived in :doc:`floorplan`.
 This section gives the outline and the reasons for it.
 
-The tile is 65 x 65 um. The hop register sits near the west edge and feeds
-both the east edge and the six multiply-adds. The multiply-adds fill the
-middle, and the interval test and hit register sit under the north edge.
-Signals and supplies stay on M1 to M5, and the supply pins are M5 straps
-across the tile.
+The tile is 80.784 x 81.000 um (section 8.2). The hop register sits near the
+west edge and feeds both the east edge and the six multiply-adds. The
+multiply-adds fill the middle, and the interval test and hit register sit
+under the north edge. Signals and supplies stay on M1 to M5, and the supply
+pins are M5 straps across the tile.
 
-The block is a rectangle of about 470 x 230 um. Its layout is sketched
+The block is a rectangle of 480.33 x 278.10 um. Its layout is sketched
 below.
 
 ::
 
-   +--------------------------------------------------------------------+
-   | ring and top logic        | T7 <- T6 <- T5 <- T4   (R180)          |
-   |---------------------------| sorter stages 7..4, child skew      ---|<- bus turns
-   | A1 B1 C1   (bank 1)       | sorter stages 0..3, child skew      ---|   at east end
-   |                           | T0 -> T1 -> T2 -> T3   (R0)            |
-   | A0 B0 C0 R (bank 0, ray)  |----------------------------------------|
-   |                           | transform, request, hold root, skid    |
-   +--------------------------------------------------------------------+
-     node fill   ray load   result   request                (south pins)
+   +-----------------------------------------------------------------------+
+   | A1 B1        | T7 <- T6 <- T5 <- T4   (R180)                          |
+   |              | sorter stages 7..4, child skew, clock spine         ---|<- bus turns
+   | A0 B0        | sorter stages 0..3, child skew                      ---|   at east end
+   |              | T0 -> T1 -> T2 -> T3   (R0)                            |
+   | C0 C1 R      |--------------------------------------------------------|
+   |              | transform, request, ring, hold root, result buffer     |
+   | port strip   |                                                        |
+   +-----------------------------------------------------------------------+
+     node fill  ray load       result            request          (south pins)
 
-The memory column stands at the west, two macros high, with its pins facing
-east to the transform and a pin channel of about 10 um on each macro's pin
-edge. The tiles form two rows of four with plain channels of at most 10 um.
-The south row is placed R0 and carries the bus from west to east. The north
-row is placed R180, so the bus turns north at the east end and returns west.
-Both rows face their north edges into a logic channel of about 25 um, which
-holds the sorter stages, the child skew registers and the clock spine to the
-eight tile clock pins. The band under the tiles holds the transform, the
-request logic, the hold root and the result buffer beside the south pins.
-The ring enters at the west edge and leaves at the east edge at the same
-offset.
+The memory column stands at the west, three macros high. The bottom row
+holds C0, C1 and the ray store, which every request reads, next to the band.
+Bank 0's A and B macros form the middle row and bank 1's the top row. Every
+macro is mirrored so that its pins face east to the transform, and each has a
+pin channel of 10 um of its own on that edge, which also holds the read
+registers and the read-back register. The column stands on a port strip that
+holds the node fill and ray load capture and port registers over their pins.
+
+The tiles form two rows of four with plain channels of 4.32 um. The south row
+is placed R0 and carries the bus from west to east. The north row is placed
+R180, so the bus turns north at the east end and returns west. Both rows face
+their north edges into a logic channel of 40 um, which holds the sorter
+stages, the child skew registers and the clock spine to the eight tile clock
+pins. The band under the south row holds the transform, the request logic,
+the register ring, the hold root and the result buffer, which stands under
+the result pins. The ring enters at the west edge and leaves at the east edge
+at the same offset, at the height of the band, crossing the bottom macro row
+on M6.
 
 The bus turn at the east end is the longest hop. Because the north row is
-rotated, it runs 25 to 155 um north from tile 3's east pins to tile 4's
-input pins, plus the turn itself, about 175 um at most. The tile budgets
-leave 135 ps between two hop registers (:doc:`interface`, section 5.1), and
-the turn is the hop to read first at placement.
+rotated, it runs 40 to 202 um north from tile 3's east pins to tile 4's input
+pins. The tile budgets leave 135 ps between two hop registers
+(:doc:`interface`, section 5.1), and the turn is the hop to read first at
+placement.
 
 The outline is derived as follows.
 
 =========================================================  ===========
 Item                                                       um
 =========================================================  ===========
-Bank 0 row, 3 x 33.25 + 16.72                              116.5
-Four pin channels of 10 um                                 40
-Tile rows, 4 x 65 + 3 x 10                                 290
-Bus turn and margin at the east end                        about 20
-Width                                                      about 470
-Two macro rows, 2 x 84                                     168
-Ring and top logic strip above the column                  about 40
-South pin band and port registers                          about 20
-Height, west side                                          about 228
-Tile rows and logic channel, 2 x 65 + 25                   155
-Band under the tiles                                       about 75
-Height                                                     230
+Widest macro row, C0 C1 R: 2 x 16.72 + 33.25 + 3 x 10      96.69
+Bus strips on both sides of the tile rows, 2 x 21.60       43.20
+Tile rows, 4 x 80.784 + 3 x 4.32                           336.10
+Core width, rounded up to the 0.054 um site                476.01
+Die width, with margins of 2.16 um                         480.33
+Port strip and halo, 10.80 + 2.16                          12.96
+Three macro rows, 3 x 84 + 2 x 4.32                        260.64
+Core height, rounded up to the 0.27 um row                 273.78
+Die height, with margins of 2.16 um                        278.10
+Tile rows and logic channel, 2 x 81.0 + 40                 202.0
+Band under the south row, the rest of the core height      about 71
 =========================================================  ===========
 
-The width is set by the column and the tile rows, and the 2:1 shape then
-asks for about 235 um of height, which the west side needs anyway. The
-outline is 108,100 um2. The macros take 16,774 um2 and the tiles 33,800 um2.
-The top's own cells come to about 9,800 um2 (10,500 flops and 49,500 other
-cells at the sizes of section 8.2), about a sixth of the area left to the
-top. That room carries the wide buses (about 850 south pins, the 768 read
-bits from the column to the transform and the 342-bit ray bus) and the
-repeaters of the hold tree.
+The column sets the height and, with the tile rows, the width. The outline is
+133,580 um2 at 1.73:1, within the specification's "about 2:1" read as 1.7:1
+to 2.3:1 and under the 140,000 um2 goal in the locked limits. A column two
+macros high would be 156.5 um wide and make the block about 540 x 211 um, or
+2.6:1. The macros take 16,774 um2 and the tiles 52,348 um2. The top's own
+cells come to about 9,300 um2 (10,500 flops and 49,500 other cells at the
+sizes of section 8.2), about a seventh of the area left to the top. That room
+carries the wide buses (about 850 south pins, the 768 read bits from the
+column to the transform and the 342-bit ray bus) and the repeaters of the
+hold tree.
 
 Signals route up to M7. M8 and M9 carry only the supplies. The top joins the
 tiles' M5 supply pins through M6 straps and the macros' M4 pins through M5
