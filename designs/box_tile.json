@@ -25,58 +25,27 @@
     "sync": true
   },
   "bench": {
-    "top": "bullhead_rtu_tb",
+    "top": "box_tile_tb",
     "files": [
-      "tb/models/fakeram_256x128.v",
-      "tb/models/fakeram7_256x256.v",
-      "rtl/sync_2ff.sv",
-      "rtl/sram_256x256.sv",
-      "rtl/sram_256x128.sv",
-      "rtl/fp32_sub_directed.sv",
-      "rtl/transform_axis.sv",
-      "rtl/ray_transform.sv",
-      "rtl/ring_stage.sv",
-      "rtl/ring_registers.sv",
-      "rtl/snapshot_requester.sv",
-      "rtl/snapshot_responder.sv",
-      "rtl/event_counters.sv",
-      "rtl/register_ring.sv",
-      "rtl/core_reset_sync.sv",
-      "rtl/hold_distribution.sv",
-      "rtl/memory_arbiter.sv",
-      "rtl/request_queue.sv",
-      "rtl/node_fill_port.sv",
-      "rtl/ray_load_port.sv",
-      "rtl/node_buffer.sv",
-      "rtl/ray_store.sv",
-      "rtl/read_register.sv",
-      "rtl/transform_input_register.sv",
-      "rtl/child_delay_line.sv",
-      "rtl/slot_delay_line.sv",
-      "rtl/sorter_stage.sv",
-      "rtl/result_buffer.sv",
-      "rtl/event_register.sv",
-      "rtl/bullhead_rtu.sv",
-      "tb/bullhead_rtu_tb.sv"
+      "tb/box_tile_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/*.hex"
+      "tests/cases/tile_vectors.hex",
+      "tests/cases/tile_pairs.hex"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
-      "+test=collisions",
-      "+test=floating_point",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=registers",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=hold +seed=1",
+      "+test=gaps +seed=2",
+      "+test=enable +seed=3",
+      "+test=reset +seed=4",
+      "+test=reset +seed=5",
+      "+test=random +seed=6",
+      "+test=random +seed=7",
+      "+test=random +seed=8"
     ],
-    "instance": "dut.g_tile[0].u_tile",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",

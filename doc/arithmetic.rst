@@ -282,6 +282,7 @@ File                         Lines  Digits  Content
                                             hit_distance}
 ``transform_vectors.hex``    1024   180     {2'b0, ray_word, node word [119:0],
                                             ray_bus}
+``tile_pairs.hex``           14264  104     as ``tile_vectors.hex``
 ===========================  =====  ======  ============================================
 
 In ``pairs_RN.hex``, R is the ray set and N the node set (aa, ab, ba, bb), and
@@ -296,6 +297,10 @@ cover, so about half of their lanes hit. A quarter of the random rays in each
 set start near that centre, inside most boxes, with tmin at -inf or below
 zero. Their entry distances are negative on every axis, so the rounding of
 negative entries is exercised in every tile.
+
+``tile_pairs.hex`` drives the tile's own testbench. It holds 8,192 random
+ray-child pairs of set a, then every valid child of the 1,242 edge pairs,
+in the layout of a tile vector.
 
 The edge rays occupy the first slots of ray set a as listed below.
 

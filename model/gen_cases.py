@@ -22,6 +22,7 @@ RAY_SLOTS = 256
 NODE_SLOTS = 512
 PAIR_LINES = 4096
 TILE_LINES = 2048
+TILE_PAIR_RANDOM_LINES = 8192
 TRANSFORM_LINES = 1024
 
 FULL_RANGE = (0, 0, 0), (255, 255, 255)
@@ -634,6 +635,34 @@ def pair_tile_vectors(generator, rays, nodes, count):
     return vectors
 
 
+# The tile's own testbench takes random pairs of set a, whose rays aim at
+# its nodes, and every valid child of every edge pair. Only a valid child
+# clocks the multiply-adds, so a valid one is drawn wherever the node has one.
+def valid_child_tile_vectors(generator, rays, nodes, count):
+    vectors = []
+    while len(vectors) < count:
+        ray_word = generator.choice(rays)
+        node_word = generator.choice(nodes)
+        fields = model.node_fields(node_word)
+        valid = [child for child in range(model.CHILDREN) if (fields["child_valid"] >> child) & 1]
+        child = generator.choice(valid) if valid else 0
+        bus = model.transform(ray_word, node_word)
+        vectors.append((bus, (fields["child_valid"] >> child) & 1, fields["child_box"][child]))
+    return vectors
+
+
+def edge_pair_tile_vectors(rays, nodes):
+    vectors = []
+    for ray_word in rays:
+        for node_word in nodes:
+            bus = model.transform(ray_word, node_word)
+            fields = model.node_fields(node_word)
+            for child in range(model.CHILDREN):
+                if (fields["child_valid"] >> child) & 1:
+                    vectors.append((bus, 1, fields["child_box"][child]))
+    return vectors
+
+
 # ============================================================================
 # Output
 # ============================================================================
@@ -735,6 +764,20 @@ def main():
                        | model.transform(ray_word, node_word)
                        for ray_word, node_word in transform_pairs[:TRANSFORM_LINES]]
     write_hex("transform_vectors.hex", 180, transform_lines)
+
+    # A generator of its own leaves every file above as it was.
+    pair_generator = random.Random(SEED + 1)
+    tile_pair_inputs = valid_child_tile_vectors(pair_generator, rays["a"], nodes["a"], TILE_PAIR_RANDOM_LINES)
+    edge_count = len(edge_rays())
+    edge_node_count = len(edge_nodes())
+    tile_pair_inputs += edge_pair_tile_vectors(rays["a"][:edge_count], nodes["a"][:edge_node_count])
+    tile_pair_lines = []
+    for bus, child_valid, child_bits in tile_pair_inputs:
+        hit, distance = model.tile(bus, child_valid, child_bits)
+        tile_pair_lines.append(bus << 74 | child_valid << 73 | child_bits << 25 | hit << 24 | distance)
+    write_hex("tile_pairs.hex", 104, tile_pair_lines)
+    print(f"tile_pairs.hex  {TILE_PAIR_RANDOM_LINES} random, "
+          f"{len(tile_pair_lines) - TILE_PAIR_RANDOM_LINES} from edge pairs")
 
     total = sum(os.path.getsize(os.path.join(CASES_DIRECTORY, name))
                 for name in os.listdir(CASES_DIRECTORY))

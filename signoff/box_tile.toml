@@ -76,3 +76,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The window is the workload's stream of random ray-node pairs of set a, one
+# test a cycle, which stands for traversal. The crafted cases before it and
+# the edge pairs after it are left out, since they are picked for special values.
+[power]
+workload = "test=workload"
+from_ns  = "stream_start_ns"
+to_ns    = "stream_end_ns"
