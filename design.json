@@ -20,10 +20,13 @@
     "rtl/ring_registers.sv",
     "rtl/snapshot_requester.sv",
     "rtl/snapshot_responder.sv",
+    "rtl/readback_requester.sv",
+    "rtl/readback_responder.sv",
     "rtl/event_counters.sv",
     "rtl/register_ring.sv",
     "rtl/core_reset_sync.sv",
     "rtl/hold_distribution.sv",
+    "rtl/capture_register.sv",
     "rtl/memory_arbiter.sv",
     "rtl/request_queue.sv",
     "rtl/node_fill_port.sv",
@@ -31,6 +34,7 @@
     "rtl/node_buffer.sv",
     "rtl/ray_store.sv",
     "rtl/read_register.sv",
+    "rtl/readback_register.sv",
     "rtl/transform_input_register.sv",
     "rtl/child_delay_line.sv",
     "rtl/slot_delay_line.sv",

@@ -102,11 +102,14 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # ------------------------------------------------------------------------------
 # Clock domain crossings
 # ------------------------------------------------------------------------------
-# core_clk and ring_clk are asynchronous. Enables cross into core_clk through
-# two-flop synchronizers, and counter snapshots cross into ring_clk as data held
-# stable under a synchronized handshake. One core period bounds every crossing,
-# so held data settles before the handshake that qualifies it (at least two
-# destination cycles later). Hold has no meaning between unrelated clocks.
+# core_clk and ring_clk are asynchronous. Enables and the handshake levels of
+# the snapshot and the read-back cross through two-flop synchronizers. Held
+# data crosses under a synchronized handshake: the counter copy and the 128-bit
+# read-back slice into ring_clk, and the read-back select copy into core_clk,
+# which the core samples only at the join edge. One core period bounds every
+# crossing, so held data settles before the handshake that qualifies it (at
+# least two destination cycles later), and no skew between bits is needed.
+# Hold has no meaning between unrelated clocks.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 

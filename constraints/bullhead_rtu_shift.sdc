@@ -74,8 +74,9 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 # The two shift clocks stay asynchronous. Functional crossings pass through
-# synchronizers or handshakes, and no chain mixes clocks, so one shift period
-# bounds every crossing and hold between them is not checked.
+# synchronizers or handshakes (the snapshot and the read-back, with their held
+# data and the read-back select copy), and no chain mixes clocks, so one shift
+# period bounds every crossing and hold between them is not checked.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -687,12 +687,13 @@ then reads zero.
 
 A memory read-back whose acknowledge has not risen by edge A is never
 acknowledged. Its access may or may not be carried out, and a slice that it
-loads is not taken by the ring. The core side then answers no request until
-it has seen the ring's request low, and the ring side lowers its request when
-it sees the core side blocked, and raises it again once the core side is idle
-(:doc:`registers`, section 9.2). The read is therefore made again after the
-reset ends, with the same select, and ``READBACK_STATUS`` stays busy until it
-completes.
+loads is not taken by the ring. A core side that sees the ring's request
+high during the reset then answers no request until it has seen the request
+low, and the ring side lowers its request when it sees the core side blocked,
+and raises it again once the core side is idle (:doc:`registers`, section
+9.2). The read is therefore made again after the reset ends, with the same
+select, and ``READBACK_STATUS`` stays busy until it completes. A request that
+reaches the core side only after the reset is joined once, like any other.
 
 A read-back whose acknowledge rose by edge A either completes with the slice
 that it loaded, when the ring sees the acknowledge before it sees the core

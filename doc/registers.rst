@@ -272,13 +272,18 @@ the acknowledge and blocked states only at an edge at which it sees the
 request low.
 
 The flush and blocked signals of the read-back follow the rules of the
-snapshot in section 8.1, with two differences. First, while the core domain
-is in reset a read-back does not complete. The ring side withdraws its
-request when it sees blocked and raises it again, with the same select copy,
-once blocked is low, so the read is made after the reset ends and busy stays
-1 until then. Second, a read-back in flight when the core side sees the flush
-is still carried out and its slice is loaded, but the acknowledge does not
-rise for it, and blocked stays high until that slice is loaded. The ring side
+snapshot in section 8.1, with three differences. First, while the core
+domain is in reset a read-back does not complete. Second, a core reset raises
+blocked only while the core side sees the request high, and blocked then
+stays high until it sees the request low. The ring side withdraws its request
+when it sees blocked and raises it again, with the same select copy, once
+blocked is low, so the read is made after the reset ends and busy stays 1
+until then. A request that reaches the core side only after the reset is
+simply joined, because a blocked pulse over a low request could reach the
+ring after it had raised that request and make it withdraw a read already in
+the order. Third, a read-back in flight when the core side sees the flush is
+still carried out and its slice is loaded, but the acknowledge does not rise
+for it, and blocked stays high until that slice is loaded. The ring side
 therefore raises no new request while the old read can still load the
 read-back register.
 
@@ -361,11 +366,13 @@ SNAPSHOT while in reset    Completes with zeros in all six snapshot registers, w
                            ring cycles after it is accepted.
 SNAPSHOT across the reset  Reads either the copy taken before the reset, zeros, or a copy
                            taken after the reset ends. The six values always belong together.
-Read-back handshake        The core side drops acknowledge and reports blocked until it sees
-                           request low, and a read that has joined the access order is
-                           discarded. The ring side withdraws its request when it sees
-                           blocked and raises it again once blocked is low, with the same
-                           select copy. Busy stays 1 until the read completes. A read whose
+Read-back handshake        The core side drops acknowledge, discards a read that has joined
+                           the access order and, if it sees the request high during the
+                           reset, reports blocked until it sees request low. The ring side
+                           withdraws its request when it sees blocked and raises it again
+                           once blocked is low, with the same select copy. A request that
+                           reaches the core side after the reset is joined once. Busy stays
+                           1 until the read completes. A read whose
                            acknowledge rose by the core edge at which ``core_reset``
                            asserts either completes with its slice or is made again, and
                            every other read that completes was joined after the reset.

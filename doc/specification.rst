@@ -480,7 +480,11 @@ The causes of the growth are listed below.
 
 The top's registers as now planned are counted below. The capture registers
 and the memory read-back were added after the first pass and are not in its
-counts. With their inverters and read multiplexers they add about 2,000 cells.
+counts. A quick synthesis of the top, mapped to RVT cells only, puts them at
+about 4,200 cells, 1,070 of them flops, most of the rest being the write data
+multiplexers behind the port registers and the read-back slice multiplexer.
+The planned figures above do not include them, and the locked ceiling leaves
+room for them.
 
 =====================================================  ===========
 Top register group                                     Flops

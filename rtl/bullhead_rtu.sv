@@ -93,103 +93,163 @@ module bullhead_rtu #(
   logic                       request_enable;
   logic [7:0]                 tile_enable;
 
-  logic                       request_accept;
-  logic                       fill_accept;
-  logic                       ray_accept;
+  logic                       advance;
   logic                       read_issue;
+  logic                       fill_waiting;
   logic                       fill_issue;
+  logic                       ray_waiting;
   logic                       ray_issue;
+  logic                       request_counted;
+  logic                       fill_last_counted;
+  logic                       ray_counted;
 
+  logic                       request_captured;
+  logic [NODE_SLOT_WIDTH-1:0] request_captured_node;
   logic                       head_valid;
-  logic [7:0]                 head_ray;
   logic [NODE_SLOT_WIDTH-1:0] head_node;
   logic                       second_valid;
   logic [NODE_SLOT_WIDTH-1:0] second_node;
+  logic [7:0]                 read_ray_slot;
+  logic [NODE_SLOT_WIDTH-1:0] read_node_slot;
 
-  logic                       fill_staged;
-  logic                       fill_complete;
+  logic                       fill_captured;
+  logic                       fill_captured_last;
+  logic                       fill_captured_write;
+  logic [NODE_SLOT_WIDTH-1:0] fill_captured_slot;
+  logic                       first_beat_present_next;
   logic [NODE_SLOT_WIDTH-1:0] fill_write_slot;
   logic [639:0]               fill_write_word;
+
+  logic                       ray_captured;
   logic [7:0]                 ray_write_slot;
   logic [255:0]               ray_write_data;
 
+  logic                       readback_join;
+  logic                       readback_memory;
+  logic [9:0]                 readback_slot;
+  logic [2:0]                 readback_slice;
+  logic                       readback_node_issue;
+  logic                       readback_ray_issue;
+  logic                       readback_zero_load;
+  logic [NODE_SLOT_WIDTH-1:0] readback_node_slot;
+  logic [2:0]                 readback_node_slice;
+  logic [7:0]                 readback_ray_slot;
+  logic                       readback_ray_upper;
+
   memory_arbiter #(
+    .NODE_ENTRIES    (NODE_ENTRIES),
     .NODE_SLOT_WIDTH (NODE_SLOT_WIDTH)
   ) u_arbiter (
-    .core_clk        (core_clk),
-    .core_reset      (core_reset),
-    .region_reset    (memory_reset),
-    .scan_en         (scan_en),
-    .hold_root       (hold_root),
-    .hold            (hold_memory),
-    .request_enable  (request_enable),
-    .request_valid   (request_valid),
-    .request_ready   (request_ready),
-    .node_fill_valid (node_fill_valid),
-    .node_fill_ready (node_fill_ready),
-    .node_fill_last  (node_fill_last),
-    .node_fill_slot  (node_fill_slot),
-    .ray_load_valid  (ray_load_valid),
-    .ray_load_ready  (ray_load_ready),
-    .head_valid      (head_valid),
-    .head_node       (head_node),
-    .second_valid    (second_valid),
-    .second_node     (second_node),
-    .fill_slot       (fill_write_slot),
-    .fill_staged     (fill_staged),
-    .fill_complete   (fill_complete),
-    .request_accept  (request_accept),
-    .fill_accept     (fill_accept),
-    .ray_accept      (ray_accept),
-    .read_issue      (read_issue),
-    .fill_issue      (fill_issue),
-    .ray_issue       (ray_issue)
+    .core_clk                (core_clk),
+    .core_reset              (core_reset),
+    .region_reset            (memory_reset),
+    .scan_en                 (scan_en),
+    .hold_root               (hold_root),
+    .hold                    (hold_memory),
+    .request_enable          (request_enable),
+    .request_ready           (request_ready),
+    .node_fill_ready         (node_fill_ready),
+    .ray_load_ready          (ray_load_ready),
+    .request_captured        (request_captured),
+    .request_captured_node   (request_captured_node),
+    .head_valid              (head_valid),
+    .head_node               (head_node),
+    .second_valid            (second_valid),
+    .second_node             (second_node),
+    .fill_captured           (fill_captured),
+    .fill_captured_last      (fill_captured_last),
+    .fill_captured_write     (fill_captured_write),
+    .fill_captured_slot      (fill_captured_slot),
+    .fill_slot               (fill_write_slot),
+    .first_beat_present_next (first_beat_present_next),
+    .ray_captured            (ray_captured),
+    .readback_join           (readback_join),
+    .readback_memory         (readback_memory),
+    .readback_slot           (readback_slot),
+    .readback_slice          (readback_slice),
+    .advance                 (advance),
+    .read_issue              (read_issue),
+    .fill_waiting            (fill_waiting),
+    .fill_issue              (fill_issue),
+    .ray_waiting             (ray_waiting),
+    .ray_issue               (ray_issue),
+    .readback_node_issue     (readback_node_issue),
+    .readback_ray_issue      (readback_ray_issue),
+    .readback_zero_load      (readback_zero_load),
+    .readback_node_slot      (readback_node_slot),
+    .readback_node_slice     (readback_node_slice),
+    .readback_ray_slot       (readback_ray_slot),
+    .readback_ray_upper      (readback_ray_upper),
+    .request_counted         (request_counted),
+    .fill_last_counted       (fill_last_counted),
+    .ray_counted             (ray_counted)
   );
 
+  // The request capture register stands at the east end of the band, so it
+  // takes the transform band's hold and reset copies.
   request_queue #(
     .NODE_SLOT_WIDTH (NODE_SLOT_WIDTH)
   ) u_request_queue (
-    .core_clk     (core_clk),
-    .core_reset   (memory_reset),
-    .scan_en      (scan_en),
-    .hold         (hold_memory),
-    .push         (request_accept),
-    .push_ray     (request_ray),
-    .push_node    (request_node),
-    .pop          (read_issue),
-    .head_valid   (head_valid),
-    .head_ray     (head_ray),
-    .head_node    (head_node),
-    .second_valid (second_valid),
-    .second_node  (second_node)
+    .core_clk      (core_clk),
+    .core_reset    (memory_reset),
+    .capture_reset (transform_reset),
+    .scan_en       (scan_en),
+    .hold          (hold_memory),
+    .capture_hold  (hold_transform),
+    .request_valid (request_valid),
+    .request_ready (request_ready),
+    .request_ray   (request_ray),
+    .request_node  (request_node),
+    .read_issue    (read_issue),
+    .captured      (request_captured),
+    .captured_node (request_captured_node),
+    .head_valid    (head_valid),
+    .head_node     (head_node),
+    .second_valid  (second_valid),
+    .second_node   (second_node),
+    .oldest_ray    (read_ray_slot),
+    .oldest_node   (read_node_slot)
   );
 
   node_fill_port #(
     .NODE_SLOT_WIDTH (NODE_SLOT_WIDTH)
   ) u_node_fill_port (
-    .core_clk           (core_clk),
-    .core_reset         (memory_reset),
-    .scan_en            (scan_en),
-    .hold               (hold_memory),
-    .accept             (fill_accept),
-    .fill_last          (node_fill_last),
-    .fill_slot          (node_fill_slot),
-    .fill_data          (node_fill_data),
-    .first_beat_present (fill_staged),
-    .write_complete     (fill_complete),
-    .write_slot         (fill_write_slot),
-    .write_word         (fill_write_word)
+    .core_clk                (core_clk),
+    .core_reset              (memory_reset),
+    .scan_en                 (scan_en),
+    .hold                    (hold_memory),
+    .fill_valid              (node_fill_valid),
+    .fill_ready              (node_fill_ready),
+    .fill_last               (node_fill_last),
+    .fill_slot               (node_fill_slot),
+    .fill_data               (node_fill_data),
+    .advance                 (advance),
+    .write_waiting           (fill_waiting),
+    .write_issue             (fill_issue),
+    .captured                (fill_captured),
+    .captured_last           (fill_captured_last),
+    .captured_write          (fill_captured_write),
+    .captured_slot           (fill_captured_slot),
+    .first_beat_present_next (first_beat_present_next),
+    .write_slot              (fill_write_slot),
+    .write_word              (fill_write_word)
   );
 
   ray_load_port u_ray_load_port (
-    .core_clk   (core_clk),
-    .scan_en    (scan_en),
-    .hold       (hold_memory),
-    .accept     (ray_accept),
-    .load_slot  (ray_load_slot),
-    .load_data  (ray_load_data),
-    .write_slot (ray_write_slot),
-    .write_data (ray_write_data)
+    .core_clk      (core_clk),
+    .core_reset    (memory_reset),
+    .scan_en       (scan_en),
+    .hold          (hold_memory),
+    .load_valid    (ray_load_valid),
+    .load_ready    (ray_load_ready),
+    .load_slot     (ray_load_slot),
+    .load_data     (ray_load_data),
+    .advance       (advance),
+    .write_waiting (ray_waiting),
+    .write_issue   (ray_issue),
+    .captured      (ray_captured),
+    .write_slot    (ray_write_slot),
+    .write_data    (ray_write_data)
   );
 
   // ==========================================================================
@@ -197,37 +257,46 @@ module bullhead_rtu #(
   // ==========================================================================
 
   logic [511:0] node_read_word;
+  logic [127:0] node_readback_word;
   logic [255:0] ray_read_word;
   logic         read_valid;
-  logic [7:0]   read_ray_slot;
+  logic [7:0]   read_ray;
   logic [511:0] read_node;
-  logic [255:0] read_ray;
+  logic [255:0] read_ray_word;
+  logic         readback_load;
+  logic [127:0] readback_data;
 
   node_buffer #(
     .NODE_ENTRIES    (NODE_ENTRIES),
     .NODE_SLOT_WIDTH (NODE_SLOT_WIDTH)
   ) u_node_buffer (
-    .core_clk     (core_clk),
-    .scan_en      (scan_en),
-    .hold         (hold_memory),
-    .read_enable  (read_issue),
-    .read_slot    (head_node),
-    .write_enable (fill_issue),
-    .write_slot   (fill_write_slot),
-    .write_word   (fill_write_word),
-    .read_word    (node_read_word)
+    .core_clk        (core_clk),
+    .scan_en         (scan_en),
+    .hold            (hold_memory),
+    .read_enable     (read_issue),
+    .read_slot       (read_node_slot),
+    .write_enable    (fill_issue),
+    .write_slot      (fill_write_slot),
+    .write_word      (fill_write_word),
+    .readback_enable (readback_node_issue),
+    .readback_slot   (readback_node_slot),
+    .readback_slice  (readback_node_slice),
+    .read_word       (node_read_word),
+    .readback_word   (node_readback_word)
   );
 
   ray_store u_ray_store (
-    .core_clk     (core_clk),
-    .scan_en      (scan_en),
-    .hold         (hold_memory),
-    .read_enable  (read_issue),
-    .read_slot    (head_ray),
-    .write_enable (ray_issue),
-    .write_slot   (ray_write_slot),
-    .write_data   (ray_write_data),
-    .read_data    (ray_read_word)
+    .core_clk        (core_clk),
+    .scan_en         (scan_en),
+    .hold            (hold_memory),
+    .read_enable     (read_issue),
+    .read_slot       (read_ray_slot),
+    .write_enable    (ray_issue),
+    .write_slot      (ray_write_slot),
+    .write_data      (ray_write_data),
+    .readback_enable (readback_ray_issue),
+    .readback_slot   (readback_ray_slot),
+    .read_data       (ray_read_word)
   );
 
   read_register u_read_register (
@@ -236,13 +305,28 @@ module bullhead_rtu #(
     .scan_en       (scan_en),
     .hold          (hold_memory),
     .read_issue    (read_issue),
-    .read_ray_slot (head_ray),
+    .read_ray_slot (read_ray_slot),
     .node_word     (node_read_word),
     .ray_word      (ray_read_word),
     .valid         (read_valid),
-    .ray_slot      (read_ray_slot),
+    .ray_slot      (read_ray),
     .node          (read_node),
-    .ray           (read_ray)
+    .ray           (read_ray_word)
+  );
+
+  readback_register u_readback_register (
+    .core_clk   (core_clk),
+    .core_reset (memory_reset),
+    .scan_en    (scan_en),
+    .advance    (advance),
+    .node_issue (readback_node_issue),
+    .ray_issue  (readback_ray_issue),
+    .ray_upper  (readback_ray_upper),
+    .zero_load  (readback_zero_load),
+    .node_slice (node_readback_word),
+    .ray_word   (ray_read_word),
+    .load       (readback_load),
+    .data       (readback_data)
   );
 
   // ==========================================================================
@@ -261,7 +345,7 @@ module bullhead_rtu #(
     .scan_en    (scan_en),
     .hold       (hold_transform),
     .in_valid   (read_valid),
-    .in_ray     (read_ray),
+    .in_ray     (read_ray_word),
     .in_node    (read_node[119:0]),
     .out_valid  (transform_valid),
     .out_ray    (transform_ray),
@@ -316,7 +400,7 @@ module bullhead_rtu #(
     .scan_en    (scan_en),
     .hold       (hold_slot_stage),
     .in_valid   (read_valid),
-    .in_slot    (read_ray_slot),
+    .in_slot    (read_ray),
     .out_valid  (sort_valid),
     .out_slot   (sort_slot)
   );
@@ -411,18 +495,19 @@ module bullhead_rtu #(
   logic       event_node_fill;
   logic       event_ray_load;
 
-  // A transfer accepted at the edge where core_reset is first seen must not
-  // be counted, because the region reset then discards it. The events are
-  // therefore cleared from core_reset as well as from their region copy.
+  // Transfers are counted from their capture registers, one edge after
+  // acceptance. One accepted at the edge where core_reset is first seen is
+  // discarded by the region reset, so the events are cleared from core_reset
+  // as well as from their region copy.
   event_register u_events (
     .core_clk         (core_clk),
     .core_reset       (core_reset | result_reset),
-    .request_accept   (request_accept),
+    .request_accept   (request_counted),
     .result_delivered (result_delivered),
     .result_data      (result_data),
     .held             (hold_result),
-    .node_written     (fill_accept & node_fill_last),
-    .ray_written      (ray_accept),
+    .node_written     (fill_last_counted),
+    .ray_written      (ray_counted),
     .event_request    (event_request),
     .event_result     (event_result),
     .event_hits       (event_hits),
@@ -432,26 +517,33 @@ module bullhead_rtu #(
   );
 
   register_ring u_register_ring (
-    .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .core_clk        (core_clk),
-    .core_reset      (core_reset),
-    .scan_en         (scan_en),
-    .ring_in_valid   (ring_in_valid),
-    .ring_in_ready   (ring_in_ready),
-    .ring_in_data    (ring_in_data),
-    .ring_out_valid  (ring_out_valid),
-    .ring_out_ready  (ring_out_ready),
-    .ring_out_data   (ring_out_data),
-    .request_enable  (request_enable),
-    .count_enable    (),
-    .tile_enable     (tile_enable),
-    .event_request   (event_request),
-    .event_result    (event_result),
-    .event_hits      (event_hits),
-    .event_hold      (event_hold),
-    .event_node_fill (event_node_fill),
-    .event_ray_load  (event_ray_load)
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .core_clk         (core_clk),
+    .core_reset       (core_reset),
+    .scan_en          (scan_en),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_ready    (ring_in_ready),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_ready   (ring_out_ready),
+    .ring_out_data    (ring_out_data),
+    .request_enable   (request_enable),
+    .count_enable     (),
+    .tile_enable      (tile_enable),
+    .event_request    (event_request),
+    .event_result     (event_result),
+    .event_hits       (event_hits),
+    .event_hold       (event_hold),
+    .event_node_fill  (event_node_fill),
+    .event_ray_load   (event_ray_load),
+    .readback_advance (advance),
+    .readback_join    (readback_join),
+    .readback_memory  (readback_memory),
+    .readback_slot    (readback_slot),
+    .readback_slice   (readback_slice),
+    .readback_load    (readback_load),
+    .readback_data    (readback_data)
   );
 
   // ==========================================================================

@@ -3,36 +3,48 @@
 // ============================================================================
 
 module register_ring (
-  input  logic        ring_clk,
-  input  logic        ring_rst_n,
-  input  logic        core_clk,
-  input  logic        core_reset,
-  input  logic        scan_en,
+  input  logic          ring_clk,
+  input  logic          ring_rst_n,
+  input  logic          core_clk,
+  input  logic          core_reset,
+  input  logic          scan_en,
 
-  input  logic        ring_in_valid,
-  output logic        ring_in_ready,
-  input  logic [47:0] ring_in_data,
-  output logic        ring_out_valid,
-  input  logic        ring_out_ready,
-  output logic [47:0] ring_out_data,
+  input  logic          ring_in_valid,
+  output logic          ring_in_ready,
+  input  logic [47:0]   ring_in_data,
+  output logic          ring_out_valid,
+  input  logic          ring_out_ready,
+  output logic [47:0]   ring_out_data,
 
-  output logic        request_enable,
-  output logic        count_enable,
-  output logic [7:0]  tile_enable,
+  output logic          request_enable,
+  output logic          count_enable,
+  output logic [7:0]    tile_enable,
 
-  input  logic        event_request,
-  input  logic        event_result,
-  input  logic [3:0]  event_hits,
-  input  logic        event_hold,
-  input  logic        event_node_fill,
-  input  logic        event_ray_load
+  input  logic          event_request,
+  input  logic          event_result,
+  input  logic [3:0]    event_hits,
+  input  logic          event_hold,
+  input  logic          event_node_fill,
+  input  logic          event_ray_load,
+
+  input  logic          readback_advance,
+  output logic          readback_join,
+  output logic          readback_memory,
+  output logic [9:0]    readback_slot,
+  output logic [2:0]    readback_slice,
+  input  logic          readback_load,
+  input  logic [127:0]  readback_data
 );
 
-  // Handshake between the domains
+  // Handshakes between the domains
   logic request;
   logic flush;
   logic acknowledge;
   logic blocked;
+  logic readback_request;
+  logic readback_flush;
+  logic readback_acknowledge;
+  logic readback_blocked;
 
   // ==========================================================================
   // Ring domain
@@ -73,6 +85,21 @@ module register_ring (
     .q   (blocked_ring)
   );
 
+  logic readback_acknowledge_ring;
+  logic readback_blocked_ring;
+
+  sync_2ff #(.WIDTH(1)) u_readback_acknowledge_synchronizer (
+    .clk (ring_clk),
+    .d   (readback_acknowledge),
+    .q   (readback_acknowledge_ring)
+  );
+
+  sync_2ff #(.WIDTH(1)) u_readback_blocked_synchronizer (
+    .clk (ring_clk),
+    .d   (readback_blocked),
+    .q   (readback_blocked_ring)
+  );
+
   // Forwarding stage
   logic        access_write;
   logic [6:0]  access_address;
@@ -107,21 +134,29 @@ module register_ring (
   logic [191:0] held_counters;
   logic [1:0]   control;
   logic [7:0]   tile_enable_register;
+  logic         readback_busy;
+  logic         readback_complete;
 
   ring_registers u_registers (
-    .clk              (ring_clk),
-    .reset            (ring_reset),
-    .scan_en          (scan_en),
-    .access_write     (access_write),
-    .access_address   (access_address),
-    .access_data      (access_data),
-    .read_data        (read_data),
-    .snapshot_write   (snapshot_write),
-    .capture_counters (capture_counters),
-    .capture_zero     (capture_zero),
-    .held_counters    (held_counters),
-    .control          (control),
-    .tile_enable      (tile_enable_register)
+    .clk               (ring_clk),
+    .reset             (ring_reset),
+    .scan_en           (scan_en),
+    .access_write      (access_write),
+    .access_address    (access_address),
+    .access_data       (access_data),
+    .read_data         (read_data),
+    .snapshot_write    (snapshot_write),
+    .capture_counters  (capture_counters),
+    .capture_zero      (capture_zero),
+    .held_counters     (held_counters),
+    .readback_complete (readback_complete),
+    .readback_data     (readback_data),
+    .readback_busy     (readback_busy),
+    .readback_memory   (readback_memory),
+    .readback_slot     (readback_slot),
+    .readback_slice    (readback_slice),
+    .control           (control),
+    .tile_enable       (tile_enable_register)
   );
 
   // Snapshot request
@@ -138,6 +173,19 @@ module register_ring (
     .capture_counters (capture_counters),
     .capture_zero     (capture_zero),
     .done             (snapshot_done)
+  );
+
+  // Read-back request
+  readback_requester u_readback_requester (
+    .clk         (ring_clk),
+    .reset       (ring_reset),
+    .scan_en     (scan_en),
+    .pending     (readback_busy),
+    .acknowledge (readback_acknowledge_ring),
+    .blocked     (readback_blocked_ring),
+    .request     (readback_request),
+    .flush       (readback_flush),
+    .complete    (readback_complete)
   );
 
   // ==========================================================================
@@ -179,6 +227,21 @@ module register_ring (
     .q   (flush_core)
   );
 
+  logic readback_request_core;
+  logic readback_flush_core;
+
+  sync_2ff #(.WIDTH(1)) u_readback_request_synchronizer (
+    .clk (core_clk),
+    .d   (readback_request),
+    .q   (readback_request_core)
+  );
+
+  sync_2ff #(.WIDTH(1)) u_readback_flush_synchronizer (
+    .clk (core_clk),
+    .d   (readback_flush),
+    .q   (readback_flush_core)
+  );
+
   // Counters
   logic [191:0] counters;
 
@@ -207,6 +270,20 @@ module register_ring (
     .acknowledge   (acknowledge),
     .blocked       (blocked),
     .held_counters (held_counters)
+  );
+
+  // Read-back response
+  readback_responder u_readback_responder (
+    .clk         (core_clk),
+    .reset       (core_reset),
+    .scan_en     (scan_en),
+    .request     (readback_request_core),
+    .flush       (readback_flush_core),
+    .advance     (readback_advance),
+    .load        (readback_load),
+    .join_order  (readback_join),
+    .acknowledge (readback_acknowledge),
+    .blocked     (readback_blocked)
   );
 
 endmodule

@@ -17,6 +17,13 @@ module ring_registers (
   input  logic         capture_zero,
   input  logic [191:0] held_counters,
 
+  input  logic         readback_complete,
+  input  logic [127:0] readback_data,
+  output logic         readback_busy,
+  output logic         readback_memory,
+  output logic [9:0]   readback_slot,
+  output logic [2:0]   readback_slice,
+
   output logic [1:0]   control,
   output logic [7:0]   tile_enable
 );
@@ -31,13 +38,25 @@ module ring_registers (
   localparam logic [6:0] HOLD_CYCLES_ADDRESS = 7'h13;
   localparam logic [6:0] NODE_FILLS_ADDRESS  = 7'h14;
   localparam logic [6:0] RAY_LOADS_ADDRESS   = 7'h15;
+  localparam logic [6:0] SELECT_ADDRESS      = 7'h20;
+  localparam logic [6:0] START_ADDRESS       = 7'h21;
+  localparam logic [6:0] STATUS_ADDRESS      = 7'h22;
+  localparam logic [6:0] DATA0_ADDRESS       = 7'h24;
+  localparam logic [6:0] DATA1_ADDRESS       = 7'h25;
+  localparam logic [6:0] DATA2_ADDRESS       = 7'h26;
+  localparam logic [6:0] DATA3_ADDRESS       = 7'h27;
 
   logic control_write;
   logic tile_enable_write;
+  logic select_write;
+  logic readback_start;
 
   assign control_write     = access_write && (access_address == CONTROL_ADDRESS);
   assign tile_enable_write = access_write && (access_address == TILE_ENABLE_ADDRESS);
   assign snapshot_write    = access_write && (access_address == SNAPSHOT_ADDRESS);
+  assign select_write      = access_write && (access_address == SELECT_ADDRESS);
+  assign readback_start    = access_write && (access_address == START_ADDRESS) && access_data[0]
+                          && !readback_busy;
 
   // CONTROL
   logic control_enable;
@@ -108,6 +127,93 @@ module ring_registers (
     end
   end
 
+  // READBACK_SELECT
+  logic       select_memory;
+  logic [9:0] select_slot;
+  logic [2:0] select_slice;
+  logic       select_clock;
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (reset || select_write),
+    .test_enable (scan_en),
+    .gated_clk   (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    if (reset) begin
+      select_memory <= 1'b0;
+      select_slot   <= 10'd0;
+      select_slice  <= 3'd0;
+    end else begin
+      select_memory <= access_data[24];
+      select_slot   <= access_data[9:0];
+      select_slice  <= access_data[18:16];
+    end
+  end
+
+  // Select copy
+  // No reset. The core side can still join on the copy in the core cycles
+  // after a ring reset drops the request, so it changes only at a start.
+  logic copy_clock;
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (readback_start),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
+    readback_memory <= select_memory;
+    readback_slot   <= select_slot;
+    readback_slice  <= select_slice;
+  end
+
+  // READBACK_STATUS
+  logic readback_done;
+  logic status_clock;
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (reset || readback_start || readback_complete),
+    .test_enable (scan_en),
+    .gated_clk   (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
+    if (reset) begin
+      readback_busy <= 1'b0;
+      readback_done <= 1'b0;
+    end else begin
+      readback_busy <= readback_start;
+      readback_done <= readback_complete;
+    end
+  end
+
+  // READBACK_DATA0 to READBACK_DATA3
+  // readback_data comes from the core domain and is sampled only with
+  // readback_complete, which follows the synchronized acknowledge.
+  logic [31:0] readback_word [4];
+  logic        data_clock;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (reset || readback_complete),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    for (int i = 0; i < 4; i++) begin
+      if (reset) begin
+        readback_word[i] <= 32'd0;
+      end else begin
+        readback_word[i] <= readback_data[32*i +: 32];
+      end
+    end
+  end
+
   // Read multiplexer
   always_comb begin
     case (access_address)
@@ -119,6 +225,12 @@ module ring_registers (
       HOLD_CYCLES_ADDRESS: read_data = snapshot[3];
       NODE_FILLS_ADDRESS:  read_data = snapshot[4];
       RAY_LOADS_ADDRESS:   read_data = snapshot[5];
+      SELECT_ADDRESS:      read_data = {7'd0, select_memory, 5'd0, select_slice, 6'd0, select_slot};
+      STATUS_ADDRESS:      read_data = {30'd0, readback_done, readback_busy};
+      DATA0_ADDRESS:       read_data = readback_word[0];
+      DATA1_ADDRESS:       read_data = readback_word[1];
+      DATA2_ADDRESS:       read_data = readback_word[2];
+      DATA3_ADDRESS:       read_data = readback_word[3];
       default:             read_data = 32'd0;
     endcase
   end

@@ -85,10 +85,29 @@ from   = ["u_register_ring.u_registers.control", "u_register_ring.u_registers.ti
 reason = "static enables and the snapshot handshake cross between ring_clk and core_clk through two-flop synchronizers (Registers, sections 6 and 8)"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_ring.u_readback_requester.state", "u_register_ring.u_readback_responder.acknowledge",
+          "u_register_ring.u_readback_responder.blocked"]
+reason = "the read-back request, flush, acknowledge and blocked levels cross between ring_clk and core_clk through two-flop synchronizers (Registers, section 8.2)"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_register_ring.u_responder.held_counters"]
 to     = ["u_register_ring.u_registers.snapshot"]
 reason = "the counter copy is held in core_clk while the snapshot registers take it, after the acknowledge has crossed (Registers, section 8)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_readback_register.data"]
+to     = ["u_register_ring.u_registers.readback_word"]
+reason = "the read-back slice is held in core_clk while the ring's data registers take it, after the read-back acknowledge has crossed (Registers, section 8.2)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_ring.u_registers.readback_memory", "u_register_ring.u_registers.readback_slot",
+          "u_register_ring.u_registers.readback_slice"]
+to     = ["u_arbiter.select_memory", "u_arbiter.select_slot", "u_arbiter.select_slice"]
+reason = "the select copy changes only at a start, and the core samples it only at the join edge, after the read-back request has crossed (Interface, section 7.3)"
 
 # ------------------------------------------------------------------------------
 # Bench power

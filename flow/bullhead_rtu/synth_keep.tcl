@@ -2,10 +2,6 @@
 # synth_keep.tcl : cells that synthesis must neither merge nor remove
 # ==============================================================================
 
-# The third macro of each node bank holds word bits that no function reads, so
-# its outputs are open and it would be removed as unused.
-setattr -set keep 1 t:fakeram_256x128
-
 # The second-level hold registers share one input and would merge into one,
 # while each must stand in its own region of the floorplan.
 setattr -set keep 1 {hold_distribution*/t:$*dff*}
