@@ -96,7 +96,7 @@ $(TILE_EARLY)/box_tile_%.lib: $(TILE_EARLY)/box_tile_%.stamp
 	@mkdir -p $(TILE_EARLY)/reports
 	@echo "openroad flow/backend/views.tcl -> $@"
 	LEVEL=box_tile FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	LIB_FILES='$(view_libs_box_tile_$*)' SDC_FILE=$(TILE)/box_tile_views.sdc CORNER_NAME=$* \
+	LIB_FILES='$(view_libs_box_tile_$*)' FAST_LIB_FILES= SDC_FILE=$(TILE)/box_tile_views.sdc CORNER_NAME=$* \
 	INPUT_DB=$(TILE)/12_global_route.odb INPUT_SPEF= \
 	OUTPUT_LIB=$@ OUTPUT_LEF=$(TILE_EARLY)/box_tile.lef REPORT_DIR=$(TILE_EARLY)/reports \
 	/usr/bin/time -f 'early_views_$*: %e s, %M kB' \
@@ -221,14 +221,14 @@ $(BUILD)/$(1)/$(1)_views.sdc: constraints/$(1)_func.sdc
 
 .PRECIOUS: $(BUILD)/$(1)/$(1)_%.stamp
 
-$(BUILD)/$(1)/$(1)_%.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/$(1)_views.sdc FORCE
+$(BUILD)/$(1)/$(1)_%.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/$(1)_views.sdc FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) flow/backend/views.tcl $$(BACKEND_INPUTS_$(1)) \
-	  $$(TILE_VIEWS_$(1)),$$*)
+	  $$(TILE_VIEWS_$(1)) $$(view_libs_$(1)_$$*),$$*)
 
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.stamp
 	@echo "openroad flow/backend/views.tcl -> $$@"
 	LEVEL=$(1) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	LIB_FILES='$$(view_libs_$(1)_$$*)' SDC_FILE=$(BUILD)/$(1)/$(1)_views.sdc CORNER_NAME=$$* \
+	LIB_FILES='$$(view_libs_$(1)_$$*)' FAST_LIB_FILES= SDC_FILE=$(BUILD)/$(1)/$(1)_views.sdc CORNER_NAME=$$* \
 	INPUT_DB=$(BUILD)/$(1)/final.odb INPUT_SPEF=$(BUILD)/$(1)/final.spef \
 	OUTPUT_LIB=$$@ OUTPUT_LEF=$(BUILD)/$(1)/$(1).lef REPORT_DIR=$(BUILD)/$(1)/reports \
 	/usr/bin/time -f 'views_$$*: %e s, %M kB' \
@@ -240,6 +240,9 @@ endef
 
 $(eval $(call views,box_tile))
 $(eval $(call views,bullhead_rtu))
+
+# Each of the block's views reads the tile's view of its own corner.
+$(foreach corner,ss tt ff,$(eval $(TOP)/bullhead_rtu_$(corner).stamp: $(TILE)/box_tile_$(corner).lib))
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation

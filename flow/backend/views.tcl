@@ -7,8 +7,15 @@
 # tables at the pin, so that a parent's own load would count twice.
 set ::clock_tree_built 1
 set ::tile_views 1
+if {[info exists ::env(FAST_LIB_FILES)] && [string trim $::env(FAST_LIB_FILES)] ne ""} {
+  utl::error FLW 73 "views are written with one corner loaded, FAST_LIB_FILES is set"
+}
 source $::env(FLOW_DIR)/common/open.tcl
 set_load 0 [all_outputs]
+if {[sta::multi_scene]} {
+  utl::error FLW 74 "more than one corner is loaded"
+}
+
 source $::env(FLOW_DIR)/$::env(LEVEL)/backend_settings.tcl
 source $::env(FLOW_DIR)/backend/report.tcl
 
@@ -18,6 +25,19 @@ if {$::env(INPUT_SPEF) ne ""} {
   read_spef $::env(INPUT_SPEF)
 } else {
   estimate_parasitics -placement
+}
+
+# Undriven clock ports
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    if {![$source is_top_level_port]} continue
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $source $property]
+      if {$value eq "" || abs($value) > 0.0} {
+        utl::error FLW 75 "clock port [get_full_name $source] has $property $value, the SDC drives it"
+      }
+    }
+  }
 }
 
 report_clock_arrivals views_$::env(CORNER_NAME)
