@@ -1,5 +1,5 @@
 # ==============================================================================
-# compare_views.tcl : port timing of the routed design
+# compare_views.tcl : flat routed port timing of one level
 # ==============================================================================
 
 proc fail {message} {
@@ -7,38 +7,104 @@ proc fail {message} {
   exit 1
 }
 
-foreach variable {LIB_FILES INPUT_DB SPEF_FILE SDC_FILE OUTPUT_FILE} {
+proc input_files {variable} {
   if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} {
     fail "$variable is not set"
   }
+  foreach path $::env($variable) {
+    if {![file readable $path]} {
+      fail "$variable: no file $path"
+    }
+  }
+  return $::env($variable)
 }
-foreach path [concat $::env(LIB_FILES) $::env(INPUT_DB) $::env(SPEF_FILE) $::env(SDC_FILE)] {
-  if {![file readable $path]} {
-    fail "no file $path"
+
+if {![info exists ::env(OUTPUT_FILE)] || $::env(OUTPUT_FILE) eq ""} {
+  fail "OUTPUT_FILE is not set"
+}
+set level $::env(LEVEL)
+
+# ------------------------------------------------------------------------------
+# Libraries, netlists and parasitics
+# ------------------------------------------------------------------------------
+# The level is read from its netlist with every hardened tile as its own
+# netlist and SPEF, never as a Liberty view, so that no figure here comes
+# from a timing model.
+foreach library [input_files LIB_FILES] {
+  read_liberty $library
+}
+if {$level ne "box_tile"} {
+  read_verilog [input_files TILE_NETLIST]
+}
+read_verilog [input_files NETLIST]
+if {[catch {link_design $level} message] || ![llength [get_cells -quiet *]]} {
+  fail "$level does not link: $message"
+}
+
+read_spef [input_files SPEF]
+set tiles {}
+if {$level ne "box_tile"} {
+  foreach cell [get_cells -quiet -filter "ref_name == box_tile" *] {
+    if {![get_property $cell is_hierarchical]} {
+      fail "[get_full_name $cell] is a Liberty cell, not the tile's netlist"
+    }
+    lappend tiles [get_full_name $cell]
+  }
+  if {[llength $tiles] != 8} {
+    fail "[llength $tiles] box_tile instances in $level, 8 expected"
+  }
+  set tile_spef [input_files TILE_SPEF]
+  foreach tile $tiles {
+    if {[catch {read_spef -path $tile $tile_spef} message]} {
+      fail "cannot read $tile_spef for $tile: $message"
+    }
   }
 }
 
-# ------------------------------------------------------------------------------
-# Design and parasitics
-# ------------------------------------------------------------------------------
-# One corner a session, as the views are written.
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach library $::env(LIB_FILES) {
-  read_liberty $library
+# Every driver of a net with loads needs parasitics.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "parasitic annotation report not understood"
 }
-read_db $::env(INPUT_DB)
+set loaded 0
+foreach line [split $annotation \n] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    fail "unannotated driver $name not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr loaded
+  }
+}
+if {$partial > 0 || $loaded > 0} {
+  fail "$loaded drivers with loads lack parasitics ($partial partly annotated)"
+}
 
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
 # The SDC's port delays are dropped while it is read, because
 # write_timing_model also sets them aside and times every port from a zero
-# delay. The installed OpenSTA can neither replace nor unset a delay given
-# with -reference_pin, so they are never set here.
-set ::clock_tree_built 1
+# delay. With them gone the mean clock arrival that they are placed at is
+# not needed, so the tree is taken as unbuilt while the SDC is read, which
+# saves two full timing updates of the flat block.
+set ::clock_tree_built 0
 set ::tile_views 1
 rename ::set_input_delay  ::compare_views_set_input_delay
 rename ::set_output_delay ::compare_views_set_output_delay
 proc ::set_input_delay  {args} {}
 proc ::set_output_delay {args} {}
-set sdc_status [catch {read_sdc $::env(SDC_FILE)} sdc_message]
+set sdc_status [catch {read_sdc [input_files SDC_FILE]} sdc_message]
 rename ::set_input_delay  {}
 rename ::set_output_delay {}
 rename ::compare_views_set_input_delay  ::set_input_delay
@@ -49,44 +115,9 @@ if {$sdc_status} {
 if {![llength [all_clocks]]} {
   fail "the SDC defines no clock"
 }
-
-read_spef $::env(SPEF_FILE)
-# Drivers left without parasitics are allowed only where nothing is connected
-# (the clock tree's dummy loads and unused outputs).
-set annotation_file $::env(OUTPUT_FILE).annotation
-report_parasitic_annotation -report_unannotated > $annotation_file
-set annotation [open $annotation_file]
-set annotation_text [read $annotation]
-close $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation_text -> unannotated]} {
-  fail "report_parasitic_annotation gave no count"
-}
-set loaded_unannotated 0
-foreach line [split $annotation_text "\n"] {
-  if {![regexp {^\s+(\S+)$} $line -> driver]} {
-    continue
-  }
-  set pin [get_pins -quiet $driver]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $driver]
-  }
-  if {$pin eq ""} {
-    fail "unannotated driver $driver not found"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] \
-                    + [llength [get_ports -quiet -of_objects $net]] > 1} {
-    incr loaded_unannotated
-  }
-}
-if {$loaded_unannotated > 0} {
-  fail "$loaded_unannotated connected drivers have no parasitics from $::env(SPEF_FILE)"
-}
-
 set_propagated_clock [all_clocks]
 
-# write_timing_model leaves the SDC's derates out of every arc (a view
-# written with them and one written without are identical), so they are
+# write_timing_model leaves the SDC's derates out of every arc, so they are
 # removed here too. The consumer of the view applies its own.
 unset_timing_derate
 
@@ -98,22 +129,20 @@ proc record {args} {
 # ------------------------------------------------------------------------------
 # Conditions
 # ------------------------------------------------------------------------------
-# The views are written without a driver on any clock port. A clock port
-# with a slew has one, and then nothing here would match the conditions the
-# views are meant for.
+# The views are written without a driver on any clock port, and a clock port
+# with a slew has one.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [$clock sources] {
-    if {[$source is_top_level_port]} {
-      lappend clock_ports [get_full_name $source]
-      foreach property {slew_max_rise slew_max_fall} {
-        set value [get_property $source $property]
-        if {$value eq "" || abs($value) > 0.0} {
-          fail "clock port [get_full_name $source] has $property $value: the SDC drives it"
-        }
+    if {![$source is_top_level_port]} continue
+    lappend clock_ports [get_full_name $source]
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $source $property]
+      if {$value eq "" || abs($value) > 0.0} {
+        fail "clock port [get_full_name $source] has $property $value: the SDC drives it"
       }
-      record clock_port [get_full_name $source] [get_name $clock]
     }
+    record clock_port [get_full_name $source] [get_name $clock]
   }
 }
 set clock_ports [lsort -unique $clock_ports]
@@ -131,30 +160,74 @@ foreach port [all_outputs] {
 # ------------------------------------------------------------------------------
 # Clock insertion
 # ------------------------------------------------------------------------------
-# Taken from report_clock_latency, which gives what write_timing_model puts
-# on the clock pin as min and max clock tree paths.
-set latency_file $::env(OUTPUT_FILE).latency
-report_clock_latency -include_internal_latency -digits 3 > $latency_file
-set latency [open $latency_file]
-set clock_name ""
-set edge ""
-while {[gets $latency line] >= 0} {
-  if {[regexp {^Clock (\S+)} $line -> clock_name]} {
-    continue
+# The earliest and latest arrival over every clock sink of the flat design
+# (register clock pins across the hierarchy and the SRAM clock pins), for
+# each edge at the clock port. Each sink's paths carry the port edge that
+# they started from, so an inverting branch is counted with its own edge.
+# Clock gates pass the clock on and are no sinks.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match ICG* [[[$pin instance] cell] name]]} continue
+  dict set sinks [get_full_name $pin] $pin
+}
+foreach macro [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] {
+  foreach pin [get_pins -quiet -of_objects $macro -filter "name == clk"] {
+    dict set sinks [get_full_name $pin] $pin
   }
-  if {[regexp {^(rise|fall) -> (rise|fall)} $line -> edge]} {
-    continue
+}
+if {![dict size $sinks]} {
+  fail "no clock sink in $level"
+}
+
+sta::worst_slack_cmd max
+set insertion {}
+set unclocked 0
+dict for {name pin} $sinks {
+  set vertex [lindex [$pin vertices] 0]
+  set found 0
+  foreach sink_edge {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $sink_edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock_name mark]} continue
+        set port_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set time [expr {[sta::time_sta_ui [$path arrival]] \
+                        - [sta::time_sta_ui [[sta::find_clock $clock_name] time $port_edge]]}]
+        set key [list $clock_name $port_edge $side]
+        if {![dict exists $insertion $key]
+            || ($side eq "min" && $time < [dict get $insertion $key])
+            || ($side eq "max" && $time > [dict get $insertion $key])} {
+          dict set insertion $key $time
+        }
+        set found 1
+      }
+      $paths finish
+    }
   }
-  if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> minimum maximum]} {
-    foreach source [[get_clocks $clock_name] sources] {
-      if {[$source is_top_level_port]} {
-        record clock_tree min [get_full_name $source] $edge $minimum
-        record clock_tree max [get_full_name $source] $edge $maximum
+  if {!$found} {
+    incr unclocked
+  }
+}
+if {$unclocked} {
+  fail "$unclocked of [dict size $sinks] clock sinks carry no propagated clock"
+}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  foreach source [$clock sources] {
+    if {![$source is_top_level_port]} continue
+    foreach port_edge {rise fall} {
+      foreach side {min max} {
+        if {![dict exists $insertion [list $clock_name $port_edge $side]]} {
+          fail "no $side $port_edge insertion found for $clock_name"
+        }
+        record clock_tree $side [get_full_name $source] $port_edge \
+          [format %.3f [dict get $insertion [list $clock_name $port_edge $side]]]
       }
     }
   }
 }
-close $latency
+puts "clock sinks: [dict size $sinks]"
 
 # ------------------------------------------------------------------------------
 # Clock to output
@@ -196,73 +269,123 @@ foreach clock [all_clocks] {
 # arrival plus the check, each the largest over the port's endpoints, and
 # clock uncertainty is left out. write_timing_model launches from no clock,
 # but this OpenSTA leaves such paths unconstrained, so each clock launches in
-# turn and its edge time is taken off again.
+# turn, only its own endpoints are kept, and its edge time is taken off.
 set data_inputs {}
 foreach port [all_inputs] {
-  if {[lsearch -exact $clock_ports [get_full_name $port]] < 0} {
+  if {[get_full_name $port] ni $clock_ports} {
     lappend data_inputs $port
   }
 }
 
-foreach clock [all_clocks] {
-  set_input_delay 0 -clock $clock $data_inputs
-  set launch_time [sta::time_sta_ui [lindex [$clock waveform] 0]]
+# A search from every input at once gives each endpoint the worst path of
+# all inputs. That is the path of one port wherever no other input reaches
+# the endpoint, so only inputs that share an endpoint are searched alone.
+# A search per input took about half a second on the flat block.
+set endpoint_ports {}
+foreach port $data_inputs {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    dict lappend endpoint_ports [get_full_name $pin] [get_full_name $port]
+  }
+}
+set shared {}
+dict for {endpoint names} $endpoint_ports {
+  if {[llength [lsort -unique $names]] > 1} {
+    lappend shared {*}$names
+  }
+}
+set shared [lsort -unique $shared]
+puts "inputs: [llength $data_inputs], [llength $shared] sharing an endpoint with another input"
 
-  foreach port $data_inputs {
-    set name [get_full_name $port]
-    foreach input {rise fall} {
-      foreach delay {max min} {
-        set path_ends [find_timing_paths -${input}_from $port -path_delay $delay \
-          -unconstrained -group_path_count 1000000 -endpoint_path_count 1]
-        set worst [dict create]
-        set feedthrough 0
-        foreach path_end $path_ends {
-          if {[$path_end is_unconstrained]} {
-            if {[[$path_end pin] is_top_level_port]} {
-              set feedthrough 1
-            }
-            continue
-          }
-          set edge [$path_end target_clk_edge]
-          set arrival [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $launch_time}]
-          set latency [sta::time_sta_ui [$path_end target_clk_delay]]
-          set check   [sta::time_sta_ui [$path_end margin]]
-          if {$delay eq "max"} {
-            set value [expr {$arrival - $latency + $check}]
-          } else {
-            set value [expr {$latency - $arrival + $check}]
-          }
-          set key [list [get_name [$edge clock]] [string map {^ rise v fall} [$edge transition]]]
-          if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
-            dict set worst $key $value
-          }
-        }
-        set type [expr {$delay eq "max" ? "setup" : "hold"}]
-        dict for {key value} $worst {
-          lassign $key clock_name clock_edge
-          foreach source [[get_clocks $clock_name] sources] {
-            if {[$source is_top_level_port]} {
-              record $type $name $input [get_full_name $source] $clock_edge [format %.3f $value]
-            }
-          }
-        }
+# Worst value by port, input edge, check and capturing clock edge, and the
+# inputs with a path to an output
+set worst [dict create]
+set feedthroughs {}
 
-        # Feedthrough arcs need the output edge, so they get their own search.
-        if {$delay eq "max" && $feedthrough} {
-          foreach end {rise fall} {
-            foreach path_end [find_timing_paths -${input}_from $port -to $outputs \
-                                -path_delay max_$end -unconstrained \
-                                -group_path_count $output_count -endpoint_path_count 1] {
-              if {[[$path_end pin] is_top_level_port]} {
-                record combinational [get_full_name [$path_end pin]] $end $name $input \
-                  [format %.3f [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $launch_time}]]
-              }
-            }
-          }
-        }
+proc take_path_ends {path_ends input delay clock_name launch_time} {
+  foreach path_end $path_ends {
+    set start [get_full_name [get_property $path_end startpoint]]
+    if {[$path_end is_unconstrained]} {
+      if {[[$path_end pin] is_top_level_port]} {
+        dict set ::feedthroughs $start 1
       }
+      continue
+    }
+    set edge [$path_end target_clk_edge]
+    if {[get_name [$edge clock]] ne $clock_name} continue
+    set arrival [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $launch_time}]
+    set latency [sta::time_sta_ui [$path_end target_clk_delay]]
+    set check   [sta::time_sta_ui [$path_end margin]]
+    if {$delay eq "max"} {
+      set value [expr {$arrival - $latency + $check}]
+    } else {
+      set value [expr {$latency - $arrival + $check}]
+    }
+    set key [list $start $input $delay $clock_name [string map {^ rise v fall} [$edge transition]]]
+    if {![dict exists $::worst $key] || $value > [dict get $::worst $key]} {
+      dict set ::worst $key $value
     }
   }
 }
 
+set shared_ports [get_ports $shared]
+set single_ports {}
+foreach port $data_inputs {
+  if {[get_full_name $port] ni $shared} {
+    lappend single_ports $port
+  }
+}
+
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set launch_time [sta::time_sta_ui [lindex [$clock waveform] 0]]
+  set_input_delay 0 -clock $clock $data_inputs
+  foreach input {rise fall} {
+    foreach delay {max min} {
+      if {[llength $single_ports]} {
+        take_path_ends [find_timing_paths -${input}_from $single_ports -path_delay $delay \
+          -unconstrained -group_path_count 100000000 -endpoint_path_count 1] \
+          $input $delay $clock_name $launch_time
+      }
+      foreach port $shared_ports {
+        take_path_ends [find_timing_paths -${input}_from $port -path_delay $delay \
+          -unconstrained -group_path_count 100000000 -endpoint_path_count 1] \
+          $input $delay $clock_name $launch_time
+      }
+    }
+  }
+  unset_input_delay -clock $clock $data_inputs
+}
+
+dict for {key value} $worst {
+  lassign $key port input delay clock_name clock_edge
+  set type [expr {$delay eq "max" ? "setup" : "hold"}]
+  foreach source [[get_clocks $clock_name] sources] {
+    if {[$source is_top_level_port]} {
+      record $type $port $input [get_full_name $source] $clock_edge [format %.3f $value]
+    }
+  }
+}
+
+# Feedthrough arcs need the output edge, so they get their own search.
+set first_clock [lindex [all_clocks] 0]
+set launch_time [sta::time_sta_ui [lindex [$first_clock waveform] 0]]
+foreach name [dict keys $feedthroughs] {
+  set_input_delay 0 -clock $first_clock [get_ports $name]
+  foreach input {rise fall} {
+    foreach end {rise fall} {
+      foreach path_end [find_timing_paths -${input}_from [get_ports $name] -to $outputs \
+                          -path_delay max_$end -unconstrained \
+                          -group_path_count $output_count -endpoint_path_count 1] {
+        if {[[$path_end pin] is_top_level_port]} {
+          record combinational [get_full_name [$path_end pin]] $end $name $input \
+            [format %.3f [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $launch_time}]]
+        }
+      }
+    }
+  }
+  unset_input_delay -clock $first_clock [get_ports $name]
+}
+
+# A measurement that stops early has no end record.
+record end
 close $records
