@@ -26,17 +26,25 @@ proc um {value} {
 # Pin places
 # ------------------------------------------------------------------------------
 # Offsets are the centre of the pin shape along its edge, in database units.
+# Every pin must have exactly one shape, because only that shape is compared.
 set places {}
 set unplaced {}
+set shapes {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
-  set bpins [$bterm getBPins]
-  if {![llength $bpins] || ![llength [[lindex $bpins 0] getBoxes]]} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  if {![llength $boxes]} {
     lappend unplaced $name
     continue
   }
-  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  if {[llength $boxes] > 1} {
+    lappend shapes "$name has [llength $boxes] shapes"
+  }
+  set box [lindex $boxes 0]
   set layer [[$box getTechLayer] getName]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -82,7 +90,7 @@ foreach name $unplaced {
 }
 close $report
 
-set mismatches {}
+set mismatches $shapes
 foreach name $unplaced {
   lappend mismatches "$name has no pin shape"
 }
@@ -97,11 +105,14 @@ if {$level eq "box_tile"} {
 }
 set twins 0
 set paired {}
+set twin_rows {}
+set rule_counts [dict create]
 dict for {name place} $places {
   foreach rule $twin_rules {
     lassign $rule west_prefix east_prefix
     if {![regsub $west_prefix $name $east_prefix twin]} continue
     incr twins
+    dict incr rule_counts $rule
     lappend paired $twin
     lassign $place edge offset layer
     if {$edge ne "west"} {
@@ -112,13 +123,17 @@ dict for {name place} $places {
       continue
     }
     lassign [dict get $places $twin] twin_edge twin_offset twin_layer
+    set verdict same
     if {$twin_edge ne "east"} {
       lappend mismatches "$twin is on the $twin_edge edge, not east"
+      set verdict differs
     }
     if {$twin_offset != $offset || $twin_layer ne $layer} {
       lappend mismatches [format "%s at %.3f um on %s, %s at %.3f um on %s" \
         $name [um $offset] $layer $twin [um $twin_offset] $twin_layer]
+      set verdict differs
     }
+    lappend twin_rows [list $name $offset $layer $twin $twin_offset $twin_layer $verdict]
   }
 }
 dict for {name place} $places {
@@ -126,44 +141,70 @@ dict for {name place} $places {
     lappend mismatches "east pin $name has no west twin"
   }
 }
-if {!$twins} {
-  fail "no west pin of $level matches the twin rules $twin_rules"
+foreach rule $twin_rules {
+  if {![dict exists $rule_counts $rule]} {
+    fail "no pin of $level matches the twin rule $rule"
+  }
 }
 
+set report [open $report_file a]
+puts $report ""
+puts $report "# West pins and their east twins"
+puts $report [format "# %-26s %11s %-6s %-28s %11s %-6s %s" west offset_um layer east offset_um layer verdict]
+foreach row [lsort -integer -index 1 [lsort -dictionary -index 0 $twin_rows]] {
+  lassign $row name offset layer twin twin_offset twin_layer verdict
+  puts $report [format "%-28s %11.3f %-6s %-28s %11.3f %-6s %s" \
+    $name [um $offset] $layer $twin [um $twin_offset] $twin_layer $verdict]
+}
+close $report
+
 # ------------------------------------------------------------------------------
-# South order
+# Pin order
 # ------------------------------------------------------------------------------
-# The pin-order file lists ports, and a bus runs from bit 0, west to east.
+# The pin-order file lists every pin of the block with its edge, the south
+# pins from west to east. Each listed pin must stand on its edge, every
+# placed pin must be listed, and the south edge must hold exactly the listed
+# south pins in the listed order.
 set south_checked 0
 if {$level eq "bullhead_rtu"} {
   set order_file $::env(PIN_ORDER)
   if {![file readable $order_file]} {
     fail "no pin-order file $order_file"
   }
+  set listed {}
   set expected {}
   set file [open $order_file]
+  set line_number 0
   foreach line [split [read $file] "\n"] {
+    incr line_number
     if {[regexp {^\s*(#|$)} $line]} continue
-    lassign $line edge port
-    if {$edge ne "south"} continue
-    if {[dict exists $places $port]} {
-      lappend expected $port
-      continue
+    if {![regexp {^(south|west|east|north)\s+(\S+)$} $line -> edge name]} {
+      fail "$order_file line $line_number not understood: $line"
     }
-    set bits {}
-    dict for {name place} $places {
-      if {[regexp "^$port\\\[(\\d+)\\\]\$" $name -> bit]} {
-        lappend bits [list $bit $name]
-      }
+    if {[dict exists $listed $name]} {
+      lappend mismatches "$name is listed twice in the pin order"
     }
-    if {![llength $bits]} {
-      lappend mismatches "pin-order port $port has no pin"
+    dict set listed $name $edge
+    if {$edge eq "south"} {
+      lappend expected $name
     }
-    lappend expected {*}[lmap pair [lsort -integer -index 0 $bits] {lindex $pair 1}]
   }
   close $file
   if {![llength $expected]} {
-    fail "no south port in $order_file"
+    fail "no south pin in $order_file"
+  }
+
+  dict for {name edge} $listed {
+    if {![dict exists $places $name]} {
+      lappend mismatches "$name of the pin order has no placed pin"
+    } elseif {[lindex [dict get $places $name] 0] ne $edge} {
+      lappend mismatches "$name is on the [lindex [dict get $places $name] 0] edge, the pin order gives $edge"
+    }
+  }
+  dict for {name place} $places {
+    if {![dict exists $listed $name]} {
+      lappend mismatches "$name is not in the pin order"
+    }
   }
 
   set south {}
@@ -173,25 +214,27 @@ if {$level eq "bullhead_rtu"} {
     }
   }
   set placed [lmap pair [lsort -integer -index 1 $south] {lindex $pair 0}]
-  set south_checked [llength $expected]
+  set placed_listed {}
+  foreach name $placed {
+    if {$name in $expected} {
+      lappend placed_listed $name
+    }
+  }
+  set expected_placed {}
   foreach name $expected {
-    if {$name ni $placed} {
-      lappend mismatches "$name is not on the south edge"
+    if {$name in $placed} {
+      lappend expected_placed $name
     }
   }
   set index 0
-  foreach name $placed {
-    if {$name ni $expected} continue
-    if {$name ne [lindex $expected $index]} {
-      lappend mismatches "south position $index holds $name, the pin order gives [lindex $expected $index]"
+  foreach name $placed_listed {
+    set want [lindex $expected_placed $index]
+    if {$name ne $want} {
+      lappend mismatches "south position $index holds $name, the pin order gives $want"
     }
     incr index
   }
-  foreach name $placed {
-    if {$name ni $expected} {
-      lappend mismatches "south pin $name is not in the pin order"
-    }
-  }
+  set south_checked [llength $expected]
 }
 
 # ------------------------------------------------------------------------------
@@ -202,7 +245,7 @@ foreach mismatch $mismatches {
 }
 set figures "[dict size $places] pins, $twins west-east twins"
 if {$south_checked} {
-  append figures ", $south_checked south pins in order"
+  append figures ", $south_checked south pins in the pin order"
 }
 if {[llength $mismatches]} {
   puts "FAIL pin_report $level: [llength $mismatches] mismatches, $figures, report $report_file"
