@@ -335,8 +335,21 @@ endef
 $(eval $(call handoff,box_tile))
 $(eval $(call handoff,bullhead_rtu))
 
+# The manifest names the run and commit that made each file. The databases
+# may come from an earlier run than the views, so both are given, for
+# example TOP_RUN=top-signoff-03 TOP_COMMIT=3780205; a commit defaults to
+# the checkout's, marked when it has changes, and a run to "unnamed".
+CHECKOUT_COMMIT  = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),-modified)
+VIEWS_RUN       ?= unnamed
+VIEWS_COMMIT    ?= $(CHECKOUT_COMMIT)
+TILE_RUN        ?= unnamed
+TILE_COMMIT     ?= $(CHECKOUT_COMMIT)
+TOP_RUN         ?= unnamed
+TOP_COMMIT      ?= $(CHECKOUT_COMMIT)
+
 .PHONY: views
-views: $(box_tile_HANDOFF) $(bullhead_rtu_HANDOFF) $(TOP)/pin_order.txt
+views: $(box_tile_HANDOFF) $(bullhead_rtu_HANDOFF) $(TOP)/bullhead_rtu.pinorder scripts/write_manifest.py
+	rm -rf views
 	@mkdir -p views
 	for level in box_tile bullhead_rtu; do \
 	  cp $(BUILD)/$$level/final.gds views/$$level.gds; \
@@ -345,7 +358,11 @@ views: $(box_tile_HANDOFF) $(bullhead_rtu_HANDOFF) $(TOP)/pin_order.txt
 	  cp $(BUILD)/$$level/final.spef views/$$level.spef; \
 	  cp constraints/$$level\_func.sdc constraints/$$level\_shift.sdc views/; \
 	done
-	cp $(TOP)/pin_order.txt views/bullhead_rtu.pinorder
+	cp $(TOP)/bullhead_rtu.pinorder views/bullhead_rtu.pinorder
+	python3 scripts/write_manifest.py views --source-commit $(CHECKOUT_COMMIT) \
+	  --views-run '$(VIEWS_RUN)' --views-commit '$(VIEWS_COMMIT)' \
+	  --box_tile-run '$(TILE_RUN)' --box_tile-commit '$(TILE_COMMIT)' \
+	  --bullhead_rtu-run '$(TOP_RUN)' --bullhead_rtu-commit '$(TOP_COMMIT)'
 
 # ------------------------------------------------------------------------------
 # Bump model
