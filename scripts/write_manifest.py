@@ -53,7 +53,7 @@ def expected_files():
         rows.append((f"{level}.spef", level, "parasitics (SPEF)", "all corners", "database"))
         rows.append((f"{level}.lef", level, "abstract (LEF)", "all corners", "views"))
         for corner in CORNERS:
-            rows.append((f"{level}_{corner}.lib", level, "timing model (Liberty)", corner, "views"))
+            rows.append((f"{level}_{corner}.lib", level, "timing model (Liberty)", f"{corner}, mode func", "views"))
         for mode in MODES:
             rows.append((f"{level}_{mode}.sdc", level, "constraints (SDC)", f"mode {mode}", "source"))
     rows.append(("bullhead_rtu.pinorder", "bullhead_rtu", "pin order", "none", "source"))
