@@ -29,7 +29,7 @@ place-tile:    $(TILE)/9_detail_place.odb $(TILE)/reports/summary.txt
 abstract-tile: $(TILE)/abstract/box_tile.lef $(TILE)/abstract/box_tile.lib
 synth-top:     $(TOP)/1_synth.odb
 place-top:     $(TOP)/9_detail_place.odb $(TOP)/reports/summary.txt
-pin-order:     $(TOP)/pin_order.txt $(TOP)/bullhead_rtu.pinorder
+pin-order:     $(TOP)/pin_order.txt $(TOP)/pin_list.txt
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -150,8 +150,8 @@ $(TOP)/pin_order.stamp: FORCE
 $(TOP)/pin_order.txt: $(TOP)/pin_order.stamp
 	python3 scripts/write_pin_order.py rtl/bullhead_rtu.sv > $@
 
-# Every pin by name, for the traversal unit and the pin report
-$(TOP)/bullhead_rtu.pinorder: rtl/bullhead_rtu.sv scripts/write_pin_order.py
+# Every pin by name, which the pin report holds the placed pins to
+$(TOP)/pin_list.txt: rtl/bullhead_rtu.sv scripts/write_pin_order.py
 	@mkdir -p $(@D)
 	python3 scripts/write_pin_order.py --pins rtl/bullhead_rtu.sv > $@.part
 	mv $@.part $@

@@ -348,7 +348,7 @@ TOP_RUN         ?= unnamed
 TOP_COMMIT      ?= $(CHECKOUT_COMMIT)
 
 .PHONY: views
-views: $(box_tile_HANDOFF) $(bullhead_rtu_HANDOFF) $(TOP)/bullhead_rtu.pinorder scripts/write_manifest.py
+views: $(box_tile_HANDOFF) $(bullhead_rtu_HANDOFF) $(TOP)/pin_order.txt scripts/write_manifest.py
 	rm -rf views
 	@mkdir -p views
 	for level in box_tile bullhead_rtu; do \
@@ -358,7 +358,7 @@ views: $(box_tile_HANDOFF) $(bullhead_rtu_HANDOFF) $(TOP)/bullhead_rtu.pinorder 
 	  cp $(BUILD)/$$level/final.spef views/$$level.spef; \
 	  cp constraints/$$level\_func.sdc constraints/$$level\_shift.sdc views/; \
 	done
-	cp $(TOP)/bullhead_rtu.pinorder views/bullhead_rtu.pinorder
+	cp $(TOP)/pin_order.txt views/bullhead_rtu.pinorder
 	python3 scripts/write_manifest.py views --source-commit $(CHECKOUT_COMMIT) \
 	  --views-run '$(VIEWS_RUN)' --views-commit '$(VIEWS_COMMIT)' \
 	  --box_tile-run '$(TILE_RUN)' --box_tile-commit '$(TILE_COMMIT)' \

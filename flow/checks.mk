@@ -87,14 +87,14 @@ macro-instances-top: $(TOP)/final.odb
 # ------------------------------------------------------------------------------
 # $(1) level, $(2) script, $(3) database, $(4) log
 define database_check
-	$(call verdict,$(4),LEVEL=$(1) INPUT_DB=$(3) REPORT_DIR=$(CHECKS) PIN_ORDER=$(TOP)/bullhead_rtu.pinorder \
+	$(call verdict,$(4),LEVEL=$(1) INPUT_DB=$(3) REPORT_DIR=$(CHECKS) PIN_ORDER=$(TOP)/pin_list.txt \
 	  openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit $(2))
 endef
 
 pin-report-tile: $(TILE_DB)
 	$(call database_check,box_tile,scripts/pin_report.tcl,$<,box_tile_pin_report)
 
-pin-report-top: $(TOP_DB) $(TOP)/bullhead_rtu.pinorder
+pin-report-top: $(TOP_DB) $(TOP)/pin_list.txt
 	$(call database_check,bullhead_rtu,scripts/pin_report.tcl,$<,bullhead_rtu_pin_report)
 
 slvt-tile: $(TILE_DB)

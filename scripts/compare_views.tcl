@@ -19,6 +19,12 @@ proc input_files {variable} {
   return $::env($variable)
 }
 
+set start_time [clock seconds]
+proc progress {message} {
+  puts [format "%5d s  %s" [expr {[clock seconds] - $::start_time}] $message]
+  flush stdout
+}
+
 if {![info exists ::env(OUTPUT_FILE)] || $::env(OUTPUT_FILE) eq ""} {
   fail "OUTPUT_FILE is not set"
 }
@@ -60,6 +66,8 @@ if {$level ne "box_tile"} {
     }
   }
 }
+
+progress "design and parasitics read"
 
 # Every driver of a net with loads needs parasitics.
 sta::redirect_string_begin
@@ -227,7 +235,7 @@ foreach clock [all_clocks] {
     }
   }
 }
-puts "clock sinks: [dict size $sinks]"
+progress "clock insertion over [dict size $sinks] sinks"
 
 # ------------------------------------------------------------------------------
 # Clock to output
@@ -270,6 +278,8 @@ foreach clock [all_clocks] {
 # clock uncertainty is left out. write_timing_model launches from no clock,
 # but this OpenSTA leaves such paths unconstrained, so each clock launches in
 # turn, only its own endpoints are kept, and its edge time is taken off.
+progress "clock to output"
+
 set data_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni $clock_ports} {
@@ -294,7 +304,7 @@ dict for {endpoint names} $endpoint_ports {
   }
 }
 set shared [lsort -unique $shared]
-puts "inputs: [llength $data_inputs], [llength $shared] sharing an endpoint with another input"
+progress "[llength $data_inputs] inputs, [llength $shared] sharing an endpoint with another input"
 
 # Worst value by port, input edge, check and capturing clock edge, and the
 # inputs with a path to an output
@@ -345,12 +355,14 @@ foreach clock [all_clocks] {
         take_path_ends [find_timing_paths -${input}_from $single_ports -path_delay $delay \
           -unconstrained -group_path_count 100000000 -endpoint_path_count 1] \
           $input $delay $clock_name $launch_time
+        progress "$clock_name $input $delay: [llength $single_ports] inputs together"
       }
       foreach port $shared_ports {
         take_path_ends [find_timing_paths -${input}_from $port -path_delay $delay \
           -unconstrained -group_path_count 100000000 -endpoint_path_count 1] \
           $input $delay $clock_name $launch_time
       }
+      progress "$clock_name $input $delay: [llength $shared_ports] inputs alone"
     }
   }
   unset_input_delay -clock $clock $data_inputs
@@ -385,6 +397,8 @@ foreach name [dict keys $feedthroughs] {
   }
   unset_input_delay -clock $first_clock [get_ports $name]
 }
+
+progress "feedthroughs of [dict size $feedthroughs] inputs"
 
 # A measurement that stops early has no end record.
 record end

@@ -161,10 +161,10 @@ close $report
 # ------------------------------------------------------------------------------
 # Pin order
 # ------------------------------------------------------------------------------
-# The pin-order file lists every pin of the block with its edge, the south
-# pins from west to east. Each listed pin must stand on its edge, every
-# placed pin must be listed, and the south edge must hold exactly the listed
-# south pins in the listed order.
+# The pin list, written from the port list as the pin-order file is, gives
+# every pin of the block with its edge, the south pins from west to east.
+# Each listed pin must stand on its edge, every placed pin must be listed,
+# and the south edge must hold the listed south pins in the listed order.
 set south_checked 0
 if {$level eq "bullhead_rtu"} {
   set order_file $::env(PIN_ORDER)

@@ -107,6 +107,8 @@ def main():
 
     if arguments.pins:
         ports = port_pins(source, "bullhead_rtu")
+        if [name for name, _ in ports] != port_names(source, "bullhead_rtu"):
+            sys.exit("the pin list and the port order disagree")
         print(f"# bullhead_rtu pins, written by scripts/write_pin_order.py --pins from {arguments.source}")
         print("# South pins run west to east in port order, each bus from bit 0.")
         for edge, _ in EDGES:
