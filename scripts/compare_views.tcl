@@ -287,24 +287,59 @@ foreach port [all_inputs] {
   }
 }
 
-# A search from every input at once gives each endpoint the worst path of
-# all inputs. That is the path of one port wherever no other input reaches
-# the endpoint, so only inputs that share an endpoint are searched alone.
-# A search per input took about half a second on the flat block.
+# A search from many inputs at once gives each endpoint the worst path of
+# all of them, which is the path of one port only where no other input of
+# the search reaches that endpoint. The inputs are therefore split into
+# groups in which no two share an endpoint (the fill port's valid, last and
+# data bits meet at its staging register), and each group is searched
+# together. A search per input took about half a second on the flat block.
 set endpoint_ports {}
 foreach port $data_inputs {
   foreach pin [get_fanout -from $port -endpoints_only -flat] {
     dict lappend endpoint_ports [get_full_name $pin] [get_full_name $port]
   }
 }
-set shared {}
+set neighbours {}
 dict for {endpoint names} $endpoint_ports {
-  if {[llength [lsort -unique $names]] > 1} {
-    lappend shared {*}$names
+  set names [lsort -unique $names]
+  foreach first $names {
+    foreach second $names {
+      if {$first ne $second} {
+        dict set neighbours $first $second 1
+      }
+    }
   }
 }
-set shared [lsort -unique $shared]
-progress "[llength $data_inputs] inputs, [llength $shared] sharing an endpoint with another input"
+
+# Greedy colouring, most constrained input first
+set order {}
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  set degree [expr {[dict exists $neighbours $name] ? [dict size [dict get $neighbours $name]] : 0}]
+  lappend order [list $degree $name]
+}
+set group_of {}
+foreach pair [lsort -integer -decreasing -index 0 $order] {
+  set name [lindex $pair 1]
+  set taken {}
+  if {[dict exists $neighbours $name]} {
+    foreach other [dict keys [dict get $neighbours $name]] {
+      if {[dict exists $group_of $other]} {
+        dict set taken [dict get $group_of $other] 1
+      }
+    }
+  }
+  set group 0
+  while {[dict exists $taken $group]} {
+    incr group
+  }
+  dict set group_of $name $group
+}
+set groups {}
+foreach port $data_inputs {
+  dict lappend groups [dict get $group_of [get_full_name $port]] $port
+}
+progress "[llength $data_inputs] inputs in [dict size $groups] groups without a shared endpoint"
 
 # Worst value by port, input edge, check and capturing clock edge, and the
 # inputs with a path to an output
@@ -337,32 +372,18 @@ proc take_path_ends {path_ends input delay clock_name launch_time} {
   }
 }
 
-set shared_ports [get_ports $shared]
-set single_ports {}
-foreach port $data_inputs {
-  if {[get_full_name $port] ni $shared} {
-    lappend single_ports $port
-  }
-}
-
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set launch_time [sta::time_sta_ui [lindex [$clock waveform] 0]]
   set_input_delay 0 -clock $clock $data_inputs
   foreach input {rise fall} {
     foreach delay {max min} {
-      if {[llength $single_ports]} {
-        take_path_ends [find_timing_paths -${input}_from $single_ports -path_delay $delay \
-          -unconstrained -group_path_count 100000000 -endpoint_path_count 1] \
-          $input $delay $clock_name $launch_time
-        progress "$clock_name $input $delay: [llength $single_ports] inputs together"
-      }
-      foreach port $shared_ports {
-        take_path_ends [find_timing_paths -${input}_from $port -path_delay $delay \
+      dict for {group ports} $groups {
+        take_path_ends [find_timing_paths -${input}_from $ports -path_delay $delay \
           -unconstrained -group_path_count 100000000 -endpoint_path_count 1] \
           $input $delay $clock_name $launch_time
       }
-      progress "$clock_name $input $delay: [llength $shared_ports] inputs alone"
+      progress "$clock_name $input $delay"
     }
   }
   unset_input_delay -clock $clock $data_inputs
