@@ -33,16 +33,16 @@ more than one corner is loaded (FLW-0074), and when a clock port has a slew
 once the parasitics are read (FLW-0075). The views rules pass
 ``FAST_LIB_FILES`` empty, and each stamp holds the corner's libraries, the
 tile's view of that corner included, and the SPEF. The views written again
-are byte for byte those of run top-signoff-03 at all six corners of the two
-levels, and so are both abstracts. Their times at one thread are listed
+are byte for byte those of run top-signoff-03, all six of them, and so are
+both abstracts. Their times at one thread are listed
 below.
 
-=============  ===========  ===========  ===========
-Level          SS           TT           FF
-=============  ===========  ===========  ===========
-``box_tile``   84 s         83 s         79 s
-bullhead_rtu   219 s        167 s        187 s
-=============  ===========  ===========  ===========
+================  ===========  ===========  ===========
+Level             SS           TT           FF
+================  ===========  ===========  ===========
+``box_tile``      84 s         83 s         79 s
+``bullhead_rtu``  219 s        167 s        187 s
+================  ===========  ===========  ===========
 
 Each guard was seen to stop a tile session: with ``FAST_LIB_FILES`` set,
 and with a copy of the views SDC that drives ``core_clk`` from a BUFx4::
@@ -82,16 +82,29 @@ the block (3.4 GB).
 
 The results are listed below, as the view less the flat figure.
 
-==============  ======  ======  ===============  =========================================
-Level           Corner  Arcs    Outside 10 ps    Worst arc
-==============  ======  ======  ===============  =========================================
-``box_tile``    SS      2,346   0                -6.23 ps, ``ray_out_valid`` clock-to-output
-``box_tile``    TT      2,346   0                -7.24 ps, the same arc
-``box_tile``    FF      2,346   0                -8.14 ps, the same arc
-bullhead_rtu    SS      3,306   26               -77.44 ps, ``scan_in[0]`` setup (rise)
-bullhead_rtu    TT      3,306   28               -65.65 ps, ``scan_in[0]`` setup (fall)
-bullhead_rtu    FF      3,306   28               -50.94 ps, ``scan_in[0]`` setup (fall)
-==============  ======  ======  ===============  =========================================
+================  ======  ======  ===============  =========================================
+Level             Corner  Arcs    Outside 10 ps    Worst arc
+================  ======  ======  ===============  =========================================
+``box_tile``      SS      2,346   0                -6.23 ps, ``ray_out_valid`` clock-to-output
+``box_tile``      TT      2,346   0                -7.24 ps, the same arc
+``box_tile``      FF      2,346   0                -8.14 ps, the same arc
+``bullhead_rtu``  SS      3,306   26               -77.44 ps, ``scan_in[0]`` setup (rise)
+``bullhead_rtu``  TT      3,306   28               -65.65 ps, ``scan_in[0]`` setup (fall)
+``bullhead_rtu``  FF      3,306   28               -50.94 ps, ``scan_in[0]`` setup (fall)
+================  ======  ======  ===============  =========================================
+
+The count of arcs outside the limit is compared below with that of the old
+reference. The old one was run on the block of run top-signoff-02 only, and
+on the tile of this run at SS only.
+
+================  ==============================  ==============  ========  ========  ========
+Level             Reference                       Database        SS        TT        FF
+================  ==============================  ==============  ========  ========  ========
+``box_tile``      the level's OpenROAD session    top-signoff-03  0         not run   not run
+``box_tile``      flat, OpenSTA                   top-signoff-03  0         0         0
+``bullhead_rtu``  the level's OpenROAD session    top-signoff-02  0         4         4
+``bullhead_rtu``  flat, OpenSTA                   top-signoff-03  26        28        28
+================  ==============================  ==============  ========  ========  ========
 
 The tile's reference is its own netlist, so its setup, hold and clock tree
 arcs agree exactly, and only the load tables of the outputs differ. The
@@ -146,6 +159,15 @@ routes next to tiles 0 and 7 in the block's flow, so that the tiles' pins
 see the conditions that their views assume, or writing the block's views
 from the flat design instead of the tiles' views.
 
+The second was tried outside the flow. A view written by
+``write_timing_model`` in OpenSTA from the flat block at SS agreed exactly
+on every setup, hold and clock tree arc (its latest ``core_clk`` path is
+the flat 524.92 ps), but its clock-to-output tables came out 10 to 16 ps
+long at 496 arcs, which was not traced. In OpenROAD the flat block links
+only with ``link_design -hier``, which the tool marks as in development,
+and 758 drivers were then only partly annotated from the SPEF files. The
+views script was therefore left on the tiles' views.
+
 To show the check failing, a copy of the tile's SS view with the setup arc
 of ``child_valid`` (rise) raised by 15 ps, from 72.63 ps to 87.63 ps, was
 compared::
@@ -178,12 +200,12 @@ port sequence differs from it.
 
 The results on the final databases are listed below.
 
-==============  ========  =================  ====================  ==========
-Level           Pins      West-east twins    South pins in order   Mismatches
-==============  ========  =================  ====================  ==========
-``box_tile``    773       347                (none)                0
-bullhead_rtu    974       59                 853                   0
-==============  ========  =================  ====================  ==========
+================  ========  =================  ====================  ==========
+Level             Pins      West-east twins    South pins in order   Mismatches
+================  ========  =================  ====================  ==========
+``box_tile``      773       347                none                  0
+``bullhead_rtu``  974       59                 853                   0
+================  ========  =================  ====================  ==========
 
 Every twin stands at its west pin's offset on M4. The block's twins are the
 ring (50) and its nine scan chains, the tile's the ray bus and its four
