@@ -77,7 +77,7 @@ endpoint, because one search per input takes about half a second on the
 flat block. The block's 677 data inputs form 18 groups (the fill port's
 valid, last and data bits meet at its staging register). On the tile the
 new reference gives the same 2,346 values as the old one to the hundredth
-of a picosecond. A corner took 40 to 58 s on the tile and 397 to 416 s on
+of a picosecond. A corner took 40 to 58 s on the tile and 397 to 423 s on
 the block (3.4 GB).
 
 The results are listed below, as the view less the flat figure.
@@ -247,6 +247,16 @@ and commit are given to make. The hand-off of this run was written with::
 
 The block's views fail the specification's 10 ps at every corner (26, 28
 and 28 arcs), as section 2 explains. The tile's views pass.
+
+The flat path of ``scan_in[0]`` reaches a buffer inside tile 0 with a slew
+of 601 ps at SS, above the 320 ps limit. The block's sign-off times the
+tiles by their views and so cannot see it. Whether the flat block has more
+such pins was not checked.
+
+The first run of the block at SS, which still searched every input that
+shares an endpoint on its own, stopped after 38 minutes with a Tcl error
+(``Error: compare_views.tcl, 397 invalid command name "nt"``).
+It did not recur in the runs since, and its cause was not found.
 
 Not checked:
 
