@@ -96,7 +96,7 @@ $(TILE_EARLY)/box_tile_%.lib: $(TILE_EARLY)/box_tile_%.stamp
 	@mkdir -p $(TILE_EARLY)/reports
 	@echo "openroad flow/backend/views.tcl -> $@"
 	LEVEL=box_tile FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	LIB_FILES='$(view_libs_box_tile_$*)' SDC_FILE=$(TILE)/box_tile_views.sdc CORNER_NAME=$* \
+	LIB_FILES='$(view_libs_box_tile_$*)' FAST_LIB_FILES= SDC_FILE=$(TILE)/box_tile_views.sdc CORNER_NAME=$* \
 	INPUT_DB=$(TILE)/12_global_route.odb INPUT_SPEF= \
 	OUTPUT_LIB=$@ OUTPUT_LEF=$(TILE_EARLY)/box_tile.lef REPORT_DIR=$(TILE_EARLY)/reports \
 	/usr/bin/time -f 'early_views_$*: %e s, %M kB' \
@@ -221,14 +221,14 @@ $(BUILD)/$(1)/$(1)_views.sdc: constraints/$(1)_func.sdc
 
 .PRECIOUS: $(BUILD)/$(1)/$(1)_%.stamp
 
-$(BUILD)/$(1)/$(1)_%.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/$(1)_views.sdc FORCE
+$(BUILD)/$(1)/$(1)_%.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/$(1)_views.sdc FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) flow/backend/views.tcl $$(BACKEND_INPUTS_$(1)) \
-	  $$(TILE_VIEWS_$(1)),$$*)
+	  $$(TILE_VIEWS_$(1)) $$(view_libs_$(1)_$$*),$$*)
 
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.stamp
 	@echo "openroad flow/backend/views.tcl -> $$@"
 	LEVEL=$(1) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	LIB_FILES='$$(view_libs_$(1)_$$*)' SDC_FILE=$(BUILD)/$(1)/$(1)_views.sdc CORNER_NAME=$$* \
+	LIB_FILES='$$(view_libs_$(1)_$$*)' FAST_LIB_FILES= SDC_FILE=$(BUILD)/$(1)/$(1)_views.sdc CORNER_NAME=$$* \
 	INPUT_DB=$(BUILD)/$(1)/final.odb INPUT_SPEF=$(BUILD)/$(1)/final.spef \
 	OUTPUT_LIB=$$@ OUTPUT_LEF=$(BUILD)/$(1)/$(1).lef REPORT_DIR=$(BUILD)/$(1)/reports \
 	/usr/bin/time -f 'views_$$*: %e s, %M kB' \
@@ -240,6 +240,9 @@ endef
 
 $(eval $(call views,box_tile))
 $(eval $(call views,bullhead_rtu))
+
+# Each of the block's views reads the tile's view of its own corner.
+$(foreach corner,ss tt ff,$(eval $(TOP)/bullhead_rtu_$(corner).stamp: $(TILE)/box_tile_$(corner).lib))
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
@@ -332,8 +335,21 @@ endef
 $(eval $(call handoff,box_tile))
 $(eval $(call handoff,bullhead_rtu))
 
+# The manifest names the run and commit that made each file. The databases
+# may come from an earlier run than the views, so both are given, for
+# example TOP_RUN=top-signoff-03 TOP_COMMIT=3780205; a commit defaults to
+# the checkout's, marked when it has changes, and a run to "unnamed".
+CHECKOUT_COMMIT  = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),-modified)
+VIEWS_RUN       ?= unnamed
+VIEWS_COMMIT    ?= $(CHECKOUT_COMMIT)
+TILE_RUN        ?= unnamed
+TILE_COMMIT     ?= $(CHECKOUT_COMMIT)
+TOP_RUN         ?= unnamed
+TOP_COMMIT      ?= $(CHECKOUT_COMMIT)
+
 .PHONY: views
-views: $(box_tile_HANDOFF) $(bullhead_rtu_HANDOFF) $(TOP)/pin_order.txt
+views: $(box_tile_HANDOFF) $(bullhead_rtu_HANDOFF) $(TOP)/pin_order.txt scripts/write_manifest.py
+	rm -rf views
 	@mkdir -p views
 	for level in box_tile bullhead_rtu; do \
 	  cp $(BUILD)/$$level/final.gds views/$$level.gds; \
@@ -343,6 +359,10 @@ views: $(box_tile_HANDOFF) $(bullhead_rtu_HANDOFF) $(TOP)/pin_order.txt
 	  cp constraints/$$level\_func.sdc constraints/$$level\_shift.sdc views/; \
 	done
 	cp $(TOP)/pin_order.txt views/bullhead_rtu.pinorder
+	python3 scripts/write_manifest.py views --source-commit $(CHECKOUT_COMMIT) \
+	  --views-run '$(VIEWS_RUN)' --views-commit '$(VIEWS_COMMIT)' \
+	  --box_tile-run '$(TILE_RUN)' --box_tile-commit '$(TILE_COMMIT)' \
+	  --bullhead_rtu-run '$(TOP_RUN)' --bullhead_rtu-commit '$(TOP_COMMIT)'
 
 # ------------------------------------------------------------------------------
 # Bump model
