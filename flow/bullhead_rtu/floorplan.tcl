@@ -19,8 +19,8 @@ proc height_of {inst} {
   expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# Smallest position (um) at or above a value that lies on a step with a given
-# residue, so that a macro's pins land on the top's tracks.
+# Nearest position (um) at or above a value, or at or below it, that lies on a
+# step with a given residue, so that a macro's pins land on the top's tracks
 proc snap_up {value step residue} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set value   [expr {round($value * $dbu)}]
@@ -28,6 +28,11 @@ proc snap_up {value step residue} {
   set residue [expr {round($residue * $dbu) % $step}]
   set snapped [expr {$value + (($residue - $value) % $step + $step) % $step}]
   expr {double($snapped) / $dbu}
+}
+
+proc snap_down {value step residue} {
+  set up [snap_up $value $step $residue]
+  expr {$up - $value > 1e-6 ? $up - $step : $up}
 }
 
 # ------------------------------------------------------------------------------
@@ -107,22 +112,98 @@ set m7_pitch [expr {[[$tech findLayer M7] getPitch] / double($dbu)}]
 set bus_strip [expr {$bus_wires / ((1 / $m5_pitch + 1 / $m7_pitch) * $bus_track_share)}]
 set bus_strip [expr {ceil($bus_strip / $plain_channel) * $plain_channel}]
 
-# Memory column: bank 0 and the ray store below, bank 1 above, every macro
-# with its pin channel on its east side.
-set bottom_row {A0 B0 C0 R}
-set top_row    {A1 B1 C1}
+# Memory column of three rows, south to north, every macro with its pin
+# channel on its east side. The ray store, which every request reads, ends the
+# bottom row beside the band. The C macros, which have no reader, share its row,
+# so that each bank's A and B macros fill a row of their own.
+set column_rows {{C0 C1 R} {A0 B0} {A1 B1}}
 set sram_height [height_of [dict get $srams A0]]
 set column_width 0.0
-foreach row [list $bottom_row $top_row] {
+foreach row $column_rows {
   set row_width 0.0
   foreach role $row {
     set row_width [expr {$row_width + [width_of [dict get $srams $role]] + $sram_pin_channel}]
   }
   set column_width [expr {max($column_width, $row_width)}]
 }
-# The band under the south row and the port strip under the memory column
-# hold the modules named for them at the band's utilization.
-set core_width [expr {$column_width + 2 * $bus_strip + $tile_rows_width}]
+set row_pitch     [expr {$sram_height + 2 * $macro_halo}]
+set column_bottom [expr {$port_strip + $macro_halo}]
+set column_height [expr {$column_bottom + ([llength $column_rows] - 1) * $row_pitch + $sram_height}]
+
+# The column sets the height. East of it the tile rows and the logic channel
+# take their own sizes, and the band under the south row takes the rest.
+set core_width  [expr {$column_width + 2 * $bus_strip + $tile_rows_width}]
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($column_height / $row_height) * $row_height}]
+if {$core_height < 2 * $tile_height + $logic_channel + $macro_halo} {
+  utl::error FLW 54 "the memory column leaves no band under the tile rows"
+}
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+utl::info FLW 46 [format "die %.3f x %.3f um (%.0f um2, %.3f:1), column %.2f x %.2f um, bus strips %.2f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] \
+  $column_width $column_height $bus_strip]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+  -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  set library [get_name [get_property [get_lib_cells */[file dirname $tie_pin]] library]]
+  repair_tie_fanout $library/$tie_pin
+}
+
+# ------------------------------------------------------------------------------
+# Memory column
+# ------------------------------------------------------------------------------
+# Mirrored about the y axis, every macro faces its pins east to the transform.
+# The column stands on the port strip. Its first row starts on the 2.16 um grid
+# and the rows are a whole number of M4 pitches apart, so every pin meets a track.
+set core_left   $core_margin
+set core_bottom $core_margin
+set y [expr {$core_bottom + $column_bottom}]
+foreach row $column_rows {
+  set x $core_left
+  foreach role $row {
+    set sram [dict get $srams $role]
+    place_macro -macro_name [$sram getName] -location [list $x $y] -orientation MY
+    set x [expr {$x + [width_of $sram] + $sram_pin_channel}]
+  }
+  set y [expr {$y + $row_pitch}]
+}
+
+# ------------------------------------------------------------------------------
+# Tiles
+# ------------------------------------------------------------------------------
+# South row R0 west to east, north row R180 east to west, north edges facing
+# the logic channel. Each position is nudged onto the track grid so that the
+# tile's M4 and M5 pins meet the top's tracks.
+set m4_pitch  [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
+set m4_origin [expr {[lindex [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] 0] / double($dbu)}]
+set m5_origin [expr {[lindex [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] 0] / double($dbu)}]
+# The north row closes the core at the top, so the band takes the spare height.
+set core_top [expr {$core_bottom + $core_height}]
+set first_x  [expr {$core_left + $column_width + $bus_strip}]
+set north_y  [snap_down [expr {$core_top - $tile_height}] $m4_pitch [expr {2 * $m4_origin - $tile_height}]]
+set south_y  [snap_down [expr {$north_y - $logic_channel - $tile_height}] $m4_pitch 0]
+
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$first_x + $column * ($tile_width + $plain_channel)}]
+  set south [lindex $chain $column]
+  set north [lindex $chain [expr {7 - $column}]]
+  place_macro -macro_name [$south getName] -orientation R0 \
+    -location [list [snap_up $x $m5_pitch 0] $south_y]
+  place_macro -macro_name [$north getName] -orientation R180 \
+    -location [list [snap_up $x $m5_pitch [expr {2 * $m5_origin - $tile_width}]] $north_y]
+}
+
+# ------------------------------------------------------------------------------
+# Region loads
+# ------------------------------------------------------------------------------
+# The port strip, the band and the logic channel must hold the modules named
+# for them at the band utilization.
 set band_area    0.0
 set strip_area   0.0
 set channel_area 0.0
@@ -144,81 +225,19 @@ foreach inst [$block getInsts] {
     set channel_area [expr {$channel_area + $area}]
   }
 }
-set band_width   [expr {$core_width - $column_width}]
-set band_height  [expr {$band_area / $band_utilization / $band_width}]
-set band_height  [expr {ceil($band_height / $macro_halo) * $macro_halo}]
-set strip_height [expr {$strip_area / $band_utilization / $column_width}]
-set strip_height [expr {ceil($strip_height / $macro_halo) * $macro_halo}]
-set channel_fill [expr {$channel_area / ($logic_channel * $tile_rows_width)}]
-utl::info FLW 44 [format "band %.0f um2, %.2f um high; port strip %.0f um2, %.2f um high; logic channel %.0f%% full" \
-  $band_area $band_height $strip_area $strip_height [expr {100 * $channel_fill}]]
-if {$channel_fill > $band_utilization} {
-  utl::warn FLW 45 "logic channel cells exceed the band utilization"
-}
-
-set column_bottom [expr {$strip_height + $macro_halo}]
-set column_height [expr {$column_bottom + 2 * $sram_height + 2 * $macro_halo}]
-
-set core_height [expr {max($column_height, $band_height + 2 * $tile_height + $logic_channel)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-utl::info FLW 46 [format "die %.3f x %.3f um, column %.2f um, bus strips %.2f um" \
-  $die_width $die_height $column_width $bus_strip]
-
-initialize_floorplan \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
-  -site asap7sc7p5t
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-
-foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-  set library [get_name [get_property [get_lib_cells */[file dirname $tie_pin]] library]]
-  repair_tie_fanout $library/$tie_pin
-}
-
-# ------------------------------------------------------------------------------
-# Memory column
-# ------------------------------------------------------------------------------
-# Mirrored about the y axis, every macro faces its pins east to the transform.
-# The column stands on the port strip, and its rows start on a multiple of
-# 2.16 um, which puts the M4 pins on tracks.
-set core_left   $core_margin
-set core_bottom $core_margin
-set row_y [list [expr {$core_bottom + $column_bottom}] \
-                [expr {$core_bottom + $column_bottom + $sram_height + 2 * $macro_halo}]]
-foreach row [list $bottom_row $top_row] y $row_y {
-  set x $core_left
-  foreach role $row {
-    set sram [dict get $srams $role]
-    place_macro -macro_name [$sram getName] -location [list $x $y] -orientation MY
-    set x [expr {$x + [width_of $sram] + $sram_pin_channel}]
+set band_height  [expr {$south_y - $core_bottom}]
+set channel      [expr {$north_y - $south_y - $tile_height}]
+set fills [dict create \
+  "port strip"    [expr {$strip_area / ($port_strip * $column_width)}] \
+  band            [expr {$band_area / ($band_height * ($core_width - $column_width))}] \
+  "logic channel" [expr {$channel_area / ($channel * $tile_rows_width)}]]
+utl::info FLW 44 [format "port strip %.2f um high, %.0f%% full; band %.2f um high, %.0f%% full; logic channel %.2f um, %.0f%% full" \
+  $port_strip [expr {100 * [dict get $fills "port strip"]}] $band_height [expr {100 * [dict get $fills band]}] \
+  $channel [expr {100 * [dict get $fills "logic channel"]}]]
+dict for {region fill} $fills {
+  if {$fill > $band_utilization} {
+    utl::warn FLW 45 "$region cells exceed the band utilization"
   }
-}
-
-# ------------------------------------------------------------------------------
-# Tiles
-# ------------------------------------------------------------------------------
-# South row R0 west to east, north row R180 east to west, north edges facing
-# the logic channel. Each position is nudged onto the track grid so that the
-# tile's M4 and M5 pins meet the top's tracks.
-set m4_pitch  [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
-set m4_origin [expr {[lindex [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] 0] / double($dbu)}]
-set m5_origin [expr {[lindex [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] 0] / double($dbu)}]
-set first_x  [expr {$core_left + $column_width + $bus_strip}]
-set south_y  [snap_up [expr {$core_bottom + $band_height}] $m4_pitch 0]
-set north_y  [snap_up [expr {$south_y + $tile_height + $logic_channel}] $m4_pitch \
-               [expr {2 * $m4_origin - $tile_height}]]
-
-for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$first_x + $column * ($tile_width + $plain_channel)}]
-  set south [lindex $chain $column]
-  set north [lindex $chain [expr {7 - $column}]]
-  place_macro -macro_name [$south getName] -orientation R0 \
-    -location [list [snap_up $x $m5_pitch 0] $south_y]
-  place_macro -macro_name [$north getName] -orientation R180 \
-    -location [list [snap_up $x $m5_pitch [expr {2 * $m5_origin - $tile_width}]] $north_y]
 }
 
 # ------------------------------------------------------------------------------
@@ -254,7 +273,6 @@ foreach line [split [read $file] "\n"] {
 close $file
 
 set core_right [expr {$core_left + $core_width}]
-set core_top   [expr {$core_bottom + $core_height}]
 
 # South edge in the traversal unit's pin order. The fill and ray load pins
 # stand under the memory column, over their port registers in the strip, and
@@ -277,11 +295,13 @@ place_edge_pins $under_column south $south_layer \
 place_edge_pins $east_of_column south $south_layer \
   [free_tracks $south_layer $column_right $core_right] $pin_length
 
-# West and east edges above the memory column, where the SRAMs leave the
-# M4 pins free to escape, with every east pin at its west twin's offset.
-set side_low [expr {$core_bottom + $column_height + $macro_halo}]
+# West and east edges at the height of the band, where the register ring
+# stands. The west pins cross the bottom macro row on M6, above the SRAMs'
+# M1 to M4, and every east pin stands at its west twin's offset.
+set side_low  [expr {$core_bottom + $column_bottom}]
+set side_high [expr {$south_y - $macro_halo}]
 set offsets [place_edge_pins [dict get $order west] west $side_layer \
-  [free_tracks $side_layer $side_low $core_top] $pin_length]
+  [free_tracks $side_layer $side_low $side_high] $pin_length]
 set twins {}
 set twin_offsets {}
 foreach pin [dict get $order west] offset $offsets {
@@ -301,6 +321,44 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 48 "port [$bterm getName] has no place on the block edge"
   }
 }
+
+# ------------------------------------------------------------------------------
+# Result port fence
+# ------------------------------------------------------------------------------
+# The result buffer is fenced into a strip along the south edge under the
+# result pins, so that its port register and the output buffers stand at their
+# pins. The flops are left out, because the scan stage replaces every flop by
+# a new instance outside any group. They are placed against the fence by their
+# connections, since the placer keeps every other cell out of it.
+set fence_low  1e9
+set fence_high 0
+foreach pin $east_of_column {
+  if {![string match result_* $pin]} continue
+  set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+  set fence_low  [expr {min($fence_low, [$box xMin] / double($dbu))}]
+  set fence_high [expr {max($fence_high, [$box xMax] / double($dbu))}]
+}
+set fence_members {}
+set fence_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match u_result_buffer/* [$inst getName]]} continue
+  if {[scan_master [$inst getMaster]] ne ""} continue
+  lappend fence_members $inst
+  set fence_area [expr {$fence_area + [master_area [$inst getMaster]]}]
+}
+set fence_height [expr {$fence_area / $band_utilization / ($fence_high - $fence_low)}]
+set fence_height [expr {ceil($fence_height / $row_height) * $row_height}]
+
+set region [odb::dbRegion_create $block result_port]
+odb::dbBox_create $region [expr {round($fence_low * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round($fence_high * $dbu)}] [expr {round(($core_bottom + $fence_height) * $dbu)}]
+set group [odb::dbGroup_create $block result_port]
+$region addGroup $group
+foreach inst $fence_members {
+  $group addInst $inst
+}
+utl::info FLW 52 [format "result port fence %.2f to %.2f um, %.2f um high, %d cells of %.1f um2" \
+  $fence_low $fence_high $fence_height [llength $fence_members] $fence_area]
 
 report_design_area
 save_stage

@@ -8,14 +8,15 @@
 set core_margin        2.16
 set pin_length         0.24
 set south_layer        M5
-set side_layer         M4
+set side_layer         M6
 set macro_halo         2.16
 set sram_pin_channel   10.0
-set logic_channel      25.0
+set port_strip         10.8
+set logic_channel      40.0
 set band_utilization   0.60
 set bus_track_share    0.5
 set band_modules       {u_transform u_transform_input u_request_queue u_hold u_result_buffer
-                        u_arbiter u_core_reset}
+                        u_arbiter u_core_reset u_register_ring u_events}
 set port_strip_modules {u_node_fill_port u_ray_load_port}
 set channel_modules    {u_child_line u_slot_line g_tile}
 
