@@ -137,6 +137,34 @@ if {$level eq "box_tile"} {
 }
 
 # ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The die area is held to the level's die_area_um2 goal in its locked limits.
+set limits_file [file join [file dirname $::env(FLOW_DIR)] signoff $level.limits.toml]
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+set handle [open $limits_file]
+set limits [read $handle]
+close $handle
+if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> area_limit]} {
+  fail "no die_area_um2 goal in $limits_file"
+} elseif {$die_area > $area_limit} {
+  fail [format "die %.2f x %.2f um is %.0f um2, above the goal of %.0f um2" [um [$die dx]] [um [$die dy]] $die_area $area_limit]
+} else {
+  pass [format "die %.2f x %.2f um is %.0f um2, goal %.0f um2" [um [$die dx]] [um [$die dy]] $die_area $area_limit]
+}
+
+# The specification's "about 2:1" is read as 1.7:1 to 2.3:1.
+if {$level eq "bullhead_rtu"} {
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  if {$aspect < 1.7 || $aspect > 2.3} {
+    fail [format "block aspect ratio %.3f:1 outside 1.7:1 to 2.3:1" $aspect]
+  } else {
+    pass [format "block aspect ratio %.3f:1" $aspect]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------
 if {$outside} {
@@ -205,10 +233,10 @@ if {$level eq "bullhead_rtu"} {
     check_side $pattern south M5
   }
   foreach pattern {ring_clk ring_rst_n ring_in_* scan_en scan_in*} {
-    check_side $pattern west M4
+    check_side $pattern west $side_layer
   }
   foreach pattern {ring_out_* scan_out*} {
-    check_side $pattern east M4
+    check_side $pattern east $side_layer
   }
   check_twins ring_in_ ring_out_
   check_twins scan_in scan_out
@@ -257,6 +285,28 @@ if {$level eq "bullhead_rtu"} {
     fail "SRAMs not facing their pins east: $wrong"
   } else {
     pass "every SRAM is placed MY with its pins east"
+  }
+
+  # Pin channel east of every SRAM, clear of other macros
+  set crowded {}
+  set sram_count 0
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    incr sram_count
+    set box [$inst getBBox]
+    set channel_end [expr {[$box xMax] + round($sram_pin_channel * $dbu)}]
+    foreach other $boxes {
+      if {[$other xMin] < $channel_end && [$other xMax] > [$box xMax]
+          && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+        lappend crowded [$inst getName]
+        break
+      }
+    }
+  }
+  if {[llength $crowded]} {
+    fail "[llength $crowded] SRAMs without a clear $sram_pin_channel um pin channel: $crowded"
+  } else {
+    pass "$sram_count SRAMs keep a clear $sram_pin_channel um pin channel on their east side"
   }
 
   # Chain by the ray bus, then rows and directions
@@ -344,6 +394,66 @@ if {$level eq "bullhead_rtu"} {
     fail "$covered cells over macros, $in_channels cells in kept-out channels"
   } else {
     pass "no cell over a macro or in a kept-out channel ([llength $channels] channels)"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Result port
+# ------------------------------------------------------------------------------
+# Each result output's driver and the register behind it, through buffers and
+# inverters, must stand within result_reach um of the pin (Manhattan distance
+# between centres).
+proc centre_distance {box inst} {
+  set cell [$inst getBBox]
+  expr {abs(([$cell xMin] + [$cell xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2)
+        + abs(([$cell yMin] + [$cell yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2)}
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+if {$level eq "bullhead_rtu"} {
+  set result_reach 10.0
+  set far {}
+  set worst_driver 0
+  set worst_register 0
+  set registers 0
+  foreach name [ports_matching result_*] {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set driver [driver_of [$bterm getNet]]
+    if {$driver eq "NULL"} {
+      lappend far "$name (no driver)"
+      continue
+    }
+    set distance [um [centre_distance $pin $driver]]
+    set worst_driver [expr {max($worst_driver, $distance)}]
+    set stage $driver
+    for {set depth 0} {$depth < 8 && [regexp {^(BUF|INV)} [[$stage getMaster] getName]]} {incr depth} {
+      set stage [driver_of [[$stage findITerm A] getNet]]
+      if {$stage eq "NULL"} break
+    }
+    if {$stage ne "NULL" && [string match SDFH* [[$stage getMaster] getName]]} {
+      incr registers
+      set distance [expr {max($distance, [um [centre_distance $pin $stage]])}]
+      set worst_register [expr {max($worst_register, [um [centre_distance $pin $stage]])}]
+    }
+    if {$distance > $result_reach} {
+      lappend far [format "%s %.1f um" $name $distance]
+    }
+  }
+  if {[llength $far]} {
+    fail "[llength $far] result outputs with a driver or register beyond $result_reach um: [lrange $far 0 4]"
+  } else {
+    pass [format "result output drivers within %.1f um of their pins, %d registers within %.1f um (limit %.1f um)" \
+      $worst_driver $registers $worst_register $result_reach]
   }
 }
 

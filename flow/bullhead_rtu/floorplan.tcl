@@ -346,7 +346,17 @@ foreach inst [$block getInsts] {
   lappend fence_members $inst
   set fence_area [expr {$fence_area + [master_area [$inst getMaster]]}]
 }
-set fence_height [expr {$fence_area / $band_utilization / ($fence_high - $fence_low)}]
+# The global placer counts every site of the core outside the rows or under a
+# hard blockage against a fence's own area, so a fence smaller than the plain
+# channels' blockages gets a negative density target and its cells stall. The
+# fence therefore holds that area besides twice its cells' area at the band
+# utilization, which covers the placer's padding.
+set blocked_area 0.0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set blocked_area [expr {$blocked_area + double([$box getDX]) * [$box getDY] / ($dbu * $dbu)}]
+}
+set fence_height [expr {($blocked_area + 2 * $fence_area / $band_utilization) / ($fence_high - $fence_low)}]
 set fence_height [expr {ceil($fence_height / $row_height) * $row_height}]
 
 set region [odb::dbRegion_create $block result_port]
@@ -357,8 +367,8 @@ $region addGroup $group
 foreach inst $fence_members {
   $group addInst $inst
 }
-utl::info FLW 52 [format "result port fence %.2f to %.2f um, %.2f um high, %d cells of %.1f um2" \
-  $fence_low $fence_high $fence_height [llength $fence_members] $fence_area]
+utl::info FLW 52 [format "result port fence %.2f to %.2f um, %.2f um high, %d cells of %.1f um2, %.0f um2 blocked in the core" \
+  $fence_low $fence_high $fence_height [llength $fence_members] $fence_area $blocked_area]
 
 report_design_area
 save_stage
