@@ -126,8 +126,23 @@ foreach row $column_rows {
   }
   set column_width [expr {max($column_width, $row_width)}]
 }
-set row_pitch     [expr {$sram_height + 2 * $macro_halo}]
 set column_bottom [expr {$port_strip + $macro_halo}]
+
+# A pin channel of the bottom row ends under a macro of the row above, where
+# the M5 straps stop at that macro's halo. When the halo's edge fell 0.03 um
+# above a rail, the grid dropped the rail's only via stack and left the row
+# unpowered (PDN-0195). The rows are therefore moved apart in M4 pitches until
+# every halo edge stands at least a third of a row above the rail below it.
+set m4_pitch  [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
+set row_pitch [expr {$sram_height + 2 * $macro_halo}]
+set row_pitch [expr {ceil($row_pitch / $m4_pitch - 1e-6) * $m4_pitch}]
+for {set row 1} {$row < [llength $column_rows]} {incr row} {
+  set edge [expr {$column_bottom + $row * $row_pitch - $macro_halo}]
+  if {fmod($edge + 1e-6, $row_height) < $row_height / 3} {
+    set row_pitch [expr {$row_pitch + $m4_pitch}]
+    set row 0
+  }
+}
 set column_height [expr {$column_bottom + ([llength $column_rows] - 1) * $row_pitch + $sram_height}]
 
 # The column sets the height. East of it the tile rows and the logic channel
@@ -180,7 +195,6 @@ foreach row $column_rows {
 # South row R0 west to east, north row R180 east to west, north edges facing
 # the logic channel. Each position is nudged onto the track grid so that the
 # tile's M4 and M5 pins meet the top's tracks.
-set m4_pitch  [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
 set m4_origin [expr {[lindex [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] 0] / double($dbu)}]
 set m5_origin [expr {[lindex [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] 0] / double($dbu)}]
 # The north row closes the core at the top, so the band takes the spare height.
