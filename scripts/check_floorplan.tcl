@@ -449,11 +449,12 @@ if {$level eq "bullhead_rtu"} {
       lappend far [format "%s %.1f um" $name $distance]
     }
   }
+  set figures [format "drivers up to %.1f um from their pins, %d registers up to %.1f um (limit %.1f um)" \
+    $worst_driver $registers $worst_register $result_reach]
   if {[llength $far]} {
-    fail "[llength $far] result outputs with a driver or register beyond $result_reach um: [lrange $far 0 4]"
+    fail "[llength $far] result outputs beyond the limit, $figures: [lrange $far 0 4]"
   } else {
-    pass [format "result output drivers within %.1f um of their pins, %d registers within %.1f um (limit %.1f um)" \
-      $worst_driver $registers $worst_register $result_reach]
+    pass "result outputs: $figures"
   }
 }
 

@@ -337,52 +337,53 @@ foreach bterm [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------------------
-# Result port fence
+# Result port register
 # ------------------------------------------------------------------------------
-# The result buffer is fenced into a strip along the south edge under the
-# result pins, so that its port register and the output buffers stand at their
-# pins. The flops are left out, because the scan stage replaces every flop by
-# a new instance outside any group. They are placed against the fence by their
-# connections, since the placer keeps every other cell out of it.
-set fence_low  1e9
-set fence_high 0
-foreach pin $east_of_column {
-  if {![string match result_* $pin]} continue
-  set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
-  set fence_low  [expr {min($fence_low, [$box xMin] / double($dbu))}]
-  set fence_high [expr {max($fence_high, [$box xMax] / double($dbu))}]
+# The port register of every result output stands at its pin: the cell that
+# drives the port (the inverter behind the register's QN) and the select that
+# feeds the register's D are placed FIRM in the bottom rows under the pin, and
+# the register between them follows. The register itself cannot be anchored
+# here, because the scan stage replaces every flop by a new instance.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
-set fence_members {}
-set fence_area 0.0
-foreach inst [$block getInsts] {
-  if {![string match u_result_buffer/* [$inst getName]]} continue
-  if {[scan_master [$inst getMaster]] ne ""} continue
-  lappend fence_members $inst
-  set fence_area [expr {$fence_area + [master_area [$inst getMaster]]}]
-}
-# The global placer counts every site of the core outside the rows or under a
-# hard blockage against a fence's own area, so a fence smaller than the plain
-# channels' blockages gets a negative density target and its cells stall. The
-# fence therefore holds that area besides twice its cells' area at the band
-# utilization, which covers the placer's padding.
-set blocked_area 0.0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  set blocked_area [expr {$blocked_area + double([$box getDX]) * [$box getDY] / ($dbu * $dbu)}]
-}
-set fence_height [expr {($blocked_area + 2 * $fence_area / $band_utilization) / ($fence_high - $fence_low)}]
-set fence_height [expr {ceil($fence_height / $row_height) * $row_height}]
 
-set region [odb::dbRegion_create $block result_port]
-odb::dbBox_create $region [expr {round($fence_low * $dbu)}] [expr {round($core_bottom * $dbu)}] \
-  [expr {round($fence_high * $dbu)}] [expr {round(($core_bottom + $fence_height) * $dbu)}]
-set group [odb::dbGroup_create $block result_port]
-$region addGroup $group
-foreach inst $fence_members {
-  $group addInst $inst
+proc anchor {inst x row} {
+  global core_bottom row_height site_width dbu
+  set width [width_of $inst]
+  set x [expr {round(($x - $width / 2) / $site_width) * $site_width}]
+  set y [expr {$core_bottom + $row * $row_height}]
+  $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
 }
-utl::info FLW 52 [format "result port fence %.2f to %.2f um, %.2f um high, %d cells of %.1f um2, %.0f um2 blocked in the core" \
-  $fence_low $fence_high $fence_height [llength $fence_members] $fence_area $blocked_area]
+
+set anchored 0
+foreach pin $east_of_column {
+  set bterm [$block findBTerm $pin]
+  if {![string match result_* $pin] || [$bterm getIoType] ne "OUTPUT"} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set driver [driver_of [$bterm getNet]]
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+  anchor $driver $x 1
+  incr anchored
+  set input [$driver findITerm A]
+  if {$input eq "NULL"} continue
+  set register [driver_of [$input getNet]]
+  if {$register eq "NULL" || [scan_master [$register getMaster]] eq ""} continue
+  set select [driver_of [[$register findITerm D] getNet]]
+  if {$select ne "NULL" && ![[$select getMaster] isBlock] && [$select getPlacementStatus] ne "FIRM"} {
+    anchor $select $x 3
+    incr anchored
+  }
+}
+utl::info FLW 52 "$anchored result port cells placed under their pins"
 
 report_design_area
 save_stage
