@@ -8,11 +8,12 @@ BULLHEAD-RTU Floorplan
 ======================
 
 The floorplans of ``box_tile`` and ``bullhead_rtu`` are computed by the flow
-from the synthesized netlists, so every size below follows from the rules
-given here. The figures quoted are those of the netlists in run tile-06 and
-run top-05 (``runs/``). The scripts are ``flow/box_tile/floorplan.tcl`` and
-``flow/bullhead_rtu/floorplan.tcl``, with their settings in each level's
-``settings.tcl``.
+from the rules given here. The tile's core is sized from its synthesized
+netlist (run tile-06). The block's outline is set by the sizes of its macros,
+tiles and channels alone, so it does not move with a new synthesis, and its
+figures are those of run top-floorplan-01 (``runs/``). The scripts are
+``flow/box_tile/floorplan.tcl`` and ``flow/bullhead_rtu/floorplan.tcl``, with
+their settings in each level's ``settings.tcl``.
 
 1. Grids
 ========
@@ -125,95 +126,163 @@ measured by the sign-off command.
 3.1 Arrangement
 ---------------
 
-The block follows the arrangement of the specification, section 9. The
-memory column stands at the west edge on a strip that holds the node fill
-and ray load port registers over their pins. The two rows of tiles stand east
-of it with the logic channel between them, the band of top logic lies under
-the south row, and a bus strip runs on each side of the tile rows. The macros and tiles are found
-by query: the SRAMs by their fakeram masters and their hierarchy
+The memory column stands at the west edge, three macro rows high, on a port
+strip that holds the node fill and ray load ports over their pins. East of it
+the two tile rows stand with the logic channel between them and a bus strip
+on each side. The north row closes the core at the top, and the band of top
+logic under the south row takes the rest of the height. The macros and tiles
+are found by query: the SRAMs by their fakeram masters and their hierarchy
 (``g_bank[b].u_macro_a``, ``_b``, ``_c`` and ``u_ray_store``), the tiles by
 the ``box_tile`` master, and the tiles' chain order by following the ray bus
 from the tile whose ``ray_in_valid`` is driven by top logic.
+
+The column's rows are listed below from south to north. Each width counts
+the 10 um pin channel on the east side of every macro.
+
+===  ====================  ==========================================
+Row  Macros, west to east  Width
+===  ====================  ==========================================
+1    C0, C1, R             2 x (16.72 + 10) + (33.25 + 10) = 96.69 um
+2    A0, B0                2 x (33.25 + 10) = 86.50 um
+3    A1, B1                86.50 um
+===  ====================  ==========================================
+
+Every request reads the ray store and the A and B macros of one bank, while
+the C macros are only written by node fills. The ray store therefore ends the
+bottom row, where its pin channel opens onto the band and the transform, and
+it stands next to the port strip that loads it. The two C macros share its
+row, so that each bank's A and B macros fill a row of their own.
 
 3.2 Sizes
 ---------
 
 The sizes of the block's regions follow from the rules below.
 
-=============================  =========  ============================================================
-Region                         Size       Rule
-=============================  =========  ============================================================
-Macro halo                     2.16 um    the row and M4 common grid, above the platform's 2 um
-Plain channel between tiles    4.32 um    two macro halos: it carries only straight ray bus wires
-SRAM pin channel               10.0 um    the specification's channel on each macro's pin edge
-Memory column width            156.47 um  widest macro row, A0 B0 C0 R: 3 x 33.25 + 16.72 + 4 x 10
-Port strip under the column    6.48 um    the port modules' 413 um2 at 60% over the column's
-                                          width, rounded up to the halo grid
-Memory column height           180.96 um  port strip, halo, two macro rows of 84 um and two halos
-                                          between them
-Bus strip, west and east       21.60 um   347 bus wires at half of the M5 and M7 tracks, rounded up
-                                          to the plain channel: 347 / (0.5 x (1/0.048 + 1/0.064))
-Logic channel                  25.0 um    the specification's channel between the tile rows
-Band under the south row       19.44 um   the band modules' 3,995 um2 at 60% over the 362 um east of
-                                          the column, rounded up to the halo grid
-Margin on every side           2.16 um    the row and M4 common grid
-=============================  =========  ============================================================
+===========================  =========  ==============================================================
+Region                       Size       Rule
+===========================  =========  ==============================================================
+Macro halo                   2.16 um    the row and M4 common grid, above the platform's 2 um
+Plain channel between tiles  4.32 um    two macro halos: it carries only straight ray bus wires
+SRAM pin channel             10.0 um    the specification's channel on each macro's pin edge
+Memory column width          96.69 um   the widest macro row, row 1
+Port strip under the column  10.80 um   the port modules' 568 um2 at 60% over the column's width
+                                        (9.79 um), rounded up to the halo grid
+Macro row pitch              88.416 um  one macro (84 um) and two halos on the M4 grid, plus two M4
+                                        pitches (section 3.4)
+Memory column height         273.79 um  port strip, halo, two row pitches and one macro
+Bus strip, west and east     21.60 um   347 bus wires at half of the M5 and M7 tracks, rounded up
+                                        to the plain channel: 347 / (0.5 x (1/0.048 + 1/0.064))
+Tile rows                    336.10 um  4 x 80.784 + 3 x 4.32
+Logic channel                40.0 um    section 3.3
+Band under the south row     72.00 um   the rest of the core height (section 3.3)
+Margin on every side         2.16 um    the row and M4 common grid
+===========================  =========  ==============================================================
 
-The band modules are ``u_transform``, ``u_transform_input``,
-``u_request_queue``, ``u_hold``, ``u_result_buffer``, ``u_arbiter`` and
-``u_core_reset``. The port strip modules are ``u_node_fill_port`` and
-``u_ray_load_port``, whose budgets leave the least time inside the block. The
-read registers (``u_read_register``) and the bank selects before them are
-left to the placer. In run top-03 it put 1,208 of their 1,628 cells within
-the column's width, in the SRAM pin channels, where the plan registers the
-read data. The channel modules, ``u_child_line``, ``u_slot_line``
-and the eight sorter stages, fill the logic channel to 36% at the
-synthesized size, which leaves room for the clock spine and for the hold
-buffers of the tree.
+The port strip, the logic channel and the macro row pitch are numbers of the
+settings, not results of the netlist, so that the outline stays fixed. The
+floorplan stage reports how full each region is (section 3.3) and warns when
+one exceeds 60%.
 
 The outline then follows as below.
 
-=========================  ===============================================================
-Dimension                  Value
-=========================  ===============================================================
-Core width                 column + 2 bus strips + 4 tiles + 3 plain channels = 535.79 um
-Core height                band + 2 tiles + logic channel = 206.55 um (the column needs
-                           180.96 um)
-Die                        540.11 x 210.87 um, aspect ratio 2.6
-=========================  ===============================================================
+============  ================================================================
+Dimension     Value
+============  ================================================================
+Core width    column + 2 bus strips + tile rows = 96.69 + 43.20 + 336.10 =
+              475.99 um, 476.01 um on the site grid
+Core height   column height 273.79 um, 274.05 um on the row grid (1,015 rows)
+Die           480.33 x 278.37 um, 133,709 um2, aspect ratio 1.726:1
+============  ================================================================
 
-The tiles are 80.8 um on a side instead of the 65 um of the plan, because
-the tile netlist has 30,700 cells instead of 24,000, so the block is about
-70 um wider than the plan's 470 um and its aspect ratio is 2.6 against the
-specification's "about 2:1". The strip above the memory column, 23 um high
-and 156 um wide, holds the register ring and the west and east pins.
+The specification asks for a rectangle of about 2:1, read here as 1.7:1 to
+2.3:1, and the block's locked limits hold its die area to at most
+140,000 um2 (goal ``die_area_um2``). ``scripts/check_floorplan.tcl`` checks
+both. With two macro rows the column was 156.47 um wide and the die
+540.11 x 210.87 um, 2.56:1. A third row makes the column 60 um narrower and
+93 um taller, and the column then sets the height of the block.
 
-3.3 Macro Placement
+3.3 Spare Width and Height
+--------------------------
+
+East of the column the tile rows take 2 x 81.0 = 162.0 um of the core's
+274.05 um. The remaining 112.05 um is shared between the logic channel and
+the band. The logic channel is widened from the specification's 25 um to
+40 um, because the clock spine runs along it and the clock plan clusters the
+top's registers on the spine. It is not widened further, because the ray bus
+turns north through the east bus strip beside it. At 40 um the longest turn,
+from tile 3's lowest east pin to tile 4's, is 2 x 81.0 + 40 = 202 um, about
+78 ps unbuffered on M4 by the estimate of BULLHEAD-RTU Constraints,
+section 4.2, against 135 ps between two hop registers. The band takes the
+other 72.00 um. The transform, the largest module of the top, can then form
+a compact block beside the column and under tile 0, where the ray bus enters
+the tile rows, instead of a strip 19 um high along the whole band.
+
+The load of each region at the netlist of run top-floorplan-01 is listed
+below, with the register ring counted in the band, where its pins are.
+
+=============  ===============  ====================================================  =========  =====
+Region         Size (um)        Modules                                               Cells      Fill
+=============  ===============  ====================================================  =========  =====
+Port strip     96.69 x 10.80    ``u_node_fill_port``, ``u_ray_load_port``             568 um2    54%
+Band           379.32 x 72.00   ``u_transform``, ``u_transform_input``,               4,525 um2  17%
+                                ``u_request_queue``, ``u_hold``,
+                                ``u_result_buffer``, ``u_arbiter``,
+                                ``u_core_reset``, ``u_register_ring``, ``u_events``
+Logic channel  336.10 x 40.01   ``u_child_line``, ``u_slot_line``, the sorter stages  3,012 um2  23%
+=============  ===============  ====================================================  =========  =====
+
+The spare width is the 10.19 um by which rows 2 and 3 are narrower than
+row 1. It stands east of the pin channels of B0 and B1 and widens them to
+20.19 um, where the banks' read registers and bank selects are placed. The
+site grid adds 0.02 um to the core width.
+
+3.4 Macro Placement
 -------------------
 
 Every SRAM is placed MY, which mirrors its pins from the west to the east
-edge, facing the transform. The bottom row holds A0, B0, C0 and the ray
-store R from west to east, flush with the core's west edge and 8.64 um above
-its south edge (the port strip and a halo), and the top row holds A1, B1 and
-C1 one macro height and two halos above it, at 99.12 um. Rows start on a
-multiple of 2.16 um, which puts every SRAM pin on an M4 track.
+edge, facing the transform. Row 1 stands 12.96 um above the core's south edge
+(the port strip and a halo), flush with the core's west edge. Rows 2 and 3
+stand 88.416 um and 176.832 um above it. The macros' south-west corners are
+listed below.
 
-The tiles are placed as listed below. Each position is moved up to the next
+=====  =========  ==========
+Macro  x (um)     y (um)
+=====  =========  ==========
+C0     2.160      15.120
+C1     28.880     15.120
+R      55.600     15.120
+A0     2.160      103.536
+B0     45.410     103.536
+A1     2.160      191.952
+B1     45.410     191.952
+=====  =========  ==========
+
+Row 1 starts on the 2.16 um grid and the rows are a whole number of M4
+pitches apart, which keeps every SRAM pin on a track. One macro and two halos
+give a pitch of 88.32 um, but at that pitch row 2's lower halo edge falls
+0.03 um above a rail. The M5 straps stop at that halo, so the grid dropped the
+via stack of the rail where the pin channels of C0 and C1 end under A0 and
+B0 (PDN-0195), and six cells there lost VDD (run top-floorplan-01). The pitch
+is therefore raised by M4 pitches until every halo edge stands at least a
+third of a row (0.09 um) above the rail below it, which gives 88.416 um.
+
+The tiles are placed as listed below. Each position is moved to the nearest
 point at which the tile's own M4 and M5 tracks fall on the block's tracks,
 which shifts a tile by less than 0.048 um.
 
 ======  ===========  ============  =============  ===========================
 Tiles   Orientation  x, west edge  y, south edge  Chain direction
 ======  ===========  ============  =============  ===========================
-0 to 3  R0           180.24 um     21.60 um       west to east
-7 to 4  R180         180.26 um     127.63 um      east to west
+0 to 3  R0           120.48 um     74.16 um       west to east
+7 to 4  R180         120.46 um     195.17 um      east to west
 ======  ===========  ============  =============  ===========================
 
-Tiles in a row stand 85.10 um apart. Both rows face their north edges into
-the logic channel. The bus leaves tile 3 on the east edge, turns north in the
-east bus strip and enters tile 4, whose west edge faces east.
+Tiles in a row stand 85.10 um apart, and the north row ends 0.04 um below the
+core's top. Both rows face their north edges into the logic channel. The bus
+leaves tile 3 on the east edge, turns north in the east bus strip and enters
+tile 4, whose west edge faces east.
 
-3.4 Keep-outs
+3.5 Keep-outs
 -------------
 
 The keep-outs are listed below.
@@ -230,7 +299,7 @@ be registered at the column, and a channel that keeps logic out sends 256
 weak macro outputs across the neighbouring macros to registers east of the
 column (run top-02: 80 fF on ``rd_out`` and 234 ps of negative slack).
 
-3.5 Pins
+3.6 Pins
 --------
 
 The south edge carries the request, ray load, node fill and result buses and
@@ -238,23 +307,39 @@ The south edge carries the request, ray load, node fill and result buses and
 the port declarations of ``rtl/bullhead_rtu.sv`` from west to east, bit 0
 first within a bus. ``scripts/write_pin_order.py`` writes that order from the
 RTL into the pin-order file, and the floorplan reads it. The 598 node fill and
-ray load pins are spread evenly under the memory column, one every 5.4 M5
-tracks, over their port registers in the strip. The 255 clock, reset,
-result and request pins are spread evenly over the width east of the
-column. ``core_clk`` comes first among them, at x = 183 um, so that the
-clock enters at the west end of the tile rows, beside the SRAM clock gates
-and about 180 um from the tree's root. At the east corner, where it stood
-until run top-07, the port's net needed three repeaters and about 190 ps at
-SS to reach the root.
+ray load pins are spread evenly under the memory column, one every 3.4 M5
+tracks, over the port strip. The 255 clock, reset, result and request pins
+are spread evenly over the 379.32 um east of the column, one every 1.49 um.
+``core_clk`` comes first among them, at the west end of the band, beside the
+SRAM clock gates and the west end of the tile rows.
 
 The west edge carries ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
-``scan_en`` and ``scan_in`` in declaration order, 62 pins on M4 between
-185.28 um and the core's top, above the memory column, whose SRAMs block M4
-lower down. Each ``ring_out_*`` and
-``scan_out`` pin on the east edge stands at the offset and on the layer of its
-west twin.
+``scan_en`` and ``scan_in`` in declaration order, 62 pins on M6 between
+15.12 um and 72.00 um, at the height of the band, where the register ring is
+placed. The column now fills the whole west edge, and every SRAM row blocks
+M1 to M4, so the pins cross the bottom macro row on M6. Each ``ring_out_*``
+and ``scan_out`` pin on the east edge stands at the offset and on the layer
+of its west twin.
 
-3.6 Power Grid
+3.7 Result Port
+---------------
+
+The port register of every result output stands at its pin, so that the
+clock-to-output arcs hold no long wire. The floorplan places two cells of
+each output FIRM under its pin, found from the port by query: the cell that
+drives the port (the inverter behind the register's QN output, row 1 of the
+core) and the select that feeds the register's D input (row 3). The register
+between them is placed by the global placer, and the output buffer of the
+port stands between the driver and the pin. The register itself cannot be
+anchored by the floorplan, because the scan stage replaces every flop by a
+new instance.
+
+Every result output's driver and the register behind it must stand within
+10 um of the pin, as the Manhattan distance between centres.
+``scripts/check_floorplan.tcl`` holds the placed design to it. The distances
+measured are given in run top-floorplan-01.
+
+3.8 Power Grid
 --------------
 
 The block's grid runs from the rails to M9, as listed below.
