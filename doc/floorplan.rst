@@ -178,10 +178,10 @@ Band under the south row     72.00 um   the rest of the core height (section 3.3
 Margin on every side         2.16 um    the row and M4 common grid
 ===========================  =========  ==============================================================
 
-The port strip, the logic channel and the macro row pitch are numbers of the
-settings, not results of the netlist, so that the outline stays fixed. The
-floorplan stage reports how full each region is (section 3.3) and warns when
-one exceeds 60%.
+The port strip and the logic channel are numbers of the settings and the row
+pitch follows from the grids, so the outline does not move with the netlist.
+The floorplan stage reports how full each region is (section 3.3) and warns
+when one exceeds 60%.
 
 The outline then follows as below.
 
