@@ -50,3 +50,6 @@ top-route-04,bullhead_rtu,route repair,-3.4,-3.4,15.0,0,not run,79564.0,2026-12-
 top-signoff-03,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-21,tile rebuilt from 5ea910d on a new machine (make -k -j4 at 5 threads); stage figures equal tile-route-09; signoff run whole (-j 5; 1842 s): SIGNOFF PASS 27 passed; 13.65 mW; IR 0.32%; checks-tile pass (skew 51.5 ps SS)
 top-signoff-03,bullhead_rtu,routed ECO and final,-17.0,-403.6,-15.4,0,1,79564.0,2026-12-21,3780205 routed from top-route-04 (12907 s at 10 threads; 1 M2 marker); 276 hold swaps (5 endpoints below 0 ps); threshold ECO -0.1 ps with two corners; final stage -25.5 ps with SS alone (port budgets from a later mean)
 top-signoff-03,bullhead_rtu,sign-off (timing and rtl only),-11.1,-21.3,-5.6,0,1,79564.0,2026-12-21,signoff --only timing rtl: slack open (setup 4 endpoints; hold 1 to 5); electrical open (9 pins SS; 395.3 ps); rtl open (tool: row); flat SS setup -18.9 ps hold +2.8 ps
+top-floorplan-01,bullhead_rtu,placed,-43.0,-21705.9,10.2,0,not run,8894.8,2026-12-21,three SRAM rows (C0 C1 R / A0 B0 / A1 B1); die 480.33 x 278.37 um (1.726:1; 133709 um2); 59252 cells; SLVT 17.0%; internal WNS 25.9; fill port paths before the tree; result drivers and registers within 2.9 and 3.8 um of their pins
+top-floorplan-01,bullhead_rtu,clock tree,-88.4,-9023.7,-38.8,not run,not run,not run,2026-12-21,clock hooks unchanged; tiles tapped at 404-425 ps (top-route-04: 274-293); 4687 trim stages with 9522 registers still below the floor; insertion mean 574.8 ps and max 629.7 ps; 7056 hold buffers; hold not repaired within margin
+top-floorplan-01,bullhead_rtu,global route,-134.9,-21388.7,-27.1,0,not run,not run,2026-12-21,before repair: repair_timing stopped with GRT-0228 (edge usage 65533) at 6 and 5 threads; M2-M7; overflow 0; 929460 um; worst tile 7 to scan_out and tile 4 hits to its sorter stage in the band

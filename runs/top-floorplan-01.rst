@@ -8,11 +8,14 @@ Run top-floorplan-01: Three Macro Rows at 1.73:1
 ================================================
 
 The block was placed on the floorplan of ``doc/floorplan.rst``, section 3,
-and taken through the clock tree, global routing and route repair at six
-threads::
+and taken through the clock tree and global routing at six threads::
 
    make TOP_THREADS=6 place-top
    make TOP_THREADS=6 build/bullhead_rtu/13_route_repair.odb
+
+The global route stage failed in its repair (section Global Route) and was
+run again at five threads with the same result, so route repair was not
+reached.
 
 The synthesized netlist and the tile's views are those of run top-route-04
 and were not rebuilt. Their build stamps hash absolute paths, so they were
@@ -45,8 +48,8 @@ reported::
 
 The pin channels of C0 and C1 end under A0 and B0, where the M5 straps stop
 at the upper macro's halo, 101.28 um. The top rail of the last row below it
-lies at 101.25 um, too close for the via stack, and six cells in those rows
-lost VDD. The two-row column never had such a pocket, because its rows'
+lies at 101.25 um, too close for the via stack, and six instances in those
+rows lost VDD. The two-row column never had such a pocket, because its rows'
 pin channels were aligned. The floorplan now raises the pitch by M4 pitches
 until every halo edge stands at least a third of a row above the rail below
 it, which gives 88.416 um, and the grid check reports no fault.
@@ -165,13 +168,138 @@ little besides the delay line and the first three stages.
 Clock Tree and Global Route
 ===========================
 
-GRT_SECTION
+Clock Tree
+----------
+
+The clock tree stage is the project's present one (``flow/bullhead_rtu/clock_hooks.tcl``),
+unchanged. On this floorplan it reports::
+
+   [INFO FLW-0083] g_tile\[3\].u_tile/core_clk tapped from clkbuf_2_2_0_core_clk: 418.7 ps as built, 0 delay stages, 418.7 ps, target 418.7 ps
+   [INFO FLW-0088] register trim: 1060 register groups delayed by 4687 stages in all, 218 of them moved behind the stages from a driver of further clock cells, 9522 registers still more than half a stage below the floor of 615.9 ps, ceiling 665.2 ps
+   [INFO FLW-0056] sram branch: 7 sinks, 325.1 ps as built, 11 delay stages, 568.8 to 584.2 ps (mean 579.2), target 595.9 ps
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Its figures, with placement parasitics, are compared below with the same
+stage of run top-route-04.
+
+===============================  ======================  ======================
+Figure at SS                     top-route-04            This run
+===============================  ======================  ======================
+Tile clock pins                  274.2 to 293.2 ps       404.1 to 424.8 ps
+Register trim                    1,123 stages            4,687 stages, 9,522
+                                                         registers still early
+SRAM clock pins                  459.4 to 467.7 ps       569.7 to 585.1 ps
+Insertion, mean and maximum      484.1 and 543.0 ps      574.8 and 629.7 ps
+Setup WNS after repair           +3.1 ps                 -88.4 ps
+Hold WNS after repair            +13.5 ps                -38.8 ps
+Hold buffers                     10,369                  7,056
+===============================  ======================  ======================
+
+The tree is built for the top's registers, which now stand in the band and
+the column, while the tiles' clock pins face each other across the channel
+up to 320 um east of the clock port. The taps that reach tiles 3 and 4 come
+from deep in the tree and arrive at 418.7 ps as built, 130 ps later than on
+the two-row floorplan. Every tile and then every register and SRAM is
+brought to that later time, so insertion rises by 90 ps and the register
+trim runs out of room. The clock plan's spine along the logic channel, with
+the tiles tapped from it at equal length and the top's registers clustered
+on it, is the structure for this floorplan. It was not built in this run.
+
+Global Route
+------------
+
+The global route itself completed without overflow::
+
+   [INFO GRT-0018] Total wirelength: 929460 um
+   [INFO FLW-0050] 12_global_route_unrepaired setup_wns_ps -134.9 setup_tns_ps -21388.7 hold_wns_ps -27.1 hold_tns_ps -87.0
+
+The repair that follows on the incremental routes then stopped in the
+router::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (92, 149) usage=65533 limit=3300
+   Error: global_route.tcl, 34 GRT-0228
+
+A usage of 65533 is a count of -3 held unsigned, a fault of the incremental
+router. The stage failed at the same edge again at five threads, so no
+repaired global route and no route repair stage exist for this floorplan,
+and the figures below are those before the repair. Run top-route-04's
+figures before its repair are given beside its final ones.
+
+================================  ============================  ======================
+Figure at SS, global routes       top-route-04                  This run
+================================  ============================  ======================
+Setup WNS before repair           -51.4 ps                      -134.9 ps
+Setup TNS before repair           -8,039.5 ps                   -21,388.7 ps
+Hold WNS before repair            -3.9 ps                       -27.1 ps
+Setup WNS after global route      -3.4 ps                       not reached
+Route repair, setup and hold      -3.4 and +15.0 ps             not reached
+Overflow, every layer             0                             0
+Wire length                       952,485 um                    929,460 um
+================================  ============================  ======================
+
+The routing layers are used as listed below.
+
+=====  ======================  ======================
+Layer  top-route-04            This run
+=====  ======================  ======================
+M2     31.0%                   22.7%
+M3     22.7%                   16.2%
+M4     25.6%                   16.4%
+M5     15.3%                   11.0%
+M6     11.2%                   6.5%
+M7     5.4%                    4.3%
+Total  16.8%                   12.2%
+=====  ======================  ======================
+
+The larger core (130,451 um2 against 110,667 um2) carries less wire than
+before, and no region of the congestion map of the placed design stands out
+beyond the west bus strip and the pin channels of A0 and B0. The worst
+setup paths at the global routes are listed below.
+
+=========================================================  ================  ======================================
+Path                                                       Slack             Cause
+=========================================================  ================  ======================================
+``g_tile[7].u_tile`` to ``scan_out[0]`` to ``[2]``         -134.9 to         the late tile clock, and 360 um from
+                                                           -93.3 ps          tile 7 to the east edge at the band
+``g_tile[4].u_tile`` hits to ``g_tile[4].u_sorter_stage``  -84.1 ps          sorter stage 4 placed in the band,
+                                                                             250 um from tile 4's north edge
+``ray_load_valid``, ``result_ready`` to port clock gates   -66.5, -62.8 ps   gate copies along the port registers,
+                                                           (tree stage)      350 um for the result bank
+=========================================================  ================  ======================================
+
+The worst hold path, -27.1 ps, runs from a transform register to the scan
+input of ``u_hold/hold_north_row``, between registers that the trim left
+far apart in clock arrival.
+
+Findings
+========
+
+The outline, the column of three rows, the pins and the result port meet
+their rules, and the routes fit the layers with room to spare. The timing
+failures at the clock tree and global routes have three causes that the
+floorplan can act on, besides the clock structure:
+
+- The sorter stages follow the result buffer into the band instead of
+  staying in the logic channel. A fence for the channel modules over the
+  channel would hold them there. At 13,447 um2 it is far larger than the
+  2,133 um2 that the placer counts against a fence, so it is not affected
+  by the fault described under Result Port.
+- The west and east pins stand at the band's height, so the scan outputs of
+  the tile chains run from tile 7 at the west end of the north row down to
+  the band and across. Pins at the logic channel's height would shorten
+  that run by about 150 um.
+- The result register bank spans the 348 um of its pins, so the port's
+  ready reaches clock gate copies along all of it. Result pins at a smaller
+  pitch would shorten the bank.
+
+None of these changes was run.
 
 Not Run
 =======
 
 Detailed routing, the routed ECO and sign-off were not run on this
-floorplan. The memory column's power grid is the earlier one, so the static
-IR drop over the new column is not known. The bump model
-``signoff/bullhead_rtu.bumps.toml`` was written from the two-row outline and
-must be written again from a routed database of this one.
+floorplan, and the global route stage has no repaired database. The memory
+column's power grid is the earlier one, so the static IR drop over the new
+column is not known. The bump model ``signoff/bullhead_rtu.bumps.toml`` was
+written from the two-row outline and must be written again from a routed
+database of this one.
