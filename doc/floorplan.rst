@@ -310,8 +310,8 @@ RTL into the pin-order file, and the floorplan reads it. The 598 node fill and
 ray load pins are spread evenly under the memory column, one every 3.4 M5
 tracks, over the port strip. The 255 clock, reset, result and request pins
 are spread evenly over the 379.32 um east of the column, one every 1.49 um.
-``core_clk`` comes first among them, at the west end of the band, beside the
-SRAM clock gates and the west end of the tile rows.
+``core_clk`` comes first among them, at x = 98.9 um, at the west end of the
+band beside the SRAM clock gates and the west end of the tile rows.
 
 The west edge carries ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
 ``scan_en`` and ``scan_in`` in declaration order, 62 pins on M6 between
