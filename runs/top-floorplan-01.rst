@@ -281,9 +281,10 @@ floorplan can act on, besides the clock structure:
 
 - The sorter stages follow the result buffer into the band instead of
   staying in the logic channel. A fence for the channel modules over the
-  channel would hold them there. At 13,447 um2 it is far larger than the
-  2,133 um2 that the placer counts against a fence, so it is not affected
-  by the fault described under Result Port.
+  channel (13,447 um2, far above the 2,133 um2 that the placer counts
+  against a fence) would hold them there, but only once the scan stage
+  keeps a flop's group when it swaps the flop for its scan twin. Today the
+  fence would keep the channel's own registers out of the channel.
 - The west and east pins stand at the band's height, so the scan outputs of
   the tile chains run from tile 7 at the west end of the north row down to
   the band and across. Pins at the logic channel's height would shorten
