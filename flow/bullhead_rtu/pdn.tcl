@@ -40,30 +40,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ------------------------------------------------------------------------------
 # Memory column
 # ------------------------------------------------------------------------------
-# M5 straps cross each SRAM's M4 supply stripes and meet the core's M6. The
-# memory column draws the most current per area, so its M8 and M9 straps are
-# twice as dense as the rest.
+# Each SRAM gets M5 and M7 straps of its own, joined through the core's M6,
+# which stays whole over the column so that the rows in the pin channels keep
+# their path up. The SRAM grid draws no M8 or M9: over a macro those would
+# replace the core's straps by islands that reach the bumps only through M6.
 set sram_masters {}
-set column_right 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] && [string match fakeram* [$master getName]]} {
     lappend sram_masters [$master getName]
-    set column_right [expr {max($column_right, [[$inst getBBox] xMax])}]
   }
 }
 define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $strap_width -spacing $strap_spacing \
-  -pitch [expr {$strap_pitch / 2}] -offset [expr {$strap_pitch / 4}]
-add_pdn_stripe -grid sram -layer M8 -width $upper_width -spacing $upper_spacing \
-  -pitch $upper_pitch -offset [expr {3 * $upper_pitch / 4}]
-add_pdn_stripe -grid sram -layer M9 -width $upper_width -spacing $upper_spacing \
-  -pitch $upper_pitch -offset [expr {3 * $upper_pitch / 4}]
+  -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
+add_pdn_stripe -grid sram -layer M7 -width $m7_width -spacing $m7_spacing \
+  -pitch $sram_m7_pitch -offset [expr {$sram_m7_pitch / 4}]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------------------
 # Tiles

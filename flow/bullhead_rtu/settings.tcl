@@ -41,7 +41,9 @@ set m7_spacing         0.32
 set m7_pitch           21.6
 set upper_width        1.6
 set upper_spacing      1.0
-set upper_pitch        10.8
+set upper_pitch        5.4
+set sram_strap_pitch   5.4
+set sram_m7_pitch      10.8
 
 # ------------------------------------------------------------------------------
 # Placement
