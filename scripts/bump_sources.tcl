@@ -2,11 +2,11 @@
 # bump_sources.tcl : IR feed points of the bump model
 # ==============================================================================
 
-# Both rails share the bump columns, which start half a pitch from the west
-# edge so that the first ones stand over the memory column. Along a column the
-# rails alternate every half pitch, and the rows are centred on the block's
-# height. A bump is a square pad, and it feeds its rail at points along the
-# centre line of every M9 strap of that rail under the pad.
+# Both rails share the bump columns, and along a column they alternate every
+# half pitch. Columns and rows are centred on the outline, which leaves less
+# than half a pitch at each edge and puts the first column over the memory
+# column at the west edge. A bump is a square pad, and it feeds its rail at
+# points along the centre line of every M9 strap of that rail under the pad.
 set bump_pitch   50.0
 set bump_pad     16.0
 set feed_step    4.0
@@ -23,9 +23,11 @@ set height [expr {double([$die yMax]) / $dbu}]
 # ------------------------------------------------------------------------------
 # Bump positions
 # ------------------------------------------------------------------------------
+set column_count [expr {int(floor(($width - $bump_pad) / $bump_pitch)) + 1}]
+set column_first [expr {($width - ($column_count - 1) * $bump_pitch) / 2}]
 set columns {}
-for {set x [expr {$bump_pitch / 2}]} {$x + $bump_pad / 2 <= $width} {set x [expr {$x + $bump_pitch}]} {
-  lappend columns $x
+for {set i 0} {$i < $column_count} {incr i} {
+  lappend columns [expr {$column_first + $i * $bump_pitch}]
 }
 
 set row_step  [expr {$bump_pitch / 2}]
