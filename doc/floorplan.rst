@@ -266,18 +266,145 @@ M1 M2  horizontal          0.018 um     rows        followpin rails
 M5     vertical            0.12 um      10.8 um     joins the rails, as in the tile
 M6     horizontal          0.288 um     10.8 um     crosses every tile and joins its M5 supply pins
 M7     vertical            0.544 um     21.6 um     joins M6 to M8
-M8     horizontal          1.6 um       10.8 um     upper mesh
-M9     vertical            1.6 um       10.8 um     upper mesh and the block's supply pins
+M8     horizontal          1.6 um       5.4 um      upper mesh
+M9     vertical            1.6 um       5.4 um      upper mesh and the block's supply pins
 =====  ==================  ===========  ==========  ====================================================
 
-Over every SRAM a macro grid adds M5 straps at 5.4 um that cross the
-macro's M4 supply stripes, and M8 and M9 straps that halve the upper pitch,
-because each macro draws about 2.2 W/mm2 through its M4 stripes alone. Note
-that the tiles draw more per area by the estimate of section 2.3, about
-4.6 W/mm2 at 20% input activity, which their M5 straps carry into the
-block's M6 at every crossing. The M9 pitch is below the 16 um width of a bump pad, so every pad
-lands on at least one strap of its own rail. Vias from M6 to M8 use a cut
+Every SRAM carries M5 and M7 straps of its own, and the pitch of M8 and M9
+follows from the memory column's load, as derived in section 3.7. The M9
+pitch is below the 16 um width of a bump pad, so every pad lands on at
+least one strap of its own rail. Vias from M6 to M8 use a cut
 pitch of 0.08 um and vias from M8 to M9 one of 0.114 um, so the arrays keep
 the spacing of the kit's rule deck. The block's share of static IR drop is
 2.25% of the supply, and it is measured by the sign-off command with the
 bumps as sources.
+
+3.7 Memory Column Grid
+----------------------
+
+Every SRAM carries straps of its own from its M4 supply stripes up to M7,
+and the block's M8 and M9 cross the memory column whole to bumps of both
+rails that stand over it. The layers over a macro are listed below, each
+pitch being that of the straps of one rail.
+
+=====  ==========  ========  ========  ==============================================
+Layer  Direction   Width     Pitch     Owner
+=====  ==========  ========  ========  ==============================================
+M5     vertical    0.12 um   5.4 um    the macro, across every M4 supply stripe
+M6     horizontal  0.288 um  10.8 um   the block, whole over the column
+M7     vertical    0.544 um  10.8 um   the macro, joined to M6 and M8 at every crossing
+M8     horizontal  1.6 um    5.4 um    the block
+M9     vertical    1.6 um    5.4 um    the block, fed at the bumps
+=====  ==========  ========  ========  ==============================================
+
+M6 stays the block's, so the rows in the pin channels and in the port strip
+keep their path up, and the SRAM grid has no M8 or M9. In the first pass it
+had, and its straps replaced the block's over each macro and its halo. Each
+macro's M8 and M9 then formed an island that reached the rest of the block
+only through M6 and M7, so the current of the west macros crossed to the
+first VSS bumps at x = 50 um on M6 (55.2 mV at ``g_bank[0].u_macro_a`` in
+runs top-signoff-02 and make-signoff-01). The drop of about 1 mV per um
+that those runs put on M8 lay on M6.
+
+The drop is derived as for the tile (section 2.3). The sign-off command
+takes static drop at the typical corner, so the top's share of 2.25% is
+15.75 mV of 0.70 V. The specification's power gives the loads below.
+
+=======  =======  ========  =========  ===========  ==========
+Macro    Power    Current   Area       Load         Density
+=======  =======  ========  =========  ===========  ==========
+256x256  6.0 mW   8.57 mA   2,793 um2  3.07 uA/um2  2.15 W/mm2
+256x128  3.5 mW   5.00 mA   1,404 um2  3.56 uA/um2  2.49 W/mm2
+=======  =======  ========  =========  ===========  ==========
+
+The platform's technology LEF gives each layer's width and pitch but no
+resistance. The sheet resistance is therefore taken from the platform's
+layer RC settings for M5 to M7, and from its extraction rules for M8 and M9,
+which the settings leave out. Straps of width W at a pitch p over a load J
+collect J p per unit length. A run of length L fed at one end then drops
+J p R L^2 / (2 W), and a span fed at both ends drops as a run of half its
+length. The longest run that the whole share allows is
+
+   L = sqrt(2 x 15.75 mV x W / (J p R))
+
+The longest runs below take the heavier load, 3.56 uA/um2, for every layer,
+which overstates the column's mean of 1.4 W/mm2.
+
+=====  ========  =======  ==========  ===========
+Layer  Width     Pitch    R (ohm/sq)  Longest run
+=====  ========  =======  ==========  ===========
+M5     0.12 um   5.4 um   0.463       20.6 um
+M6     0.288 um  10.8 um  0.380       24.9 um
+M7     0.544 um  21.6 um  0.401       23.6 um
+M7     0.544 um  10.8 um  0.401       33.3 um
+M8     1.6 um    10.8 um  0.338       62.3 um
+M8     1.6 um    5.4 um   0.338       88.1 um
+M9     1.6 um    10.8 um  0.356       60.7 um
+M9     1.6 um    5.4 um   0.356       85.8 um
+=====  ========  =======  ==========  ===========
+
+A layer uses the square of its run over its longest run as its part of the
+share. The grid asks for the runs below.
+
+- M5 spans the 10.8 um between M6 straps of its rail, a run of 5.4 um.
+- M6 spans the pitch of M7, a run of half that pitch.
+- M7 spans the 5.4 um pitch of M8, a run of 2.7 um.
+- M8 carries the current of a bump cell in x to the column of pads of its
+  rail, 17 um from the midpoint between two columns 50 um apart to the edge
+  of a 16 um pad. The columns are centred on the outline, and on 483 um they
+  leave 8.5 um from the outer pads' edges to the block's edges.
+- M9 under a pad column takes what M8 brings in from the 50 um width of the
+  cell over the 16 um of the pad, 3.1 times the load of its own area, so its
+  run counts sqrt(3.1) = 1.77 times. The bump pattern of the integration
+  notes (section 6) leaves one rail 30 um from its end pads to the north and
+  south edges of an outline 276 um high, which counts as 53 um.
+
+The parts of the share add up as listed below, for the first pass's pitches
+taken as an unbroken mesh and for this grid.
+
+=====  ==============  =====  ===============  =====
+Layer  First pass run  Share  This grid's run  Share
+=====  ==============  =====  ===============  =====
+M5     5.4 um          6.9%   5.4 um           6.9%
+M6     10.8 um         18.8%  5.4 um           4.7%
+M7     5.4 um          5.2%   2.7 um           0.7%
+M8     17 um           7.4%   17 um            3.7%
+M9     53 um           76.3%  53 um            38.2%
+Total                  115%                    54%
+=====  ==============  =====  ===============  =====
+
+Even unbroken, the first pass's layers would use 115% of the share
+(18.1 mV), three quarters of it on M9 at the ends of the pad columns. The
+SRAMs' own M7 at half the block's pitch cuts the part of M6 by four. M9 has
+to fall well below half of the share to leave room for the via stacks and
+for the standard cells and tiles, which load M8 and M9 as well, so M8 and
+M9 are doubled, a factor of 2. Widening cannot give that factor, because the
+kit's rule deck holds M8 and M9 to 2.0 um, 1.25 times the present 1.6 um.
+Pairs of 1.6 um straps 1.0 um apart at 5.4 um leave 1.2 um to the next
+pair, above the 1.0 um spacing of wide M8 and M9. The layers of this grid
+then use 54% of the share (8.5 mV) and leave 7.2 mV for the vias and the
+other loads.
+
+M8 and M9 take the pitch of 5.4 um over the whole block, not only over the
+column. Both layers carry only supplies, and a tile draws about as much per
+area as an SRAM (13.65 mW over 6,543 um2, 2.1 W/mm2, in the tile's sign-off
+of run top-signoff-03).
+
+Run top-grid-01 solved this grid at the grid stage with the SRAMs at the
+specification's power, the tiles at their sign-off power and the standard
+cells at their vectorless power, fed at the bump pattern. The figures below
+are estimates, not sign-off.
+
+==============================  ==============  ==============
+Grid and floorplan              VDD at SRAMs    VSS at SRAMs
+==============================  ==============  ==============
+First pass, two macro rows      9.0 to 16.4 mV  7.5 to 36.4 mV
+This grid, two macro rows       2.9 to 3.7 mV   2.9 to 3.3 mV
+This grid, three macro rows     2.3 to 3.4 mV   2.1 to 3.3 mV
+==============================  ==============  ==============
+
+The same run read the sign-off figures of the first pass at 1.43 to 1.66
+times its estimate at every SRAM, so the column is expected at no more than
+about 6 mV (0.9%). The worst drop of the block then lies in standard cell
+rows away from the SRAMs, on the core's M5 and M6 and on the rails, which
+this grid leaves as they were.

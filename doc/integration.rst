@@ -117,16 +117,38 @@ is given in :doc:`interface`, section 8.
 6. Power
 ========
 
-The supplies are VDD and VSS. The block's supply pins are its M8 straps
-(horizontal) and M9 straps (vertical) over the whole outline. The static IR
-drop of the block is held to 3% of the supply on each rail, 0.75% in the
-tile and 2.25% in the top, with the block fed at bumps over it. Each rail is
-taken as 16 um pads at a 50 um pitch, each feeding the M9 straps under it.
-The SM must provide at least that feed over the whole outline, and over the
-memory column at the west end in particular, where the SRAMs draw about
-2.2 W/mm2. Any drop above the pads adds to the block's 3%. The power figures
-of the SRAMs are the specification's assumption (6 mW for each 256x256 and
-3.5 mW for each 256x128, 37 mW in all) and are estimates.
+The supplies are VDD and VSS. The block's supply pins are its M9 straps, a
+VDD and VSS pair of 1.6 um straps every 5.4 um over the whole outline. The
+static IR drop of the block is held to 3% of the supply on each rail, 0.75%
+in the tile and 2.25% in the top, with the block fed at bumps over it. The
+grid is derived for the bump pattern below (floorplan document, section
+3.7), and the SM must feed the block at least that well. Any drop above the
+pads adds to the block's 3%.
+
+Both rails share one regular pattern over the whole outline, as listed
+below.
+
+==================  ================================================================
+Item                Rule
+==================  ================================================================
+Pad                 16 um square, on the block's M9 straps of its rail
+Pitch of each rail  50 um in x and in y
+Columns             shared by both rails, centred on the block's width
+Along a column      VDD and VSS alternate every 25 um
+Rows                centred on the block's height, the lowest row VDD
+==================  ================================================================
+
+Centring leaves less than 25 um from every edge to the nearest column or
+row. The memory column stands at the west edge, so its first two columns
+carry pads of both rails over the SRAMs, which draw about 2.2 W/mm2. On an
+outline of 483 x 276 um the pattern has ten columns at x = 16.5 to 466.5 um
+and eleven rows at y = 13 to 263 um, six of VDD and five of VSS. Pads of the two
+rails stand 25 um apart along a column, with 9 um between their edges. The
+bump model of the sign-off configuration is written from this pattern by
+``scripts/bump_sources.tcl`` (``make bumps``), which feeds each pad at points
+along the centre line of every M9 strap of its rail under the pad. The
+power figures of the SRAMs are the specification's assumption (6 mW for
+each 256x256 and 3.5 mW for each 256x128, 37 mW in all) and are estimates.
 
 7. Hand-off Views
 =================

@@ -50,3 +50,4 @@ top-route-04,bullhead_rtu,route repair,-3.4,-3.4,15.0,0,not run,79564.0,2026-12-
 top-signoff-03,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-21,tile rebuilt from 5ea910d on a new machine (make -k -j4 at 5 threads); stage figures equal tile-route-09; signoff run whole (-j 5; 1842 s): SIGNOFF PASS 27 passed; 13.65 mW; IR 0.32%; checks-tile pass (skew 51.5 ps SS)
 top-signoff-03,bullhead_rtu,routed ECO and final,-17.0,-403.6,-15.4,0,1,79564.0,2026-12-21,3780205 routed from top-route-04 (12907 s at 10 threads; 1 M2 marker); 276 hold swaps (5 endpoints below 0 ps); threshold ECO -0.1 ps with two corners; final stage -25.5 ps with SS alone (port budgets from a later mean)
 top-signoff-03,bullhead_rtu,sign-off (timing and rtl only),-11.1,-21.3,-5.6,0,1,79564.0,2026-12-21,signoff --only timing rtl: slack open (setup 4 endpoints; hold 1 to 5); electrical open (9 pins SS; 395.3 ps); rtl open (tool: row); flat SS setup -18.9 ps hold +2.8 ps
+top-grid-01,bullhead_rtu,grid (5_pdn),not run,not run,not run,not run,not run,not run,2026-12-21,commits aeb0b3c f4fac86 9ac3c68: SRAM grid M5+M7 own with whole M6; M8/M9 at 5.4 um; common bump columns; ngspice on the PDN network: SRAMs 2.1-3.7 mV both rails and floorplans (first pass 9.0-36.4 mV); std-cell rows 26-38 mV (estimate; not sign-off)
