@@ -42,8 +42,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ------------------------------------------------------------------------------
 # Each SRAM gets M5 and M7 straps of its own, joined through the core's M6,
 # which stays whole over the column so that the rows in the pin channels keep
-# their path up. The SRAM grid draws no M8 or M9: over a macro those would
-# replace the core's straps by islands that reach the bumps only through M6.
+# their path up. The SRAM grid has no M8 or M9, because over a macro those
+# would replace the core's straps by islands that reach the bumps only
+# through M6.
 set sram_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
