@@ -53,3 +53,4 @@ top-signoff-03,bullhead_rtu,sign-off (timing and rtl only),-11.1,-21.3,-5.6,0,1,
 top-floorplan-01,bullhead_rtu,placed,-43.0,-21705.9,10.2,0,not run,8894.8,2026-12-21,three SRAM rows (C0 C1 R / A0 B0 / A1 B1); die 480.33 x 278.37 um (1.726:1; 133709 um2); 59252 cells; SLVT 17.0%; internal WNS 25.9; fill port paths before the tree; result drivers and registers within 2.9 and 3.8 um of their pins
 top-floorplan-01,bullhead_rtu,clock tree,-88.4,-9023.7,-38.8,not run,not run,not run,2026-12-21,clock hooks unchanged; tiles tapped at 404-425 ps (top-route-04: 274-293); 4687 trim stages with 9522 registers still below the floor; insertion mean 574.8 ps and max 629.7 ps; 7056 hold buffers; hold not repaired within margin
 top-floorplan-01,bullhead_rtu,global route,-134.9,-21388.7,-27.1,0,not run,not run,2026-12-21,before repair: repair_timing stopped with GRT-0228 (edge usage 65533) at 6 and 5 threads; M2-M7; overflow 0; 929460 um; worst tile 7 to scan_out and tile 4 hits to its sorter stage in the band
+top-grid-01,bullhead_rtu,grid (5_pdn),not run,not run,not run,not run,not run,not run,2026-12-21,commits aeb0b3c f4fac86 9ac3c68: SRAM grid M5+M7 own with whole M6; M8/M9 at 5.4 um; common bump columns; ngspice on the PDN network: SRAMs 2.1-3.7 mV both rails and floorplans (first pass 9.0-36.4 mV); std-cell rows 26-38 mV (estimate; not sign-off)
