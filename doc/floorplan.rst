@@ -356,7 +356,7 @@ M9     vertical            1.6 um       5.4 um      upper mesh and the block's s
 =====  ==================  ===========  ==========  ====================================================
 
 Every SRAM carries M5 and M7 straps of its own, and the pitch of M8 and M9
-follows from the memory column's load, as derived in section 3.7. The M9
+follows from the memory column's load, as derived in section 3.9. The M9
 pitch is below the 16 um width of a bump pad, so every pad lands on at
 least one strap of its own rail. Vias from M6 to M8 use a cut
 pitch of 0.08 um and vias from M8 to M9 one of 0.114 um, so the arrays keep
@@ -364,7 +364,7 @@ the spacing of the kit's rule deck. The block's share of static IR drop is
 2.25% of the supply, and it is measured by the sign-off command with the
 bumps as sources.
 
-3.7 Memory Column Grid
+3.9 Memory Column Grid
 ----------------------
 
 Every SRAM carries straps of its own from its M4 supply stripes up to M7,

@@ -122,7 +122,7 @@ VDD and VSS pair of 1.6 um straps every 5.4 um over the whole outline. The
 static IR drop of the block is held to 3% of the supply on each rail, 0.75%
 in the tile and 2.25% in the top, with the block fed at bumps over it. The
 grid is derived for the bump pattern below (floorplan document, section
-3.7), and the SM must feed the block at least that well. Any drop above the
+3.9), and the SM must feed the block at least that well. Any drop above the
 pads adds to the block's 3%.
 
 Both rails share one regular pattern over the whole outline, as listed

@@ -10,7 +10,7 @@ Run top-grid-01: Memory Column Grid at the Grid Stage
 The block's grid of commit aeb0b3c and the bump pattern of commits f4fac86
 and 9ac3c68 were built at the grid stage (``5_pdn``), and their static drop
 was estimated before any placement with them. The derivation stands in the
-floorplan document, section 3.7, and the bump pattern in the integration
+floorplan document, section 3.9, and the bump pattern in the integration
 notes, section 6. Every drop below is an estimate, not sign-off.
 
 Cause
