@@ -22,7 +22,8 @@ views-top:       $(TOP)/bullhead_rtu_ss.lib $(TOP)/bullhead_rtu_tt.lib $(TOP)/bu
 BACKEND_INPUTS_box_tile     = $(COMMON_TCL) flow/backend/report.tcl flow/box_tile/settings.tcl \
                               flow/box_tile/backend_settings.tcl constraints/box_tile_func.sdc
 BACKEND_INPUTS_bullhead_rtu = $(COMMON_TCL) flow/backend/report.tcl flow/bullhead_rtu/settings.tcl \
-                              flow/bullhead_rtu/backend_settings.tcl constraints/bullhead_rtu_func.sdc
+                              flow/bullhead_rtu/backend_settings.tcl flow/bullhead_rtu/port_budgets.tcl \
+                              constraints/bullhead_rtu_func.sdc
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -145,6 +146,7 @@ $(eval $(call backend_stage,bullhead_rtu,15_eco,14_detail_route,flow/backend/eco
 $(eval $(call backend_stage,bullhead_rtu,16_vt_eco,15_eco,flow/backend/vt_eco.tcl,both))
 $(eval $(call backend_stage,bullhead_rtu,final,16_vt_eco,flow/backend/final.tcl,slow))
 $(TOP)/15_eco.odb: private INPUT_SPEF = $(TOP)/14_detail_route.spef
+$(TOP)/final.odb: private INPUT_SPEF = $(TOP)/15_eco.spef
 
 # The top's clock tree stage sources its hooks, and its routed ECO its swaps
 # (the buffer repair and its router stay for a run without them).

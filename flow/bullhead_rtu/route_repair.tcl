@@ -23,6 +23,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+anchor_port_budgets
 report_stage 13_route_repair_before
 
 file mkdir $::env(REPORT_DIR)
