@@ -148,8 +148,8 @@ $(eval $(call backend_stage,bullhead_rtu,final,16_vt_eco,flow/backend/final.tcl,
 $(TOP)/15_eco.odb: private INPUT_SPEF = $(TOP)/14_detail_route.spef
 $(TOP)/final.odb: private INPUT_SPEF = $(TOP)/15_eco.spef
 
-# The top's clock tree stage sources its hooks, and its routed ECO its swaps
-# (the buffer repair and its router stay for a run without them).
+# The top's clock tree stage sources its hooks, and its routed ECO its own
+# repair and router around the shared buffer repair.
 TOP_ECO_FILES = flow/bullhead_rtu/eco_repair.tcl flow/bullhead_rtu/eco_route.tcl \
                 flow/backend/eco_buffers.tcl flow/backend/flat_names.tcl
 $(TOP)/12_cts.stamp: flow/bullhead_rtu/clock_hooks.tcl

@@ -1,52 +1,122 @@
 # ==============================================================================
-# eco_route.tcl : detailed routing of the block's routed ECO
+# eco_route.tcl : detailed routing of the changed nets only
 # ==============================================================================
 
-# Sourced by flow/backend/eco.tcl. On the tile, a pin left without an access
-# point (DRT-1231) stopped the ECO's router on a net that the ECO had not
-# touched, and routing every signal net again then took 73 minutes (run
-# tile-route-09); the block has about three times the nets. Here the router
-# runs with its log captured, and on DRT-1231 only the wires of the named
-# pin's instance lose their routes before it runs again. After
-# eco_access_retries such rounds every signal net is routed again.
-set eco_access_retries 5
+# Sourced by flow/backend/eco_buffers.tcl, which has taken the wires off the
+# nets of new and resized cells and routed them globally. The detailed router
+# has no net list of its own: it works on every net with a wire, and from its
+# second pass on it rips up and routes again any net near a marker. On the
+# tile and on the block that reached nets the ECO had not touched, and the
+# router stopped on DRT-1231 at one of their pins (run top-eco-01). Every
+# other net is therefore held as fixed shapes while the router runs. Its
+# wire is detached from the net, its shapes are copied onto special wires of
+# the net, and the net is marked special, which the router takes as fixed.
+# Its guides are kept aside, because the router stops on the guides of a
+# special net (DRT-0218). Afterwards the special wires are dropped and every
+# wire and guide is attached again.
 
-proc route_eco_once {} {
-  detailed_route \
-    -droute_end_iter $::route_end_iteration \
-    -output_drc $::env(REPORT_DIR)/14_eco_drc.rpt \
-    -verbose 1
+proc hold_net {net wire} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+  dict set ::eco_held_guides $net $guides
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set count 0
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$box getTechLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr count
+    }
+  }
+  $wire detach
+  $net setSpecial
+  return $count
 }
 
-proc destroy_wire {net} {
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc release_net {net wire} {
+  $net destroySWires
+  $net clearSpecial
+  $wire attach $net
+  foreach guide [dict get $::eco_held_guides $net] {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $connected
   }
 }
 
 proc route_eco {} {
   set block [ord::get_db_block]
-  for {set round 0} {$round < $::eco_access_retries} {incr round} {
-    if {![catch {tee -variable log route_eco_once} message]} {
-      return
-    }
-    if {$message ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-      error "ECO router stopped: $message"
-    }
-    # The router prints the name as the database holds it, with escaped
-    # brackets; the instance is the part before the last slash.
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "ECO router stopped at pin $pin, whose instance is not in the block"
-    }
-    utl::warn FLW 66 "router stopped at $pin without an access point; the nets of [$inst getName] are routed again"
-    foreach iterm [$inst getITerms] {
-      destroy_wire [$iterm getNet]
-    }
-  }
-  utl::warn FLW 67 "router stopped $::eco_access_retries times; every signal net routed again"
+
+  # Nets to route and nets to hold
+  set ::eco_held_guides [dict create]
+  set held [dict create]
+  set shapes 0
+  set open 0
   foreach net [$block getNets] {
-    destroy_wire $net
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr open
+      }
+      continue
+    }
+    incr shapes [hold_net $net $wire]
+    dict set held $net $wire
   }
-  route_eco_once
+  utl::info FLW 70 "ECO routing: $open nets to route, [dict size $held] nets held with $shapes shapes"
+
+  # The router writes every pin's access points back at its end, and crashed
+  # there (dbITerm::setAccessPoint) while the points of the block's first
+  # routing were still stored. They are dropped, and the router computes
+  # them again.
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+
+  detailed_route \
+    -droute_end_iter $::route_end_iteration \
+    -output_drc $::env(REPORT_DIR)/14_eco_drc.rpt \
+    -verbose 1
+
+  dict for {net wire} $held {
+    release_net $net $wire
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  utl::info FLW 71 "ECO routing: [dict size $held] held nets restored, $unrouted nets without a wire"
+  if {$unrouted} {
+    utl::error FLW 72 "$unrouted nets left without a wire after the ECO's routing"
+  }
 }
