@@ -65,8 +65,65 @@ proc release_net {net wire} {
   }
 }
 
+# The shared buffer repair takes out every fill and decap cell and fills the
+# gaps with plain fill, which put 793,932 filler cells in place of the
+# block's 140,511 fill and decap cells (run top-eco-01). Each fill cell of
+# the routed block whose place is still covered by plain fill alone takes
+# that place again, so that plain fill is left only beside the new and moved
+# cells. filler_placement itself fills over any fill cell already placed,
+# so the plain fill goes in first.
+proc restore_fill {} {
+  set block [ord::get_db_block]
+
+  # Plain fill by row and position
+  set plain [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isFiller]} continue
+    lassign [$inst getLocation] x y
+    dict set plain $y $x [list $inst [expr {$x + [$master getWidth]}]]
+  }
+
+  set restored 0
+  set left 0
+  foreach fill $::eco_routed_fill {
+    lassign $fill name master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set right [expr {$x + [$master getWidth]}]
+    set covering {}
+    set position $x
+    while {$position < $right && [dict exists $plain $y $position]} {
+      lassign [dict get $plain $y $position] inst end
+      lappend covering $inst
+      set position $end
+    }
+    if {$position != $right} {
+      incr left
+      continue
+    }
+    foreach inst $covering {
+      odb::dbInst_destroy $inst
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 74 "fill cell $name cannot be put back: the name is taken"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  utl::info FLW 73 "ECO fill: $restored fill and decap cells of the routed block put back, $left beside changed cells left to plain fill"
+
+  global_connect
+  check_placement -verbose
+}
+
 proc route_eco {} {
   set block [ord::get_db_block]
+  if {[info exists ::eco_routed_fill]} {
+    restore_fill
+  }
 
   # Nets to route and nets to hold
   set ::eco_held_guides [dict create]
