@@ -54,6 +54,7 @@ set fill_flavours       {L R SL}
 set eco_slew_margin     10
 set eco_cap_margin      10
 set eco_hold_margin     5
+set eco_route_end_iteration 10
 
 # ------------------------------------------------------------------------------
 # Views
