@@ -51,7 +51,12 @@ with no driver on ``core_clk`` (the file leaves it out when the Tcl variable
 driver to every arc of the view. Every other reader of the file sees the
 driver on the clock too. Port delays are given against the mean clock arrival at the
 registers (``at_mean_arrival`` from the sign-off library). Before the clock
-tree is built that is the clock edge itself.
+tree is built that is the clock edge itself. The mean is measured when the
+file is read, so every flow stage of the block after the tree reads it again
+once its wires are timed, as sign-off reads it after extraction
+(``flow/bullhead_rtu/port_budgets.tcl``). Read before the wires, it put the
+fill port's launch at SS 11 ps early in the threshold ECO and 14 ps late in
+the final stage of the routed block (run top-eco-01).
 
 In ``func`` mode ``scan_en`` and the scan ports are left free and timed like
 functional ports, so that the shift paths through every scan flop get setup

@@ -50,3 +50,6 @@ top-route-04,bullhead_rtu,route repair,-3.4,-3.4,15.0,0,not run,79564.0,2026-12-
 top-signoff-03,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-21,tile rebuilt from 5ea910d on a new machine (make -k -j4 at 5 threads); stage figures equal tile-route-09; signoff run whole (-j 5; 1842 s): SIGNOFF PASS 27 passed; 13.65 mW; IR 0.32%; checks-tile pass (skew 51.5 ps SS)
 top-signoff-03,bullhead_rtu,routed ECO and final,-17.0,-403.6,-15.4,0,1,79564.0,2026-12-21,3780205 routed from top-route-04 (12907 s at 10 threads; 1 M2 marker); 276 hold swaps (5 endpoints below 0 ps); threshold ECO -0.1 ps with two corners; final stage -25.5 ps with SS alone (port budgets from a later mean)
 top-signoff-03,bullhead_rtu,sign-off (timing and rtl only),-11.1,-21.3,-5.6,0,1,79564.0,2026-12-21,signoff --only timing rtl: slack open (setup 4 endpoints; hold 1 to 5); electrical open (9 pins SS; 395.3 ps); rtl open (tool: row); flat SS setup -18.9 ps hold +2.8 ps
+top-eco-01,bullhead_rtu,final stage on the top-signoff-03 database,-11.1,-21.3,-4.0,0,1,79564.0,2026-12-21,port budgets read after the SPEF: fill port launch 465.4 ps as at sign-off (454.3 ps in the threshold ECO and 479.7 ps in the final stage before); signoff --only timing on that database: setup -11.1 ps; hold -4.0/-4.9/-5.6 ps at SS/TT/FF
+top-eco-01,bullhead_rtu,routed ECO with buffers,-31.2,-848.7,-19.1,0,13,79587.0,2026-12-21,32 slew buffers and 270 hold buffers on wire-load estimates (EST-0027); 599 nets routed with 79892 held (33 min in 10 passes; 2869 s at 4 threads); 13 M2 shorts against held nets; slew 7 pins worst 448.8 ps
+top-eco-01,bullhead_rtu,sign-off (timing and electrical only),4.1,0.0,-19.1,0,13,79587.0,2026-12-21,threshold ECO 52 swaps; setup +4.1/+77.0/+111.2 ps at SS/TT/FF; hold +10.8 ps SS and -7.9/-19.1 ps TT/FF at wd_in[86] of g_bank[0].u_macro_b; slew 7/4/2 pins worst 448.8 ps; flow figures equal the command's

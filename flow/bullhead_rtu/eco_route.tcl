@@ -158,8 +158,8 @@ proc route_eco {} {
   }
 
   # Markers against held shapes cannot be repaired by the router, which then
-  # runs to its last pass: on the block 26 of them stood from the fourth
-  # pass on (run top-eco-01), so the ECO stops earlier than a full route.
+  # runs to its last pass. On the block 13 of them stood from the sixth pass
+  # on (run top-eco-01), so the ECO stops earlier than a full route.
   detailed_route \
     -droute_end_iter $::eco_route_end_iteration \
     -output_drc $::env(REPORT_DIR)/14_eco_drc.rpt \

@@ -30,7 +30,9 @@ run (`--only timing,rtl`), with the own flat timing: setup -11.1 ps at SS at
 4 endpoints against -27.0 ps at 94, hold -5.6 ps at FF at 5 endpoints
 against -9.6 ps at 33, and flat setup -18.9 ps at SS against -34.9 ps. The
 block's other figures below (IR, power, clock tree, view arcs, drc, lvs)
-are those of the flow of commit b291d20. `box_tile` is signed off (SIGNOFF PASS,
+are those of the flow of commit b291d20. Run top-eco-01 then took that
+routed block through a new routed ECO and the final stage in a work tree of
+its own, and ran the command's timing and electrical checks on the result. `box_tile` is signed off (SIGNOFF PASS,
 runs tile-signoff-04 and make-signoff-01). The block is not: its whole
 `signoff run` ends SIGNOFF OPEN with 25 checks passed and five open under
 their rows in `signoff/pending`. The RTL is frozen at
@@ -91,22 +93,20 @@ Closed:
   on a driver with loads but no parasitics (`flow/backend/flat_names.tcl`).
 
 Open (each in `signoff/pending` with its figure):
-- Block timing (top-signoff-03, timing checks only): setup -11.1 ps at SS
-  at 4 endpoints (the port `node_fill_valid` to the fill port), hold -4.0,
-  -4.9 and -5.6 ps at SS, TT and FF at one scan input and, at FF, four data
-  inputs of one SRAM (top-signoff-02: -27.0 ps at 94 endpoints, -9.6 ps at
-  33). The stages that repair with the slow and fast corners loaded count
-  the port budgets from a mean clock arrival about 25 ps earlier than a
-  one-corner session, and so take the port paths for met. Flat timing
-  of that block fails at SS (setup -18.9 ps) and at TT (hold -2.7 ps at one
-  endpoint). The routed ECO repairs
-  hold by threshold swaps only (`flow/bullhead_rtu/eco_repair.tcl`), since
-  the buffer ECO's routing ran an hour a pass and stopped on DRT-1231; so 8
-  pins at SS stay over the 320 ps slew limit (electrical; 9 pins, worst
-  395.3 ps, in run top-signoff-03). The fill port's
-  path loses 96 ps on one wire to 84 enable gates, and the SRAM inputs
-  miss hold while their setup has 69.5 ps to spare, so a larger SRAM lead
-  costs nothing there (`runs/top-signoff-02.rst`).
+- Block timing (top-eco-01, timing and electrical checks only): setup
+  passes (+4.1 ps at SS), hold misses at TT and FF by -7.9 and -19.1 ps at
+  1 and 2 data inputs of `g_bank[0].u_macro_b`, and 7 pins at SS stay over
+  the 320 ps slew limit (worst 448.8 ps). The block's stages now time the
+  port budgets as sign-off does, and its routed ECO inserts and sizes
+  buffers and routes only the 599 nets it changed, with every other net
+  held, so it no longer stops on DRT-1231. The ECO's resizer still places
+  its buffers on wire-load estimates of the changed nets, which left those
+  misses and 13 M2 shorts against held nets (`runs/top-eco-01.rst`). Flat
+  timing of run top-signoff-03 failed at SS (setup -18.9 ps) and at TT
+  (hold -2.7 ps at one endpoint). The fill port's path loses 96 ps on one
+  wire to 84 enable gates, and the SRAM inputs miss hold while their setup
+  has 69.5 ps to spare, so a larger SRAM lead costs nothing there
+  (`runs/top-signoff-02.rst`).
 - Static IR drop of the block: 4.01% on VDD and 7.89% on VSS against
   2.25%, both worst in the SRAM column (69.56% on VSS before the grid
   change of commit 94be178). The west SRAMs' VSS current crosses 35 um of
@@ -149,8 +149,8 @@ measured so far, with the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: -11.1 ps at 4 endpoints (sign-off timing checks), -18.9 ps flat | tile-signoff-04, top-signoff-03 |
-| Hold | >= 0 | tile: sign-off passes, +6.5 ps; block: -5.6 ps at FF at 5 endpoints (sign-off timing checks) | tile-signoff-04, top-signoff-03 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: +4.1 ps (sign-off timing checks), -18.9 ps flat (top-signoff-03) | tile-signoff-04, top-eco-01 |
+| Hold | >= 0 | tile: sign-off passes, +6.5 ps; block: -19.1 ps at FF at 2 endpoints (sign-off timing checks) | tile-signoff-04, top-eco-01 |
 | Latency, uncontended | <= 29 cycles | 22 | bench `test=workload` |
 | Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | bench `test=workload` |
 | Rate during a 256-ray load burst | halved, never stopped | 501 per 1000 cycles | bench `test=collisions` |
