@@ -205,7 +205,10 @@ only the nets as they were, and the routes that followed differ from them:
   from ``place9968``, and its net was routed on M2 and M3 for 173 um.
 - Hold at the data inputs of ``g_bank[0].u_macro_b`` reads -19.1 ps at FF
   (``u_node_fill_port/upper_beat[22]`` through ``_2558_`` to ``wd_in[86]``)
-  against +5.0 ps in the repair's own estimate.
+  against +5.0 ps in the repair's own estimate. The slew repair put a
+  BUFx2 (``wire12054``) in front of the scan hop on the flop's QN net, so
+  the flop drives less load and the path got faster, and the hold repair
+  then judged that changed net on its wire-load estimate.
 
 The 13 markers are shorts on M2 between a routed net and a held one, for
 example ``fill_write_word[387]`` against the new net ``net16549``. The
