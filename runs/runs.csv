@@ -54,3 +54,6 @@ top-floorplan-01,bullhead_rtu,placed,-43.0,-21705.9,10.2,0,not run,8894.8,2026-1
 top-floorplan-01,bullhead_rtu,clock tree,-88.4,-9023.7,-38.8,not run,not run,not run,2026-12-21,clock hooks unchanged; tiles tapped at 404-425 ps (top-route-04: 274-293); 4687 trim stages with 9522 registers still below the floor; insertion mean 574.8 ps and max 629.7 ps; 7056 hold buffers; hold not repaired within margin
 top-floorplan-01,bullhead_rtu,global route,-134.9,-21388.7,-27.1,0,not run,not run,2026-12-21,before repair: repair_timing stopped with GRT-0228 (edge usage 65533) at 6 and 5 threads; M2-M7; overflow 0; 929460 um; worst tile 7 to scan_out and tile 4 hits to its sorter stage in the band
 top-grid-01,bullhead_rtu,grid (5_pdn),not run,not run,not run,not run,not run,not run,2026-12-21,commits aeb0b3c f4fac86 9ac3c68: SRAM grid M5+M7 own with whole M6; M8/M9 at 5.4 um; common bump columns; ngspice on the PDN network: SRAMs 2.1-3.7 mV both rails and floorplans (first pass 9.0-36.4 mV); std-cell rows 26-38 mV (estimate; not sign-off)
+top-eco-01,bullhead_rtu,final stage on the top-signoff-03 database,-11.1,-21.3,-4.0,0,1,79564.0,2026-12-21,port budgets read after the SPEF: fill port launch 465.4 ps as at sign-off (454.3 ps in the threshold ECO and 479.7 ps in the final stage before); signoff --only timing on that database: setup -11.1 ps; hold -4.0/-4.9/-5.6 ps at SS/TT/FF
+top-eco-01,bullhead_rtu,routed ECO with buffers,-31.2,-848.7,-19.1,0,13,79587.0,2026-12-21,32 slew buffers and 270 hold buffers on wire-load estimates (EST-0027); 599 nets routed with 79892 held (33 min in 10 passes; 2869 s at 4 threads); 13 M2 shorts against held nets; slew 7 pins worst 448.8 ps
+top-eco-01,bullhead_rtu,sign-off (timing and electrical only),4.1,0.0,-19.1,0,13,79587.0,2026-12-21,threshold ECO 52 swaps; setup +4.1/+77.0/+111.2 ps at SS/TT/FF; hold +10.8 ps SS and -7.9/-19.1 ps TT/FF at wd_in[86] of g_bank[0].u_macro_b; slew 7/4/2 pins worst 448.8 ps; flow figures equal the command's

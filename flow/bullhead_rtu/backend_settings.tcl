@@ -54,8 +54,14 @@ set fill_flavours       {L R SL}
 set eco_slew_margin     10
 set eco_cap_margin      10
 set eco_hold_margin     5
+set eco_route_end_iteration 10
 
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 set view_rc_rules       $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+source $::env(FLOW_DIR)/bullhead_rtu/port_budgets.tcl
