@@ -1,27 +1,10 @@
 # ==============================================================================
-# clock_hooks.tcl : clock gate split, tile taps, register trim, SRAM branch
+# clock_hooks.tcl : clock spine, tile taps and register group branches
 # ==============================================================================
 
-# Sourced by flow/backend/cts.tcl around the tree builder.
-#
-# Before the tree: clock gates over a wide spread of registers are copied
-# (section "Clock gate split"), and the tile clock pins and SRAM clock gates
-# are taken off the clock, so that the tree builder builds the register tree
-# alone. Left on, the tree builder put the tiles on a tree of its own and
-# balanced it by delaying the registers: in run top-route-01 the tile pins
-# arrived at 320 to 369 ps and the top's flops at 602 ps on average, against
-# the plan's 220 ps and 500 ps (specification, section 6). The SRAM gates
-# would be balanced like any register, while the plan clocks the macros
-# ahead of the registers that drive them, for their inputs' hold.
-#
-# After the tree: each tile pin is fed from a tap on the register tree and
-# brought to the registers' mean arrival less the tile's own insertion, or to
-# the latest tile if the far tiles cannot be brought so early. The tiles'
-# registers then set the mean of the plan's split: register groups of the
-# top that arrive more than clock_register_floor ps ahead of it get delay
-# stages, and the SRAM gates get a small branch of their own from the clock
-# port, brought to clock_early_lead ps ahead of it.
-
+# ------------------------------------------------------------------------------
+# Sinks found by query
+# ------------------------------------------------------------------------------
 # Minimum and maximum clock tree path of a block's clock pin, as its Liberty
 # view in LIB_FILES gives them for a rising clock
 proc block_insertion {master pin} {
@@ -53,7 +36,7 @@ proc block_clock_pins {} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 81 "[$inst getName] has no clock on $::clock_block_pin"
     }
-    lappend pins [$inst getName]
+    lappend pins $iterm
   }
   return $pins
 }
@@ -74,17 +57,14 @@ proc sram_gates {} {
 # ------------------------------------------------------------------------------
 # Clock gate split
 # ------------------------------------------------------------------------------
-# A clock gate whose registers spread over the block gets a deep subtree of
-# its own, and the tree builder then delays every other branch to match it:
-# in a first tree on this placement the read register's gate fed 778 flops
-# over 299 um, 107 to 174 ps below the gate, and chains of up to eleven
-# delay buffers brought the flops' mean arrival to 539 ps against the plan's
-# 500 ps. Such a gate is copied, each copy with the same clock, enable and
-# test enable, and its registers are shared among the copies by halving the
-# longer side of their spread until each share holds at most
-# clock_gate_registers registers within clock_gate_span um (width plus
-# height). Each copy stands at the centre of its share, and the enables are
-# buffered again for their new fan-out.
+# A gate whose registers spread over the block gets a deep subtree of its
+# own, which no branch of matched length can follow. Such a gate is copied,
+# each copy with the same clock, enable and test enable, and its registers
+# are shared among the copies by halving the longer side of their spread
+# until each share holds at most clock_gate_registers registers within
+# clock_gate_span um (width plus height). No share holds fewer than
+# clock_gate_least registers, because the tree builder gives a gate of one
+# register no tree and it would come early.
 
 proc register_span {iterms} {
   set xs {}
@@ -102,7 +82,8 @@ proc register_span {iterms} {
 proc split_registers {iterms} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [register_span $iterms] width height
-  if {[llength $iterms] <= $::clock_gate_registers && $width + $height <= $::clock_gate_span * $dbu} {
+  if {[llength $iterms] < 2 * $::clock_gate_least
+      || ([llength $iterms] <= $::clock_gate_registers && $width + $height <= $::clock_gate_span * $dbu)} {
     return [list $iterms]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
@@ -119,12 +100,20 @@ proc split_registers {iterms} {
          [split_registers [lrange $sorted $half end]]
 }
 
+proc iterm_centre {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sx $x
+    incr sy $y
+  }
+  list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+}
+
 proc split_clock_gates {} {
   set block [ord::get_db_block]
-  set sram_gate_names {}
-  foreach gate $::early_gates {
-    lappend sram_gate_names [lindex $gate 0]
-  }
+  set sram_gate_names [lmap gate $::early_gates {lindex $gate 0}]
   set gates 0
   set copies 0
   foreach inst [$block getInsts] {
@@ -157,26 +146,11 @@ proc split_clock_gates {} {
         $iterm disconnect
         $iterm connect $net
       }
-      set sx 0
-      set sy 0
-      foreach iterm $share {
-        lassign [$iterm getAvgXY] found x y
-        incr sx $x
-        incr sy $y
-      }
-      $copy setLocation [expr {$sx / [llength $share]}] [expr {$sy / [llength $share]}]
+      $copy setLocation {*}[iterm_centre $share]
       $copy setPlacementStatus PLACED
       incr copies
     }
-    # The original gate moves to the centre of the share that it keeps.
-    set sx 0
-    set sy 0
-    foreach iterm [lindex $shares 0] {
-      lassign [$iterm getAvgXY] found x y
-      incr sx $x
-      incr sy $y
-    }
-    $inst setLocation [expr {$sx / [llength [lindex $shares 0]]}] [expr {$sy / [llength [lindex $shares 0]]}]
+    $inst setLocation {*}[iterm_centre [lindex $shares 0]]
   }
   global_connect
   detailed_placement
@@ -189,30 +163,65 @@ proc split_clock_gates {} {
   detailed_placement
 }
 
-proc before_clock_tree {} {
-  set ::early_gates [sram_gates]
-  split_clock_gates
-  foreach gate $::early_gates {
-    set clock_pin [[[ord::get_db_block] findInst [lindex $gate 0]] findITerm CLK]
-    $clock_pin disconnect
-  }
-  set ::block_insts [block_clock_pins]
-  foreach name $::block_insts {
-    [[[ord::get_db_block] findInst $name] findITerm $::clock_block_pin] disconnect
-  }
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+proc box_of {inst} {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# ------------------------------------------------------------------------------
-# SRAM branch
-# ------------------------------------------------------------------------------
-# Hung directly on the register tree, the SRAM gates loaded its upper buffers
-# with long wires and made every register later (465 to 506 ps in a trial),
-# and a second run of the tree builder on their own net stopped with
-# CTS-0065. They get a small tree of their own: a buffer at the centre of
-# each pair of sinks, and so on up by halving, fed from a buffer beside the
-# clock port, with repeaters on every wire longer than clock_branch_step. A
-# chain of delay buffers behind that port buffer then brings the group's
-# mean arrival to its target.
+# Tiles, macros and hard placement blockages, where no clock buffer stands
+proc blocked_boxes {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [box_of $inst]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc inside_box {point boxes} {
+  lassign $point x y
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc path_length {points} {
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+# Point at a distance along a path of axis-parallel pieces
+proc point_along {points distance} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $piece} {
+      if {$x1 != $x0} {
+        return [list [expr {$x0 + ($x1 < $x0 ? -$distance : $distance)}] $y0]
+      }
+      return [list $x0 [expr {$y0 + ($y1 < $y0 ? -$distance : $distance)}]]
+    }
+    set distance [expr {$distance - $piece}]
+  }
+  return [lindex $points end]
+}
 
 proc centre_of {points} {
   set sx 0
@@ -224,6 +233,9 @@ proc centre_of {points} {
   list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]
 }
 
+# ------------------------------------------------------------------------------
+# Clock buffers and repeated wires
+# ------------------------------------------------------------------------------
 proc new_clock_buffer {master name point} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -235,197 +247,68 @@ proc new_clock_buffer {master name point} {
   return $inst
 }
 
-# Connects a load to a driver's output, with a repeater every
-# clock_branch_step um along an L-shaped path, horizontal first.
-proc connect_repeated {label driver from load to} {
-  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set dx [expr {$x1 - $x0}]
-  set dy [expr {$y1 - $y0}]
-  set length [expr {abs($dx) + abs($dy)}]
-  set count [expr {int(ceil(double($length) / ($::clock_branch_step * $dbu))) - 1}]
-  for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {$length * $index / ($count + 1)}]
-    if {$along <= abs($dx)} {
-      set point [list [expr {$x0 + ($dx < 0 ? -$along : $along)}] $y0]
-    } else {
-      set rest [expr {$along - abs($dx)}]
-      set point [list $x1 [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]]
-    }
-    set repeater [new_clock_buffer $::clock_branch_buffer "${label}_rep$index" $point]
-    [$repeater findITerm A] connect [[$driver findITerm Y] getNet]
-    set driver $repeater
-  }
-  $load connect [[$driver findITerm Y] getNet]
-}
-
-# Connects a load to a driver's output along a path of points, from the
-# driver's point to the load's, with a repeater every clock_branch_step um.
-proc connect_path {label driver points load} {
+# The nearest spot along a path to a distance at which a buffer can stand,
+# as {point distance}
+proc free_point {points distance} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set length [path_length $points]
-  set count [expr {int(ceil(double($length) / ($::clock_branch_step * $dbu))) - 1}]
-  for {set index 1} {$index <= $count} {incr index} {
-    set rest [expr {$length * $index / ($count + 1)}]
-    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
-      lassign $from x0 y0
-      lassign $to x1 y1
-      set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      if {$rest <= $piece} break
-      set rest [expr {$rest - $piece}]
-    }
-    if {$x1 != $x0} {
-      set point [list [expr {$x0 + ($x1 < $x0 ? -$rest : $rest)}] $y0]
-    } else {
-      set point [list $x0 [expr {$y0 + ($y1 < $y0 ? -$rest : $rest)}]]
-    }
-    set repeater [new_clock_buffer $::clock_branch_buffer "${label}_rep$index" $point]
-    [$repeater findITerm A] connect [[$driver findITerm Y] getNet]
-    set driver $repeater
-  }
-  $load connect [[$driver findITerm Y] getNet]
-}
-
-# Builds a tree over sinks, each {iterm x y}, and returns its top buffer and
-# that buffer's position.
-proc branch_tree {label sinks} {
-  if {[llength $sinks] <= 2} {
-    set point [centre_of [lmap sink $sinks {lrange $sink 1 2}]]
-    set buffer [new_clock_buffer $::clock_branch_buffer "${label}" $point]
-    set index 0
-    foreach sink $sinks {
-      connect_repeated "${label}_[incr index]" $buffer $point [lindex $sink 0] [lrange $sink 1 2]
-    }
-    return [list $buffer $point]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  set low  [branch_tree "${label}_0" [lrange $sorted 0 [expr {$half - 1}]]]
-  set high [branch_tree "${label}_1" [lrange $sorted $half end]]
-  set point [centre_of [list [lindex $low 1] [lindex $high 1]]]
-  set buffer [new_clock_buffer $::clock_branch_buffer $label $point]
-  foreach child [list $low $high] side {0 1} {
-    connect_repeated "${label}_${side}r" $buffer $point [[lindex $child 0] findITerm A] [lindex $child 1]
-  }
-  return [list $buffer $point]
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  expr {$sum / [llength $pins]}
-}
-
-# Puts a buffer of the delay master between the port buffer and its load.
-proc add_delay_stage {label index port_buffer} {
-  set block [ord::get_db_block]
-  set box [$port_buffer getBBox]
-  set stage [new_clock_buffer $::clock_delay_master "clkbranch_${label}_delay$index" \
-    [list [$box xMin] [$box yMin]]]
-  set load [[$port_buffer findITerm Y] getNet]
-  foreach iterm [$load getITerms] {
-    if {[$iterm getInst] eq $port_buffer} continue
-    $iterm disconnect
-    $iterm connect [[$stage findITerm Y] getNet]
-  }
-  [$stage findITerm A] connect $load
-}
-
-# sinks: {iterm x y} for each sink; measured: the pins whose mean arrival
-# must meet the target
-proc build_branch {label sinks measured target} {
-  set block [ord::get_db_block]
-  set top [branch_tree "clkbranch_${label}" $sinks]
-
-  set bterm [$block findBTerm core_clk]
-  set port_box [[lindex [$bterm getBPins] 0] getBBox]
-  set port_point [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$port_box yMax]]
-  set port_buffer [new_clock_buffer $::clock_branch_buffer "clkbranch_${label}_port" $port_point]
-  [$port_buffer findITerm A] connect [$bterm getNet]
-  connect_repeated "clkbranch_${label}_trunk" $port_buffer $port_point [[lindex $top 0] findITerm A] \
-    [lindex $top 1]
-  detailed_placement
-  estimate_parasitics -placement
-
-  set built [mean_arrival $measured]
-  set stages 0
-  if {$built < $target} {
-    add_delay_stage $label 1 $port_buffer
-    estimate_parasitics -placement
-    set step [expr {max(1.0, [mean_arrival $measured] - $built)}]
-    set stages [expr {max(1, int(round(($target - $built) / $step)))}]
-    for {set index 2} {$index <= $stages} {incr index} {
-      add_delay_stage $label $index $port_buffer
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    # The first stage's step is only an estimate of the later ones.
-    while {[mean_arrival $measured] < $target - $step / 2 && $stages < 40} {
-      add_delay_stage $label [incr stages] $port_buffer
-      estimate_parasitics -placement
-    }
-  }
-  set arrivals [lmap pin $measured {get_property [get_pins $pin] arrival_max_rise}]
-  utl::info FLW 56 [format "%s branch: %d sinks, %.1f ps as built, %d delay stages, %.1f to %.1f ps (mean %.1f), target %.1f ps" \
-    $label [llength $sinks] $built $stages [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-    [mean_arrival $measured] $target]
-}
-
-# Buffers of a clock tree, breadth first
-proc tree_buffers {root} {
-  set buffers {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        lappend buffers $inst
-        lappend next $output
+  set point [point_along $points $distance]
+  for {set shift $dbu} {[inside_box $point $::clock_blocked] && $shift < 100 * $dbu} {incr shift $dbu} {
+    foreach try [list [expr {$distance - $shift}] [expr {$distance + $shift}]] {
+      set try [expr {max(0, min($length, $try))}]
+      set moved [point_along $points $try]
+      if {![inside_box $moved $::clock_blocked]} {
+        return [list $moved $try]
       }
     }
-    set nets $next
   }
-  return $buffers
+  list $point $distance
+}
+
+# Connects a load to a driver along a path of points through count
+# repeaters spread evenly, one of them at the turn where the path doubles
+# back. A repeater that would stand on a tile, a macro or a blockage is
+# moved along the path to the nearest free spot. Returns the repeaters,
+# each {buffer point distance}.
+proc connect_path {label driver points load count {turn 0}} {
+  set length [path_length $points]
+  set stops {}
+  if {$turn > 0 && $count > 0} {
+    set before [expr {max(0, min($count - 1, int(round(double($count + 1) * $turn / $length)) - 1))}]
+    for {set index 1} {$index <= $before} {incr index} {
+      lappend stops [expr {$turn * $index / ($before + 1)}]
+    }
+    lappend stops $turn
+    set after [expr {$count - $before - 1}]
+    for {set index 1} {$index <= $after} {incr index} {
+      lappend stops [expr {$turn + ($length - $turn) * $index / ($after + 1)}]
+    }
+  } else {
+    for {set index 1} {$index <= $count} {incr index} {
+      lappend stops [expr {$length * $index / ($count + 1)}]
+    }
+  }
+  set repeaters {}
+  set index 0
+  foreach stop $stops {
+    lassign [free_point $points $stop] point distance
+    set repeater [new_clock_buffer $::clock_branch_buffer "${label}_rep[incr index]" $point]
+    [$repeater findITerm A] connect [[$driver findITerm Y] getNet]
+    set driver $repeater
+    lappend repeaters [list $repeater $point $distance]
+  }
+  $load connect [[$driver findITerm Y] getNet]
+  return $repeaters
+}
+
+proc repeater_count {length} {
+  set step [expr {$::clock_branch_step * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  expr {max(0, int(ceil(double($length) / $step)) - 1)}
 }
 
 # ------------------------------------------------------------------------------
-# Tile taps
+# Routes
 # ------------------------------------------------------------------------------
-# The tiles lie in two rows whose clock pins face each other across the
-# channel between them, so a branch of their own from the clock port reaches
-# the far tiles late (360 ps in a trial, against a target near 255 ps). Each
-# tile pin is fed instead from a tap: a buffer set beside a register tree
-# buffer within clock_tap_reach um, which loads that buffer with one input
-# only. Repeaters carry the tap up or down the buffer's column to the
-# channel's centre line, along it, and to the pin; a buffer whose path would
-# cross a tile is passed over, since repeaters cannot stand there (in run
-# top-signoff-01 a tap west of tile 0 ran over tiles 0 and 1, and tiles 2 and
-# 5 arrived 68 and 53 ps after tile 0 once routed). Of the rest, the tap
-# whose estimate leaves the most room below the target is taken, else the
-# earliest. Delay stages behind the early taps then bring every tile to the
-# target, or to the latest tile if that is later.
-
-proc tile_boxes {names} {
-  set boxes {}
-  foreach name $names {
-    set box [[[ord::get_db_block] findInst $name] getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return $boxes
-}
-
 # Whether a path of axis-parallel pieces runs more than 1 um inside a box
 proc path_crosses {points boxes} {
   set edge [[ord::get_db_block] getDbUnitsPerMicron]
@@ -444,343 +327,679 @@ proc path_crosses {points boxes} {
   return 0
 }
 
-proc path_length {points} {
-  set length 0
+# Length of a path that runs inside the boxes
+proc length_inside {points boxes} {
+  set inside 0
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
-    incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    set x0 [expr {min([lindex $from 0], [lindex $to 0])}]
+    set x1 [expr {max([lindex $from 0], [lindex $to 0])}]
+    set y0 [expr {min([lindex $from 1], [lindex $to 1])}]
+    set y1 [expr {max([lindex $from 1], [lindex $to 1])}]
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x0 == $x1 && $x0 > $bx0 && $x0 < $bx1} {
+        incr inside [expr {max(0, min($y1, $by1) - max($y0, $by0))}]
+      } elseif {$y0 == $y1 && $y0 > $by0 && $y0 < $by1} {
+        incr inside [expr {max(0, min($x1, $bx1) - max($x0, $bx0))}]
+      }
+    }
   }
-  return $length
+  return $inside
 }
 
-# Returns the arrival to which the tiles' pins were brought.
-proc tap_tiles {names target} {
+# Shortest route that stays off the tiles: an L either way round, or up or
+# down one of the corridors beside and between the tile columns. A route
+# that runs over macros or blockages, where its repeaters cannot stand,
+# counts that stretch twice.
+proc route {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set candidates [list [list $from [list $x1 $y0] $to] [list $from [list $x0 $y1] $to]]
+  foreach x $::clock_corridors {
+    lappend candidates [list $from [list $x $y0] [list $x $y1] $to]
+  }
+  set best ""
+  foreach points $candidates {
+    set key [expr {[path_length $points] + [length_inside $points $::clock_blocked]
+                   + ([path_crosses $points $::clock_tile_boxes] ? 1e12 : 0)}]
+    if {$best eq "" || $key < $best_key} {
+      set best $points
+      set best_key $key
+    }
+  }
+  return $best
+}
+
+# A route made length long: where the shortest route is shorter, it runs
+# out from the start, or past the end, and doubles back at a turn. Returns
+# {points turn}, the turn as a distance along the points.
+proc route_of_length {from to length {warn 1}} {
+  set direct [route $from $to]
+  set short [path_length $direct]
+  if {$length <= $short} {
+    return [list $direct 0]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set best ""
+  foreach end {start finish} {
+    foreach direction {{-1 0} {1 0} {0 -1} {0 1}} {
+      set out [expr {($length - $short) / 2}]
+      set base [expr {$end eq "start" ? $from : $to}]
+      for {set pass 0} {$pass < 3} {incr pass} {
+        set turn [list [expr {[lindex $base 0] + [lindex $direction 0] * $out}] \
+                       [expr {[lindex $base 1] + [lindex $direction 1] * $out}]]
+        if {$end eq "start"} {
+          set points [concat [list $from] [route $turn $to]]
+        } else {
+          set points [concat [route $from $turn] [list $to]]
+        }
+        set used $out
+        set out [expr {max(0, $out + ($length - [path_length $points]) / 2)}]
+      }
+      lassign $turn tx ty
+      if {$tx < [$core xMin] || $tx > [$core xMax] || $ty < [$core yMin] || $ty > [$core yMax]} continue
+      if {[inside_box $turn $::clock_blocked]} continue
+      set error [expr {abs([path_length $points] - $length)}]
+      if {$best eq "" || $error < $best_error} {
+        set best [list $points [expr {$end eq "start" ? $used : [path_length $points] - $used}]]
+        set best_error $error
+      }
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$warn && ($best eq "" || $best_error > 5 * $dbu)} {
+    utl::warn FLW 110 [format "no route of %.1f um from (%.1f, %.1f) to (%.1f, %.1f) um" \
+      [expr {double($length) / $dbu}] [expr {double([lindex $from 0]) / $dbu}] [expr {double([lindex $from 1]) / $dbu}] \
+      [expr {double([lindex $to 0]) / $dbu}] [expr {double([lindex $to 1]) / $dbu}]]
+  }
+  if {$best eq ""} {
+    return [list $direct 0]
+  }
+  return $best
+}
+
+# ------------------------------------------------------------------------------
+# Spine
+# ------------------------------------------------------------------------------
+# The tiles stand in columns of two, one tile in each row, with their clock
+# pins facing each other across the logic channel. The spine runs from the
+# clock port to the channel's centre line and along it as a balanced binary
+# tree whose last level, the tap level, has one node at each column, so
+# every column node is reached over the same length of wire and the same
+# number of buffers. Every spine buffer is kept with its point, its wire
+# length from the port and its count of buffers from the port, because the
+# branches start from them.
+
+proc tile_columns {pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set keyed {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    lappend keyed [list $x $y $iterm]
+  }
+  set columns {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lassign $entry x y iterm
+    if {[llength $columns] && $x - [lindex $columns end 0] < 20 * $dbu} {
+      lset columns end 1 [concat [lindex $columns end 1] [list $entry]]
+      lset columns end 0 [expr {round(([lindex $columns end 0] + $x) / 2.0)}]
+    } else {
+      lappend columns [list $x [list $entry]]
+    }
+  }
+  return $columns
+}
+
+proc add_spine_point {buffer point length stages} {
+  lappend ::clock_spine [list $buffer $point $length $stages]
+}
+
+# Connects a spine buffer from its parent and records both
+proc spine_wire {label parent parent_point length stages point} {
+  set node [new_clock_buffer $::clock_branch_buffer $label $point]
+  set path [list $parent_point [list [lindex $point 0] [lindex $parent_point 1]] $point]
+  set wire [path_length $path]
+  set repeaters [connect_path $label $parent $path [$node findITerm A] [repeater_count $wire]]
+  foreach entry $repeaters {
+    lassign $entry repeater repeater_point distance
+    incr stages
+    add_spine_point $repeater $repeater_point [expr {$length + $distance}] $stages
+  }
+  incr stages
+  add_spine_point $node $point [expr {$length + $wire}] $stages
+  list $node [expr {$length + $wire}] $stages
+}
+
+# Builds the spine over columns first to last below a parent and returns
+# the column nodes, each {buffer x length stages}.
+proc spine_level {label parent parent_point length stages columns} {
+  set channel_y [lindex $parent_point 1]
+  set x [expr {([lindex $columns 0 0] + [lindex $columns end 0]) / 2}]
+  lassign [spine_wire $label $parent $parent_point $length $stages [list $x $channel_y]] node length stages
+  if {[llength $columns] == 1} {
+    return [list [list $node $x $length $stages]]
+  }
+  set half [expr {[llength $columns] / 2}]
+  concat [spine_level "${label}_0" $node [list $x $channel_y] $length $stages [lrange $columns 0 [expr {$half - 1}]]] \
+         [spine_level "${label}_1" $node [list $x $channel_y] $length $stages [lrange $columns $half end]]
+}
+
+# Vertical corridors clear of the tile rows: west and east of them and the
+# plain channels between columns
+proc corridors {tile_pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes [lmap iterm $tile_pins {box_of [$iterm getInst]}]
+  set west [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set east [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set xs [list [expr {$west - 6 * $dbu}] [expr {$east + 6 * $dbu}]]
+  foreach edge [lsort -integer -unique [lmap box $boxes {lindex $box 2}]] {
+    if {$edge >= $east} continue
+    set next [tcl::mathfunc::min {*}[lmap box $boxes {expr {[lindex $box 0] >= $edge ? [lindex $box 0] : $east}}]]
+    lappend xs [expr {($edge + $next) / 2}]
+  }
+  lsort -integer -unique $xs
+}
+
+proc build_spine {tile_pins} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set buffers [tree_buffers [[$block findBTerm core_clk] getNet]]
-  set boxes [tile_boxes $names]
-  set ys {}
-  foreach name $names {
-    lappend ys [lindex [sink_entry [[$block findInst $name] findITerm $::clock_block_pin]] 2]
-  }
+  set columns [tile_columns $tile_pins]
+  set ys [lmap iterm $tile_pins {lindex [$iterm getAvgXY] 2}]
   set channel_y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  set ::clock_channel_y $channel_y
+  set ::clock_columns $columns
+  set ::clock_corridors [corridors $tile_pins]
+  set ::clock_spine {}
 
-  set taps {}
-  foreach name $names {
-    set sink [[$block findInst $name] findITerm $::clock_block_pin]
-    lassign [sink_entry $sink] sink x y
-    set best ""
-    foreach buffer $buffers {
-      if {[string match clkbranch* [$buffer getName]]} continue
-      set box [$buffer getBBox]
-      set bx [expr {([$box xMin] + [$box xMax]) / 2}]
-      set by [expr {([$box yMin] + [$box yMax]) / 2}]
-      set points [list [list $bx $by] [list $bx $channel_y] [list $x $channel_y] [list $x $y]]
-      set distance [path_length $points]
-      if {$distance > $::clock_tap_reach * $dbu} continue
-      if {[path_crosses $points $boxes]} continue
-      set stages [expr {int(ceil(double($distance) / ($::clock_branch_step * $dbu)))}]
-      set estimate [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
-                          + (1 + $stages) * $::clock_stage_delay}]
-      # Prefer the latest estimate that is still on time, else the earliest.
-      set late [expr {$estimate > $target}]
-      set key [expr {$late ? -$estimate : $estimate}]
-      if {$best eq "" || $late < $best_late || ($late == $best_late && $key > $best_key)} {
-        set best $buffer
-        set best_late $late
-        set best_key $key
-        set best_points $points
-      }
-    }
-    if {$best eq ""} {
-      utl::error FLW 55 "no clock buffer within $::clock_tap_reach um of $name on a path clear of the tiles"
-    }
-    set tap [new_clock_buffer $::clock_branch_buffer "clkbranch_${name}_tap" [lindex $best_points 0]]
-    [$tap findITerm A] connect [[$best findITerm Y] getNet]
-    connect_path "clkbranch_${name}" $tap $best_points $sink
-    lappend taps [list $name $tap [$best getName]]
-  }
-  detailed_placement
-  estimate_parasitics -placement
+  set bterm [$block findBTerm core_clk]
+  set port_box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_point [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+    [expr {[$port_box yMin] == [[$block getDieArea] yMin] ? [$port_box yMax] : [$port_box yMin]}]]
+  set port_buffer [new_clock_buffer $::clock_branch_buffer clkspine_port $port_point]
+  [$port_buffer findITerm A] connect [$bterm getNet]
+  add_spine_point $port_buffer $port_point 0 1
 
-  set built {}
-  foreach entry $taps {
-    lassign $entry name
-    set arrival [get_property [get_pins $name/$::clock_block_pin] arrival_max_rise]
-    dict set built $name $arrival
-    set target [expr {max($target, $arrival)}]
+  # Trunk to the spine's root through the corridor nearest the port
+  set root_point [list [expr {([lindex $columns 0 0] + [lindex $columns end 0]) / 2}] $channel_y]
+  set trunk [route $port_point $root_point]
+  set root [new_clock_buffer $::clock_branch_buffer clkspine_root $root_point]
+  set length [path_length $trunk]
+  set stages 1
+  foreach entry [connect_path clkspine_trunk $port_buffer $trunk [$root findITerm A] [repeater_count $length]] {
+    lassign $entry repeater repeater_point distance
+    add_spine_point $repeater $repeater_point $distance [incr stages]
   }
+  add_spine_point $root $root_point $length [incr stages]
 
-  # One delay stage on every early tap gives each its step.
-  foreach entry $taps {
-    lassign $entry name tap
-    if {[dict get $built $name] < $target - $::clock_stage_delay / 2} {
-      add_delay_stage $name 1 $tap
-    }
-  }
-  estimate_parasitics -placement
-  foreach entry $taps {
-    lassign $entry name tap source
-    set first [dict get $built $name]
-    set stages 0
-    if {$first < $target - $::clock_stage_delay / 2} {
-      set now [get_property [get_pins $name/$::clock_block_pin] arrival_max_rise]
-      set step [expr {max(1.0, $now - $first)}]
-      set stages [expr {max(1, int(round(($target - $first) / $step)))}]
-      for {set index 2} {$index <= $stages} {incr index} {
-        add_delay_stage $name $index $tap
-      }
-    }
-    dict set built $name [list $first $stages $source]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  # The first stage's step is only an estimate of the later ones.
-  foreach entry $taps {
-    lassign $entry name tap
-    lassign [dict get $built $name] first stages source
-    if {!$stages} continue
-    while {[get_property [get_pins $name/$::clock_block_pin] arrival_max_rise] < $target - $::clock_stage_delay / 2
-           && $stages < 20} {
-      add_delay_stage $name [incr stages] $tap
-      estimate_parasitics -placement
-    }
-    dict set built $name [list $first $stages $source]
-  }
-  set arrivals {}
-  foreach entry $taps {
-    lassign $entry name
-    lassign [dict get $built $name] first stages source
-    set arrival [get_property [get_pins $name/$::clock_block_pin] arrival_max_rise]
-    lappend arrivals $arrival
-    utl::info FLW 83 [format "%s/%s tapped from %s: %.1f ps as built, %d delay stages, %.1f ps, target %.1f ps" \
-      $name $::clock_block_pin $source $first $stages $arrival $target]
-  }
-  return [tcl::mathfunc::max {*}$arrivals]
+  set half [expr {[llength $columns] / 2}]
+  set nodes [concat \
+    [spine_level clkspine_0 $root $root_point $length $stages [lrange $columns 0 [expr {$half - 1}]]] \
+    [spine_level clkspine_1 $root $root_point $length $stages [lrange $columns $half end]]]
+  utl::info FLW 100 [format "clock spine: %d column nodes at %.1f um of wire and %d buffers from the port, centre line at y = %.2f um" \
+    [llength $nodes] [expr {double([lindex $nodes 0 2]) / $dbu}] [lindex $nodes 0 3] [expr {double($channel_y) / $dbu}]]
+  return $nodes
 }
 
 # ------------------------------------------------------------------------------
-# Register trim
+# Tile taps
 # ------------------------------------------------------------------------------
-# The far tiles' pins can be brought no earlier than their taps allow, while
-# the register tree leaves some registers well ahead of the rest: in run
-# top-signoff-01 the top's registers spread from 387 to 475 ps at SS and the
-# far tiles' registers reached 527 ps, 140 ps in all against 100 ps. Every
-# group of registers on one leaf driver (a buffer or clock gate that drives
-# registers only) whose earliest register arrives before the floor gets delay
-# stages in front of that driver, as many as the earliest register needs and
-# no more than the latest allows under the ceiling.
+# Each column node drives the pins of its two tiles over wires of the same
+# length, up and down from the centre line. The tile pins set the reference
+# for every branch below: their wire length and buffer count from the port.
 
-proc register_groups {} {
-  set groups {}
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-    if {![on_core_clock $pin]} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    dict lappend groups [[$driver getInst] getName] [list [get_property $pin arrival_max_rise] $iterm]
-  }
-  return $groups
-}
-
-proc add_stage_before {label inst} {
-  set master [[$inst getMaster] getName]
-  if {[string match BUF* $master]} {
-    set iterm [$inst findITerm A]
-  } elseif {[string match ICG* $master]} {
-    set iterm [$inst findITerm CLK]
-  } else {
-    utl::error FLW 87 "[$inst getName] ($master) drives registers' clocks and is neither a buffer nor a clock gate"
-  }
-  set net [$iterm getNet]
-  set box [$inst getBBox]
-  set stage [new_clock_buffer $::clock_delay_master $label [list [$box xMin] [$box yMin]]]
-  $iterm disconnect
-  [$stage findITerm A] connect $net
-  $iterm connect [[$stage findITerm Y] getNet]
-}
-
-# Puts a buffer of the delay master between a driver and some of its loads.
-proc add_stage_after {label inst iterms} {
-  set box [[[lindex $iterms 0] getInst] getBBox]
-  set stage [new_clock_buffer $::clock_delay_master $label [list [$box xMin] [$box yMin]]]
-  set net [[lindex $iterms 0] getNet]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect [[$stage findITerm Y] getNet]
-  }
-  [$stage findITerm A] connect $net
-}
-
-# Whether every load of an instance's output is a register's clock pin
-proc drives_registers_only {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {![$load isInputSignal]} continue
-      set master [[$load getInst] getMaster]
-      if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
-        return 0
-      }
+proc tap_tiles {nodes} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set lengths {}
+  foreach node $nodes column $::clock_columns {
+    lassign $node node_buffer node_x length stages
+    foreach entry [lindex $column 1] {
+      lassign $entry x y iterm
+      set path [list [list $node_x $::clock_channel_y] [list $x $::clock_channel_y] [list $x $y]]
+      connect_path "clkspine_tap" $node_buffer $path $iterm 0
+      lappend lengths [expr {$length + [path_length $path]}]
     }
   }
-  return 1
+  utl::info FLW 101 [format "tile taps: %d pins at %.1f to %.1f um of wire and %d buffers from the port" \
+    [llength $lengths] [expr {double([tcl::mathfunc::min {*}$lengths]) / $dbu}] \
+    [expr {double([tcl::mathfunc::max {*}$lengths]) / $dbu}] [lindex $nodes 0 3]]
 }
 
-proc trim_registers {floor ceiling} {
-  set block [ord::get_db_block]
-  set trimmed 0
-  set stages 0
-  set skipped 0
-  set index 0
-  dict for {name sinks} [register_groups] {
-    set arrivals [lmap sink $sinks {lindex $sink 0}]
-    set early [tcl::mathfunc::min {*}$arrivals]
-    set late  [tcl::mathfunc::max {*}$arrivals]
-    if {$early >= $floor} continue
-    set count [expr {int(ceil(($floor - $early) / $::clock_stage_delay))}]
-    while {$count > 0 && $late + $count * $::clock_stage_delay > $ceiling} {
-      incr count -1
-    }
-    if {$count == 0} continue
-    incr index
-    set inst [$block findInst $name]
-    if {[drives_registers_only $inst]} {
-      # A leaf driver: the stages go in front of it, which keeps it at its
-      # registers.
-      for {set stage 1} {$stage <= $count} {incr stage} {
-        add_stage_before "clkbranch_trim${index}_$stage" $inst
-      }
-    } else {
-      # A driver of further clock buffers or gates as well: its registers
-      # are moved behind the stages.
-      set iterms [lmap sink $sinks {lindex $sink 1}]
-      for {set stage 1} {$stage <= $count} {incr stage} {
-        add_stage_after "clkbranch_trim${index}_$stage" $inst $iterms
-      }
-      incr skipped
-    }
-    incr trimmed
-    incr stages $count
+# ------------------------------------------------------------------------------
+# Register groups
+# ------------------------------------------------------------------------------
+# The top's other sinks, clock gates weighted by their registers and
+# ungated registers apart, are shared into groups by halving the longer
+# side of their spread until each group holds at most clock_group_registers
+# registers within clock_group_span um (width plus height), about a tile's
+# worth. Each group gets a root buffer at its weighted centre, and the tree
+# builder builds the tree below it, as the tile's own tree is built below
+# its clock pin. The root hangs on a branch that leaves the spine where the
+# branch can bring it to the tile pins' wire length and buffer count, so the
+# group's tree starts when the tiles' trees start. Where the shortest route
+# is shorter than that, the branch doubles back once.
+
+proc split_sinks {entries registers span} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set weight [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 3}]]
+  if {[llength $entries] < 2 || ($weight <= $registers && $width + $height <= $span * $dbu)} {
+    return [list $entries]
   }
-  detailed_placement
-  estimate_parasitics -placement
-  set left 0
-  foreach arrival [register_arrivals] {
-    if {$arrival < $floor - $::clock_stage_delay / 2} {
-      incr left
-    }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $entries]
+  set sum 0
+  set half 1
+  foreach entry $sorted {
+    incr sum [lindex $entry 3]
+    if {2 * $sum >= $weight} break
+    incr half
   }
-  utl::info FLW 88 [format "register trim: %d register groups delayed by %d stages in all, %d of them moved behind the stages from a driver of further clock cells, %d registers still more than half a stage below the floor of %.1f ps, ceiling %.1f ps" \
-    $trimmed $stages $skipped $left $floor $ceiling]
+  set half [expr {min($half, [llength $sorted] - 1)}]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $registers $span] \
+         [split_sinks [lrange $sorted $half end] $registers $span]
 }
 
 proc sink_entry {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [box_of [$iterm getInst]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
   }
-  list $iterm $x $y
+  set weight 1
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set weight [llength [gated_nets_sinks [[$inst findITerm GCLK] getNet]]]
+  }
+  list $iterm $x $y $weight
 }
 
+proc gated_nets_sinks {net} {
+  set sinks {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Each branch leaves its spine buffer through a tap buffer of its own,
+# which keeps the branch's wire off the spine. A spine buffer takes at most
+# clock_branch_taps of them.
+proc branch_tap {label spine} {
+  lassign $spine buffer point
+  set tap [new_clock_buffer $::clock_branch_buffer "${label}_tap" $point]
+  [$tap findITerm A] connect [[$buffer findITerm Y] getNet]
+  dict incr ::clock_taps [$buffer getName]
+  return $tap
+}
+
+# Delay of a branch of count repeaters over a wire of um, each piece
+# driven by one buffer, after clock_stage_delay (ps, ps/um, ps/um2)
+proc branch_delay {count um} {
+  lassign $::clock_stage_delay constant linear square
+  set piece [expr {double($um) / ($count + 1)}]
+  expr {($count + 1) * ($constant + $linear * $piece + $square * $piece * $piece)}
+}
+
+# Wire (um) over which count repeaters take the given delay
+proc branch_wire {count delay} {
+  lassign $::clock_stage_delay constant linear square
+  set left [expr {$constant - double($delay) / ($count + 1)}]
+  set root [expr {$linear * $linear - 4 * $square * $left}]
+  if {$root < 0} {
+    return -1
+  }
+  expr {($count + 1) * (sqrt($root) - $linear) / (2 * $square)}
+}
+
+# Hangs a root buffer on the spine so that its input is reached at the
+# target arrival (ps). Each spine buffer's arrival is known from the timer,
+# and a branch is planned on the stage delay. Of the spine buffers and
+# repeater counts that reach the target on a route at least as long as the
+# shortest one, with pieces between half a repeater step and one step long,
+# the one that needs the least detour is taken.
+proc hang_branch {label root root_point target {fixed {}}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set spines $::clock_spine
+  if {[llength $fixed]} {
+    lassign $fixed spine_name count wire
+    set spines [lmap spine $::clock_spine {expr {[[lindex $spine 0] getName] eq $spine_name ? $spine : [continue]}}]
+    if {$count ne ""} {
+      set best [list [lindex $spines 0] $count $wire [dict get $::clock_spine_arrival $spine_name]]
+    }
+  }
+  foreach spine [expr {$best eq "" ? $spines : {}}] {
+    lassign $spine buffer point
+    if {[dict exists $::clock_taps [$buffer getName]] && [dict get $::clock_taps [$buffer getName]] >= $::clock_branch_taps} continue
+    set arrival [dict get $::clock_spine_arrival [$buffer getName]]
+    set short [expr {double([path_length [route $point $root_point]]) / $dbu}]
+    for {set count 0} {$count <= 8} {incr count} {
+      set wire [branch_wire $count [expr {$target - $arrival}]]
+      if {$wire < 0} continue
+      if {$wire > ($count + 1) * $::clock_branch_step || ($count > 0 && $wire < ($count + 1) * $::clock_branch_step / 2.0)} continue
+      set detour [expr {$wire - $short}]
+      if {$detour > 1 && $count < 1} continue
+      # A branch shorter than its route comes late, which costs more than
+      # a detour of the same length.
+      set cost [expr {$detour >= 0 ? $detour : -4 * $detour}]
+      if {$best ne "" && $cost >= $best_cost} continue
+      if {$detour > 1} {
+        set points [lindex [route_of_length $point $root_point [expr {round($wire * $dbu)}] 0] 0]
+        if {abs([path_length $points] - $wire * $dbu) > 5 * $dbu} continue
+      }
+      set best [list $spine $count $wire $arrival]
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 106 "no spine buffer can bring $label to [format %.1f $target] ps"
+  }
+  lassign $best spine count wire arrival
+  lassign [route_of_length [lindex $spine 1] $root_point [expr {round($wire * $dbu)}]] points turn
+  set tap [branch_tap $label $spine]
+  set repeaters [connect_path $label $tap $points [$root findITerm A] $count $turn]
+  set built [expr {double([path_length $points]) / $dbu}]
+  dict set ::clock_branches $label [list $root $root_point [[lindex $spine 0] getName] \
+    [concat [list $tap] [lmap entry $repeaters {lindex $entry 0}]] $count $built]
+  list [[lindex $spine 0] getName] $built $count [expr {double([path_length [route [lindex $spine 1] $root_point]]) / $dbu}] \
+    [expr {$arrival + [branch_delay $count $built]}]
+}
+
+proc remove_branch {label} {
+  lassign [dict get $::clock_branches $label] root root_point spine insts
+  [$root findITerm A] disconnect
+  foreach inst $insts {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  dict incr ::clock_taps $spine -1
+  dict unset ::clock_branches $label
+}
+
+# The stage delay misses the loads that the taps put on the spine and the
+# pieces bent round macros, so every branch is timed once built. A branch
+# more than clock_branch_tolerance ps off its target gets its wire made
+# longer or shorter by its error on the same spine buffer, more repeaters
+# there if it comes early and its pieces would grow too long, or else is
+# planned again from half its error, and the whole is timed again, at most
+# three times.
+proc correct_branches {tile_pins} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    measure_spine $tile_pins
+    set errors {}
+    dict for {label entry} $::clock_branches {
+      lassign $entry root
+      set target [expr {[dict get $::clock_offsets $label] + $::clock_register_target}]
+      set arrival [get_property [get_pins [$root getName]/A] arrival_max_rise]
+      dict set errors $label [expr {$arrival - $target}]
+    }
+    set worst [tcl::mathfunc::max {*}[lmap error [dict values $errors] {expr {abs($error)}}]]
+    set off [lmap {label error} $errors {expr {abs($error) > $::clock_branch_tolerance ? [format "%s %+.1f" [string map {clkgroup_ {} _branch {}} $label] $error] : [continue]}}]
+    utl::info FLW 109 [format "branch timing, pass %d: group roots within %.1f ps of their targets; off: %s" $pass $worst [join $off {, }]]
+    if {$worst <= $::clock_branch_tolerance || $pass == 4} break
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    dict for {label error} $errors {
+      if {abs($error) <= $::clock_branch_tolerance} continue
+      lassign [dict get $::clock_branches $label] root root_point spine insts count wire
+      set aim [expr {[dict get $::clock_offsets $label] + $::clock_register_target - $error}]
+      set slope [expr {[branch_delay $count [expr {$wire + 1}]] - [branch_delay $count $wire]}]
+      set length [expr {$wire - $error / $slope}]
+      set point [lindex [lsearch -inline -index 0 [lmap entry $::clock_spine {list [[lindex $entry 0] getName] [lindex $entry 1]}] $spine] 1]
+      set short [expr {double([path_length [route $point $root_point]]) / $dbu}]
+      remove_branch $label
+      if {$length >= $short && $length <= ($count + 1) * $::clock_branch_step
+          && ($count == 0 ? $length <= $short + 1 : $length >= ($count + 1) * $::clock_branch_step / 2.0)} {
+        hang_branch $label $root $root_point $aim [list $spine $count $length]
+      } elseif {$error < 0 && $length >= $short} {
+        hang_branch $label $root $root_point $aim [list $spine {} {}]
+      } else {
+        hang_branch $label $root $root_point [expr {$aim + $error / 2}]
+      }
+    }
+    detailed_placement
+  }
+}
+
+# Delay below a group's root to the mean of its registers: the tree that
+# the tree builder builds over the group's sinks (none for a lone sink),
+# and the levels below each sink of the group's kind
+proc group_depth {kind sinks} {
+  lassign $::clock_tree_delay tree lone
+  expr {($sinks > 1 ? $tree : $lone) + [dict get $::clock_level_delay $kind]}
+}
+
+proc build_groups {sinks label registers span kind target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nets {}
+  set index 0
+  foreach members [split_sinks [lmap iterm $sinks {sink_entry $iterm}] $registers $span] {
+    incr index
+    set weight [tcl::mathop::+ {*}[lmap entry $members {lindex $entry 3}]]
+    set sx 0
+    set sy 0
+    foreach entry $members {
+      lassign $entry iterm x y count
+      set sx [expr {$sx + $x * $count}]
+      set sy [expr {$sy + $y * $count}]
+    }
+    set root_point [list [expr {round($sx / $weight)}] [expr {round($sy / $weight)}]]
+    set root [new_clock_buffer $::clock_branch_buffer "clkgroup_${label}$index" $root_point]
+    foreach entry $members {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect [[$root findITerm Y] getNet]
+    }
+    set root_target [expr {$target - [group_depth $kind [llength $members]]}]
+    dict set ::clock_offsets "clkgroup_${label}${index}_branch" [expr {$root_target - $::clock_register_target}]
+    lassign [hang_branch "clkgroup_${label}${index}_branch" $root $root_point $root_target] from wire count short planned
+    lappend nets [[$root findITerm Y] getNet]
+    utl::info FLW 102 [format "group %s%d: %d sinks, %d registers, root at (%.1f, %.1f) um, planned %.1f ps for %.1f ps, on %.1f um from %s (shortest %.1f um), %d repeaters" \
+      $label $index [llength $members] $weight [expr {double([lindex $root_point 0]) / $dbu}] \
+      [expr {double([lindex $root_point 1]) / $dbu}] $planned $root_target $wire $from $short $count]
+  }
+  return $nets
+}
+
+# ------------------------------------------------------------------------------
+# SRAM group
+# ------------------------------------------------------------------------------
+# Each SRAM clock pin loads its gate with 25 fF, so the gate is an ICGx4 at
+# the macro's clock pin. The gates form one group of their own, clocked
+# clock_sram_stages buffer stages after the tile pins' reference. Without the
+# leaf level that the registers' gates drive, the macro pins then come ahead
+# of the registers, which gives the macro inputs their hold.
+
+proc build_sram_group {} {
+  set block [ord::get_db_block]
+  set members {}
+  foreach gate $::early_gates {
+    lassign $gate gate_name sram_name
+    replace_cell [get_cells $gate_name] $::clock_early_gate_master
+    set inst [$block findInst $gate_name]
+    lassign [[[$block findInst $sram_name] findITerm $::clock_early_pin] getAvgXY] found x y
+    $inst setLocation $x $y
+    lappend members [$inst findITerm CLK]
+  }
+  build_groups $members sram 1000000 1000000 sram [expr {$::clock_register_target - $::clock_sram_lead}]
+}
+
+# Arrivals at the spine buffers and the tile pins as built. The registers'
+# target is the tile pins' mean arrival plus the mean of the tile's own
+# clock tree paths in its slow view.
+proc measure_spine {tile_pins} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set ::clock_spine_arrival {}
+  foreach spine $::clock_spine {
+    set name [[lindex $spine 0] getName]
+    dict set ::clock_spine_arrival $name [get_property [get_pins $name/Y] arrival_max_rise]
+  }
+  set arrivals [lmap iterm $tile_pins {get_property [get_pins "[[$iterm getInst] getName]/$::clock_block_pin"] arrival_max_rise}]
+  set pins [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lassign [block_insertion [lindex $::clock_block_masters 0] $::clock_block_pin] tile_min tile_max
+  set ::clock_register_target [expr {$pins + ($tile_min + $tile_max) / 2.0}]
+  utl::info FLW 108 [format "tile clock pins at %.1f to %.1f ps, tile tree %.1f to %.1f ps, registers' target %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $tile_min $tile_max $::clock_register_target]
+}
+
+# ------------------------------------------------------------------------------
+# Tree builder on the group nets only
+# ------------------------------------------------------------------------------
+# Nets below a clock gate, followed down from the given nets
+proc gated_nets {nets} {
+  set found {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL" || $output in $found} continue
+        lappend found $output
+        lappend next $output
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc before_clock_tree {} {
+  set block [ord::get_db_block]
+  set ::early_gates [sram_gates]
+  split_clock_gates
+
+  set port_net [[$block findBTerm core_clk] getNet]
+  set tile_pins [block_clock_pins]
+  set ::clock_tile_boxes [lmap iterm $tile_pins {box_of [$iterm getInst]}]
+  set ::clock_blocked [blocked_boxes]
+  foreach iterm $tile_pins {
+    $iterm disconnect
+  }
+  foreach gate $::early_gates {
+    [[$block findInst [lindex $gate 0]] findITerm CLK] disconnect
+  }
+  set gated {}
+  set sparse {}
+  set ungated {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend ungated $iterm
+    } elseif {[llength [gated_nets_sinks [[$inst findITerm GCLK] getNet]]] > 1} {
+      lappend gated $iterm
+    } else {
+      lappend sparse $iterm
+    }
+  }
+  foreach iterm [concat $gated $sparse $ungated] {
+    $iterm disconnect
+  }
+
+  set ::clock_taps {}
+  set ::clock_branches {}
+  set ::clock_offsets {}
+  tap_tiles [build_spine $tile_pins]
+  detailed_placement
+  measure_spine $tile_pins
+  set target $::clock_register_target
+  set nets [build_groups $gated "" $::clock_group_registers $::clock_group_span gated $target]
+
+  # A gate of one register gets no tree below it, and a register on no gate
+  # lacks the gate as well, so their groups hang later by the levels that
+  # they lack.
+  lappend nets {*}[build_groups $sparse sparse 1000000 $::clock_group_span sparse $target]
+  lappend nets {*}[build_groups $ungated free 1000000 $::clock_group_span free $target]
+  lappend nets {*}[build_sram_group]
+  global_connect
+  detailed_placement
+  correct_branches $tile_pins
+
+  # The stage runs the tree builder on every clock net, which would buffer
+  # the spine and the branches again. It is limited here to the groups' nets,
+  # the gated nets below them and the ring clock.
+  set ring_net [[$block findBTerm ring_clk] getNet]
+  set ::clock_tree_nets {}
+  foreach net [concat $nets [gated_nets $nets] [list $ring_net] [gated_nets [list $ring_net]]] {
+    lappend ::clock_tree_nets [$net getName]
+  }
+  if {![llength [info commands ::clock_tree_synthesis_all]]} {
+    rename ::clock_tree_synthesis ::clock_tree_synthesis_all
+    proc ::clock_tree_synthesis {args} {
+      ::clock_tree_synthesis_all {*}$args -clk_nets [join $::clock_tree_nets " "]
+    }
+  }
+  utl::info FLW 103 "tree builder limited to [llength $::clock_tree_nets] nets"
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals as built
+# ------------------------------------------------------------------------------
 proc on_core_clock {pin} {
   expr {"core_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]}
 }
 
-# Arrivals at the top's own registers on core_clk
-proc register_arrivals {} {
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
-    if {![on_core_clock $pin]} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
+# Group root above a clock pin, through buffers and clock gates
+proc clock_group {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[regexp {^clkgroup_(\w+)$} $name -> group]} {
+      return $group
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
   }
-  return $arrivals
+  return none
 }
 
 proc after_clock_tree {} {
-  set block [ord::get_db_block]
   estimate_parasitics -placement
 
-  set arrivals [register_arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  utl::info FLW 84 [format "flops' mean arrival %.1f ps" $mean]
-
-  # The plan's split (specification, section 6): the tiles' registers, the
-  # top's registers and the SRAMs' lead all count from one mean, that of the
-  # tiles' registers once their pins are tapped.
-  set ceiling [tcl::mathfunc::max {*}$arrivals]
-  if {[llength $::block_insts]} {
-    lassign [block_insertion [lindex $::clock_block_masters 0] $::clock_block_pin] tile_min tile_max
-    set tile_mean [expr {($tile_min + $tile_max) / 2.0}]
-    set tiles [tap_tiles $::block_insts [expr {$mean - $tile_mean}]]
-    set mean [expr {$tiles + $tile_mean}]
-    set ceiling [expr {max($ceiling, $tiles + $tile_max)}]
+  set tiles {}
+  foreach iterm [block_clock_pins] {
+    lappend tiles [get_property [get_pins "[[$iterm getInst] getName]/$::clock_block_pin"] arrival_max_rise]
   }
-  trim_registers [expr {$mean - $::clock_register_floor}] $ceiling
-  set arrivals [register_arrivals]
-  utl::info FLW 84 [format "flops' mean arrival %.1f ps after the trim, %.1f to %.1f ps, against the tiles' registers' mean of %.1f ps" \
-    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+  utl::info FLW 104 [format "tile clock pins at SS: %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
+  set srams [lmap gate $::early_gates {get_property [get_pins "[lindex $gate 1]/$::clock_early_pin"] arrival_max_rise}]
+  utl::info FLW 107 [format "SRAM clock pins at SS: %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
 
-  # Each SRAM clock pin loads its gate with 25 fF, which took an ICGx1 about
-  # 200 ps in a trial. The gate is made stronger and stands at the macro's
-  # clock pin.
-  foreach gate $::early_gates {
-    lassign $gate gate_name sram_name
-    replace_cell [get_cells $gate_name] $::clock_early_gate_master
-    lassign [[[$block findInst $sram_name] findITerm $::clock_early_pin] getAvgXY] found x y
-    [$block findInst $gate_name] setLocation $x $y
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {![on_core_clock $pin]} continue
+    dict lappend groups [clock_group $iterm] [get_property $pin arrival_max_rise]
   }
-  detailed_placement
-
-  set sinks {}
-  set measured {}
-  foreach gate $::early_gates {
-    lassign $gate gate_name sram_name
-    lappend sinks [sink_entry [[$block findInst $gate_name] findITerm CLK]]
-    lappend measured $sram_name/$::clock_early_pin
+  foreach group [lsort -dictionary [dict keys $groups]] {
+    set arrivals [dict get $groups $group]
+    utl::info FLW 105 [format "group %s: %d clock pins at SS, %.1f to %.1f ps, mean %.1f ps" $group [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
   }
-  build_branch sram $sinks $measured [expr {$mean - $::clock_early_lead}]
-  trim_sram_pins $measured
-}
-
-# ------------------------------------------------------------------------------
-# SRAM pin trim
-# ------------------------------------------------------------------------------
-# The SRAM branch brings the macros' mean arrival to its target, while the
-# macros themselves spread by the lengths of their branches: 439.8 to
-# 467.4 ps at the tree stage of runs top-signoff-02 and top-route-04, where
-# the earliest macro set the block's spread across the hierarchy (108.6 ps
-# against 100 ps once routed, run top-signoff-02). Each macro clock pin that
-# arrives more than half a delay stage before the latest gets delay stages
-# in front of its gate, as many as bring it nearest to the latest. Setup
-# into the macros had 69.5 ps to spare at SS in run top-signoff-02, and
-# their inputs' hold is repaired after the tree.
-proc trim_sram_pins {pins} {
-  set block [ord::get_db_block]
-  set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set stages 0
-  set index 0
-  foreach pin $pins arrival $arrivals {
-    incr index
-    set count [expr {int(round(($latest - $arrival) / $::clock_stage_delay))}]
-    if {$count <= 0} continue
-    set gate [[[$block findInst [file dirname $pin]] findITerm $::clock_early_pin] getNet]
-    set gate [[$gate getFirstOutput] getInst]
-    for {set stage 1} {$stage <= $count} {incr stage} {
-      add_stage_before "clkbranch_sram_trim${index}_$stage" $gate
-    }
-    incr stages $count
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set after [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
-  utl::info FLW 89 [format "SRAM pin trim: %d delay stages; macro clock pins %.1f to %.1f ps, before %.1f to %.1f ps" \
-    $stages [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
-    [tcl::mathfunc::min {*}$arrivals] $latest]
 }
