@@ -30,12 +30,13 @@ set clock_branch_buffer BUFx12_ASAP7_75t_SL
 set clock_branch_step   100
 set clock_group_registers 800
 set clock_group_span    130
-set clock_branch_taps   4
+set clock_branch_taps   2
+set clock_tap_buffers   6
 set clock_stage_delay   {22.3 0.175 0.00085}
 set clock_branch_tolerance 5
 set clock_tree_delay    {78 27}
 set clock_level_delay   {gated 88 sparse 18 free 0 sram 79}
-set clock_sram_lead     60
+set clock_sram_lead     45
 set setup_margin        5
 set hold_margin         15
 

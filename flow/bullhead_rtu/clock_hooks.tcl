@@ -424,9 +424,9 @@ proc route_of_length {from to length {warn 1}} {
 # The tiles stand in columns of two, one tile in each row, with their clock
 # pins facing each other across the logic channel. The spine runs from the
 # clock port to the channel's centre line and along it as a balanced binary
-# tree whose last level, the tap level, has one node at each column, so
-# every column node is reached over the same length of wire and the same
-# number of buffers. Every spine buffer is kept with its point, its wire
+# tree whose last level, the tap level, has one node between each two
+# columns, so every tap node is reached over the same length of wire and
+# the same number of buffers. Every spine buffer is kept with its point, its wire
 # length from the port and its count of buffers from the port, because the
 # branches start from them.
 
@@ -471,13 +471,14 @@ proc spine_wire {label parent parent_point length stages point} {
 }
 
 # Builds the spine over columns first to last below a parent and returns
-# the column nodes, each {buffer x length stages}.
+# its tap nodes, each {buffer x length stages columns}. A node over one or
+# two columns is a tap node, which drives the tile pins of its columns.
 proc spine_level {label parent parent_point length stages columns} {
   set channel_y [lindex $parent_point 1]
   set x [expr {([lindex $columns 0 0] + [lindex $columns end 0]) / 2}]
   lassign [spine_wire $label $parent $parent_point $length $stages [list $x $channel_y]] node length stages
-  if {[llength $columns] == 1} {
-    return [list [list $node $x $length $stages]]
+  if {[llength $columns] <= 2} {
+    return [list [list $node $x $length $stages $columns]]
   }
   set half [expr {[llength $columns] / 2}]
   concat [spine_level "${label}_0" $node [list $x $channel_y] $length $stages [lrange $columns 0 [expr {$half - 1}]]] \
@@ -535,7 +536,7 @@ proc build_spine {tile_pins} {
   set nodes [concat \
     [spine_level clkspine_0 $root $root_point $length $stages [lrange $columns 0 [expr {$half - 1}]]] \
     [spine_level clkspine_1 $root $root_point $length $stages [lrange $columns $half end]]]
-  utl::info FLW 100 [format "clock spine: %d column nodes at %.1f um of wire and %d buffers from the port, centre line at y = %.2f um" \
+  utl::info FLW 100 [format "clock spine: %d tap nodes at %.1f um of wire and %d buffers from the port, centre line at y = %.2f um" \
     [llength $nodes] [expr {double([lindex $nodes 0 2]) / $dbu}] [lindex $nodes 0 3] [expr {double($channel_y) / $dbu}]]
   return $nodes
 }
@@ -543,20 +544,22 @@ proc build_spine {tile_pins} {
 # ------------------------------------------------------------------------------
 # Tile taps
 # ------------------------------------------------------------------------------
-# Each column node drives the pins of its two tiles over wires of the same
-# length, up and down from the centre line. The tile pins set the reference
+# Each tap node drives the pins of the four tiles of its two columns over
+# wires of the same length, along the centre line and up or down to the pin. The tile pins set the reference
 # for every branch below: their wire length and buffer count from the port.
 
 proc tap_tiles {nodes} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set lengths {}
-  foreach node $nodes column $::clock_columns {
-    lassign $node node_buffer node_x length stages
-    foreach entry [lindex $column 1] {
-      lassign $entry x y iterm
-      set path [list [list $node_x $::clock_channel_y] [list $x $::clock_channel_y] [list $x $y]]
-      connect_path "clkspine_tap" $node_buffer $path $iterm 0
-      lappend lengths [expr {$length + [path_length $path]}]
+  foreach node $nodes {
+    lassign $node node_buffer node_x length stages columns
+    foreach column $columns {
+      foreach entry [lindex $column 1] {
+        lassign $entry x y iterm
+        set path [list [list $node_x $::clock_channel_y] [list $x $::clock_channel_y] [list $x $y]]
+        connect_path "clkspine_tap" $node_buffer $path $iterm 0
+        lappend lengths [expr {$length + [path_length $path]}]
+      }
     }
   }
   utl::info FLW 101 [format "tile taps: %d pins at %.1f to %.1f um of wire and %d buffers from the port" \
@@ -628,13 +631,19 @@ proc gated_nets_sinks {net} {
   return $sinks
 }
 
-# Each branch leaves its spine buffer through a tap buffer of its own,
-# which keeps the branch's wire off the spine. A spine buffer takes at most
-# clock_branch_taps of them.
+# The branches leave a spine buffer through tap buffers beside it, each of
+# which drives at most clock_branch_taps branches, so that the spine carries
+# one load for every few branches. A spine buffer takes at most
+# clock_tap_buffers taps.
 proc branch_tap {label spine} {
   lassign $spine buffer point
-  set tap [new_clock_buffer $::clock_branch_buffer "${label}_tap" $point]
-  [$tap findITerm A] connect [[$buffer findITerm Y] getNet]
+  set used [expr {[dict exists $::clock_taps [$buffer getName]] ? [dict get $::clock_taps [$buffer getName]] : 0}]
+  set name "[$buffer getName]_tap[expr {$used / $::clock_branch_taps}]"
+  set tap [[ord::get_db_block] findInst $name]
+  if {$tap eq "NULL"} {
+    set tap [new_clock_buffer $::clock_branch_buffer $name $point]
+    [$tap findITerm A] connect [[$buffer findITerm Y] getNet]
+  }
   dict incr ::clock_taps [$buffer getName]
   return $tap
 }
@@ -677,7 +686,8 @@ proc hang_branch {label root root_point target {fixed {}}} {
   }
   foreach spine [expr {$best eq "" ? $spines : {}}] {
     lassign $spine buffer point
-    if {[dict exists $::clock_taps [$buffer getName]] && [dict get $::clock_taps [$buffer getName]] >= $::clock_branch_taps} continue
+    if {[dict exists $::clock_taps [$buffer getName]]
+        && [dict get $::clock_taps [$buffer getName]] >= $::clock_branch_taps * $::clock_tap_buffers} continue
     set arrival [dict get $::clock_spine_arrival [$buffer getName]]
     set short [expr {double([path_length [route $point $root_point]]) / $dbu}]
     for {set count 0} {$count <= 8} {incr count} {
@@ -691,15 +701,45 @@ proc hang_branch {label root root_point target {fixed {}}} {
       set cost [expr {$detour >= 0 ? $detour : -4 * $detour}]
       if {$best ne "" && $cost >= $best_cost} continue
       if {$detour > 1} {
+        # Among macros a long detour may find no room, and the branch then
+        # falls short by what it misses.
         set points [lindex [route_of_length $point $root_point [expr {round($wire * $dbu)}] 0] 0]
-        if {abs([path_length $points] - $wire * $dbu) > 5 * $dbu} continue
+        set cost [expr {$cost + 4 * abs(double([path_length $points]) / $dbu - $wire)}]
+        if {$best ne "" && $cost >= $best_cost} continue
       }
       set best [list $spine $count $wire $arrival]
       set best_cost $cost
     }
   }
+  if {$best eq "" && [llength $fixed] == 0 && $::clock_tap_buffers < 1000} {
+    utl::warn FLW 106 "no spine buffer with a free tap can bring $label to [format %.1f $target] ps"
+    set taps $::clock_tap_buffers
+    set ::clock_tap_buffers 1000
+    set figures [hang_branch $label $root $root_point $target]
+    set ::clock_tap_buffers $taps
+    return $figures
+  }
   if {$best eq ""} {
-    utl::error FLW 106 "no spine buffer can bring $label to [format %.1f $target] ps"
+    # Nothing reaches the target: the latest spine buffer that is still
+    # early feeds the root over its shortest route.
+    foreach spine $::clock_spine {
+      set arrival [dict get $::clock_spine_arrival [[lindex $spine 0] getName]]
+      set short [expr {double([path_length [route [lindex $spine 1] $root_point]]) / $dbu}]
+      set count [repeater_count [expr {round($short * $dbu)}]]
+      set early [expr {$target - $arrival - [branch_delay $count $short]}]
+      if {$early >= 0 && ($best eq "" || $early < $best_cost)} {
+        set best [list $spine $count $short $arrival]
+        set best_cost $early
+      }
+    }
+    if {$best eq ""} {
+      set spine [lindex $::clock_spine 0]
+      set short [expr {double([path_length [route [lindex $spine 1] $root_point]]) / $dbu}]
+      set best [list $spine [repeater_count [expr {round($short * $dbu)}]] $short \
+        [dict get $::clock_spine_arrival [[lindex $spine 0] getName]]]
+      set best_cost 0
+    }
+    utl::warn FLW 111 [format "%s reaches no spine buffer that brings it to %.1f ps, %.1f ps early" $label $target $best_cost]
   }
   lassign $best spine count wire arrival
   lassign [route_of_length [lindex $spine 1] $root_point [expr {round($wire * $dbu)}]] points turn
@@ -707,7 +747,7 @@ proc hang_branch {label root root_point target {fixed {}}} {
   set repeaters [connect_path $label $tap $points [$root findITerm A] $count $turn]
   set built [expr {double([path_length $points]) / $dbu}]
   dict set ::clock_branches $label [list $root $root_point [[lindex $spine 0] getName] \
-    [concat [list $tap] [lmap entry $repeaters {lindex $entry 0}]] $count $built]
+    [lmap entry $repeaters {lindex $entry 0}] $count $built]
   list [[lindex $spine 0] getName] $built $count [expr {double([path_length [route [lindex $spine 1] $root_point]]) / $dbu}] \
     [expr {$arrival + [branch_delay $count $built]}]
 }
@@ -731,10 +771,12 @@ proc remove_branch {label} {
 # more than clock_branch_tolerance ps off its target gets its wire made
 # longer or shorter by its error on the same spine buffer, more repeaters
 # there if it comes early and its pieces would grow too long, or else is
-# planned again from half its error, and the whole is timed again, at most
-# three times.
+# planned again from its error (half of it if early, where a detour among
+# macros may fall short), and the whole is timed again, at most four
+# times. From the third pass the wire takes up half the error only, since
+# branches that share a tap move each other.
 proc correct_branches {tile_pins} {
-  for {set pass 1} {$pass <= 4} {incr pass} {
+  for {set pass 1} {$pass <= 5} {incr pass} {
     measure_spine $tile_pins
     set errors {}
     dict for {label entry} $::clock_branches {
@@ -746,14 +788,14 @@ proc correct_branches {tile_pins} {
     set worst [tcl::mathfunc::max {*}[lmap error [dict values $errors] {expr {abs($error)}}]]
     set off [lmap {label error} $errors {expr {abs($error) > $::clock_branch_tolerance ? [format "%s %+.1f" [string map {clkgroup_ {} _branch {}} $label] $error] : [continue]}}]
     utl::info FLW 109 [format "branch timing, pass %d: group roots within %.1f ps of their targets; off: %s" $pass $worst [join $off {, }]]
-    if {$worst <= $::clock_branch_tolerance || $pass == 4} break
+    if {$worst <= $::clock_branch_tolerance || $pass == 5} break
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     dict for {label error} $errors {
       if {abs($error) <= $::clock_branch_tolerance} continue
       lassign [dict get $::clock_branches $label] root root_point spine insts count wire
       set aim [expr {[dict get $::clock_offsets $label] + $::clock_register_target - $error}]
       set slope [expr {[branch_delay $count [expr {$wire + 1}]] - [branch_delay $count $wire]}]
-      set length [expr {$wire - $error / $slope}]
+      set length [expr {$wire - $error / $slope / ($pass > 2 ? 2 : 1)}]
       set point [lindex [lsearch -inline -index 0 [lmap entry $::clock_spine {list [[lindex $entry 0] getName] [lindex $entry 1]}] $spine] 1]
       set short [expr {double([path_length [route $point $root_point]]) / $dbu}]
       remove_branch $label
@@ -762,8 +804,10 @@ proc correct_branches {tile_pins} {
         hang_branch $label $root $root_point $aim [list $spine $count $length]
       } elseif {$error < 0 && $length >= $short} {
         hang_branch $label $root $root_point $aim [list $spine {} {}]
-      } else {
+      } elseif {$error < 0} {
         hang_branch $label $root $root_point [expr {$aim + $error / 2}]
+      } else {
+        hang_branch $label $root $root_point $aim
       }
     }
     detailed_placement
@@ -814,10 +858,10 @@ proc build_groups {sinks label registers span kind target} {
 # SRAM group
 # ------------------------------------------------------------------------------
 # Each SRAM clock pin loads its gate with 25 fF, so the gate is an ICGx4 at
-# the macro's clock pin. The gates form one group of their own, clocked
-# clock_sram_stages buffer stages after the tile pins' reference. Without the
-# leaf level that the registers' gates drive, the macro pins then come ahead
-# of the registers, which gives the macro inputs their hold.
+# the macro's clock pin. The gates form groups of their own, shared by
+# clock_group_span as the registers' are, whose target is clock_sram_lead
+# ps ahead of the registers' target. The lead gives the macro inputs their
+# hold.
 
 proc build_sram_group {} {
   set block [ord::get_db_block]
@@ -830,7 +874,7 @@ proc build_sram_group {} {
     $inst setLocation $x $y
     lappend members [$inst findITerm CLK]
   }
-  build_groups $members sram 1000000 1000000 sram [expr {$::clock_register_target - $::clock_sram_lead}]
+  build_groups $members sram 1000000 $::clock_group_span sram [expr {$::clock_register_target - $::clock_sram_lead}]
 }
 
 # Arrivals at the spine buffers and the tile pins as built. The registers'
@@ -916,14 +960,15 @@ proc before_clock_tree {} {
   detailed_placement
   measure_spine $tile_pins
   set target $::clock_register_target
-  set nets [build_groups $gated "" $::clock_group_registers $::clock_group_span gated $target]
 
-  # A gate of one register gets no tree below it, and a register on no gate
-  # lacks the gate as well, so their groups hang later by the levels that
-  # they lack.
+  # The SRAM group has the fewest spine buffers that can reach it in time,
+  # so it takes its tap first. A gate of one register gets no tree below
+  # it, and a register on no gate lacks the gate as well, so their groups
+  # hang later by the levels that they lack.
+  set nets [build_sram_group]
   lappend nets {*}[build_groups $sparse sparse 1000000 $::clock_group_span sparse $target]
   lappend nets {*}[build_groups $ungated free 1000000 $::clock_group_span free $target]
-  lappend nets {*}[build_sram_group]
+  lappend nets {*}[build_groups $gated "" $::clock_group_registers $::clock_group_span gated $target]
   global_connect
   detailed_placement
   correct_branches $tile_pins
@@ -975,19 +1020,8 @@ proc clock_group {iterm} {
   return none
 }
 
-proc after_clock_tree {} {
-  estimate_parasitics -placement
-
-  set tiles {}
-  foreach iterm [block_clock_pins] {
-    lappend tiles [get_property [get_pins "[[$iterm getInst] getName]/$::clock_block_pin"] arrival_max_rise]
-  }
-  utl::info FLW 104 [format "tile clock pins at SS: %.1f to %.1f ps" \
-    [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
-  set srams [lmap gate $::early_gates {get_property [get_pins "[lindex $gate 1]/$::clock_early_pin"] arrival_max_rise}]
-  utl::info FLW 107 [format "SRAM clock pins at SS: %.1f to %.1f ps" \
-    [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
-
+# Arrivals at the registers and SRAM clock pins below each group root
+proc group_arrivals {} {
   set groups {}
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -996,10 +1030,44 @@ proc after_clock_tree {} {
     if {![on_core_clock $pin]} continue
     dict lappend groups [clock_group $iterm] [get_property $pin arrival_max_rise]
   }
+  set block [ord::get_db_block]
+  foreach gate $::early_gates {
+    set iterm [[$block findInst [lindex $gate 1]] findITerm $::clock_early_pin]
+    dict lappend groups [clock_group $iterm] \
+      [get_property [get_pins "[lindex $gate 1]/$::clock_early_pin"] arrival_max_rise]
+  }
+  return $groups
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# The depth that each group's tree came out with replaces the estimate of
+# group_depth, and the branches are timed and corrected again for it. Only
+# the branches above the group roots change.
+proc after_clock_tree {} {
+  set tile_pins [block_clock_pins]
+  estimate_parasitics -placement
+  set groups [group_arrivals]
+  dict for {label entry} $::clock_branches {
+    set group [string map {clkgroup_ {} _branch {}} $label]
+    if {![dict exists $groups $group]} continue
+    set root [lindex $entry 0]
+    set depth [expr {[mean_of [dict get $groups $group]] - [get_property [get_pins [$root getName]/A] arrival_max_rise]}]
+    set lead [expr {[string match sram* $group] ? $::clock_sram_lead : 0}]
+    dict set ::clock_offsets $label [expr {-$depth - $lead}]
+  }
+  correct_branches $tile_pins
+  estimate_parasitics -placement
+
+  set tiles [lmap iterm $tile_pins {get_property [get_pins "[[$iterm getInst] getName]/$::clock_block_pin"] arrival_max_rise}]
+  utl::info FLW 104 [format "tile clock pins at SS: %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
+  set groups [group_arrivals]
   foreach group [lsort -dictionary [dict keys $groups]] {
     set arrivals [dict get $groups $group]
     utl::info FLW 105 [format "group %s: %d clock pins at SS, %.1f to %.1f ps, mean %.1f ps" $group [llength $arrivals] \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_of $arrivals]]
   }
 }
