@@ -266,8 +266,12 @@ The flow's own figures equal the command's here too: +4.1 ps of setup and
 +10.8 ps of hold at SS in the final stage, -19.1 ps of hold at FF in the
 routed ECO.
 
-The command's other timing items (clocks, sdc, constrained, exceptions)
-were still running when this record was written.
+The run took 1,423 s and ended SIGNOFF PARTIAL, with parasitics, corners,
+exceptions, constrained and sdc passing. Its clocks items fail as they did
+on the database of run top-signoff-03, unchanged by the ECO: clock slew
+92.3 ps at TT at 21 pins against 60 ps, and port skew 54.4 ps at
+``u_read_register/node[446]`` against 47.15 ps. The run on that earlier
+database (section 1) took 2,206 s and ended the same way.
 
 4. Not Run and Open
 ===================
