@@ -136,8 +136,8 @@ Three obstacles were met on the way and are handled in ``eco_route.tcl``:
 ================================================  ==========================================
 Tool message                                      Handling
 ================================================  ==========================================
-``DRT-0218 Guide is not connected to design for   guides of held nets kept aside and put
-net core_clk``                                    back after routing
+``DRT-0218``, a guide of ``core_clk`` not         guides of held nets kept aside and put
+connected to the design                           back after routing
 Signal 11 in ``dbITerm::setAccessPoint``          the 29,077 access points stored by the
 (``io::Writer::updateDbAccessPoints``) at the     block's routing are removed first, and
 router's end                                      the router computes them again
