@@ -1,6 +1,8 @@
 name,figure,value
 box_tile,bench_cycles,16324
 box_tile,bench_latency_cycles,4
+box_tile,bench_stream_end_ns,9670
+box_tile,bench_stream_start_ns,1937
 box_tile,bench_tests_per_kcycle,1000
 box_tile,cell_area_um2,3865.83
 box_tile,core_area_um2,6198.72
