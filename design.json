@@ -89,7 +89,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=traversal"
+      "+test=traversal",
+      "+test=readback"
     ],
     "timescale": "1ns/1ps"
   },

@@ -55,6 +55,25 @@ module bullhead_rtu_tb;
   localparam int     RECENT         = 8;
   localparam int     READ_WAIT_MAX  = 2;
 
+  localparam int     READ_WAIT_READBACK   = 3;
+  localparam int     LATENCY_CYCLES       = 22;
+  localparam int     LATENCY_BOUND        = 29;
+  localparam real    WATCHDOG_NS          = 15000.0;
+  localparam real    WATCHDOG_READBACK_NS = 40000.0;
+
+  localparam logic [6:0]  ADDRESS_READBACK_SELECT = 7'h20;
+  localparam logic [6:0]  ADDRESS_READBACK_START  = 7'h21;
+  localparam logic [6:0]  ADDRESS_READBACK_STATUS = 7'h22;
+  localparam logic [6:0]  ADDRESS_READBACK_DATA   = 7'h24;
+  localparam logic [31:0] SELECT_MASK             = 32'h0107_03FF;
+
+  localparam int MEMORY_NODE       = 0;
+  localparam int MEMORY_RAY        = 1;
+
+  localparam int ACCESS_RAY_WRITE  = 0;
+  localparam int ACCESS_NODE_WRITE = 1;
+  localparam int ACCESS_REQUEST    = 2;
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -519,6 +538,8 @@ module bullhead_rtu_tb;
     longint     accept_edge;
     longint     accept_ps;
     bit         measured;
+    int         order_segment;
+    int         order_index;
   } expected_t;
 
   expected_t   expected_queue[$];
@@ -660,6 +681,12 @@ module bullhead_rtu_tb;
   bit          result_waiting = 1'b0;
   logic [231:0] result_waiting_data = '0;
 
+  // refusals placed on the next results, and the readies of recent edges
+  int          refuse_left = 0;
+  longint      refuse_first_edge = -1;
+  logic [2:0]  ready_trace [64];
+  longint      first_open_edge = 0;
+
   // results kept for directed checks, with their latency in edges
   bit          capture_results = 1'b0;
   logic [231:0] captured_results[$];
@@ -696,6 +723,761 @@ module bullhead_rtu_tb;
   function automatic bit core_in_window(input longint edge_index);
     return edge_index >= core_reset_assert_edge && edge_index <= core_reset_assert_edge + 3;
   endfunction
+
+  // ==========================================================================
+  // Access order model
+  // ==========================================================================
+
+  // Every access is carried out at the edge after its acceptance or join,
+  // or one edge after the last access ahead of it on a macro that it shares.
+  // Requests use the ray store and their node bank, so they also keep their
+  // own order. Resources: 0 ray store, 1 node bank 0, 2 node bank 1.
+
+  typedef struct {
+    longint at_edge;
+    int     kind;
+    int     bank;
+    longint observed;
+  } access_t;
+
+  access_t order_log[$];
+  bit      order_open = 1'b0;
+  bit      order_spoiled = 1'b0;
+  string   order_spoil_reason = "";
+  int      order_segment = 0;
+  longint  order_start_edge = 0;
+  longint  order_requests_checked = 0;
+  longint  order_segments_checked = 0;
+  longint  order_segments_skipped = 0;
+  longint  worst_request_wait = 0;
+  longint  order_joins_pinned = 0;
+  longint  order_readies_checked = 0;
+
+  longint  order_predicted[$];
+  longint  solve_carries[$];
+  longint  solve_joins[$];
+  int      solve_resources[$];
+  longint  solve_first_bad = -1;
+
+  typedef struct {
+    longint     at_edge;
+    logic [2:0] readies;
+    bit         staged;
+  } edge_sample_t;
+
+  edge_sample_t order_edges[$];
+  longint  solve_first_model = 0;
+
+  // ==========================================================================
+  // Memory words seen by the read-back
+  // ==========================================================================
+
+  typedef struct {
+    longint       at_edge;
+    bit           known;
+    logic [639:0] word;
+  } memory_write_t;
+
+  memory_write_t node_history [NODE_SLOTS][$];
+  memory_write_t ray_history  [RAY_SLOTS][$];
+
+  typedef struct {
+    longint assert_edge;
+    longint release_edge;
+  } core_reset_t;
+
+  core_reset_t core_resets[$];
+
+  task automatic record_write(input int memory, input int slot, input logic [639:0] word);
+    memory_write_t entry;
+    entry.at_edge = core_edge;
+    entry.known = 1'b1;
+    entry.word = word;
+    if (memory == MEMORY_RAY)
+      ray_history[slot].push_back(entry);
+    else
+      node_history[slot].push_back(entry);
+  endtask
+
+  // The bench's macro models keep their words through a core reset. Only a
+  // write accepted just before the reset may or may not have reached its
+  // macro, so its slot becomes unknown.
+  task automatic memory_reset_marks();
+    memory_write_t entry;
+    entry.at_edge = core_reset_assert_edge + 2;
+    entry.known = 1'b0;
+    entry.word = '0;
+    for (int slot = 0; slot < NODE_SLOTS; slot++) begin
+      int last;
+      last = node_history[slot].size() - 1;
+      if (last >= 0 && node_history[slot][last].at_edge >= core_reset_assert_edge - 4)
+        node_history[slot].push_back(entry);
+    end
+    for (int slot = 0; slot < RAY_SLOTS; slot++) begin
+      int last;
+      last = ray_history[slot].size() - 1;
+      if (last >= 0 && ray_history[slot][last].at_edge >= core_reset_assert_edge - 4)
+        ray_history[slot].push_back(entry);
+    end
+  endtask
+
+  function automatic bit word_at(input int memory, input int slot, input longint edge_index,
+                                 output logic [639:0] word);
+    word = '0;
+    if (memory == MEMORY_RAY) begin
+      for (int index = ray_history[slot].size() - 1; index >= 0; index--)
+        if (ray_history[slot][index].at_edge <= edge_index) begin
+          word = ray_history[slot][index].word;
+          return ray_history[slot][index].known;
+        end
+    end else begin
+      for (int index = node_history[slot].size() - 1; index >= 0; index--)
+        if (node_history[slot][index].at_edge <= edge_index) begin
+          word = node_history[slot][index].word;
+          return node_history[slot][index].known;
+        end
+    end
+    return 1'b0;
+  endfunction
+
+  // Slot bits above the memory's width are ignored, and a slice beyond the
+  // word reads zero.
+  function automatic bit slice_at(input logic [31:0] select, input longint edge_index,
+                                  output logic [127:0] slice);
+    int           memory;
+    int           slot;
+    int           index;
+    logic [639:0] word;
+    memory = int'(select[24]);
+    index = int'(select[18:16]);
+    slice = '0;
+    if (memory == MEMORY_RAY) begin
+      slot = int'(select[7:0]);
+      if (index > 1)
+        return 1'b1;
+    end else begin
+      slot = int'(select[8:0]);
+      if (index > 4)
+        return 1'b1;
+    end
+    if (!word_at(memory, slot, edge_index, word))
+      return 1'b0;
+    slice = word[128 * index +: 128];
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] select_word(input int memory, input int slot, input int slice);
+    return {7'h0, 1'(memory), 5'h0, 3'(slice), 6'h0, 10'(slot)};
+  endfunction
+
+  function automatic string select_text(input logic [31:0] select);
+    return $sformatf("%s %0d slice %0d", select[24] ? "ray" : "node",
+                     select[24] ? int'(select[7:0]) : int'(select[8:0]), select[18:16]);
+  endfunction
+
+  // The macro that a select reads: 0 ray store, 1 and 2 node banks, -1 none
+  function automatic int select_resource(input logic [31:0] select);
+    if (select[24])
+      return select[18:16] > 1 ? -1 : 0;
+    return select[18:16] > 4 ? -1 : 1 + int'(select[8]);
+  endfunction
+
+  // ==========================================================================
+  // Core edges seen from the ring side
+  // ==========================================================================
+
+  longint mapped_edge = 0;
+  longint mapped_edge_ps = 0;
+
+  // first core edge at or after a time
+  function automatic longint core_edge_from(input longint time_ps);
+    longint delta;
+    delta = time_ps - mapped_edge_ps;
+    if (delta >= 0)
+      return mapped_edge + (delta + core_period_ps - 1) / core_period_ps;
+    return mapped_edge - (-delta) / core_period_ps;
+  endfunction
+
+  // A read joined at J is acknowledged at J + 2. One joined before a core
+  // reset counts only if it was acknowledged by the synchronized reset (one
+  // edge of slack is allowed there), and none joins until the logic has left
+  // reset.
+  function automatic bit join_allowed(input longint edge_index);
+    foreach (core_resets[index])
+      if (edge_index > core_resets[index].assert_edge && edge_index <= core_resets[index].release_edge + 2)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Read-back registers
+  // ==========================================================================
+
+  typedef struct {
+    logic [31:0]  select;
+    longint       start_ps;
+    longint       low;
+    longint       high;
+    logic [127:0] data;
+    logic [3:0]   words_seen;
+    bit           complete;
+    int           segment;
+    longint       join_edge;
+    longint       join_latest;
+    int           join_choices;
+  } readback_t;
+
+  readback_t    readback_log[$];
+  logic [31:0]  model_select = '0;
+  bit           model_busy = 1'b0;
+  bit           model_done = 1'b0;
+  logic [127:0] model_data = '0;
+  logic [3:0]   model_data_known = 4'hF;
+  int           current_readback = -1;
+  longint       readback_ignored_starts = 0;
+  longint       readback_starts_taken = 0;
+  longint       readback_completions = 0;
+  longint       start_accepts = 0;
+  longint       start_accept_ps = 0;
+
+  function automatic bit words_agree(input logic [127:0] slice, input logic [127:0] seen, input logic [3:0] mask);
+    for (int word = 0; word < 4; word++)
+      if (mask[word] && slice[32 * word +: 32] != seen[32 * word +: 32])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // some join edge of the window gives the words seen so far
+  function automatic bit readback_fits(input readback_t record, input longint high);
+    if (high < record.low)
+      return 1'b0;
+    for (longint edge_index = record.low; edge_index <= high; edge_index++) begin
+      logic [127:0] slice;
+      if (!join_allowed(edge_index))
+        continue;
+      if (!slice_at(record.select, edge_index, slice))
+        return 1'b1;
+      if (words_agree(slice, record.data, record.words_seen))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string readback_window_text(input readback_t record, input longint high);
+    string text;
+    text = "";
+    for (longint edge_index = record.low; edge_index <= high && edge_index < record.low + 40; edge_index++) begin
+      logic [127:0] slice;
+      if (!join_allowed(edge_index))
+        continue;
+      if (slice_at(record.select, edge_index, slice))
+        text = {text, $sformatf("\n      edge %0d: %032h", edge_index, slice)};
+      else
+        text = {text, $sformatf("\n      edge %0d: unknown", edge_index)};
+    end
+    return text;
+  endfunction
+
+  task automatic readback_complete(input longint accept_ps);
+    readback_completions++;
+    model_busy = 1'b0;
+    model_done = 1'b1;
+    model_data_known = 4'h0;
+    if (current_readback < 0)
+      return;
+    readback_log[current_readback].complete = 1'b1;
+    readback_log[current_readback].high = core_edge_from(accept_ps) - 2;
+    if (order_open && !order_spoiled)
+      readback_log[current_readback].segment = order_segment;
+  endtask
+
+  task automatic readback_started(input longint accept_ps);
+    readback_t record;
+    record.select = model_select;
+    record.start_ps = accept_ps;
+    record.low = core_edge_from(accept_ps) + 1;
+    record.high = NEVER;
+    record.data = '0;
+    record.words_seen = '0;
+    record.complete = 1'b0;
+    record.segment = -1;
+    record.join_edge = -1;
+    record.join_latest = -1;
+    record.join_choices = 0;
+    readback_log.push_back(record);
+    current_readback = readback_log.size() - 1;
+    readback_starts_taken++;
+    model_busy = 1'b1;
+    model_done = 1'b0;
+  endtask
+
+  // A data word read while busy may already hold the new slice, and then
+  // the read has completed.
+  task automatic readback_data_word(input int word, input logic [31:0] seen, input longint accept_ps,
+                                    output logic [31:0] expected);
+    readback_t record;
+    expected = model_data[32 * word +: 32];
+    if (current_readback < 0)
+      return;
+    record = readback_log[current_readback];
+    if (model_busy) begin
+      if (model_data_known[word] && seen == expected)
+        return;
+      record.data[32 * word +: 32] = seen;
+      record.words_seen[word] = 1'b1;
+      if (readback_fits(record, core_edge_from(accept_ps) - 2)) begin
+        readback_complete(accept_ps);
+      end else begin
+        if (!model_data_known[word] && current_readback > 0) begin
+          readback_t previous;
+          previous = readback_log[current_readback - 1];
+          previous.data[32 * word +: 32] = seen;
+          previous.words_seen = 4'h0;
+          previous.words_seen[word] = 1'b1;
+          if (previous.complete && readback_fits(previous, previous.high))
+            expected = seen;
+        end
+        return;
+      end
+      record = readback_log[current_readback];
+    end
+    if (model_data_known[word])
+      return;
+    record.data[32 * word +: 32] = seen;
+    record.words_seen[word] = 1'b1;
+    if (readback_fits(record, record.high)) begin
+      expected = seen;
+      model_data[32 * word +: 32] = seen;
+      model_data_known[word] = 1'b1;
+      readback_log[current_readback] = record;
+    end else begin
+      report_error($sformatf("READBACK_DATA%0d reads %08h, which no join edge from %0d to %0d gives for %s (words seen %b)%s",
+                             word, seen, record.low, record.high, select_text(record.select),
+                             record.words_seen, readback_window_text(record, record.high)));
+      expected = seen;
+      model_data[32 * word +: 32] = seen;
+      model_data_known[word] = 1'b1;
+      readback_log[current_readback] = record;
+    end
+  endtask
+
+  // Packets for the read-back registers, judged in acceptance order
+  task automatic readback_delivered(input logic [47:0] sent, input logic [47:0] done_packet,
+                                    input longint accept_ps, input logic [47:0] seen);
+    logic [6:0]  address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    address = sent[38:32];
+    data = sent[31:0];
+    if (seen[47:32] != done_packet[47:32]) begin
+      report_error($sformatf("ring packet mismatch: expected %012h seen %012h", done_packet, seen));
+      return;
+    end
+
+    // writes
+    if (sent[39]) begin
+      if (seen[31:0] != data)
+        report_error($sformatf("ring write to %02h returned data %08h, not %08h", address, seen[31:0], data));
+      if (address == ADDRESS_READBACK_SELECT) begin
+        model_select = data & SELECT_MASK;
+      end else if (address == ADDRESS_READBACK_START && data[0]) begin
+        if (model_busy)
+          readback_ignored_starts++;
+        else
+          readback_started(accept_ps);
+      end
+      return;
+    end
+
+    // reads
+    expected = 32'h0;
+    if (address == ADDRESS_READBACK_SELECT) begin
+      expected = model_select;
+    end else if (address == ADDRESS_READBACK_STATUS) begin
+      if (model_busy && seen[31:0] == 32'h2)
+        readback_complete(accept_ps);
+      expected = {30'h0, model_done, model_busy};
+    end else if (address >= ADDRESS_READBACK_DATA && address < ADDRESS_READBACK_DATA + 4) begin
+      readback_data_word(int'(address - ADDRESS_READBACK_DATA), seen[31:0], accept_ps, expected);
+    end
+    if (seen[31:0] != expected)
+      report_error($sformatf("read of register %02h returned %08h, expected %08h (busy %b done %b)",
+                             address, seen[31:0], expected, model_busy, model_done));
+  endtask
+
+  task automatic readback_ring_reset();
+    model_select = '0;
+    model_busy = 1'b0;
+    model_done = 1'b0;
+    model_data = '0;
+    model_data_known = 4'hF;
+  endtask
+
+
+  // ==========================================================================
+  // Access order tasks
+  // ==========================================================================
+
+  task automatic order_begin();
+    order_log.delete();
+    order_edges.delete();
+    order_open = 1'b1;
+    order_spoiled = 1'b0;
+    order_spoil_reason = "";
+    order_segment++;
+    order_start_edge = core_edge + 1;
+  endtask
+
+  task automatic order_spoil(input string reason);
+    if (order_open && !order_spoiled) begin
+      order_spoiled = 1'b1;
+      order_spoil_reason = reason;
+    end
+  endtask
+
+  task automatic order_record(input int kind, input int bank);
+    access_t access;
+    if (!order_open)
+      return;
+    access.at_edge = core_edge;
+    access.kind = kind;
+    access.bank = bank;
+    access.observed = -1;
+    order_log.push_back(access);
+  endtask
+
+  // Carries out the log with the read-backs of solve_joins (ascending) and
+  // returns the number of requests, accepted before compare_before, whose
+  // read edge differs from the one seen.
+  function automatic int order_simulate(input longint compare_before);
+    longint last_carry [3];
+    int     next_join;
+    int     mismatches;
+    for (int resource = 0; resource < 3; resource++)
+      last_carry[resource] = -1000;
+    next_join = 0;
+    mismatches = 0;
+    solve_first_bad = -1;
+    order_predicted.delete();
+    solve_carries.delete();
+    for (int index = 0; index <= order_log.size(); index++) begin
+      longint carry;
+      access_t access;
+      if (index < order_log.size())
+        access = order_log[index];
+      while (next_join < solve_joins.size()
+             && (index == order_log.size() || solve_joins[next_join] < access.at_edge
+                 || (solve_joins[next_join] == access.at_edge && access.kind == ACCESS_REQUEST))) begin
+        carry = -1;
+        if (solve_resources[next_join] >= 0) begin
+          carry = solve_joins[next_join] + 1;
+          if (last_carry[solve_resources[next_join]] + 1 > carry)
+            carry = last_carry[solve_resources[next_join]] + 1;
+          last_carry[solve_resources[next_join]] = carry;
+        end
+        solve_carries.push_back(carry);
+        next_join++;
+      end
+      if (index == order_log.size())
+        break;
+      carry = access.at_edge + 1;
+      order_predicted.push_back(-1);
+      case (access.kind)
+        ACCESS_RAY_WRITE: begin
+          if (last_carry[0] + 1 > carry)
+            carry = last_carry[0] + 1;
+          last_carry[0] = carry;
+          order_predicted[index] = carry;
+        end
+        ACCESS_NODE_WRITE: begin
+          if (last_carry[1 + access.bank] + 1 > carry)
+            carry = last_carry[1 + access.bank] + 1;
+          last_carry[1 + access.bank] = carry;
+          order_predicted[index] = carry;
+        end
+        default: begin
+          if (last_carry[0] + 1 > carry)
+            carry = last_carry[0] + 1;
+          if (last_carry[1 + access.bank] + 1 > carry)
+            carry = last_carry[1 + access.bank] + 1;
+          last_carry[0] = carry;
+          last_carry[1 + access.bank] = carry;
+          order_predicted[index] = carry;
+          if (access.at_edge < compare_before && access.observed != carry) begin
+            if (mismatches == 0) begin
+              solve_first_bad = index;
+              solve_first_model = carry;
+            end
+            mismatches++;
+          end
+        end
+      endcase
+    end
+    return mismatches;
+  endfunction
+
+  function automatic string order_bad_text();
+    access_t access;
+    if (solve_first_bad < 0)
+      return "";
+    access = order_log[solve_first_bad];
+    return $sformatf("request accepted at edge %0d for node bank %0d was read at edge %0d, the order model gives %0d",
+                     access.at_edge, access.bank, access.observed, solve_first_model);
+  endfunction
+
+  // the accesses just before the first mismatch and every mismatch after it
+  task automatic order_dump(input longint around);
+    int shown;
+    shown = 0;
+    foreach (solve_joins[index])
+      $display("NOTE  %s    read-back joined at edge %0d", test_name, solve_joins[index]);
+    foreach (order_log[index])
+      if (order_log[index].at_edge >= around - 4 && shown < 24
+          && (order_log[index].at_edge <= around + 4
+              || (order_log[index].kind == ACCESS_REQUEST && order_predicted[index] != order_log[index].observed))) begin
+        shown++;
+        $display("NOTE  %s    access at edge %0d: %s bank %0d, read at %0d, model %0d", test_name,
+                 order_log[index].at_edge,
+                 order_log[index].kind == ACCESS_REQUEST ? "request" :
+                 (order_log[index].kind == ACCESS_RAY_WRITE ? "ray write" : "node write"),
+                 order_log[index].bank, order_log[index].observed, order_predicted[index]);
+      end
+  endtask
+
+  // A read-back that joined before the segment began is pre-segment: it
+  // took no turn that the segment's requests can see.
+  function automatic bit readback_fits_before(input readback_t record, input longint limit);
+    if (record.low >= limit)
+      return 1'b0;
+    return readback_fits(record, limit - 1 < record.high ? limit - 1 : record.high);
+  endfunction
+
+  // The readies of every edge of the segment against Interface, section
+  // 2.2. At edge L a ready that was high counts an assumed transfer at L in
+  // place of any real one: an assumed fill write, when a beat 0 is staged
+  // after L, waits for every node access ahead of it, and an assumed ray
+  // write for every ray store access ahead of it. Requests accepted before
+  // L and not yet read by L stand in the request queue. A beat 0 accepted
+  // at L is still in its capture register after L, so the staging seen at
+  // L is that left by the transfers up to L - 1.
+  task automatic order_check_readies(input string what, input bit report, input longint from_edge,
+                                     input longint to_edge, output int misfits);
+    int     first;
+    int     reported;
+    longint quiet_from;
+    first = 0;
+    reported = 0;
+    quiet_from = 0;
+    foreach (core_resets[index])
+      if (core_resets[index].release_edge + 4 > quiet_from)
+        quiet_from = core_resets[index].release_edge + 4;
+    for (int position = 1; position + 1 < order_edges.size(); position++) begin
+      longint     last;
+      longint     node_ahead;
+      longint     ray_ahead;
+      int         queued;
+      bit         fill_late;
+      bit         ray_late;
+      logic [2:0] expected;
+      logic [2:0] seen;
+      last = order_edges[position].at_edge;
+      if (order_edges[position + 1].at_edge != last + 1 || last + 1 <= quiet_from
+          || last + 1 < from_edge || last >= to_edge)
+        continue;
+      while (first < order_log.size() && order_log[first].at_edge < last - 40)
+        first++;
+      node_ahead = -1000;
+      ray_ahead = -1000;
+      queued = 0;
+      fill_late = 1'b0;
+      ray_late = 1'b0;
+      for (int index = first; index < order_log.size() && order_log[index].at_edge < last; index++) begin
+        longint carry;
+        carry = order_predicted[index];
+        case (order_log[index].kind)
+          ACCESS_RAY_WRITE: begin
+            if (carry > ray_ahead)
+              ray_ahead = carry;
+            if (carry > last + 1)
+              ray_late = 1'b1;
+          end
+          ACCESS_NODE_WRITE: begin
+            if (carry > node_ahead)
+              node_ahead = carry;
+            if (carry > last + 1)
+              fill_late = 1'b1;
+          end
+          default: begin
+            carry = order_log[index].observed;
+            if (carry > node_ahead)
+              node_ahead = carry;
+            if (carry > ray_ahead)
+              ray_ahead = carry;
+            if (carry > last)
+              queued++;
+          end
+        endcase
+      end
+      foreach (solve_joins[index])
+        if (solve_joins[index] < last && solve_carries[index] >= 0) begin
+          if (solve_resources[index] == 0 && solve_carries[index] > ray_ahead)
+            ray_ahead = solve_carries[index];
+          if (solve_resources[index] > 0 && solve_carries[index] > node_ahead)
+            node_ahead = solve_carries[index];
+        end
+      expected[2] = !(queued >= 2 || (queued == 1 && order_edges[position].readies[2]));
+      expected[1] = !fill_late && !(order_edges[position].readies[1] && order_edges[position - 1].staged
+                                    && node_ahead + 1 > last + 1);
+      expected[0] = !ray_late && !(order_edges[position].readies[0] && ray_ahead + 1 > last + 1);
+      seen = order_edges[position + 1].readies;
+      if (seen != expected) begin
+        if (report && reported < 5) begin
+          report_error($sformatf("%s: readies (request, fill, load) %b at edge %0d, the access order gives %b (%0d requests queued, last node access ahead at %0d, last ray store access ahead at %0d)",
+                                 what, seen, last + 1, expected, queued, node_ahead, ray_ahead));
+          for (int index = position - 2; index <= position + 1; index++)
+            if (index >= 0)
+              $display("NOTE  %s    edge %0d: readies %b, beat 0 staged after it %b", test_name,
+                       order_edges[index].at_edge, order_edges[index].readies, order_edges[index].staged);
+          order_dump(last - 2);
+        end
+        reported++;
+      end
+      if (report)
+        order_readies_checked++;
+    end
+    misfits = reported;
+  endtask
+
+  task automatic order_end(input string what);
+    int     records[$];
+    int     mismatches;
+    int     ready_misfits;
+    longint waits_allowed;
+    if (!order_open)
+      return;
+    order_open = 1'b0;
+    if (order_spoiled) begin
+      order_segments_skipped++;
+      $display("NOTE  %s  %s: access order not judged (%s)", test_name, what, order_spoil_reason);
+      return;
+    end
+    foreach (order_log[index])
+      if (order_log[index].kind == ACCESS_REQUEST && order_log[index].observed < 0) begin
+        report_error($sformatf("%s: request accepted at edge %0d has no result", what, order_log[index].at_edge));
+        return;
+      end
+    foreach (readback_log[index])
+      if (readback_log[index].segment == order_segment)
+        records.push_back(index);
+
+    // join edges one read-back at a time, each judged by the requests
+    // accepted before the next one could join
+    solve_joins.delete();
+    solve_resources.delete();
+    for (int position = 0; position < records.size(); position++) begin
+      readback_t record;
+      longint    compare_before;
+      longint    latency_fits[$];
+      longint    full_fits[$];
+      longint    ready_fits[$];
+      longint    low;
+      int        resource;
+      record = readback_log[records[position]];
+      compare_before = position + 1 < records.size() ? readback_log[records[position + 1]].low : NEVER;
+      resource = select_resource(record.select);
+      low = record.low < order_start_edge ? order_start_edge : record.low;
+
+      if (record.low < order_start_edge) begin
+        int misfits;
+        misfits = 1;
+        if (order_simulate(compare_before) == 0)
+          order_check_readies(what, 1'b0, order_start_edge, compare_before, misfits);
+        if (misfits == 0) begin
+          latency_fits.push_back(-1);
+          if (readback_fits_before(record, order_start_edge))
+            full_fits.push_back(-1);
+        end
+      end
+      for (longint edge_index = low; edge_index <= record.high; edge_index++) begin
+        if (!join_allowed(edge_index))
+          continue;
+        solve_joins.push_back(edge_index);
+        solve_resources.push_back(resource);
+        if (order_simulate(compare_before) == 0) begin
+          logic [127:0] slice;
+          int           misfits;
+          latency_fits.push_back(edge_index);
+          order_check_readies(what, 1'b0, low - 2, compare_before, misfits);
+          if (!slice_at(record.select, edge_index, slice) || words_agree(slice, record.data, record.words_seen)) begin
+            full_fits.push_back(edge_index);
+            if (misfits == 0)
+              ready_fits.push_back(edge_index);
+          end
+        end
+        void'(solve_joins.pop_back());
+        void'(solve_resources.pop_back());
+      end
+
+      // The readies pin the join edge further where the latencies leave a
+      // choice. Without any such edge the final check reports the readies.
+      if (ready_fits.size() > 0)
+        full_fits = ready_fits;
+
+      if (latency_fits.size() == 0) begin
+        solve_joins.push_back(low);
+        solve_resources.push_back(resource);
+        void'(order_simulate(compare_before));
+        report_error($sformatf("%s: no join edge from %0d to %0d for the read-back of %s fits the request latencies; with edge %0d the %s",
+                               what, low, record.high, select_text(record.select), low, order_bad_text()));
+        order_dump(low);
+        void'(solve_joins.pop_back());
+        void'(solve_resources.pop_back());
+        readback_log[records[position]].join_edge = -2;
+        continue;
+      end
+      if (record.words_seen != 4'hF)
+        report_error($sformatf("%s: read-back of %s judged before its data was read", what, select_text(record.select)));
+      if (full_fits.size() == 0) begin
+        report_error($sformatf("%s: read-back of %s returned %032h, the slice at none of the join edges that fit the request latencies (first %0d, %0d of them)%s",
+                               what, select_text(record.select), record.data, latency_fits[0], latency_fits.size(),
+                               readback_window_text(record, record.high)));
+        full_fits.push_back(latency_fits[0]);
+      end
+      readback_log[records[position]].join_edge = full_fits[0];
+      readback_log[records[position]].join_latest = full_fits[full_fits.size() - 1];
+      readback_log[records[position]].join_choices = full_fits.size();
+      if (full_fits.size() == 1)
+        order_joins_pinned++;
+      if (full_fits[0] >= 0) begin
+        solve_joins.push_back(full_fits[0]);
+        solve_resources.push_back(resource);
+      end
+    end
+
+    // every request against the model with the joins found
+    mismatches = order_simulate(NEVER);
+    order_check_readies(what, 1'b1, 0, NEVER, ready_misfits);
+    if (mismatches > 0) begin
+      report_error($sformatf("%s: %0d requests read at another edge than the order model gives, first: %s",
+                             what, mismatches, order_bad_text()));
+      order_dump(order_log[solve_first_bad].at_edge);
+    end
+    waits_allowed = solve_joins.size() > 0 ? READ_WAIT_READBACK : READ_WAIT_MAX;
+    foreach (order_log[index]) begin
+      longint wait_cycles;
+      if (order_log[index].kind != ACCESS_REQUEST)
+        continue;
+      order_requests_checked++;
+      wait_cycles = order_log[index].observed - order_log[index].at_edge - 1;
+      if (wait_cycles > worst_request_wait)
+        worst_request_wait = wait_cycles;
+      if (wait_cycles > waits_allowed)
+        report_error($sformatf("%s: request accepted at edge %0d waited %0d cycles, more than %0d",
+                               what, order_log[index].at_edge, wait_cycles, waits_allowed));
+    end
+    order_segments_checked++;
+  endtask
+
 
   // ==========================================================================
   // Request choice
@@ -980,6 +1762,8 @@ module bullhead_rtu_tb;
       return;
     end
     entry = expected_queue.pop_front();
+    if (order_open && entry.order_segment == order_segment && entry.order_index >= 0)
+      order_log[entry.order_index].observed = core_edge - 21;
     if (capture_results) begin
       captured_results.push_back(seen);
       captured_latency.push_back(core_edge - entry.accept_edge);
@@ -1046,6 +1830,9 @@ module bullhead_rtu_tb;
     $display("NOTE  %s  core reset acts at edge %0d: %0d requests discarded, %0d of them from the synchronizer window",
              test_name, core_edge, expected_queue.size(), window_requests);
     expected_queue.delete();
+    memory_reset_marks();
+    order_spoil("core reset");
+    refuse_left = 0;
     foreach (ray_set[slot])
       ray_set[slot] = SET_UNKNOWN;
     foreach (node_set[slot])
@@ -1097,19 +1884,30 @@ module bullhead_rtu_tb;
     sample_load_ready    = ray_load_ready;
     sample_result_valid  = result_valid;
     sample_result_data   = result_data;
+    mapped_edge = core_edge;
+    mapped_edge_ps = edge_ps;
+    ready_trace[core_edge % 64] = {sample_request_ready, sample_fill_ready, sample_load_ready};
 
     // reset drive
     if (!core_reset_drive && core_rst_n == 1'b1) begin
+      core_reset_t reset;
       core_rst_n = 1'b0;
       core_reset_assert_edge = core_edge;
       core_reset_release_edge = NEVER;
+      reset.assert_edge = core_edge;
+      reset.release_edge = NEVER;
+      core_resets.push_back(reset);
     end else if (core_reset_drive && core_rst_n == 1'b0) begin
       core_rst_n = 1'b1;
       core_reset_release_edge = core_edge;
+      if (core_resets.size() > 0)
+        core_resets[core_resets.size() - 1].release_edge = core_edge;
     end
 
     judging  = core_edge >= core_judge_from;
     in_reset = core_in_reset(core_edge);
+    if (first_open_edge < 0 && judging && !in_reset && sample_request_ready && sample_fill_ready && sample_load_ready)
+      first_open_edge = core_edge;
 
     // readies and result while in reset
     if (judging && core_ports_closed(core_edge) && (sample_request_ready || sample_fill_ready || sample_load_ready))
@@ -1159,6 +1957,12 @@ module bullhead_rtu_tb;
           ready_next = 1'b1;
       endcase
     end
+    if (judging && refuse_left > 0 && sample_result_valid && !in_reset) begin
+      if (refuse_first_edge < 0)
+        refuse_first_edge = core_edge;
+      ready_next = 1'b0;
+      refuse_left--;
+    end
 
     // result port
     if (judging && in_reset && sample_result_valid)
@@ -1188,6 +1992,7 @@ module bullhead_rtu_tb;
       count_event(COUNT_HITS, hit_lanes(sample_result_data), edge_ps);
     end
     if (judging && sample_result_valid && !ready_next && !in_reset) begin
+      order_spoil("a result was refused");
       total_holds++;
       count_event(COUNT_HOLD, 1, edge_ps);
     end
@@ -1340,6 +2145,8 @@ module bullhead_rtu_tb;
     if (load_handshake || fill_handshake)
       last_transfer_edge = core_edge;
     if (load_handshake) begin
+      record_write(MEMORY_RAY, load_slot_held, {384'h0, ray_word(load_data_held, load_content_held)});
+      order_record(ACCESS_RAY_WRITE, -1);
       ray_set[load_slot_held] = loaded_content();
       written_ray = load_slot_held;
       load_busy = 1'b0;
@@ -1351,6 +2158,12 @@ module bullhead_rtu_tb;
     if (fill_handshake) begin
       fill_busy = 1'b0;
       if (fill_held.last) begin
+        if (staged_valid) begin
+          record_write(MEMORY_NODE, fill_held.slot,
+                       {node_word(fill_held.data_slot, fill_held.content)[639:320],
+                        node_word(staged_data_slot, staged_content)[319:0]});
+          order_record(ACCESS_NODE_WRITE, fill_held.slot / 256);
+        end
         node_set[fill_held.slot] = written_content(fill_held);
         written_node = fill_held.slot;
         fill_node_open = 1'b0;
@@ -1437,6 +2250,9 @@ module bullhead_rtu_tb;
       entry.accept_edge = core_edge;
       entry.accept_ps   = edge_ps;
       entry.measured    = measure_latency;
+      entry.order_segment = order_segment;
+      entry.order_index = order_open ? order_log.size() : -1;
+      order_record(ACCESS_REQUEST, entry.node / 256);
       if (entry.line < 0 && !request_unchecked)
         stop_with_error($sformatf("testbench: request ray %0d node %0d has no expected result", entry.ray, entry.node));
       if (entry.line < 0)
@@ -1449,6 +2265,14 @@ module bullhead_rtu_tb;
       request_busy = 1'b0;
       total_requests++;
       count_event(COUNT_REQUESTS, 1, edge_ps);
+    end
+
+    if (order_open) begin
+      edge_sample_t sample;
+      sample.at_edge = core_edge;
+      sample.readies = {sample_request_ready, sample_fill_ready, sample_load_ready};
+      sample.staged = staged_valid;
+      order_edges.push_back(sample);
     end
 
     for (int index = 0; index < HISTORY - 1; index++)
@@ -1484,6 +2308,9 @@ module bullhead_rtu_tb;
     int          change_index;
     bit          snapshot;
     int          counter;
+    bit          readback;
+    logic [47:0] sent;
+    longint      accept_ps;
   } ring_expected_t;
 
   ring_expected_t ring_expected_queue[$];
@@ -1505,6 +2332,7 @@ module bullhead_rtu_tb;
   bit          ring_after_reset_pending = 1'b0;
 
   bit          ring_reset_drive = 1'b0;
+  longint      ring_reset_assert_ps = 0;
   longint      ring_reset_assert_edge = 1;
   longint      ring_reset_release_edge = NEVER;
   longint      ring_judge_from = 4;
@@ -1555,6 +2383,8 @@ module bullhead_rtu_tb;
       address = 7'(3 + random_below(125));
       if (address >= ADDRESS_COUNTERS && address < ADDRESS_COUNTERS + COUNTERS && random_below(2) == 0)
         address = 7'h20;
+      if (address == ADDRESS_READBACK_START)
+        address = 7'h23;
       return ring_packet(0, 1'b0, 1'b1, address, next_random());
     end
     if (kind < 89) begin
@@ -1586,6 +2416,14 @@ module bullhead_rtu_tb;
     entry.change_index = -1;
     entry.snapshot = 1'b0;
     entry.counter = -1;
+    entry.readback = !packet[40] && packet[47:41] == 0
+                     && address >= ADDRESS_READBACK_SELECT && address <= ADDRESS_READBACK_DATA + 3;
+    entry.sent = packet;
+    entry.accept_ps = edge_ps;
+    if (entry.readback && packet[39] && address == ADDRESS_READBACK_START) begin
+      start_accepts++;
+      start_accept_ps = edge_ps;
+    end
     if (!packet[40] && packet[47:41] != 0) begin
       out[47:41] = packet[47:41] - 7'd1;
     end else if (!packet[40]) begin
@@ -1638,6 +2476,11 @@ module bullhead_rtu_tb;
       return;
     end
     entry = ring_expected_queue.pop_front();
+    if (entry.readback) begin
+      readback_delivered(entry.sent, entry.packet, entry.accept_ps, seen);
+      ring_packets_checked++;
+      return;
+    end
     if (entry.counter >= 0) begin
       bit any;
       if (seen[47:32] != entry.packet[47:32])
@@ -1692,6 +2535,7 @@ module bullhead_rtu_tb;
     if (ring_expected_queue.size() > window_packets + 2)
       report_error("more than two packets were inside the ring stage besides the synchronizer window");
     ring_expected_queue.delete();
+    readback_ring_reset();
     foreach (control_changes[index])
       if (control_changes[index].finish_ps == NEVER)
         control_changes[index].finish_ps = finish_ps;
@@ -1736,6 +2580,7 @@ module bullhead_rtu_tb;
     if (!ring_reset_drive && ring_rst_n == 1'b1) begin
       ring_rst_n = 1'b0;
       ring_reset_assert_edge = ring_edge;
+      ring_reset_assert_ps = edge_ps;
       ring_reset_release_edge = NEVER;
     end else if (ring_reset_drive && ring_rst_n == 1'b0) begin
       ring_rst_n = 1'b1;
@@ -2123,6 +2968,9 @@ module bullhead_rtu_tb;
              test_name, total_masked_checks, total_ambiguous_checks, total_unchecked);
     if (pick_failures > 0)
       $display("NOTE  %s  %0d cycles found no checkable request", test_name, pick_failures);
+    if (readback_completions > 0)
+      $display("NOTE  %s  %0d read-backs completed, %0d STARTs ignored while busy", test_name,
+               readback_completions, readback_ignored_starts);
     $display("FIGURE cycles %0d", core_edge);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -2159,6 +3007,13 @@ module bullhead_rtu_tb;
     $display("FIGURE tests_per_kcycle %0d", (rate_accepted * 1000 + rate_offered / 2) / rate_offered);
     if (latency_samples == 0)
       report_error("no latency measured in the peak phase");
+    if (worst_latency > LATENCY_BOUND)
+      report_error($sformatf("latency %0d cycles, beyond the bound of %0d", worst_latency, LATENCY_BOUND));
+    else if (worst_latency != LATENCY_CYCLES)
+      report_error($sformatf("uncontended latency %0d cycles, not the stated %0d", worst_latency, LATENCY_CYCLES));
+    if (rate_accepted != rate_offered)
+      report_error($sformatf("uncontended peak: %0d of %0d offered requests accepted, not one per cycle",
+                             rate_accepted, rate_offered));
 
     // traversal with fills and ray loads between requests
     fill_mode = SOURCE_RANDOM;
@@ -2362,6 +3217,8 @@ module bullhead_rtu_tb;
     queue_nodes(0, 32, SET_A);
     queue_nodes(256, 32, SET_A);
     load_and_wait(2000);
+    wait_core_idle(400, "collisions setup");
+    order_begin();
 
     // A, L and the last beat of F at one edge: A reads both new words
     for (int pair = 0; pair < 3; pair++) begin
@@ -2458,6 +3315,7 @@ module bullhead_rtu_tb;
     wait_core_idle(200, "fill port corner cases");
 
     check_load_request_pairs();
+    check_fill_beside_other_bank();
 
     // 256-ray load burst against peak requests
     request_mode = SOURCE_RANDOM;
@@ -2477,7 +3335,7 @@ module bullhead_rtu_tb;
     $display("NOTE  %s  ray-load burst: %0d loads and %0d requests in %0d cycles, longest request gap %0d",
              test_name, rate_loads, rate_accepted, rate_offered, rate_longest_idle);
     $display("FIGURE load_burst_tests_per_kcycle %0d", (rate_accepted * 1000) / rate_offered);
-    if (rate_accepted * 1000 < rate_offered * 450)
+    if (rate_accepted * 1000 < rate_offered * 500)
       report_error($sformatf("ray-load burst: request rate %0d per 1000 cycles, below half",
                              (rate_accepted * 1000) / rate_offered));
     if (rate_longest_idle > 3)
@@ -2498,13 +3356,23 @@ module bullhead_rtu_tb;
     measure_rate = 1'b0;
     $display("NOTE  %s  node-fill burst: %0d nodes and %0d requests in %0d cycles, longest request gap %0d",
              test_name, rate_fills, rate_accepted, rate_offered, rate_longest_idle);
-    if (rate_accepted * 1000 < rate_offered * 450)
+    if (rate_accepted * 1000 < rate_offered * 500)
       report_error($sformatf("node-fill burst: request rate %0d per 1000 cycles, below half",
                              (rate_accepted * 1000) / rate_offered));
     if (rate_longest_idle > 3)
       report_error($sformatf("node-fill burst: requests stopped for %0d cycles", rate_longest_idle));
     request_node_low = 0;
     request_node_high = NODE_SLOTS - 1;
+    sources_off();
+    wait_core_idle(400, "collision bursts");
+    order_end("collisions");
+    $display("NOTE  %s  access order: %0d requests read at the edges the order model gives, worst wait %0d cycles, readies of %0d edges checked",
+             test_name, order_requests_checked, worst_request_wait, order_readies_checked);
+
+    check_capture_at_fall();
+
+    request_mode = SOURCE_RANDOM;
+    request_rate = 100;
 
     // random hazards: writes to slots just read, requests to slots just written
     fill_mode = SOURCE_RANDOM;
@@ -2885,11 +3753,38 @@ module bullhead_rtu_tb;
     ring_out_ready_percent = 100;
     ring_send_rate = 100;
 
+    // read-back registers: select bits, write-only and read-only registers
+    ring_write(ADDRESS_READBACK_SELECT, 32'hFFFF_FFFF);
+    ring_read(ADDRESS_READBACK_SELECT);
+    ring_read(ADDRESS_READBACK_START);
+    ring_write(ADDRESS_READBACK_STATUS, 32'hFFFF_FFFF);
+    ring_read(ADDRESS_READBACK_STATUS);
+    for (int word = 0; word < 4; word++) begin
+      ring_write(7'(ADDRESS_READBACK_DATA + word), 32'hFFFF_FFFF);
+      ring_read(7'(ADDRESS_READBACK_DATA + word));
+    end
+    ring_write(ADDRESS_READBACK_SELECT, 32'h0000_0000);
+    ring_read(ADDRESS_READBACK_SELECT);
+    wait_ring_idle(300, "read-back registers");
+
     // counters against the bench's own counts
     queue_rays(0, 64, SET_A);
     queue_nodes(0, 32, SET_A);
     queue_nodes(256, 32, SET_A);
     load_and_wait(400);
+    wait_core_idle(400, "read-back through the ring");
+    begin
+      int record;
+      readback_start(select_word(MEMORY_NODE, 260, 4));
+      readback_finish("read-back through the ring", record);
+      expect_slice(record, current_slice(select_word(MEMORY_NODE, 260, 4)), "read-back through the ring");
+      readback_start(select_word(MEMORY_RAY, 63, 1));
+      readback_finish("read-back through the ring", record);
+      expect_slice(record, current_slice(select_word(MEMORY_RAY, 63, 1)), "read-back through the ring");
+      ring_read(ADDRESS_READBACK_STATUS);
+      ring_read(ADDRESS_READBACK_SELECT);
+      wait_ring_idle(300, "read-back through the ring");
+    end
     request_mode = SOURCE_RANDOM;
     request_rate = 80;
     receiver_mode = RECEIVER_RANDOM;
@@ -3146,6 +4041,892 @@ module bullhead_rtu_tb;
   endtask
 
   // ==========================================================================
+  // Run: memory read-back
+  // ==========================================================================
+
+  task automatic readback_start(input logic [31:0] select);
+    ring_write(ADDRESS_READBACK_SELECT, select);
+    ring_write(ADDRESS_READBACK_START, 32'h1);
+  endtask
+
+  // STATUS is polled until done, then the four data registers are read
+  task automatic readback_finish(input string what, output int record);
+    int polls;
+    polls = 0;
+    wait_ring_idle(400, what);
+    while (model_busy) begin
+      ring_read(ADDRESS_READBACK_STATUS);
+      wait_ring_idle(400, what);
+      polls++;
+      if (polls > 300)
+        stop_with_error($sformatf("%s: read-back of %s still busy after %0d polls",
+                                  what, select_text(readback_log[current_readback].select), polls));
+    end
+    for (int word = 0; word < 4; word++)
+      ring_read(7'(ADDRESS_READBACK_DATA + word));
+    wait_ring_idle(400, what);
+    record = current_readback;
+  endtask
+
+  task automatic expect_slice(input int record, input logic [127:0] expected, input string what);
+    if (record < 0)
+      stop_with_error($sformatf("%s: no read-back was started", what));
+    if (readback_log[record].data != expected)
+      report_error($sformatf("%s: read-back of %s returned %032h, expected %032h",
+                             what, select_text(readback_log[record].select), readback_log[record].data, expected));
+  endtask
+
+  // slice of the current contents, which the caller knows to be written
+  function automatic logic [127:0] current_slice(input logic [31:0] select);
+    logic [127:0] slice;
+    if (!slice_at(select, core_edge, slice)) begin
+      error_count++;
+      $display("BENCH FAIL  %s  testbench: %s has no known contents", test_name, select_text(select));
+    end
+    return slice;
+  endfunction
+
+  // the set whose word differs from the stored one in the selected slice
+  function automatic int differing_content(input logic [31:0] select);
+    logic [127:0] slice;
+    logic [639:0] word;
+    int           slot;
+    int           index;
+    slot = select[24] ? int'(select[7:0]) : int'(select[8:0]);
+    index = int'(select[18:16]);
+    if (!slice_at(select, core_edge, slice))
+      return SET_A;
+    word = select[24] ? {384'h0, ray_word(slot, SET_A)} : node_word(slot, SET_A);
+    return word[128 * index +: 128] == slice ? SET_B : SET_A;
+  endfunction
+
+  task automatic readback_every_macro();
+    int           node_slots [4];
+    int           ray_slots  [2];
+    int           record;
+    logic [31:0]  select;
+    logic [127:0] expected;
+
+    node_slots[0] = 100;
+    node_slots[1] = 255;
+    node_slots[2] = 300;
+    node_slots[3] = 511;
+    ray_slots[0] = 0;
+    ray_slots[1] = 255;
+    foreach (node_slots[index])
+      queue_nodes(node_slots[index], 1, SET_B);
+    queue_rays(ray_slots[0], 1, SET_B);
+    queue_rays(ray_slots[1], 1, SET_A);
+    load_and_wait(200);
+    wait_core_idle(200, "every macro");
+
+    // A0, B0, C0, A1, B1, C1 and R
+    foreach (node_slots[index])
+      for (int slice = 0; slice < 5; slice++) begin
+        select = select_word(MEMORY_NODE, node_slots[index], slice);
+        expected = current_slice(select);
+        if (expected == '0)
+          report_error($sformatf("testbench: %s holds zeros", select_text(select)));
+        readback_start(select);
+        readback_finish("every macro", record);
+        expect_slice(record, expected, "every macro");
+      end
+    foreach (ray_slots[index])
+      for (int slice = 0; slice < 2; slice++) begin
+        select = select_word(MEMORY_RAY, ray_slots[index], slice);
+        expected = current_slice(select);
+        readback_start(select);
+        readback_finish("every macro", record);
+        expect_slice(record, expected, "every macro");
+      end
+
+    // slices beyond the word read zero, and slot bits beyond the memory are ignored
+    readback_start(select_word(MEMORY_NODE, 100, 5));
+    readback_finish("slice beyond the node word", record);
+    expect_slice(record, '0, "slice beyond the node word");
+    readback_start(select_word(MEMORY_NODE, 511, 7));
+    readback_finish("slice beyond the node word", record);
+    expect_slice(record, '0, "slice beyond the node word");
+    readback_start(select_word(MEMORY_RAY, 255, 2));
+    readback_finish("slice beyond the ray word", record);
+    expect_slice(record, '0, "slice beyond the ray word");
+    readback_start(select_word(MEMORY_RAY, 0, 7));
+    readback_finish("slice beyond the ray word", record);
+    expect_slice(record, '0, "slice beyond the ray word");
+    select = select_word(MEMORY_NODE, 512 + 100, 4);
+    readback_start(select);
+    readback_finish("node slot bit 9", record);
+    expect_slice(record, current_slice(select_word(MEMORY_NODE, 100, 4)), "node slot bit 9");
+    select = select_word(MEMORY_RAY, 768 + 255, 1);
+    readback_start(select);
+    readback_finish("ray slot bits 9 and 8", record);
+    expect_slice(record, current_slice(select_word(MEMORY_RAY, 255, 1)), "ray slot bits 9 and 8");
+  endtask
+
+  // Beat 1 of a fill, or a ray load, of the selected slot placed at each
+  // offset of -3 to +12 edges from the join edge. The join edge is found
+  // from the latencies of a request stream that meets the read-back, and
+  // its distance from the edge that accepts the START, taken from the last
+  // pinned trial, aims the next trial at an offset not yet seen.
+  //
+  // Two edges after the join edge the write port's ready is low whenever a
+  // request that would pin the join edge is still waiting (the assumed
+  // transfer of Interface, section 2.2). Two or three edges before it, the
+  // write delays the requests and the request ready falls at about the join
+  // edge, so it and the next edge fit alike. For these offsets (-3, -2 and
+  // +2) a trial counts when the join edges that fit include the one that
+  // the pinned trials predict, and it is reported as placed by that
+  // prediction.
+  task automatic readback_meets_write(input bit ray_write);
+    int    offsets_seen [16];
+    int    offsets_predicted [16];
+    int    join_delay;
+    int    target;
+    bit    done;
+    string what;
+    what = ray_write ? "read-back meeting a ray load" : "read-back meeting a fill";
+    foreach (offsets_seen[index]) begin
+      offsets_seen[index] = 0;
+      offsets_predicted[index] = 0;
+    end
+    join_delay = 6;
+    target = 0;
+    done = 1'b0;
+    for (int trial = 0; trial < 40 && !done; trial++) begin
+      int          slot;
+      int          content;
+      int          record;
+      int          bank;
+      int          ray;
+      int          node;
+      logic [31:0] select;
+      longint      write_edge;
+      longint      start_edge;
+      longint      starts_before;
+      bundle_t     bundle;
+      while (offsets_seen[target] > 0)
+        target = (target + 1) % 16;
+      sources_off();
+      receiver_mode = RECEIVER_READY;
+      wait_core_idle(400, what);
+      if (ray_write) begin
+        slot = 20 + trial % 40;
+        select = select_word(MEMORY_RAY, slot, trial % 2);
+        content = 1 - ray_set[slot];
+        request_node_low = 0;
+        request_node_high = NODE_SLOTS - 1;
+      end else begin
+        bank = trial % 2;
+        slot = 256 * bank + 30 + trial % 40;
+        select = select_word(MEMORY_NODE, slot, trial % 5);
+        content = 1 - node_set[slot];
+        request_node_low = 256 * bank;
+        request_node_high = 256 * bank + 255;
+      end
+
+      // For those offsets the stream runs at 60%, so that fewer requests
+      // wait.
+      order_begin();
+      request_mode = SOURCE_RANDOM;
+      request_rate = target <= 1 || target == 5 || target == 6 ? 60 : 100;
+      request_distinct = 1'b0;
+      request_hint_percent = 0;
+      core_cycles(3);
+      if (!ray_write) begin
+        push_fill_beat(slot, slot, content, 1'b0);
+        wait_bundles_done(100);
+      end
+      starts_before = start_accepts;
+      readback_start(select);
+      while (start_accepts == starts_before)
+        core_cycles(1);
+      start_edge = core_edge_from(start_accept_ps);
+      while (core_edge < start_edge + join_delay + target - 4)
+        core_cycles(1);
+
+      // Up to one edge after the join edge, a request at the same edge keeps
+      // the join edge visible.
+      bundle = empty_bundle();
+      for (int attempt = 0; attempt < 20 && !bundle.request && target <= 4; attempt++)
+        if (pick_request(ray, node) && ray != slot && node != slot) begin
+          bundle.request = 1'b1;
+          bundle.request_ray = ray;
+          bundle.request_node = node;
+        end
+      if (ray_write) begin
+        bundle.load = 1'b1;
+        bundle.load_slot = slot;
+        bundle.load_data_slot = slot;
+        bundle.load_content = content;
+      end else begin
+        bundle.fill = 1'b1;
+        bundle.fill_last = 1'b1;
+        bundle.fill_slot = slot;
+        bundle.fill_data_slot = slot;
+        bundle.fill_content = content;
+      end
+      bundle_edges.delete();
+      bundle_queue.push_back(bundle);
+      wait_bundles_done(100);
+      write_edge = bundle_edges[0];
+      readback_finish(what, record);
+      sources_off();
+      wait_core_idle(400, what);
+      order_end(what);
+      if (readback_log[record].join_choices == 1) begin
+        longint offset;
+        offset = write_edge - readback_log[record].join_edge;
+        join_delay = int'(readback_log[record].join_edge - start_edge);
+        if (offset >= -3 && offset <= 12)
+          offsets_seen[offset + 3]++;
+        $display("NOTE  %s  %s: %s joined at edge %0d, %0d after the START, write accepted at edge %0d (offset %0d), %s word read",
+                 test_name, what, select_text(select), readback_log[record].join_edge, join_delay, write_edge, offset,
+                 offset <= 0 ? "new" : "old");
+      end else if (readback_log[record].join_choices >= 2 && readback_log[record].join_edge <= start_edge + join_delay
+                   && readback_log[record].join_latest >= start_edge + join_delay
+                   && (write_edge - start_edge - join_delay == 2 || write_edge - start_edge - join_delay == -2
+                       || write_edge - start_edge - join_delay == -3)) begin
+        offsets_seen[write_edge - start_edge - join_delay + 3]++;
+        offsets_predicted[write_edge - start_edge - join_delay + 3]++;
+        $display("NOTE  %s  %s: %s, join edges from %0d to %0d fit, predicted %0d, write accepted at edge %0d (offset %0d)",
+                 test_name, what, select_text(select), readback_log[record].join_edge, readback_log[record].join_latest,
+                 start_edge + join_delay, write_edge, write_edge - start_edge - join_delay);
+      end else begin
+        $display("NOTE  %s  %s: %s, %0d join edges fit, write accepted at edge %0d",
+                 test_name, what, select_text(select), readback_log[record].join_choices, write_edge);
+      end
+      done = 1'b1;
+      foreach (offsets_seen[index])
+        if (offsets_seen[index] == 0)
+          done = 1'b0;
+      target = (target + 1) % 16;
+    end
+    request_node_low = 0;
+    request_node_high = NODE_SLOTS - 1;
+    $display("NOTE  %s  %s: trials placed by the predicted join edge, offset -3 %0d of %0d, -2 %0d of %0d, +2 %0d of %0d",
+             test_name, what, offsets_predicted[0], offsets_seen[0], offsets_predicted[1], offsets_seen[1],
+             offsets_predicted[5], offsets_seen[5]);
+    foreach (offsets_seen[index])
+      if (offsets_seen[index] == 0)
+        report_error($sformatf("%s: no trial placed the write %0d edges from the join edge", what, index - 3));
+  endtask
+
+  // Ray loads W0 and W1 with requests R0 and R1 at edges e and e + 1, while
+  // a read-back of the ray store joins somewhere around them. With the join
+  // at e + 1, R1 is answered after 25 cycles.
+  task automatic readback_arbitration_case();
+    int  ray;
+    int  node;
+    bit  covered;
+    covered = 1'b0;
+    if (!find_shared_pair(0, 2, 0, 0, NODE_SLOTS - 1, ray, node))
+      stop_with_error("read-back arbitration case: no pair of files aa and ba with different results");
+    for (int trial = 0; trial < 12; trial++) begin
+      int     record;
+      longint first_edge;
+      longint start_edge;
+      longint starts_before;
+      sources_off();
+      receiver_mode = RECEIVER_READY;
+      queue_rays(ray, 1, SET_A);
+      queue_nodes(node, 1, SET_A);
+      load_and_wait(100);
+      wait_core_idle(200, "read-back arbitration case");
+      order_begin();
+      captured_results.delete();
+      captured_latency.delete();
+      capture_results = 1'b1;
+      starts_before = start_accepts;
+      readback_start(select_word(MEMORY_RAY, (ray + 1 + trial) % RAY_SLOTS, trial % 2));
+      while (start_accepts == starts_before)
+        core_cycles(1);
+      start_edge = core_edge_from(start_accept_ps);
+      while (core_edge < start_edge + trial - 1)
+        core_cycles(1);
+      bundle_edges.delete();
+      push_bundle(1'b1, ray, node, 1'b1, SET_B, 1'b0, 1'b0, 0);
+      push_bundle(1'b1, ray, node, 1'b1, SET_A, 1'b0, 1'b0, 0);
+      wait_bundles_done(100);
+      first_edge = bundle_edges[0];
+      if (bundle_edges[1] != first_edge + 1)
+        report_error("read-back arbitration case: the pairs were not accepted at consecutive edges");
+      readback_finish("read-back arbitration case", record);
+      wait_core_idle(200, "read-back arbitration case");
+      capture_results = 1'b0;
+      order_end("read-back arbitration case");
+      if (readback_log[record].join_choices == 1 && readback_log[record].join_edge == first_edge + 1) begin
+        covered = 1'b1;
+        $display("NOTE  %s  read-back arbitration case: join at edge %0d, R0 and R1 latency %0d and %0d",
+                 test_name, first_edge + 1, captured_latency[0], captured_latency[1]);
+        if (captured_latency[1] != 25)
+          report_error($sformatf("read-back arbitration case: R1 latency %0d, not 25", captured_latency[1]));
+      end
+    end
+    if (!covered)
+      report_error("read-back arbitration case: the read-back never joined at the edge of W1 and R1");
+  endtask
+
+  // Read-backs of every macro with a request offered in every cycle and
+  // fills and ray loads mixed in
+  task automatic readback_saturating();
+    logic [31:0] selects [$];
+    int          record;
+    for (int slice = 0; slice < 5; slice++) begin
+      selects.push_back(select_word(MEMORY_NODE, 101, slice));
+      selects.push_back(select_word(MEMORY_RAY, 7 + slice, slice % 2));
+      selects.push_back(select_word(MEMORY_NODE, 301, slice));
+      selects.push_back(select_word(MEMORY_RAY, 17 + slice, slice % 2));
+    end
+    sources_off();
+    receiver_mode = RECEIVER_READY;
+    wait_core_idle(400, "saturating stream");
+    order_begin();
+    request_mode = SOURCE_RANDOM;
+    request_rate = 100;
+    request_hint_percent = 20;
+    fill_mode = SOURCE_RANDOM;
+    fill_rate = 30;
+    fill_hazard_percent = 40;
+    fill_slot_low = 0;
+    fill_slot_high = NODE_SLOTS - 1;
+    load_mode = SOURCE_RANDOM;
+    load_rate = 12;
+    load_hazard_percent = 40;
+    core_cycles(10);
+    foreach (selects[index]) begin
+      readback_start(selects[index]);
+      readback_finish("saturating stream", record);
+    end
+    sources_off();
+    wait_core_idle(400, "saturating stream");
+    order_end("saturating stream");
+    $display("NOTE  %s  saturating stream: %0d read-backs, %0d join edges pinned by latencies so far",
+             test_name, selects.size(), order_joins_pinned);
+  endtask
+
+  // A request whose result is then refused, so the pipeline holds while the
+  // read-back crosses and joins
+  task automatic refused_request(input int cycles, output longint accept_edge);
+    int ray;
+    int node;
+    bundle_edges.delete();
+    if (pick_request(ray, node))
+      push_bundle(1'b1, ray, node, 1'b0, 0, 1'b0, 1'b0, 0);
+    else if (allow_unchecked)
+      push_unchecked_request(random_below(RAY_SLOTS), random_below(NODE_SLOTS));
+    else
+      stop_with_error("testbench: no checkable request");
+    wait_bundles_done(100);
+    accept_edge = bundle_edges[0];
+    refuse_first_edge = -1;
+    refuse_left = cycles;
+  endtask
+
+  task automatic readback_during_hold();
+    for (int trial = 0; trial < 8; trial++) begin
+      int           record;
+      longint       accept_edge;
+      logic [31:0]  select;
+      logic [127:0] expected;
+      sources_off();
+      receiver_mode = RECEIVER_READY;
+      wait_core_idle(400, "read-back during a hold");
+      select = trial % 2 == 0 ? select_word(MEMORY_NODE, 102 + trial, trial % 5)
+                              : select_word(MEMORY_RAY, 9 + trial, trial % 2);
+      expected = current_slice(select);
+      refused_request(12 + 4 * trial, accept_edge);
+      core_cycles(12 + trial);
+      readback_start(select);
+      readback_finish("read-back during a hold", record);
+      wait_core_idle(400, "read-back during a hold");
+      expect_slice(record, expected, "read-back during a hold");
+      $display("NOTE  %s  read-back during a hold: %s, pipeline held from edge %0d for %0d cycles, join window %0d to %0d",
+               test_name, select_text(select), refuse_first_edge + 2, 12 + 4 * trial,
+               readback_log[record].low, readback_log[record].high);
+    end
+  endtask
+
+  task automatic readback_start_while_busy();
+    int           record;
+    longint       accept_edge;
+    longint       ignored_before;
+    logic [31:0]  first_select;
+    logic [31:0]  second_select;
+    logic [127:0] first_slice;
+
+    // With the pipeline held the read cannot join, so every START and the
+    // select write below arrive while it is busy.
+    first_select = select_word(MEMORY_NODE, 110, 2);
+    second_select = select_word(MEMORY_RAY, 60, 1);
+    first_slice = current_slice(first_select);
+    sources_off();
+    receiver_mode = RECEIVER_READY;
+    wait_core_idle(400, "start while busy");
+    refused_request(150, accept_edge);
+    while (refuse_first_edge < 0)
+      core_cycles(1);
+    core_cycles(3);
+    ignored_before = readback_ignored_starts;
+    readback_start(first_select);
+    for (int index = 0; index < 6; index++)
+      ring_write(ADDRESS_READBACK_START, 32'h1);
+    ring_write(ADDRESS_READBACK_SELECT, second_select);
+    for (int index = 0; index < 4; index++)
+      ring_write(ADDRESS_READBACK_START, 32'hFFFF_FFFF);
+    ring_write(ADDRESS_READBACK_START, 32'h0);
+    ring_read(ADDRESS_READBACK_SELECT);
+    ring_read(ADDRESS_READBACK_STATUS);
+    wait_ring_idle(200, "start while busy");
+    if (!model_busy)
+      report_error("start while busy: the read-back completed while the pipeline was held");
+    if (refuse_left == 0)
+      report_error("testbench: the hold ended before the STARTs were sent");
+    readback_finish("start while busy", record);
+    expect_slice(record, first_slice, "start while busy");
+    if (readback_ignored_starts - ignored_before != 10)
+      report_error($sformatf("start while busy: %0d of 10 STARTs while busy ignored",
+                             readback_ignored_starts - ignored_before));
+    wait_core_idle(400, "start while busy");
+
+    // the changed select serves the next START
+    ring_write(ADDRESS_READBACK_START, 32'h1);
+    readback_finish("start after the select write", record);
+    expect_slice(record, current_slice(second_select), "start after the select write");
+
+    // STARTs in the two ring cycles after a start, without a hold
+    readback_start(first_select);
+    ring_write(ADDRESS_READBACK_START, 32'h1);
+    ring_write(ADDRESS_READBACK_START, 32'h1);
+    readback_finish("start while busy, no hold", record);
+    expect_slice(record, first_slice, "start while busy, no hold");
+  endtask
+
+  // Core resets placed from the START to the end of the handshake, some
+  // while the read waits behind a hold. Every core port and the ring get an
+  // access in the first cycle after each reset, and the read that completes
+  // must be one made after the reset.
+  task automatic readback_core_resets();
+    int fresh_reads;
+    fresh_reads = 0;
+    allow_unchecked = 1'b1;
+    for (int trial = 0; trial < 24; trial++) begin
+      bit          ray_read;
+      bit          with_hold;
+      int          slot;
+      int          length;
+      int          delay;
+      int          record;
+      longint      accept_edge;
+      logic [31:0] select;
+      bundle_t     bundle;
+
+      ray_read = trial % 2 == 0;
+      with_hold = trial % 6 == 5;
+      length = trial % 3 == 0 ? 1 : (trial % 3 == 1 ? 3 : 12);
+      slot = ray_read ? 80 + trial : 256 * ((trial / 2) % 2) + 40 + trial;
+      delay = 3 + trial * 3 / 2 + (with_hold ? 8 : 0);
+      select = select_word(ray_read ? MEMORY_RAY : MEMORY_NODE, slot, ray_read ? (trial / 2) % 2 : (trial / 2) % 5);
+      sources_off();
+      receiver_mode = RECEIVER_READY;
+      wait_core_idle(400, "core reset in mid-read");
+      if (with_hold) begin
+        refused_request(60, accept_edge);
+        core_cycles(14);
+      end
+      readback_start(select);
+      core_cycles(delay);
+      core_reset_drive = 1'b0;
+      core_cycles(length);
+      core_reset_drive = 1'b1;
+      ring_write(ADDRESS_READBACK_START, 32'h1);
+      while (core_edge < core_reset_assert_edge + 4)
+        core_cycles(1);
+
+      // every core port in the first cycle, the read slot written anew
+      order_begin();
+      bundle = empty_bundle();
+      bundle.request = 1'b1;
+      bundle.request_unchecked = 1'b1;
+      bundle.load = 1'b1;
+      bundle.fill = 1'b1;
+      bundle.fill_last = 1'b0;
+      if (ray_read) begin
+        bundle.request_ray = slot;
+        bundle.request_node = 40 + trial;
+        bundle.load_slot = slot;
+        bundle.load_data_slot = slot;
+        bundle.load_content = differing_content(select);
+        bundle.fill_slot = 200 + trial;
+        bundle.fill_data_slot = 200 + trial;
+        bundle.fill_content = SET_A;
+      end else begin
+        bundle.request_ray = 80 + trial;
+        bundle.request_node = slot;
+        bundle.load_slot = 120 + trial;
+        bundle.load_data_slot = 120 + trial;
+        bundle.load_content = SET_A;
+        bundle.fill_slot = slot;
+        bundle.fill_data_slot = slot;
+        bundle.fill_content = differing_content(select);
+      end
+      bundle_edges.delete();
+      bundle_queue.push_back(bundle);
+      push_fill_beat(bundle.fill_slot, bundle.fill_slot, bundle.fill_content, 1'b1);
+      first_open_edge = -1;
+      wait_bundles_done(200);
+      if (bundle_edges[0] != first_open_edge)
+        report_error($sformatf("core reset in mid-read: first-cycle transfers accepted at edge %0d, the readies rose for edge %0d",
+                               bundle_edges[0], first_open_edge));
+      if (first_open_edge > core_reset_release_edge + 4)
+        report_error($sformatf("core reset in mid-read: readies rose for edge %0d, reset released for edge %0d",
+                               first_open_edge, core_reset_release_edge));
+
+      // requests that meet the repeated read
+      request_mode = SOURCE_RANDOM;
+      request_rate = 100;
+      request_node_low = ray_read ? 0 : 256 * (slot / 256);
+      request_node_high = ray_read ? NODE_SLOTS - 1 : 256 * (slot / 256) + 255;
+      readback_finish("core reset in mid-read", record);
+      core_cycles(6);
+      sources_off();
+      wait_core_idle(400, "core reset in mid-read");
+      order_end("core reset in mid-read");
+      $display("NOTE  %s  core reset in mid-read: %s, reset %0d cycles from %0d edges after the START was queued, transfers at edge %0d, read joined at edge %0d (%0d fit)",
+               test_name, select_text(select), length, delay, bundle_edges[0],
+               readback_log[record].join_edge, readback_log[record].join_choices);
+      if (readback_log[record].join_choices == 1
+          && readback_log[record].join_edge >= bundle_edges[ray_read ? 0 : 1])
+        fresh_reads++;
+    end
+    $display("NOTE  %s  core reset in mid-read: %0d of 24 reads pinned after the first write, so a stale slice would have shown",
+             test_name, fresh_reads);
+    if (fresh_reads < 12)
+      report_error($sformatf("core reset in mid-read: only %0d of 24 repeated reads could tell a stale slice", fresh_reads));
+    request_node_low = 0;
+    request_node_high = NODE_SLOTS - 1;
+    allow_unchecked = 1'b0;
+  endtask
+
+  // Ring resets placed from the START to the end of the handshake. A START
+  // is the first packet after each reset, and reads node 0 slice 0 because
+  // the select returns to zero.
+  task automatic readback_ring_resets();
+    logic [127:0] zero_select_slice;
+    zero_select_slice = current_slice('0);
+    request_mode = SOURCE_RANDOM;
+    request_rate = 100;
+    receiver_mode = RECEIVER_READY;
+    for (int trial = 0; trial < 24; trial++) begin
+      int          record;
+      longint      accept_edge;
+      logic [31:0] select;
+      bit          with_hold;
+      with_hold = trial % 4 == 3;
+      select = trial % 2 == 0 ? select_word(MEMORY_NODE, 140 + trial, trial % 5)
+                              : select_word(MEMORY_RAY, 100 + trial, trial % 2);
+      wait_ring_idle(200, "ring reset in mid-read");
+      if (with_hold) begin
+        request_mode = SOURCE_OFF;
+        wait_core_idle(400, "ring reset in mid-read");
+        refused_request(50, accept_edge);
+        core_cycles(12);
+        request_mode = SOURCE_RANDOM;
+      end
+      readback_start(select);
+      ring_cycles(1 + trial / 2);
+      ring_after_reset_packet = ring_packet(0, 1'b0, 1'b1, ADDRESS_READBACK_START, 32'h1);
+      ring_after_reset_pending = 1'b1;
+      ring_reset_drive = 1'b0;
+      ring_cycles(trial % 2 == 0 ? 1 : 3);
+      ring_reset_drive = 1'b1;
+      ring_read(ADDRESS_CONTROL);
+      ring_read(ADDRESS_READBACK_SELECT);
+      ring_cycles(6);
+      if (!ring_ready_rose || ring_first_access < 0 || ring_first_access > ring_reset_release_edge + 3)
+        report_error($sformatf("ring reset in mid-read: no START in the first ring cycle after the reset (ring edge %0d, released for %0d)",
+                               ring_first_access, ring_reset_release_edge));
+      readback_finish("ring reset in mid-read", record);
+      if (readback_log[record].select != '0)
+        report_error($sformatf("ring reset in mid-read: the read after the reset used %s", select_text(readback_log[record].select)));
+      expect_slice(record, zero_select_slice, "ring reset in mid-read");
+      $display("NOTE  %s  ring reset in mid-read: %s, reset %0d ring cycles after the START was queued, next read window %0d to %0d",
+               test_name, select_text(select), 1 + trial / 2, readback_log[record].low, readback_log[record].high);
+    end
+    sources_off();
+    wait_core_idle(400, "ring resets in mid-read");
+  endtask
+
+  // The pipeline is held from about the join edge on, a ring reset comes
+  // during the hold, and the release falls at 0 to 3 core edges after the
+  // first ring edge in reset, or long after it. The START that is the first
+  // packet after the reset reads node 0 slice 0 and must return that slice.
+  task automatic readback_ring_reset_under_hold();
+    logic [127:0] zero_select_slice;
+    zero_select_slice = current_slice('0);
+    sources_off();
+    receiver_mode = RECEIVER_READY;
+    wait_core_idle(400, "ring reset under a hold");
+    request_mode = SOURCE_RANDOM;
+    request_rate = 100;
+    core_cycles(30);
+    for (int trial = 0; trial < 12; trial++) begin
+      int          record;
+      int          release_offset;
+      longint      start_edge;
+      longint      starts_before;
+      longint      reset_edge;
+      logic [31:0] select;
+      release_offset = trial < 8 ? trial % 4 : 40 + 120 * (trial - 8);
+      select = select_word(trial % 3 == 2 ? MEMORY_RAY : MEMORY_NODE, 170 + trial, trial % 2 + 2 * (trial % 3 == 1));
+      wait_ring_idle(200, "ring reset under a hold");
+      starts_before = start_accepts;
+      readback_start(select);
+      while (start_accepts == starts_before)
+        core_cycles(1);
+      start_edge = core_edge_from(start_accept_ps);
+      while (core_edge < start_edge + 1 + trial % 6)
+        core_cycles(1);
+      refuse_first_edge = -1;
+      refuse_left = 1000;
+      core_cycles(8);
+      ring_after_reset_packet = ring_packet(0, 1'b0, 1'b1, ADDRESS_READBACK_START, 32'h1);
+      ring_after_reset_pending = 1'b1;
+      ring_reset_drive = 1'b0;
+      ring_cycles(1);
+      reset_edge = core_edge_from(ring_reset_assert_ps + RING_PERIOD_PS);
+      while (core_edge < reset_edge + release_offset - 1)
+        core_cycles(1);
+      refuse_left = 0;
+      ring_reset_drive = 1'b1;
+      ring_cycles(6);
+      readback_finish("ring reset under a hold", record);
+      if (readback_log[record].select != '0)
+        report_error($sformatf("ring reset under a hold: the read after the reset used %s",
+                               select_text(readback_log[record].select)));
+      expect_slice(record, zero_select_slice, "ring reset under a hold");
+      $display("NOTE  %s  ring reset under a hold: %s, hold from edge %0d, ring reset seen from core edge %0d, released %0d edges later",
+               test_name, select_text(select), refuse_first_edge + 2, reset_edge, release_offset);
+    end
+    sources_off();
+    wait_core_idle(400, "ring reset under a hold");
+  endtask
+
+  // Read-backs next to random ring traffic, which writes no START. A START is
+  // sent only once the model has seen the previous read complete, so the
+  // block and the model always agree on which read is open.
+  bit readback_agent_on = 1'b0;
+
+  task automatic readback_agent();
+    while (readback_agent_on) begin
+      int     memory;
+      int     slot;
+      longint taken_before;
+      memory = random_below(2);
+      slot = memory == MEMORY_RAY ? random_below(64) : 256 * random_below(2) + random_below(32);
+      taken_before = readback_starts_taken;
+      ring_write(ADDRESS_READBACK_SELECT, select_word(memory, slot, random_below(memory == MEMORY_RAY ? 3 : 6)));
+      ring_write(ADDRESS_READBACK_START, 32'h1);
+      while (readback_starts_taken == taken_before && readback_agent_on)
+        ring_cycles(1);
+      while (model_busy && readback_agent_on) begin
+        ring_cycles(6);
+        ring_read(ADDRESS_READBACK_STATUS);
+      end
+      for (int word = 0; word < 4; word++)
+        ring_read(7'(ADDRESS_READBACK_DATA + word));
+      ring_cycles(10 + random_below(40));
+    end
+  endtask
+
+  task automatic run_readback();
+    queue_rays(0, 256, -1);
+    queue_nodes(0, 128, -1);
+    queue_nodes(256, 128, -1);
+    queue_nodes(500, 12, -1);
+    load_and_wait(2000);
+    queue_nodes(0, 1, SET_B);
+    load_and_wait(100);
+
+    readback_every_macro();
+    readback_meets_write(1'b0);
+    readback_meets_write(1'b1);
+    readback_arbitration_case();
+    readback_saturating();
+    readback_during_hold();
+    readback_start_while_busy();
+    readback_ring_resets();
+    readback_ring_reset_under_hold();
+    readback_core_resets();
+    $display("NOTE  %s  %0d read-backs completed, %0d STARTs ignored while busy, %0d segments of the access order judged (%0d requests), %0d not judged",
+             test_name, readback_completions, readback_ignored_starts, order_segments_checked,
+             order_requests_checked, order_segments_skipped);
+    $display("FIGURE request_wait_worst_cycles %0d", worst_request_wait);
+  endtask
+
+  // ==========================================================================
+  // Fill beside a waiting request of the other bank
+  // ==========================================================================
+
+  // A ray load and a request R0 to one bank at edge e, so R0 waits behind
+  // the load, then beat 1 of a fill of the other bank with a request R1 to
+  // that bank at e + 1. The fill must not wait for R0, so R1 is read at
+  // e + 3, which the access order model checks.
+  task automatic check_fill_beside_other_bank();
+    for (int trial = 0; trial < 4; trial++) begin
+      int      fill_bank;
+      int      fill_slot;
+      int      ray;
+      int      node;
+      bundle_t first;
+      bundle_t second;
+      fill_bank = trial % 2;
+      fill_slot = 256 * fill_bank + 20 + trial;
+      wait_core_idle(200, "fill beside the other bank");
+      push_fill_beat(fill_slot, fill_slot, 1 - node_set[fill_slot], 1'b0);
+      wait_bundles_done(100);
+
+      first = empty_bundle();
+      request_node_low = 256 * (1 - fill_bank);
+      request_node_high = request_node_low + 255;
+      if (!pick_request(ray, node))
+        stop_with_error("fill beside the other bank: no checkable request");
+      first.request = 1'b1;
+      first.request_ray = ray;
+      first.request_node = node;
+      first.load = 1'b1;
+      first.load_slot = (ray + 7) % 64;
+      first.load_data_slot = first.load_slot;
+      first.load_content = ray_set[first.load_slot];
+
+      second = empty_bundle();
+      request_node_low = 256 * fill_bank;
+      request_node_high = request_node_low + 255;
+      for (int attempt = 0; attempt < 20 && !second.request; attempt++)
+        if (pick_request(ray, node) && node != fill_slot && ray != first.load_slot) begin
+          second.request = 1'b1;
+          second.request_ray = ray;
+          second.request_node = node;
+        end
+      request_node_low = 0;
+      request_node_high = NODE_SLOTS - 1;
+      if (!second.request)
+        stop_with_error("fill beside the other bank: no checkable request");
+      second.fill = 1'b1;
+      second.fill_last = 1'b1;
+      second.fill_slot = fill_slot;
+      second.fill_data_slot = fill_slot;
+      second.fill_content = 1 - node_set[fill_slot];
+
+      bundle_edges.delete();
+      bundle_queue.push_back(first);
+      bundle_queue.push_back(second);
+      wait_bundles_done(100);
+      if (bundle_edges[1] != bundle_edges[0] + 1)
+        report_error($sformatf("fill beside the other bank: transfers at edges %0d and %0d, not consecutive",
+                               bundle_edges[0], bundle_edges[1]));
+    end
+    wait_core_idle(200, "fill beside the other bank");
+  endtask
+
+  // ==========================================================================
+  // Capture registers: transfers at the edge at which the readies fall
+  // ==========================================================================
+
+  // The first refusal is at edge n, and the bundle is offered for edge
+  // n + 1. The readies must be low at edges n + 2 to m + 1 and high again
+  // at m + 2, where m = n + stall takes the result.
+  task automatic check_capture_at_fall();
+    for (int stall = 1; stall <= 6; stall++)
+      for (int combination = 0; combination < 4; combination++) begin
+        int      ray;
+        int      node;
+        int      probe_ray;
+        int      probe_node;
+        longint  requests_before;
+        longint  fall_edge;
+        bundle_t bundle;
+        bit      fill;
+        bit      load;
+        bit      request;
+        string   what;
+        fill = combination == 0 || combination == 3;
+        load = combination == 1 || combination == 3;
+        request = combination == 2 || combination == 3;
+        what = $sformatf("capture at the fall (%s%s%s, %0d-cycle stall)", fill ? "fill " : "",
+                         load ? "load " : "", request ? "request" : "", stall);
+        if (!find_shared_pair(0, 3, 4 * stall + combination, 0, NODE_SLOTS - 1, ray, node))
+          stop_with_error("capture at the fall: no pair of files aa and bb with different results");
+        sources_off();
+        receiver_mode = RECEIVER_READY;
+        queue_rays(ray, 1, SET_A);
+        queue_nodes(node, 1, SET_A);
+        load_and_wait(100);
+        wait_core_idle(200, what);
+        if (fill) begin
+          push_fill_beat(node, node, SET_B, 1'b0);
+          wait_bundles_done(100);
+        end
+
+        // a result to refuse
+        requests_before = total_requests;
+        request_mode = SOURCE_LIST;
+        request_list_ray.push_back(ray);
+        request_list_node.push_back(node);
+        while (total_requests == requests_before)
+          core_cycles(1);
+        request_mode = SOURCE_OFF;
+        refuse_first_edge = -1;
+        refuse_left = stall;
+        while (refuse_first_edge < 0)
+          core_cycles(1);
+        fall_edge = refuse_first_edge + 1;
+
+        bundle = empty_bundle();
+        bundle.request = request;
+        bundle.request_ray = ray;
+        bundle.request_node = node;
+        bundle.load = load;
+        bundle.load_slot = ray;
+        bundle.load_data_slot = ray;
+        bundle.load_content = SET_B;
+        bundle.fill = fill;
+        bundle.fill_slot = node;
+        bundle.fill_data_slot = node;
+        bundle.fill_content = SET_B;
+        bundle.fill_last = 1'b1;
+        bundle_edges.delete();
+        bundle_queue.push_back(bundle);
+        core_cycles(1);
+        if (bundle_edges.size() != 1 || bundle_edges[0] != fall_edge)
+          report_error($sformatf("%s: transfers not accepted at edge %0d, at which the readies fall", what, fall_edge));
+        core_cycles(stall + 1);
+        for (longint edge_index = fall_edge + 1; edge_index <= fall_edge + stall; edge_index++)
+          if (ready_trace[edge_index % 64] != 3'b000)
+            report_error($sformatf("%s: readies (request, fill, load) %b at edge %0d inside the hold",
+                                   what, ready_trace[edge_index % 64], edge_index));
+        if (ready_trace[(fall_edge + stall + 1) % 64] != 3'b111)
+          report_error($sformatf("%s: readies %b at edge %0d, the second edge after the result was taken",
+                                 what, ready_trace[(fall_edge + stall + 1) % 64], fall_edge + stall + 1));
+
+        // requests after the release see the writes
+        wait_bundles_done(100);
+        if (pair_lookup(ray_set[ray], node_set[node], ray, node) >= 0) begin
+          push_bundle(1'b1, ray, node, 1'b0, 0, 1'b0, 1'b0, 0);
+          wait_bundles_done(100);
+        end
+        request_mode = SOURCE_RANDOM;
+        request_rate = 100;
+        request_hint_percent = 100;
+        core_cycles(20);
+        request_mode = SOURCE_OFF;
+        request_hint_percent = 0;
+        wait_core_idle(200, what);
+      end
+    $display("NOTE  %s  capture registers: fill beat 1, ray load and request at the edge of the readies' fall, stalls of 1 to 6 cycles",
+             test_name);
+  endtask
+
+  // ==========================================================================
   // Run: random mixed traffic
   // ==========================================================================
 
@@ -3167,6 +4948,10 @@ module bullhead_rtu_tb;
     ring_send_rate = 30 + random_below(70);
     ring_out_ready_percent = 40 + random_below(60);
     scramble_idle = 1'b1;
+    readback_agent_on = 1'b1;
+    fork
+      readback_agent();
+    join_none
     for (int phase = 0; phase < 8; phase++) begin
       withdraw_percent = random_below(3) == 0 ? 0 : random_below(25);
       request_mode = SOURCE_RANDOM;
@@ -3188,6 +4973,7 @@ module bullhead_rtu_tb;
     end
 
     // enables back to their reset values before the final checks
+    readback_agent_on = 1'b0;
     withdraw_percent = 0;
     ring_enable_changes = 1'b0;
     ring_random_source = 1'b0;
@@ -3207,7 +4993,7 @@ module bullhead_rtu_tb;
     load_vectors();
     case (test_name)
       "workload", "backpressure", "collisions", "floating_point", "core_reset", "ring_reset",
-      "registers", "random", "traversal":
+      "registers", "random", "traversal", "readback":
         ;
       default:
         stop_with_error($sformatf("unknown test '%s'", test_name));
@@ -3222,6 +5008,7 @@ module bullhead_rtu_tb;
       "ring_reset":     run_ring_reset();
       "registers":      run_registers();
       "traversal":      run_traversal();
+      "readback":       run_readback();
       default:          run_random();
     endcase
     finish_run();
@@ -3229,7 +5016,10 @@ module bullhead_rtu_tb;
 
   // watchdog
   initial begin
-    #15000;
+    string name;
+    if ($value$plusargs("test=%s", name) == 0)
+      name = "";
+    #(name == "readback" ? WATCHDOG_READBACK_NS : WATCHDOG_NS);
     $display("BENCH FAIL  %s  watchdog at %0t", test_name, $realtime);
     $finish;
   end

@@ -25,6 +25,7 @@ runs=(
   "+test=random +seed=2"
   "+test=random +seed=3"
   "+test=traversal"
+  "+test=readback"
 )
 
 # sources

@@ -18,6 +18,11 @@ module ring_check;
   localparam int TILE_ENABLE_ADDRESS = 'h01;
   localparam int SNAPSHOT_ADDRESS    = 'h02;
   localparam int REQUESTS_ADDRESS    = 'h10;
+  localparam int SELECT_ADDRESS      = 'h20;
+  localparam int START_ADDRESS       = 'h21;
+  localparam int STATUS_ADDRESS      = 'h22;
+  localparam int DATA_ADDRESS        = 'h24;
+  localparam int JOINS               = 4096;
 
   integer seed;
   integer random_state;
@@ -48,6 +53,13 @@ module ring_check;
   logic        event_hold = 1'b0;
   logic        event_node_fill = 1'b0;
   logic        event_ray_load = 1'b0;
+  logic         readback_advance = 1'b1;
+  logic         readback_join;
+  logic         readback_memory;
+  logic [9:0]   readback_slot;
+  logic [2:0]   readback_slice;
+  logic         readback_load = 1'b0;
+  logic [127:0] readback_data = 128'd0;
 
   register_ring dut (
     .ring_clk        (ring_clk),
@@ -69,7 +81,14 @@ module ring_check;
     .event_hits      (event_hits),
     .event_hold      (event_hold),
     .event_node_fill (event_node_fill),
-    .event_ray_load  (event_ray_load)
+    .event_ray_load   (event_ray_load),
+    .readback_advance (readback_advance),
+    .readback_join    (readback_join),
+    .readback_memory  (readback_memory),
+    .readback_slot    (readback_slot),
+    .readback_slice   (readback_slice),
+    .readback_load    (readback_load),
+    .readback_data    (readback_data)
   );
 
   // ==========================================================================
@@ -193,6 +212,11 @@ module ring_check;
       end else begin
         address = draw(128);
       end
+      // Random traffic starts no read-back, so that the model always knows
+      // which read is open.
+      if (address == START_ADDRESS) begin
+        address = START_ADDRESS + 2;
+      end
     end else begin
       if (choice < 15) begin
         address = CONTROL_ADDRESS;
@@ -220,6 +244,8 @@ module ring_check;
   logic [47:0]  expected_data [$];
   int           expected_snapshot [$];
   int           expected_accept_edge [$];
+  logic [47:0]  expected_sent [$];
+  real          expected_accept_time [$];
   logic [47:0]  send_queue [$];
 
   int  ring_edge = 0;
@@ -302,6 +328,165 @@ module ring_check;
     request_rise_time = $realtime;
   end
 
+
+  // ==========================================================================
+  // Read-back model
+  // ==========================================================================
+
+  // Core side: every join is numbered, and the slice loaded for join k is
+  // {k, its select, 64 random bits}, so a data word names the read it came
+  // from.
+  real          join_time [0:JOINS-1];
+  logic [31:0]  join_select [0:JOINS-1];
+  logic [63:0]  join_random [0:JOINS-1];
+  bit           join_discarded [0:JOINS-1];
+  int           join_count = 0;
+  int           load_serial = -1;
+  int           load_left = 0;
+  int           load_delay_limit = 40;
+  bit           load_held = 0;
+  logic [127:0] load_value = 128'd0;
+  int           loads_seen = 0;
+  int           joins_discarded = 0;
+
+  // Ring side
+  logic [31:0]  model_select = 32'd0;
+  bit           model_busy = 0;
+  bit           model_done = 0;
+  logic [127:0] model_data = 128'd0;
+  logic [3:0]   model_known = 4'hF;
+  logic [31:0]  start_select = 32'd0;
+  real          start_time = 0.0;
+  bit           candidate_alive [0:JOINS-1];
+  int           starts_taken = 0;
+  int           starts_ignored = 0;
+  int           starts_accepted = 0;
+  int           readbacks_completed = 0;
+
+  function automatic logic [127:0] join_value(input int serial);
+    return {32'(serial), join_select[serial], join_random[serial]};
+  endfunction
+
+  // A join answers the current start if it came after the start, with the
+  // start's select, and was not discarded by a core reset before its load.
+  function automatic bit join_legal(input int serial, input real limit);
+    return join_time[serial] > start_time && join_time[serial] < limit
+           && !join_discarded[serial] && join_select[serial] === start_select;
+  endfunction
+
+  function automatic bit word_fits(input int word, input logic [31:0] value, input real limit, input bit narrow);
+    bit           any;
+    logic [127:0] slice;
+    any = 0;
+    for (int serial = 0; serial < join_count; serial++) begin
+      if (!candidate_alive[serial] && narrow) begin
+        continue;
+      end
+      slice = join_value(serial);
+      if (join_legal(serial, limit) && slice[32 * word +: 32] === value) begin
+        any = 1;
+      end else if (narrow) begin
+        candidate_alive[serial] = 0;
+      end
+    end
+    return any;
+  endfunction
+
+  task automatic readback_completes();
+    int joins;
+    model_busy = 0;
+    model_done = 1;
+    model_known = 4'h0;
+    readbacks_completed = readbacks_completed + 1;
+
+    // With a slow core a join can still follow a ring reset by three core
+    // edges, after the next start, so the count holds only for a fast core.
+    joins = 0;
+    for (int serial = 0; serial < join_count; serial++) begin
+      if (join_time[serial] > start_time) begin
+        joins = joins + 1;
+      end
+    end
+    if (joins != 1 && last_core_reset_time < start_time && ring_period > 3.0 * core_period) begin
+      error($sformatf("a start without a core reset gave %0d joins", joins));
+    end
+    for (int serial = 0; serial < JOINS; serial++) begin
+      candidate_alive[serial] = 1;
+    end
+  endtask
+
+  task automatic readback_delivered(input logic [47:0] sent, input logic [47:0] seen, input real accept_time);
+    int          address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    int          word;
+
+    address = sent[38:32];
+    data    = sent[31:0];
+    if (seen[47:32] !== {sent[47:41], 1'b1, sent[39:32]}) begin
+      error($sformatf("read-back packet %h, sent %h", seen, sent));
+      return;
+    end
+    if (sent[39]) begin
+      if (seen[31:0] !== data) begin
+        error($sformatf("write to %h returned data %h", address, seen[31:0]));
+      end
+      if (address == SELECT_ADDRESS) begin
+        model_select = data & 32'h0107_03FF;
+      end else if (address == START_ADDRESS && data[0]) begin
+        if (model_busy) begin
+          starts_ignored = starts_ignored + 1;
+        end else begin
+          starts_taken = starts_taken + 1;
+          model_busy   = 1;
+          model_done   = 0;
+          start_select = model_select;
+          start_time   = accept_time;
+        end
+      end
+      return;
+    end
+
+    expected = 32'd0;
+    if (address == SELECT_ADDRESS) begin
+      expected = model_select;
+    end else if (address == STATUS_ADDRESS) begin
+      if (model_busy && seen[31:0] === 32'd2) begin
+        readback_completes();
+      end
+      expected = {30'd0, model_done, model_busy};
+    end else if (address >= DATA_ADDRESS && address < DATA_ADDRESS + 4) begin
+      word = address - DATA_ADDRESS;
+      expected = model_data[32 * word +: 32];
+      if (model_busy && !(model_known[word] && seen[31:0] === expected)) begin
+        if (word_fits(word, seen[31:0], accept_time, 0)) begin
+          readback_completes();
+        end
+      end
+      if (!model_busy && !model_known[word]) begin
+        if (word_fits(word, seen[31:0], accept_time, 1)) begin
+          expected = seen[31:0];
+        end else begin
+          error($sformatf("READBACK_DATA%0d %h comes from no join after the start with select %h", word, seen[31:0], start_select));
+          expected = seen[31:0];
+        end
+        model_data[32 * word +: 32] = seen[31:0];
+        model_known[word] = 1;
+      end
+    end
+    if (seen[31:0] !== expected) begin
+      error($sformatf("read of %h gave %h, expected %h (busy %0d done %0d)", address, seen[31:0], expected, model_busy, model_done));
+    end
+  endtask
+
+  task automatic readback_ring_reset();
+    model_select = 32'd0;
+    model_busy   = 0;
+    model_done   = 0;
+    model_data   = 128'd0;
+    model_known  = 4'hF;
+  endtask
+
   task automatic model_accept(input logic [47:0] data);
     logic [6:0]  hop;
     logic        done;
@@ -339,9 +524,14 @@ module ring_check;
       result[47:41] = hop - 7'd1;
     end
 
+    if (!done && hop == 0 && write && address == START_ADDRESS) begin
+      starts_accepted = starts_accepted + 1;
+    end
     expected_data.push_back(result);
     expected_snapshot.push_back(snapshot_tag);
     expected_accept_edge.push_back(ring_edge);
+    expected_sent.push_back(data);
+    expected_accept_time.push_back($realtime);
     accepted_packets = accepted_packets + 1;
   endtask
 
@@ -349,6 +539,8 @@ module ring_check;
     logic [47:0] expected;
     int          snapshot_tag;
     int          accept_edge;
+    logic [47:0] sent;
+    real         accept_time;
 
     if (expected_data.size() == 0) begin
       error($sformatf("unexpected packet %h", data));
@@ -356,7 +548,11 @@ module ring_check;
       expected     = expected_data.pop_front();
       snapshot_tag = expected_snapshot.pop_front();
       accept_edge  = expected_accept_edge.pop_front();
-      if (data !== expected) begin
+      sent         = expected_sent.pop_front();
+      accept_time  = expected_accept_time.pop_front();
+      if (!sent[40] && sent[47:41] == 0 && sent[38:32] >= SELECT_ADDRESS && sent[38:32] < DATA_ADDRESS + 4) begin
+        readback_delivered(sent, data, accept_time);
+      end else if (data !== expected) begin
         error($sformatf("packet %h, expected %h", data, expected));
       end
       if (snapshot_tag != 0 && snapshot_captured < snapshot_tag) begin
@@ -420,6 +616,9 @@ module ring_check;
     expected_data.delete();
     expected_snapshot.delete();
     expected_accept_edge.delete();
+    expected_sent.delete();
+    expected_accept_time.delete();
+    readback_ring_reset();
     set_control(2'b11);
     set_tile_enable(8'hFF);
     model_snapshot    = 192'd0;
@@ -630,6 +829,80 @@ module ring_check;
     end
   end
 
+
+  // ==========================================================================
+  // Core side of the read-back
+  // ==========================================================================
+
+  // The datapath is modelled at the node's ports. A join is seen in the
+  // cycle that it ends, and the slice is loaded 1 to 40 advancing core
+  // cycles later. Held cycles come at random, and load_held keeps a joined
+  // read waiting as behind other accesses. A core reset discards a read
+  // that is waiting.
+  bit          previous_request_core = 0;
+  logic [13:0] previous_select = 14'd0;
+  int          hold_percent = 0;
+
+  always @(negedge core_clk) begin
+    readback_load = 1'b0;
+    readback_advance = core_reset !== 1'b1 && draw(100) >= hold_percent;
+    if (core_reset === 1'b1 && load_serial >= 0) begin
+      join_discarded[load_serial] = 1;
+      joins_discarded = joins_discarded + 1;
+      load_serial = -1;
+    end
+
+    // readback_join depends on readback_advance within the cycle
+    #0.001;
+    if (readback_join === 1'b1 && load_serial >= 0) begin
+      error("read-back joined while an earlier one was waiting for its load");
+    end
+    if (load_serial >= 0 && readback_advance && !load_held) begin
+      load_left = load_left - 1;
+      if (load_left <= 0) begin
+        readback_load  = 1'b1;
+        load_value     = join_value(load_serial);
+        loads_seen     = loads_seen + 1;
+        load_serial    = -1;
+      end
+    end
+    // The select copy may change only while the core cannot see the
+    // request. At the functional ratio the request is low for longer than
+    // the synchronizer's three core edges before a start.
+    if (ring_period > 3.0 * core_period && previous_request_core && dut.readback_request_core === 1'b1
+        && {readback_memory, readback_slice, readback_slot} !== previous_select) begin
+      error("select copy changed while the core saw the request high");
+    end
+    previous_request_core = dut.readback_request_core === 1'b1;
+    previous_select = {readback_memory, readback_slice, readback_slot};
+
+    if (readback_join === 1'b1) begin
+      if (core_reset === 1'b1) begin
+        error("read-back joined while the core domain is in reset");
+      end
+      if (!readback_advance) begin
+        error("read-back joined at an edge that does not advance");
+      end
+      if (join_count < JOINS) begin
+        join_time[join_count]      = $realtime - 0.001 + core_period / 2.0;
+        join_select[join_count]    = {7'd0, readback_memory, 5'd0, readback_slice, 6'd0, readback_slot};
+        join_random[join_count]    = {draw_word(), draw_word()};
+        join_discarded[join_count] = 0;
+        load_serial    = join_count;
+        load_left      = 1 + draw(load_delay_limit);
+        join_count     = join_count + 1;
+      end
+    end else if (readback_join !== 1'b0 && enable_checks_on) begin
+      error("readback_join unknown");
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (readback_load === 1'b1) begin
+      readback_data <= load_value;
+    end
+  end
+
   // ==========================================================================
   // Sequence helpers
   // ==========================================================================
@@ -653,6 +926,61 @@ module ring_check;
       error($sformatf("ring did not drain, %0d packets outstanding", expected_data.size()));
     end
     ring_cycles(2);
+  endtask
+
+
+  // START, then STATUS polled until done, then the four data words
+  task automatic readback_once(input logic [31:0] select);
+    send_queue.push_back(packet(0, 0, 1, SELECT_ADDRESS, select));
+    send_queue.push_back(packet(0, 0, 1, START_ADDRESS, 32'd1));
+    readback_complete();
+  endtask
+
+  task automatic readback_complete();
+    int polls;
+    drain();
+    polls = 0;
+    while (model_busy && polls < 400) begin
+      send_queue.push_back(packet(0, 0, 0, STATUS_ADDRESS, 32'd0));
+      drain();
+      polls = polls + 1;
+    end
+    if (model_busy) begin
+      error("read-back did not complete");
+    end
+    for (int word = 0; word < 4; word++) begin
+      send_queue.push_back(packet(0, 0, 0, DATA_ADDRESS + word, 32'd0));
+    end
+    drain();
+    if (model_known !== 4'hF) begin
+      error("read-back data words not all judged");
+    end
+  endtask
+
+  function automatic logic [31:0] random_select();
+    return draw_word() & 32'h0107_03FF;
+  endfunction
+
+  // Polls the ring request (0) or the core acknowledge (1) at core edges
+  task automatic wait_core_level(input int which, input bit level);
+    int cycles;
+    cycles = 0;
+    while (((which == 0 ? dut.readback_request : dut.readback_acknowledge) !== level) && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles = cycles + 1;
+    end
+    if (cycles >= 2000) begin
+      error($sformatf("read-back handshake signal %0d never reached %b", which, level));
+    end
+  endtask
+
+  task automatic wait_start_accepted(input int count_before);
+    int cycles;
+    cycles = 0;
+    while (starts_accepted == count_before && cycles < 100) begin
+      ring_cycles(1);
+      cycles = cycles + 1;
+    end
   endtask
 
   task automatic queue_snapshot_and_reads();
@@ -942,6 +1270,162 @@ module ring_check;
     drain();
     end_scenario();
 
+    // Read-backs with join-to-load delays of 1 to 40 core cycles
+    begin_scenario("read-back");
+    for (int index = 0; index < 16; index++) begin
+      readback_once(random_select());
+    end
+    end_scenario();
+
+    // STARTs while busy, then a select write; the held load keeps it busy
+    begin_scenario("read-back start while busy");
+    target = starts_ignored;
+    load_held = 1;
+    send_queue.push_back(packet(0, 0, 1, SELECT_ADDRESS, 32'h0100_0105));
+    send_queue.push_back(packet(0, 0, 1, START_ADDRESS, 32'd1));
+    for (int index = 0; index < 6; index++) begin
+      send_queue.push_back(packet(0, 0, 1, START_ADDRESS, 32'hFFFF_FFFF));
+    end
+    send_queue.push_back(packet(0, 0, 1, SELECT_ADDRESS, 32'h0004_01FF));
+    for (int index = 0; index < 4; index++) begin
+      send_queue.push_back(packet(0, 0, 1, START_ADDRESS, 32'd1));
+    end
+    send_queue.push_back(packet(0, 0, 0, STATUS_ADDRESS, 32'd0));
+    drain();
+    ring_cycles(20);
+    if (!model_busy) begin
+      error("read-back completed while its load was held");
+    end
+    load_held = 0;
+    readback_complete();
+    if (start_select !== 32'h0100_0105 || starts_ignored - target != 10) begin
+      error($sformatf("start while busy: select %h, %0d of 10 STARTs ignored", start_select, starts_ignored - target));
+    end
+    send_queue.push_back(packet(0, 0, 1, START_ADDRESS, 32'd1));
+    readback_complete();
+    if (start_select !== 32'h0004_01FF) begin
+      error("the select written while busy did not serve the next START");
+    end
+    end_scenario();
+
+    // Core resets in the phases of the handshake: request rising, read
+    // waiting for its load, 0 to 2 core edges after the acknowledge rises,
+    // request falling and 0 to 2 core edges after the acknowledge falls.
+    // A START follows each reset.
+    begin_scenario("core reset in mid-read");
+    hold_percent = 10;
+    for (int pulse = 0; pulse < 25; pulse++) begin
+      int phase;
+      phase = pulse % 5;
+      target = starts_accepted;
+      send_queue.push_back(packet(0, 0, 1, SELECT_ADDRESS, random_select()));
+      send_queue.push_back(packet(0, 0, 1, START_ADDRESS, 32'd1));
+      if (phase == 0) begin
+        wait_core_level(0, 1);
+        repeat (draw(3)) begin
+          @(posedge core_clk);
+        end
+      end else if (phase == 1) begin
+        load_held = 1;
+        wait (load_serial >= 0);
+        repeat (1 + draw(4)) begin
+          @(posedge core_clk);
+        end
+      end else if (phase == 2) begin
+        wait_core_level(1, 1);
+        repeat (draw(3)) begin
+          @(posedge core_clk);
+        end
+      end else if (phase == 3) begin
+        wait_core_level(1, 1);
+        wait_core_level(0, 0);
+      end else begin
+        wait_core_level(1, 1);
+        wait_core_level(1, 0);
+        repeat (draw(3)) begin
+          @(posedge core_clk);
+        end
+      end
+      @(negedge core_clk);
+      core_reset_cycles = 1 + draw(2);
+      while (core_reset_cycles > 0 || core_reset !== 1'b0) begin
+        @(posedge core_clk);
+      end
+      load_held = 0;
+      send_queue.push_back(packet(0, 0, 1, START_ADDRESS, 32'd1));
+      readback_complete();
+    end
+    hold_percent = 0;
+    end_scenario();
+
+    // Ring resets in the four phases, a START as the first packet after each
+    begin_scenario("ring reset in mid-read");
+    first_before = ring_first_accesses;
+    for (int pulse = 0; pulse < 24; pulse++) begin
+      int phase;
+      phase = pulse % 4;
+      target = starts_accepted;
+      send_queue.push_back(packet(0, 0, 1, SELECT_ADDRESS, random_select() | 32'd1));
+      send_queue.push_back(packet(0, 0, 1, START_ADDRESS, 32'd1));
+      if (phase == 0) begin
+        wait_start_accepted(target);
+      end else if (phase == 1) begin
+        load_held = 1;
+        wait (load_serial >= 0);
+      end else begin
+        target = loads_seen;
+        wait (loads_seen != target);
+        if (phase == 3) begin
+          #(ring_period * 2.0);
+        end
+      end
+      fork
+        begin
+          #(ring_period * 2.5);
+          load_held = 0;
+        end
+      join_none
+      pulse_ring_reset(packet(0, 0, 1, START_ADDRESS, 32'd1));
+      send_queue.push_back(packet(0, 0, 0, SELECT_ADDRESS, 32'd0));
+      readback_complete();
+      if (start_select !== 32'd0) begin
+        error("the read after a ring reset did not use the reset select");
+      end
+    end
+    if (ring_first_accesses - first_before != 24) begin
+      error($sformatf("%0d of 24 ring resets had a START in the first cycle", ring_first_accesses - first_before));
+    end
+    end_scenario();
+
+    // Ring reset while a joined read waits for its load for longer than the
+    // flush round trip. The load is released 0 to 3 core edges after the
+    // core sees the flush, and the START after the reset has select 0.
+    begin_scenario("ring reset under a held load");
+    for (int pulse = 0; pulse < 12; pulse++) begin
+      int release_edges;
+      release_edges = pulse % 4;
+      send_queue.push_back(packet(0, 0, 1, SELECT_ADDRESS, random_select() | 32'h0000_0100));
+      send_queue.push_back(packet(0, 0, 1, START_ADDRESS, 32'd1));
+      load_held = 1;
+      wait (load_serial >= 0);
+      fork
+        begin
+          wait (dut.readback_flush_core === 1'b1);
+          repeat (release_edges) begin
+            @(posedge core_clk);
+          end
+          @(negedge core_clk);
+          load_held = 0;
+        end
+      join_none
+      pulse_ring_reset(packet(0, 0, 1, START_ADDRESS, 32'd1));
+      readback_complete();
+      if (start_select !== 32'd0) begin
+        error("the read after a ring reset did not use the reset select");
+      end
+    end
+    end_scenario();
+
     // Quiet ring, both sides idle
     begin_scenario("idle after traffic");
     events_on = 0;
@@ -951,10 +1435,17 @@ module ring_check;
     if (expected_data.size() != 0) begin
       error("packets outstanding at the end");
     end
+    send_queue.push_back(packet(0, 0, 0, STATUS_ADDRESS, 32'd0));
+    drain();
+    if (model_busy || load_serial >= 0) begin
+      error("read-back still in flight at the end");
+    end
     end_scenario();
 
     $display("seed %0d: %0d packets accepted, %0d delivered, %0d discarded by ring reset, %0d counter copies, %0d zero copies",
              seed, accepted_packets, delivered_packets, discarded_packets, counter_captures, zero_captures);
+    $display("seed %0d: %0d read-backs started and %0d completed, %0d joins, %0d discarded by core reset, %0d STARTs ignored while busy",
+             seed, starts_taken, readbacks_completed, join_count, joins_discarded, starts_ignored);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -24,8 +24,10 @@ command -v vvp >/dev/null || fail "vvp not found"
 mkdir -p "$work"
 
 # Compile
-# Icarus reports every ifnone path of the cell library as unsupported. Those
-# delay paths do not matter here, so exactly that message is dropped.
+# Icarus reports every ifnone path of the cell library as unsupported, and
+# warns that an always_comb with a constant part-select is sensitive to the
+# whole vector. Neither changes the results, so exactly those messages are
+# dropped.
 sources=(
   "$repository/rtl/sync_2ff.sv"
   "$repository/rtl/clock_gate.sv"
@@ -33,6 +35,8 @@ sources=(
   "$repository/rtl/ring_registers.sv"
   "$repository/rtl/snapshot_requester.sv"
   "$repository/rtl/snapshot_responder.sv"
+  "$repository/rtl/readback_requester.sv"
+  "$repository/rtl/readback_responder.sv"
   "$repository/rtl/event_counters.sv"
   "$repository/rtl/register_ring.sv"
   "$repository/tests/ring/ring_check.sv"
@@ -40,7 +44,8 @@ sources=(
 iverilog -g2012 -s ring_check -o "$work/ring_check.vvp" "$cell_models" "${sources[@]}" \
   > "$work/compile.log" 2>&1
 status=$?
-grep -v "sorry: ifnone with an edge-sensitive path" "$work/compile.log"
+grep -v -e "sorry: ifnone with an edge-sensitive path" \
+  -e "sorry: constant selects in always_\* processes are not fully supported" "$work/compile.log"
 [ $status -eq 0 ] || fail "compilation failed"
 
 # Seeds, two at a time
