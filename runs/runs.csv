@@ -58,3 +58,7 @@ top-eco-01,bullhead_rtu,final stage on the top-signoff-03 database,-11.1,-21.3,-
 top-eco-01,bullhead_rtu,routed ECO with buffers,-31.2,-848.7,-19.1,0,13,79587.0,2026-12-21,32 slew buffers and 270 hold buffers on wire-load estimates (EST-0027); 599 nets routed with 79892 held (33 min in 10 passes; 2869 s at 4 threads); 13 M2 shorts against held nets; slew 7 pins worst 448.8 ps
 top-eco-01,bullhead_rtu,sign-off (timing and electrical only),4.1,0.0,-19.1,0,13,79587.0,2026-12-21,threshold ECO 52 swaps; setup +4.1/+77.0/+111.2 ps at SS/TT/FF; hold +10.8 ps SS and -7.9/-19.1 ps TT/FF at wd_in[86] of g_bank[0].u_macro_b; slew 7/4/2 pins worst 448.8 ps; flow figures equal the command's
 tile-signoff-05,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-21,tile of tile-route-09 with its own testbench (tb/box_tile_tb.sv); three whole runs (-j 3/4); first two failed record on moved bench figures; third SIGNOFF PASS 28 passed; 17.185 mW; IR 0.38%; mutants 30/30 and 19/20; die-area goal passes
+top-route-05,bullhead_rtu,placed,0.9,not run,not run,0,not run,78664.0,2026-12-21,e56f822 from synthesis: read-back and capture RTL (63293 cells with macros and tiles); three-row floorplan; column grid; check_floorplan passes; SLVT 16.5%; port strip 76% full
+top-route-05,bullhead_rtu,clock tree,-54.3,-397.5,9.8,not run,not run,not run,2026-12-21,spine with equal tile taps (333.7-338.4 ps); no delay stage; 13238 hold buffers; groups 524.5-600.5 ps and SRAM pins 427.3-502.8 ps at SS on the stage estimate; branches within 71.8 ps of target
+top-route-05,bullhead_rtu,global route,-63.6,-1421.0,7.6,0,not run,80395.0,2026-12-21,2130 s; M2-M7 usage 24.8% at most; 1041272 um; no GRT-0228
+top-route-05,bullhead_rtu,route repair,-58.0,-266.3,15.0,0,not run,80395.0,2026-12-21,207 s; left: tile 7 to scan_out[0-2] and result_ready to result buffer clock gates
