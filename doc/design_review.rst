@@ -279,3 +279,252 @@ placement.
    * - Each 256x256 macro has 523 signal pins to escape through a pin
        channel of about 10 um.
      - the first congestion map of the top
+
+5. Revision After the First Full Pass
+=====================================
+
+The first full pass signed off the tile and routed the block, whose sign-off
+stayed open. The reading of that pass found the faults below, and the plan
+was revised for them. The revision itself was reviewed twice in the same way
+as the plan: once as a plan, and once as the specification text of the
+read-back and the capture registers before their RTL.
+
+5.1 Faults of the First Pass
+----------------------------
+
+The faults found in the routed block and its records are listed below with
+their fix and the run or test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Macros C0 and C1 are written and never read. Synthesis removes them,
+       and only a keep in the flow holds them in the netlist, so the
+       netlist's function and the RTL's differ.
+     - high
+     - A memory read-back through the register ring reads any 128-bit
+       slice of a node or ray word (Registers, section 8.2). The keep of
+       the C macros is dropped.
+     - ``test=readback``, the sign-off command's rtl check
+   * - P2
+     - ``node_fill_valid`` drives 84 enable gates over one 91 ps wire and
+       misses setup by 11.1 ps at SS with a 515 ps input budget (run
+       top-signoff-03).
+     - high
+     - Capture registers take the fill, ray-load and request inputs
+       straight from their pins. Enables and selects are formed one edge
+       later (Interface, section 2.4).
+     - ``test=collisions``, the block's sign-off timing
+   * - P3
+     - The block outline is 540 x 211 um, 2.6:1, against a rectangle of
+       about 2:1.
+     - medium
+     - Three macro rows in the memory column, and an outline set by number
+       from the column, tile rows and channels (Floorplan, section 2).
+     - the floorplan check, the die-area goal of the sign-off command
+   * - P4
+     - The tree reached 108.6 ps of skew across the hierarchy only with
+       1,123 delay stages on the top's register groups, and 92 ps of clock
+       slew at 21 pins.
+     - high
+     - One spine in the logic channel, the tile taps at equal length, and
+       the sinks off the spine on branches matched to the taps
+       (Specification, section 6).
+     - the clock tree runs in ``runs/`` and the flat skew check
+   * - P5
+     - Repair stages with two corners loaded timed the ports from a mean
+       clock arrival about 25 ps earlier than the sign-off command, so a
+       failing port path was taken for met.
+     - high
+     - Every stage reads the constraints again once its own parasitics are
+       loaded, so the port reference is chosen on the same wires as at
+       sign-off.
+     - one port path timed both ways in ``runs/top-eco-01.rst``
+   * - P6
+     - The routed ECO swapped thresholds only, so 9 pins stayed over the
+       slew limit and hold misses remained. A buffer ECO routed every net
+       again and stopped on DRT-1231.
+     - high
+     - The ECO inserts and sizes buffers and routes only the nets that it
+       changed, with every other net held.
+     - ``runs/top-eco-01.rst``
+   * - P7
+     - Static IR drop of the block was 4.01% on VDD and 7.89% on VSS
+       against the top's share of 2.25%, worst at the west SRAMs.
+     - high
+     - Each macro gets straps of its own up to M7, the upper layers over
+       the column are sized from the longest run that the share allows,
+       and the pad pattern puts pads of both rails over the column
+       (Floorplan, section 6; Integration, section on supplies).
+     - the sign-off command's ir check on the routed block
+   * - P8
+     - ``result_data[2]`` and ``[24]`` were 10.2 to 11.9 ps longer routed
+       than in the views, with their output buffers 125 to 137 um from the
+       pins.
+     - medium
+     - The result buffer is fenced under its pins.
+     - the floorplan check (driver distance), the view-arc comparison
+   * - P9
+     - The tile's mutants were scored with the block's testbench alone,
+       where three control mutants of the tile cannot show.
+     - medium
+     - The tile has a self-checking testbench of its own at its ports,
+       driven from the model's vectors.
+     - the tile's sign-off command (bench, coverage, mutants)
+   * - P10
+     - The view-arc comparison read the clock tree paths from the same
+       command that writes them into the views.
+     - medium
+     - Each arc is compared with the level's flat routed timing, made in a
+       session of its own.
+     - ``make compare-views-tile``, ``make compare-views-top``
+
+5.2 Review of the Revision
+--------------------------
+
+The revision was reviewed as a plan before any of its design work. The five
+cases below were shown and fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - A fill's last beat is accepted into the capture register at the edge
+       at which the readies fall. At the next edge the stage behind it is
+       held and the capture register loads again from the pins, so the node
+       is never written. A ray load or a request is lost the same way.
+     - high
+     - The capture registers are a held stage whose gate enable comes from
+       a hold register, so a beat taken at that edge is kept through the
+       hold.
+     - ``test=collisions`` (fill beat 1, ray load and request at the edge
+       at which the readies fall)
+   * - R12
+     - With toggles for the read-back handshake, a core reset alone flips
+       the done toggle back and the ring completes a read with stale data,
+       and a ring reset alone makes the core start a read that nobody asked
+       for.
+     - high
+     - A four-phase request and acknowledge. Each domain resets its own
+       level, and a core reset during a request repeats the read.
+     - ``test=readback`` (each reset alone in each phase of the handshake),
+       the ring check in ``tests/ring``
+   * - R13
+     - About 1 mV per um was lost on M8 in the first pass. A pad up to 25 um
+       away still costs 22 to 31 mV on M8 alone against the top's share of
+       15.75 mV.
+     - medium (estimate)
+     - The longest run of each upper layer that the share allows is derived,
+       M8 and M9 over the column are sized from it, and the regular pad
+       pattern is aligned so that pads of both rails stand over the column.
+     - the sign-off command's ir check on the routed block
+   * - R14
+     - The port capture, result and read registers and the SRAM clock pins
+       lie along the south edge and the column, far from a spine in the
+       logic channel. A direct branch reaches them hundreds of picoseconds
+       early, so delay cells would again be needed.
+     - medium
+     - Each such group hangs on a branch from the spine's tap level,
+       matched in length to the tile taps.
+     - the clock tree runs (delay stages and hold buffers by path class),
+       skew across the hierarchy at SS, TT and FF
+   * - R15
+     - The outline's stated area and ratio did not follow from its sizes,
+       and the column's channels and the spare width were left open, so the
+       ratio could fall to 1.70:1.
+     - low
+     - The column is given by its rows, the outline is set by number in the
+       floorplan script, "about 2:1" is read as 1.7:1 to 2.3:1, and the die
+       is held to 140,000 um2.
+     - the floorplan check, the die-area goal of the sign-off command
+
+5.3 Review of the Read-Back and Capture Specification
+-----------------------------------------------------
+
+The specification text of the read-back and the capture registers was
+reviewed before their RTL, from the requirements and the changed sections
+alone. The cases below were shown and the text was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - A one-cycle core reset (D = A + 1) while the readies fall at A + 1.
+       The capture registers are held at A + 2 and keep a request and a ray
+       load marked accepted, and at A + 3 the logic behind them, out of
+       reset, carries out both, though the reset discards them.
+     - high
+     - The capture gate also opens under the memory reset, so the capture
+       registers reload with the accepted mark low at every edge in reset.
+     - not yet covered: the sweep of a one-cycle core reset over the
+       phases of core_clk is a missing bench case
+       (``runs/verification-readback.rst``, section 6)
+   * - R17
+     - A read-back held in the order across a ring reset loads its slice
+       after the flush has ended, and its acknowledge completes the next
+       read with the old slice.
+     - high
+     - A read-back in flight at a flush loads without an acknowledge, and
+       the core stays blocked until it is loaded.
+     - ``test=readback`` (ring reset under a hold), ``tests/ring``
+   * - R18
+     - A ring reset clears the select copy while the core can still join on
+       a synchronized request that is high.
+     - medium
+     - The select copy has no reset and changes only at a start.
+     - ``test=readback``, the bench's assertion that the copy never changes
+       while the synchronized request is high
+   * - R19
+     - A read acknowledged just before a core reset can complete with data
+       from before the reset, which one section allowed and another forbade.
+     - medium
+     - Such a read either completes with its slice or is repeated, and the
+       text and the bench accept both and nothing else.
+     - ``test=readback``, ``tests/ring``
+   * - R20
+     - The core joined the same request again while its acknowledge was
+       still high, so a later fill could change the returned slice or tear
+       the ring's sample.
+     - medium
+     - The core joins only a request that it has seen rise since its
+       acknowledge fell, one join per request.
+     - ``test=readback`` (fills of the selected slot at -3 to +12 edges
+       from the join)
+   * - R21
+     - The floorplan section still planned 65 um tiles and a 470 x 230 um
+       block.
+     - medium
+     - Rederived from the built tile and the new outline.
+     - the floorplan check
+   * - R22
+     - A read-back of a node slot beyond the node entries had no stated
+       outcome.
+     - low
+     - It takes no turn and loads zeros.
+     - not yet covered: it needs ``NODE_ENTRIES`` = 768, which no bench run
+       builds
+   * - R23
+     - Scan chain 8 was stated at about 300 flops, before the read-back's
+       ring flops.
+     - low
+     - The chain table was updated.
+     - the scan shift simulation
