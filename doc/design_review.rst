@@ -293,7 +293,18 @@ read-back and the capture registers before their RTL.
 ----------------------------
 
 The faults found in the routed block and its records are listed below with
-their fix and the run or test that shows it.
+their fix and the run or test that shows it. The block with every fix has
+been taken to global routing only (run top-route-05), so the runs after
+routing that the table names are still to come. What has been shown so far:
+the read-back and capture cases pass in the testbench
+(``runs/verification-readback.rst``), synthesis keeps all seven macros, the
+fill port's path meets at the route repair, the floorplan check passes on
+the new outline, the clock tree has no delay stage, the stages time the
+ports as the sign-off command does (run top-eco-01), the routed ECO inserts
+buffers without DRT-1231 (run top-eco-01, with misses left), the tile's
+mutants score 30 of 30 and 19 of 20 on its own bench (run tile-signoff-05),
+and the view arcs are compared with flat routed timing (run views-01). The
+items still open are listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
