@@ -424,9 +424,9 @@ proc route_of_length {from to length {warn 1}} {
 # The tiles stand in columns of two, one tile in each row, with their clock
 # pins facing each other across the logic channel. The spine runs from the
 # clock port to the channel's centre line and along it as a balanced binary
-# tree whose last level, the tap level, has one node between each two
-# columns, so every tap node is reached over the same length of wire and
-# the same number of buffers. Every spine buffer is kept with its point, its wire
+# tree whose last level, the tap level, has one node at each column, so
+# every tap node is reached over the same length of wire and the same
+# number of buffers. Every spine buffer is kept with its point, its wire
 # length from the port and its count of buffers from the port, because the
 # branches start from them.
 
@@ -471,13 +471,13 @@ proc spine_wire {label parent parent_point length stages point} {
 }
 
 # Builds the spine over columns first to last below a parent and returns
-# its tap nodes, each {buffer x length stages columns}. A node over one or
-# two columns is a tap node, which drives the tile pins of its columns.
+# its tap nodes, each {buffer x length stages columns}. A node over one
+# column is a tap node, which drives the two tile pins of its column.
 proc spine_level {label parent parent_point length stages columns} {
   set channel_y [lindex $parent_point 1]
   set x [expr {([lindex $columns 0 0] + [lindex $columns end 0]) / 2}]
   lassign [spine_wire $label $parent $parent_point $length $stages [list $x $channel_y]] node length stages
-  if {[llength $columns] <= 2} {
+  if {[llength $columns] == 1} {
     return [list [list $node $x $length $stages $columns]]
   }
   set half [expr {[llength $columns] / 2}]
@@ -544,8 +544,10 @@ proc build_spine {tile_pins} {
 # ------------------------------------------------------------------------------
 # Tile taps
 # ------------------------------------------------------------------------------
-# Each tap node drives the pins of the four tiles of its two columns over
-# wires of the same length, along the centre line and up or down to the pin. The tile pins set the reference
+# Each tap node drives the pins of the two tiles of its column over wires
+# of the same length, up and down from the centre line. A node that drove
+# four pins reached them at 95 to 102 ps of slew at TT, because of the wire
+# between the columns. The tile pins set the reference
 # for every branch below: their wire length and buffer count from the port.
 
 proc tap_tiles {nodes} {
@@ -822,11 +824,40 @@ proc group_depth {kind sinks} {
   expr {($sinks > 1 ? $tree : $lone) + [dict get $::clock_level_delay $kind]}
 }
 
+# Side of the tile rows on which a point lies: west or east of them, under,
+# between or over them. No group spans a tile row, because the tree
+# builder's wires over a tile reached gates at 100 ps of slew at TT.
+proc sink_region {x y} {
+  set west  [tcl::mathfunc::min {*}[lmap box $::clock_tile_boxes {lindex $box 0}]]
+  set east  [tcl::mathfunc::max {*}[lmap box $::clock_tile_boxes {lindex $box 2}]]
+  set south [tcl::mathfunc::min {*}[lmap box $::clock_tile_boxes {lindex $box 1}]]
+  set north [tcl::mathfunc::max {*}[lmap box $::clock_tile_boxes {lindex $box 3}]]
+  if {$x < $west} {
+    return west
+  } elseif {$x > $east} {
+    return east
+  } elseif {$y < $south} {
+    return under
+  } elseif {$y > $north} {
+    return over
+  }
+  return between
+}
+
 proc build_groups {sinks label registers span kind target} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set nets {}
   set index 0
-  foreach members [split_sinks [lmap iterm $sinks {sink_entry $iterm}] $registers $span] {
+  set regions {}
+  foreach iterm $sinks {
+    set entry [sink_entry $iterm]
+    dict lappend regions [sink_region [lindex $entry 1] [lindex $entry 2]] $entry
+  }
+  set shares {}
+  dict for {region entries} $regions {
+    lappend shares {*}[split_sinks $entries $registers $span]
+  }
+  foreach members $shares {
     incr index
     set weight [tcl::mathop::+ {*}[lmap entry $members {lindex $entry 3}]]
     set sx 0
