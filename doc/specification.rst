@@ -326,51 +326,135 @@ the same offsets as its ray bus. The longest chain shifts in about 14 us at
 6. Clock Tree Budget
 ====================
 
-The tree is planned on two levels. The top's tree reaches the eight tile
-clock pins at about 220 ps, within 40 ps of each other (200 to 240 ps). Each
-tile's own tree is planned at 280 ps with 50 ps of skew (255 to 305 ps), so
-tile flops see 455 to 545 ps. The top delays its own flops and hold
-registers to the same mean of 500 ps, and the port registers are kept close
-to that mean, because port budgets count from the mean clock arrival. The
-SRAM clock pins are clocked about 40 ps ahead of the registers that drive
-them, at about 460 ps, which gives the macro inputs their hold without buffer
-chains (section 4). The budget against the specification's limits is shown
-below.
+6.1 Structure
+-------------
 
-The top's tree is built in three parts by ``flow/bullhead_rtu/clock_hooks.tcl``
-around the tree builder:
+``core_clk`` is carried by a spine. From a buffer at the clock port it runs
+as a trunk up the corridor between the memory column and the tiles to the
+centre line of the logic channel, and along that line as a balanced binary
+tree. Its last level, the tap level, has one node at each tile column, and
+each tap node drives the clock pins of its column's two tiles over wires of
+the same length, up and down from the centre line. Every tile pin is
+therefore reached over the same wire and the same number of buffers. All
+spine buffers and repeaters are ``BUFx12_ASAP7_75t_SL``, at most 100 um
+apart.
 
-- Clock gates whose registers spread over more than 60 um (width plus
-  height) or number more than 64 are copied, each copy serving one share of
-  the registers by location, and their enables are buffered again. A gate
-  over a wide spread otherwise gets a deep subtree, and the tree builder
-  delays every other branch to match it.
-- The tree builder then builds the register tree alone: the tile clock pins
-  and the SRAM clock gates are taken off the clock first.
-- Each tile clock pin is fed from a tap, a buffer beside a register-tree
-  buffer within 300 um, with repeaters every 75 um and delay stages that
-  bring it to the registers' mean arrival less the tile's own insertion (the
-  mean of the minimum and maximum clock tree paths of the tile's view). The
-  SRAM gates, ``ICGx4_ASAP7_75t_SL`` at each macro's clock pin because the pin
-  loads its gate with 25 fF, get a small tree of their own from a buffer at
-  the clock port, with delay stages to 40 ps ahead of the registers' mean.
-  Each macro clock pin that then arrives more than half a delay stage before
-  the latest macro gets delay stages of its own in front of its gate, so
-  that the earliest macro does not widen the block's spread.
+The tile pins set the time to which the rest of the tree is built. A tile's
+registers follow its pin by the tile's own clock tree paths, and the top
+places its own sinks in that window. The registers' target is the tile
+pins' mean arrival plus the mean of the tile's minimum and maximum clock
+tree paths in its slow view.
+
+The top's own sinks are shared into groups, listed below. A group never
+spans a tile row: the sinks are first parted into those west and east of
+the tile rows, under them, between them and over them. Each group has a
+root buffer at its weighted centre, and the tree builder builds the tree
+below that root only, as the tile's own tree is built below its pin.
+
+================  ================================================  ===============================
+Group             Sinks                                             Target of the mean arrival
+================  ================================================  ===============================
+Gated             clock gates of two or more registers, at most     registers' target
+                  800 registers within 130 um (width plus height)
+Sparse            clock gates of one register                       registers' target
+Free              registers on no clock gate                        registers' target
+SRAM              the gate at each macro's clock pin                45 ps ahead of the registers'
+                                                                    target
+================  ================================================  ===============================
+
+Each group root hangs on a branch from a spine buffer, through a tap buffer
+beside it that serves at most two branches, so that a spine buffer carries
+at most six taps. The branch is planned from the spine buffer's arrival, as
+the timer gives it once the spine is built, and from the delay of one piece
+of wire between two ``BUFx12_ASAP7_75t_SL`` at SS,
+
+   d = 22.3 ps + 0.175 ps/um x L + 0.00085 ps/um2 x L^2
+
+fitted to the repeaters of a built tree (3 ps of scatter). Pieces stay
+between 50 and 100 um, where the fit holds. Of the spine buffers and
+repeater counts that bring the root to its target, the one that needs the
+least extra wire is taken, and a branch that must be longer than its route
+runs out and back once, with a repeater at the turn. The root's target is
+the group's target less the depth expected below the root (section 6.3).
+
+A clock gate whose registers spread over more than 60 um (width plus
+height), or number more than 64, is copied first, each copy at the centre
+of its share, because a wide gated net gets a deep tree that no branch can
+follow. No share holds fewer than 8 registers. Each SRAM gate is an
+``ICGx4_ASAP7_75t_SL`` at the macro's clock pin, because the pin loads its
+gate with 25 fF.
+
+The tree builder runs on the group nets, the gated nets below them and
+``ring_clk`` only, because on every net it would buffer the spine and the
+branches again. No delay stage is added to any group or register.
+
+6.2 Correction of the Branches
+------------------------------
+
+The piece delay does not see the load of the taps on the spine or the
+pieces bent round macros, and the depth of a group's tree is known only
+once the tree is built. The branches are therefore timed twice, once when
+all are built and once after the tree builder, when the measured depth of
+each group replaces the estimate. Each time, a group root more than 5 ps
+off its target gets its wire lengthened or shortened on the same spine
+buffer, more repeaters there if it is early and its pieces would grow too
+long, or a new plan, and the whole is timed again, at most four times.
+From the third pass the wire takes up half the error only, because the
+branches on one tap move each other. Only the branches above the group
+roots change.
+
+6.3 Budget
+----------
+
+The figures below are at SS (0.63 V, 100 C). The flow's tree stage reads
+the tile's early view, written from the tile's global routes, and sets the
+registers' target from it. The routed view's paths are about 11 ps shorter.
+
+=================================================  =====================
+Item                                               Value
+=================================================  =====================
+Tile clock tree paths, routed view                 170.5 to 229.3 ps
+Tile clock tree paths, early view                  181.8 to 240.4 ps
+Depth below a gated group's root (estimate)        166 ps
+Depth below a sparse group's root (estimate)       96 ps, one sink 45 ps
+Depth below a free group's root (estimate)         78 ps
+Depth below an SRAM group's root (estimate)        157 ps
+Delay of a 75 um piece                             40.2 ps
+=================================================  =====================
+
+Each depth is the tree builder's tree over the group's sinks (78 ps, or
+27 ps for a lone sink) and the levels below each sink: 88 ps for a gate and
+its leaf tree, 18 ps for a gate of one register and 79 ps for an SRAM gate
+and its macro pin. They were measured on a built tree and only seed the
+first plan.
+
+The budget against the specification's limits is given below. Skew and
+insertion are taken over every sink of ``core_clk`` across the hierarchy,
+the SRAM clock pins included, at SS, TT and FF, as the project's own clock
+tree script measures them on flat timing, because the sign-off of the top
+counts only the top's own registers.
 
 ==================================================  ==========  =======  ========
 Item                                                Planned     Limit    Margin
 ==================================================  ==========  =======  ========
-Tile insertion                                      280 ps      350 ps   70 ps
-Tile skew                                           50 ps       80 ps    30 ps
-Block insertion, mean                               500 ps      595 ps   95 ps
-Block insertion, latest register                    545 ps      595 ps   50 ps
-Block skew across the hierarchy (40 + 50)           90 ps       100 ps   10 ps
-Block spread including the SRAM clock pins          95 ps       100 ps   5 ps
+Tile insertion (routed view)                        229 ps      350 ps   121 ps
+Tile skew (routed view)                             59 ps       80 ps    21 ps
+Tile clock pins, spread                             10 ps
+Top registers about the registers' target           20 ps
+SRAM clock pins ahead of the earliest register      0 to 40 ps
+Block insertion, latest sink                        550 ps      595 ps   45 ps
+Block skew across the hierarchy                     90 ps       100 ps   10 ps
+Clock pin slew at TT                                60 ps       60 ps
 ==================================================  ==========  =======  ========
 
-Skew across the hierarchy is measured by the project's own script on flat
-timing, because the sign-off of the top counts only the top's own registers.
+Note that the tile's own spread of 59 ps at SS leaves 31 ps of the 90 ps
+for the tile pins, the top's groups and the SRAM lead together. The SRAM
+lead of 45 ps from the registers' target puts the macro pins about level
+with the tiles' earliest registers, and it is all the hold that the skew
+budget leaves the macro inputs. The spine of run top-clock-01 reached the
+tile pins at 333 ps at the tree stage and at 350 ps on the global routes,
+so the tiles' latest registers came at 563 and 581 ps. The insertion of
+550 ps therefore needs a spine about 60 ps faster than that run's.
 
 7. Port Timing Budgets
 ======================

@@ -223,16 +223,6 @@ proc point_along {points distance} {
   return [lindex $points end]
 }
 
-proc centre_of {points} {
-  set sx 0
-  set sy 0
-  foreach point $points {
-    incr sx [lindex $point 0]
-    incr sy [lindex $point 1]
-  }
-  list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]
-}
-
 # ------------------------------------------------------------------------------
 # Clock buffers and repeated wires
 # ------------------------------------------------------------------------------
