@@ -815,15 +815,22 @@ proc group_depth {kind sinks} {
 }
 
 # Side of the tile rows on which a point lies: west or east of them, under,
-# between or over them. No group spans a tile row, because the tree
-# builder's wires over a tile reached gates at 100 ps of slew at TT.
+# between or over them, and west of them the macro row beside it. No group
+# spans a tile row or a macro row, because the tree builder's wires over a
+# tile or a macro reached gates at 100 to 139 ps of slew at TT.
 proc sink_region {x y} {
   set west  [tcl::mathfunc::min {*}[lmap box $::clock_tile_boxes {lindex $box 0}]]
   set east  [tcl::mathfunc::max {*}[lmap box $::clock_tile_boxes {lindex $box 2}]]
   set south [tcl::mathfunc::min {*}[lmap box $::clock_tile_boxes {lindex $box 1}]]
   set north [tcl::mathfunc::max {*}[lmap box $::clock_tile_boxes {lindex $box 3}]]
   if {$x < $west} {
-    return west
+    set row 0
+    foreach top $::clock_macro_tops {
+      if {$y > $top} {
+        incr row
+      }
+    }
+    return "west$row"
   } elseif {$x > $east} {
     return east
   } elseif {$y < $south} {
@@ -950,6 +957,13 @@ proc before_clock_tree {} {
   set tile_pins [block_clock_pins]
   set ::clock_tile_boxes [lmap iterm $tile_pins {box_of [$iterm getInst]}]
   set ::clock_blocked [blocked_boxes]
+  set ::clock_macro_tops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::clock_early_masters} {
+      lappend ::clock_macro_tops [lindex [box_of $inst] 3]
+    }
+  }
+  set ::clock_macro_tops [lrange [lsort -integer -unique $::clock_macro_tops] 0 end-1]
   foreach iterm $tile_pins {
     $iterm disconnect
   }
