@@ -346,8 +346,9 @@ pins' mean arrival plus the mean of the tile's minimum and maximum clock
 tree paths in its slow view.
 
 The top's own sinks are shared into groups, listed below. A group never
-spans a tile row: the sinks are first parted into those west and east of
-the tile rows, under them, between them and over them. Each group has a
+spans a tile row or a macro row: the sinks are first parted into those
+east of the tile rows, under them, between them, over them and west of
+them beside each macro row of the memory column. Each group has a
 root buffer at its weighted centre, and the tree builder builds the tree
 below that root only, as the tile's own tree is built below its pin.
 

@@ -11,9 +11,10 @@ The block's tree stage was built with the clock structure of the
 specification, section 6, on the placed and stitched database of run
 top-floorplan-01 (three macro rows, 480.33 x 278.37 um), and judged at the
 tree stage and at global routing. The tile is that of run top-route-04.
-The final hooks ran as below, the first trial at three threads::
+The final hooks ran as below, and two trials before them at two and three
+threads::
 
-   make build/bullhead_rtu/12_cts.odb TOP_THREADS=2
+   make build/bullhead_rtu/12_cts.odb TOP_THREADS=3
    make build/bullhead_rtu/13_global_route.odb TOP_THREADS=2
 
 Run top-floorplan-01 ran the earlier hooks (tile taps on the register tree,
@@ -52,17 +53,21 @@ builder, and only their wires and repeaters change. The SRAM gates form
 groups of their own, 45 ps ahead. The tree stage logged::
 
    [INFO FLW-0100] clock spine: 4 tap nodes at 492.2 um of wire and 7 buffers from the port, centre line at y = 175.16 um
-   [INFO FLW-0109] branch timing, pass 5: group roots within 25.3 ps of their targets; off: 13 +13.3, 18 +12.2, 3 +16.9, 4 +10.8, 9 +21.7, 8 +25.3, 17 -7.2
-   [INFO FLW-0104] tile clock pins at SS: 334.4 to 336.0 ps
+   [INFO FLW-0109] branch timing, pass 5: group roots within 17.8 ps of their targets; off: 4 +5.1, 9 +14.8, sparse1 +7.5, ...
+   [INFO FLW-0104] tile clock pins at SS: 333.6 to 335.8 ps
 
 A first build of the same hooks (trial A below) gave each tap node two
 columns, four tile pins, to save a buffer level. It reached 88.6 ps of
 skew at SS at the tree stage, but the tile pins had 95 to 102 ps of slew at
 TT over the wire between the columns, and once routed globally they spread
 over 24 ps. Its groups could also span a tile row, and the tree builder's
-wires over the tile reached clock gates at 96 to 104 ps of slew. The final
-hooks give each column its own tap node and keep every group on one side
-of the tile rows.
+wires over the tile reached clock gates at 96 to 104 ps of slew. Trial B
+gave each column its own tap node and kept every group on one side of the
+tile rows. Its tile pins stayed within 1.6 ps, but groups in the memory
+column spanned its macro rows, the tree builder's nets below them crossed
+the macros, and one group's registers spread from 520.9 to 607.4 ps (gates
+at 120 to 139 ps of slew at TT). The final hooks also keep every group in
+the column beside one macro row.
 
 Results
 =======
@@ -79,22 +84,25 @@ The tree stage is compared below. Times are at SS unless a corner is named,
 ranges run from the earliest to the latest sink, and the skew is taken over
 every sink of ``core_clk``, the SRAM clock pins included.
 
-=====================================  ===================  ===================  ===================
-Tree stage                             Baseline             Trial A              Final
-=====================================  ===================  ===================  ===================
-Tile clock pins                        403.4 to 424.3 ps    325.6 to 329.1 ps    332.2 to 333.8 ps
-Tile registers (from the view)         573.9 to 653.6 ps    496.1 to 558.4 ps    502.7 to 563.0 ps
-Top registers                          556.0 to 629.7 ps    517.0 to 584.0 ps    520.9 to 607.4 ps
-SRAM clock pins                        569.7 to 585.1 ps    495.5 to 501.9 ps    499.6 to 502.5 ps
-Insertion, latest sink                 653.6 ps             584.0 ps             607.4 ps
-Skew at SS, TT, FF                     97.6, 67.3, 68.7 ps  88.6, 68.8, 67.1 ps  107.8, 87.6, 82.6 ps
-Clock pin slew at TT, worst            194.3 ps (22 pins    110.5 ps (28 pins    139.1 ps (19 pins
-                                       over 60 ps)          over 60 ps)          over 60 ps)
-Delay cells in the clock trees         4,847                3                    3
-Hold buffers                           14,032               11,179               10,094
-Setup and hold after the repair        -88.4 and -38.8 ps   -53.8 and -13.5 ps   -51.8 and +12.1 ps
-Stage time                             1,782 s, 6 threads   1,325 s, 3 threads   1,304 s, 2 threads
-=====================================  ===================  ===================  ===================
+=================================  =================  =================  =================  =================
+Tree stage                         Baseline           Trial A            Trial B            Final
+=================================  =================  =================  =================  =================
+Tile clock pins (ps)               403.4 to 424.3     325.6 to 329.1     332.2 to 333.8     331.4 to 333.6
+Tile registers, from the view      573.9 to 653.6     496.1 to 558.4     502.7 to 563.0     501.9 to 562.8
+Top registers                      556.0 to 629.7     517.0 to 584.0     520.9 to 607.4     526.2 to 585.0
+SRAM clock pins                    569.7 to 585.1     495.5 to 501.9     499.6 to 502.5     495.3 to 499.5
+Insertion, latest sink             653.6              584.0              607.4              585.0
+Skew at SS                         97.6               88.6               107.8              89.7
+Skew at TT                         67.3               68.8               87.6               70.1
+Skew at FF                         68.7               67.1               82.6               70.4
+Clock pin slew at TT, worst        194.3              110.5              139.1              110.5
+Clock pins over 60 ps at TT        22                 28                 19                 23
+Delay cells in the clock trees     4,847              3                  3                  3
+Hold buffers                       14,032             11,179             10,094             10,472
+Setup after the stage's repair     -88.4              -53.8              -51.8              -53.1
+Hold after the stage's repair      -38.8              -13.5              +12.1              +14.4
+Stage time (s, threads)            1,782 (6)          1,325 (3)          1,304 (2)          1,418 (3)
+=================================  =================  =================  =================  =================
 
 The three delay cells of the new trees are the tree builder's own, on
 ``ring_clk``; ``core_clk`` has none. The baseline's hold buffers are counted
@@ -104,24 +112,27 @@ are chains.
 At global routing the figures are as follows. The baseline's global route
 stage stopped with the fault listed under Not Run and was not timed.
 
-=====================================  ===================  ===================
-Global routes                          Trial A              Final
-=====================================  ===================  ===================
-Tile clock pins                        335.1 to 359.1 ps    348.8 to 352.0 ps
-Top registers                          535.4 to 609.1 ps    536.4 to 620.4 ps
-SRAM clock pins                        518.2 to 523.2 ps    517.7 to 524.9 ps
-Insertion, latest sink                 609.1 ps             620.4 ps
-Skew at SS, TT, FF                     103.5, 83.9, 79.8    102.7, 83.2, 77.6
-                                       ps                   ps
-Clock pin slew at TT, worst            137.2 ps (28 pins)   134.3 ps (18 pins)
-Setup and hold before repair           -125.0 and +4.5 ps   -114.4 and +18.3 ps
-=====================================  ===================  ===================
+=================================  =================  =================  =================
+Global routes                      Trial A            Trial B            Final
+=================================  =================  =================  =================
+Tile clock pins (ps)               335.1 to 359.1     348.8 to 352.0     347.8 to 351.4
+Top registers                      535.4 to 609.1     536.4 to 620.4     543.8 to 602.9
+SRAM clock pins                    518.2 to 523.2     517.7 to 524.9     509.4 to 519.4
+Insertion, latest sink             609.1              620.4              602.9
+Skew at SS                         103.5              102.7              93.5
+Skew at TT                         83.9               83.2               75.2
+Skew at FF                         79.8               77.6               74.0
+Clock pin slew at TT, worst        137.2              134.3              104.2
+Clock pins over 60 ps at TT        28                 18                 21
+Setup and hold before repair       -125.0, +4.5       -114.4, +18.3      -88.4, +21.9
+=================================  =================  =================  =================
 
-The tile pins stay within 3.2 ps of each other once routed, and the top's
-groups within 84 ps, but the final run misses the skew of 90 ps at SS by
-12.7 ps and the insertion limit of 595 ps by 25.4 ps. The SRAM pins lead
-the earliest register by 1.6 ps at the global routes, within the 40 ps of
-the plan.
+On the global routes the tile pins stay within 3.6 ps of each other, and
+the whole tree comes about 17 ps later than on the stage's estimate. The
+final run then reaches 93.5 ps of skew at SS, within the limit of 100 ps
+but not the planned 90 ps, and 602.9 ps of insertion, 7.9 ps over the
+limit of 595 ps. The SRAM pins lead the earliest register by up to 8.9 ps,
+within the 40 ps of the plan.
 
 Hold Buffers
 ============
@@ -133,24 +144,24 @@ capture clock arrives after the launch clock (SS, tree stage).
 =======  ========================================  ==========================
 Buffers  Paths, start to end                       Capture after launch, mean
 =======  ========================================  ==========================
-4,311    register to scan input                    2.7 ps
-3,468    register to register                      7.9 ps
-1,219    register to register or scan input        6.1 ps
-399      register to SRAM                          -46.9 ps
-395      register to register or SRAM              0.0 ps
-282      register to register, scan input or SRAM  3.8 ps
-14       register or tile to register              208.8 ps
-6        others                                    
+4,364    register to scan input                    2.6 ps
+3,525    register to register                      4.5 ps
+1,323    register to register or scan input        4.7 ps
+493      register to register or SRAM              0.0 ps
+403      register to SRAM                          -34.9 ps
+350      register to register, scan input or SRAM  4.8 ps
+9        tile, or register and tile, to register   192 to 199 ps
+5        register to scan input or SRAM            15.6 ps
 =======  ========================================  ==========================
 
 The largest classes are scan shift paths and paths between registers,
-where the capture clock comes 3 to 8 ps after the launch clock on average,
+where the capture clock comes 3 to 5 ps after the launch clock on average,
 so clock skew is not their main cause. Their data paths are shorter than the
 hold requirement at FF: a flop's clock to output and a short wire against
 the 8 ps of hold uncertainty, the flop's hold time and the flow's hold
 margin of 15 ps. The paths into the SRAMs need buffers for the macros' own
-50 ps of hold (plus 10% derate), although the macro pins come 47 ps ahead
-of their launching registers on average. The 14 buffers behind tile
+50 ps of hold (plus 10% derate), although the macro pins come 35 ps ahead
+of their launching registers on average. The 9 buffers behind tile
 outputs see the tile's own insertion, which the session takes from the
 view and does not add to the tile pin.
 
@@ -174,21 +185,21 @@ and was not changed.
 Open
 ====
 
-The two misses of the final run have causes that its reports show:
+The final run meets the skew of 90 ps at every corner at the tree stage
+(89.7 ps at SS) and the tile pins' 10 ps, and leaves these open:
 
 - Insertion. The spine reaches the tile pins at about 333 ps at the tree
-  stage (7 buffers over 492 um) and 350 ps on the global routes, so the
-  tiles' latest registers alone come at 563 and 581 ps. The planned 550 ps
-  needs about 60 ps off the spine, for example stronger buffers with longer
-  pieces on M7 for the trunk.
-- Skew at SS. Groups 12 and 13 lie in the memory column and span its macro
-  rows. The tree builder's nets below their roots cross the macros and
-  reach the clock gates of the fill port and the read registers at 120 to
-  139 ps of slew at TT, and group 12's registers spread from 520.9 to
-  607.4 ps. The column should be parted by macro rows, as the tile rows
-  are.
-- The branch correction ends within 25 ps of the targets, not 5 ps,
+  stage (7 buffers over 492 um), so the tiles' latest registers alone come
+  at 563 ps, against the planned 550 ps. About 60 ps must come off the
+  spine, for example stronger buffers with longer pieces on M7 for the
+  trunk.
+- Clock pin slew at TT. 23 pins exceed 60 ps: the tree builder's leaf nets
+  of the groups in the memory column reach the gates of the read register
+  and the port registers at 63 to 93 ps, one leaf net of tile 1's sorter
+  stage reaches two registers at 86 ps, and the ring clock's tree, which
+  was not changed, reaches ``u_register_ring/u_ring_reset_synchronizer``
+  at 110.5 ps.
+- The branch correction ends within 18 ps of the targets, not 5 ps,
   because branches on one tap move each other.
-- The ring clock's tree is the tree builder's, unchanged, and reaches
-  ``u_register_ring/u_ring_reset_synchronizer/stage1`` at 110.5 ps of slew
-  at TT.
+- At global routing the skew at SS is 93.5 ps (planned 90 ps) and the
+  insertion 602.9 ps, over the limit of 595 ps, for the reason above.
