@@ -62,3 +62,5 @@ top-route-05,bullhead_rtu,placed,0.9,not run,not run,0,not run,78664.0,2026-12-2
 top-route-05,bullhead_rtu,clock tree,-54.3,-397.5,9.8,not run,not run,not run,2026-12-21,spine with equal tile taps (333.7-338.4 ps); no delay stage; 13238 hold buffers; groups 524.5-600.5 ps and SRAM pins 427.3-502.8 ps at SS on the stage estimate; branches within 71.8 ps of target
 top-route-05,bullhead_rtu,global route,-63.6,-1421.0,7.6,0,not run,80395.0,2026-12-21,2130 s; M2-M7 usage 24.8% at most; 1041272 um; no GRT-0228
 top-route-05,bullhead_rtu,route repair,-58.0,-266.3,15.0,0,not run,80395.0,2026-12-21,207 s; left: tile 7 to scan_out[0-2] and result_ready to result buffer clock gates
+top-clock-01,bullhead_rtu,clock tree,-53.1,not recorded,14.4,not run,not run,not run,2026-12-21,present RTL on the three-row floorplan; spine with one tap node per tile column; tile pins 331.4-333.6 ps; skew 89.7/70.1/70.4 ps SS/TT/FF across the hierarchy on the tile's routed view; insertion 585.0 ps; no delay cell on core_clk; 10472 hold buffers (4364 register to scan input)
+top-clock-01,bullhead_rtu,global route (separate session),-88.4,not recorded,not recorded,0,not run,not run,2026-12-21,before repair; skew 93.5/75.2/74.0 ps; insertion 602.9 ps; the flow's 13_global_route stopped in its repair with GRT-0228
