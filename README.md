@@ -164,11 +164,9 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make signoff`      | all of the above and `signoff run` on both levels; each step writes its status to `build/signoff/steps/`, and under `make -j` with `TILE_THREADS` and `TOP_THREADS` the tile's steps run beside the top's routing |
 | `make cases`        | rewrite `tests/cases/` from the model                            |
 
-`make ci` took 23.3 minutes from a clean clone of commit 88b05d6 on this
-machine (15 cores, beside both levels' builds at 5 and 10 threads), with 9
-passed and 0 failed; 14.0 minutes beside the last step of run
-make-signoff-01, from a clone with the build files and tests of commit
-a58b47b.
+`make ci` passed from a clean clone of commit 436832d on this machine with
+an empty HOME (9 passed, 0 failed, 17.0 minutes at 8 threads, beside a block
+clock-tree run at 6 threads).
 
 `build/` holds every result and can be deleted; `make` rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
