@@ -486,9 +486,9 @@ alone. The cases below were shown and the text was fixed.
      - high
      - The capture gate also opens under the memory reset, so the capture
        registers reload with the accepted mark low at every edge in reset.
-     - not yet covered: the sweep of a one-cycle core reset over the
-       phases of core_clk is a missing bench case
-       (``runs/verification-readback.rst``, section 6)
+     - ``test=core_reset`` (a core reset pulse swept over eight phases
+       and three lengths, D = A + 1 among them, with the hold starting at
+       A and earlier)
    * - R17
      - A read-back held in the order across a ring reset loads its slice
        after the flush has ended, and its acknowledge completes the next

@@ -253,6 +253,46 @@ Edges whose readies were judged, collisions       1,668
 Repeated reads pinned after the first write       16 of 24
 ================================================  ==================
 
+The case of Interface, section 9 with a core reset of one cycle at the hold
+was added to the ``core_reset`` run afterwards. A stream of one request per
+cycle keeps a result offered at every edge, and ``result_ready`` is lowered
+so that the first refusal, and with it the first-level hold, falls at edge A,
+A - 1 or A - 3. A request, a ray load and beat 1 of a fill are accepted at the
+edge after that refusal, which is A + 1 when the hold starts at A. The
+``core_rst_n`` pulse is 0.6, 1.0 or 1.4 periods of core_clk long and starts at
+eight phases, an odd number of sixteenths of the period after a rising edge.
+The synchronizer samples cleanly in simulation, so a pulse that spans k rising
+edges gives D = A + k, and one that spans none leaves the core running. The
+72 trials are divided as shown below.
+
+==============================  ======  =====================================
+Synchronized reset              Trials  Of them with the hold starting at A
+==============================  ======  =====================================
+None (pulse between two edges)  9       3
+One cycle (D = A + 1)           54      18
+Two cycles (D = A + 2)          9       3
+==============================  ======  =====================================
+
+In every trial the result must be offered at the edge of the first refusal,
+and the three transfers must be accepted at the next edge. After a reset the
+readies must be low at edges A + 2 to D + 2 and high at D + 3, and the number
+of results taken after edge A must equal the number of requests accepted
+after edge D. Two requests then read the node of the fill with a ray whose
+result depends on it, and the ray of the load with a node whose result
+depends on it. After a reset both must see the old words, because the
+transfers kept in the capture registers are discarded (Interface, sections
+2.4 and 8.2). When the pulse was not sampled they must see the new words.
+No pair of the vector files gives four different results for the four mixes
+of old and new words, so the node and the ray are probed separately.
+
+The block's testbench was run again by the sign-off command on the RTL of
+commit ed2f3e1, which is unchanged at 35e4a37 (``--only design,bench``).
+All 12 runs end with ``BENCH PASS`` and together take 12.6 s of simulation.
+The ``core_reset`` run now takes 7,111 cycles and 1.0 s, and every trial of
+the new case passes, so the RTL meets Interface, sections 2.4 and 8.2 in all
+of them. Coverage, mutants and the gate-level runs were not repeated with the
+new case, so the scores below are those of the earlier bench.
+
 The standalone ring check passes 168 of 168 scenario runs over its 12 seeds.
 
 Coverage and mutants were scored by the same command (``--only
@@ -287,7 +327,11 @@ expected slice inverted, the ``registers`` and ``readback`` runs fail at the
 first read-back (``READBACK_DATA0 reads 76f42dba, which no join edge from
 1412 to 1434 gives for node 260 slice 4``). With one bit of the join value
 inverted in the ring check, its read-back scenario fails
-(``READBACK_DATA0 cdf7229b comes from no join after the start``). On an
+(``READBACK_DATA0 cdf7229b comes from no join after the start``). With one
+result more expected after the one-cycle core reset at the hold, the
+``core_reset`` run fails at the first trial whose pulse is sampled, where 10
+results were expected (``9 results after edge A, for 9 requests accepted
+after edge D``). On an
 earlier state of the RTL, before the responder change of commit ed2f3e1, the
 order model failed two core-reset trials, in which one START was joined
 twice after a core reset.
@@ -303,6 +347,9 @@ with the join edge predicted from the pinned trials, because the port
 readies and the request queue leave two join edges that fit there. The
 contents after a core reset are taken from the bench's macro models.
 
-The case of Interface, section 9 with a core reset of one cycle swept over
-the phases of core_clk is not in the testbench. Node slots of 768 or more
+The one-cycle core reset is swept over the phases of core_clk only in
+simulation, where the synchronizer is never metastable, so a pulse that a
+real synchronizer stretches by one cycle or misses is not run. The words
+read after that reset are those of the bench's macro models (section 2.1).
+Node slots of 768 or more
 need ``NODE_ENTRIES`` = 768 and are not run.

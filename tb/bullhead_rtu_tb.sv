@@ -704,6 +704,7 @@ module bullhead_rtu_tb;
 
   // core reset control
   bit          core_reset_drive = 1'b0;
+  bit          core_reset_timed = 1'b0;
   longint      core_reset_assert_edge = 1;
   longint      core_reset_release_edge = NEVER;
   longint      core_judge_from = 4;
@@ -1889,7 +1890,7 @@ module bullhead_rtu_tb;
     ready_trace[core_edge % 64] = {sample_request_ready, sample_fill_ready, sample_load_ready};
 
     // reset drive
-    if (!core_reset_drive && core_rst_n == 1'b1) begin
+    if (!core_reset_timed && !core_reset_drive && core_rst_n == 1'b1) begin
       core_reset_t reset;
       core_rst_n = 1'b0;
       core_reset_assert_edge = core_edge;
@@ -1897,7 +1898,7 @@ module bullhead_rtu_tb;
       reset.assert_edge = core_edge;
       reset.release_edge = NEVER;
       core_resets.push_back(reset);
-    end else if (core_reset_drive && core_rst_n == 1'b0) begin
+    end else if (!core_reset_timed && core_reset_drive && core_rst_n == 1'b0) begin
       core_rst_n = 1'b1;
       core_reset_release_edge = core_edge;
       if (core_resets.size() > 0)
@@ -3583,6 +3584,264 @@ module bullhead_rtu_tb;
                              lanes_text(all_miss), lanes_text(captured_results[1])));
   endtask
 
+  // The core_rst_n pulse is placed in picoseconds from a falling edge, so it
+  // can start and end at any phase of core_clk. A pulse that spans k rising
+  // edges gives a synchronized reset of k cycles (D = A + k), and one that
+  // spans none is never sampled.
+  task automatic check_reset_at_hold();
+    localparam int PLAN_LEAD = 4;
+    localparam int STREAM    = 36;
+    int fill_nodes  [4];
+    int node_probes [4];
+    int load_rays   [4];
+    int ray_probes  [4];
+    int saved_ray_set  [RAY_SLOTS];
+    int saved_node_set [NODE_SLOTS];
+    int leads [3];
+    int width_percents [3];
+    int trials_by_length [3];
+    int trial;
+
+    leads = '{0, 1, 3};
+    width_percents = '{60, 100, 140};
+
+    // probe pairs: one ray whose result shows the node of the fill, one node
+    // whose result shows the ray of the load
+    for (int index = 0; index < 4; index++) begin
+      bit found;
+      found = 1'b0;
+      for (int skip = index / 2; skip < 40 && !found; skip++)
+        if (find_shared_pair(0, 1, skip, index % 2 == 0 ? 0 : 256, index % 2 == 0 ? 255 : NODE_SLOTS - 1,
+                             node_probes[index], fill_nodes[index])
+            && find_shared_pair(0, 2, skip + index, 0, NODE_SLOTS - 1, load_rays[index], ray_probes[index]))
+          found = load_rays[index] != node_probes[index] && ray_probes[index] != fill_nodes[index];
+      if (!found)
+        stop_with_error("reset at the hold: no probe pairs of files aa and ab, and aa and ba");
+    end
+    for (int length = 0; length < 3; length++)
+      trials_by_length[length] = 0;
+
+    sources_off();
+    receiver_mode = RECEIVER_READY;
+    wait_core_idle(400, "reset at the hold");
+    queue_rays(0, 64, SET_A);
+    queue_nodes(0, 32, SET_A);
+    queue_nodes(256, 32, SET_A);
+    load_and_wait(400);
+    core_reset_timed = 1'b1;
+
+    trial = 0;
+    foreach (leads[lead_index])
+      foreach (width_percents[width_index])
+        for (int phase = 0; phase < 8; phase++) begin
+          int           ray;
+          int           node;
+          int           hold_lead;
+          int           sampled_edges;
+          int           node_probe;
+          int           ray_probe;
+          longint       phase_ps;
+          longint       width_ps;
+          longint       assert_edge;
+          longint       release_edge;
+          longint       hold_edge;
+          longint       results_before;
+          longint       requests_at_release;
+          longint       requests_after;
+          bit           acted;
+          bundle_t      bundle;
+          string        what;
+          logic [231:0] node_seen;
+          logic [231:0] ray_seen;
+          logic [231:0] old_node;
+          logic [231:0] new_node;
+          logic [231:0] old_ray;
+          logic [231:0] new_ray;
+
+          ray = load_rays[trial % 4];
+          node = fill_nodes[trial % 4];
+          node_probe = node_probes[trial % 4];
+          ray_probe = ray_probes[trial % 4];
+          hold_lead = leads[lead_index];
+          phase_ps = (2 * phase + 1) * core_period_ps / 16;
+          width_ps = width_percents[width_index] * core_period_ps / 100;
+          sampled_edges = int'((phase_ps + width_ps) / core_period_ps);
+          acted = sampled_edges > 0;
+          trials_by_length[sampled_edges]++;
+
+          // old words in place, beat 0 of the new node staged
+          queue_rays(ray, 1, SET_A);
+          queue_rays(node_probe, 1, SET_A);
+          queue_nodes(node, 1, SET_A);
+          queue_nodes(ray_probe, 1, SET_A);
+          load_and_wait(100);
+          push_fill_beat(node, node, SET_B, 1'b0);
+          wait_bundles_done(100);
+
+          // one request per cycle, so a result is offered at every edge
+          request_list_ray.delete();
+          request_list_node.delete();
+          for (int step = 0; step < PAIR_LINES && request_list_ray.size() < STREAM; step++) begin
+            int line;
+            int stream_ray;
+            int stream_node;
+            line = (trial * 97 + step) % PAIR_LINES;
+            stream_ray = int'(pair_ray[0][line]);
+            stream_node = int'(pair_node[0][line]);
+            if (stream_ray != ray && stream_node != node
+                && ray_set[stream_ray] == SET_A && node_set[stream_node] == SET_A) begin
+              request_list_ray.push_back(stream_ray);
+              request_list_node.push_back(stream_node);
+            end
+          end
+          if (request_list_ray.size() < STREAM)
+            stop_with_error("testbench: reset at the hold found too few resident pairs");
+          results_before = total_results;
+          request_mode = SOURCE_LIST;
+          while (total_results == results_before)
+            core_cycles(1);
+
+          // pulse placed from here: A is the edge after the first one that samples it low
+          assert_edge = core_edge + PLAN_LEAD + 1;
+          release_edge = assert_edge + sampled_edges;
+          hold_edge = assert_edge - hold_lead;
+          what = $sformatf("reset at the hold (first refusal at A - %0d, pulse of %0d ps starting %0d ps after a rising edge, D = A + %0d)",
+                           hold_lead, width_ps, phase_ps, sampled_edges);
+          saved_ray_set = ray_set;
+          saved_node_set = node_set;
+          fork
+            begin
+              #(real'(PLAN_LEAD * core_period_ps - core_high_ps + phase_ps) / 1000.0);
+              core_rst_n = 1'b0;
+              #(real'(width_ps) / 1000.0);
+              core_rst_n = 1'b1;
+            end
+          join_none
+          if (acted) begin
+            core_reset_t reset;
+            core_reset_assert_edge = assert_edge - 1;
+            core_reset_release_edge = release_edge - 1;
+            reset.assert_edge = core_reset_assert_edge;
+            reset.release_edge = core_reset_release_edge;
+            core_resets.push_back(reset);
+          end
+
+          // refusal from the hold edge, transfers at the edge after it
+          bundle = empty_bundle();
+          bundle.request = 1'b1;
+          bundle.request_ray = ray;
+          bundle.request_node = node;
+          bundle.request_unchecked = 1'b1;
+          bundle.load = 1'b1;
+          bundle.load_slot = ray;
+          bundle.load_data_slot = ray;
+          bundle.load_content = SET_B;
+          bundle.fill = 1'b1;
+          bundle.fill_slot = node;
+          bundle.fill_data_slot = node;
+          bundle.fill_content = SET_B;
+          bundle.fill_last = 1'b1;
+          bundle_edges.delete();
+          requests_at_release = 0;
+          while (core_edge < assert_edge + 8) begin
+            core_cycles(1);
+            if (core_edge == hold_edge - 1) begin
+              receiver_mode = RECEIVER_SCRIPT;
+              receiver_script.delete();
+              repeat (int'(assert_edge + 8 - hold_edge) + 1)
+                receiver_script.push_back(1'b0);
+            end
+            if (core_edge == hold_edge) begin
+              if (!result_valid || result_ready)
+                report_error($sformatf("%s: no result refused at edge %0d", what, hold_edge));
+              bundle_queue.push_back(bundle);
+            end
+            if (core_edge == assert_edge) begin
+              captured_results.delete();
+              captured_latency.delete();
+              capture_results = 1'b1;
+            end
+            if (core_edge == release_edge)
+              requests_at_release = total_requests;
+
+            // The bench's flush at A + 3 forgets every slot. The macros keep
+            // their words, so the stream's slots are known again.
+            if (acted && core_edge == assert_edge + 3) begin
+              ray_set = saved_ray_set;
+              node_set = saved_node_set;
+              ray_set[ray] = SET_UNKNOWN;
+              node_set[node] = SET_UNKNOWN;
+            end
+          end
+
+          // transfers and readies
+          if (bundle_edges.size() != 1 || bundle_edges[0] != hold_edge + 1)
+            report_error($sformatf("%s: request, ray load and fill beat 1 not accepted at edge %0d, at which the readies fall",
+                                   what, hold_edge + 1));
+          if (acted) begin
+            for (longint edge_index = assert_edge + 2; edge_index <= release_edge + 2; edge_index++)
+              if (ready_trace[edge_index % 64] != 3'b000)
+                report_error($sformatf("%s: readies (request, fill, load) %b at edge %0d, inside A + 2 to D + 2",
+                                       what, ready_trace[edge_index % 64], edge_index));
+            if (ready_trace[(release_edge + 3) % 64] != 3'b111)
+              report_error($sformatf("%s: readies (request, fill, load) %b at edge %0d, the first cycle after the reset",
+                                     what, ready_trace[(release_edge + 3) % 64], release_edge + 3));
+          end
+
+          // the stream runs out, then two requests read the slots of the writes
+          receiver_mode = RECEIVER_READY;
+          receiver_script.delete();
+          while (request_list_ray.size() > 0 || request_busy)
+            core_cycles(1);
+          ray_set[ray] = SET_UNKNOWN;
+          node_set[node] = SET_UNKNOWN;
+          push_unchecked_request(node_probe, node);
+          push_unchecked_request(ray, ray_probe);
+          wait_core_idle(300, what);
+          capture_results = 1'b0;
+
+          // results after the reset
+          if (acted) begin
+            requests_after = total_requests - requests_at_release;
+            if (captured_results.size() != requests_after)
+              report_error($sformatf("%s: %0d results after edge A, for %0d requests accepted after edge D",
+                                     what, captured_results.size(), requests_after));
+          end
+
+          // The writes at the hold were discarded by the reset, or carried
+          // out after the release when the pulse was never sampled.
+          old_node = pair_result[0][int'(pair_line[0][node_probe][node])];
+          new_node = pair_result[1][int'(pair_line[1][node_probe][node])];
+          old_ray = pair_result[0][int'(pair_line[0][ray][ray_probe])];
+          new_ray = pair_result[2][int'(pair_line[2][ray][ray_probe])];
+          node_seen = '0;
+          ray_seen = '0;
+          if (captured_results.size() >= 2) begin
+            node_seen = captured_results[captured_results.size() - 2];
+            ray_seen = captured_results[captured_results.size() - 1];
+          end
+          if (acted && node_seen != old_node)
+            report_error($sformatf("%s: node %0d holds %s after the reset, so the fill beat 1 accepted at edge %0d reached its macro\n      seen %s",
+                                   what, node, node_seen == new_node ? "the new node" : "neither the old nor the new node",
+                                   hold_edge + 1, lanes_text(node_seen)));
+          if (acted && ray_seen != old_ray)
+            report_error($sformatf("%s: ray %0d holds %s after the reset, so the ray load accepted at edge %0d reached its macro\n      seen %s",
+                                   what, ray, ray_seen == new_ray ? "the new ray" : "neither the old nor the new ray",
+                                   hold_edge + 1, lanes_text(ray_seen)));
+          if (!acted && node_seen != new_node)
+            report_error($sformatf("%s: with no reset, node %0d does not hold the node of the fill beat 1 accepted at edge %0d\n      seen %s",
+                                   what, node, hold_edge + 1, lanes_text(node_seen)));
+          if (!acted && ray_seen != new_ray)
+            report_error($sformatf("%s: with no reset, ray %0d does not hold the ray loaded at edge %0d\n      seen %s",
+                                   what, ray, hold_edge + 1, lanes_text(ray_seen)));
+          trial++;
+        end
+
+    core_reset_timed = 1'b0;
+    $display("NOTE  %s  reset at the hold: %0d trials, synchronized reset of 0, 1 and 2 cycles in %0d, %0d and %0d",
+             test_name, trial, trials_by_length[0], trials_by_length[1], trials_by_length[2]);
+  endtask
+
   task automatic run_core_reset();
     queue_rays(0, 128, SET_A);
     queue_nodes(0, 64, SET_A);
@@ -3640,6 +3899,7 @@ module bullhead_rtu_tb;
     allow_unchecked = 1'b0;
     ring_random_source = 1'b0;
     check_reset_between_beats();
+    check_reset_at_hold();
   endtask
 
   // ==========================================================================

@@ -93,9 +93,10 @@ Open (each in `signoff/pending` with its figure):
 - Whole-block cell count 302,277 placed against about 212,000 in the
   requirements and about 290,000 in the corrected plan (specification,
   section 8).
-- Bench cases still missing: a one-cycle core reset swept over the clock
-  phase, and read-backs of slots beyond 512 entries
-  (`runs/verification-readback.rst`, section 6).
+- Bench case still missing: read-backs of slots beyond 512 entries, which
+  need `NODE_ENTRIES` = 768 (`runs/verification-readback.rst`, section 6).
+  Coverage and mutants were last scored before the core reset sweep was
+  added to `test=core_reset`.
 - `make signoff` has not been run on the revised design; it last ran on the
   build files of commit a58b47b (run make-signoff-01).
 
