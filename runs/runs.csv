@@ -64,3 +64,5 @@ top-route-05,bullhead_rtu,global route,-63.6,-1421.0,7.6,0,not run,80395.0,2026-
 top-route-05,bullhead_rtu,route repair,-58.0,-266.3,15.0,0,not run,80395.0,2026-12-21,207 s; left: tile 7 to scan_out[0-2] and result_ready to result buffer clock gates
 top-clock-01,bullhead_rtu,clock tree,-53.1,not recorded,14.4,not run,not run,not run,2026-12-21,present RTL on the three-row floorplan; spine with one tap node per tile column; tile pins 331.4-333.6 ps; skew 89.7/70.1/70.4 ps SS/TT/FF across the hierarchy on the tile's routed view; insertion 585.0 ps; no delay cell on core_clk; 10472 hold buffers (4364 register to scan input)
 top-clock-01,bullhead_rtu,global route (separate session),-88.4,not recorded,not recorded,0,not run,not run,2026-12-21,before repair; skew 93.5/75.2/74.0 ps; insertion 602.9 ps; the flow's 13_global_route stopped in its repair with GRT-0228
+top-route-06,bullhead_rtu,clock tree,-56.2,-432.8,14.0,not run,not run,not run,2026-12-21,46ec2ea hooks on the placed block of top-route-05 (6 threads); tile pins 333.3-338.6 ps; SRAM pins 503.6-510.3 ps; groups up to 619.1 ps; 13287 hold buffers; a cloned clock gate leaves 3 registers of g_tile[2].u_sorter_stage unclocked
+top-route-06,bullhead_rtu,route repair,-74.0,-322.9,14.9,0,not run,not run,2026-12-21,global route 1488 s without GRT-0228 (-80.0/+10.5 after its repair); left: tile 7 to scan_out[0-2] and result_ready to the result buffer clock gates
