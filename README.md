@@ -29,7 +29,9 @@ is a spine with equal tile taps and no delay stages, the stages time the
 port budgets as the sign-off command does, and the routed ECO inserts
 buffers and routes only the nets it changed. The revised block has been
 built from synthesis to the route repair only (run top-route-05, commit
-e56f822): setup -58.0 ps on two path classes, hold +15.0 ps, no overflow.
+e56f822: setup -58.0 ps on two path classes, hold +15.0 ps, no overflow;
+run top-route-06 with the final clock hooks of commit 46ec2ea: -74.0 ps on
+the same classes, hold +14.9 ps).
 It has not been routed in detail, so the sign-off command has not judged
 it. The routed figures below are those of the previous block (old RTL and
 two-row floorplan, runs top-signoff-03 and top-eco-01, commit 3780205 with
@@ -71,12 +73,16 @@ Open (each in `signoff/pending` with its figure):
   `scan_out[0..2]` by up to 58.0 ps (the chains end at the west end of the
   north row, about 400 um from the east pins) and `result_ready` misses the
   result buffer's clock-gate enables by up to 38.3 ps (run top-route-05).
-- Block clock: on the new tree the tile pins lie within 4.7 ps, but the
-  branches did not converge (group roots within 71.8 ps of their targets),
-  the latest group arrives at 600.5 ps against 595 ps and one SRAM group
-  88 ps ahead of the earliest register (run top-route-05, tree stage
-  estimate). On the old routed block: skew 108.6 ps at SS across the
-  hierarchy, clock slew 92.3 ps at TT (runs top-signoff-02, top-eco-01).
+- Block clock: with the final spine hooks (run top-route-06) the tile pins
+  lie within 5.3 ps and the SRAM pins within 6.7 ps, with no delay stage,
+  but the latest register groups arrive at 619.1 ps against 595 ps at SS on
+  the tree stage's estimate, and the post-tree repair cloned one clock gate
+  and left three registers of `g_tile[2].u_sorter_stage` unclocked. On the
+  present netlist the hooks gave skew 89.7, 70.1 and 70.4 ps at SS, TT and
+  FF at the tree stage and 93.5 ps at SS on global routes, insertion 602.9
+  ps, 23 pins over 60 ps of clock slew at TT (run top-clock-01). On the old
+  routed block: skew 108.6 ps at SS across the hierarchy, clock slew 92.3 ps
+  at TT (runs top-signoff-02, top-eco-01).
 - Block timing of the old routed block after the buffer ECO: setup +4.1 ps,
   hold -19.1 ps at FF, 7 pins over the slew limit (worst 448.8 ps) and 13
   M2 shorts left by the ECO, whose resizer places buffers on wire-load
@@ -108,7 +114,7 @@ of the block before the revision.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: -58.0 ps at route repair; old block +4.1 ps (sign-off timing checks) | tile-signoff-05, top-route-05, top-eco-01 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: -58.0 ps at route repair (-74.0 ps with the final clock hooks, top-route-06); old block +4.1 ps (sign-off timing checks) | tile-signoff-05, top-route-05, top-eco-01 |
 | Hold | >= 0 | tile: +6.5 ps; block: +15.0 ps at route repair; old block -19.1 ps at FF | tile-signoff-05, top-route-05, top-eco-01 |
 | Latency, uncontended | <= 29 cycles | 22 (worst with a read-back in flight: 25 by the specification) | bench `test=workload` |
 | Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | bench `test=workload` |
@@ -121,7 +127,7 @@ of the block before the revision.
 | Block shape and die | about 2:1, die <= 140,000 um2 | 480.33 x 278.37 um (1.726:1), 133,709 um2 | top-route-05 |
 | Plain channels between tiles | <= 10 um | 4.32 um | top-route-05 |
 | Tile clock insertion and skew | <= 350 ps, <= 80 ps | 260.0 ps, 51.5 ps at SS | tile-route-09 |
-| Block clock insertion and skew | <= 595 ps, <= 100 ps | tree estimate 600.5 ps at most; old block 544.4 ps, skew 108.6 ps at SS | top-route-05, top-signoff-02 |
+| Block clock insertion and skew | <= 595 ps, <= 100 ps | tree estimate 619.1 ps at most (top-route-06); skew 89.7 ps at SS at the tree stage, 93.5 ps on global routes (top-clock-01); old block 544.4 ps, skew 108.6 ps at SS | top-route-06, top-clock-01, top-signoff-02 |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38% VDD, 0.37% VSS; old block 4.01% VDD, 7.89% VSS | tile-signoff-05, top-signoff-02 |
 | Port arcs of the views | within 10 ps of routed timing | tile: worst 8.1 ps; old block: 26 to 28 arcs outside | views-01 |
 | Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block globally routed on M2-M7 | tile-route-09, top-route-05 |
