@@ -171,9 +171,9 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make signoff`      | all of the above and `signoff run` on both levels; each step writes its status to `build/signoff/steps/`, and under `make -j` with `TILE_THREADS` and `TOP_THREADS` the tile's steps run beside the top's routing |
 | `make cases`        | rewrite `tests/cases/` from the model                            |
 
-`make ci` passed from a clean clone of commit 436832d on this machine with
-an empty HOME (9 passed, 0 failed, 17.0 minutes at 8 threads, beside a block
-clock-tree run at 6 threads).
+`make ci` passed from a clean clone of commit 8522f4c on this machine with
+an empty HOME (9 passed, 0 failed, 19.6 minutes at 8 threads, beside a block
+clock-tree and routing run at 6 threads).
 
 `build/` holds every result and can be deleted; `make` rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
