@@ -59,7 +59,9 @@ set fill_flavours       {L R SL}
 set eco_slew_margin     10
 set eco_cap_margin      10
 set eco_hold_margin     5
-set eco_route_end_iteration 10
+set eco_rounds          2
+set eco_route_end_iteration 6
+set eco_release_iterations 8
 
 # ------------------------------------------------------------------------------
 # Views

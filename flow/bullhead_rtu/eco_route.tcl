@@ -14,6 +14,11 @@
 # Its guides are kept aside, because the router stops on the guides of a
 # special net (DRT-0218). Afterwards the special wires are dropped and every
 # wire and guide is attached again.
+#
+# The router cannot move a held wire, so a marker against one stays to its
+# last pass (13 M2 shorts in run top-eco-01). The held nets that a marker
+# names are therefore released after the first run, and a short second run
+# may rip them up with the changed nets.
 
 proc hold_net {net wire} {
   set guides {}
@@ -119,6 +124,29 @@ proc restore_fill {} {
   check_placement -verbose
 }
 
+# Nets named by the router's markers in the database. A marker's name holds
+# its layer and then its nets, for example "Layer: M2 read_ray\[72\], net16543".
+proc marker_nets {} {
+  set category [[ord::get_db_block] findMarkerCategory DRC]
+  if {$category eq "NULL"} {
+    return {}
+  }
+  set names {}
+  foreach group [$category getMarkerCategories] {
+    foreach marker [$group getMarkers] {
+      if {[regexp {^Layer: \S+ (.*)$} [$marker getName] -> sources]} {
+        lappend names {*}[split [string map {", " ,} $sources] ,]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc clear_access_points {} {
+  set block [ord::get_db_block]
+  clear_access_points
+}
+
 proc route_eco {} {
   set block [ord::get_db_block]
   if {[info exists ::eco_routed_fill]} {
@@ -148,22 +176,46 @@ proc route_eco {} {
   # there (dbITerm::setAccessPoint) while the points of the block's first
   # routing were still stored. They are dropped, and the router computes
   # them again.
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
+  clear_access_points
+
+  # Markers that the database brings along stand between held nets, which
+  # the first run cannot see, so their nets are noted before it.
+  set earlier [marker_nets]
 
   # Markers against held shapes cannot be repaired by the router, which then
   # runs to its last pass. On the block 13 of them stood from the sixth pass
-  # on (run top-eco-01), so the ECO stops earlier than a full route.
+  # on (run top-eco-01), so the first run stops earlier than a full route.
   detailed_route \
     -droute_end_iter $::eco_route_end_iteration \
     -output_drc $::env(REPORT_DIR)/14_eco_drc.rpt \
     -verbose 1
+
+  # Held nets on markers
+  set released 0
+  foreach name [lsort -unique [concat $earlier [marker_nets]]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![dict exists $held $net]} continue
+    release_net $net [dict get $held $net]
+    dict unset held $net
+    incr released
+  }
+  utl::info FLW 76 "ECO routing: $released held nets on markers released"
+
+  # A pin without an access point (DRT-1231) can still stop the second run
+  # on a released net. The first run's wires then stand, and so do its
+  # markers.
+  if {$released} {
+    clear_access_points
+    if {[catch {
+      detailed_route \
+        -droute_end_iter $::eco_release_iterations \
+        -output_drc $::env(REPORT_DIR)/14_eco_release_drc.rpt \
+        -verbose 1
+    } message]} {
+      utl::warn FLW 77 "ECO routing: second run stopped ($message), first run kept"
+    }
+  }
+  utl::info FLW 78 "ECO routing: [llength [marker_nets]] nets on markers after routing"
 
   dict for {net wire} $held {
     release_net $net $wire
