@@ -14,6 +14,8 @@
 # buffer placed on an estimate is judged again on its real wire, and hold is
 # repaired again behind every slew buffer.
 
+source $::env(FLOW_DIR)/bullhead_rtu/eco_route.tcl
+
 # ------------------------------------------------------------------------------
 # Misses on the present parasitics
 # ------------------------------------------------------------------------------
