@@ -144,7 +144,14 @@ proc marker_nets {} {
 
 proc clear_access_points {} {
   set block [ord::get_db_block]
-  clear_access_points
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
 }
 
 proc route_eco {} {
