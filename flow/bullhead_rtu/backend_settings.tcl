@@ -59,7 +59,9 @@ set fill_flavours       {L R SL}
 set eco_slew_margin     10
 set eco_cap_margin      10
 set eco_hold_margin     5
-set eco_rounds          2
+# A second repair in one session stops on EST-0104 once the first round's
+# SPEF is read (run top-eco-02), so the stage repairs once.
+set eco_rounds          1
 set eco_route_end_iteration 6
 set eco_release_iterations 8
 
