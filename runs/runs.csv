@@ -57,3 +57,4 @@ top-grid-01,bullhead_rtu,grid (5_pdn),not run,not run,not run,not run,not run,no
 top-eco-01,bullhead_rtu,final stage on the top-signoff-03 database,-11.1,-21.3,-4.0,0,1,79564.0,2026-12-21,port budgets read after the SPEF: fill port launch 465.4 ps as at sign-off (454.3 ps in the threshold ECO and 479.7 ps in the final stage before); signoff --only timing on that database: setup -11.1 ps; hold -4.0/-4.9/-5.6 ps at SS/TT/FF
 top-eco-01,bullhead_rtu,routed ECO with buffers,-31.2,-848.7,-19.1,0,13,79587.0,2026-12-21,32 slew buffers and 270 hold buffers on wire-load estimates (EST-0027); 599 nets routed with 79892 held (33 min in 10 passes; 2869 s at 4 threads); 13 M2 shorts against held nets; slew 7 pins worst 448.8 ps
 top-eco-01,bullhead_rtu,sign-off (timing and electrical only),4.1,0.0,-19.1,0,13,79587.0,2026-12-21,threshold ECO 52 swaps; setup +4.1/+77.0/+111.2 ps at SS/TT/FF; hold +10.8 ps SS and -7.9/-19.1 ps TT/FF at wd_in[86] of g_bank[0].u_macro_b; slew 7/4/2 pins worst 448.8 ps; flow figures equal the command's
+top-eco-02,bullhead_rtu,sign-off (timing and electrical only),4.1,0.0,5.2,0,17,79589.0,2026-12-21,routed ECO repaired again on the extracted wires of the top-eco-01 ECO: 11 slew and 8 hold buffers; 35 nets routed with 80475 held (1449 s at 3 threads; 12.5 GB); hold +27.4/+15.6/+5.2 ps at SS/TT/FF; slew 3 pins at SS worst 334.5 ps; router run on released held nets stopped on DRT-0218 and a second round on EST-0104; 13 M2 shorts of the input and 4 new

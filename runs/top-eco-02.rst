@@ -33,15 +33,14 @@ path to ``wd_in[86]`` of ``g_bank[0].u_macro_b`` 19.1 ps short of hold at
 FF after the hold repair had judged it at +5.0 ps.
 
 The router held every unchanged net as fixed shapes, so a short between a
-new net and a held one could not be repaired. A short between two held
-nets is not even seen: the router checks only what it may move, and the
-13 shorts of run top-eco-01 stand between nets that were both held in a
-later ECO.
+new net and a held one could not be repaired. A later ECO on that database
+holds both nets of each such short, and the router then does not report it
+at all.
 
 2. Fix
 ======
 
-Commits 65ce9f7, 6b62cbf and 8207e46 change only the block's own files:
+Commits 65ce9f7 to 4223fed change only the block's own files:
 
 - ``eco_repair.tcl`` runs the shared buffer repair in rounds, at most
   ``eco_rounds``. A round counts slew, capacitance and fanout misses, hold
@@ -133,14 +132,115 @@ each round in a session of its own, which a fresh session's resizer
 3.3 Stage with One Round
 ------------------------
 
-RESULT_STAGE
+The stage with one round repeated the repair of section 3.1 cell for cell
+and ended with the first round's figures. The threshold ECO then repaired
+setup with the same 52 swaps as in run top-eco-01, and hold was left as
+the routed ECO made it::
+
+   [WARNING FLW-0077] ECO routing: second run stopped (DRT-0218), first run kept
+   [INFO FLW-0078] ECO routing: 8 nets on markers after routing
+   [INFO FLW-0071] ECO routing: 80446 held nets restored, 0 nets without a wire
+   [INFO FLW-0050] 14_eco setup_wns_ps -31.2 setup_tns_ps -849.0 hold_wns_ps 5.2 hold_tns_ps 0.0
+   15_eco2: 1448.68 s, 12457056 kB
+   [INFO FLW-0065] 52 threshold swaps
+   [INFO FLW-0050] 15_vt_eco setup_wns_ps 4.1 setup_tns_ps 0.0 hold_wns_ps 5.2 hold_tns_ps 0.0
+   16_vt_eco: 382.77 s, 4084680 kB
+
+Detailed routing of the 35 nets took 11.7 minutes in six passes, of which
+the first two, over the whole die, took 8.1. Pin access took 1.3 minutes
+before each of the two router runs. The router run on the released nets
+read only 769 guides and warned of pins outside them before it stopped::
+
+   [WARNING DRT-0215] Pin u_ray_load_port\/write_data\[0\]$_DFF_P_/SE not covered by guide.
+   [ERROR DRT-0218] Guide is not connected to design for net net16549
+
+The guides that a held net gets back therefore no longer cover its pins.
+Why was not traced.
+
+The flow's figures of the routed ECO are listed below for both runs, each
+from the stage's extracted timing with the slow and fast corners loaded.
+
+==================================  ===========================  ===========================
+Figure                              Run top-eco-01               This run
+==================================  ===========================  ===========================
+Input                               routed block of run          routed ECO of run
+                                    top-signoff-03               top-eco-01
+Repair                              32 slew buffers, 1 resize,   11 slew buffers in 16 nets,
+                                    270 hold buffers             8 hold buffers
+Nets routed again (held)            599 (79,892)                 35 (80,475)
+Stage time, threads, memory         2,869 s, 4, 21.4 GB          1,449 s, 3, 12.5 GB
+Setup after the routed ECO          -31.2 ps (TNS -848.7 ps)     -31.2 ps (TNS -849.0 ps)
+Setup after the threshold ECO       +4.1 ps, 52 swaps            +4.1 ps, 52 swaps
+Hold                                -19.1 ps at 2 endpoints      +5.2 ps
+Slew over 320 ps                    7 pins, worst 448.8 ps       3 pins, worst 334.5 ps
+Router markers                      13 M2 shorts                 4 new M2 shorts and the 13 of
+                                                                 the input, whose nets stayed held
+==================================  ===========================  ===========================
 
 4. Sign-off Command
 ===================
 
-RESULT_SIGNOFF
+The final stage read setup +4.1 ps and hold +27.4 ps at SS. The sign-off
+command's timing and electrical groups were run on its database::
+
+   signoff run signoff/bullhead_rtu.toml --only timing,electrical -j 3 --out /var/cache/bullhead/signoff/eco2
+   OPEN  electrical   11 of 13 items passed, 489 s
+           fail slew/func/SS: 3 pins over; worst place9980/A 0.3345 ns (at most 0.32), place10046/A 0.3239 ns (at most 0.32)
+           fail slew/shift/SS: 3 pins over; worst place9980/A 0.3345 ns (at most 0.32), place10046/A 0.3239 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 489 s
+   FAIL  slack        36 of 37 items passed, 492 s
+           fail pending/*: nothing fails under the pending row bullhead_rtu:slack: remove the row
+   PASS  corners      11 of 11 items passed, 494 s
+
+Every setup and hold item passes, in the functional and shift modes alike.
+The slack group fails only because ``signoff/pending`` still lists it.
+The results against those of run top-eco-01 are listed below, with the
+worst slacks read from the command's own reports (``timing/func/CORNER``).
+
+=====================  ================================  ================================
+Item (func and shift)  Run top-eco-01                    This run
+=====================  ================================  ================================
+Setup at SS, TT, FF    +4.1, +77.0, +111.2 ps            +4.1, +77.0, +111.4 ps
+Hold at SS             +10.8 ps                          +27.4 ps
+Hold at TT             -7.9 ps, 1 endpoint               +15.6 ps
+                       (``wd_in[86]`` of
+                       ``g_bank[0].u_macro_b``)
+Hold at FF             -19.1 ps at 2 endpoints (the      +5.2 ps (``staging[47]`` to
+                       same SRAM)                        ``g_bank[0].u_macro_a``)
+Slew over 320 ps       7, 4 and 2 pins at SS, TT, FF,    3 pins at SS only, worst
+                       worst ``place9968/A`` 448.8 ps    ``place9980/A`` 334.5 ps
+Capacitance            pass                              pass
+Fanout                 no limit in Liberty or the SDC    no limit in Liberty or the SDC
+=====================  ================================  ================================
+
+The flow's figures equal the command's here too: +5.2 ps of hold at FF
+and the same 3 slew pins in the routed ECO's extraction (section 3.1).
+The hold slacks at the SRAM inputs are estimates, because the SRAM timing
+views are typical only.
 
 5. Not Run and Open
 ===================
 
-OPEN_ITEMS
+The aim of this work is reached for hold only. Still open:
+
+- The router run on the released nets stops on DRT-0218, so no short
+  between a new and a held net is repaired. That leaves 17 M2 shorts, 13
+  from run top-eco-01, whose nets stayed held, and 4 from this run. No DRC
+  check was run to confirm the 13. They would fail drc and lvs.
+  Next step: give the released nets guides of the global router (route
+  them globally with the changed nets, before detailed routing) in place
+  of the guides kept aside.
+- A second repair round in the same session stops on EST-0104, so the 3
+  slew pins that the first round left were not repaired. Next step: run
+  each round in a session of its own.
+- The stage was run on the routed ECO of run top-eco-01, not from the
+  detailed-routed database of run top-signoff-03. A clean build takes the
+  repair on wire-load estimates first, and with one round it stops there
+  as in run top-eco-01.
+- The tile's ECO shares ``flow/backend/eco_buffers.tcl`` and has the same
+  weakness. It was not changed or run. The round and release logic lives
+  in the block's own files and would move to the shared script for both
+  levels once it works.
+- The sign-off command's groups other than timing and electrical (drc,
+  lvs, routing, ir, function, clocks) were not run on this database, nor
+  were the views and the GDS.
