@@ -65,9 +65,9 @@ buffer is barred from a net.
 3.1 First Round on Real Wires
 -----------------------------
 
-On the database of run top-eco-01, the round's repair started from the
-command's own misses and repaired on the extracted wires of the earlier
-buffers::
+On the database of run top-eco-01, the round started from the misses that
+the sign-off command had found there and repaired on the extracted wires
+of the earlier buffers::
 
    [INFO FLW-0086] ECO round 1: 7 slew, 0 capacitance, 0 fanout misses, hold -19.1 ps, 25 nets on markers
    [INFO RSZ-0034] Found 16 slew violations.

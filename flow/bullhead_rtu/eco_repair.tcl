@@ -9,10 +9,10 @@
 # on wire-load estimates, and in one pass its buffers missed on the wires
 # they got (run top-eco-01: a BUFx2 left with 173 um of M2 and M3, and a
 # slew buffer in front of a scan hop that made an SRAM input 19.1 ps short
-# of hold at FF). The repair therefore runs in rounds. Each round after the
-# first reads the extraction of the previous round's routes, so that a
-# buffer placed on an estimate is judged again on its real wire, and hold is
-# repaired again behind every slew buffer.
+# of hold at FF). The repair can therefore run in rounds (eco_rounds). Each
+# round after the first reads the extraction of the previous round's routes,
+# so that a buffer placed on an estimate is judged again on its real wire,
+# and hold is repaired again behind every slew buffer.
 
 source $::env(FLOW_DIR)/bullhead_rtu/eco_route.tcl
 
