@@ -216,7 +216,9 @@ Fanout                 no limit in Liberty or the SDC    no limit in Liberty or 
 The flow's figures equal the command's here too: +5.2 ps of hold at FF
 and the same 3 slew pins in the routed ECO's extraction (section 3.1).
 The hold slacks at the SRAM inputs are estimates, because the SRAM timing
-views are typical only.
+views are typical only. The command's remaining items of these groups
+(clocks, sdc, exceptions, constrained) had not ended after 26 minutes,
+when this record was written, so the run's last line is not recorded.
 
 5. Not Run and Open
 ===================
