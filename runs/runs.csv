@@ -66,3 +66,4 @@ top-clock-01,bullhead_rtu,clock tree,-53.1,not recorded,14.4,not run,not run,not
 top-clock-01,bullhead_rtu,global route (separate session),-88.4,not recorded,not recorded,0,not run,not run,2026-12-21,before repair; skew 93.5/75.2/74.0 ps; insertion 602.9 ps; the flow's 13_global_route stopped in its repair with GRT-0228
 top-route-06,bullhead_rtu,clock tree,-56.2,-432.8,14.0,not run,not run,not run,2026-12-21,46ec2ea hooks on the placed block of top-route-05 (6 threads); tile pins 333.3-338.6 ps; SRAM pins 503.6-510.3 ps; groups up to 619.1 ps; 13287 hold buffers; a cloned clock gate leaves 3 registers of g_tile[2].u_sorter_stage unclocked
 top-route-06,bullhead_rtu,route repair,-74.0,-322.9,14.9,0,not run,not run,2026-12-21,global route 1488 s without GRT-0228 (-80.0/+10.5 after its repair); left: tile 7 to scan_out[0-2] and result_ready to the result buffer clock gates
+top-eco-02,bullhead_rtu,sign-off (timing and electrical only),4.1,0.0,5.2,0,17,79589.0,2026-12-21,routed ECO repaired again on the extracted wires of the top-eco-01 ECO: 11 slew and 8 hold buffers; 35 nets routed with 80475 held (1449 s at 3 threads; 12.5 GB); hold +27.4/+15.6/+5.2 ps at SS/TT/FF; slew 3 pins at SS worst 334.5 ps; router run on released held nets stopped on DRT-0218 and a second round on EST-0104; 13 M2 shorts of the input and 4 new
