@@ -27,7 +27,7 @@ straight from their pins, the outline is 480.33 x 278.37 um (1.726:1) with
 three macro rows, the memory column has a grid of its own, the clock tree
 is a spine with equal tile taps and no delay stages, the stages time the
 port budgets as the sign-off command does, and the routed ECO inserts
-buffers and routes only the nets it changed. The revised block has been
+buffers and routes only the nets it changed, repairing on extracted wires. The revised block has been
 built from synthesis to the route repair only (run top-route-05, commit
 e56f822: setup -58.0 ps on two path classes, hold +15.0 ps, no overflow;
 run top-route-06 with the final clock hooks of commit 46ec2ea: -74.0 ps on
@@ -83,10 +83,12 @@ Open (each in `signoff/pending` with its figure):
   ps, 23 pins over 60 ps of clock slew at TT (run top-clock-01). On the old
   routed block: skew 108.6 ps at SS across the hierarchy, clock slew 92.3 ps
   at TT (runs top-signoff-02, top-eco-01).
-- Block timing of the old routed block after the buffer ECO: setup +4.1 ps,
-  hold -19.1 ps at FF, 7 pins over the slew limit (worst 448.8 ps) and 13
-  M2 shorts left by the ECO, whose resizer places buffers on wire-load
-  estimates (run top-eco-01). Flat timing of the old block failed at SS and
+- Routed ECO: on the old routed block, repair on the extracted wires of
+  the first ECO passes setup and hold at every corner (setup +4.1 ps at
+  SS, hold +5.2 ps at FF) and leaves 3 pins over the slew limit (334.5 ps)
+  and 17 M2 shorts, because the release of held nets on a marker stops on
+  DRT-0218 and a second repair round in one session on EST-0104 (runs
+  top-eco-01, top-eco-02). Flat timing of the old block failed at SS and
   TT (run top-signoff-03).
 - Static IR drop: 4.01% on VDD and 7.89% on VSS against 2.25% on the old
   block. The new column grid brings the SRAMs to 2.1 to 3.7 mV by estimate,
@@ -114,8 +116,8 @@ of the block before the revision.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: -58.0 ps at route repair (-74.0 ps with the final clock hooks, top-route-06); old block +4.1 ps (sign-off timing checks) | tile-signoff-05, top-route-05, top-eco-01 |
-| Hold | >= 0 | tile: +6.5 ps; block: +15.0 ps at route repair; old block -19.1 ps at FF | tile-signoff-05, top-route-05, top-eco-01 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: -58.0 ps at route repair (-74.0 ps with the final clock hooks, top-route-06); old block +4.1 ps (sign-off timing checks) | tile-signoff-05, top-route-05, top-eco-02 |
+| Hold | >= 0 | tile: +6.5 ps; block: +15.0 ps at route repair; old block +5.2 ps at FF after the ECO in rounds | tile-signoff-05, top-route-05, top-eco-02 |
 | Latency, uncontended | <= 29 cycles | 22 (worst with a read-back in flight: 25 by the specification) | bench `test=workload` |
 | Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | bench `test=workload` |
 | Rate during a 256-ray load burst | halved, never stopped | 501 per 1000 cycles | bench `test=collisions` |
