@@ -37,7 +37,7 @@ it. The routed figures below are those of the previous block (old RTL and
 two-row floorplan, runs top-signoff-03 and top-eco-01, commit 3780205 with
 the ECO of top-eco-01), and are marked so.
 
-These figures are those of commit 6bb3acc and the runs named in each row.
+These figures stand at commit e08ee87 and come from the runs named in each row.
 
 Closed:
 - Specification, interface, registers, arithmetic, floorplan, constraints
