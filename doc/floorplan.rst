@@ -348,12 +348,21 @@ The block's grid runs from the rails to M9, as listed below.
 Layer  Direction           Width        Pitch       Role
 =====  ==================  ===========  ==========  ====================================================
 M1 M2  horizontal          0.018 um     rows        followpin rails
-M5     vertical            0.12 um      10.8 um     joins the rails, as in the tile
-M6     horizontal          0.288 um     10.8 um     crosses every tile and joins its M5 supply pins
-M7     vertical            0.544 um     21.6 um     joins M6 to M8
+M5     vertical            0.12 um      5.4 um      joins the rails
+M6     horizontal          0.288 um     5.4 um      crosses every tile and joins its M5 supply pins
+M7     vertical            0.544 um     10.8 um     joins M6 to M8
 M8     horizontal          1.6 um       5.4 um      upper mesh
 M9     vertical            1.6 um       5.4 um      upper mesh and the block's supply pins
 =====  ==================  ===========  ==========  ====================================================
+
+The core's M5, M6 and M7 take the memory column's pitches over the whole
+block. With M5 and M6 at 10.8 um and M7 at 21.6 um, the standard-cell rows
+read 26 to 38 mV by the estimate of run top-grid-01, above the 15.75 mV
+share, almost all of it on the rails and the M5 and M6 straps; at the
+pitches above the same estimate gives 13.1 mV on VDD and 11.9 mV on VSS.
+The straps then take about 6%, 12% and 13% of the M5, M6 and M7 tracks,
+where global routing of the block used 12.9%, 8.7% and 5.2% of them (run
+top-route-05).
 
 Every SRAM carries M5 and M7 straps of its own, and the pitch of M8 and M9
 follows from the memory column's load, as derived in section 3.9. The M9

@@ -75,8 +75,10 @@ west twin (``ring_out_valid`` of ``ring_in_valid``, ``ring_out_ready`` of
 ---------------
 
 The block has nine scan chains, one for each bit of ``scan_in`` and
-``scan_out``. Chains 0 to 3 run through the eight tiles, chains 4 to 7 hold
-the top's own core flops and chain 8 holds the ring flops. Chains 0 to 7 are
+``scan_out``. Chains 0 to 3 run through the eight tiles and end on one scan
+flop of the top at their ``scan_out`` pin, which keeps the wire from tile 7
+at the west end of the north row between two flops of the chain; chains 4
+to 7 hold the top's own core flops and chain 8 holds the ring flops. Chains 0 to 7 are
 clocked by core_clk and chain 8 by ring_clk. In ``func`` mode ``scan_in`` is
 ignored and ``scan_out`` is not specified.
 

@@ -168,6 +168,12 @@ other pipeline register. No pin reaches the gate's enable.
 Results still arrive at edges n and n + 1 while the head result waits, so the
 output holds the head and two more. The result buffer is therefore three
 results deep, the result register included.
+No pin reaches a clock gate enable of the result buffer either: each of its
+gates opens on the entries' valid bits and the incoming result, and
+``result_ready`` selects at each register whether the entry loads or holds.
+An enable taken from ``result_ready`` missed setup by 46.7 ps at the gates
+farthest along the result pins (run top-route-06), since a gate's clock
+arrives ahead of its registers' and its setup time is longer.
 
 Because the input readies fall with the holds, a receiver that makes
 ``result_ready`` wait for a node fill, a ray load or a request would wait

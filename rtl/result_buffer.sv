@@ -32,6 +32,9 @@ module result_buffer (
   logic         head_load;
   logic         first_load;
   logic         second_load;
+  logic         head_open;
+  logic         first_open;
+  logic         second_open;
   logic         valid_clk;
   logic         head_clk;
   logic         first_clk;
@@ -50,6 +53,17 @@ module result_buffer (
   assign head_load   = pop | ~head_valid;
   assign first_load  = pop ? first_valid : (~first_valid & head_valid & push);
   assign second_load = push & (pop ? second_valid : first_valid);
+
+  // Clock gate enables
+  // No gate enable depends on result_ready. Each gate opens on the valid
+  // bits and the incoming result alone, on a superset of the cycles in which
+  // its entry may load, and result_ready reaches only the data-hold
+  // multiplexers at the registers' inputs. An input pin that fans out to
+  // gate enables across the result bank missed setup by 46.7 ps, because a
+  // gate's clock arrives ahead of its registers' and its setup is longer.
+  assign head_open   = push | first_valid;
+  assign first_open  = first_valid | (head_valid & push);
+  assign second_open = push & (first_valid | second_valid);
 
   // Valid bits
   always_ff @(posedge valid_clk) begin
@@ -70,42 +84,48 @@ module result_buffer (
 
   clock_gate u_valid_gate (
     .clk         (core_clk),
-    .enable      (push | pop | region_reset),
+    .enable      (push | head_valid | region_reset),
     .test_enable (scan_en),
     .gated_clk   (valid_clk)
   );
 
   // Port register
   always_ff @(posedge head_clk) begin
-    result_data <= first_valid ? first_data : in_data;
+    if (head_load) begin
+      result_data <= first_valid ? first_data : in_data;
+    end
   end
 
   clock_gate u_head_gate (
     .clk         (core_clk),
-    .enable      (head_load & (push | first_valid)),
+    .enable      (head_open),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   // Skid entries
   always_ff @(posedge first_clk) begin
-    first_data <= second_valid ? second_data : in_data;
+    if (first_load) begin
+      first_data <= second_valid ? second_data : in_data;
+    end
   end
 
   clock_gate u_first_gate (
     .clk         (core_clk),
-    .enable      (first_load),
+    .enable      (first_open),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
   );
 
   always_ff @(posedge second_clk) begin
-    second_data <= in_data;
+    if (second_load) begin
+      second_data <= in_data;
+    end
   end
 
   clock_gate u_second_gate (
     .clk         (core_clk),
-    .enable      (second_load),
+    .enable      (second_open),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );

@@ -9,6 +9,13 @@ set scan_groups         {core_clk {4 5 6 7} ring_clk {8}}
 set scan_column_width   10.8
 set scan_port_buffer    BUFx4_ASAP7_75t_R
 set synchronizer_first_stage {synchronizer.*stage1|u_core_reset.*stage1}
+# The chains through the tiles leave tile 7 at the west end of the north row,
+# about 400 um from their scan_out pins on the east edge. Each gets one scan
+# flop at its pin, clocked by core_clk, so that the wire lies between two
+# flops of the chain (run top-route-06: tile 7 to scan_out missed setup by
+# 74.0 ps in func mode).
+set scan_tile_chains    {0 1 2 3}
+set scan_stage_master   SDFHx1_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -147,6 +147,50 @@ dict for {chain flops} $chains {
 }
 utl::info FLW 42 [format "%d links, %.1f um between flop centres" $links [expr {double($length) / $dbu}]]
 
+# ------------------------------------------------------------------------------
+# Stage flops of the tile chains
+# ------------------------------------------------------------------------------
+# Each chain through the tiles ends on a scan flop at its scan_out pin. The
+# flop takes the chain's last bit on D and SI alike, so it shifts in shift
+# mode and follows tile 7 by one cycle in func mode. Its QN drives the pin
+# through a port buffer, as the top's own chains do.
+set stage_master [[ord::get_db] findMaster $scan_stage_master]
+set core_clock   [[$block findBTerm core_clk] getNet]
+set scan_enable  [[[lindex [dict get $chains [lindex [dict get $scan_groups core_clk] 0]] 0] findITerm SE] getNet]
+set stages [dict create]
+foreach chain $scan_tile_chains {
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set out_net  [$scan_out getNet]
+  set drivers  {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1 || [llength [$out_net getITerms]] != 1} {
+    utl::error FLW 112 "scan_out\[$chain\] is not driven by one cell alone"
+  }
+  set last_net [odb::dbNet_create $block scan_chain_${chain}_last]
+  set iterm [lindex [$out_net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $last_net
+
+  set flop [port_buffer $scan_out scan_out_stage_$chain $stage_master]
+  [$flop findITerm D]   connect $last_net
+  [$flop findITerm SI]  connect $last_net
+  [$flop findITerm SE]  connect $scan_enable
+  [$flop findITerm CLK] connect $core_clock
+  set stage_net [odb::dbNet_create $block scan_chain_${chain}_stage]
+  [$flop findITerm QN] connect $stage_net
+
+  set buffer [port_buffer $scan_out scan_out_buffer_$chain $buffer_master]
+  [$buffer findITerm A] connect $stage_net
+  [$buffer findITerm Y] connect $out_net
+  dict set stages $chain [$flop getName]
+  utl::info FLW 113 [format "chain %d: stage flop %s after %s" \
+    $chain [$flop getName] [[lindex $drivers 0] getName]]
+}
+
 global_connect
 detailed_placement
 check_placement -verbose
@@ -160,6 +204,9 @@ dict for {chain flops} $chains {
   foreach inst $flops {
     puts $listing "$chain [$inst getName]"
   }
+}
+dict for {chain name} $stages {
+  puts $listing "$chain $name"
 }
 close $listing
 

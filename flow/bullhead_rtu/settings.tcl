@@ -33,13 +33,13 @@ set tap_halo           2.16
 set rail_width         0.018
 set strap_width        0.12
 set strap_spacing      0.072
-set strap_pitch        10.8
+set strap_pitch        5.4
 set m6_width           0.288
 set m6_spacing         0.096
-set m6_pitch           10.8
+set m6_pitch           5.4
 set m7_width           0.544
 set m7_spacing         0.32
-set m7_pitch           21.6
+set m7_pitch           10.8
 set upper_width        1.6
 set upper_spacing      1.0
 set upper_pitch        5.4
