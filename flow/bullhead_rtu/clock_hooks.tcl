@@ -1081,6 +1081,128 @@ proc mean_of {values} {
 # The depth that each group's tree came out with replaces the estimate of
 # group_depth, and the branches are timed and corrected again for it. Only
 # the branches above the group roots change.
+# ------------------------------------------------------------------------------
+# Clock pin slew
+# ------------------------------------------------------------------------------
+# The tree builder leaves some leaf nets with a slew over the 60 ps limit at
+# TT: 28 clock pins in run top-route-06, worst 101.4 ps at the fill port's
+# capture registers, and the gates of the ray-load port. On those pins the
+# slow corner's slew is only 3 to 10% above the typical one, so the drivers
+# of every pin over clock_slew_limit at the slow corner are sized up, buffer
+# by buffer along clock_slew_buffers and gate by gate along
+# clock_slew_gates, until no pin is over or no driver can grow.
+proc clock_slew_pins {} {
+  set pins [all_registers -clock_pins]
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend pins {*}[get_pins -quiet -of_objects $gate -filter "name == CLK"]
+  }
+  return $pins
+}
+
+proc stronger_clock_master {name} {
+  set index [lsearch -exact $::clock_slew_buffers $name]
+  if {$index >= 0} {
+    return [lindex $::clock_slew_buffers [expr {$index + 1}]]
+  }
+  if {[regexp {^(ICGx\d+)(_ASAP7_75t_\w+)$} $name -> drive suffix]} {
+    set index [lsearch -exact $::clock_slew_gates $drive]
+    if {$index >= 0 && $index + 1 < [llength $::clock_slew_gates]} {
+      return "[lindex $::clock_slew_gates [expr {$index + 1}]]$suffix"
+    }
+  }
+  return ""
+}
+
+proc repair_clock_slew {} {
+  set block [ord::get_db_block]
+  set ::clock_twins 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    estimate_parasitics -placement
+    set drivers [dict create]
+    set over 0
+    set worst 0.0
+    foreach pin [clock_slew_pins] {
+      set slew [get_property $pin slew_max_rise]
+      if {$slew <= $::clock_slew_limit} continue
+      incr over
+      set worst [expr {max($worst, $slew)}]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] 1
+      }
+    }
+    set sized 0
+    set split 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set next [stronger_clock_master [[$inst getMaster] getName]]
+      if {$next ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        incr sized
+      } elseif {[split_clock_driver $inst]} {
+        incr split
+      }
+    }
+    utl::info FLW 115 [format "clock slew, pass %d: %d clock pins over %.1f ps at the slow corner, worst %.1f ps; %d of %d drivers sized up, %d split" \
+      $pass $over $::clock_slew_limit $worst $sized [dict size $drivers] $split]
+    if {!$sized && !$split} break
+  }
+  estimate_parasitics -placement
+}
+
+# A buffer at its largest size whose net still gives a slew over the limit
+# drives sinks spread over a long wire. It gets a twin on the same input,
+# so both halves keep the same number of stages from the root; the sinks are
+# halved along the longer side of their spread, and each buffer stands at
+# the centre of its half.
+proc split_clock_driver {inst} {
+  set block [ord::get_db_block]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set input [$inst findITerm A]
+  set output [[$inst findITerm Y] getNet]
+  if {[$input getNet] eq "NULL" || $output eq "NULL"} {
+    return 0
+  }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 2} {
+    return 0
+  }
+  lassign [register_span $sinks] width height
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm]
+  }
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  set near [lrange $sorted 0 [expr {$half - 1}]]
+  set far  [lrange $sorted $half end]
+
+  set name "clkslew_twin[incr ::clock_twins]"
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [$input getNet]
+  [$twin findITerm Y] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $twin setLocation {*}[iterm_centre $far]
+  $twin setPlacementStatus PLACED
+  $inst setLocation {*}[iterm_centre $near]
+  return 1
+}
+
 proc after_clock_tree {} {
   set tile_pins [block_clock_pins]
   estimate_parasitics -placement
@@ -1105,6 +1227,8 @@ proc after_clock_tree {} {
     utl::info FLW 105 [format "group %s: %d clock pins at SS, %.1f to %.1f ps, mean %.1f ps" $group [llength $arrivals] \
       [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_of $arrivals]]
   }
+
+  repair_clock_slew
 
   # The repairs after the tree must not copy a clock gate: the copy's clock
   # input lands on a net that no part of the tree drives, and its registers
