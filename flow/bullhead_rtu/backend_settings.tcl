@@ -36,6 +36,7 @@ set clock_block_pin     core_clk
 set clock_branch_buffer BUFx12_ASAP7_75t_SL
 set clock_branch_step   100
 set clock_slew_limit    52
+set clock_gate_slew_limit 35
 set clock_slew_buffers  {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_slew_gates    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set clock_group_registers 800

@@ -1090,7 +1090,8 @@ proc mean_of {values} {
 # slow corner's slew is only 3 to 10% above the typical one, so the drivers
 # of every pin over clock_slew_limit at the slow corner are sized up, buffer
 # by buffer along clock_slew_buffers and gate by gate along
-# clock_slew_gates, until no pin is over or no driver can grow.
+# clock_slew_gates, until no pin is over or no driver can grow. A gate
+# whose own output is over clock_gate_slew_limit is sized up as well.
 proc clock_slew_pins {} {
   set pins [all_registers -clock_pins]
   foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
@@ -1132,6 +1133,15 @@ proc repair_clock_slew {} {
       if {$driver ne "NULL"} {
         dict set drivers [[$driver getInst] getName] 1
       }
+    }
+    # A weak gate that feeds buffers makes its whole subtree late: a gate
+    # of the fill port's staging register reached its buffers at 78.8 ps
+    # of slew, and its 20 registers came about 40 ps after the rest of
+    # their group (run top-route-06 at the tree stage).
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "name == GCLK"] {
+      set slew [get_property $pin slew_max_rise]
+      if {$slew <= $::clock_gate_slew_limit} continue
+      dict set drivers [[[sta::sta_to_db_pin $pin] getInst] getName] 1
     }
     set sized 0
     set split 0
