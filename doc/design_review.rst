@@ -539,3 +539,55 @@ alone. The cases below were shown and the text was fixed.
      - low
      - The chain table was updated.
      - the scan shift simulation
+
+5.4 Faults of the Revised Block at Global Routing
+-------------------------------------------------
+
+The revised block was built to its route repair twice (runs top-route-05
+and top-route-06). The faults that those runs showed are listed below with
+their fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P11
+     - ``result_ready`` reaches the enables of the result buffer's clock
+       gates, whose registers stretch along 348 um of result pins. A gate's
+       clock arrives about 120 ps ahead of its registers', and the path
+       missed setup by 46.7 ps at SS.
+     - high
+     - The gates open on the valid bits and the incoming result alone,
+       and ``result_ready`` selects a data-hold multiplexer at each
+       register (Specification, section 2).
+     - the testbench (every run), the block's sign-off timing
+   * - P12
+     - Chains 0 to 3 leave tile 7 at the west end of the north row, about
+       400 um from their ``scan_out`` pins, and missed the functional
+       budget by 74.0 ps.
+     - medium
+     - One scan flop of the top at each of those pins ends the chain
+       (Interface, section 1.1).
+     - the scan shift simulation, the block's sign-off timing
+   * - P13
+     - The repair after the clock tree copied a clock gate of tile 2's
+       sorter stage onto a net that no part of the tree drives, so three
+       registers had no clock.
+     - high
+     - Every clock gate is held as don't-touch once the tree is built.
+     - the clock tree stage's insertion figures, the sign-off command's
+       clock checks
+   * - P14
+     - The tree builder's leaf nets left 28 clock pins over the 60 ps slew
+       limit at TT, and a weak gate in front of buffers made the fill
+       port's staging registers the latest sinks (619.1 ps against 595 ps).
+     - medium
+     - Drivers of clock pins over 52 ps at SS are sized up or split in two,
+       and gates over 35 ps at their output are sized up.
+     - the clock tree stage, the sign-off command's clock slew check,
+       ``make clock-tree-top``

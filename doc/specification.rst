@@ -447,6 +447,17 @@ From the third pass the wire takes up half the error only, because the
 branches on one tap move each other. Only the branches above the group
 roots change.
 
+Once the branches are corrected, the driver of every clock pin over 52 ps
+of slew at SS is sized up (``BUFx4``, ``BUFx8``, ``BUFx12``, ``BUFx16f``;
+``ICGx1`` to ``ICGx5``), and a buffer already at ``BUFx16f`` is split into
+two on the same input, each at the centre of half its sinks. On the pins
+over the limit the slew at SS is only 3 to 10% above that at TT, so 52 ps
+leaves room for the routed wires under the 60 ps limit at TT. A clock gate
+whose own output is over 35 ps is sized up as well, because a weak gate
+in front of buffers delays its whole subtree. Every clock gate is then
+held as don't-touch, so that no later repair copies a gate onto a net
+outside the tree.
+
 6.3 Budget
 ----------
 
