@@ -51,6 +51,18 @@ set clock_sram_lead     45
 set setup_margin        5
 set hold_margin         15
 
+# The resizer's gate cloning copied a clock gate after the tree onto a net
+# that no part of the tree drives, and its three registers lost their clock
+# (run top-route-06). Holding the gates as don't-touch instead stops the
+# repair at global routing (RSZ-3006 on a gate's enable net). Every repair
+# of the block's backend therefore skips gate cloning.
+if {![llength [info commands ::repair_timing_cloning]]} {
+  rename ::repair_timing ::repair_timing_cloning
+  proc ::repair_timing {args} {
+    ::repair_timing_cloning {*}$args -skip_gate_cloning
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

@@ -1239,12 +1239,4 @@ proc after_clock_tree {} {
   }
 
   repair_clock_slew
-
-  # The repairs after the tree must not copy a clock gate: the copy's clock
-  # input lands on a net that no part of the tree drives, and its registers
-  # lose their clock (run top-route-06, three registers of tile 2's sorter
-  # stage). Every clock gate is held as it stands from here on.
-  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-  set_dont_touch $gates
-  utl::info FLW 114 [format "%d clock gates held from the repairs" [llength $gates]]
 }
