@@ -68,7 +68,11 @@ if {![llength [info commands ::repair_timing_cloning]]} {
 # ------------------------------------------------------------------------------
 set route_signal_layers M2-M7
 set route_clock_layers  M4-M7
-set route_adjustments   {M2 0.40 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M5 to M7 carry the core straps at 5.4, 5.4 and 10.8 um, which the router
+# already sees as blockages, and no cell pins. With a further quarter of
+# their tracks held back, global routing's incremental pass after the repair
+# stopped on congestion in the memory column (GRT-0116, run top-route-07).
+set route_adjustments   {M2 0.40 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
 set route_end_iteration 64
 set route_slew_margin   15
 set route_cap_margin    10
