@@ -67,3 +67,6 @@ top-clock-01,bullhead_rtu,global route (separate session),-88.4,not recorded,not
 top-route-06,bullhead_rtu,clock tree,-56.2,-432.8,14.0,not run,not run,not run,2026-12-21,46ec2ea hooks on the placed block of top-route-05 (6 threads); tile pins 333.3-338.6 ps; SRAM pins 503.6-510.3 ps; groups up to 619.1 ps; 13287 hold buffers; a cloned clock gate leaves 3 registers of g_tile[2].u_sorter_stage unclocked
 top-route-06,bullhead_rtu,route repair,-74.0,-322.9,14.9,0,not run,not run,2026-12-21,global route 1488 s without GRT-0228 (-80.0/+10.5 after its repair); left: tile 7 to scan_out[0-2] and result_ready to the result buffer clock gates
 top-eco-02,bullhead_rtu,sign-off (timing and electrical only),4.1,0.0,5.2,0,17,79589.0,2026-12-21,routed ECO repaired again on the extracted wires of the top-eco-01 ECO: 11 slew and 8 hold buffers; 35 nets routed with 80475 held (1449 s at 3 threads; 12.5 GB); hold +27.4/+15.6/+5.2 ps at SS/TT/FF; slew 3 pins at SS worst 334.5 ps; router run on released held nets stopped on DRT-0218 and a second round on EST-0104; 13 M2 shorts of the input and 4 new
+top-route-07,bullhead_rtu,clock tree (first attempt),-13.1,-169.4,12.0,not run,not run,not run,2026-12-22,eaf754a: result buffer gates off result_ready; scan stage flops; core straps 5.4/5.4/10.8 um; clock slew repair 35 pins to 1 at 52 ps SS; gates held as don't-touch; 7984 hold buffers; global routing's repair then stopped on RSZ-3006 (dont_touch enable pin)
+top-route-07,bullhead_rtu,clock tree,3.4,0.0,12.0,not run,not run,not run,2026-12-22,720f126: every repair skips gate cloning instead; 1312 hold buffers; SRAM pins 504.9-509.0 ps; tile pins 332.3-337.8 ps; latest register 600.6 ps; global routing then stopped on GRT-0116 after its repair (initial overflow 8069 in the memory column)
+top-route-07,bullhead_rtu,route repair,4.0,0.0,15.0,0,not run,not run,2026-12-22,ab15ba9: M5-M7 adjustment 0.10; global route and route repair from the same tree at 6 threads; overflow cleared in 2 passes; 489+8 hold buffers; 84588 cells; detailed route started at 12 threads
