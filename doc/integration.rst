@@ -167,8 +167,9 @@ covers the read-back cases of the testbench (:doc:`registers`, section 11.1).
 
 The block has nine chains, one for each bit of ``scan_in`` on the west edge
 and ``scan_out`` on the east edge, at matched offsets. Chains 0 to 3 pass
-through the eight tiles in bus order, chains 4 to 7 hold the top's own core
-flops and chain 8 holds the ring flops, the read-back registers included.
+through the eight tiles in bus order and end on one flop of the top beside
+their ``scan_out`` pin, chains 4 to 7 hold the top's own core flops and
+chain 8 holds the ring flops, the read-back registers included.
 Chains 0 to 7 are clocked by core_clk and chain 8 by ring_clk. Every clock
 gate's test enable is ``scan_en``.
 

@@ -357,7 +357,8 @@ clock only. The chains and their estimated lengths are listed below.
 =======  =============  ==============================================  ===============
 Chain    Clock          Contents                                        Flops (about)
 =======  =============  ==============================================  ===============
-0 to 3   ``core_clk``   tile flops, through tiles 0 to 7 in bus order   2,800 each
+0 to 3   ``core_clk``   tile flops, through tiles 0 to 7 in bus order,  2,800 each
+                        then one stage flop of the top at ``scan_out``
 4 to 7   ``core_clk``   the top's own core flops                        2,300 each
 8        ``ring_clk``   ring flops, the read-back registers included    480
 =======  =============  ==============================================  ===============
