@@ -575,13 +575,16 @@ their fix.
        (Interface, section 1.1).
      - the scan shift simulation, the block's sign-off timing
    * - P13
-     - The repair after the clock tree copied a clock gate of tile 2's
-       sorter stage onto a net that no part of the tree drives, so three
-       registers had no clock.
+     - A copy of a clock gate of tile 2's sorter stage had its clock input
+       on a net that no part of the tree drives, so three registers had no
+       clock. The copy is made by the tree builder itself, which splits
+       that gate's registers (``clonenet_1_...``), not by the repair.
      - high
-     - Every clock gate is held as don't-touch once the tree is built.
-     - the clock tree stage's insertion figures, the sign-off command's
-       clock checks
+     - The repairs after the tree skip gate cloning. The tree builder's
+       copy is a sink of the group tree like any gate, and every register
+       has a clock arrival (run top-route-07).
+     - the clock tree stage's insertion figures (no register without an
+       arrival), the sign-off command's clock checks
    * - P14
      - The tree builder's leaf nets left 28 clock pins over the 60 ps slew
        limit at TT, and a weak gate in front of buffers made the fill

@@ -176,6 +176,17 @@ Unclocked registers            0                    3                    0
 Cells placed (legalizer)       not recorded         82,816               84,588
 =============================  ===================  ===================  ===================
 
+The copy of ``g_tile[2].u_sorter_stage``'s data gate that left three
+registers without a clock in run top-route-06 is made by the tree builder,
+not by the repair: it appears among the tree builder's nets before any
+repair runs (``Clock net "clonenet_1_g_tile\[2\].u_sorter_stage/data_clk"
+has 3 sinks``). In this run the copy's clock input is driven from the
+tree (a twin buffer of the slew repair, then a repair buffer), and every
+register has a clock arrival (earliest 223.1 ps at the tree stage, a
+ring_clk register). Skipping gate cloning in the repairs is kept, since it
+costs nothing here, but it is not what cured the three registers; why the
+copy was cut off in run top-route-06 was not traced.
+
 5. Open
 =======
 
