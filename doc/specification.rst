@@ -455,9 +455,8 @@ two on the same input, each at the centre of half its sinks. On the pins
 over the limit the slew at SS is only 3 to 10% above that at TT, so 52 ps
 leaves room for the routed wires under the 60 ps limit at TT. A clock gate
 whose own output is over 35 ps is sized up as well, because a weak gate
-in front of buffers delays its whole subtree. Every clock gate is then
-held as don't-touch, so that no later repair copies a gate onto a net
-outside the tree.
+in front of buffers delays its whole subtree. The repairs of every later
+stage skip gate cloning.
 
 6.3 Budget
 ----------
