@@ -577,8 +577,8 @@ their fix.
    * - P13
      - A copy of a clock gate of tile 2's sorter stage had its clock input
        on a net that no part of the tree drives, so three registers had no
-       clock. The copy is made by the tree builder itself, which splits
-       that gate's registers (``clonenet_1_...``), not by the repair.
+       clock. The copy (``clonenet_1_...``) is made inside the tree stage
+       before any repair runs, not by the repair.
      - high
      - The repairs after the tree skip gate cloning. The tree builder's
        copy is a sink of the group tree like any gate, and every register

@@ -177,9 +177,10 @@ Cells placed (legalizer)       not recorded         82,816               84,588
 =============================  ===================  ===================  ===================
 
 The copy of ``g_tile[2].u_sorter_stage``'s data gate that left three
-registers without a clock in run top-route-06 is made by the tree builder,
-not by the repair: it appears among the tree builder's nets before any
-repair runs (``Clock net "clonenet_1_g_tile\[2\].u_sorter_stage/data_clk"
+registers without a clock in run top-route-06 is made inside the tree
+stage, not by the repair: it appears among the tree builder's nets before
+any repair runs, and the gate split with its enable repair alone makes no
+copy (tried on this run's scan-stitched database) (``Clock net "clonenet_1_g_tile\[2\].u_sorter_stage/data_clk"
 has 3 sinks``). In this run the copy's clock input is driven from the
 tree (a twin buffer of the slew repair, then a repair buffer), and every
 register has a clock arrival (earliest 223.1 ps at the tree stage, a
@@ -194,7 +195,12 @@ copy was cut off in run top-route-06 was not traced.
   the tree stage), whose driver can grow no more; the sign-off command's
   check at TT on the routed block will tell whether it stays over 60 ps.
 - The latest registers reach 600.6 ps at the tree stage and 613.2 ps on the
-  global routes (late derate included), against 595 ps.
+  global routes (late derate included), against 595 ps. They are the
+  three registers of the gate copy; without them the latest are 587.2 and
+  599.7 ps, and the 99th percentile 585.3 and 584.7 ps. The SRAM clock
+  pins spread to 495.4 to 520.2 ps on the global routes, so the skew over
+  every sink is about 118 ps there (105 ps without the copy's registers),
+  against 100 ps. Both wait for the routed, flat measurement.
 - The global routing stage passes with an adjustment of 0.10 on M5 to M7;
   whether detailed routing clears the memory column on the denser straps
   is not yet known.
