@@ -15,10 +15,18 @@
 # special net (DRT-0218). Afterwards the special wires are dropped and every
 # wire and guide is attached again.
 #
-# The router cannot move a held wire, so a marker against one stays to its
+# The router cannot move a held wire, so a short against one stays to its
 # last pass (13 M2 shorts in run top-eco-01). The held nets that a marker
-# names are therefore released after the first run, and a short second run
-# may rip them up with the changed nets.
+# names are therefore routed again with the changed nets in a release round.
+# The router reads the design from the database only at its first run in a
+# session and keeps it for every later run, so a net released in the same
+# session is still a fixed special net to it, and its guides cannot reach
+# its pins (DRT-0215, DRT-0218 in run top-eco-02). Each release round
+# therefore routes in a session of its own, and its wires are copied back.
+
+# Release rounds at most; a round runs only while a marker names a held net
+# that no round has released yet.
+set ::eco_release_rounds 3
 
 proc hold_net {net wire} {
   set guides {}
@@ -154,14 +162,14 @@ proc clear_access_points {} {
   }
 }
 
-proc route_eco {} {
+# ------------------------------------------------------------------------------
+# Held nets
+# ------------------------------------------------------------------------------
+# Every net with a wire is held, except the nets named in free.
+proc hold_nets {free} {
   set block [ord::get_db_block]
-  if {[info exists ::eco_routed_fill]} {
-    restore_fill
-  }
-
-  # Nets to route and nets to hold
   set ::eco_held_guides [dict create]
+  set free [lsort $free]
   set held [dict create]
   set shapes 0
   set open 0
@@ -174,15 +182,176 @@ proc route_eco {} {
       }
       continue
     }
+    if {[lsearch -sorted $free [$net getName]] >= 0} continue
     incr shapes [hold_net $net $wire]
     dict set held $net $wire
   }
-  utl::info FLW 70 "ECO routing: $open nets to route, [dict size $held] nets held with $shapes shapes"
+  utl::info FLW 70 "ECO routing: $open nets to route, [llength $free] routed nets free, [dict size $held] nets held with $shapes shapes"
+  return $held
+}
+
+proc release_nets {held} {
+  dict for {net wire} $held {
+    release_net $net $wire
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Release round in a session of its own
+# ------------------------------------------------------------------------------
+# Run by the child session of route_released: every net outside free is
+# held, and the router may rip up any net in free.
+proc route_free {free report} {
+  set held [hold_nets $free]
+  clear_access_points
+  detailed_route \
+    -droute_end_iter $::eco_release_iterations \
+    -output_drc $report \
+    -verbose 1
+  release_nets $held
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Wires of the named nets are taken from the database file, whose objects
+# must carry the same ids as this session's. A net whose pins differ there,
+# or a copy that differs from its source in any entry of the encoding, stops
+# the stage.
+proc copy_wires {file names} {
+  set block [ord::get_db_block]
+  set source_db [odb::dbDatabase_create]
+  odb::read_db $source_db $file
+  set source_block [[$source_db getChip] getBlock]
+  foreach name $names {
+    set net [$block findNet $name]
+    set source_net [$source_block findNet $name]
+    if {$net eq "NULL" || $source_net eq "NULL" || [$source_net getWire] eq "NULL"} {
+      utl::error FLW 116 "ECO routing: net $name has no wire in $file"
+    }
+    if {[net_pins $net] ne [net_pins $source_net]} {
+      utl::error FLW 117 "ECO routing: net $name connects other pins in $file"
+    }
+    set source [$source_net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append $source
+    set entries [$source length]
+    if {[$wire length] != $entries} {
+      utl::error FLW 117 "ECO routing: wire of $name copied with [$wire length] of $entries entries"
+    }
+    for {set entry 0} {$entry < $entries} {incr entry} {
+      if {[$wire getOpcode $entry] != [$source getOpcode $entry] || [$wire getData $entry] != [$source getData $entry]} {
+        utl::error FLW 117 "ECO routing: wire of $name differs from its source at entry $entry"
+      }
+    }
+  }
+  odb::dbDatabase_destroy $source_db
+}
+
+# The router's markers of the round replace those in the database.
+proc read_markers {report} {
+  set block [ord::get_db_block]
+  set category [$block findMarkerCategory DRC]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  set category [odb::dbMarkerCategory_createOrReplace $block DRC]
+  set count 0
+  set marker_file [open $report]
+  while {[gets $marker_file line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> names]} {
+      set sources {}
+      foreach source [split [string trim $names] " "] {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net ne "NULL"} {
+            lappend sources $net
+          }
+        }
+      }
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      set group [odb::dbMarkerCategory_createOrGet $category $type]
+      set marker [odb::dbMarker_create $group]
+      $marker setTechLayer [[ord::get_db_tech] findLayer $layer]
+      # A marker keeps the centre of its box, because the rectangle overload
+      # of addShape is not reachable from Tcl.
+      set dbu [$block getDbUnitsPerMicron]
+      $marker addShape [odb::new_Point [expr {round(($x1 + $x2) * $dbu / 2)}] [expr {round(($y1 + $y2) * $dbu / 2)}]]
+      foreach net $sources {
+        $marker addSource $net
+      }
+      incr count
+    }
+  }
+  close $marker_file
+  return $count
+}
+
+proc route_released {round free} {
+  set base [file rootname $::env(OUTPUT_DB)]_release$round
+  set report $::env(REPORT_DIR)/14_eco_release${round}_drc.rpt
+  file delete $report
+  write_db $base.odb
+
+  set script [open $base.tcl w]
+  puts $script "read_db $base.odb"
+  puts $script [list set_routing_layers -signal $::route_signal_layers -clock $::route_clock_layers]
+  puts $script [list set ::eco_release_iterations $::eco_release_iterations]
+  puts $script [list source $::env(FLOW_DIR)/bullhead_rtu/eco_route.tcl]
+  puts $script [list route_free $free $report]
+  puts $script "write_db $base.routed.odb"
+  close $script
+  if {[catch {
+    exec openroad -threads [ord::thread_count] -no_init -no_splash -exit $base.tcl \
+      > $base.log 2>@1
+  } message] || ![file exists $base.routed.odb] || ![file exists $report]} {
+    utl::warn FLW 77 "ECO routing: release round $round stopped, see $base.log"
+    file delete $base.odb
+    return 0
+  }
+
+  copy_wires $base.routed.odb $free
+  set markers [read_markers $report]
+  file delete $base.odb $base.routed.odb $base.tcl
+  utl::info FLW 118 "ECO routing: release round $round routed [llength $free] nets, $markers markers"
+  return 1
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+proc route_eco {} {
+  set block [ord::get_db_block]
+  if {[info exists ::eco_routed_fill]} {
+    restore_fill
+  }
+
+  # Nets without a wire are routed, every other net is held
+  set changed {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      lappend changed [$net getName]
+    }
+  }
+  set held [hold_nets {}]
 
   # The router writes every pin's access points back at its end, and crashed
   # there (dbITerm::setAccessPoint) while the points of the block's first
-  # routing were still stored. They are dropped, and the router computes
-  # them again.
+  # routing were stored. They are dropped, and the router computes them
+  # again.
   clear_access_points
 
   # Markers that the database brings along stand between held nets, which
@@ -196,37 +365,7 @@ proc route_eco {} {
     -droute_end_iter $::eco_route_end_iteration \
     -output_drc $::env(REPORT_DIR)/14_eco_drc.rpt \
     -verbose 1
-
-  # Held nets on markers
-  set released 0
-  foreach name [lsort -unique [concat $earlier [marker_nets]]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || ![dict exists $held $net]} continue
-    release_net $net [dict get $held $net]
-    dict unset held $net
-    incr released
-  }
-  utl::info FLW 76 "ECO routing: $released held nets on markers released"
-
-  # A pin without an access point (DRT-1231) can still stop the second run
-  # on a released net. The first run's wires then stand, and so do its
-  # markers.
-  if {$released} {
-    clear_access_points
-    if {[catch {
-      detailed_route \
-        -droute_end_iter $::eco_release_iterations \
-        -output_drc $::env(REPORT_DIR)/14_eco_release_drc.rpt \
-        -verbose 1
-    } message]} {
-      utl::warn FLW 77 "ECO routing: second run stopped ($message), first run kept"
-    }
-  }
-  utl::info FLW 78 "ECO routing: [llength [marker_nets]] nets on markers after routing"
-
-  dict for {net wire} $held {
-    release_net $net $wire
-  }
+  release_nets $held
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -238,4 +377,39 @@ proc route_eco {} {
   if {$unrouted} {
     utl::error FLW 72 "$unrouted nets left without a wire after the ECO's routing"
   }
+
+  # Release rounds
+  # The first round also runs on markers between free nets alone, because
+  # the first run stops after a few passes. A later round without a newly
+  # released net would only repeat the one before.
+  set free {}
+  foreach name [concat $changed $earlier] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend free $name
+    }
+  }
+  set free [lsort -unique $free]
+  for {set round 1} {$round <= $::eco_release_rounds} {incr round} {
+    set marked [marker_nets]
+    if {![llength $marked] && !($round == 1 && [llength $earlier])} {
+      break
+    }
+    set released 0
+    foreach name $marked {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL" || [lsearch -sorted $free $name] >= 0} continue
+      lappend free $name
+      incr released
+    }
+    set free [lsort -unique $free]
+    utl::info FLW 76 "ECO routing: [llength $marked] nets on markers, $released held nets released"
+    if {$round > 1 && !$released} {
+      break
+    }
+    if {![route_released $round $free]} {
+      break
+    }
+  }
+  utl::info FLW 78 "ECO routing: [llength [marker_nets]] nets on markers after routing"
 }
