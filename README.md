@@ -9,15 +9,15 @@ which holds the node buffer and ray store in seven SRAM macros, the transform,
 the sorter and a register ring. The ring also reads back any word of the
 node buffer and ray store.
 
-| `box_tile`, routed (run tile-route-09) | `bullhead_rtu`, placed on the new outline (run top-route-05) |
+| `box_tile`, routed (run tile-route-09) | `bullhead_rtu`, placed (run top-route-07) |
 |---|---|
-| ![box_tile](runs/images/box_tile_routed_small.png) | ![bullhead_rtu](runs/images/top-route-05_placed.png) |
+| ![box_tile](runs/images/box_tile_routed_small.png) | ![bullhead_rtu](runs/images/top-route-07_placed.png) |
 
 ## Status
 
 `box_tile` is signed off: its whole `signoff run` gives SIGNOFF PASS with 28
-checks passed, now scored with the tile's own testbench (run
-tile-signoff-05, on the database of run tile-route-09).
+checks passed, scored with the tile's own testbench (run tile-signoff-05, on
+the database of run tile-route-09).
 
 `bullhead_rtu` is not signed off. The block was revised after its first
 full pass (specification, sections 2 to 9, and the design review, section
@@ -25,34 +25,40 @@ full pass (specification, sections 2 to 9, and the design review, section
 reader, capture registers take the fill, ray-load and request inputs
 straight from their pins, the outline is 480.33 x 278.37 um (1.726:1) with
 three macro rows, the memory column has a grid of its own, the clock tree
-is a spine with equal tile taps and no delay stages, the stages time the
-port budgets as the sign-off command does, and the routed ECO inserts
-buffers and routes only the nets it changed, repairing on extracted wires. The revised block has been
-built from synthesis to the route repair only (run top-route-05, commit
-e56f822: setup -58.0 ps on two path classes, hold +15.0 ps, no overflow;
-run top-route-06 with the final clock hooks of commit 46ec2ea: -74.0 ps on
-the same classes, hold +14.9 ps).
-It has not been routed in detail, so the sign-off command has not judged
-it. The routed figures below are those of the previous block (old RTL and
-two-row floorplan, runs top-signoff-03 and top-eco-01, commit 3780205 with
-the ECO of top-eco-01), and are marked so.
+is a spine with equal tile taps and no delay stages, and the stages time
+the port budgets as the sign-off command does. The build of run
+top-route-07 adds the fixes of the faults that global routing showed
+(design review, section 5.4): no clock gate enable depends on
+`result_ready`, the tile scan chains end on a flop at their `scan_out`
+pins, the clock drivers over the slew limit are sized up or split, the
+repairs skip gate cloning, and the core straps are denser for static IR.
+That block meets setup (+4.0 ps) and hold (+15.0 ps) at its route repair
+with no overflow (run top-route-07, commit ab15ba9). Its detailed routing
+was started at 03:06 and had not ended when these figures were written, so
+the sign-off command has not judged the revised block. The routed figures
+below marked "old block" are those of the block before the revision (runs
+top-signoff-03, top-eco-02 and top-eco-03).
 
-These figures stand at commit e08ee87 and come from the runs named in each row.
+These figures stand at commit 8da12d2 and come from the runs named in each
+row.
 
 Closed:
 - Specification, interface, registers, arithmetic, floorplan, constraints
   and integration documents in `doc/`, with the design review tables
   (`doc/design_review.rst`), including the review of the revision (cases
-  R11 to R15) and of its specification text before the RTL (R16 to R23).
+  R11 to R15), of its specification text before the RTL (R16 to R23) and
+  the faults of the revised block at global routing (P11 to P14).
 - The bit-exact model and its property test (`model/test_model.py`: 10,618
   passed, 0 failed).
-- The RTL at full size with the read-back and the capture registers
-  (commit ed2f3e1). Synthesis keeps all seven SRAM macros on their function,
-  with no keep in the flow.
-- The block testbench: 12 runs pass, coverage 99.8% of lines and 99.4% of
-  branches, mutants 29 of 30 and 19 of 20 caught, read-back and capture
-  cases included (`runs/verification-readback.rst`); the ring check passes
-  168 runs.
+- The RTL at full size with the read-back and the capture registers, and
+  the result buffer's gates opened without `result_ready` (commit 11b1cda,
+  equal to the previous RTL in 200,000 random cycles). Synthesis keeps all
+  seven SRAM macros on their function, with no keep in the flow.
+- The block testbench: 12 runs pass on the RTL of commit 11b1cda; the test
+  command on commit df93391 scored coverage at 99.8% of lines (817 of 819)
+  and 99.4% of branches (347 of 349), and mutants at 29 of 30 and 19 of 20,
+  with the two survivors traced in `runs/verification-readback.rst`; the
+  ring check passes 168 runs.
 - `box_tile`: SIGNOFF PASS (run tile-signoff-05): setup +6.6 ps, hold
   +6.5 ps, IR 0.38% and 0.37% against 0.75%, 17.19 mW on its own workload,
   die 6,543.5 um2 against the goal of 6,600 um2, mutants 30 of 30 and 19 of
@@ -62,51 +68,49 @@ Closed:
   views-01); pin twin reports of both levels and the block's pin order
   pass (run views-01).
 - Block floorplan: 480.33 x 278.37 um, 1.726:1, 133,709 um2 against at most
-  140,000 um2; the floorplan check passes (run top-route-05), result drivers
-  and registers within 3.0 and 3.8 um of their pins.
+  140,000 um2; the floorplan check passes (runs top-route-05 and
+  top-route-07), result drivers and registers within 3.0 and 3.8 um of
+  their pins.
 - Port budgets in repair: every stage reads the constraints again once its
   wires are timed, and the fill port's launch equals sign-off's (465.8
   against 465.4 ps, run top-eco-01).
+- Revised block to its route repair: setup +4.0 ps, hold +15.0 ps on
+  global routes at SS and FF, no overflow, every register clocked (run
+  top-route-07).
+- Routed ECO: the held nets that a router marker names are routed again in
+  a session of their own, which cleared the 13 shorts between new and held
+  nets on the old block (run top-eco-03).
 
 Open (each in `signoff/pending` with its figure):
-- The revised block is not routed. At its route repair, tile 7 misses
-  `scan_out[0..2]` by up to 58.0 ps (the chains end at the west end of the
-  north row, about 400 um from the east pins) and `result_ready` misses the
-  result buffer's clock-gate enables by up to 38.3 ps (run top-route-05).
-- Block clock: with the final spine hooks (run top-route-06) the tile pins
-  lie within 5.3 ps and the SRAM pins within 6.7 ps, with no delay stage,
-  but the latest register groups arrive at 619.1 ps against 595 ps at SS on
-  the tree stage's estimate, and the post-tree repair cloned one clock gate
-  and left three registers of `g_tile[2].u_sorter_stage` unclocked. On the
-  present netlist the hooks gave skew 89.7, 70.1 and 70.4 ps at SS, TT and
-  FF at the tree stage and 93.5 ps at SS on global routes, insertion 602.9
-  ps, 23 pins over 60 ps of clock slew at TT (run top-clock-01). On the old
-  routed block: skew 108.6 ps at SS across the hierarchy, clock slew 92.3 ps
-  at TT (runs top-signoff-02, top-eco-01).
-- Routed ECO: on the old routed block, repair on the extracted wires of
-  the first ECO passes setup and hold at every corner (setup +4.1 ps at
-  SS, hold +5.2 ps at FF) and leaves 3 pins over the slew limit (334.5 ps)
-  and 17 M2 shorts, because the release of held nets on a marker stops on
-  DRT-0218 and a second repair round in one session on EST-0104 (runs
-  top-eco-01, top-eco-02). Flat timing of the old block failed at SS and
-  TT (run top-signoff-03).
+- The revised block is not routed in detail, so neither the sign-off
+  command nor the own checks have judged it, and `make signoff` has not
+  been run on it.
+- Block clock on the global routes of run top-route-07 (stage estimate at
+  SS): latest registers 613.2 ps against 595 ps (three registers behind a
+  clock gate copy that the tree stage makes; 599.7 ps without them), SRAM
+  clock pins 495.4 to 520.2 ps, so a spread of about 118 ps over every sink
+  against 100 ps; one clock pin over 52 ps of slew at SS (84.6 ps, the same
+  copy). On the old routed block: skew 108.6 ps at SS across the
+  hierarchy, clock slew 92.3 ps at TT (runs top-signoff-02, top-eco-01).
+- Routed ECO: slew and hold are repaired once, on wire-load estimates of
+  the ECO's own new nets; a second repair in the same session stops on
+  EST-0104. On the old block this left hold -19.1 ps at FF at an SRAM data
+  input and 7 pins over the slew limit (448.8 ps) with one repair (run
+  top-eco-03), and +5.2 ps of hold with 3 slew pins (334.5 ps) with a
+  second repair on extracted wires (run top-eco-02). The stage took 6,419 s
+  at 3 threads on the old block. One M2 spacing marker of the old block's
+  own detailed route stayed.
 - Static IR drop: 4.01% on VDD and 7.89% on VSS against 2.25% on the old
-  block. The new column grid brings the SRAMs to 2.1 to 3.7 mV by estimate,
-  but standard-cell rows estimate at 26 to 38 mV, so the core grid needs
-  strengthening (run top-grid-01; not measured by the command).
-- The block's view arcs against its flat routed timing fail at every
-  corner (26 to 28 of 3,306 arcs, worst `scan_in[0]` by 77.4 ps): the tile
-  view's scan arcs assume a BUFx4 input, while a BUFx3 in the block drives
-  tile 0 with a 601 ps slew inside the tile (run views-01).
-- Whole-block cell count 302,277 placed against about 212,000 in the
+  block. The revised block's denser straps estimate 13.1 and 11.9 mV
+  against 15.75 mV (run top-grid-01), not yet measured by the command.
+- The block's view arcs against its flat routed timing failed at every
+  corner on the old block (26 to 28 of 3,306 arcs, worst `scan_in[0]` by
+  77.4 ps, run views-01).
+- Whole-block cell count 303,563 placed against about 212,000 in the
   requirements and about 290,000 in the corrected plan (specification,
   section 8).
 - Bench case still missing: read-backs of slots beyond 512 entries, which
   need `NODE_ENTRIES` = 768 (`runs/verification-readback.rst`, section 6).
-  Coverage and mutants were last scored before the core reset sweep was
-  added to `test=core_reset`.
-- `make signoff` has not been run on the revised design; it last ran on the
-  build files of commit a58b47b (run make-signoff-01).
 
 ## Targets and results
 
@@ -116,23 +120,23 @@ of the block before the revision.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: -58.0 ps at route repair (-74.0 ps with the final clock hooks, top-route-06); old block +4.1 ps (sign-off timing checks) | tile-signoff-05, top-route-05, top-eco-02 |
-| Hold | >= 0 | tile: +6.5 ps; block: +15.0 ps at route repair; old block +5.2 ps at FF after the ECO in rounds | tile-signoff-05, top-route-05, top-eco-02 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: +4.0 ps at route repair (global routes); old block +4.1 ps (sign-off timing checks) | tile-signoff-05, top-route-07, top-eco-02 |
+| Hold | >= 0 | tile: +6.5 ps; block: +15.0 ps at route repair (global routes); old block +5.2 ps at FF after the ECO in rounds | tile-signoff-05, top-route-07, top-eco-02 |
 | Latency, uncontended | <= 29 cycles | 22 (worst with a read-back in flight: 25 by the specification) | bench `test=workload` |
 | Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | bench `test=workload` |
 | Rate during a 256-ray load burst | halved, never stopped | 501 per 1000 cycles | bench `test=collisions` |
 | Tile cells | about 24,000 (ceiling 48,000) | 29,851 placed | tile-07 |
-| Top cells, own logic | ceiling 100,000 | 63,469 placed | top-route-05 |
-| Whole block | about 212,000 | 302,277 placed | tile-07, top-route-05 |
-| SLVT share | <= 25% | tile 14.1% routed; block 16.5% placed | tile-route-09, top-route-05 |
+| Top cells, own logic | ceiling 100,000 | 64,755 placed, 84,588 after route repair | top-route-07 |
+| Whole block | about 212,000 | 303,563 placed | tile-07, top-route-07 |
+| SLVT share | <= 25% | tile 14.1% routed; block 17.5% placed | tile-route-09, top-route-07 |
 | Tile utilization, shape and die | 60%, near-square, die <= 6,600 um2 | 62.8%, 80.8 x 81.0 um, 6,543.5 um2 | tile-signoff-05 |
-| Block shape and die | about 2:1, die <= 140,000 um2 | 480.33 x 278.37 um (1.726:1), 133,709 um2 | top-route-05 |
+| Block shape and die | about 2:1, die <= 140,000 um2 | 480.33 x 278.37 um (1.726:1), 133,709 um2 | top-route-07 |
 | Plain channels between tiles | <= 10 um | 4.32 um | top-route-05 |
 | Tile clock insertion and skew | <= 350 ps, <= 80 ps | 260.0 ps, 51.5 ps at SS | tile-route-09 |
-| Block clock insertion and skew | <= 595 ps, <= 100 ps | tree estimate 619.1 ps at most (top-route-06); skew 89.7 ps at SS at the tree stage, 93.5 ps on global routes (top-clock-01); old block 544.4 ps, skew 108.6 ps at SS | top-route-06, top-clock-01, top-signoff-02 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.38% VDD, 0.37% VSS; old block 4.01% VDD, 7.89% VSS | tile-signoff-05, top-signoff-02 |
+| Block clock insertion and skew | <= 595 ps, <= 100 ps | global routes at SS: latest 613.2 ps (599.7 ps without a gate copy's three registers), spread about 118 ps over every sink; old block 544.4 ps, skew 108.6 ps at SS | top-route-07, top-signoff-02 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.38% VDD, 0.37% VSS; block estimate 13.1 and 11.9 mV (1.9%, 1.7%) with the straps of top-route-07; old block 4.01% VDD, 7.89% VSS | tile-signoff-05, top-grid-01, top-signoff-02 |
 | Port arcs of the views | within 10 ps of routed timing | tile: worst 8.1 ps; old block: 26 to 28 arcs outside | views-01 |
-| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block globally routed on M2-M7 | tile-route-09, top-route-05 |
+| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block globally routed on M2-M7 | tile-route-09, top-route-07 |
 
 ## Layout of the repository
 
@@ -173,9 +177,9 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make signoff`      | all of the above and `signoff run` on both levels; each step writes its status to `build/signoff/steps/`, and under `make -j` with `TILE_THREADS` and `TOP_THREADS` the tile's steps run beside the top's routing |
 | `make cases`        | rewrite `tests/cases/` from the model                            |
 
-`make ci` passed from a clean clone of commit 8522f4c on this machine with
-an empty HOME (9 passed, 0 failed, 19.6 minutes at 8 threads, beside a block
-clock-tree and routing run at 6 threads).
+`make ci` passed from a clean clone of commit df93391 on this machine with
+an empty HOME (9 passed, 0 failed, 27 minutes at 8 threads, beside the
+block's detailed routing at 12 threads).
 
 `build/` holds every result and can be deleted; `make` rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
