@@ -205,6 +205,23 @@ copy was cut off in run top-route-06 was not traced.
   whether detailed routing clears the memory column on the denser straps
   is not yet known.
 
+6. Detailed Routing (in progress)
+=================================
+
 Detailed routing was started from this route repair at 03:06 at 12
-threads. The ECO, the views, the sign-off command and the own checks were
-not run on this block in this record.
+threads and was still running when this record was written. Its first
+passes compare with those of the old block (run top-signoff-03) as
+follows.
+
+=========  ==========================  ==========================
+Pass       top-signoff-03              top-route-07
+=========  ==========================  ==========================
+0          18,505 markers, 49.7 min    24,430 markers, 59.4 min
+1          2,164 markers, 71.6 min     2,648 markers, 65.4 min
+2          4 markers, 14.5 min         1,512 markers, 23.8 min
+=========  ==========================  ==========================
+
+The denser straps leave the router more to clear after its third pass
+than on the old block. Its peak memory so far is 34.4 GB. The ECO, the
+views, the sign-off command and the own checks were not run on this block
+in this record.
