@@ -218,10 +218,11 @@ Pass       top-signoff-03              top-route-07
 =========  ==========================  ==========================
 0          18,505 markers, 49.7 min    24,430 markers, 59.4 min
 1          2,164 markers, 71.6 min     2,648 markers, 65.4 min
-2          4 markers, 14.5 min         1,512 markers, 23.8 min
+2          965 markers, 30.7 min       1,512 markers, 23.8 min
 =========  ==========================  ==========================
 
-The denser straps leave the router more to clear after its third pass
-than on the old block. Its peak memory so far is 34.4 GB. The ECO, the
+The denser straps leave the router about half as much again to clear
+after its third pass as on the old block, whose fourth pass ended at 12
+markers. Its peak memory so far is 34.4 GB. The ECO, the
 views, the sign-off command and the own checks were not run on this block
 in this record.
