@@ -34,12 +34,13 @@ pins, the clock drivers over the slew limit are sized up or split, the
 repairs skip gate cloning, and the core straps are denser for static IR.
 That block meets setup (+4.0 ps) and hold (+15.0 ps) at its route repair
 with no overflow (run top-route-07, commit ab15ba9). Its detailed routing
-was started at 03:06 and had not ended when these figures were written, so
-the sign-off command has not judged the revised block. The routed figures
+was started at 03:06 and had not ended when these figures were written
+(1,512 router markers after its third pass), so the sign-off command has
+not judged the revised block. The routed figures
 below marked "old block" are those of the block before the revision (runs
 top-signoff-03, top-eco-02 and top-eco-03).
 
-These figures stand at commit 8da12d2 and come from the runs named in each
+These figures stand at commit 270b38b and come from the runs named in each
 row.
 
 Closed:
@@ -92,6 +93,12 @@ Open (each in `signoff/pending` with its figure):
   against 100 ps; one clock pin over 52 ps of slew at SS (84.6 ps, the same
   copy). On the old routed block: skew 108.6 ps at SS across the
   hierarchy, clock slew 92.3 ps at TT (runs top-signoff-02, top-eco-01).
+  A trial on branch `wip/clock2` (gate shares within 40 um and down to 3
+  registers, SRAM lead 35 ps) removes the gate copy and brings the latest
+  register to 592.4 ps and the top sinks' spread to 67.6 ps on global
+  routes, with its route repair at +5.3/+15.0 ps (run top-clock-02); it is
+  not on main, because its settings are an input of every stage of the
+  block under detailed routing.
 - Routed ECO: slew and hold are repaired once, on wire-load estimates of
   the ECO's own new nets; a second repair in the same session stops on
   EST-0104. On the old block this left hold -19.1 ps at FF at an SRAM data
