@@ -205,12 +205,16 @@ copy was cut off in run top-route-06 was not traced.
   whether detailed routing clears the memory column on the denser straps
   is not yet known.
 
-6. Detailed Routing (in progress)
-=================================
+6. Detailed Routing
+===================
 
-Detailed routing was started from this route repair at 03:06 at 12
-threads and was still running when this record was written. Its first
-passes compare with those of the old block (run top-signoff-03) as
+Detailed routing ran from this route repair at 12 threads and ended with
+no marker after seven passes, in 10,971 s with a peak of 35.3 GB::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   14_detail_route: 10971.36 s, 35275040 kB
+
+Its passes compare with those of the old block (run top-signoff-03) as
 follows.
 
 =========  ==========================  ==========================
@@ -219,10 +223,24 @@ Pass       top-signoff-03              top-route-07
 0          18,505 markers, 49.7 min    24,430 markers, 59.4 min
 1          2,164 markers, 71.6 min     2,648 markers, 65.4 min
 2          965 markers, 30.7 min       1,512 markers, 23.8 min
+3          12 markers, 14.5 min        25 markers
+last       1 marker after 64 passes    0 markers after 7 passes
 =========  ==========================  ==========================
 
 The denser straps leave the router about half as much again to clear
-after its third pass as on the old block, whose fourth pass ended at 12
-markers. Its peak memory so far is 34.4 GB. The ECO, the
-views, the sign-off command and the own checks were not run on this block
-in this record.
+after its third pass, but it ends clean, where the old block kept one M2
+marker to its last pass.
+
+The routed database was timed with its extracted SPEF in a session of its
+own for each corner (the stage's SDC, propagated clocks, the routed tile's
+view of that corner). Setup meets with +48.2 ps at SS, worst at the fill
+port's capture registers. Hold misses on scan links only, worst at
+``u_read_register/node[20]``'s scan input, by -24.2 ps at SS and -39.8 ps
+at FF, with ``u_child_line`` scan inputs next (-19.3 ps at SS). No slew or
+capacitance violator was reported. The routed ECO repairs these on the
+extracted wires; it was not run in this record.
+
+.. image:: images/top-route-07_routed.png
+
+The ECO, the views, the sign-off command and the own checks were not run
+on this block in this record.
