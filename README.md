@@ -33,14 +33,16 @@ top-route-07 adds the fixes of the faults that global routing showed
 pins, the clock drivers over the slew limit are sized up or split, the
 repairs skip gate cloning, and the core straps are denser for static IR.
 That block meets setup (+4.0 ps) and hold (+15.0 ps) at its route repair
-with no overflow (run top-route-07, commit ab15ba9). Its detailed routing
-was started at 03:06 and had not ended when these figures were written
-(1,512 router markers after its third pass), so the sign-off command has
-not judged the revised block. The routed figures
+with no overflow (run top-route-07, commit ab15ba9), and it routes in
+detail with no router marker (seven passes, 10,971 s at 12 threads). On
+its extracted wires setup meets by +48.2 ps at SS and hold misses on scan
+links only (-39.8 ps at FF), which the routed ECO is to repair. The ECO,
+the views and the sign-off command have not been run on it, so the
+command has not judged the revised block. The routed figures
 below marked "old block" are those of the block before the revision (runs
 top-signoff-03, top-eco-02 and top-eco-03).
 
-These figures stand at commit 270b38b and come from the runs named in each
+These figures stand at commit 59ee843 and come from the runs named in each
 row.
 
 Closed:
@@ -83,9 +85,10 @@ Closed:
   nets on the old block (run top-eco-03).
 
 Open (each in `signoff/pending` with its figure):
-- The revised block is not routed in detail, so neither the sign-off
-  command nor the own checks have judged it, and `make signoff` has not
-  been run on it.
+- The revised block is routed in detail but has had no ECO, views,
+  sign-off run or own checks, and `make signoff` has not been run on it;
+  hold misses on scan links by up to -39.8 ps at FF on its extracted
+  wires (run top-route-07).
 - Block clock on the global routes of run top-route-07 (stage estimate at
   SS): latest registers 613.2 ps against 595 ps (three registers behind a
   clock gate copy that the tree stage makes; 599.7 ps without them), SRAM
@@ -143,7 +146,7 @@ of the block before the revision.
 | Block clock insertion and skew | <= 595 ps, <= 100 ps | global routes at SS: latest 613.2 ps (599.7 ps without a gate copy's three registers), spread about 118 ps over every sink; old block 544.4 ps, skew 108.6 ps at SS | top-route-07, top-signoff-02 |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38% VDD, 0.37% VSS; block estimate 13.1 and 11.9 mV (1.9%, 1.7%) with the straps of top-route-07; old block 4.01% VDD, 7.89% VSS | tile-signoff-05, top-grid-01, top-signoff-02 |
 | Port arcs of the views | within 10 ps of routed timing | tile: worst 8.1 ps; old block: 26 to 28 arcs outside | views-01 |
-| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block globally routed on M2-M7 | tile-route-09, top-route-07 |
+| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block routed on M2-M7, no router marker | tile-route-09, top-route-07 |
 
 ## Layout of the repository
 
