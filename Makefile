@@ -82,7 +82,7 @@ define openroad
 	@LEVEL=$(1) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	LIB_FILES='$(or $(STAGE_LIB_FILES),$(call orfs_var,$(1),LIB_FILES))' SDC_FILE=constraints/$(1)_func.sdc \
 	FAST_LIB_FILES='$(FAST_LIB_FILES)' INPUT_SPEF='$(INPUT_SPEF)' \
-	INPUT_DB=$(3) OUTPUT_DB=$(4) REPORT_DIR=$(BUILD)/$(1)/reports \
+	INPUT_DB=$(3) OUTPUT_DB=$(4) REPORT_DIR=$(or $(STAGE_REPORT_DIR),$(BUILD)/$(1)/reports) \
 	OUTPUT_LEF=$(BUILD)/$(1)/$(1).lef OUTPUT_LIB=$(BUILD)/$(1)/$(1).lib \
 	PIN_ORDER=$(BUILD)/$(1)/pin_order.txt \
 	/usr/bin/time -f '$(basename $(notdir $(4))): %e s, %M kB' \

@@ -15,7 +15,7 @@ views-tile:      $(TILE)/box_tile_ss.lib $(TILE)/box_tile_tt.lib $(TILE)/box_til
 stitch-top:      $(TOP)/11_scan_stitch.odb
 cts-top:         $(TOP)/12_cts.odb
 route-top:       $(TOP)/14_detail_route.odb
-eco-top:         $(TOP)/15_eco.odb
+eco-top:         $(TOP)/15_eco_round2.odb
 final-top:       $(TOP)/final.odb $(TOP)/final.gds
 views-top:       $(TOP)/bullhead_rtu_ss.lib $(TOP)/bullhead_rtu_tt.lib $(TOP)/bullhead_rtu_ff.lib
 
@@ -143,10 +143,22 @@ $(eval $(call backend_stage,bullhead_rtu,13_global_route,12_cts,flow/backend/glo
 $(eval $(call backend_stage,bullhead_rtu,13_route_repair,13_global_route,flow/bullhead_rtu/route_repair.tcl,both,_early))
 $(eval $(call backend_stage,bullhead_rtu,14_detail_route,13_route_repair,flow/backend/detail_route.tcl,slow,_early))
 $(eval $(call backend_stage,bullhead_rtu,15_eco,14_detail_route,flow/backend/eco.tcl,both))
-$(eval $(call backend_stage,bullhead_rtu,16_vt_eco,15_eco,flow/backend/vt_eco.tcl,both))
+$(eval $(call backend_stage,bullhead_rtu,15_eco_round2,15_eco,flow/backend/eco.tcl,both))
+$(eval $(call backend_stage,bullhead_rtu,16_vt_eco,15_eco_round2,flow/backend/vt_eco.tcl,both))
 $(eval $(call backend_stage,bullhead_rtu,final,16_vt_eco,flow/backend/final.tcl,slow))
 $(TOP)/15_eco.odb: private INPUT_SPEF = $(TOP)/14_detail_route.spef
-$(TOP)/final.odb: private INPUT_SPEF = $(TOP)/15_eco.spef
+$(TOP)/final.odb: private INPUT_SPEF = $(TOP)/15_eco_round2.spef
+
+# The routed ECO's second round. The first round judges the nets of its own
+# buffers on wire-load estimates, and a second repair in the same session
+# stops on EST-0104 (run top-eco-02), while a fresh session's resizer takes
+# routed parasitics. The second round is therefore the same ECO script in a
+# stage of its own, on the extraction of the first round's routes; it
+# changes nothing where the first round left no slew, capacitance, fanout or
+# hold miss and no marker. Its reports go to a folder of their own, since
+# the script names them after the first round.
+$(TOP)/15_eco_round2.odb: private INPUT_SPEF = $(TOP)/15_eco.spef
+$(TOP)/15_eco_round2.odb: private STAGE_REPORT_DIR = $(TOP)/reports/eco_round2
 
 # The top's clock tree stage sources its hooks, and its routed ECO its own
 # repair and router around the shared buffer repair.
@@ -157,13 +169,16 @@ $(TOP)/12_cts.stamp: private STAMP_EXTRA = flow/bullhead_rtu/clock_hooks.tcl
 $(TOP)/15_eco.stamp: $(TOP_ECO_FILES)
 $(TOP)/15_eco.stamp: private STAMP_EXTRA = $(TOP_ECO_FILES)
 $(TOP)/15_eco.stamp: $(TOP)/tile_abstract_check.txt
-$(TOP)/16_vt_eco.odb: private INPUT_SPEF = $(TOP)/15_eco.spef
+$(TOP)/15_eco_round2.stamp: $(TOP_ECO_FILES)
+$(TOP)/15_eco_round2.stamp: private STAMP_EXTRA = $(TOP_ECO_FILES)
+$(TOP)/16_vt_eco.odb: private INPUT_SPEF = $(TOP)/15_eco_round2.spef
 
 # Files that the routed and final stages write beside their databases
 $(TILE)/13_detail_route.spef: $(TILE)/13_detail_route.odb
 $(TILE)/14_eco.spef: $(TILE)/14_eco.odb
 $(TOP)/14_detail_route.spef: $(TOP)/14_detail_route.odb
 $(TOP)/15_eco.spef: $(TOP)/15_eco.odb
+$(TOP)/15_eco_round2.spef: $(TOP)/15_eco_round2.odb
 $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 

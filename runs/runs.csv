@@ -72,4 +72,4 @@ top-route-07,bullhead_rtu,clock tree,3.4,0.0,12.0,not run,not run,not run,2026-1
 top-route-07,bullhead_rtu,route repair,4.0,0.0,15.0,0,not run,not run,2026-12-22,ab15ba9: M5-M7 adjustment 0.10; global route and route repair from the same tree at 6 threads; overflow cleared in 2 passes; 489+8 hold buffers; 84588 cells; detailed route started at 12 threads
 top-eco-03,bullhead_rtu,routed ECO with release rounds,-31.2,-847.7,-19.1,0,1,79587.0,2026-12-22,fde7c05 on the routed block of top-signoff-03 (3 threads); repair as top-eco-01 on wire-load estimates (32 slew and 270 hold buffers); 599 nets routed with 79892 held left 13 M2 shorts against held nets; release round in a session of its own routed 613 nets with 79878 held to 1 marker (the block's own M2 spacing between VSS and delaynet_122_core_clk); 6419 s; 21.3 GB; slew 7 pins at SS worst 448.8 ps
 top-clock-02,bullhead_rtu,clock tree and route repair (trial),5.3,0.0,15.0,0,not run,not run,2026-12-22,share span 40 um and least share 3 (no tree builder gate copy) and SRAM lead 35 ps on the scan-stitched block of top-route-07; tree stage 1 thread: latest top register 573.9 ps; global routes 4 threads: top registers 541.7-592.4 ps and SRAM pins 524.8-536.2 ps (spread 67.6 ps against 117.8 ps)
-top-route-07,bullhead_rtu,detailed route,48.2,0.0,-39.8,0,0,not run,2026-12-22,12 threads; 7 passes; 0 markers; 10971 s; peak 35.3 GB; own STA on the extracted SPEF one corner a session: setup +48.2 ps at SS; hold misses on scan links only (-24.2 ps SS and -39.8 ps FF at u_read_register/node[20]/SI); ECO not run
+top-route-07,bullhead_rtu,detailed route,-50.2,-1715.1,-6.7,0,0,not run,2026-12-22,12 threads; 7 passes; 0 markers; 10971 s; peak 35.3 GB; timing on the extracted SPEF as the ECO stage reads it (names escaped; SS and FF loaded; run top-eco-04): setup -50.2 ps at the SRAM write data behind fill_waiting; hold -6.7 ps; 24 slew misses; the figures first recorded (+48.2 ps setup; -39.8 ps hold) came from a timing that left 2002 nets unannotated

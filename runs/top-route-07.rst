@@ -233,12 +233,17 @@ marker to its last pass.
 
 The routed database was timed with its extracted SPEF in a session of its
 own for each corner (the stage's SDC, propagated clocks, the routed tile's
-view of that corner). Setup meets with +48.2 ps at SS, worst at the fill
-port's capture registers. Hold misses on scan links only, worst at
-``u_read_register/node[20]``'s scan input, by -24.2 ps at SS and -39.8 ps
-at FF, with ``u_child_line`` scan inputs next (-19.3 ps at SS). No slew or
-capacitance violator was reported. The routed ECO repairs these on the
-extracted wires; it was not run in this record.
+view of that corner), which gave setup +48.2 ps at SS and hold -39.8 ps at
+FF on scan links. Correction (run top-eco-04): that timing read the SPEF
+without escaping the dividers of the flat block's names
+(flow/backend/flat_names.tcl), so the timer left 2,002 nets without
+parasitics (STA-1650 in its log), and its figures are not those of the
+routed block. The ECO stage reads the same SPEF with the names escaped and
+times setup -50.2 ps (TNS -1,715.1 ps) and hold -6.7 ps with SS and FF
+loaded, worst at the SRAM write data ``u_node_buffer/g_bank[0].u_macro_b``
+``wd_in[170]`` behind the select ``fill_waiting``, and 24 slew misses; a
+session with SS alone gives the same -50.2 ps on that path. The route
+repair's +4.0 ps on global routes became -50.2 ps on the detailed routes.
 
 .. image:: images/top-route-07_routed.png
 

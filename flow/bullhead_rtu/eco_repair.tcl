@@ -12,9 +12,62 @@
 # of hold at FF). The repair can therefore run in rounds (eco_rounds). Each
 # round after the first reads the extraction of the previous round's routes,
 # so that a buffer placed on an estimate is judged again on its real wire,
-# and hold is repaired again behind every slew buffer.
+# and hold is repaired again behind every slew buffer. A second round in the
+# same session stops on EST-0104 (run top-eco-02), so the block repairs once
+# a session (eco_rounds 1) and runs this script again in a stage of its own,
+# 15_eco_round2 in flow/backend.mk, on the extraction of the first round's
+# routes.
 
 source $::env(FLOW_DIR)/bullhead_rtu/eco_route.tcl
+
+# ------------------------------------------------------------------------------
+# Setup on the routed wires
+# ------------------------------------------------------------------------------
+# The shared buffer repair repairs slew, capacitance, fanout and hold only.
+# On the revised block, detailed routing cost the SRAM write data about 54
+# ps against its global routes: +4.0 ps at the route repair (run
+# top-route-07), -50.2 ps at SS on the extracted wires at
+# u_node_buffer/g_bank[0].u_macro_b wd_in[170], behind the select
+# fill_waiting and its buffer tree of 24 to 54 loads a stage. Threshold
+# swaps alone (vt_eco.tcl) cannot win that back, so the block's ECO also
+# repairs setup, in the same incremental window and just before hold, so
+# that hold is repaired behind every setup move. Its moves are sizing up
+# and buffering only, which keep every other connection in place, so that
+# the nets of new and resized cells are all that route again: a pin swap,
+# a gate copy or a buffer removal changes the connections of cells whose
+# masters stay the same, which the shared repair would not see as changed.
+# The margin is the threshold ECO's (vt_eco.tcl), for the few picoseconds
+# by which sign-off's extraction reads slower than the flow's.
+set ::eco_setup_margin 8
+
+proc eco_repair_timing {args} {
+  if {[lsearch -exact $args -hold] >= 0} {
+    utl::info FLW 119 [format "ECO setup repair: worst setup %.1f ps before" \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    ::eco_repair_timing_shared -setup -setup_margin $::eco_setup_margin \
+      -sequence sizeup,buffer -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+    utl::info FLW 119 [format "ECO setup repair: worst setup %.1f ps after" \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  }
+  ::eco_repair_timing_shared {*}$args
+
+  # The shared repair holds every placed cell firm while it legalizes, and
+  # a cell sized up in place then overlaps its neighbours (12 overlaps and
+  # one cell past its row's end in the first try of run top-eco-04). A cell
+  # whose master differs from the one that the shared repair noted at its
+  # start (its global masters) is freed, so that legalizing moves it; its
+  # nets are routed again in any case.
+  set freed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $::masters $name]
+        && [dict get $::masters $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    }
+  }
+  utl::info FLW 120 "ECO: $freed resized cells freed for legalizing"
+}
 
 # ------------------------------------------------------------------------------
 # Misses on the present parasitics
@@ -24,7 +77,8 @@ proc eco_misses {} {
     [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count] \
     [sta::max_fanout_violation_count] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 
 # ------------------------------------------------------------------------------
@@ -65,11 +119,11 @@ proc repair_eco {} {
 
   set block [ord::get_db_block]
   for {set round 1} {$round <= $::eco_rounds} {incr round} {
-    lassign [eco_misses] slew capacitance fanout hold
+    lassign [eco_misses] slew capacitance fanout hold setup
     set markers [llength [marker_nets]]
-    utl::info FLW 86 [format "ECO round %d: %d slew, %d capacitance, %d fanout misses, hold %.1f ps, %d nets on markers" \
-      $round $slew $capacitance $fanout $hold $markers]
-    if {$slew + $capacitance + $fanout == 0 && $hold >= 0 && $markers == 0} {
+    utl::info FLW 86 [format "ECO round %d: %d slew, %d capacitance, %d fanout misses, hold %.1f ps, setup %.1f ps, %d nets on markers" \
+      $round $slew $capacitance $fanout $hold $setup $markers]
+    if {$slew + $capacitance + $fanout == 0 && $hold >= 0 && $setup >= 0 && $markers == 0} {
       break
     }
 
@@ -82,7 +136,16 @@ proc repair_eco {} {
       }
     }
 
-    uplevel #0 [list source $::env(FLOW_DIR)/backend/eco_buffers.tcl]
+    # The shared repair calls repair_timing for hold; the block's setup
+    # repair goes in front of that call for the length of the source.
+    rename ::repair_timing ::eco_repair_timing_shared
+    rename ::eco_repair_timing ::repair_timing
+    set failed [catch {uplevel #0 [list source $::env(FLOW_DIR)/backend/eco_buffers.tcl]} message options]
+    rename ::repair_timing ::eco_repair_timing
+    rename ::eco_repair_timing_shared ::repair_timing
+    if {$failed} {
+      return -options $options $message
+    }
 
     # The stage itself extracts the last round
     if {$round < $::eco_rounds} {
