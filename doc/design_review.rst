@@ -594,3 +594,41 @@ their fix.
        and gates over 35 ps at their output are sized up.
      - the clock tree stage, the sign-off command's clock slew check,
        ``make clock-tree-top``
+
+5.5 Faults of the Revised Block after Detailed Routing
+------------------------------------------------------
+
+The revised block of run top-route-07 was routed in detail and taken
+through its routed ECO in run top-eco-04. The faults that the routed
+timing showed are listed below with their fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P15
+     - The SRAM write data behind the select ``fill_waiting`` lost about
+       54 ps from the global to the detailed routes: +4.0 ps at the route
+       repair, -50.2 ps at SS on the extracted wires at
+       ``u_node_buffer/g_bank[0].u_macro_b`` ``wd_in[170]``. The ECO
+       repaired slew and hold only, and threshold swaps alone cannot win
+       that back.
+     - high
+     - The block's routed ECO repairs setup on the extracted wires, by
+       sizing up and buffering only, just before hold; the cells that it
+       sizes are freed for legalizing, and their nets are routed again.
+     - the ECO stage's figures, the sign-off command's slack check
+   * - P16
+     - The timing of the routed block recorded at first (+48.2 ps setup)
+       read the SPEF without the flat block's escaped names and left
+       2,002 nets without parasitics.
+     - medium
+     - Every figure of the routed block is taken from the stages and the
+       sign-off command, which escape the names
+       (flow/backend/flat_names.tcl); the record was corrected.
+     - the stages' annotation count (FLW-0085)

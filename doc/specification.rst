@@ -403,7 +403,7 @@ Gated             clock gates of two or more registers, at most     registers' t
                   800 registers within 130 um (width plus height)
 Sparse            clock gates of one register                       registers' target
 Free              registers on no clock gate                        registers' target
-SRAM              the gate at each macro's clock pin                45 ps ahead of the registers'
+SRAM              the gate at each macro's clock pin                35 ps ahead of the registers'
                                                                     target
 ================  ================================================  ===============================
 
@@ -422,10 +422,13 @@ least extra wire is taken, and a branch that must be longer than its route
 runs out and back once, with a repeater at the turn. The root's target is
 the group's target less the depth expected below the root (section 6.3).
 
-A clock gate whose registers spread over more than 60 um (width plus
+A clock gate whose registers spread over more than 40 um (width plus
 height), or number more than 64, is copied first, each copy at the centre
 of its share, because a wide gated net gets a deep tree that no branch can
-follow. No share holds fewer than 8 registers. Each SRAM gate is an
+follow. No share holds fewer than 3 registers. With 60 um and 8 registers
+the tree builder copied a gate of tile 2's sorter stage itself, for three
+registers 140 um from the rest, and hung the copy about 50 ps late (runs
+top-route-06 and top-route-07). Each SRAM gate is an
 ``ICGx4_ASAP7_75t_SL`` at the macro's clock pin, because the pin loads its
 gate with 25 fF.
 
@@ -504,8 +507,9 @@ Clock pin slew at TT                                60 ps       60 ps
 
 Note that the tile's own spread of 59 ps at SS leaves 31 ps of the 90 ps
 for the tile pins, the top's groups and the SRAM lead together. The SRAM
-lead of 45 ps from the registers' target puts the macro pins about level
-with the tiles' earliest registers, and it is all the hold that the skew
+lead of 35 ps from the registers' target puts the macro pins about level
+with the tiles' earliest registers (45 ps left them 10 to 20 ps ahead of
+every register in run top-route-07), and it is all the hold that the skew
 budget leaves the macro inputs. The spine of run top-clock-01 reached the
 tile pins at 333 ps at the tree stage and at 350 ps on the global routes,
 so the tiles' latest registers came at 563 and 581 ps. The insertion of

@@ -29,8 +29,8 @@ set clock_early_masters {fakeram7_256x256 fakeram_256x128}
 set clock_early_pin     clk
 set clock_early_gate_master ICGx4_ASAP7_75t_SL
 set clock_gate_registers 64
-set clock_gate_span     60
-set clock_gate_least    8
+set clock_gate_span     40
+set clock_gate_least    3
 set clock_block_masters {box_tile}
 set clock_block_pin     core_clk
 set clock_branch_buffer BUFx12_ASAP7_75t_SL
@@ -47,7 +47,7 @@ set clock_stage_delay   {22.3 0.175 0.00085}
 set clock_branch_tolerance 5
 set clock_tree_delay    {78 27}
 set clock_level_delay   {gated 88 sparse 18 free 0 sram 79}
-set clock_sram_lead     45
+set clock_sram_lead     35
 set setup_margin        5
 set hold_margin         15
 

@@ -28,6 +28,14 @@
 # that no round has released yet.
 set ::eco_release_rounds 3
 
+# Every router run goes in a session of its own, the first one too. The
+# router keeps its design in memory to the end of its session: with the
+# first run in the stage's session at 12 threads, the stage held 34.9 GB
+# while its first release round ran beside it, and the machine's 47 GB ran
+# out (run top-eco-04, first try). The runs use a fixed thread count of
+# their own, so that they repeat exactly at any thread count of the stage.
+set ::eco_route_threads 8
+
 proc hold_net {net wire} {
   set guides {}
   foreach guide [$net getGuides] {
@@ -199,13 +207,14 @@ proc release_nets {held} {
 # ------------------------------------------------------------------------------
 # Release round in a session of its own
 # ------------------------------------------------------------------------------
-# Run by the child session of route_released: every net outside free is
-# held, and the router may rip up any net in free.
-proc route_free {free report} {
+# Run by the child session of route_session: every net outside free is
+# held, and the router may rip up any net in free; a net without a wire is
+# routed.
+proc route_free {free report iterations} {
   set held [hold_nets $free]
   clear_access_points
   detailed_route \
-    -droute_end_iter $::eco_release_iterations \
+    -droute_end_iter $iterations \
     -output_drc $report \
     -verbose 1
   release_nets $held
@@ -300,33 +309,35 @@ proc read_markers {report} {
   return $count
 }
 
-proc route_released {round free} {
-  set base [file rootname $::env(OUTPUT_DB)]_release$round
-  set report $::env(REPORT_DIR)/14_eco_release${round}_drc.rpt
+# One router run in a session of its own on a copy of the database. The nets
+# in free may be ripped up, every other net with a wire is held, and the
+# wires of the nets in copy are taken back from the routed copy. Returns 0
+# if the session stopped without a routed database or a marker report.
+proc route_session {name free copy iterations report} {
+  set base [file rootname $::env(OUTPUT_DB)]_$name
   file delete $report
   write_db $base.odb
 
   set script [open $base.tcl w]
   puts $script "read_db $base.odb"
   puts $script [list set_routing_layers -signal $::route_signal_layers -clock $::route_clock_layers]
-  puts $script [list set ::eco_release_iterations $::eco_release_iterations]
   puts $script [list source $::env(FLOW_DIR)/bullhead_rtu/eco_route.tcl]
-  puts $script [list route_free $free $report]
+  puts $script [list route_free $free $report $iterations]
   puts $script "write_db $base.routed.odb"
   close $script
   if {[catch {
-    exec openroad -threads [ord::thread_count] -no_init -no_splash -exit $base.tcl \
+    exec openroad -threads $::eco_route_threads -no_init -no_splash -exit $base.tcl \
       > $base.log 2>@1
   } message] || ![file exists $base.routed.odb] || ![file exists $report]} {
-    utl::warn FLW 77 "ECO routing: release round $round stopped, see $base.log"
+    utl::warn FLW 77 "ECO routing: session $name stopped, see $base.log"
     file delete $base.odb
     return 0
   }
 
-  copy_wires $base.routed.odb $free
+  copy_wires $base.routed.odb $copy
   set markers [read_markers $report]
   file delete $base.odb $base.routed.odb $base.tcl
-  utl::info FLW 118 "ECO routing: release round $round routed [llength $free] nets, $markers markers"
+  utl::info FLW 118 "ECO routing: session $name routed [llength $copy] nets, $markers markers"
   return 1
 }
 
@@ -339,20 +350,19 @@ proc route_eco {} {
     restore_fill
   }
 
-  # Nets without a wire are routed, every other net is held
+  # Nets without a wire are routed, every other net is held. The router
+  # writes every pin's access points back at its end, and crashed there
+  # (dbITerm::setAccessPoint) while the points of the block's first routing
+  # were stored, so route_free drops them and the router computes them
+  # again.
   set changed {}
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       lappend changed [$net getName]
     }
   }
-  set held [hold_nets {}]
-
-  # The router writes every pin's access points back at its end, and crashed
-  # there (dbITerm::setAccessPoint) while the points of the block's first
-  # routing were stored. They are dropped, and the router computes them
-  # again.
-  clear_access_points
+  utl::info FLW 70 "ECO routing: [llength $changed] nets to route"
 
   # Markers that the database brings along stand between held nets, which
   # the first run cannot see, so their nets are noted before it.
@@ -361,11 +371,9 @@ proc route_eco {} {
   # Markers against held shapes cannot be repaired by the router, which then
   # runs to its last pass. On the block 13 of them stood from the sixth pass
   # on (run top-eco-01), so the first run stops earlier than a full route.
-  detailed_route \
-    -droute_end_iter $::eco_route_end_iteration \
-    -output_drc $::env(REPORT_DIR)/14_eco_drc.rpt \
-    -verbose 1
-  release_nets $held
+  if {![route_session route {} $changed $::eco_route_end_iteration $::env(REPORT_DIR)/14_eco_drc.rpt]} {
+    utl::error FLW 72 "ECO routing: the first router run stopped"
+  }
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -373,7 +381,7 @@ proc route_eco {} {
       incr unrouted
     }
   }
-  utl::info FLW 71 "ECO routing: [dict size $held] held nets restored, $unrouted nets without a wire"
+  utl::info FLW 71 "ECO routing: $unrouted nets without a wire after the first run"
   if {$unrouted} {
     utl::error FLW 72 "$unrouted nets left without a wire after the ECO's routing"
   }
@@ -407,7 +415,8 @@ proc route_eco {} {
     if {$round > 1 && !$released} {
       break
     }
-    if {![route_released $round $free]} {
+    if {![route_session release$round $free $free $::eco_release_iterations \
+            $::env(REPORT_DIR)/14_eco_release${round}_drc.rpt]} {
       break
     }
   }
