@@ -73,3 +73,6 @@ top-route-07,bullhead_rtu,route repair,4.0,0.0,15.0,0,not run,not run,2026-12-22
 top-eco-03,bullhead_rtu,routed ECO with release rounds,-31.2,-847.7,-19.1,0,1,79587.0,2026-12-22,fde7c05 on the routed block of top-signoff-03 (3 threads); repair as top-eco-01 on wire-load estimates (32 slew and 270 hold buffers); 599 nets routed with 79892 held left 13 M2 shorts against held nets; release round in a session of its own routed 613 nets with 79878 held to 1 marker (the block's own M2 spacing between VSS and delaynet_122_core_clk); 6419 s; 21.3 GB; slew 7 pins at SS worst 448.8 ps
 top-clock-02,bullhead_rtu,clock tree and route repair (trial),5.3,0.0,15.0,0,not run,not run,2026-12-22,share span 40 um and least share 3 (no tree builder gate copy) and SRAM lead 35 ps on the scan-stitched block of top-route-07; tree stage 1 thread: latest top register 573.9 ps; global routes 4 threads: top registers 541.7-592.4 ps and SRAM pins 524.8-536.2 ps (spread 67.6 ps against 117.8 ps)
 top-route-07,bullhead_rtu,detailed route,-50.2,-1715.1,-6.7,0,0,not run,2026-12-22,12 threads; 7 passes; 0 markers; 10971 s; peak 35.3 GB; timing on the extracted SPEF as the ECO stage reads it (names escaped; SS and FF loaded; run top-eco-04): setup -50.2 ps at the SRAM write data behind fill_waiting; hold -6.7 ps; 24 slew misses; the figures first recorded (+48.2 ps setup; -39.8 ps hold) came from a timing that left 2002 nets unannotated
+tile-signoff-06,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-22,a51e391 on a new machine from an empty build (make -k -j2 signoff; tile at 8 threads); stage figures equal tile-route-09; views one corner per session; signoff run whole (-j 8; 414 s beside the block's detailed route): SIGNOFF PASS 28 passed; 17.185 mW; checks-tile; compare-views-tile and scan-check-tile pass
+top-route-08,bullhead_rtu,clock tree,4.3,0.0,10.0,not run,not run,not run,2026-12-22,a51e391 from synthesis on a new machine (12 threads): gate shares within 40 um and down to 3 registers and SRAM lead 35 ps; figures equal top-clock-02 trial 2; latest clock pin 573.9 ps; clock slew repair to 0 pins over 52 ps at SS in 3 passes; no delay stage; 9099 hold buffers
+top-route-08,bullhead_rtu,route repair,5.3,0.0,15.0,0,not run,not run,2026-12-22,global route 836 s (1347 hold buffers; latest clock pin 592.4 ps) and route repair 107 s (29 hold buffers); synthesis to route repair in 40 min
