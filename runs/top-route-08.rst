@@ -82,4 +82,36 @@ Hold buffers            1,312 + 489 + 8      9,099 + 1,347 + 29
 ===================
 
 Detailed routing started from the route repair at 12 threads beside the
-tile's sign-off run.
+tile's sign-off run and the test command. It cleared its markers faster
+than in run top-route-07, but one M3 spacing marker stayed from the
+fourteenth pass on:
+
+=========  ==========================  ==========================
+Pass       top-route-07                top-route-08
+=========  ==========================  ==========================
+0          24,430 markers, 59.4 min    27,229 markers, 25.4 min
+1          2,648 markers, 65.4 min     4,288 markers
+2          1,512 markers, 23.8 min     2,724 markers
+3          25 markers                  845 markers
+13                                     6 markers
+last       0 markers after 7 passes    1 marker from pass 14 on
+=========  ==========================  ==========================
+
+The log at pass 39 (peak 35.4 GB)::
+
+   [INFO DRT-0199]   Number of violations = 1.
+   Viol/Layer          M3
+   Metal Spacing        1
+
+The run was stopped at pass 39, about two hours after it started, and
+left no routed database. The marker's nets were not read. The routed ECO's release rounds
+route the nets that a marker names again, so the marker alone would not
+hold the ECO back.
+
+4. Open
+=======
+
+The detailed route, the routed ECO, the views, the block's sign-off run and
+its own checks were not run to their end on this block. The test command
+passed on commit f1b5b56 from a clean clone with an empty HOME (9 passed,
+0 failed, 11 minutes at 8 threads, beside the detailed routing).

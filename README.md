@@ -16,8 +16,9 @@ node buffer and ray store.
 ## Status
 
 `box_tile` is signed off: its whole `signoff run` gives SIGNOFF PASS with 28
-checks passed, scored with the tile's own testbench (run tile-signoff-05, on
-the database of run tile-route-09).
+checks passed, scored with the tile's own testbench (run tile-signoff-06,
+rebuilt from an empty build at commit a51e391 with the figures of run
+tile-signoff-05).
 
 `bullhead_rtu` is not signed off. The block was revised after its first
 full pass (specification, sections 2 to 9, and the design review, section
@@ -26,24 +27,26 @@ reader, capture registers take the fill, ray-load and request inputs
 straight from their pins, the outline is 480.33 x 278.37 um (1.726:1) with
 three macro rows, the memory column has a grid of its own, the clock tree
 is a spine with equal tile taps and no delay stages, and the stages time
-the port budgets as the sign-off command does. The build of run
-top-route-07 adds the fixes of the faults that global routing showed
-(design review, section 5.4): no clock gate enable depends on
-`result_ready`, the tile scan chains end on a flop at their `scan_out`
-pins, the clock drivers over the slew limit are sized up or split, the
-repairs skip gate cloning, and the core straps are denser for static IR.
-That block meets setup (+4.0 ps) and hold (+15.0 ps) at its route repair
-with no overflow (run top-route-07, commit ab15ba9), and it routes in
-detail with no router marker (seven passes, 10,971 s at 12 threads). On
-its extracted wires setup meets by +48.2 ps at SS and hold misses on scan
-links only (-39.8 ps at FF), which the routed ECO is to repair. The ECO,
-the views and the sign-off command have not been run on it, so the
-command has not judged the revised block. The routed figures
-below marked "old block" are those of the block before the revision (runs
-top-signoff-03, top-eco-02 and top-eco-03).
+the port budgets as the sign-off command does. The fixes of the faults
+that global routing showed (design review, section 5.4) followed in run
+top-route-07, whose block routed in detail with no marker but missed setup
+by -50.2 ps at SS on its extracted wires at the SRAM write data (design
+review, P15). The routed ECO now repairs setup before hold on the
+extracted wires, and took that block to +11.6 ps before its stage ran out
+of memory (run top-eco-04). The present block (run top-route-08, commit
+a51e391) adds clock gate shares within 40 um and an SRAM lead of 35 ps: it
+meets setup (+5.3 ps) and hold (+15.0 ps) at its route repair with no
+overflow, and its latest clock pin comes at 592.4 ps on global routes.
+Its detailed route cleared the router's markers to one M3 spacing
+marker by its fourteenth pass and was stopped at pass 39 without a
+routed database. The ECO, the views and the sign-off command have not
+been run on it, so the command has not judged the revised block. The
+routed figures below marked "old block" are those of the block before the
+revision (runs top-signoff-03, top-eco-02 and top-eco-03).
 
-These figures stand at commit 59ee843 and come from the runs named in each
-row.
+These figures stand at commit 5639917 (the records of run top-route-08
+follow it) and come from the runs named
+in each row.
 
 Closed:
 - Specification, interface, registers, arithmetic, floorplan, constraints
@@ -85,31 +88,24 @@ Closed:
   nets on the old block (run top-eco-03).
 
 Open (each in `signoff/pending` with its figure):
-- The revised block is routed in detail but has had no ECO, views,
-  sign-off run or own checks, and `make signoff` has not been run on it;
-  hold misses on scan links by up to -39.8 ps at FF on its extracted
-  wires (run top-route-07).
-- Block clock on the global routes of run top-route-07 (stage estimate at
-  SS): latest registers 613.2 ps against 595 ps (three registers behind a
-  clock gate copy that the tree stage makes; 599.7 ps without them), SRAM
-  clock pins 495.4 to 520.2 ps, so a spread of about 118 ps over every sink
-  against 100 ps; one clock pin over 52 ps of slew at SS (84.6 ps, the same
-  copy). On the old routed block: skew 108.6 ps at SS across the
-  hierarchy, clock slew 92.3 ps at TT (runs top-signoff-02, top-eco-01).
-  A trial on branch `wip/clock2` (gate shares within 40 um and down to 3
-  registers, SRAM lead 35 ps) removes the gate copy and brings the latest
-  register to 592.4 ps and the top sinks' spread to 67.6 ps on global
-  routes, with its route repair at +5.3/+15.0 ps (run top-clock-02); it is
-  not on main, because its settings are an input of every stage of the
-  block under detailed routing.
-- Routed ECO: slew and hold are repaired once, on wire-load estimates of
-  the ECO's own new nets; a second repair in the same session stops on
-  EST-0104. On the old block this left hold -19.1 ps at FF at an SRAM data
-  input and 7 pins over the slew limit (448.8 ps) with one repair (run
-  top-eco-03), and +5.2 ps of hold with 3 slew pins (334.5 ps) with a
-  second repair on extracted wires (run top-eco-02). The stage took 6,419 s
-  at 3 threads on the old block. One M2 spacing marker of the old block's
-  own detailed route stayed.
+- The present block (run top-route-08) has had no routed ECO, views,
+  sign-off run or own checks, and `make signoff` has not ended on it. On
+  the routed wires of run top-route-07 it missed setup by -50.2 ps at SS
+  and hold by -6.7 ps, with 24 pins over the slew limit, before its ECO.
+- Block clock, not yet measured on routed wires: on the global routes of
+  run top-route-08 (stage estimate at SS) the latest clock pin comes at
+  592.4 ps against 595 ps, and the top's registers and SRAM clock pins
+  spread over 67.6 ps (run top-clock-02, whose figures top-route-08
+  repeats); the tiles' registers follow their pins by 181.8 to 240.4 ps.
+  On the old routed block: skew 108.6 ps at SS across the hierarchy, clock
+  slew 92.3 ps at TT (runs top-signoff-02, top-eco-01).
+- Routed ECO: a second round runs as a stage of its own
+  (`15_eco_round2`) on the first round's extracted wires, and every router
+  run goes in a session of its own at 8 threads, since the stage ran out
+  of memory with the router's data held beside a release round (run
+  top-eco-04). Neither has ended on a block yet. On the old block the ECO
+  left +5.2 ps of hold with 3 slew pins (334.5 ps) after two repairs (run
+  top-eco-02).
 - Static IR drop: 4.01% on VDD and 7.89% on VSS against 2.25% on the old
   block. The revised block's denser straps estimate 13.1 and 11.9 mV
   against 15.75 mV (run top-grid-01), not yet measured by the command.
@@ -130,8 +126,8 @@ of the block before the revision.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: +4.0 ps at route repair (global routes); old block +4.1 ps (sign-off timing checks) | tile-signoff-05, top-route-07, top-eco-02 |
-| Hold | >= 0 | tile: +6.5 ps; block: +15.0 ps at route repair (global routes); old block +5.2 ps at FF after the ECO in rounds | tile-signoff-05, top-route-07, top-eco-02 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: +5.3 ps at route repair (global routes), -50.2 ps on the routed wires of top-route-07 before its ECO; old block +4.1 ps (sign-off timing checks) | tile-signoff-06, top-route-08, top-eco-04, top-eco-02 |
+| Hold | >= 0 | tile: +6.5 ps; block: +15.0 ps at route repair (global routes); old block +5.2 ps at FF after the ECO in rounds | tile-signoff-06, top-route-08, top-eco-02 |
 | Latency, uncontended | <= 29 cycles | 22 (worst with a read-back in flight: 25 by the specification) | bench `test=workload` |
 | Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | bench `test=workload` |
 | Rate during a 256-ray load burst | halved, never stopped | 501 per 1000 cycles | bench `test=collisions` |
@@ -143,7 +139,7 @@ of the block before the revision.
 | Block shape and die | about 2:1, die <= 140,000 um2 | 480.33 x 278.37 um (1.726:1), 133,709 um2 | top-route-07 |
 | Plain channels between tiles | <= 10 um | 4.32 um | top-route-05 |
 | Tile clock insertion and skew | <= 350 ps, <= 80 ps | 260.0 ps, 51.5 ps at SS | tile-route-09 |
-| Block clock insertion and skew | <= 595 ps, <= 100 ps | global routes at SS: latest 613.2 ps (599.7 ps without a gate copy's three registers), spread about 118 ps over every sink; old block 544.4 ps, skew 108.6 ps at SS | top-route-07, top-signoff-02 |
+| Block clock insertion and skew | <= 595 ps, <= 100 ps | global routes at SS: latest 592.4 ps, top sinks spread 67.6 ps; old block 544.4 ps, skew 108.6 ps at SS | top-route-08, top-clock-02, top-signoff-02 |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38% VDD, 0.37% VSS; block estimate 13.1 and 11.9 mV (1.9%, 1.7%) with the straps of top-route-07; old block 4.01% VDD, 7.89% VSS | tile-signoff-05, top-grid-01, top-signoff-02 |
 | Port arcs of the views | within 10 ps of routed timing | tile: worst 8.1 ps; old block: 26 to 28 arcs outside | views-01 |
 | Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block routed on M2-M7, no router marker | tile-route-09, top-route-07 |
@@ -187,9 +183,9 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make signoff`      | all of the above and `signoff run` on both levels; each step writes its status to `build/signoff/steps/`, and under `make -j` with `TILE_THREADS` and `TOP_THREADS` the tile's steps run beside the top's routing |
 | `make cases`        | rewrite `tests/cases/` from the model                            |
 
-`make ci` passed from a clean clone of commit df93391 on this machine with
-an empty HOME (9 passed, 0 failed, 27 minutes at 8 threads, beside the
-block's detailed routing at 12 threads).
+`make ci` passed from a clean clone of commit f1b5b56 with an empty HOME
+(9 passed, 0 failed, 11 minutes at 8 threads, beside the block's detailed
+routing at 12 threads).
 
 `build/` holds every result and can be deleted; `make` rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
