@@ -77,4 +77,4 @@ tile-signoff-06,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-22,a51e391 on a
 top-route-08,bullhead_rtu,clock tree,4.3,0.0,10.0,not run,not run,not run,2026-12-22,a51e391 from synthesis on a new machine (12 threads): gate shares within 40 um and down to 3 registers and SRAM lead 35 ps; figures equal top-clock-02 trial 2; latest clock pin 573.9 ps; clock slew repair to 0 pins over 52 ps at SS in 3 passes; no delay stage; 9099 hold buffers
 top-route-08,bullhead_rtu,route repair,5.3,0.0,15.0,0,not run,not run,2026-12-22,global route 836 s (1347 hold buffers; latest clock pin 592.4 ps) and route repair 107 s (29 hold buffers); synthesis to route repair in 40 min
 top-eco-04,bullhead_rtu,routed ECO (stopped),11.6,not recorded,not recorded,0,0,not run,2026-12-22,12ffc84 on the routed block of top-route-07 (12 threads): setup repair before hold on the extracted wires from -50.2 to +11.6 ps (75 resized and 9 buffers); 196 hold buffers; 556 nets routed; first router run 527 to 19 markers in 6 passes; release round to 0; then the machine ran out of memory (stage session 34.9 GB beside the round 13.5 GB) after 2728 s; first try stopped on DPL-0033; logs lost with the machine
-top-route-08,bullhead_rtu,detailed route (stopped),not run,not run,not run,0,1,not run,2026-12-22,12 threads; pass 0 27229 markers in 25.4 min; 1 M3 spacing marker from pass 14 to pass 39 when the session ended (about 2 h); peak 35.4 GB; no routed database
+top-route-08,bullhead_rtu,detailed route (stopped),not run,not run,not run,0,1,not run,2026-12-22,12 threads; pass 0 27229 markers in 25.4 min; 1 M3 spacing marker from pass 14 on; stopped in pass 43 (about 2 h 20 min); peak 35.4 GB; no routed database

@@ -97,13 +97,13 @@ Pass       top-route-07                top-route-08
 last       0 markers after 7 passes    1 marker from pass 14 on
 =========  ==========================  ==========================
 
-The log at pass 39 (peak 35.4 GB)::
+The log of pass 39 (peak 35.4 GB)::
 
    [INFO DRT-0199]   Number of violations = 1.
    Viol/Layer          M3
    Metal Spacing        1
 
-The run was stopped at pass 39, about two hours after it started, and
+The run was stopped in pass 43, about two hours and twenty minutes after it started, and
 left no routed database. The marker's nets were not read. The routed ECO's release rounds
 route the nets that a marker names again, so the marker alone would not
 hold the ECO back.

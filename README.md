@@ -38,7 +38,7 @@ a51e391) adds clock gate shares within 40 um and an SRAM lead of 35 ps: it
 meets setup (+5.3 ps) and hold (+15.0 ps) at its route repair with no
 overflow, and its latest clock pin comes at 592.4 ps on global routes.
 Its detailed route cleared the router's markers to one M3 spacing
-marker by its fourteenth pass and was stopped at pass 39 without a
+marker by its fourteenth pass and was stopped in pass 43 without a
 routed database. The ECO, the views and the sign-off command have not
 been run on it, so the command has not judged the revised block. The
 routed figures below marked "old block" are those of the block before the
