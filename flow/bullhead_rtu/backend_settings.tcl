@@ -73,7 +73,11 @@ set route_clock_layers  M4-M7
 # their tracks held back, global routing's incremental pass after the repair
 # stopped on congestion in the memory column (GRT-0116, run top-route-07).
 set route_adjustments   {M2 0.40 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
-set route_end_iteration 64
+# Run top-route-08 had one M3 spacing marker left from pass 14 to pass 43
+# (about 1.3 min a pass at 12 threads) without any change, so passes past
+# 24 buy nothing; a marker left over goes to the routed ECO, whose release
+# rounds free the marker's nets and route them again.
+set route_end_iteration 24
 set route_slew_margin   15
 set route_cap_margin    10
 set route_max_displacement {1000 400}
