@@ -599,8 +599,9 @@ their fix.
 ------------------------------------------------------
 
 The revised block of run top-route-07 was routed in detail and taken
-through its routed ECO in run top-eco-04. The faults that the routed
-timing showed are listed below with their fix.
+through its routed ECO in run top-eco-04, and the present block in runs
+top-route-09 and top-eco-05. The faults that the routed timing and
+routing showed are listed below with their fix.
 
 .. list-table::
    :header-rows: 1
@@ -622,7 +623,9 @@ timing showed are listed below with their fix.
      - The block's routed ECO repairs setup on the extracted wires, by
        sizing up and buffering only, just before hold; the cells that it
        sizes are freed for legalizing, and their nets are routed again.
-     - the ECO stage's figures, the sign-off command's slack check
+     - the ECO stage's figures (run top-eco-05: -40.6 ps before the
+       repair, +8.2 ps after it, +9.7 ps after the second round); the
+       sign-off command's slack check has not been run on the block
    * - P16
      - The timing of the routed block recorded at first (+48.2 ps setup)
        read the SPEF without the flat block's escaped names and left
@@ -632,3 +635,18 @@ timing showed are listed below with their fix.
        sign-off command, which escape the names
        (flow/backend/flat_names.tcl); the record was corrected.
      - the stages' annotation count (FLW-0085)
+   * - P17
+     - The routed ECO of run top-eco-05 left 34 router markers in one
+       30 x 10 um window at the south edge, among the ray-load port's
+       capture registers. The strip below y = 40 um holds 7,329 of the
+       block's 14,294 hold buffers, and windows of 10 x 10 um there are
+       73% to 79% filled. Every input has a minimum delay of 0 from the
+       mean clock arrival (512.1 ps at SS), while the capture registers
+       are clocked at about 560 ps, so each port bit takes three or four
+       hold buffers at its pin.
+     - high
+     - Open. The hold repair is to use the delay cells that the stages
+       exclude, and the capture registers are to be clocked ahead of the
+       other registers, so that fewer hold cells stand at the pins. Neither
+       has been built yet.
+     - runs top-route-09 and top-eco-05 (marker count of the routed ECO)

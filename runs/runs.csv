@@ -78,3 +78,7 @@ top-route-08,bullhead_rtu,clock tree,4.3,0.0,10.0,not run,not run,not run,2026-1
 top-route-08,bullhead_rtu,route repair,5.3,0.0,15.0,0,not run,not run,2026-12-22,global route 836 s (1347 hold buffers; latest clock pin 592.4 ps) and route repair 107 s (29 hold buffers); synthesis to route repair in 40 min
 top-eco-04,bullhead_rtu,routed ECO (stopped),11.6,not recorded,not recorded,0,0,not run,2026-12-22,12ffc84 on the routed block of top-route-07 (12 threads): setup repair before hold on the extracted wires from -50.2 to +11.6 ps (75 resized and 9 buffers); 196 hold buffers; 556 nets routed; first router run 527 to 19 markers in 6 passes; release round to 0; then the machine ran out of memory (stage session 34.9 GB beside the round 13.5 GB) after 2728 s; first try stopped on DPL-0033; logs lost with the machine
 top-route-08,bullhead_rtu,detailed route (stopped),not run,not run,not run,0,1,not run,2026-12-22,12 threads; pass 0 27229 markers in 25.4 min; 1 M3 spacing marker from pass 14 on; stopped in pass 43 (about 2 h 20 min); peak 35.4 GB; no routed database
+tile-signoff-07,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-22,4c05d78 on a new machine from an empty build (make -k -j2 signoff; tile at 8 threads); figures equal tile-signoff-06; signoff run whole (-j 8; 436 s): SIGNOFF PASS 28 passed; checks-tile; compare-views-tile and scan-check-tile pass
+top-route-09,bullhead_rtu,route repair,5.3,0.0,15.0,0,not run,not run,2026-12-22,4c05d78 from synthesis (12 threads); every stage figure equal to top-route-08
+top-route-09,bullhead_rtu,detailed route,-40.6,-853.7,-20.7,0,1,not run,2026-12-22,12 threads; ends at pass 24 (limit of 4c05d78); 7632 s; peak 34.0 GB; marker counts equal top-route-08 pass by pass; 1 M3 spacing marker VDD against a ray-load capture gate clock; timing on the extracted wires as the ECO stage reads them; 14294 hold buffers of which 7329 below y = 40 um (port inputs the largest class)
+top-eco-05,bullhead_rtu,routed ECO round 1,-3.6,-22.0,1.9,0,34,not run,2026-12-22,setup repair -40.6 to +8.2 ps (39 resized); 229 hold buffers; 6 resized and 3 buffers for slew; 1641 nets routed in a child session (83 markers); 3 release rounds 30/28/34 markers; all 34 in x 60-90 um y 0-10 um (ray-load capture strip); 5634 s; stage peak 21.4 GB

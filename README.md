@@ -9,16 +9,16 @@ which holds the node buffer and ray store in seven SRAM macros, the transform,
 the sorter and a register ring. The ring also reads back any word of the
 node buffer and ray store.
 
-| `box_tile`, routed (run tile-route-09) | `bullhead_rtu`, placed (run top-route-07) |
+| `box_tile`, routed (run tile-route-09) | `bullhead_rtu`, routed, supply nets hidden (run top-route-09) |
 |---|---|
-| ![box_tile](runs/images/box_tile_routed_small.png) | ![bullhead_rtu](runs/images/top-route-07_placed.png) |
+| ![box_tile](runs/images/box_tile_routed_small.png) | ![bullhead_rtu](runs/images/top-route-09_routed.png) |
 
 ## Status
 
 `box_tile` is signed off: its whole `signoff run` gives SIGNOFF PASS with 28
-checks passed, scored with the tile's own testbench (run tile-signoff-06,
-rebuilt from an empty build at commit a51e391 with the figures of run
-tile-signoff-05).
+checks passed, scored with the tile's own testbench (run tile-signoff-07,
+rebuilt from an empty build at commit 4c05d78 with the figures of runs
+tile-signoff-05 and tile-signoff-06).
 
 `bullhead_rtu` is not signed off. The block was revised after its first
 full pass (specification, sections 2 to 9, and the design review, section
@@ -31,21 +31,21 @@ the port budgets as the sign-off command does. The fixes of the faults
 that global routing showed (design review, section 5.4) followed in run
 top-route-07, whose block routed in detail with no marker but missed setup
 by -50.2 ps at SS on its extracted wires at the SRAM write data (design
-review, P15). The routed ECO now repairs setup before hold on the
-extracted wires, and took that block to +11.6 ps before its stage ran out
-of memory (run top-eco-04). The present block (run top-route-08, commit
-a51e391) adds clock gate shares within 40 um and an SRAM lead of 35 ps: it
-meets setup (+5.3 ps) and hold (+15.0 ps) at its route repair with no
-overflow, and its latest clock pin comes at 592.4 ps on global routes.
-Its detailed route cleared the router's markers to one M3 spacing
-marker by its fourteenth pass and was stopped in pass 43 without a
-routed database. The ECO, the views and the sign-off command have not
-been run on it, so the command has not judged the revised block. The
-routed figures below marked "old block" are those of the block before the
-revision (runs top-signoff-03, top-eco-02 and top-eco-03).
+review, P15). The present block (run top-route-09, commit 4c05d78, with
+the clock shares of run top-route-08) meets setup (+5.3 ps) and hold
+(+15.0 ps) at its route repair with no overflow, and routed in detail in
+2 hours 3 minutes down to one marker. Its routed ECO ran to its end for
+the first time (run top-eco-05): it repaired setup on the extracted wires
+from -40.6 to +8.2 ps and hold from -20.7 to +1.9 ps, and the setup repair
+of its second round reached +9.7 ps before that round's routing. But 34 router markers stay in one 30 x 10 um
+window of the south edge among the ray-load port's capture registers,
+where half of the block's 14,294 hold buffers stand (design review, P17).
+The sign-off command has not judged the revised block. The routed figures
+below marked "old block" are those of the block before the revision
+(runs top-signoff-03, top-eco-02 and top-eco-03).
 
-These figures stand at commit 5639917 (the records of run top-route-08
-follow it) and come from the runs named
+These figures stand at commit 4c05d78, whose build made runs
+tile-signoff-07, top-route-09 and top-eco-05, and come from the runs named
 in each row.
 
 Closed:
@@ -65,7 +65,7 @@ Closed:
   and 99.4% of branches (347 of 349), and mutants at 29 of 30 and 19 of 20,
   with the two survivors traced in `runs/verification-readback.rst`; the
   ring check passes 168 runs.
-- `box_tile`: SIGNOFF PASS (run tile-signoff-05): setup +6.6 ps, hold
+- `box_tile`: SIGNOFF PASS (runs tile-signoff-05 and tile-signoff-07): setup +6.6 ps, hold
   +6.5 ps, IR 0.38% and 0.37% against 0.75%, 17.19 mW on its own workload,
   die 6,543.5 um2 against the goal of 6,600 um2, mutants 30 of 30 and 19 of
   20 on its own testbench (`runs/tile-bench-01.rst`).
@@ -85,13 +85,22 @@ Closed:
   top-route-07).
 - Routed ECO: the held nets that a router marker names are routed again in
   a session of their own, which cleared the 13 shorts between new and held
-  nets on the old block (run top-eco-03).
+  nets on the old block (run top-eco-03). Every router run of the ECO goes
+  in a session of its own, and the ECO ran to its end on the present block
+  with a stage peak of 21.4 GB (run top-eco-05).
+- SRAM write data behind `fill_waiting` (design review, P15): the routed
+  ECO's setup repair takes it from -40.6 to +8.2 ps on the extracted wires
+  (run top-eco-05).
 
 Open (each in `signoff/pending` with its figure):
-- The present block (run top-route-08) has had no routed ECO, views,
-  sign-off run or own checks, and `make signoff` has not ended on it. On
-  the routed wires of run top-route-07 it missed setup by -50.2 ps at SS
-  and hold by -6.7 ps, with 24 pins over the slew limit, before its ECO.
+- Routing of the present block: 34 router markers after its routed ECO,
+  all in the ray-load port's capture strip at the south edge, where hold
+  buffers fill 73% to 79% of the cell area (runs top-route-09 and
+  top-eco-05, design review P17). The next build is to let the hold repair
+  use delay cells and to clock the capture registers ahead of the other
+  registers, so that fewer hold cells stand at the port pins.
+- The present block has had no views, sign-off run or own checks, and
+  `make signoff` has not ended on it.
 - Block clock, not yet measured on routed wires: on the global routes of
   run top-route-08 (stage estimate at SS) the latest clock pin comes at
   592.4 ps against 595 ps, and the top's registers and SRAM clock pins
@@ -99,13 +108,6 @@ Open (each in `signoff/pending` with its figure):
   repeats); the tiles' registers follow their pins by 181.8 to 240.4 ps.
   On the old routed block: skew 108.6 ps at SS across the hierarchy, clock
   slew 92.3 ps at TT (runs top-signoff-02, top-eco-01).
-- Routed ECO: a second round runs as a stage of its own
-  (`15_eco_round2`) on the first round's extracted wires, and every router
-  run goes in a session of its own at 8 threads, since the stage ran out
-  of memory with the router's data held beside a release round (run
-  top-eco-04). Neither has ended on a block yet. On the old block the ECO
-  left +5.2 ps of hold with 3 slew pins (334.5 ps) after two repairs (run
-  top-eco-02).
 - Static IR drop: 4.01% on VDD and 7.89% on VSS against 2.25% on the old
   block. The revised block's denser straps estimate 13.1 and 11.9 mV
   against 15.75 mV (run top-grid-01), not yet measured by the command.
@@ -126,8 +128,8 @@ of the block before the revision.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: +5.3 ps at route repair (global routes), -50.2 ps on the routed wires of top-route-07 before its ECO; old block +4.1 ps (sign-off timing checks) | tile-signoff-06, top-route-08, top-eco-04, top-eco-02 |
-| Hold | >= 0 | tile: +6.5 ps; block: +15.0 ps at route repair (global routes); old block +5.2 ps at FF after the ECO in rounds | tile-signoff-06, top-route-08, top-eco-02 |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: +5.3 ps at route repair (global routes), -40.6 ps on the routed wires before the ECO, -3.6 ps after its first round, +9.7 ps after the second round's setup repair (stage figures); old block +4.1 ps (sign-off timing checks) | tile-signoff-07, top-route-09, top-eco-05, top-eco-02 |
+| Hold | >= 0 | tile: +6.5 ps; block: +15.0 ps at route repair (global routes), -20.7 ps on the routed wires before the ECO, +1.9 ps after its first round (stage figures); old block +5.2 ps at FF after the ECO in rounds | tile-signoff-07, top-route-09, top-eco-05, top-eco-02 |
 | Latency, uncontended | <= 29 cycles | 22 (worst with a read-back in flight: 25 by the specification) | bench `test=workload` |
 | Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | bench `test=workload` |
 | Rate during a 256-ray load burst | halved, never stopped | 501 per 1000 cycles | bench `test=collisions` |
@@ -142,7 +144,7 @@ of the block before the revision.
 | Block clock insertion and skew | <= 595 ps, <= 100 ps | global routes at SS: latest 592.4 ps, top sinks spread 67.6 ps; old block 544.4 ps, skew 108.6 ps at SS | top-route-08, top-clock-02, top-signoff-02 |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38% VDD, 0.37% VSS; block estimate 13.1 and 11.9 mV (1.9%, 1.7%) with the straps of top-route-07; old block 4.01% VDD, 7.89% VSS | tile-signoff-05, top-grid-01, top-signoff-02 |
 | Port arcs of the views | within 10 ps of routed timing | tile: worst 8.1 ps; old block: 26 to 28 arcs outside | views-01 |
-| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block routed on M2-M7, no router marker | tile-route-09, top-route-07 |
+| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block routed on M2-M7, 1 router marker after the detailed route and 34 after the routed ECO | tile-route-09, top-route-09, top-eco-05 |
 
 ## Layout of the repository
 
