@@ -645,8 +645,10 @@ routing showed are listed below with their fix.
        are clocked at about 560 ps, so each port bit takes three or four
        hold buffers at its pin.
      - high
-     - Open. The hold repair is to use the delay cells that the stages
-       exclude, and the capture registers are to be clocked ahead of the
-       other registers, so that fewer hold cells stand at the pins. Neither
-       has been built yet.
-     - runs top-route-09 and top-eco-05 (marker count of the routed ECO)
+     - Every hold repair of the block may use the kit's delay cells
+       ``HB1xp67`` to ``HB4xp67``, which the don't-use list of the stages
+       bars (flow/bullhead_rtu/backend_settings.tcl). A clock tap for the
+       capture registers ahead of the other registers was not tried.
+     - trial top-hold-01 (hold cells 9,099 to 5,312 at the tree stage and
+       1,347 to 233 on the global routes, same slack); not yet routed in
+       detail

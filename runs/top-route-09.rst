@@ -107,8 +107,9 @@ of three or four buffers, placed at its pins.
 =======
 
 The routed ECO of this block is recorded in run top-eco-05. Two causes for
-the next build follow from section 3, neither tried yet: the hold repair
-may use the delay cells that the stages now exclude (``*xp*`` in the
-don't-use list), which give more delay a cell, and the capture registers
-may take a clock tap ahead of the other registers, as the SRAM group does,
-so that their hold needs fewer cells.
+the next build follow from section 3: the hold repair may use the delay
+cells that the stages exclude (``*xp*`` in the don't-use list), which give
+more delay a cell, and the capture registers may take a clock tap ahead of
+the other registers, as the SRAM group does, so that their hold needs fewer
+cells. The first was tried on the tree and global routes in trial
+top-hold-01 and taken into the block's settings; the second was not tried.

@@ -56,10 +56,27 @@ set hold_margin         15
 # (run top-route-06). Holding the gates as don't-touch instead stops the
 # repair at global routing (RSZ-3006 on a gate's enable net). Every repair
 # of the block's backend therefore skips gate cloning.
+#
+# Hold repair may also use the kit's delay cells, which the stages' don't-use
+# list bars with every *xp* cell. With buffers alone, 7,329 of the block's
+# 14,294 hold cells stood within 40 um of the south edge, at the pins of the
+# 598 fill and ray-load inputs, and 34 router markers stayed there after the
+# routed ECO (runs top-route-09, top-eco-05). With the delay cells, the tree
+# stage inserted 5,312 hold cells instead of 9,099 and global routing 233
+# instead of 1,347, for the same slack (trial top-hold-01).
+set ::hold_delay_cells  {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 if {![llength [info commands ::repair_timing_cloning]]} {
   rename ::repair_timing ::repair_timing_cloning
   proc ::repair_timing {args} {
+    if {"-hold" ni $args} {
+      ::repair_timing_cloning {*}$args -skip_gate_cloning
+      return
+    }
+    set delay_cells [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
+    unset_dont_use $delay_cells
     ::repair_timing_cloning {*}$args -skip_gate_cloning
+    set_dont_use $delay_cells
   }
 }
 

@@ -96,9 +96,12 @@ Open (each in `signoff/pending` with its figure):
 - Routing of the present block: 34 router markers after its routed ECO,
   all in the ray-load port's capture strip at the south edge, where hold
   buffers fill 73% to 79% of the cell area (runs top-route-09 and
-  top-eco-05, design review P17). The next build is to let the hold repair
-  use delay cells and to clock the capture registers ahead of the other
-  registers, so that fewer hold cells stand at the port pins.
+  top-eco-05, design review P17). The hold repair of the block now may
+  use the kit's delay cells, which cut the hold cells from 9,099 to 5,312
+  at the tree stage and from 1,347 to 233 on the global routes for the
+  same slack (trial top-hold-01); that block has not been routed yet. A
+  clock tap for the capture registers ahead of the other registers was
+  not tried.
 - The present block has had no views, sign-off run or own checks, and
   `make signoff` has not ended on it.
 - Block clock, not yet measured on routed wires: on the global routes of
