@@ -83,4 +83,6 @@ top-route-09,bullhead_rtu,route repair,5.3,0.0,15.0,0,not run,not run,2026-12-22
 top-route-09,bullhead_rtu,detailed route,-40.6,-853.7,-20.7,0,1,not run,2026-12-22,12 threads; ends at pass 24 (limit of 4c05d78); 7632 s; peak 34.0 GB; marker counts equal top-route-08 pass by pass; 1 M3 spacing marker VDD against a ray-load capture gate clock; timing on the extracted wires as the ECO stage reads them; 14294 hold buffers of which 7329 below y = 40 um (port inputs the largest class)
 top-eco-05,bullhead_rtu,routed ECO round 1,-3.6,-22.0,1.9,0,34,not run,2026-12-22,setup repair -40.6 to +8.2 ps (39 resized); 229 hold buffers; 6 resized and 3 buffers for slew; 1641 nets routed in a child session (83 markers); 3 release rounds 30/28/34 markers; all 34 in x 60-90 um y 0-10 um (ray-load capture strip); 5634 s; stage peak 21.4 GB
 top-hold-01,bullhead_rtu,clock tree,4.3,0.0,10.0,not run,not run,not run,2026-12-22,trial on the scan-stitched database of top-route-09 (4 threads): hold repair may use HB1xp67 to HB4xp67; 5312 hold cells against 9099; design area 80226 against 80457 um2
-top-hold-01,bullhead_rtu,global route,-3.2,-5.5,11.6,0,not run,not run,2026-12-22,6 threads; 233 hold cells against 1347; 80816 routed nets against 86767; wire length 1015769 against 1035923 um; no route repair run
+top-hold-01,bullhead_rtu,global route,-3.2,-5.5,11.6,0,not run,not run,2026-12-22,6 threads; 233 hold cells against 1347; 80816 routed nets against 86767; wire length 1015769 against 1035923 um
+top-eco-05,bullhead_rtu,routed ECO round 2,9.0,0.0,4.5,0,21,not run,2026-12-22,setup repair -2.3 to +9.7 ps; 13 hold buffers; 40 changed nets routed (1 marker); 2 release rounds 28/21 markers; 2522 s; peak 12.8 GB; threshold ECO after it: 0 swaps
+top-hold-01,bullhead_rtu,route repair,5.5,0.0,15.0,0,not run,not run,2026-12-22,4 threads with the settings of ef10074 (repair_timing wrapper frees the delay cells); 7 hold cells against 29

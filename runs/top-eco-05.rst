@@ -68,7 +68,35 @@ port budgets again on them::
    [INFO FLW-0050] 14_eco_ports setup_wns_ps -2.3 setup_tns_ps -12.1 hold_wns_ps 1.9 hold_tns_ps 0.0
    [INFO FLW-0086] ECO round 1: 0 slew, 0 capacitance, 0 fanout misses, hold 1.9 ps, setup -2.3 ps, 29 nets on markers
    [INFO FLW-0119] ECO setup repair: worst setup 9.7 ps after
+   [INFO RSZ-0032] Inserted 13 hold buffers.
    [INFO FLW-0060] ECO: 20 new or resized cells, 39 nets to route again
+
+The router's first session routed the 40 changed nets with one marker. It
+cannot see the 34 markers between held nets that the first round left, so
+the release rounds took up the nets that those markers name:
+
+===========  =====================  =======
+Session      Nets routed            Markers
+===========  =====================  =======
+route        40 changed nets        1
+release1     69 (29 on old markers)  28
+release2     70 (1 released)        21
+===========  =====================  =======
+
+A third round had no new net to release. The stage took 2,522 s with a
+peak of 12.8 GB::
+
+   [INFO FLW-0078] ECO routing: 23 nets on markers after routing
+   [INFO FLW-0050] 14_eco setup_wns_ps 9.0 setup_tns_ps 0.0 hold_wns_ps 4.5 hold_tns_ps 0.0
+           13 violation type: Short
+            6 violation type: Lef58EolKeepOut
+            1 violation type: Metal Spacing
+            1 violation type: Lef58CutSpacingTable
+
+The threshold ECO that follows found nothing to swap::
+
+   [INFO FLW-0065] 0 threshold swaps
+   [INFO FLW-0050] 15_vt_eco setup_wns_ps 9.0 setup_tns_ps 0.0 hold_wns_ps 4.5 hold_tns_ps 0.0
 
 3. Figures
 ==========
@@ -82,13 +110,14 @@ Point                     Setup       Hold       Slew misses   Markers
 Detailed route            -40.6 ps    -20.7 ps   6             1
 After round 1             -3.6 ps     +1.9 ps    0             34
 Round 2, ports timed      -2.3 ps     +1.9 ps    0             34
-Round 2, after setup      +9.7 ps
+After round 2             +9.0 ps     +4.5 ps    not counted   21
 ========================  ==========  =========  ============  =======
 
 4. Open
 =======
 
-The markers in the ray-load port's strip stand, so the block cannot pass
-its routing and DRC checks on this database. The cause is the density of
+The 21 markers in the ray-load port's strip stand, so the block cannot
+pass its routing and DRC checks on this database. Setup and hold meet on
+the stages' own timing, which the sign-off command has still to confirm. The cause is the density of
 hold buffers at the port pins (run top-route-09, section 3), and the fix
 belongs before the detailed route, not in the ECO.

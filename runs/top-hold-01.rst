@@ -15,7 +15,10 @@ repair could build its delay from buffers only. The trial freed the four
 delay cells for the hold repair alone (``unset_dont_use`` before
 ``repair_timing -hold`` and ``set_dont_use`` after it) in copies of the
 tree and global-route stages, and ran both on the scan-stitched database
-of run top-route-09 at 4 and 6 threads. Nothing else changed.
+of run top-route-09 at 4 and 6 threads. The route repair ran after them at
+4 threads with the block's settings as committed (commit ef10074), whose
+wrapper of ``repair_timing`` frees the delay cells in the same way. Nothing
+else changed.
 
 1. Results
 ==========
@@ -36,6 +39,8 @@ Global routes, setup TNS               -23.9 ps         -5.5 ps
 Routed nets                            86,767           80,816
 Wire length                            1,035,923 um     1,015,769 um
 Overflow                               0                0
+Route repair, hold cells inserted      29               7
+Route repair, setup / hold             +5.3 / +15.0 ps  +5.5 / +15.0 ps
 =====================================  ===============  ===============
 
 The lines of the trial's logs::
@@ -45,6 +50,8 @@ The lines of the trial's logs::
    [INFO FLW-0050] 11_cts setup_wns_ps 4.3 setup_tns_ps 0.0 hold_wns_ps 10.0 hold_tns_ps 0.0
    [INFO RSZ-0032] Inserted 233 hold buffers.
    [INFO FLW-0050] 12_global_route setup_wns_ps -3.2 setup_tns_ps -5.5 hold_wns_ps 11.6 hold_tns_ps 0.0
+   [INFO RSZ-0032] Inserted 7 hold buffers.
+   [INFO FLW-0050] 13_route_repair setup_wns_ps 5.5 setup_tns_ps 0.0 hold_wns_ps 15.0 hold_tns_ps 0.0
 
 The cell area of the bottom 10 um of the port strip, in 10 x 10 um
 windows between x = 20 and 100 um after the tree stage, fell from 0.50 to
