@@ -75,13 +75,13 @@ The router's first session routed the 40 changed nets with one marker. It
 cannot see the 34 markers between held nets that the first round left, so
 the release rounds took up the nets that those markers name:
 
-===========  =====================  =======
-Session      Nets routed            Markers
-===========  =====================  =======
-route        40 changed nets        1
-release1     69 (29 on old markers)  28
-release2     70 (1 released)        21
-===========  =====================  =======
+===========  ========================  =======
+Session      Nets routed               Markers
+===========  ========================  =======
+route        40 changed nets           1
+release1     69 (29 on old markers)    28
+release2     70 (1 released)           21
+===========  ========================  =======
 
 A third round had no new net to release. The stage took 2,522 s with a
 peak of 12.8 GB::
