@@ -70,3 +70,35 @@ The tile keeps its settings, so its sign-off stands. The change has not
 been routed in detail. A clock tap for the capture registers ahead of the
 other registers, the second cause named in run top-route-09, was not
 tried.
+
+3. Second Trial: Capture Registers Ahead
+========================================
+
+A second trial (top-hold-02) added to the settings above a clock lead of
+40 ps for the capture registers of the fill, ray-load and request ports.
+Their gates (``*/u_capture/u_capture_gate/*``) formed groups of their own,
+whose target lay 40 ps ahead of the registers' target, as the SRAM group's
+does. It ran on the same scan-stitched database at 6 threads, in a copy of
+the flow that was not committed::
+
+   [INFO FLW-0105] group capture2: 598 clock pins at SS, 497.5 to 509.1 ps, mean 503.5 ps
+   [INFO FLW-0050] 11_cts_tree setup_wns_ps -200.1 setup_tns_ps -107274.1 hold_wns_ps -65.0 hold_tns_ps -43142.9
+   [INFO RSZ-0032] Inserted 2551 hold buffers.
+   [INFO FLW-0050] 11_cts setup_wns_ps 4.1 setup_tns_ps 0.0 hold_wns_ps 10.5 hold_tns_ps 0.0
+
+The tree stage inserted 2,551 hold cells, against 5,312 with the delay
+cells alone. In the window of the ray-load port (x = 60 to 100 um, y = 0
+to 10 um), where the markers of run top-eco-05 lay, the hold cells fell
+only from 703 to 643, and 193 of them now stood between the capture
+registers and the port's ``waiting_data`` registers, which the lead
+launches earlier. The 5% derate of the clock paths, which no common path
+shares between a port's reference register and its capture register,
+still leaves most ray-load bits one delay cell short. The lead also
+brings the earliest sink (497.5 ps) 12 ps ahead of the earliest SRAM clock
+pin (509.5 ps) and 18 ps ahead of the tiles' earliest registers (tile pin
+333.3 ps and the tile's shortest path 181.8 ps), more than the 10 ps
+margin of the planned skew across the hierarchy (specification,
+section 6).
+
+The lead was therefore not taken: it buys little where the markers are,
+and it spends the skew margin.
