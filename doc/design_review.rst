@@ -647,8 +647,9 @@ routing showed are listed below with their fix.
      - high
      - Every hold repair of the block may use the kit's delay cells
        ``HB1xp67`` to ``HB4xp67``, which the don't-use list of the stages
-       bars (flow/bullhead_rtu/backend_settings.tcl). A clock tap for the
-       capture registers ahead of the other registers was not tried.
-     - trial top-hold-01 (hold cells 9,099 to 5,312 at the tree stage and
-       1,347 to 233 on the global routes, same slack); not yet routed in
-       detail
+       bars (flow/bullhead_rtu/backend_settings.tcl). A clock lead of 40 ps
+       for the capture registers was tried and not taken, because it
+       thinned the ray-load window little and spent the skew margin.
+     - trials top-hold-01 (hold cells 9,099 to 5,312 at the tree stage and
+       1,347 to 233 on the global routes, same slack) and top-hold-02; not
+       yet routed in detail

@@ -112,4 +112,5 @@ cells that the stages exclude (``*xp*`` in the don't-use list), which give
 more delay a cell, and the capture registers may take a clock tap ahead of
 the other registers, as the SRAM group does, so that their hold needs fewer
 cells. The first was tried on the tree and global routes in trial
-top-hold-01 and taken into the block's settings; the second was not tried.
+top-hold-01 and taken into the block's settings; the second was tried in
+trial top-hold-02 and not taken.

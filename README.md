@@ -100,8 +100,8 @@ Open (each in `signoff/pending` with its figure):
   use the kit's delay cells, which cut the hold cells from 9,099 to 5,312
   at the tree stage and from 1,347 to 233 on the global routes for the
   same slack (trial top-hold-01); that block has not been routed yet. A
-  clock tap for the capture registers ahead of the other registers was
-  not tried.
+  clock lead for the capture registers was tried and not taken (trial
+  top-hold-02).
 - The present block has had no views, sign-off run or own checks, and
   `make signoff` has not ended on it.
 - Block clock, not yet measured on routed wires: on the global routes of
