@@ -87,3 +87,4 @@ top-hold-01,bullhead_rtu,global route,-3.2,-5.5,11.6,0,not run,not run,2026-12-2
 top-eco-05,bullhead_rtu,routed ECO round 2,9.0,0.0,4.5,0,21,not run,2026-12-22,setup repair -2.3 to +9.7 ps; 13 hold buffers; 40 changed nets routed (1 marker); 2 release rounds 28/21 markers; 2522 s; peak 12.8 GB; threshold ECO after it: 0 swaps
 top-hold-01,bullhead_rtu,route repair,5.5,0.0,15.0,0,not run,not run,2026-12-22,4 threads with the settings of ef10074 (repair_timing wrapper frees the delay cells); 7 hold cells against 29
 top-hold-02,bullhead_rtu,clock tree,4.1,0.0,10.5,not run,not run,not run,2026-12-22,trial (6 threads; flow copy not committed): delay cells and a 40 ps clock lead for the port capture registers (598 pins at 497.5 to 509.1 ps); 2551 hold cells against 5312; ray-load window 643 against 703 hold cells; not taken (skew margin)
+top-eco-05,bullhead_rtu,own checks (final),7.9,0.0,-4.4,0,21,not run,2026-12-22,final database of round 2: flat timing SS +7.9/+16.6 ps and TT +125.2/+6.1 ps pass and FF hold -4.4 ps (TNS -41.0; 8 ray-load capture and 2 result registers) fails; clock tree passes at SS/TT/FF (skew 80.7/69.2/69.4 ps; latest 583.6/471.0/410.4 ps; 23672 sinks)

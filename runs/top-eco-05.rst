@@ -113,7 +113,30 @@ Round 2, ports timed      -2.3 ps     +1.9 ps    0             34
 After round 2             +9.0 ps     +4.5 ps    not counted   21
 ========================  ==========  =========  ============  =======
 
-4. Open
+4. Own Checks on the Final Database
+===================================
+
+The final stage, the views and the project's own block checks followed
+on the database of the second round, with its 21 markers (``make -k -j2
+signoff`` of commit 4c05d78). The clock tree check passed at every corner
+over all 23,672 sinks of ``core_clk`` across the hierarchy, and the flat
+timing of the block with its eight tiles passed at SS and TT and missed
+hold at FF at ten port capture and result registers::
+
+   PASS flat_timing bullhead_rtu ss: setup WNS +7.9 ps TNS 0.0 ps, hold WNS +16.6 ps TNS 0.0 ps (limit 0 ps)
+   PASS flat_timing bullhead_rtu tt: setup WNS +125.2 ps TNS 0.0 ps, hold WNS +6.1 ps TNS 0.0 ps (limit 0 ps)
+   FAIL flat_timing bullhead_rtu ff: setup WNS +177.6 ps TNS 0.0 ps, hold WNS -4.4 ps TNS -41.0 ps (limit 0 ps)
+   PASS clock_tree bullhead_rtu ss: core_clk 23672 sinks insertion min 502.9 mean 542.6 max 583.6 ps, skew 80.7 ps; ...
+   PASS clock_tree bullhead_rtu tt: core_clk 23672 sinks insertion min 401.8 mean 428.2 max 471.0 ps, skew 69.2 ps; ...
+   PASS clock_tree bullhead_rtu ff: core_clk 23672 sinks insertion min 341.1 mean 364.3 max 410.4 ps, skew 69.4 ps; ...
+
+The worst hold path at FF runs from ``ray_load_data[249]`` to its capture
+register (-4.4 ps), and eight of the ten misses are ray-load capture
+registers, the class of design review P17. The rest of the block checks,
+the scan shift of the block and the block's sign-off run had not ended
+when the record was written.
+
+5. Open
 =======
 
 The 21 markers in the ray-load port's strip stand, so the block cannot

@@ -104,7 +104,11 @@ Open (each in `signoff/pending` with its figure):
   top-hold-02).
 - The present block has had no views, sign-off run or own checks, and
   `make signoff` has not ended on it.
-- Block clock, not yet measured on routed wires: on the global routes of
+- Block clock: the own clock tree check passes at SS, TT and FF on the
+  final database of run top-eco-05 (skew 80.7 ps at SS, latest sink
+  583.6 ps), which still holds 21 router markers; flat timing of that
+  database passes at SS and TT and misses hold at FF by -4.4 ps at ray-load
+  capture registers. Before it, not measured on routed wires: on the global routes of
   run top-route-08 (stage estimate at SS) the latest clock pin comes at
   592.4 ps against 595 ps, and the top's registers and SRAM clock pins
   spread over 67.6 ps (run top-clock-02, whose figures top-route-08
@@ -144,7 +148,7 @@ of the block before the revision.
 | Block shape and die | about 2:1, die <= 140,000 um2 | 480.33 x 278.37 um (1.726:1), 133,709 um2 | top-route-07 |
 | Plain channels between tiles | <= 10 um | 4.32 um | top-route-05 |
 | Tile clock insertion and skew | <= 350 ps, <= 80 ps | 260.0 ps, 51.5 ps at SS | tile-route-09 |
-| Block clock insertion and skew | <= 595 ps, <= 100 ps | global routes at SS: latest 592.4 ps, top sinks spread 67.6 ps; old block 544.4 ps, skew 108.6 ps at SS | top-route-08, top-clock-02, top-signoff-02 |
+| Block clock insertion and skew | <= 595 ps, <= 100 ps | own check on the final database (21 router markers left): latest 583.6 / 471.0 / 410.4 ps, skew 80.7 / 69.2 / 69.4 ps at SS / TT / FF over 23,672 sinks; old block 544.4 ps, skew 108.6 ps at SS | top-eco-05, top-signoff-02 |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38% VDD, 0.37% VSS; block estimate 13.1 and 11.9 mV (1.9%, 1.7%) with the straps of top-route-07; old block 4.01% VDD, 7.89% VSS | tile-signoff-05, top-grid-01, top-signoff-02 |
 | Port arcs of the views | within 10 ps of routed timing | tile: worst 8.1 ps; old block: 26 to 28 arcs outside | views-01 |
 | Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block routed on M2-M7, 1 router marker after the detailed route and 34 after the routed ECO | tile-route-09, top-route-09, top-eco-05 |
