@@ -13,51 +13,61 @@ BULLHEAD-RTU Integration Notes
 BULLHEAD-RTU is placed once in every SM, beside the traversal unit that
 sends it requests, node fills and ray loads. It is a hard macro of
 480.33 x 278.37 um (133,709 um2, 1.726:1), the outline derived in the
-floorplan document, section 3, and placed in run top-floorplan-01. The
-memory column stands at the west edge, and the two tile rows with the logic
-channel between them stand east of it. The block is built for placement in
-R0, with its south edge facing the traversal unit.
+floorplan document, section 3. The memory column stands at the west edge,
+and the two tile rows with the logic channel between them stand east of it.
+The block is built for placement in R0, with its south edge facing the
+traversal unit.
 
-The new outline has been placed and taken through the clock tree and global
-routing, but it is not yet routed (run top-floorplan-01). Every routed
-figure and every view in these notes comes from the previous outline of
-540.11 x 210.87 um, with two macro rows (runs up to top-signoff-03 and
-top-eco-01), and is marked as the old floorplan's. The LEF abstract of the
-routed new outline will give the exact pin positions.
+The block on this outline was routed in detail in run top-route-09 and
+taken through two rounds of routed ECO in run top-eco-05. The pin
+positions, port arcs and clock latencies in these notes are read from the
+views of the final database of run top-eco-05 (Liberty at SS, TT and FF,
+the ``.latency`` file of each corner and the LEF abstract). That database
+still holds 21 router markers (run top-eco-05) and has not been judged by
+the sign-off command, so its figures are those of the present block, not
+of a signed-off release. The block is being built again with the kit's
+delay cells allowed in its hold repair (design review, P17), and that
+build can move the port arcs and latencies by a few ps. Figures of the
+previous outline of 540.11 x 210.87 um with two macro rows (runs up to
+top-signoff-03 and top-eco-01) are kept only where the present block has
+none, and are marked as the old floorplan's.
 
-The pins stand on three edges, as listed below.
+The pins stand on three edges, as listed below. Offsets are pin centres
+in the LEF of the final database of run top-eco-05, measured from the
+block's south-west corner.
 
-======  =====  =====  ==========================================================
-Edge    Layer  Pins   Ports
-======  =====  =====  ==========================================================
-south   M5     853    ``node_fill_*``, ``ray_load_*``, ``core_clk``,
-                      ``core_rst_n``, ``result_*``, ``request_*``
-west    M6     62     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``scan_en``,
-                      ``scan_in``
-east    M6     59     ``ring_out_*``, ``scan_out``
-north          0      none
-======  =====  =====  ==========================================================
+======  =====  =====  ==================  ====================================================
+Edge    Layer  Pins   Offsets             Ports
+======  =====  =====  ==================  ====================================================
+south   M5     853    x = 2.17 to         ``node_fill_*``, ``ray_load_*``, ``core_clk``,
+                      478.14 um           ``core_rst_n``, ``result_*``, ``request_*``
+west    M6     62     y = 15.18 to        ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
+                      71.95 um            ``scan_en``, ``scan_in``
+east    M6     59     y = 17.04 to        ``ring_out_*``, ``scan_out``
+                      71.95 um
+north          0                          none
+======  =====  =====  ==================  ====================================================
 
-The west pins stand between 15.12 and 72.00 um above the south edge, at the
-height of the band that holds the register ring, and cross the bottom macro
-row on M6. Each east pin stands at the offset and on the layer of its west
-twin (``ring_out_valid`` of ``ring_in_valid``, ``ring_out_ready`` of
-``ring_in_ready``, ``ring_out_data`` of ``ring_in_data`` and ``scan_out`` of
-``scan_in``), so SMs placed side by side in the same orientation chain the
-ring and the scan chains with straight routes. Where a row of SMs is
-mirrored (MY), the ring and scan ports change sides, the ring runs east to
-west along that row and the south pin order runs east to west.
+The west pins stand at the height of the band that holds the register
+ring and cross the bottom macro row on M6. Each east pin stands at the
+offset and on the layer of its west twin (``ring_out_valid`` of
+``ring_in_valid``, ``ring_out_ready`` of ``ring_in_ready``,
+``ring_out_data`` of ``ring_in_data`` and ``scan_out`` of ``scan_in``) in
+the LEF, so SMs placed side by side in the same orientation chain the ring
+and the scan chains with straight routes. Where a row of SMs is mirrored
+(MY), the ring and scan ports change sides, the ring runs east to west
+along that row and the south pin order runs east to west.
 
-On the placed design of run top-floorplan-01 the floorplan check
-(``scripts/check_floorplan.tcl``) found every pin on its edge and layer,
-every east twin at its west pin's offset and the south pins in the order of
-the pin-order file. The same run found that side pins at the height of the
-logic channel would shorten the run of the tile scan chains to the east edge
-by about 150 um. That change has not been made, and the offsets of the west
-and east pins can still move.
+The floorplan check (``scripts/check_floorplan.tcl``) passed on the placed
+block of runs top-route-05 and top-route-07, with every pin on its edge and
+layer, every east twin at its west pin's offset and the south pins in the
+order of the pin-order file. The block's pin report has not been recorded
+for the present block.
 
 The block routes its signals up to M7 and uses M8 and M9 for its supplies
-over the whole outline. The SM can route no signal over the block.
+over the whole outline. The LEF blocks M1 to M9 over the full width from
+the south edge to y = 277.04 um, 1.33 um short of the north edge. The SM
+must route no signal over the block, that strip included.
 
 2. Pin Order
 ============
@@ -73,13 +83,14 @@ edge, one port per line, in declaration order, and every bus runs from bit 0
 
 The south groups run node fill, ray load, ``core_clk`` and ``core_rst_n``,
 result and request from west to east. The 598 fill and ray-load pins are
-spread evenly under the memory column, over the port strip that holds their
-capture registers. The other 255 pins are spread evenly over the 379.32 um
-east of the column, one every 1.49 um, with ``core_clk`` first at
-x = 98.9 um, beside the SRAM clock gates and the west end of the tile rows
-(floorplan document, section 3.6). The result pins lie over the result
-buffer, whose drivers and registers stand within 2.9 and 3.8 um of their
-pins (run top-floorplan-01).
+spread evenly under the memory column, from x = 2.17 to 98.84 um, over the
+port strip that holds their capture registers. The other 255 pins are
+spread evenly over the 379.32 um east of the column, one every 1.488 um,
+with ``core_clk`` first at x = 98.89 um, beside the SRAM clock gates and
+the west end of the tile rows (floorplan document, section 3.6). Every pin
+is 0.024 um wide and 0.24 um deep on M5 (LEF of the final database of run
+top-eco-05). The result pins lie over the result buffer, whose drivers and
+registers stand within 3.0 and 3.8 um of their pins (run top-route-05).
 
 The widths of ``node_fill_slot`` and ``request_node`` follow
 ``NODE_ENTRIES`` (9 bits at 512), so the file must come from the same build
@@ -119,24 +130,26 @@ arcs of the Liberty views instead. Both ends are the same macro, whose own
 clock latency cancels, and only the skew of ring_clk between the two SMs'
 clock pins counts against the path.
 
-The ring arcs of the old floorplan's views at SS are listed below, each the
-largest over the bits of its port and over the load table (run
-top-signoff-03).
+The ring arcs at SS are listed below, each the largest over the bits of its
+port and over the load table of the view (up to 92.16 fF), from the views
+of the final database of run top-eco-05.
 
-=======================================  ===============  ========  ========
+=======================================  ===============  ========  ==========
 Path                                     Clock to output  Setup     Sum
-=======================================  ===============  ========  ========
-``ring_out_valid`` to ``ring_in_valid``  1,033 ps         227 ps    1,260 ps
-``ring_out_data`` to ``ring_in_data``    1,016 ps         393 ps    1,409 ps
-``ring_in_ready`` to ``ring_out_ready``  716 ps           473 ps    1,189 ps
-=======================================  ===============  ========  ========
+=======================================  ===============  ========  ==========
+``ring_out_valid`` to ``ring_in_valid``  810.5 ps         240.3 ps  1,050.8 ps
+``ring_out_data`` to ``ring_in_data``    773.2 ps         518.9 ps  1,292.1 ps
+``ring_in_ready`` to ``ring_out_ready``  615.2 ps         363.8 ps  979.0 ps
+=======================================  ===============  ========  ==========
 
-About 2.5 ns of the period is then left for the route, the 28 ps of
+About 2.7 ns of the period is then left for the route, the 28 ps of
 uncertainty and the ring_clk skew between neighbouring SMs. For hold at FF
-every path keeps at least 325 ps (``ring_out_data`` at 372 ps against a hold
-arc of at most 47 ps at ``ring_in_data``), which the 8 ps of hold
-uncertainty and that skew must stay within. Every ring arc of the views is
-within 10 ps of the flat routed timing (run views-01).
+every path keeps at least 198.4 ps (``ring_out_data`` at 271.4 ps at the
+smallest load against a hold arc of at most 73.0 ps at ``ring_in_data``),
+which the 8 ps of hold uncertainty and that skew must stay within. The
+ring arcs of these views have not been compared with the flat routed
+timing. On the old floorplan every ring arc of the views was within 10 ps
+of it (run views-01).
 
 3.3 Memory Read-Back
 --------------------
@@ -158,9 +171,14 @@ read-back waits while the pipeline is held, so it completes only once the
 traversal unit takes the waiting results. A slot not written since the last
 core reset returns an unspecified slice.
 
-The read-back and the port capture registers were added to the RTL after
-the netlist of every placed or routed run in ``runs/``, and no run record yet
-covers the read-back cases of the testbench (:doc:`registers`, section 11.1).
+The read-back and the port capture registers are part of the RTL of every
+layout run from top-route-05 on, the present block included. The block's
+testbench runs the read-back cases of :doc:`registers`, section 11.1, on
+the RTL, except the node slots of 768 or more, which need
+``NODE_ENTRIES`` = 768 (Verification of the Memory Read-Back and Capture
+Path, section 6). The
+sign-off command has not run the testbench on a netlist of the present
+block.
 
 4. Scan
 =======
@@ -191,13 +209,16 @@ section 5). In ``shift`` every scan port has 2.0 ns. In ``func`` the scan
 ports of chains 0 to 7 and ``scan_en`` take the request budget of 380 ps and
 those of chain 8 the ring budget of 2.0 ns, although they are static.
 
-On the old floorplan chains 0 to 3 held 3,312 to 3,320 flops, chains 4 to 7
-held 2,404 to 2,405 and chain 8 held 314 (run top-signoff-01), and the scan
-shift simulation passed through all nine chains (run top-signoff-02). At
-5 ns the longest chain shifts in 16.6 us. The present RTL adds the read-back
-and capture registers, and chains 4 to 8 change with them. The specification
-estimates about 2,300 and 480 flops (:doc:`specification`, section 5.3), and
-no run record has measured them yet.
+The chain lengths and the scan shift of the present block have not been
+recorded. The specification estimates about 2,300 flops for each of chains
+4 to 7 and 480 for chain 8 (:doc:`specification`, section 5.3). On the old
+floorplan, before the read-back and capture registers, chains 0 to 3 held
+3,312 to 3,320 flops, chains 4 to 7 held 2,404 to 2,405 and chain 8 held 314
+(run top-signoff-01), and the scan shift simulation passed through all nine
+chains (run top-signoff-02). At 5 ns a chain of 3,320 flops shifts in
+16.6 us. Chains 0 to 3 now end on a stage flop of the top at their
+``scan_out`` pins, which scan stitching places at the pins (run
+top-route-07).
 
 Chain i of one SM may continue into chain i of the next, which keeps one
 clock in each chain, or every chain may go to the SM's own test controller.
@@ -254,43 +275,81 @@ the core ports at the block's mean clock arrival, measured from the
 ``core_clk`` pin that much earlier than those registers. Every picosecond by
 which they are clocked earlier or later moves the budgets of their ports by
 the same amount, toward setup on one side and toward hold on the other. The
-hold arcs of the core inputs reach 311 ps at SS, 253 ps at TT and 222 ps at
-FF in the old floorplan's views (run top-signoff-03). A register clocked at
-the time of the block's clock pin would need that much clock to output and
-wire to meet hold. The SM closes its side with propagated clocks against the
-Liberty views.
+SM closes its side with propagated clocks against the Liberty views.
 
 The views' clock tree paths give the earliest and latest clock arrival
 inside the block. The views stage writes them into each Liberty view and
 into a ``.latency`` file beside it (``build/bullhead_rtu/bullhead_rtu_ss.latency``
-and its TT and FF twins). The rising-edge figures of the old floorplan are
-listed below. The falling-edge figures stand in the same files.
+and its TT and FF twins). The rising-edge figures of the views of the final
+database of run top-eco-05 are listed below in ps, with the middle of the
+earliest and latest path. The falling-edge figures stand in the same files.
 
-======  ===============  ===============  ==============  ===============  ===============
-Corner  core_clk         core_clk         core_clk mean   ring_clk         ring_clk
-        earliest (ps)    latest (ps)      (ps)            earliest (ps)    latest (ps)
-======  ===============  ===============  ==============  ===============  ===============
-SS      381.5            475.5            436.3           134.3            153.9
-TT      300.5            377.3            not recorded    105.9            120.4
-FF      249.2            322.6            not recorded    89.7             101.8
-======  ===============  ===============  ==============  ===============  ===============
+======  ========  ========  ========  ========  ========  ========
+Corner  core_clk  core_clk  core_clk  ring_clk  ring_clk  ring_clk
+        earliest  latest    middle    earliest  latest    middle
+======  ========  ========  ========  ========  ========  ========
+SS      458.9     546.3     502.6     175.2     215.2     195.2
+TT      366.9     444.0     405.5     137.9     167.7     152.8
+FF      310.2     387.8     349.0     117.4     141.0     129.2
+======  ========  ========  ========  ========  ========  ========
 
-The earliest and latest paths come from the views of run top-signoff-03,
-which run views-01 wrote again byte for byte. The mean at SS is the one from
-which the final stage counted the port budgets on that routed block, with
-the port launch within 0.4 ps of the sign-off command's (run top-eco-01). At SS the latest ``core_clk`` path of the view is 14.9 ps
-earlier than that of the flat routed design (run views-01).
+The SM clocks its registers that face the core ports at the middle of the
+``core_clk`` paths, 502.6 ps at SS, 405.5 ps at TT and 349.0 ps at FF after
+the block's ``core_clk`` pin, because the sign-off procedure counts the
+port budgets from the register nearest the middle of the early and late
+arrival. The flow, which uses the
+same procedure, read 512.1 ps at SS on the detailed route of run
+top-route-09, before the ECO. The latest path ends at a ring
+synchronizer of the tile enables at every corner. The earliest ends at a
+sorter stage register at SS and TT, and at FF at a register of tile 5,
+whose path is the block's route to the tile's clock pin (212.2 ps) and the
+tile view's own latency (98.0 ps). The block's own clock tree check on the
+same database read 502.9 to 583.6 ps at SS over all 23,672 sinks of
+``core_clk`` across the hierarchy (run top-eco-05), 44.0 and 37.3 ps later
+than the views' paths. The views have not been compared with the flat
+routed timing, so that difference is not explained.
 
-These figures will change. The new outline moves the clock port, the
-registers and the tiles, and the spine of the clock plan was not built in
-run top-floorplan-01. With the old tree on the new floorplan, that run read
-a mean insertion of 574.8 ps and a latest of 629.7 ps at SS at the tree
-stage, on placement parasitics, which are estimates. The SM must take the
-latency from the views of the routed new outline.
+The port arcs of the same views are listed below in ps, each the largest
+over the bits and both edges of its ports, for the inputs.
+
+==================  ======  ======  ======  ======  ======  ======
+Inputs              Setup   Setup   Setup   Hold    Hold    Hold
+                    SS      TT      FF      SS      TT      FF
+==================  ======  ======  ======  ======  ======  ======
+``node_fill_*``     -213.7  -215.4  -213.7  350.6   300.4   279.9
+``ray_load_*``      -138.4  -162.8  -177.1  377.1   318.0   291.8
+``request_*``       -233.9  -203.0  -182.4  362.2   297.9   267.0
+``result_ready``    -61.2   -49.9   -35.1   408.0   330.8   291.4
+==================  ======  ======  ======  ======  ======  ======
+
+The clock-to-output arcs of the outputs are listed below in ps, from the
+earliest to the latest bit at 5.76 fF, the point of the load table next
+above the constraints' 5 fF.
+
+===================  ================  ================  ================
+Outputs              SS                TT                FF
+===================  ================  ================  ================
+``node_fill_ready``  692.0 to 695.3    541.6 to 542.6    457.1 to 457.5
+``ray_load_ready``   704.8 to 711.4    548.9 to 549.9    460.0 to 460.6
+``request_ready``    871.8 to 873.8    676.2 to 686.1    566.8 to 578.8
+``result_valid``     816.3 to 827.8    633.2 to 646.6    531.7 to 543.6
+``result_data``      605.3 to 724.0    470.1 to 554.0    394.1 to 459.6
+===================  ================  ================  ================
+
+A register of the SM clocked at the time of the block's clock pin would
+need clock to output and wire of up to 408.0 ps at SS, 330.8 ps at TT and
+291.8 ps at FF to meet the hold arcs of the core inputs. Clocked at the
+middle of the views' paths, it launches 94.6, 74.7 and 57.2 ps after those
+arcs, before its own clock to output and wire. The largest hold arc at FF
+is that of ``ray_load_data[249]``, whose capture register misses hold by
+4.4 ps in the flat timing of the same database (run top-eco-05), so the FF
+figures of the ray-load inputs are the least settled (section 9).
 
 The ring master's registers that face the first and last SM of the chain
-follow the same rule with ring_clk. Its mean was not recorded, but its
-earliest and latest paths lie within 20 ps of each other at SS.
+follow the same rule with ring_clk, at 195.2 ps at SS, 152.8 ps at TT and
+129.2 ps at FF after the block's ``ring_clk`` pin. The block's ring_clk
+paths lie within 40.0 ps of each other at SS, 29.8 ps at TT and 23.6 ps at
+FF. Between two SMs the ring needs no such latency (section 3.2).
 
 5.4 Resets
 ----------
@@ -352,12 +411,13 @@ been reset once.
 ========
 
 The supplies are VDD and VSS. The block's supply pins are its M9 straps, a
-VDD and VSS pair of 1.6 um straps every 5.4 um over the whole outline. The
-static IR-drop limit of the block is 3% of the supply on each rail, 0.75% in
-the tile and 2.25% in the top, with the block fed at bumps over it. The grid
-is derived for the bump pattern below (floorplan document, section 3.9), and
-the SM must feed the block at least that well. Any drop above the pads adds
-to the block's 3%.
+VDD and VSS pair of 1.6 um straps 1.0 um apart every 5.4 um over the whole
+outline, 88 straps of each rail from y = 2.15 to 276.22 um in the LEF of
+the final database of run top-eco-05. The static IR-drop limit of the block
+is 3% of the supply on each rail, 0.75% in the tile and 2.25% in the top,
+with the block fed at bumps over it. The grid is derived for the bump
+pattern below (floorplan document, section 3.9), and the SM must feed the
+block at least that well. Any drop above the pads adds to the block's 3%.
 
 Both rails share one regular pattern over the whole outline, as listed
 below.
@@ -377,14 +437,13 @@ row. The memory column stands at the west edge, so its first two columns
 carry pads of both rails over the SRAMs, which draw about 2.2 W/mm2. On the
 outline of 480.33 x 278.37 um the pattern has ten columns at x = 15.165 to
 465.165 um and eleven rows at y = 14.185 to 264.185 um, six of VDD and five
-of VSS, which makes 60 VDD and 50 VSS pads. Pads of the two rails stand
-25 um apart along a column, with 9 um between their edges. The bump model of
-the sign-off configuration is written from this pattern by
-``scripts/bump_sources.tcl`` (``make bumps``), which feeds each pad at points
-along the centre line of every M9 strap of its rail under the pad. The model
-now committed was written from the first floorplan's grid stage and must be
-written again from a routed database of the new outline (runs top-grid-01
-and top-floorplan-01).
+of VSS, which makes 60 VDD and 50 VSS pads, ten of each rail over the
+memory column. Pads of the two rails stand 25 um apart along a column, with
+9 um between their edges. The bump model of the sign-off configuration is
+written from this pattern by ``scripts/bump_sources.tcl`` (``make bumps``),
+which feeds each pad at points along the centre line of every M9 strap of
+its rail under the pad. The model now committed was written for this
+outline at commit 368248f and is used from run top-route-07 on.
 
 The load that run top-grid-01 placed on the grid is listed below, at the
 nominal 0.70 V.
@@ -401,19 +460,24 @@ Total                  203.1 mW  290.1 mA
 =====================  ========  ========  ===================================================
 
 That is about 4.8 mA for each VDD pad and 5.8 mA for each VSS pad on
-average. The sign-off command read 223.4 mW for the whole block on the old
-floorplan (run top-signoff-02). Every power, current and drop figure of this
-section is an estimate, because the SRAM power is assumed and the SRAM views
-are typical-only.
+average. The tile's own workload draws 17.185 mW (run tile-signoff-05), and
+the block's sign-off counts each tile copy at that figure. With it the eight
+tiles draw 137.5 mW and the block 231.4 mW, or 330.5 mA, about 5.5 mA for
+each VDD pad and 6.6 mA for each VSS pad. The sign-off command read
+223.4 mW for the whole block on the old floorplan (run top-signoff-02). No
+power of the present block has been measured. Every power, current and
+drop figure of this section is an estimate, because the SRAM power is
+assumed and the SRAM views are typical-only.
 
-The limit is not met yet. The old floorplan's sign-off dropped 4.01% on VDD
-and 7.89% on VSS against the top's 2.25% (runs top-signoff-02 and
-make-signoff-01). The present grid and pad pattern were solved only at the
-grid stage on a trial of the three-row floorplan, 480.33 x 278.10 um (run
-top-grid-01, an estimate). The
-SRAMs dropped 2.1 to 3.4 mV there, but the standard cell rows reached
-38.2 mV on VDD and 37.1 mV on VSS, above the top's share of 15.75 mV. The
-sign-off command's ir check has not been run on this grid.
+The limit has not been shown to be met. The old floorplan's sign-off
+dropped 4.01% on VDD and 7.89% on VSS against the top's 2.25% (runs
+top-signoff-02 and make-signoff-01). The present block carries the core's
+M5, M6 and M7 straps at 5.4, 5.4 and 10.8 um (commit 11b1cda, from run
+top-route-07 on). With those straps on a trial of the three-row floorplan,
+solved at the grid stage, the standard cell rows dropped at most 13.1 mV on
+VDD and 11.9 mV on VSS against the top's share of 15.75 mV, and the SRAMs
+1.4 to 2.2 mV (run top-grid-01, an estimate). The sign-off command's ir
+check has not been run on the present block.
 
 7. Hand-off Views
 =================
@@ -441,10 +505,13 @@ File                       Contents
 
 The pin reports, with every east pin beside its west twin's offset and
 layer, are written by ``make pin-report-tile`` and ``make pin-report-top``.
-The sign-off records are the run records in ``runs/``. The present views are
-those of the old floorplan (run top-signoff-03 for the block, the tile
-rebuilt from commit 5ea910d), written again in run views-01. No views of the
-new outline exist.
+The sign-off records are the run records in ``runs/``. No hand-off set of
+the present block has been recorded. Its Liberty views at SS, TT and FF,
+their ``.latency`` files and its LEF were written from the final database of
+run top-eco-05, and they are the source of the pin, arc and latency figures
+of sections 1, 2, 3.2, 5.3 and 6. That database holds 21 router markers and
+is not signed off, so these views serve the SM's floorplan and timing
+closure, not a release.
 
 The tile's netlist keeps its module hierarchy. The block's netlist is flat
 below its tiles and SRAMs. An instance of the top's own logic keeps its
@@ -455,12 +522,15 @@ that takes the divider as a level of hierarchy does not.
 
 Every port is registered, so no port arc passes through a macro. The tile's
 views keep every port arc within the specification's 10 ps of the flat
-routed timing at SS, TT and FF. The block's views do not (run views-01). The
-arcs outside the limit are listed below as the view less the flat routed
-figure, with the number of arcs outside the limit in parentheses.
+routed timing at SS, TT and FF (runs views-01 and top-route-09). The views
+of the present block have not been compared with its flat routed timing.
+The block's views of the old floorplan failed that comparison (run
+views-01). Their arcs outside the limit are listed below as the view less
+the flat routed figure, with the number of arcs outside the limit in
+parentheses.
 
 ==============================================  ===========  ===========  ===========
-Arcs                                            SS (ps)      TT (ps)      FF (ps)
+Arcs of the old floorplan                       SS (ps)      TT (ps)      FF (ps)
 ==============================================  ===========  ===========  ===========
 ``scan_in[0:3]`` setup and hold                 -77.4 (16)   -65.7 (16)   -50.9 (16)
 ``scan_out[0:3]`` clock to output               -21.9 (8)    -19.4 (8)    -17.4 (8)
@@ -473,68 +543,92 @@ The scan and clock arcs enter or leave a tile, and the block's view takes
 them from the tile's view, which assumes other slews and loads at the tile's
 pins. The scan ports are static in ``func`` and shift at 200 MHz, so these
 differences bind no functional path of the SM. The result bits' output
-buffers stood 125 to 137 um from their pins on the old floorplan. The new
-floorplan places them within 2.9 um, which is not yet checked against
-routed timing. Until the block's views pass, the SM can take the listed
-differences as margin on those arcs.
+buffers stood 125 to 137 um from their pins on the old floorplan. The
+present floorplan places the drivers within 3.0 um of their pins (run
+top-route-05). Until the block's views have passed the comparison, the SM
+can take the differences of the old floorplan as the size of error to
+allow on the tile-facing scan and clock arcs.
 
 8. Estimates
 ============
 
 The figures listed below rest on a typical-only SRAM view, an assumed macro
-power, an abstract or a trial at placement, and are estimates.
+power, an abstract or a trial before routing, and are estimates.
 
 =================================  =================================================================
 Figure                             Rests on
 =================================  =================================================================
 SRAM paths at SS and FF            typical-only SRAM views, derated by 10% (BULLHEAD-RTU
-                                   Constraints, section 2), among them the hold miss at
-                                   ``wd_in[86]`` (section 9)
+                                   Constraints, section 2), among them the SRAM write data
+                                   behind ``fill_waiting``, which the routed ECO took from
+                                   -40.6 to +8.2 ps (run top-eco-05, design review P15)
 SRAM power of 37 mW                the specification's assumption
 Block power and currents           the assumed SRAM power and vectorless standard cells (section 6)
-Static drop of the present grid    a solution at the grid stage before placement (run top-grid-01)
-Figures of the new outline         placement parasitics at the tree stage and on global routes
-                                   (run top-floorplan-01)
+Static drop of the present grid    a solution at the grid stage before placement, on a trial of
+                                   the three-row floorplan (run top-grid-01)
 Tile paths in the block's views    the tile's own views (section 7)
 =================================  =================================================================
+
+The port arcs and latencies of sections 3.2 and 5.3 rest on no SRAM view,
+because every port is registered in standard cells. They rest on a database
+that still holds router markers and has not been signed off, and they are
+the present block's figures, not a release's.
 
 9. Open Items
 =============
 
-``box_tile`` is signed off (run tile-signoff-04). The block is not. Its
-last whole sign-off run, on the old floorplan, ended SIGNOFF OPEN with 25
-checks passed and five open (rtl, ir, slack, clocks and electrical, run
-make-signoff-01). The items still open are listed below.
+``box_tile`` is signed off (run tile-signoff-07, with the figures of run
+tile-signoff-05). The block is not. Its last whole sign-off run, on the old
+floorplan, ended SIGNOFF OPEN with 25 checks passed and five open (rtl, ir,
+slack, clocks and electrical, run make-signoff-01). The sign-off command has
+not judged the present block. The items still open are listed below.
 
 ==========================================  ==============================================================  ==================
 Item                                        Figure                                                          Run
 ==========================================  ==============================================================  ==================
-New outline not routed                      repair of the global routes stops in the router (GRT-0228),     top-floorplan-01
-                                            setup -134.9 ps before repair, no views or LEF
-Present RTL not placed or routed            read-back and capture registers absent from every layout        top-floorplan-01
-                                            run, chain lengths and latencies of the present RTL unknown
-Hold                                        -7.9 ps at TT and -19.1 ps at FF at ``wd_in[86]`` of            top-eco-01
-                                            ``g_bank[0].u_macro_b`` (old floorplan)
-Slew                                        7 pins over 320 ps at SS, worst ``place9968/A`` at 448.8 ps     top-eco-01
-Flat slew inside tile 0                     ``scan_in[0]`` reaches a tile buffer at 601 ps at SS, not seen  views-01
-                                            by sign-off
-Routing                                     13 M2 shorts after the routed ECO (drc and lvs would fail)      top-eco-01
-Clock                                       skew across the hierarchy 108.6 ps at SS against 100 ps         top-signoff-02
-Clock slew                                  92.3 ps at TT at 21 pins against 60 ps                          top-eco-01
-Port-register skew                          54.4 ps at ``u_read_register/node[446]`` against 47.15 ps       top-eco-01
-Flat timing                                 setup -18.9 ps at SS, hold -2.7 ps at TT, FF not finished       top-signoff-03
-Static IR drop                              4.01% and 7.89% on the old floorplan, rows up to 38.2 mV on     top-signoff-02,
-                                            the present grid by estimate (section 6)                        top-grid-01
-View arcs                                   26, 28 and 28 arcs outside 10 ps at SS, TT and FF (section 7)   views-01
-Mean clock arrival at TT and FF             not recorded (section 5.3)
-Bump model                                  written from the first floorplan                                top-grid-01
-Sign-off reading of the RTL                 the two C macros left out (``tool:`` row), not yet run on the   top-signoff-03
-                                            present RTL, which reads them through the read-back
-Block aspect ratio                          2.6:1 on the old floorplan, 1.726:1 on the new outline at       top-06,
-                                            placement                                                       top-floorplan-01
-Cell count                                  297,975 placed against about 212,000                            tile-07, top-09
+Routing                                     21 router markers after the routed ECO, all in the ray-load     top-eco-05
+                                            port's capture strip at the south edge (13 shorts, 6
+                                            end-of-line keep-outs, 1 spacing, 1 cut spacing), so drc, lvs
+                                            and routing would fail
+Hold cells at the port pins                 7,329 of 14,294 hold buffers below y = 40 um. With the delay    top-route-09,
+                                            cells the hold repair placed 5,312 instead of 9,099 at the      top-hold-01
+                                            tree stage and 233 instead of 1,347 on the global routes, not
+                                            yet routed in detail.
+Setup and hold (slack)                      +9.0 ps setup at SS and +4.5 ps hold at FF on the ECO stage's   top-eco-05
+                                            own timing, not judged by the sign-off command
+Flat timing                                 passes at SS (+7.9 and +16.6 ps) and TT (+125.2 and +6.1 ps),   top-eco-05
+                                            misses hold at FF (WNS -4.4 ps, TNS -41.0 ps) at eight
+                                            ray-load capture and two result registers
+Clock tree                                  own check passes on a database with markers (skew 80.7, 69.2    top-eco-05
+                                            and 69.4 ps, latest 583.6, 471.0 and 410.4 ps at SS, TT and
+                                            FF), and the command's clock checks have not run
+Clock slew and port-register skew           not measured on the present block, on the old floorplan         top-eco-01
+                                            92.3 ps at TT at 21 pins against 60 ps and 54.4 ps at
+                                            ``u_read_register/node[446]`` against 47.15 ps
+Slew                                        not measured by the command, 6 misses on the detailed route     top-eco-05,
+                                            and none after the first ECO round, on the old floorplan 3      top-eco-02
+                                            pins over 320 ps at SS (worst 334.5 ps)
+Static IR drop                              not measured on the present block, 13.1 mV on VDD and 11.9 mV   top-grid-01,
+                                            on VSS by estimate (section 6), on the old floorplan 4.01%      top-signoff-02
+                                            and 7.89%
+Sign-off reading of the RTL                 the command has not judged a block built from the RTL with      top-signoff-03
+                                            the read-back (commit ed2f3e1), and its run on the old block
+                                            left out the two write-only C macros
+View arcs                                   present views not compared with the flat routed timing, on      views-01
+                                            the old floorplan 26, 28 and 28 arcs outside 10 ps at SS, TT
+                                            and FF (section 7)
+Mean clock arrival at TT and FF             in no run record, so the middle of the views' paths stands in   top-route-09
+                                            (section 5.3), 512.1 ps at SS on the detailed route
+Scan                                        chain lengths and the scan shift simulation of the present      top-eco-05
+                                            block not recorded
+Cell count                                  303,563 placed against about 212,000                            tile-07,
+                                                                                                            top-route-07
+Read-back of node slots of 768 or more      not run, needs ``NODE_ENTRIES`` = 768                           bench ``readback``
 ==========================================  ==============================================================  ==================
 
-On the database of run top-eco-01 only the sign-off command's timing and
-electrical groups were run. Its drc, lvs, routing, ir and function groups,
-the views, the GDS and the block's own checks were not run there.
+On the final database of run top-eco-05 the block's own clock tree and flat
+timing checks were run, and the views of section 7 were written. The
+sign-off command, the scan shift simulation, the comparison of the views
+with the flat routed timing and the block's other own checks had not ended
+when that run was recorded, and ``make signoff`` has not ended on the
+present block.
