@@ -88,3 +88,4 @@ top-eco-05,bullhead_rtu,routed ECO round 2,9.0,0.0,4.5,0,21,not run,2026-12-22,s
 top-hold-01,bullhead_rtu,route repair,5.5,0.0,15.0,0,not run,not run,2026-12-22,4 threads with the settings of ef10074 (repair_timing wrapper frees the delay cells); 7 hold cells against 29
 top-hold-02,bullhead_rtu,clock tree,4.1,0.0,10.5,not run,not run,not run,2026-12-22,trial (6 threads; flow copy not committed): delay cells and a 40 ps clock lead for the port capture registers (598 pins at 497.5 to 509.1 ps); 2551 hold cells against 5312; ray-load window 643 against 703 hold cells; not taken (skew margin)
 top-eco-05,bullhead_rtu,own checks (final),7.9,0.0,-4.4,0,21,not run,2026-12-22,final database of round 2: flat timing SS +7.9/+16.6 ps and TT +125.2/+6.1 ps pass and FF hold -4.4 ps (TNS -41.0; 8 ray-load capture and 2 result registers) fails; clock tree passes at SS/TT/FF (skew 80.7/69.2/69.4 ps; latest 583.6/471.0/410.4 ps; 23672 sinks)
+top-signoff-04,bullhead_rtu,sign-off (timing clocks electrical),9.0,0.0,4.5,0,21,not run,2026-12-23,signoff run --only timing,clocks,electrical (-j 3) on the final database of top-eco-05 (commit 4c05d78 settings; 21 markers): every item passes (setup +9.0 ps SS; hold +4.5 ps FF; port skew 38.5 ps; clock slew 42.5 ps TT; slew 310.1 ps); groups fail only on the pending rows with nothing under them
