@@ -63,8 +63,37 @@ on the same database (run top-eco-05) still missed hold at FF by 4.4 ps at
 eight ray-load capture registers. That check reads the tiles flat and
 places the port budgets at the mean clock arrival that the functional SDC
 measures in its own session, while the command times the tiles through
-their views and takes its mean over the port registers. The cause of the
-difference of about 9 ps at these ports has not been traced.
+their views and takes its mean over the port registers.
+
+A session of the flat check at FF on the same database (``::load_only``
+set, then a few queries) found the cause. Its ``mean_clock_arrival
+core_clk`` is 342.1 ps against the command's 352.4 ps, and its reference
+pin is a register of ``u_child_line`` that arrives at 320.3 ps with the
+early derate. The flat session's mean also counts the tiles' own
+registers, which at FF are clocked earlier than the top's (the tile clock
+pins at about 212 ps plus the tile's own tree), so its port budgets stand
+about 10 ps earlier than the command's::
+
+   core_clock_mean: -clock core_clk -reference_pin ...
+   mean_clock_arrival: 342.1360602824571
+     320.31 ^ u_child_line/g_child[7].g_stage[2].box_q[44]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     320.31 v input external delay
+     ...
+     -4.39   slack (VIOLATED)
+
+In the same flat reading, 15 endpoints missed hold at FF (13 ray-load
+capture and 2 result registers), 44 had less than 5 ps and 605 less than
+10 ps. The block's routed ECO now times the -min budgets of its core_clk
+ports 12 ps tighter during its hold repair (``eco_port_hold_budgets`` in
+``flow/bullhead_rtu/eco_repair.tcl``), so that the block meets hold in
+both readings. On this database the tightened budgets took the worst hold
+from +4.5 to -6.5 ps and the restored ones back to +4.5 ps, in a session
+that loaded the database and the SPEF as the ECO does::
+
+   before worst hold 4.5 ps
+   [INFO FLW-0121] ECO hold repair: core_clk port -min budgets 12 ps tighter at 615 inputs and 236 outputs
+   tightened worst hold -6.5 ps
+   restored worst hold 4.5 ps
 
 3. Not Run
 ==========

@@ -40,16 +40,45 @@ source $::env(FLOW_DIR)/bullhead_rtu/eco_route.tcl
 # by which sign-off's extraction reads slower than the flow's.
 set ::eco_setup_margin 8
 
+# ------------------------------------------------------------------------------
+# Port hold budgets
+# ------------------------------------------------------------------------------
+# The flat timing of the block with its tiles (scripts/flat_timing.tcl) reads
+# the core_clk port budgets about 10 ps earlier at FF than sign-off, because
+# its mean clock arrival also counts the tiles' own registers, which are
+# clocked earlier than the top's (342.1 against 352.4 ps, run top-signoff-04).
+# On the database of run top-eco-05 that left 13 ray-load capture and 2 result
+# registers short of hold in the flat reading and none in sign-off's. The hold
+# repair therefore times the -min budgets of the core_clk ports this much
+# tighter, and the budgets go back to the SDC's once it is done.
+set ::eco_port_hold_margin 12
+
+proc eco_port_hold_budgets {margin} {
+  set inputs [get_ports {node_fill_valid node_fill_slot[*] node_fill_last node_fill_data[*]
+                         ray_load_valid ray_load_slot[*] ray_load_data[*]
+                         result_ready request_valid request_ray[*] request_node[*]}]
+  set outputs [get_ports {node_fill_ready ray_load_ready result_valid result_data[*] request_ready}]
+  set mean [at_mean_arrival core_clk]
+  set_input_delay  {*}$mean -min [expr {-$margin}] $inputs
+  set_output_delay {*}$mean -min [expr {-$margin}] $outputs
+  utl::info FLW 121 "ECO hold repair: core_clk port -min budgets $margin ps tighter at [llength $inputs] inputs and [llength $outputs] outputs"
+}
+
 proc eco_repair_timing {args} {
-  if {[lsearch -exact $args -hold] >= 0} {
+  set hold [expr {[lsearch -exact $args -hold] >= 0}]
+  if {$hold} {
     utl::info FLW 119 [format "ECO setup repair: worst setup %.1f ps before" \
       [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     ::eco_repair_timing_shared -setup -setup_margin $::eco_setup_margin \
       -sequence sizeup,buffer -skip_pin_swap -skip_buffer_removal -skip_last_gasp
     utl::info FLW 119 [format "ECO setup repair: worst setup %.1f ps after" \
       [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    eco_port_hold_budgets $::eco_port_hold_margin
   }
   ::eco_repair_timing_shared {*}$args
+  if {$hold} {
+    eco_port_hold_budgets 0
+  }
 
   # The shared repair holds every placed cell firm while it legalizes, and
   # a cell sized up in place then overlaps its neighbours (12 overlaps and
