@@ -293,21 +293,23 @@ TT      366.9     444.0     405.5     137.9     167.7     152.8
 FF      310.2     387.8     349.0     117.4     141.0     129.2
 ======  ========  ========  ========  ========  ========  ========
 
-The SM clocks its registers that face the core ports at the middle of the
-``core_clk`` paths, 502.6 ps at SS, 405.5 ps at TT and 349.0 ps at FF after
-the block's ``core_clk`` pin, because the sign-off procedure counts the
-port budgets from the register nearest the middle of the early and late
-arrival. The flow, which uses the
-same procedure, read 512.1 ps at SS on the detailed route of run
-top-route-09, before the ECO. The latest path ends at a ring
+The sign-off command measured the mean ``core_clk`` arrival at the block's
+port registers on the same database at 512.3 ps at SS, 409.4 ps at TT and
+352.4 ps at FF, and the mean ``ring_clk`` arrival at 218.2, 165.4 and
+136.6 ps (run top-signoff-04). These are the latencies that the SM must
+give its registers that face the core and ring ports. They stand 3.4 to
+9.7 ps (``core_clk``) and 7.4 to 23.0 ps (``ring_clk``) later than the
+middles in the table. The views' paths are taken
+without the clock port's driving cell, which the sign-off session
+includes. The latest path ends at a ring
 synchronizer of the tile enables at every corner. The earliest ends at a
 sorter stage register at SS and TT, and at FF at a register of tile 5,
 whose path is the block's route to the tile's clock pin (212.2 ps) and the
 tile view's own latency (98.0 ps). The block's own clock tree check on the
 same database read 502.9 to 583.6 ps at SS over all 23,672 sinks of
-``core_clk`` across the hierarchy (run top-eco-05), 44.0 and 37.3 ps later
-than the views' paths. The views have not been compared with the flat
-routed timing, so that difference is not explained.
+``core_clk`` across the hierarchy (run top-eco-05). That check times the
+tiles' registers flat, behind the functional SDC's driving cell on
+``core_clk``, so its figures stand later than the views' paths.
 
 The port arcs of the same views are listed below in ps, each the largest
 over the bits and both edges of its ports, for the inputs.
