@@ -50,18 +50,68 @@ set ::eco_setup_margin 8
 # On the database of run top-eco-05 that left 13 ray-load capture and 2 result
 # registers short of hold in the flat reading and none in sign-off's. The hold
 # repair therefore times the -min budgets of the core_clk ports this much
-# tighter, and the budgets go back to the SDC's once it is done.
+# tighter, and the budgets go back to the SDC's once it is done. The scan
+# ports take part, because their functional budget counts from the same
+# mean (scan_in[4] to scan_in[6] at -5.0 to -0.5 ps in run top-eco-06).
 set ::eco_port_hold_margin 12
 
 proc eco_port_hold_budgets {margin} {
   set inputs [get_ports {node_fill_valid node_fill_slot[*] node_fill_last node_fill_data[*]
                          ray_load_valid ray_load_slot[*] ray_load_data[*]
-                         result_ready request_valid request_ray[*] request_node[*]}]
-  set outputs [get_ports {node_fill_ready ray_load_ready result_valid result_data[*] request_ready}]
+                         result_ready request_valid request_ray[*] request_node[*]
+                         scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                         scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set outputs [get_ports {node_fill_ready ray_load_ready result_valid result_data[*] request_ready
+                          scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                          scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
   set mean [at_mean_arrival core_clk]
   set_input_delay  {*}$mean -min [expr {-$margin}] $inputs
   set_output_delay {*}$mean -min [expr {-$margin}] $outputs
   utl::info FLW 121 "ECO hold repair: core_clk port -min budgets $margin ps tighter at [llength $inputs] inputs and [llength $outputs] outputs"
+}
+
+# ------------------------------------------------------------------------------
+# Tile crossing setup margin
+# ------------------------------------------------------------------------------
+# The tiles' views read their output arcs a few ps faster than the flat
+# routed timing (worst arc 8.1 ps, run views-01), so a path from a tile
+# output that the block meets by the setup margin missed by -1.1 ps in the
+# flat check at SS (g_tile[3] hit_distance[23] to its sorter stage, run
+# top-eco-06). The setup repair therefore counts this much more clock
+# uncertainty at the registers that capture tile outputs within 50 ps of
+# their setup.
+set ::eco_crossing_setup_margin 8
+
+proc eco_crossing_clock_pins {} {
+  set tiles [get_cells -filter "ref_name == box_tile" *]
+  set tile_outputs [get_pins -of_objects $tiles -filter "direction == output"]
+  set paths [find_timing_paths -through $tile_outputs -path_delay max \
+               -group_path_count 100000 -endpoint_path_count 1 -slack_max 50]
+  set clock_pins {}
+  foreach path $paths {
+    set inst [get_cells -of_objects [get_property $path endpoint]]
+    if {[get_property $inst ref_name] eq "box_tile"} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  return [lsort -unique $clock_pins]
+}
+
+proc eco_crossing_setup {margin} {
+  if {![info exists ::eco_crossing_pins]} {
+    set ::eco_crossing_pins [eco_crossing_clock_pins]
+  }
+  if {$margin > 0} {
+    set_clock_uncertainty -setup [expr {28 + $margin}] $::eco_crossing_pins
+  } else {
+    unset_clock_uncertainty -setup $::eco_crossing_pins
+  }
+  utl::info FLW 122 "ECO setup repair: $margin ps more uncertainty at [llength $::eco_crossing_pins] registers that capture tile outputs"
 }
 
 proc eco_repair_timing {args} {
@@ -69,8 +119,10 @@ proc eco_repair_timing {args} {
   if {$hold} {
     utl::info FLW 119 [format "ECO setup repair: worst setup %.1f ps before" \
       [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    eco_crossing_setup $::eco_crossing_setup_margin
     ::eco_repair_timing_shared -setup -setup_margin $::eco_setup_margin \
       -sequence sizeup,buffer -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+    eco_crossing_setup 0
     utl::info FLW 119 [format "ECO setup repair: worst setup %.1f ps after" \
       [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     eco_port_hold_budgets $::eco_port_hold_margin
