@@ -600,8 +600,8 @@ their fix.
 
 The revised block of run top-route-07 was routed in detail and taken
 through its routed ECO in run top-eco-04, and the present block in runs
-top-route-09 and top-eco-05. The faults that the routed timing and
-routing showed are listed below with their fix.
+top-route-09 and top-route-10 and top-eco-05 to top-eco-07. The faults
+that the routed timing and routing showed are listed below with their fix.
 
 .. list-table::
    :header-rows: 1
@@ -650,6 +650,23 @@ routing showed are listed below with their fix.
        bars (flow/bullhead_rtu/backend_settings.tcl). A clock lead of 40 ps
        for the capture registers was tried and not taken, because it
        thinned the ray-load window little and spent the skew margin.
-     - trials top-hold-01 (hold cells 9,099 to 5,312 at the tree stage and
-       1,347 to 233 on the global routes, same slack) and top-hold-02; not
-       yet routed in detail
+     - trials top-hold-01 and top-hold-02, runs top-route-10 (7,468 hold
+       cells against 14,294, 3,378 below y = 40 um against 7,329, detailed
+       route to no marker) and top-eco-06 (no marker after the routed ECO)
+   * - P18
+     - The block's flat timing with its tiles read hold at the ray-load
+       capture registers 4.4 ps short at FF where the sign-off command read
+       it met (runs top-eco-05 and top-signoff-04), and later a tile output
+       to its sorter stage 1.1 ps short of setup at SS and three scan inputs
+       up to 5.0 ps short of hold at FF (run top-eco-06). The flat session's
+       mean clock arrival also counts the tiles' registers, which are
+       clocked earlier, so its port budgets stand about 10 ps earlier at FF
+       (342.1 against 352.4 ps). The tiles' output arcs read a few
+       picoseconds faster than their flat routed timing.
+     - medium
+     - The routed ECO repairs hold with the -min budgets of the core_clk
+       ports, scan ports included, 12 ps tighter, and setup with 8 ps more
+       clock uncertainty at the registers that capture tile outputs
+       (flow/bullhead_rtu/eco_repair.tcl).
+     - ``make checks-top`` (flat timing at SS, TT and FF), runs
+       top-signoff-04, top-eco-06 and top-eco-07

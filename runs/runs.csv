@@ -89,3 +89,8 @@ top-hold-01,bullhead_rtu,route repair,5.5,0.0,15.0,0,not run,not run,2026-12-22,
 top-hold-02,bullhead_rtu,clock tree,4.1,0.0,10.5,not run,not run,not run,2026-12-22,trial (6 threads; flow copy not committed): delay cells and a 40 ps clock lead for the port capture registers (598 pins at 497.5 to 509.1 ps); 2551 hold cells against 5312; ray-load window 643 against 703 hold cells; not taken (skew margin)
 top-eco-05,bullhead_rtu,own checks (final),7.9,0.0,-4.4,0,21,not run,2026-12-22,final database of round 2: flat timing SS +7.9/+16.6 ps and TT +125.2/+6.1 ps pass and FF hold -4.4 ps (TNS -41.0; 8 ray-load capture and 2 result registers) fails; clock tree passes at SS/TT/FF (skew 80.7/69.2/69.4 ps; latest 583.6/471.0/410.4 ps; 23672 sinks)
 top-signoff-04,bullhead_rtu,sign-off (timing clocks electrical),9.0,0.0,4.5,0,21,not run,2026-12-23,signoff run --only timing,clocks,electrical (-j 3) on the final database of top-eco-05 (commit 4c05d78 settings; 21 markers): every item passes (setup +9.0 ps SS; hold +4.5 ps FF; port skew 38.5 ps; clock slew 42.5 ps TT; slew 310.1 ps); groups fail only on the pending rows with nothing under them
+top-route-10,bullhead_rtu,route repair,5.5,0.0,15.0,0,not run,not run,2026-12-23,ef10074 with delay cells for hold (make -k -j2 signoff; top at 12 threads): figures equal top-hold-01; 5312/233/7 hold cells at tree/global route/route repair
+top-route-10,bullhead_rtu,detailed route,-29.4,-661.0,-30.0,0,0,not run,2026-12-23,5027 s at 12 threads (peak 34.6 GB); 0 markers at pass 6 (14853/1937/1032/43/1/1/0); 7468 hold cells (all HB4xp67; 3378 below y = 40 um; 596 in the old marker window); timing on extracted wires before the ECO
+top-eco-06,bullhead_rtu,routed ECO round 1,-3.8,-4.0,-12.7,0,0,not run,2026-12-23,0032b3f (port -min budgets 12 ps tighter in hold repair): setup -29.4 to +5.8 ps; 108 hold buffers; 473 nets; 5 markers then 0 after 1 release round; 1917 s; peak 18.7 GB
+top-eco-06,bullhead_rtu,routed ECO round 2,6.9,0.0,0.8,0,0,not run,2026-12-23,setup -3.9 to +6.9 ps; 14 hold buffers; 58 nets routed with 0 markers; 463 s; threshold ECO 0 swaps; final stage (SS alone) +6.9/+27.6 ps
+top-eco-06,bullhead_rtu,own checks (final),-1.1,-1.1,-5.0,0,0,not run,2026-12-23,flat timing SS setup -1.1 ps (g_tile[3] hit_distance to sorter stage) and FF hold -5.0 ps (TNS -8.2; scan_in[4..6]) fail; TT passes; clock tree passes SS/TT/FF (skew 87.9/81.6/84.1 ps; latest 580.7/473.5/413.7 ps); four-state; pins; SLVT 19.0%; macros 7 of 7 pass
