@@ -194,6 +194,56 @@ proc extract_round {round} {
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
+# ------------------------------------------------------------------------------
+# Cells with no input and no load
+# ------------------------------------------------------------------------------
+# The tree stage leaves four repair buffers (wire109 to wire112) with their
+# input unconnected and nothing on their output, which sign-off reports as
+# undriven pins (run top-signoff-05). The first round removes every such
+# cell, and plain fill takes its place with the fill around the new cells.
+proc remove_dangling_cells {} {
+  set dangling {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isFiller]} {
+      continue
+    }
+    set inputs 0
+    set connected 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        incr inputs
+        if {$net ne "NULL"} {
+          incr connected
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    if {$inputs > 0 && $connected == 0 && $loads == 0} {
+      lappend dangling $inst
+    }
+  }
+
+  set names {}
+  foreach inst $dangling {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    lappend names [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+  }
+  utl::info FLW 123 "ECO: [llength $names] cells with no input and no load removed: $names"
+}
+
 proc repair_eco {} {
   anchor_port_budgets
   report_stage 14_eco_ports
@@ -206,6 +256,9 @@ proc repair_eco {} {
       $round $slew $capacitance $fanout $hold $setup $markers]
     if {$slew + $capacitance + $fanout == 0 && $hold >= 0 && $setup >= 0 && $markers == 0} {
       break
+    }
+    if {$round == 1} {
+      remove_dangling_cells
     }
 
     # Fill as routed, for eco_route.tcl
