@@ -102,11 +102,13 @@ from   = ["u_readback_register.data"]
 to     = ["u_register_ring.u_registers.readback_word"]
 reason = "the read-back slice is held in core_clk while the ring's data registers take it, after the read-back acknowledge has crossed (Registers, section 8.2)"
 
+# Synthesis names the slot and slice copies of the arbiter (select_slot and
+# select_slice in the RTL) after the outputs that they drive.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_register_ring.u_registers.readback_memory", "u_register_ring.u_registers.readback_slot",
           "u_register_ring.u_registers.readback_slice"]
-to     = ["u_arbiter.select_memory", "u_arbiter.select_slot", "u_arbiter.select_slice"]
+to     = ["u_arbiter.select_memory", "u_arbiter.readback_node_slot", "u_arbiter.readback_node_slice"]
 reason = "the select copy changes only at a start, and the core samples it only at the join edge, after the read-back request has crossed (Interface, section 7.3)"
 
 # ------------------------------------------------------------------------------
