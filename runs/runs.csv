@@ -94,3 +94,8 @@ top-route-10,bullhead_rtu,detailed route,-29.4,-661.0,-30.0,0,0,not run,2026-12-
 top-eco-06,bullhead_rtu,routed ECO round 1,-3.8,-4.0,-12.7,0,0,not run,2026-12-23,0032b3f (port -min budgets 12 ps tighter in hold repair): setup -29.4 to +5.8 ps; 108 hold buffers; 473 nets; 5 markers then 0 after 1 release round; 1917 s; peak 18.7 GB
 top-eco-06,bullhead_rtu,routed ECO round 2,6.9,0.0,0.8,0,0,not run,2026-12-23,setup -3.9 to +6.9 ps; 14 hold buffers; 58 nets routed with 0 markers; 463 s; threshold ECO 0 swaps; final stage (SS alone) +6.9/+27.6 ps
 top-eco-06,bullhead_rtu,own checks (final),-1.1,-1.1,-5.0,0,0,not run,2026-12-23,flat timing SS setup -1.1 ps (g_tile[3] hit_distance to sorter stage) and FF hold -5.0 ps (TNS -8.2; scan_in[4..6]) fail; TT passes; clock tree passes SS/TT/FF (skew 87.9/81.6/84.1 ps; latest 580.7/473.5/413.7 ps); four-state; pins; SLVT 19.0%; macros 7 of 7 pass
+top-signoff-05,bullhead_rtu,sign-off,6.9,0.0,0.8,0,73,not run,2026-12-23,whole signoff run (-j 3) on a copy of the final database of top-eco-06; stopped after 87 min before drc ended; structure (4 undriven tree-stage buffers) crossings (read-back entry under RTL names) and routing (73 corner spacing markers) fail; every other check that ended passes (slack clocks electrical ir rtl lvs mutants)
+top-eco-07,bullhead_rtu,routed ECO round 2,7.6,0.0,0.7,0,0,not run,2026-12-23,a96ba37: 4 dangling buffers removed; 8 ps crossing setup margin at 277 then 214 registers; scan ports in the port hold budgets; 111 + 14 hold buffers; 0 markers after both rounds; 1949 / 549 s
+top-eco-07,bullhead_rtu,own checks (final),-0.4,-0.4,0.7,0,0,not run,2026-12-23,flat timing SS setup -0.4 ps (one tile crossing) fails; TT and FF pass (FF hold +0.7 ps); clock tree passes SS/TT/FF (skew 87.9/81.6/84.1 ps); four-state; pins; SLVT 19.0%; macros; scan shift of 9 chains passes; compare-views-top fails (15/9/2 scan_in arcs outside 10 ps)
+top-eco-07,bullhead_rtu,sign-off,7.6,0.0,0.7,0,75,not run,2026-12-23,whole signoff run (-j 12; 2397 s): SIGNOFF FAIL 27 passed; routing (75 corner spacing) drc (23 M2.S.6 and 22 M3.S.6) and record (old block's figures) fail; IR 1.52/2.10%; 251.3 mW; port skew 45.2 ps; clock slew 42.1 ps
+top-drc-01,bullhead_rtu,routed (trial),7.6,0.0,0.7,0,44,not run,2026-12-23,trial on the second-round database of top-eco-07: the router's checker finds no corner spacing in its own 0.57 um cells and 75 to 86 in 2.28 to 3.42 um windows; 149 marker nets routed again in 2.85 um cells cleared all 87 pairs and left 44 new pairs against held nets
