@@ -670,3 +670,16 @@ that the routed timing and routing showed are listed below with their fix.
        (flow/bullhead_rtu/eco_repair.tcl).
      - ``make checks-top`` (flat timing at SS, TT and FF), runs
        top-signoff-04, top-eco-06 and top-eco-07
+   * - P19
+     - The routed block holds 75 corner-to-corner spacings under 20 nm on
+       M2 to M5 (drc M2.S.6 and M3.S.6, run top-eco-07), although its
+       detailed route and routed ECO ended with no marker. The router's
+       checker finds none of them in its own 0.57 um global-route cells
+       and 75 to 86 in windows of 2.28 to 3.42 um.
+     - high
+     - Open. Routing the marked nets again in 2.85 um cells clears every
+       marked pair but leaves new ones against the held nets (trial
+       top-drc-01); a stage that repeats this with the held partners
+       released is the planned fix.
+     - the sign-off command's routing and drc checks; runs top-signoff-05,
+       top-eco-07, trial top-drc-01

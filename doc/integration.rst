@@ -18,16 +18,14 @@ and the two tile rows with the logic channel between them stand east of it.
 The block is built for placement in R0, with its south edge facing the
 traversal unit.
 
-The block on this outline was routed in detail in run top-route-09 and
-taken through two rounds of routed ECO in run top-eco-05. The pin
-positions, port arcs and clock latencies in these notes are read from the
-views of the final database of run top-eco-05 (Liberty at SS, TT and FF,
-the ``.latency`` file of each corner and the LEF abstract). That database
-still holds 21 router markers (run top-eco-05) and has not been judged by
-the sign-off command, so its figures are those of the present block, not
-of a signed-off release. The block is being built again with the kit's
-delay cells allowed in its hold repair (design review, P17), and that
-build can move the port arcs and latencies by a few ps. Figures of the
+The block on this outline was routed in detail in run top-route-10 and
+taken through two rounds of routed ECO in run top-eco-07, which left no
+router marker. Its whole sign-off run passed 27 checks and failed routing
+and drc on 75 corner-to-corner spacings, and record (run top-eco-07), so
+the block is not signed off. The clock latencies of section 5.3 come from
+the views and the sign-off run of that database. The pin positions, port
+arcs and ring timing come from the views of the final database of run
+top-eco-05, the same floorplan and pins before the delay-cell build. Figures of the
 previous outline of 540.11 x 210.87 um with two macro rows (runs up to
 top-signoff-03 and top-eco-01) are kept only where the present block has
 none, and are marked as the old floorplan's.
@@ -281,37 +279,37 @@ The views' clock tree paths give the earliest and latest clock arrival
 inside the block. The views stage writes them into each Liberty view and
 into a ``.latency`` file beside it (``build/bullhead_rtu/bullhead_rtu_ss.latency``
 and its TT and FF twins). The rising-edge figures of the views of the final
-database of run top-eco-05 are listed below in ps, with the middle of the
+database of run top-eco-07 are listed below in ps, with the middle of the
 earliest and latest path. The falling-edge figures stand in the same files.
 
 ======  ========  ========  ========  ========  ========  ========
 Corner  core_clk  core_clk  core_clk  ring_clk  ring_clk  ring_clk
         earliest  latest    middle    earliest  latest    middle
 ======  ========  ========  ========  ========  ========  ========
-SS      458.9     546.3     502.6     175.2     215.2     195.2
-TT      366.9     444.0     405.5     137.9     167.7     152.8
-FF      310.2     387.8     349.0     117.4     141.0     129.2
+SS      449.0     546.6     497.8     175.7     220.0     197.9
+TT      356.1     446.7     401.4     138.5     172.1     155.3
+FF      299.6     391.1     345.4     118.0     145.0     131.5
 ======  ========  ========  ========  ========  ========  ========
 
 The sign-off command measured the mean ``core_clk`` arrival at the block's
-port registers on the same database at 512.3 ps at SS, 409.4 ps at TT and
-352.4 ps at FF, and the mean ``ring_clk`` arrival at 218.2, 165.4 and
-136.6 ps (run top-signoff-04). These are the latencies that the SM must
-give its registers that face the core and ring ports. They stand 3.4 to
-9.7 ps (``core_clk``) and 7.4 to 23.0 ps (``ring_clk``) later than the
-middles in the table. The views' paths are taken
-without the clock port's driving cell, which the sign-off session
-includes. The latest path ends at a ring
+port registers on the same database at 503.0 ps at SS, 401.2 ps at TT and
+345.0 ps at FF, and the mean ``ring_clk`` arrival at 221.3, 167.8 and
+138.6 ps (run top-eco-07). These are the latencies that the SM must give
+its registers that face the core and ring ports. They stand within 5.2 ps
+(``core_clk``) and 7.1 to 23.4 ps (``ring_clk``) of the middles in the
+table. The views' paths are taken without the clock port's driving cell,
+which the sign-off session includes. The latest path ends at a ring
 synchronizer of the tile enables at every corner. The earliest ends at a
 sorter stage register at SS and TT, and at FF at a register of tile 5,
 whose path is the block's route to the tile's clock pin (212.2 ps) and the
 tile view's own latency (98.0 ps). The block's own clock tree check on the
-same database read 502.9 to 583.6 ps at SS over all 23,672 sinks of
-``core_clk`` across the hierarchy (run top-eco-05). That check times the
+same database read 492.8 to 580.7 ps at SS over all 23,672 sinks of
+``core_clk`` across the hierarchy (run top-eco-07). That check times the
 tiles' registers flat, behind the functional SDC's driving cell on
 ``core_clk``, so its figures stand later than the views' paths.
 
-The port arcs of the same views are listed below in ps, each the largest
+The port arcs of the views of the final database of run top-eco-05 are
+listed below in ps, each the largest
 over the bits and both edges of its ports, for the inputs.
 
 ==================  ======  ======  ======  ======  ======  ======
@@ -466,20 +464,18 @@ average. The tile's own workload draws 17.185 mW (run tile-signoff-05), and
 the block's sign-off counts each tile copy at that figure. With it the eight
 tiles draw 137.5 mW and the block 231.4 mW, or 330.5 mA, about 5.5 mA for
 each VDD pad and 6.6 mA for each VSS pad. The sign-off command read
-223.4 mW for the whole block on the old floorplan (run top-signoff-02). No
-power of the present block has been measured. Every power, current and
+223.4 mW for the whole block on the old floorplan (run top-signoff-02) and
+251.3 mW at TT on the present block, 196.7 mW of it in the tiles and SRAMs
+(run top-eco-07). Every power, current and
 drop figure of this section is an estimate, because the SRAM power is
 assumed and the SRAM views are typical-only.
 
-The limit has not been shown to be met. The old floorplan's sign-off
-dropped 4.01% on VDD and 7.89% on VSS against the top's 2.25% (runs
-top-signoff-02 and make-signoff-01). The present block carries the core's
-M5, M6 and M7 straps at 5.4, 5.4 and 10.8 um (commit 11b1cda, from run
-top-route-07 on). With those straps on a trial of the three-row floorplan,
-solved at the grid stage, the standard cell rows dropped at most 13.1 mV on
-VDD and 11.9 mV on VSS against the top's share of 15.75 mV, and the SRAMs
-1.4 to 2.2 mV (run top-grid-01, an estimate). The sign-off command's ir
-check has not been run on the present block.
+The sign-off command's static drop of the present block is 1.52% on VDD
+(10.6 mV) and 2.10% on VSS (14.7 mV) against the top's 2.25%, worst at clock
+buffers near the memory column (run top-eco-07), with the core's M5, M6 and
+M7 straps at 5.4, 5.4 and 10.8 um (commit 11b1cda) and the bump points of
+``signoff/bullhead_rtu.bumps.toml``. The old floorplan's sign-off dropped
+4.01% on VDD and 7.89% on VSS (runs top-signoff-02 and make-signoff-01).
 
 7. Hand-off Views
 =================
@@ -579,58 +575,31 @@ the present block's figures, not a release's.
 9. Open Items
 =============
 
-``box_tile`` is signed off (run tile-signoff-07, with the figures of run
-tile-signoff-05). The block is not. Its last whole sign-off run, on the old
-floorplan, ended SIGNOFF OPEN with 25 checks passed and five open (rtl, ir,
-slack, clocks and electrical, run make-signoff-01). The sign-off command has
-not judged the present block. The items still open are listed below.
+``box_tile`` is signed off (run tile-signoff-07). The block is not. Its
+whole sign-off run on the present block ended SIGNOFF FAIL with 27 checks
+passed and routing, drc and record failed (run top-eco-07). The items still
+open are listed below.
 
 ==========================================  ==============================================================  ==================
 Item                                        Figure                                                          Run
 ==========================================  ==============================================================  ==================
-Routing                                     21 router markers after the routed ECO, all in the ray-load     top-eco-05
-                                            port's capture strip at the south edge (13 shorts, 6
-                                            end-of-line keep-outs, 1 spacing, 1 cut spacing), so drc, lvs
-                                            and routing would fail
-Hold cells at the port pins                 7,329 of 14,294 hold buffers below y = 40 um. With the delay    top-route-09,
-                                            cells the hold repair placed 5,312 instead of 9,099 at the      top-hold-01
-                                            tree stage and 233 instead of 1,347 on the global routes, not
-                                            yet routed in detail.
-Setup and hold (slack)                      +9.0 ps setup at SS and +4.5 ps hold at FF on the ECO stage's   top-eco-05
-                                            own timing, not judged by the sign-off command
-Flat timing                                 passes at SS (+7.9 and +16.6 ps) and TT (+125.2 and +6.1 ps),   top-eco-05
-                                            misses hold at FF (WNS -4.4 ps, TNS -41.0 ps) at eight
-                                            ray-load capture and two result registers
-Clock tree                                  own check passes on a database with markers (skew 80.7, 69.2    top-eco-05
-                                            and 69.4 ps, latest 583.6, 471.0 and 410.4 ps at SS, TT and
-                                            FF), and the command's clock checks have not run
-Clock slew and port-register skew           not measured on the present block, on the old floorplan         top-eco-01
-                                            92.3 ps at TT at 21 pins against 60 ps and 54.4 ps at
-                                            ``u_read_register/node[446]`` against 47.15 ps
-Slew                                        not measured by the command, 6 misses on the detailed route     top-eco-05,
-                                            and none after the first ECO round, on the old floorplan 3      top-eco-02
-                                            pins over 320 ps at SS (worst 334.5 ps)
-Static IR drop                              not measured on the present block, 13.1 mV on VDD and 11.9 mV   top-grid-01,
-                                            on VSS by estimate (section 6), on the old floorplan 4.01%      top-signoff-02
-                                            and 7.89%
-Sign-off reading of the RTL                 the command has not judged a block built from the RTL with      top-signoff-03
-                                            the read-back (commit ed2f3e1), and its run on the old block
-                                            left out the two write-only C macros
-View arcs                                   present views not compared with the flat routed timing, on      views-01
-                                            the old floorplan 26, 28 and 28 arcs outside 10 ps at SS, TT
-                                            and FF (section 7)
-Mean clock arrival at TT and FF             in no run record, so the middle of the views' paths stands in   top-route-09
-                                            (section 5.3), 512.1 ps at SS on the detailed route
-Scan                                        chain lengths and the scan shift simulation of the present      top-eco-05
-                                            block not recorded
-Cell count                                  303,563 placed against about 212,000                            tile-07,
-                                                                                                            top-route-07
+Corner spacing (routing, drc)               75 markers in the routing check on M2 to M5, 23 M2.S.6 and 22   top-eco-07,
+                                            M3.S.6 in the drc check; the router does not see them in its    top-drc-01
+                                            own global-route cells
+Sign-off record                             runs/signoff.csv holds the old block's figures                  top-eco-07
+Flat timing                                 setup -0.4 ps at SS at one tile crossing (``g_tile[3]``         top-eco-07
+                                            ``hit_distance[23]`` to its sorter stage), TT and FF pass
+View arcs                                   15, 9 and 2 arcs of ``scan_in[0]`` to ``scan_in[3]`` outside    top-eco-07
+                                            10 ps at SS, TT and FF, worst 23.2 ps (section 7)
+Port arcs and ring timing of these notes    read from the views of run top-eco-05, not yet from those of    top-eco-05
+                                            the present block
+Cell count                                  286,285 against about 212,000                                   top-eco-07
 Read-back of node slots of 768 or more      not run, needs ``NODE_ENTRIES`` = 768                           bench ``readback``
 ==========================================  ==============================================================  ==================
 
-On the final database of run top-eco-05 the block's own clock tree and flat
-timing checks were run, and the views of section 7 were written. The
-sign-off command, the scan shift simulation, the comparison of the views
-with the flat routed timing and the block's other own checks had not ended
-when that run was recorded, and ``make signoff`` has not ended on the
-present block.
+The sign-off command's timing, clocks, electrical, IR, LVS, rtl,
+equivalence, bench and mutant checks pass on the present block (run
+top-eco-07): setup +7.6 ps at SS, hold +0.7 ps at FF, port skew 45.2 ps
+against 47.15 ps, clock slew 42.1 ps, and static drop 1.52% on VDD and
+2.10% on VSS against 2.25%. The scan shift simulation passed through all
+nine chains of the block.

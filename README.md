@@ -9,149 +9,135 @@ which holds the node buffer and ray store in seven SRAM macros, the transform,
 the sorter and a register ring. The ring also reads back any word of the
 node buffer and ray store.
 
-| `box_tile`, routed (run tile-route-09) | `bullhead_rtu`, routed, supply nets hidden (run top-route-09) |
+| `box_tile`, routed (run tile-route-09) | `bullhead_rtu`, routed, supply nets hidden (run top-route-10) |
 |---|---|
-| ![box_tile](runs/images/box_tile_routed_small.png) | ![bullhead_rtu](runs/images/top-route-09_routed.png) |
+| ![box_tile](runs/images/box_tile_routed_small.png) | ![bullhead_rtu](runs/images/top-route-10_routed.png) |
 
 ## Status
 
 `box_tile` is signed off: its whole `signoff run` gives SIGNOFF PASS with 28
 checks passed, scored with the tile's own testbench (run tile-signoff-07,
-rebuilt from an empty build at commit 4c05d78 with the figures of runs
-tile-signoff-05 and tile-signoff-06).
+built at commit 4c05d78 and passed again in runs top-route-10 and
+top-eco-07).
 
-`bullhead_rtu` is not signed off. The block was revised after its first
-full pass (specification, sections 2 to 9, and the design review, section
-5): a memory read-back through the register ring gives the C macros a
-reader, capture registers take the fill, ray-load and request inputs
-straight from their pins, the outline is 480.33 x 278.37 um (1.726:1) with
-three macro rows, the memory column has a grid of its own, the clock tree
-is a spine with equal tile taps and no delay stages, and the stages time
-the port budgets as the sign-off command does. The fixes of the faults
-that global routing showed (design review, section 5.4) followed in run
-top-route-07, whose block routed in detail with no marker but missed setup
-by -50.2 ps at SS on its extracted wires at the SRAM write data (design
-review, P15). The present block (run top-route-09, commit 4c05d78, with
-the clock shares of run top-route-08) meets setup (+5.3 ps) and hold
-(+15.0 ps) at its route repair with no overflow, and routed in detail in
-2 hours 3 minutes down to one marker. Its routed ECO ran to its end for
-the first time (run top-eco-05): it repaired setup on the extracted wires
-from -40.6 to +8.2 ps and hold from -20.7 to +1.9 ps, and the setup repair
-of its second round reached +9.7 ps before that round's routing. But 34 router markers stay in one 30 x 10 um
-window of the south edge among the ray-load port's capture registers,
-where half of the block's 14,294 hold buffers stand (design review, P17).
-The sign-off command has not judged the revised block. The routed figures
-below marked "old block" are those of the block before the revision
-(runs top-signoff-03, top-eco-02 and top-eco-03).
+`bullhead_rtu` is not signed off. Its whole `signoff run` on the present
+block passes 27 checks, timing, clocks, electrical, static IR, structure,
+crossings, LVS, equivalence, the bench and mutants among them, and fails
+three: routing and drc on 75 corner-to-corner spacings on M2 to M5 that the
+router does not see in its own global-route cells, and record, because
+`runs/signoff.csv` still holds the figures of the block before the
+revision (run top-eco-07, design review P19). With the pending rows of
+commit 1bb6b93 that run reads SIGNOFF OPEN. The block's own flat timing
+misses setup at SS by -0.4 ps at one tile crossing, and its view arcs of
+`scan_in[0]` to `scan_in[3]` differ from the flat routed timing by up to
+23.2 ps.
 
-These figures stand at commit 4c05d78, whose build made runs
-tile-signoff-07, top-route-09 and top-eco-05, and come from the runs named
-in each row.
+The block was revised after its first full pass (specification, sections
+2 to 9, and the design review, section 5): a memory read-back through the
+register ring, capture registers at the fill, ray-load and request inputs,
+an outline of 480.33 x 278.37 um (1.726:1) with three macro rows, a memory
+column grid of its own, a clock spine with equal tile taps and no delay
+stages, and port budgets timed in every stage as the sign-off command
+does. The present block's hold repair uses the kit's delay cells, which
+halved the hold cells (7,468 against 14,294) and cleared the routing
+faults in the port strip (design review P17): its detailed route ended with
+no marker in 84 minutes (run top-route-10), and its routed ECO ended with
+none in two rounds (runs top-eco-06 and top-eco-07).
+
+These figures stand at commit 4dc6b38 (the block's build, its own checks
+and its sign-off run of run top-eco-07, with the tile of commit 4c05d78)
+and come from the runs named in each row.
 
 Closed:
 - Specification, interface, registers, arithmetic, floorplan, constraints
   and integration documents in `doc/`, with the design review tables
   (`doc/design_review.rst`), including the review of the revision (cases
   R11 to R15), of its specification text before the RTL (R16 to R23) and
-  the faults of the revised block at global routing (P11 to P14).
+  the faults of the revised block (P11 to P19).
 - The bit-exact model and its property test (`model/test_model.py`: 10,618
   passed, 0 failed).
-- The RTL at full size with the read-back and the capture registers, and
-  the result buffer's gates opened without `result_ready` (commit 11b1cda,
-  equal to the previous RTL in 200,000 random cycles). Synthesis keeps all
-  seven SRAM macros on their function, with no keep in the flow.
-- The block testbench: 12 runs pass on the RTL of commit 11b1cda; the test
-  command on commit df93391 scored coverage at 99.8% of lines (817 of 819)
-  and 99.4% of branches (347 of 349), and mutants at 29 of 30 and 19 of 20,
-  with the two survivors traced in `runs/verification-readback.rst`; the
-  ring check passes 168 runs.
-- `box_tile`: SIGNOFF PASS (runs tile-signoff-05 and tile-signoff-07): setup +6.6 ps, hold
-  +6.5 ps, IR 0.38% and 0.37% against 0.75%, 17.19 mW on its own workload,
-  die 6,543.5 um2 against the goal of 6,600 um2, mutants 30 of 30 and 19 of
-  20 on its own testbench (`runs/tile-bench-01.rst`).
-- The tile's view arcs against its flat routed timing, an independent
-  figure: every arc within 10 ps at SS, TT and FF, worst 8.1 ps (run
-  views-01); pin twin reports of both levels and the block's pin order
-  pass (run views-01).
+- The RTL at full size with the read-back and the capture registers
+  (commit 11b1cda). Synthesis keeps all seven SRAM macros on their
+  function, with no keep in the flow, and the sign-off command's rtl and
+  equivalence checks pass on the routed block (run top-eco-07).
+- The block testbench: the sign-off bench, coverage, gate-level simulation
+  and mutant checks pass on the block (run top-eco-07); the ring check
+  passes 168 runs.
+- `box_tile`: SIGNOFF PASS (runs tile-signoff-05 and tile-signoff-07): setup
+  +6.6 ps, hold +6.5 ps, IR 0.38% and 0.37% against 0.75%, 17.19 mW on its
+  own workload, die 6,543.5 um2 against the goal of 6,600 um2, mutants 30 of
+  30 and 19 of 20 on its own testbench (`runs/tile-bench-01.rst`).
+- The tile's view arcs against its flat routed timing: every arc within 10
+  ps at SS, TT and FF (compare-views-tile in runs views-01 and top-eco-07).
+- Block timing in the sign-off command: setup +7.6 ps at SS, hold +0.7 ps
+  at FF, every corner and mode met (run top-eco-07).
+- Block clock: skew 82.7 ps, clock slew 42.1 ps at TT, port skew 45.2 ps
+  against 47.15 ps (sign-off command); the own clock tree check passes at
+  SS, TT and FF over all 23,672 sinks across the hierarchy, latest sink
+  580.7 ps at SS (run top-eco-07).
+- Static IR drop of the block: 1.52% on VDD and 2.10% on VSS against 2.25%
+  (run top-eco-07).
+- Electrical: no slew or capacitance miss at any corner, worst slew 310.9 ps
+  against 320 ps (run top-eco-07).
 - Block floorplan: 480.33 x 278.37 um, 1.726:1, 133,709 um2 against at most
-  140,000 um2; the floorplan check passes (runs top-route-05 and
-  top-route-07), result drivers and registers within 3.0 and 3.8 um of
-  their pins.
-- Port budgets in repair: every stage reads the constraints again once its
-  wires are timed, and the fill port's launch equals sign-off's (465.8
-  against 465.4 ps, run top-eco-01).
-- Revised block to its route repair: setup +4.0 ps, hold +15.0 ps on
-  global routes at SS and FF, no overflow, every register clocked (run
-  top-route-07).
-- Routed ECO: the held nets that a router marker names are routed again in
-  a session of their own, which cleared the 13 shorts between new and held
-  nets on the old block (run top-eco-03). Every router run of the ECO goes
-  in a session of its own, and the ECO ran to its end on the present block
-  with a stage peak of 21.4 GB (run top-eco-05).
-- SRAM write data behind `fill_waiting` (design review, P15): the routed
-  ECO's setup repair takes it from -40.6 to +8.2 ps on the extracted wires
-  (run top-eco-05).
+  140,000 um2; pins, pin order and twins pass the pin report (run
+  top-eco-07).
+- Routing faults in the port strip (design review P17): no router marker
+  after the detailed route or the routed ECO (runs top-route-10,
+  top-eco-07).
+- Scan shift through all nine chains of the block and four of the tile
+  (run top-eco-07).
+- Routed ECO: changed nets routed in sessions of their own, held nets on
+  markers released; setup and hold repaired on extracted wires, with the
+  port hold budgets 12 ps tighter and 8 ps more setup uncertainty at the
+  tile crossings for the flat reading (design review P15, P18).
 
 Open (each in `signoff/pending` with its figure):
-- Routing of the present block: 34 router markers after its routed ECO,
-  all in the ray-load port's capture strip at the south edge, where hold
-  buffers fill 73% to 79% of the cell area (runs top-route-09 and
-  top-eco-05, design review P17). The hold repair of the block now may
-  use the kit's delay cells, which cut the hold cells from 9,099 to 5,312
-  at the tree stage and from 1,347 to 233 on the global routes for the
-  same slack (trial top-hold-01); that block has not been routed yet. A
-  clock lead for the capture registers was tried and not taken (trial
-  top-hold-02).
-- The present block has had no views, sign-off run or own checks, and
-  `make signoff` has not ended on it.
-- Block clock: the own clock tree check passes at SS, TT and FF on the
-  final database of run top-eco-05 (skew 80.7 ps at SS, latest sink
-  583.6 ps), which still holds 21 router markers; flat timing of that
-  database passes at SS and TT and misses hold at FF by -4.4 ps at ray-load
-  capture registers. Before it, not measured on routed wires: on the global routes of
-  run top-route-08 (stage estimate at SS) the latest clock pin comes at
-  592.4 ps against 595 ps, and the top's registers and SRAM clock pins
-  spread over 67.6 ps (run top-clock-02, whose figures top-route-08
-  repeats); the tiles' registers follow their pins by 181.8 to 240.4 ps.
-  On the old routed block: skew 108.6 ps at SS across the hierarchy, clock
-  slew 92.3 ps at TT (runs top-signoff-02, top-eco-01).
-- Static IR drop: 4.01% on VDD and 7.89% on VSS against 2.25% on the old
-  block. The revised block's denser straps estimate 13.1 and 11.9 mV
-  against 15.75 mV (run top-grid-01), not yet measured by the command.
-- The block's view arcs against its flat routed timing failed at every
-  corner on the old block (26 to 28 of 3,306 arcs, worst `scan_in[0]` by
-  77.4 ps, run views-01).
-- Whole-block cell count 303,563 placed against about 212,000 in the
-  requirements and about 290,000 in the corrected plan (specification,
-  section 8).
+- Corner-to-corner spacing on the routed block: 75 markers in the sign-off
+  routing check and 45 in its drc check (run top-eco-07). The router's
+  checker sees none in its own 0.57 um cells. Routing the marked nets
+  again in wider cells clears the marked pairs and leaves new ones against
+  held nets (trial top-drc-01); the repair stage is not yet in the flow.
+- Sign-off record: `runs/signoff.csv` holds the old block's figures until a
+  whole run with no other open item writes it again.
+- Flat timing of the block: setup -0.4 ps at SS at the crossing from
+  `g_tile[3].u_tile` `hit_distance[23]` to its sorter stage, which the
+  block's own timing reads at +7.6 ps (run top-eco-07).
+- The block's view arcs against its flat routed timing: 15, 9 and 2 arcs
+  of `scan_in[0]` to `scan_in[3]` outside 10 ps at SS, TT and FF, worst
+  23.2 ps (run top-eco-07).
+- Whole-block cell count 286,285 against about 212,000 in the requirements
+  and about 290,000 in the corrected plan (specification, section 8).
 - Bench case still missing: read-backs of slots beyond 512 entries, which
   need `NODE_ENTRIES` = 768 (`runs/verification-readback.rst`, section 6).
+- Release 1.0 has not been made.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured so far, with the run that measured it. "Old block" marks a figure
-of the block before the revision.
+measured on the present block, with the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile: sign-off passes, +6.6 ps; block: +5.3 ps at route repair (global routes), -40.6 ps on the routed wires before the ECO, -3.6 ps after its first round, +9.7 ps after the second round's setup repair (stage figures); old block +4.1 ps (sign-off timing checks) | tile-signoff-07, top-route-09, top-eco-05, top-eco-02 |
-| Hold | >= 0 | tile: +6.5 ps; block: +15.0 ps at route repair (global routes), -20.7 ps on the routed wires before the ECO, +1.9 ps after its first round (stage figures); old block +5.2 ps at FF after the ECO in rounds | tile-signoff-07, top-route-09, top-eco-05, top-eco-02 |
-| Latency, uncontended | <= 29 cycles | 22 (worst with a read-back in flight: 25 by the specification) | bench `test=workload` |
-| Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | bench `test=workload` |
-| Rate during a 256-ray load burst | halved, never stopped | 501 per 1000 cycles | bench `test=collisions` |
+| core_clk at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | tile +6.6 ps; block +7.6 ps (sign-off command), flat -0.4 ps at one tile crossing | tile-signoff-07, top-eco-07 |
+| Hold | >= 0 | tile +6.5 ps; block +0.7 ps at FF (sign-off command), flat +0.7 ps | tile-signoff-07, top-eco-07 |
+| Latency, uncontended | <= 29 cycles | 22 (worst with a read-back in flight: 25 by the specification) | top-eco-07 (bench) |
+| Peak rate | 1 ray-node test per cycle | 1000 per 1000 cycles | top-eco-07 (bench) |
+| Rate during a 256-ray load burst | halved, never stopped | 501 per 1000 cycles | top-eco-07 (bench) |
 | Tile cells | about 24,000 (ceiling 48,000) | 29,851 placed | tile-07 |
-| Top cells, own logic | ceiling 100,000 | 64,755 placed, 84,588 after route repair | top-route-07 |
-| Whole block | about 212,000 | 303,563 placed | tile-07, top-route-07 |
-| SLVT share | <= 25% | tile 14.1% routed; block 17.5% placed | tile-route-09, top-route-07 |
+| Top cells, own logic | ceiling 100,000 | 78,358 placed | top-eco-07 |
+| Whole block | about 212,000 | 286,285 | top-eco-07 |
+| SLVT share | <= 25% | tile 14.1%; block 19.0% of cells | tile-route-09, top-eco-07 |
 | Tile utilization, shape and die | 60%, near-square, die <= 6,600 um2 | 62.8%, 80.8 x 81.0 um, 6,543.5 um2 | tile-signoff-05 |
-| Block shape and die | about 2:1, die <= 140,000 um2 | 480.33 x 278.37 um (1.726:1), 133,709 um2 | top-route-07 |
+| Block shape and die | about 2:1, die <= 140,000 um2 | 480.33 x 278.37 um (1.726:1), 133,709 um2 | top-eco-07 |
 | Plain channels between tiles | <= 10 um | 4.32 um | top-route-05 |
 | Tile clock insertion and skew | <= 350 ps, <= 80 ps | 260.0 ps, 51.5 ps at SS | tile-route-09 |
-| Block clock insertion and skew | <= 595 ps, <= 100 ps | own check on the final database (21 router markers left): latest 583.6 / 471.0 / 410.4 ps, skew 80.7 / 69.2 / 69.4 ps at SS / TT / FF over 23,672 sinks; old block 544.4 ps, skew 108.6 ps at SS | top-eco-05, top-signoff-02 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.38% VDD, 0.37% VSS; block estimate 13.1 and 11.9 mV (1.9%, 1.7%) with the straps of top-route-07; old block 4.01% VDD, 7.89% VSS | tile-signoff-05, top-grid-01, top-signoff-02 |
-| Port arcs of the views | within 10 ps of routed timing | tile: worst 8.1 ps; old block: 26 to 28 arcs outside | views-01 |
-| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block routed on M2-M7, 1 router marker after the detailed route and 34 after the routed ECO | tile-route-09, top-route-09, top-eco-05 |
+| Block clock insertion and skew | <= 595 ps, <= 100 ps | latest 580.7 / 473.5 / 413.7 ps, skew 87.9 / 81.6 / 84.1 ps at SS / TT / FF over 23,672 sinks (own check); 82.7 ps (sign-off command) | top-eco-07 |
+| Clock slew | <= 60 ps at TT | 42.1 ps | top-eco-07 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.38% VDD, 0.37% VSS; block 1.52% VDD, 2.10% VSS | tile-signoff-05, top-eco-07 |
+| Power | none stated | block 251.3 mW at TT on the bench workload (SRAM power estimated) | top-eco-07 |
+| Port arcs of the views | within 10 ps of routed timing | tile: within 10 ps; block: 15 / 9 / 2 scan_in arcs outside, worst 23.2 ps | top-eco-07 |
+| Routing layers | tile M1-M5, block M7 (M8-M9 supplies) | tile routed on M2-M5; block on M2-M7, no router marker, 75 corner spacings in the sign-off check | tile-route-09, top-eco-07 |
 
 ## Layout of the repository
 
@@ -192,9 +178,10 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make signoff`      | all of the above and `signoff run` on both levels; each step writes its status to `build/signoff/steps/`, and under `make -j` with `TILE_THREADS` and `TOP_THREADS` the tile's steps run beside the top's routing |
 | `make cases`        | rewrite `tests/cases/` from the model                            |
 
-`make ci` passed from a clean clone of commit f1b5b56 with an empty HOME
-(9 passed, 0 failed, 11 minutes at 8 threads, beside the block's detailed
-routing at 12 threads).
+`make ci` passed from a clean clone of commit 4dc6b38 with an empty HOME
+(9 passed, 0 failed, about 10 minutes at 8 threads, beside a routing trial
+at 8 threads). The later commits of this session change documents, run
+records and `signoff/pending` only.
 
 `build/` holds every result and can be deleted; `make` rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
