@@ -26,8 +26,9 @@ crossings, LVS, equivalence, the bench and mutants among them, and fails
 three: routing and drc on 75 corner-to-corner spacings on M2 to M5 that the
 router does not see in its own global-route cells, and record, because
 `runs/signoff.csv` still holds the figures of the block before the
-revision (run top-eco-07, design review P19). With the pending rows of
-commit 1bb6b93 that run reads SIGNOFF OPEN. The block's own flat timing
+revision (run top-eco-07, design review P19). The pending rows of commit
+1bb6b93 list exactly those three items; the run has not been repeated with
+them. The block's own flat timing
 misses setup at SS by -0.4 ps at one tile crossing, and its view arcs of
 `scan_in[0]` to `scan_in[3]` differ from the flat routed timing by up to
 23.2 ps.
