@@ -678,8 +678,8 @@ that the routed timing and routing showed are listed below with their fix.
        and 75 to 86 in windows of 2.28 to 3.42 um.
      - high
      - Open. Routing the marked nets again in 2.85 um cells clears every
-       marked pair but leaves new ones against the held nets (trial
-       top-drc-01); a stage that repeats this with the held partners
-       released is the planned fix.
+       marked pair but leaves as many new ones against the held nets,
+       round after round (trial top-drc-01). The planned fix routes them
+       with their neighbours free as well.
      - the sign-off command's routing and drc checks; runs top-signoff-05,
        top-eco-07, trial top-drc-01

@@ -50,19 +50,27 @@ Session                                  Router end  Markers at 2.85 um
 Before                                   none        86
 Routed again in the router's own cells   0 markers   55
 Routed again in 2.85 um cells            3 markers   44
+Second round in 2.85 um cells            3 markers   44
 =======================================  ==========  ==================
 
 In cells of 2.85 um the router saw the violations (623 at its first pass,
 3 at its last, all end-of-line keep-outs) and cleared every one of the 87
 pairs. All 44 markers left are new pairs, each between a net routed again
 and a held net, which the router treats as fixed shapes and against which
-it does not check corner spacing.
+it does not check corner spacing. A second round freed both nets of each of
+the 44 pairs (75 nets) and routed them again in the same way. It cleared
+those 44 pairs and left 44 new ones, again each between a net routed again
+and a held net, so the rounds move the markers without reducing them.
 
 3. Next Step
 ============
 
-A stage after the routed ECO can repeat the search and the routing in wider
-cells until no marker is left, releasing each round's held partners as
-the ECO's release rounds do. Each round took about 14 minutes to search at
+The neighbours of a marked net must be wires that the router checks
+against, not fixed shapes. Two ways remain to be tried: freeing every net
+with a wire within a micron or so of each marker, so that the router may
+move both sides, or holding the other nets by a means that the router still
+checks corner spacing against. The stage would then run after the routed
+ECO, so that only the threshold ECO, the final stage, the views and the
+sign-off steps run again. Each round took about 14 minutes to search at
 three widths and 20 minutes to route beside the block's sign-off run. This
 session ended before such a stage was built into the flow.
