@@ -15,7 +15,7 @@ views-tile:      $(TILE)/box_tile_ss.lib $(TILE)/box_tile_tt.lib $(TILE)/box_til
 stitch-top:      $(TOP)/11_scan_stitch.odb
 cts-top:         $(TOP)/12_cts.odb
 route-top:       $(TOP)/14_detail_route.odb
-eco-top:         $(TOP)/15_eco_round2.odb
+eco-top:         $(TOP)/15_eco_drc.odb
 final-top:       $(TOP)/final.odb $(TOP)/final.gds
 views-top:       $(TOP)/bullhead_rtu_ss.lib $(TOP)/bullhead_rtu_tt.lib $(TOP)/bullhead_rtu_ff.lib
 
@@ -144,10 +144,11 @@ $(eval $(call backend_stage,bullhead_rtu,13_route_repair,13_global_route,flow/bu
 $(eval $(call backend_stage,bullhead_rtu,14_detail_route,13_route_repair,flow/backend/detail_route.tcl,slow,_early))
 $(eval $(call backend_stage,bullhead_rtu,15_eco,14_detail_route,flow/backend/eco.tcl,both))
 $(eval $(call backend_stage,bullhead_rtu,15_eco_round2,15_eco,flow/backend/eco.tcl,both))
-$(eval $(call backend_stage,bullhead_rtu,16_vt_eco,15_eco_round2,flow/backend/vt_eco.tcl,both))
+$(eval $(call backend_stage,bullhead_rtu,15_eco_drc,15_eco_round2,flow/bullhead_rtu/eco_drc.tcl,both))
+$(eval $(call backend_stage,bullhead_rtu,16_vt_eco,15_eco_drc,flow/backend/vt_eco.tcl,both))
 $(eval $(call backend_stage,bullhead_rtu,final,16_vt_eco,flow/backend/final.tcl,slow))
 $(TOP)/15_eco.odb: private INPUT_SPEF = $(TOP)/14_detail_route.spef
-$(TOP)/final.odb: private INPUT_SPEF = $(TOP)/15_eco_round2.spef
+$(TOP)/final.odb: private INPUT_SPEF = $(TOP)/15_eco_drc.spef
 
 # The routed ECO's second round. The first round judges the nets of its own
 # buffers on wire-load estimates, and a second repair in the same session
@@ -171,7 +172,14 @@ $(TOP)/15_eco.stamp: private STAMP_EXTRA = $(TOP_ECO_FILES)
 $(TOP)/15_eco.stamp: $(TOP)/tile_abstract_check.txt
 $(TOP)/15_eco_round2.stamp: $(TOP_ECO_FILES)
 $(TOP)/15_eco_round2.stamp: private STAMP_EXTRA = $(TOP_ECO_FILES)
-$(TOP)/16_vt_eco.odb: private INPUT_SPEF = $(TOP)/15_eco_round2.spef
+# Corner spacing that the router does not see in its own cells is searched
+# and routed again in wider cells (flow/bullhead_rtu/eco_drc.tcl).
+$(TOP)/15_eco_drc.odb: private INPUT_SPEF = $(TOP)/15_eco_round2.spef
+$(TOP)/15_eco_drc.odb: private STAGE_REPORT_DIR = $(TOP)/reports/eco_drc
+$(TOP)/15_eco_drc.stamp: flow/bullhead_rtu/eco_route.tcl flow/bullhead_rtu/eco_drc_procs.tcl flow/backend/flat_names.tcl
+$(TOP)/15_eco_drc.stamp: private STAMP_EXTRA = flow/bullhead_rtu/eco_route.tcl flow/bullhead_rtu/eco_drc_procs.tcl \
+  flow/backend/flat_names.tcl
+$(TOP)/16_vt_eco.odb: private INPUT_SPEF = $(TOP)/15_eco_drc.spef
 
 # Files that the routed and final stages write beside their databases
 $(TILE)/13_detail_route.spef: $(TILE)/13_detail_route.odb
@@ -179,6 +187,7 @@ $(TILE)/14_eco.spef: $(TILE)/14_eco.odb
 $(TOP)/14_detail_route.spef: $(TOP)/14_detail_route.odb
 $(TOP)/15_eco.spef: $(TOP)/15_eco.odb
 $(TOP)/15_eco_round2.spef: $(TOP)/15_eco_round2.odb
+$(TOP)/15_eco_drc.spef: $(TOP)/15_eco_drc.odb
 $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
