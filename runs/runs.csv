@@ -99,3 +99,5 @@ top-eco-07,bullhead_rtu,routed ECO round 2,7.6,0.0,0.7,0,0,not run,2026-12-23,a9
 top-eco-07,bullhead_rtu,own checks (final),-0.4,-0.4,0.7,0,0,not run,2026-12-23,flat timing SS setup -0.4 ps (one tile crossing) fails; TT and FF pass (FF hold +0.7 ps); clock tree passes SS/TT/FF (skew 87.9/81.6/84.1 ps); four-state; pins; SLVT 19.0%; macros; scan shift of 9 chains passes; compare-views-top fails (15/9/2 scan_in arcs outside 10 ps)
 top-eco-07,bullhead_rtu,sign-off,7.6,0.0,0.7,0,75,not run,2026-12-23,whole signoff run (-j 12; 2397 s): SIGNOFF FAIL 27 passed; routing (75 corner spacing) drc (23 M2.S.6 and 22 M3.S.6) and record (old block's figures) fail; IR 1.52/2.10%; 251.3 mW; port skew 45.2 ps; clock slew 42.1 ps
 top-drc-01,bullhead_rtu,routed (trial),7.6,0.0,0.7,0,44,not run,2026-12-23,trial on the second-round database of top-eco-07: the router's checker finds no corner spacing in its own 0.57 um cells and 75 to 86 in 2.28 to 3.42 um windows; 149 marker nets routed again in 2.85 um cells cleared all 87 pairs and left 44 new pairs against held nets; a second round left 44 other new pairs
+top-route-11,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-23,e63a4c9 on a new machine from an empty build (make -k -j2; tile at 8 threads): figures equal tile-signoff-07; SIGNOFF PASS 28 passed (692 s); checks-tile compare-views-tile scan-check-tile pass
+top-route-11,bullhead_rtu,detailed route,-29.4,-661.0,-30.0,0,0,not run,2026-12-23,e63a4c9 from an empty build (top at 12 threads): stage figures equal top-route-10; 0 markers at pass 6 (22415/2549/1324/51/1/1/0); 10087 s (first 90 min beside the tile's routed ECO at 8 threads)

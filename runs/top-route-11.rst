@@ -1,0 +1,55 @@
+..
+   ============================================================================
+   top-route-11.rst : both levels built again from an empty build folder
+   ============================================================================
+
+==============================================
+Run top-route-11: Both Levels from Empty Build
+==============================================
+
+On a new machine with an empty build folder, commit e63a4c9 was built by
+``make -k -j2 TILE_THREADS=8 TOP_THREADS=12 route-top
+build/signoff/steps/run-tile``: the tile through its sign-off run, and the
+block beside it through its detailed route. The tile's other sign-off
+steps then ran beside the block's detailed route (``make -j3
+TILE_THREADS=4`` on the three step targets), which changes no stamp.
+
+1. Tile
+=======
+
+Every stage of the tile gave the figures of run tile-signoff-07 again, and
+its steps passed::
+
+   SIGNOFF PASS box_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS flat_timing box_tile ss: setup WNS +6.6 ps TNS 0.0 ps, hold WNS +6.5 ps TNS 0.0 ps (limit 0 ps)
+   PASS clock_tree box_tile ss: core_clk 1658 sinks insertion min 208.5 mean 221.0 max 260.0 ps, skew 51.5 ps (limits 350 ps insertion, 80 ps skew)
+   PASS ss: 2346 arcs, 0 outside 10 ps
+   PASS tt: 2346 arcs, 0 outside 10 ps
+   PASS ff: 2346 arcs, 0 outside 10 ps
+
+The sign-off run took 692 s, checks-tile 222 s, compare-views-tile 158 s
+and scan-check-tile 121 s. The tile's detailed route took 2,673 s and its
+routed ECO 5,065 s at 8 threads, beside the block's stages at 12 threads.
+
+2. Block to Its Detailed Route
+==============================
+
+Every stage up to the route repair gave the figures of run top-route-10
+again::
+
+   [INFO FLW-0050] 11_cts setup_wns_ps 4.3 setup_tns_ps 0.0 hold_wns_ps 10.0 hold_tns_ps 0.0
+   [INFO FLW-0050] 12_global_route setup_wns_ps -3.2 setup_tns_ps -5.5 hold_wns_ps 11.6 hold_tns_ps 0.0
+   [INFO FLW-0050] 13_route_repair setup_wns_ps 5.5 setup_tns_ps 0.0 hold_wns_ps 15.0 hold_tns_ps 0.0
+
+The detailed route ended with no marker at its sixth pass::
+
+   Number of violations = 22415 / 2549 / 1324 / 51 / 1 / 1 / 0
+   14_detail_route: 10087.33 s, 34537188 kB
+
+Its extracted timing, read at the start of the routed ECO, equals that of
+run top-route-10 (setup -29.4 ps, TNS -661.0 ps, hold -30.0 ps with both
+corners loaded), while the router's counts at its passes differ from those
+of run top-route-10 (14,853 / 1,937 / 1,032 / 43 / 1 / 1 / 0). The route
+took twice the 5,027 s of run top-route-10: for its first 90 minutes the
+tile's routed ECO ran beside it at 8 threads, 20 threads on 15 cores, and
+its first two passes took 55 and 63 minutes.
