@@ -679,7 +679,10 @@ that the routed timing and routing showed are listed below with their fix.
      - high
      - Open. Routing the marked nets again in 2.85 um cells clears every
        marked pair but leaves as many new ones against the held nets,
-       round after round (trial top-drc-01). The planned fix routes them
-       with their neighbours free as well.
+       round after round (trial top-drc-01). The stage 15_eco_drc
+       (``flow/bullhead_rtu/eco_drc.tcl``) now searches the routed block
+       in cells 4 to 6 times as wide and routes each marker's nets with
+       every net within 1 um of it free, in 2.85 um cells; it has run on
+       the routed tile for its mechanics only (no corner spacing there).
      - the sign-off command's routing and drc checks; runs top-signoff-05,
        top-eco-07, trial top-drc-01

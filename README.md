@@ -20,6 +20,10 @@ checks passed, scored with the tile's own testbench (run tile-signoff-07,
 built at commit 4c05d78 and passed again in runs top-route-10 and
 top-eco-07).
 
+`box_tile` was built again from an empty build folder on a new machine at
+commit e63a4c9 and gave the same figures and SIGNOFF PASS (run
+top-route-11).
+
 `bullhead_rtu` is not signed off. Its whole `signoff run` on the present
 block passes 27 checks, timing, clocks, electrical, static IR, structure,
 crossings, LVS, equivalence, the bench and mutants among them, and fails
@@ -98,7 +102,12 @@ Open (each in `signoff/pending` with its figure):
   routing check and 45 in its drc check (run top-eco-07). The router's
   checker sees none in its own 0.57 um cells. Routing the marked nets
   again in wider cells clears the marked pairs and leaves new ones against
-  held nets (trial top-drc-01); the repair stage is not yet in the flow.
+  held nets (trial top-drc-01). The repair stage 15_eco_drc, which frees
+  each marker's neighbours too and routes them in 2.85 um cells, is in the
+  flow from commit 29e4476 and has not yet completed on the block: the
+  block built from an empty build at commit e63a4c9 reached its detailed
+  route with no marker and the timing of run top-route-10 (run
+  top-route-11), and its routed ECO and that stage were still to run.
 - Sign-off record: `runs/signoff.csv` holds the old block's figures until a
   whole run with no other open item writes it again.
 - Flat timing of the block: setup -0.4 ps at SS at the crossing from
