@@ -53,3 +53,37 @@ of run top-route-10 (14,853 / 1,937 / 1,032 / 43 / 1 / 1 / 0). The route
 took twice the 5,027 s of run top-route-10: for its first 90 minutes the
 tile's routed ECO ran beside it at 8 threads, 20 threads on 15 cores, and
 its first two passes took 55 and 63 minutes.
+
+3. Routed ECO and the Corner Spacing Stage
+==========================================
+
+``make -k -j2 TILE_THREADS=8 TOP_THREADS=12 final-top views-top`` at
+commit 29e4476 then ran the routed ECO, which gave the figures of run
+top-eco-07 again::
+
+   [INFO FLW-0119] ECO setup repair: worst setup 3.6 ps after
+   [INFO FLW-0118] ECO routing: session route routed 65 nets, 0 markers
+   [INFO FLW-0050] 14_eco setup_wns_ps 7.6 setup_tns_ps 0.0 hold_wns_ps 0.7 hold_tns_ps 0.0
+
+The new stage 15_eco_drc read the second round's database at the same
+figures and searched it in router cells four times as wide (2.28 um)::
+
+   [INFO FLW-0050] 15_eco_drc_before setup_wns_ps 7.6 setup_tns_ps 0.0 hold_wns_ps 0.7 hold_tns_ps 0.0
+   [INFO FLW-0133] DRC search full_x4: cells 4 times as wide, 4 boxes, 212 markers
+
+=====================  =======  ===================================
+Type                   Markers  Layers
+=====================  =======  ===================================
+Corner Spacing         85       37 M2, 44 M3, 3 M4, 1 M5
+Lef58EolKeepOut        94
+Metal Spacing          20
+Lef58SpacingEndOfLine  9
+Min Width              4
+=====================  =======  ===================================
+
+The corner spacing count equals that of trial top-drc-01 at the same
+width. The other types had not been counted at that width before; whether
+they are markers of the checker's own window edges, which the sign-off
+routing check leaves out, was not examined. The session stopped before the
+stage's searches at five and six times and its routing rounds ended, so
+the stage's effect on the block is not known from this run.

@@ -107,7 +107,12 @@ Open (each in `signoff/pending` with its figure):
   flow from commit 29e4476 and has not yet completed on the block: the
   block built from an empty build at commit e63a4c9 reached its detailed
   route with no marker and the timing of run top-route-10 (run
-  top-route-11), and its routed ECO and that stage were still to run.
+  top-route-11), its routed ECO gave the figures of run top-eco-07 again
+  (setup +7.6 ps, hold +0.7 ps, no router marker), and the new stage's
+  first search in cells four times as wide found 212 markers, 85 of them
+  corner spacing (37 on M2, 44 on M3, 3 on M4, 1 on M5), the others
+  end-of-line, spacing and width markers. The stage's routing rounds had
+  not ended when this session stopped, so no figure of it is recorded.
 - Sign-off record: `runs/signoff.csv` holds the old block's figures until a
   whole run with no other open item writes it again.
 - Flat timing of the block: setup -0.4 ps at SS at the crossing from
