@@ -682,7 +682,9 @@ that the routed timing and routing showed are listed below with their fix.
        round after round (trial top-drc-01). The stage 15_eco_drc
        (``flow/bullhead_rtu/eco_drc.tcl``) now searches the routed block
        in cells 4 to 6 times as wide and routes each marker's nets with
-       every net within 1 um of it free, in 2.85 um cells; it has run on
-       the routed tile for its mechanics only (no corner spacing there).
+       every net within 1 um of it free, in 2.85 um cells. On the block
+       two rounds each ended with no router marker and left 162 and 108
+       corner spacings in the searches (run top-route-11), so wider cells
+       alone do not converge.
      - the sign-off command's routing and drc checks; runs top-signoff-05,
        top-eco-07, trial top-drc-01

@@ -84,6 +84,19 @@ Min Width              4
 The corner spacing count equals that of trial top-drc-01 at the same
 width. The other types had not been counted at that width before; whether
 they are markers of the checker's own window edges, which the sign-off
-routing check leaves out, was not examined. The session stopped before the
-stage's searches at five and six times and its routing rounds ended, so
-the stage's effect on the block is not known from this run.
+routing check leaves out, was not examined. The rounds then ran as follows (distinct
+markers over the searches at four, five and six times)::
+
+   DRC search full: 326 distinct markers (Corner Spacing M2: 37, M3: 47, M4: 5, M5: 1, ...)
+   DRC routing round1: 6570 free nets, 0 router markers at its last pass
+   DRC search round1: 398 distinct markers (Corner Spacing M2: 21, M3: 136, M4: 4, M5: 1, ...)
+   DRC routing round2: 9966 free nets, 0 router markers at its last pass
+   DRC search round2: 343 distinct markers (Corner Spacing M2: 21, M3: 84, M4: 3, ...)
+
+Each routing round ended with no marker in its own 2.85 um cells
+(873 / 869 / 869 / 24 / 1 / 1 / 0 in the first, 37.7 minutes), yet the
+searches at other widths found as many corner spacings as before or more.
+So the router's view of corner spacing depends on where its cells fall, and
+wider cells alone do not let it repair them. The stage was stopped in its
+third round and wrote no database. Its search stands as written; its
+repair needs another means.

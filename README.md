@@ -111,8 +111,12 @@ Open (each in `signoff/pending` with its figure):
   (setup +7.6 ps, hold +0.7 ps, no router marker), and the new stage's
   first search in cells four times as wide found 212 markers, 85 of them
   corner spacing (37 on M2, 44 on M3, 3 on M4, 1 on M5), the others
-  end-of-line, spacing and width markers. The stage's routing rounds had
-  not ended when this session stopped, so no figure of it is recorded.
+  end-of-line, spacing and width markers; at 4, 5 and 6 times together
+  326 distinct markers, 90 of them corner spacing. Two rounds routed 6,570
+  and 9,966 nets in 2.85 um cells, each ending with 0 router markers, and
+  the searches after them found 162 and then 108 corner spacing markers
+  (398 and 343 in all): the stage does not converge as written, and was
+  stopped in its third round (run top-route-11).
 - Sign-off record: `runs/signoff.csv` holds the old block's figures until a
   whole run with no other open item writes it again.
 - Flat timing of the block: setup -0.4 ps at SS at the crossing from
