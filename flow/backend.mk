@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: stitch-tile cts-tile route-tile eco-tile final-tile views-tile scan-check-tile image-routed-tile
-.PHONY: stitch-top cts-top route-top eco-top final-top views-top scan-check-top image-routed-top
+.PHONY: stitch-top cts-top route-top eco-top drc-eco-top final-top views-top scan-check-top image-routed-top
 
 stitch-tile:     $(TILE)/10_scan_stitch.odb
 cts-tile:        $(TILE)/11_cts.odb
@@ -15,7 +15,8 @@ views-tile:      $(TILE)/box_tile_ss.lib $(TILE)/box_tile_tt.lib $(TILE)/box_til
 stitch-top:      $(TOP)/11_scan_stitch.odb
 cts-top:         $(TOP)/12_cts.odb
 route-top:       $(TOP)/14_detail_route.odb
-eco-top:         $(TOP)/15_eco_drc.odb
+eco-top:         $(TOP)/15_eco_round2.odb
+drc-eco-top:     $(TOP)/15_eco_drc.odb
 final-top:       $(TOP)/final.odb $(TOP)/final.gds
 views-top:       $(TOP)/bullhead_rtu_ss.lib $(TOP)/bullhead_rtu_tt.lib $(TOP)/bullhead_rtu_ff.lib
 
@@ -145,10 +146,10 @@ $(eval $(call backend_stage,bullhead_rtu,14_detail_route,13_route_repair,flow/ba
 $(eval $(call backend_stage,bullhead_rtu,15_eco,14_detail_route,flow/backend/eco.tcl,both))
 $(eval $(call backend_stage,bullhead_rtu,15_eco_round2,15_eco,flow/backend/eco.tcl,both))
 $(eval $(call backend_stage,bullhead_rtu,15_eco_drc,15_eco_round2,flow/bullhead_rtu/eco_drc.tcl,both))
-$(eval $(call backend_stage,bullhead_rtu,16_vt_eco,15_eco_drc,flow/backend/vt_eco.tcl,both))
+$(eval $(call backend_stage,bullhead_rtu,16_vt_eco,15_eco_round2,flow/backend/vt_eco.tcl,both))
 $(eval $(call backend_stage,bullhead_rtu,final,16_vt_eco,flow/backend/final.tcl,slow))
 $(TOP)/15_eco.odb: private INPUT_SPEF = $(TOP)/14_detail_route.spef
-$(TOP)/final.odb: private INPUT_SPEF = $(TOP)/15_eco_drc.spef
+$(TOP)/final.odb: private INPUT_SPEF = $(TOP)/15_eco_round2.spef
 
 # The routed ECO's second round. The first round judges the nets of its own
 # buffers on wire-load estimates, and a second repair in the same session
@@ -173,13 +174,16 @@ $(TOP)/15_eco.stamp: $(TOP)/tile_abstract_check.txt
 $(TOP)/15_eco_round2.stamp: $(TOP_ECO_FILES)
 $(TOP)/15_eco_round2.stamp: private STAMP_EXTRA = $(TOP_ECO_FILES)
 # Corner spacing that the router does not see in its own cells is searched
-# and routed again in wider cells (flow/bullhead_rtu/eco_drc.tcl).
+# and routed again in wider cells (flow/bullhead_rtu/eco_drc.tcl). The
+# stage is kept out of the chain to the final database, since on the block
+# its rounds left more corner spacing than they found (run top-route-11);
+# make drc-eco-top runs it.
 $(TOP)/15_eco_drc.odb: private INPUT_SPEF = $(TOP)/15_eco_round2.spef
 $(TOP)/15_eco_drc.odb: private STAGE_REPORT_DIR = $(TOP)/reports/eco_drc
 $(TOP)/15_eco_drc.stamp: flow/bullhead_rtu/eco_route.tcl flow/bullhead_rtu/eco_drc_procs.tcl flow/backend/flat_names.tcl
 $(TOP)/15_eco_drc.stamp: private STAMP_EXTRA = flow/bullhead_rtu/eco_route.tcl flow/bullhead_rtu/eco_drc_procs.tcl \
   flow/backend/flat_names.tcl
-$(TOP)/16_vt_eco.odb: private INPUT_SPEF = $(TOP)/15_eco_drc.spef
+$(TOP)/16_vt_eco.odb: private INPUT_SPEF = $(TOP)/15_eco_round2.spef
 
 # Files that the routed and final stages write beside their databases
 $(TILE)/13_detail_route.spef: $(TILE)/13_detail_route.odb

@@ -104,7 +104,8 @@ Open (each in `signoff/pending` with its figure):
   again in wider cells clears the marked pairs and leaves new ones against
   held nets (trial top-drc-01). The repair stage 15_eco_drc, which frees
   each marker's neighbours too and routes them in 2.85 um cells, is in the
-  flow from commit 29e4476 and has not yet completed on the block: the
+  repository from commit 29e4476 (`make drc-eco-top`, outside the chain to
+  the final database since this run) and does not converge on the block: the
   block built from an empty build at commit e63a4c9 reached its detailed
   route with no marker and the timing of run top-route-10 (run
   top-route-11), its routed ECO gave the figures of run top-eco-07 again
