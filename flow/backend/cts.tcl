@@ -135,6 +135,9 @@ foreach head $chain_heads {
       }
     }
     if {$next eq ""} break
+    if {$next in $chain} {
+      utl::error FLW 142 "delay chain from [$head getName] closes on itself at [$next getName]"
+    }
     lappend chain $next
   }
   foreach inst $chain {

@@ -1035,7 +1035,12 @@ proc on_core_clock {pin} {
 # Group root above a clock pin, through buffers and clock gates
 proc clock_group {iterm} {
   set net [$iterm getNet]
+  set passed {}
   while {$net ne "NULL"} {
+    if {$net in $passed} {
+      utl::error FLW 143 "clock path above [[$iterm getInst] getName] closes on itself at [$net getName]"
+    }
+    lappend passed $net
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]

@@ -83,11 +83,18 @@ foreach {clock numbers} $scan_groups {
     set ordered [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
 
     # A chain must not end on a synchronizer's first stage, whose input is
-    # asynchronous to the chain's clock in functional mode.
-    set end [expr {[llength $ordered] - 1}]
-    while {$end > 0 && [regexp $synchronizer_first_stage [[lindex $ordered end] getName]]} {
-      set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
+    # asynchronous to the chain's clock in functional mode. It ends on the
+    # last flop in its order that is not one, and the first stages that
+    # followed that flop move ahead of it.
+    set end [llength $ordered]
+    while {$end > 0 && [regexp $synchronizer_first_stage [[lindex $ordered $end-1] getName]]} {
+      incr end -1
     }
+    if {$end == 0} {
+      utl::error FLW 140 "scan chain $chain holds only synchronizer first stages"
+    }
+    set ordered [concat [lrange $ordered 0 $end-2] [lrange $ordered $end end] \
+                   [list [lindex $ordered $end-1]]]
     dict set chains $chain $ordered
   }
 }

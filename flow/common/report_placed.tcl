@@ -59,10 +59,13 @@ set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 # ------------------------------------------------------------------------------
 # Every placed cell and macro must reach the grid. The check is made here,
 # after placement, because unplaced cells have no rail to reach.
+# A net that fails is noted here and stops the stage once the summary is
+# written, so that the summary shows both nets.
 set grid_faults {}
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -error_file $reports/grid_$net.rpt} message]} {
     lappend grid_faults $net
+    puts "grid check of $net: $message"
   }
 }
 
@@ -105,3 +108,7 @@ puts $summary [format "congestion_marks  %d" $overflow]
 puts $summary [format "grid_faults       %s" [expr {[llength $grid_faults] ? $grid_faults : "none"}]]
 close $summary
 puts [exec cat $reports/summary.txt]
+
+if {[llength $grid_faults]} {
+  utl::error FLW 141 "supply nets failing check_power_grid: $grid_faults (see $reports/grid_*.rpt)"
+}
