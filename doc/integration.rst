@@ -231,7 +231,9 @@ are not balanced to each other.
 ----------
 
 ``core_clk`` enters on the south edge and must have a period of at least
-943 ps. The block is timed at the slow corner (SS, 0.63 V, 100 C) and the
+943 ps and less than a third of the ``ring_clk`` period (1.333 ns with
+``ring_clk`` at 4 ns), because the core side samples the read-back's select
+copy without a synchronizer (:doc:`interface`, section 7.3). The block is timed at the slow corner (SS, 0.63 V, 100 C) and the
 fast corner (FF, 0.77 V, 0 C) with 28 ps of setup and 8 ps of hold
 uncertainty, which must cover the jitter of the SM's clock. ``ring_clk``
 enters on the west edge with a period of 4 ns and needs no phase relation to

@@ -140,8 +140,8 @@ Ready                  Low while
 The request queue holds the accepted requests that were not read at the edge
 after their acceptance (section 2.4). An assumed fill beat counts as a node
 write only when a beat 0 is staged after the last edge, and it is taken to
-wait, as a write to both banks would, for every access of either node bank
-that is ahead of it. An assumed ray write waits for every access of the ray
+wait for every request, node read-back and fill write ahead of it, whatever
+their bank. An assumed ray write waits for every access of the ray
 store that is ahead of it. Whether a counted write is carried out by the next
 edge follows from the order rule of section 7.1.
 
@@ -586,6 +586,12 @@ edge that advances the pipeline and at which the logic behind the ports is
 out of reset, the synchronized request is high and the core side is idle. The
 core side is idle when it is not in reset, not blocked (:doc:`registers`,
 section 8.1), its acknowledge is low and no earlier read-back is in flight.
+With the handshake idle, the read joins at the third core_clk edge after the
+ring raises its request (two synchronizer edges, then the edge that ends the
+cycle in which the join is formed), or at the fourth when the first
+synchronizer flop resolves late. While the pipeline is held or the core side
+is in reset or blocked, it joins at the first later edge at which the
+conditions above hold.
 Because the acknowledge falls and the core side is unblocked only at an edge
 at which the request is seen low, the core joins only a request that it has
 seen rise since then, and exactly once for each request. A held edge is never
@@ -596,8 +602,9 @@ The core samples the memory, slot and slice from the ring's select copy at the
 join edge. The ring changes that copy only at a start. A start is taken only
 while busy is 0, when the request is low, and the request rises for the new
 select at a later ring edge. After a ring reset the first start comes at least
-one ring cycle after the request fell, which at the functional clocks is
-longer than the three core edges in which the core can still see the request
+one ring cycle after the request fell, which at every core_clk period that
+the integration notes allow (:doc:`integration`, section 5.1) is longer than
+the three core edges in which the core can still see the request
 high. The copy is therefore stable at every core edge at which the
 synchronized request is high, and it has no reset. The slot is taken at the
 width of its memory (9 bits for a node with ``NODE_ENTRIES`` = 512, 8 bits
@@ -648,7 +655,7 @@ domain's clock is always captured. A shorter pulse may be missed, and the
 domain then resets fully or not at all.
 
 In the ring domain, ``ring_in_ready`` and ``ring_out_valid`` are low from
-just after edge A, and the ready rises again just after edge D or edge D + 1.
+just after edge A, and the ready rises again just after edge D.
 
 In the core domain, the logic behind the ports takes its reset from a
 registered copy of the synchronized reset, so it is reset at edges A + 2 to

@@ -176,6 +176,13 @@ NODE_FILLS     ``event_node_fill``
 RAY_LOADS      ``event_ray_load``
 =============  =====================
 
+A counter adds an accepted request, ray load or last fill beat at the second
+core_clk edge after the transfer, a taken result and its hits at the edge
+after the result is taken, and each edge at which a result is refused three
+edges after that edge. ``count_enable`` acts at the edge at which the counter
+adds, so a snapshot taken while transfers are in flight can lag them by those
+edges, and at rest every counter is exact.
+
 NODE_FILLS counts every last beat accepted at the node fill port, including
 a last beat that writes nothing because no beat 0 was staged after a core
 reset. The counters are read only through the snapshot registers.
@@ -250,8 +257,9 @@ copy.
 
 The read then crosses the domains as follows.
 
-1. The ring side raises its request, once the synchronized acknowledge and
-   blocked are low and no flush is in progress.
+1. The ring side raises its request at the first ring_clk edge after the
+   start at which the synchronized acknowledge and blocked are low and no
+   flush is in progress.
 2. The core side sees the synchronized request while it is idle, and the
    read joins the access order at the join edge. It is carried out in its
    turn, the selected slice is loaded into the read-back register, and the

@@ -109,7 +109,7 @@ scheme = "qualified"
 from   = ["u_register_ring.u_registers.readback_memory", "u_register_ring.u_registers.readback_slot",
           "u_register_ring.u_registers.readback_slice"]
 to     = ["u_arbiter.select_memory", "u_arbiter.readback_node_slot", "u_arbiter.readback_node_slice"]
-reason = "the select copy changes only at a start, and the core samples it only at the join edge, after the read-back request has crossed (Interface, section 7.3)"
+reason = "the select copy changes only at a start, and the core samples it only at the join edge, after the read-back request has crossed; this holds while the core_clk period is less than a third of the ring_clk period, as the integration notes require (Interface, section 7.3; Integration, section 5.1)"
 
 # ------------------------------------------------------------------------------
 # Bench power
