@@ -1,0 +1,87 @@
+..
+   ============================================================================
+   top-route-12.rst : supply check and chain ends, both levels built again
+   ============================================================================
+
+=====================================================
+Run top-route-12: Supply Check, Chain Ends, New Build
+=====================================================
+
+Commit da9cf4f changed the flow in two places. The placement report
+(``flow/common/report_placed.tcl``), which ``make place-tile`` and ``make
+ci`` run, now stops with FLW-0141 once it has written its summary when
+``check_power_grid`` fails on VDD or VSS; before, it only listed the net in
+the summary and ended with exit status 0. The block's scan stitching
+(``flow/bullhead_rtu/scan_stitch.tcl``) now ends each chain on the last flop
+in its order that is not a synchronizer's first stage, moving the first
+stages that followed it ahead of it in one pass, and stops with FLW-0140
+when a chain holds no other flop; before, a loop moved the last flop one
+place earlier while it matched, and two such flops at the end swapped for
+ever. The same commit makes the tree stage's delay-chain walk
+(``flow/backend/cts.tcl``) and the block's clock-group walk
+(``flow/bullhead_rtu/clock_hooks.tcl``) stop on a path that closes on
+itself, where they would have looped. The flow's other loops and every
+``catch`` in ``flow/`` and ``scripts/`` were read. Each ``catch`` around a
+check ends in an error. Two catch a router run and go on by design: the
+shared ECO (``flow/backend/eco_buffers.tcl``) routes every signal net again
+when the router stops on a pin without access, and the block's routed ECO
+(``flow/bullhead_rtu/eco_route.tcl``) keeps the wiring of the round before
+when a release round's child session stops; the markers left in either case
+are counted by the stage and by the sign-off routing check.
+
+The build folder was empty on this machine, so commit a358c6d (da9cf4f and
+a change of documents only) was built by ``make -k -j2 TILE_THREADS=8
+TOP_THREADS=12 route-top build/signoff/steps/run-tile``.
+
+1. Supply Check on a Placed Database
+====================================
+
+The tile's ``9_detail_place.odb`` of this build was copied twice. In one
+copy, the 34 via shapes of VDD over the first row's VDD rail (M2, y = 1.341
+to 1.359 um) were removed, which leaves that row's M1 and M2 rails joined to
+no strap. ``report_placed.tcl`` was run on each copy with the stage's own
+environment:
+
+=========  ===========  ===================================================
+Database   Exit status  Summary and messages
+=========  ===========  ===================================================
+intact     0            ``grid_faults none``; the other figures equal run
+                        tile-07 (setup +34.0 ps, 29,851 cells, 59.5%)
+one row    1            ``grid_faults VDD``; PSM-0038 unconnected shapes on
+cut off                 VDD at y = 1.341 um on M1, M2 and M3; then
+                        ``[ERROR FLW-0141] supply nets failing
+                        check_power_grid: VDD``
+=========  ===========  ===================================================
+
+The block's placement report of this build also passes the check
+(``grid_faults none``, 517 s at 4 threads).
+
+2. Chain Ends
+=============
+
+The mended statements, run in ``tclsh`` on plain names, give::
+
+   in:  a b u_register_ring.u_blocked_synchronizer.stage1 u_register_ring.u_acknowledge_synchronizer.stage1
+   old: still swapping after 1000 passes
+   new: a u_register_ring.u_blocked_synchronizer.stage1 u_register_ring.u_acknowledge_synchronizer.stage1 b
+   in:  a b u_x_synchronizer.stage1      old and new: a u_x_synchronizer.stage1 b
+   in:  a u_x_synchronizer.stage1 b u_y_synchronizer.stage1
+                                         old and new: a u_x_synchronizer.stage1 u_y_synchronizer.stage1 b
+   in:  u_a_synchronizer.stage1 u_b_synchronizer.stage1
+                                         new: stops (chain holds only first stages)
+
+On the block, the stitching script of the commit before da9cf4f was run on
+this build's ``10_tile_views.odb`` with the stage's libraries, beside the
+stage itself. Both wrote the same chain list (10,880 lines) and
+byte-identical databases (SHA-256 79f5bed1... for both
+``11_scan_stitch.odb``). The stitched chains therefore come out exactly as
+before; chain 8, which holds the ring-side first stages, ends on
+``u_register_ring/u_stage/out_data[46]``.
+
+3. Continuous Integration
+=========================
+
+``.ci/run`` from a clean clone of commit a358c6d with an empty HOME, beside
+this build: 9 passed, 0 failed (model 25 s, tile unit 53 s, ring unit 32 s,
+tile placement 525 s, floorplan check 27 s, early tile sign-off 74 s,
+function sign-off 967 s, top synthesis 369 s, early top sign-off 137 s).
