@@ -85,3 +85,23 @@ before; chain 8, which holds the ring-side first stages, ends on
 this build: 9 passed, 0 failed (model 25 s, tile unit 53 s, ring unit 32 s,
 tile placement 525 s, floorplan check 27 s, early tile sign-off 74 s,
 function sign-off 967 s, top synthesis 369 s, early top sign-off 137 s).
+
+4. Tile
+=======
+
+Every stage of the tile gave the figures of run tile-signoff-07 again (the
+routed ECO ends at setup +8.4 ps and hold +5.0 ps with both corners loaded),
+and its sign-off run and steps passed::
+
+   SIGNOFF PASS box_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS flat_timing box_tile ss: setup WNS +6.6 ps TNS 0.0 ps, hold WNS +6.5 ps TNS 0.0 ps (limit 0 ps)
+   PASS clock_tree box_tile ss: core_clk 1658 sinks insertion min 208.5 mean 221.0 max 260.0 ps, skew 51.5 ps (limits 350 ps insertion, 80 ps skew)
+   PASS ss: 2346 arcs, 0 outside 10 ps
+   PASS tt: 2346 arcs, 0 outside 10 ps
+   PASS ff: 2346 arcs, 0 outside 10 ps
+
+The sign-off command read IR drop 0.38% and 17.18 mW, as in run
+tile-signoff-07. The sign-off run took 903 s at 8 threads beside the
+block's detailed route; checks-tile took 147 s, compare-views-tile 105 s and
+scan-check-tile 71 s (``make -j3 TILE_THREADS=4`` on the three step
+targets, which changes no stamp).
