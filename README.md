@@ -20,9 +20,9 @@ checks passed, scored with the tile's own testbench (run tile-signoff-07,
 built at commit 4c05d78 and passed again in runs top-route-10 and
 top-eco-07).
 
-`box_tile` was built again from an empty build folder on a new machine at
-commit e63a4c9 and gave the same figures and SIGNOFF PASS (run
-top-route-11).
+`box_tile` was built again from an empty build folder at commit e63a4c9
+(run top-route-11) and at commit a358c6d (run top-route-12), each time on a
+new machine, and gave the same figures and SIGNOFF PASS.
 
 `bullhead_rtu` is not signed off. Its whole `signoff run` on the present
 block passes 27 checks, timing, clocks, electrical, static IR, structure,
@@ -185,7 +185,7 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 
 | Command             | What it does                                                     |
 |---------------------|------------------------------------------------------------------|
-| `make ci`           | the test command: model property test, unit checks, sign-off of lock, design, bench and mutants, tile flow through placement, early sign-off of both levels, floorplan check |
+| `make ci`           | the test command: model property test, unit checks, sign-off of lock, design, bench and mutants, tile flow through placement (whose placement report stops when VDD or VSS fails `check_power_grid`), early sign-off of both levels, floorplan check |
 | `make place-tile`   | synthesize and place `box_tile`                                  |
 | `make place-top`    | synthesize and place `bullhead_rtu` on the tile's placed views   |
 | `make early-views-tile` | the tile's abstract and SS/FF Liberty from its global-routed database, which the top's scan, clock tree and routing read |
@@ -198,10 +198,10 @@ Verilator 5, Icarus Verilog, Python 3.11 (standard library only) and GNU make.
 | `make signoff`      | all of the above and `signoff run` on both levels; each step writes its status to `build/signoff/steps/`, and under `make -j` with `TILE_THREADS` and `TOP_THREADS` the tile's steps run beside the top's routing |
 | `make cases`        | rewrite `tests/cases/` from the model                            |
 
-`make ci` passed from a clean clone of commit 4dc6b38 with an empty HOME
-(9 passed, 0 failed, about 10 minutes at 8 threads, beside a routing trial
-at 8 threads). The later commits of this session change documents, run
-records and `signoff/pending` only.
+`make ci` passed from a clean clone of commit a358c6d with an empty HOME
+(9 passed, 0 failed, about 25 minutes at 8 threads beside a full build;
+run top-route-12). The later commits change run records and this file
+only.
 
 `build/` holds every result and can be deleted; `make` rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
