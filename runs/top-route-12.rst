@@ -105,3 +105,24 @@ tile-signoff-07. The sign-off run took 903 s at 8 threads beside the
 block's detailed route; checks-tile took 147 s, compare-views-tile 105 s and
 scan-check-tile 71 s (``make -j3 TILE_THREADS=4`` on the three step
 targets, which changes no stamp).
+
+5. Block
+========
+
+From its stitched database on, every stage of the block gave the figures of
+runs top-route-10 and top-route-11 again::
+
+   [INFO FLW-0050] 11_cts setup_wns_ps 4.3 setup_tns_ps 0.0 hold_wns_ps 10.0 hold_tns_ps 0.0
+   [INFO FLW-0050] 12_global_route setup_wns_ps -3.2 setup_tns_ps -5.5 hold_wns_ps 11.6 hold_tns_ps 0.0
+   [INFO FLW-0050] 13_route_repair setup_wns_ps 5.5 setup_tns_ps 0.0 hold_wns_ps 15.0 hold_tns_ps 0.0
+
+The detailed route ended with no marker at its sixth pass, with the counts
+of run top-route-11 at every pass::
+
+   Number of violations = 22415 / 2549 / 1324 / 51 / 1 / 1 / 0
+   14_detail_route: 9842.90 s, 34692708 kB
+
+Its extracted timing at the start of the routed ECO equals that of runs
+top-route-10 and top-route-11 (setup -29.4 ps, TNS -661.0 ps, hold -30.0 ps
+with both corners loaded). For its first 75 minutes the tile's routed ECO,
+and then the tile's sign-off run and steps, ran beside it.
