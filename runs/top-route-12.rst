@@ -126,3 +126,16 @@ Its extracted timing at the start of the routed ECO equals that of runs
 top-route-10 and top-route-11 (setup -29.4 ps, TNS -661.0 ps, hold -30.0 ps
 with both corners loaded). For its first 75 minutes the tile's routed ECO,
 and then the tile's sign-off run and steps, ran beside it.
+
+The routed ECO gave the figures of run top-eco-07 again in both rounds
+(``make -k -j2 TILE_THREADS=8 TOP_THREADS=12 final-top views-top``)::
+
+   [INFO FLW-0118] ECO routing: session route routed 500 nets, 5 markers
+   [INFO FLW-0118] ECO routing: session release1 routed 504 nets, 0 markers
+   [INFO FLW-0050] 14_eco setup_wns_ps -3.9 setup_tns_ps -4.4 hold_wns_ps -12.8 hold_tns_ps -24.4
+   [INFO FLW-0118] ECO routing: session route routed 65 nets, 0 markers
+   [INFO FLW-0050] 14_eco setup_wns_ps 7.6 setup_tns_ps 0.0 hold_wns_ps 0.7 hold_tns_ps 0.0
+   [INFO FLW-0050] 15_vt_eco setup_wns_ps 7.6 setup_tns_ps 0.0 hold_wns_ps 0.7 hold_tns_ps 0.0
+
+The stages took 3,635 s (first round), 1,154 s (second round), 339 s
+(threshold ECO) and 219 s (final database) at 12 threads.
