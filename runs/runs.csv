@@ -103,3 +103,4 @@ top-route-11,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-23,e63a4c9 on a ne
 top-route-11,bullhead_rtu,detailed route,-29.4,-661.0,-30.0,0,0,not run,2026-12-23,e63a4c9 from an empty build (top at 12 threads): stage figures equal top-route-10; 0 markers at pass 6 (22415/2549/1324/51/1/1/0); 10087 s (first 90 min beside the tile's routed ECO at 8 threads)
 top-route-11,bullhead_rtu,routed ECO round 2,7.6,0.0,0.7,0,0,not run,2026-12-23,routed ECO of the rebuilt block: figures equal top-eco-07 (500 then 65 nets routed; 0 markers); stage 15_eco_drc first search at 4x cells: 212 markers (85 corner spacing: 37 M2 44 M3 3 M4 1 M5; 94 EOL keep-out; 20 metal spacing; 9 EOL spacing; 4 min width); its rounds not ended in this session
 top-route-12,box_tile,sign-off,6.6,0.0,6.5,0,0,3865.8,2026-12-24,a358c6d (supply check and chain-end fix of da9cf4f) from an empty build (tile at 8 threads): figures equal tile-signoff-07; SIGNOFF PASS 28 passed (903 s); checks-tile compare-views-tile scan-check-tile pass
+top-route-12,bullhead_rtu,sign-off,7.6,0.0,0.7,0,75,133709,2026-12-24,a358c6d (chain-end fix of da9cf4f) from an empty build (top at 12 threads): 11_scan_stitch.odb byte-identical to the old script on the same input; every stage equals top-route-11 / top-eco-07; SIGNOFF OPEN 27 passed (routing drc record open as pending); flat SS -0.4 ps; scan_in arcs 15/9/2; scan shift pass

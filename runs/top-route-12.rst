@@ -139,3 +139,28 @@ The routed ECO gave the figures of run top-eco-07 again in both rounds
 
 The stages took 3,635 s (first round), 1,154 s (second round), 339 s
 (threshold ECO) and 219 s (final database) at 12 threads.
+
+6. Block Sign-off and Steps
+===========================
+
+The block's sign-off run and steps (``make -k -j3 TILE_THREADS=4
+TOP_THREADS=12`` on the four step targets) gave the result of run
+top-eco-07 again::
+
+   SIGNOFF OPEN bullhead_rtu (not signed off): 27 passed; open: routing, drc, record; not applicable: frozen, antenna, rebuilt, faults
+   OPEN  routing      5 of 9 items passed   (corner spacing 33 on M2, 39 on M3, 2 on M4, 1 on M5)
+   OPEN  drc          3 of 5 items passed   (23 M2.S.6, 22 M3.S.6)
+   OPEN  record       13 of 24 items passed (runs/signoff.csv holds the block before the revision)
+   FAIL flat_timing bullhead_rtu ss: setup WNS -0.4 ps TNS -0.4 ps, hold WNS +27.6 ps TNS 0.0 ps (limit 0 ps)
+   PASS flat_timing bullhead_rtu ff: setup WNS +189.5 ps TNS 0.0 ps, hold WNS +0.7 ps TNS 0.0 ps (limit 0 ps)
+   PASS clock_tree bullhead_rtu ss: core_clk 23672 sinks insertion min 492.8 mean 531.2 max 580.7 ps, skew 87.9 ps; ring_clk 479 sinks insertion min 212.2 mean 237.5 max 254.7 ps, skew 42.6 ps (limits 595 ps insertion, 100 ps skew)
+   FAIL ss: 3306 arcs, 15 outside 10 ps
+   FAIL tt: 3306 arcs, 9 outside 10 ps
+   FAIL ff: 3306 arcs, 2 outside 10 ps
+
+Power read 251.27 mW and setup +7.6 ps, as in run top-eco-07; the crossings
+check, which holds the select copy's reason of commit a358c6d, passed 10 of
+10. The scan shift of all nine chains passed. The open items are those of
+``signoff/pending``, unchanged. The run took 3,850 s, checks-top 3,128 s,
+scan-check-top 3,701 s and compare-views-top 893 s, side by side. The
+corner spacing stage (design review P19) was not run in this build.

@@ -31,8 +31,13 @@ three: routing and drc on 75 corner-to-corner spacings on M2 to M5 that the
 router does not see in its own global-route cells, and record, because
 `runs/signoff.csv` still holds the figures of the block before the
 revision (run top-eco-07, design review P19). The pending rows of commit
-1bb6b93 list exactly those three items; the run has not been repeated with
-them. The block's own flat timing
+1bb6b93 list exactly those three items. The block was built again from an
+empty build folder at commit a358c6d, whose scan stitching ends each chain
+in one pass where a loop could run for ever: the stitched database was
+byte-identical to the old script's, every stage gave the figures of run
+top-eco-07, and its whole `signoff run` again passed 27 checks and left
+routing, drc and record open, as listed, with the same counts (run
+top-route-12). The block's own flat timing
 misses setup at SS by -0.4 ps at one tile crossing, and its view arcs of
 `scan_in[0]` to `scan_in[3]` differ from the flat routed timing by up to
 23.2 ps.
@@ -50,8 +55,9 @@ no marker in 84 minutes (run top-route-10), and its routed ECO ended with
 none in two rounds (runs top-eco-06 and top-eco-07).
 
 These figures stand at commit 4dc6b38 (the block's build, its own checks
-and its sign-off run of run top-eco-07, with the tile of commit 4c05d78)
-and come from the runs named in each row.
+and its sign-off run of run top-eco-07, with the tile of commit 4c05d78),
+were given again by a build from an empty folder at commit a358c6d (run
+top-route-12), and come from the runs named in each row.
 
 Closed:
 - Specification, interface, registers, arithmetic, floorplan, constraints
